@@ -711,11 +711,10 @@ Port   Requester
 Arbitration and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arbiter takes one command at a time, round-robin over the ports with
-``cmd_valid`` high, starting after the port it served last. ``cmd_ready`` is
-high for exactly one cycle when a command is taken, and it depends on
-``cmd_valid`` in the same cycle. The bursts of one port complete in the order
-they were taken. A port whose read is still collecting its words is skipped,
+Each port reaches the arbiter through a register slice (``burst_slice``),
+described below. The arbiter takes one command at a time from the slices,
+round-robin over the ports whose slice holds one, starting after the port it
+served last. The bursts of one port complete in the order they were taken. A port whose read is still collecting its words is skipped,
 so its responses stay in order. A write is acknowledged after CS# has risen at
 the pin at the end of its burst, so a requester that waits for its
 acknowledgements knows that any later read, from any port, sees the data. The
@@ -724,11 +723,9 @@ after every write of it has been acknowledged. A read returns all its words on
 ``rd_valid`` and then ``resp_valid`` in a later cycle. ``rd_data`` is shared
 by the four ports.
 
-``wr_ready`` takes one write word a cycle, without gaps, in the cycle the
-word goes into its slot. Every write that is taken has all its words taken,
-also when it is refused or cut, unless its port closes first. The controller
-refreshes nothing itself, because the device hides its refresh behind the
-fixed double latency.
+Every write that is taken has all its words taken, also when it is refused
+or cut, unless its port closes first. The controller refreshes nothing itself,
+because the device hides its refresh behind the fixed double latency.
 
 Commands wait while ``device_ready`` is low and, after a reset of
 ``clk_mem``, until the I/O block has come up. The other exceptions are these:
@@ -738,8 +735,10 @@ Case                                       Outcome
 =========================================  ======================================
 The bytes of a command cross its 128-byte  Taken, no transfer, ``resp_abort``
 block (``cmd_addr[6:0] + cmd_len`` > 127)
-``cmd_valid`` on a port whose              Taken, no transfer, ``resp_abort``
-``port_open`` is low
+``cmd_valid`` on a port whose              Not taken. The slice stays shut until
+``port_open`` is low                       96 cycles after ``port_open`` rises
+``port_open`` falls while the controller   Taken, no transfer, ``resp_abort``
+plans the command                          to the closed port
 The I/O block is in reset when a command   Taken, no transfer, ``resp_abort``
 is taken
 The I/O block goes into reset during a     CS# rises at once and the transfer is
@@ -758,6 +757,49 @@ would take a late response for one of its new commands. The engine's crossing
 ends the command with an abort on its own side (see Engine memory port). A
 reset of ``clk_mem`` resets the controller, raises CS# at once and loses
 every command in flight.
+
+Register slices
+~~~~~~~~~~~~~~~
+
+A slice sits beside its controller and turns the port's handshakes into
+registers, so that no combinational path runs between a requester and the
+arbiter. The requesters are spread over the die, and a path from one
+requester's valid through the grant to another requester's ready would take
+several die-crossing routes in one ``clk_mem`` cycle.
+
+=================  =========================================================
+Side               Behaviour
+=================  =========================================================
+Command            ``cmd_ready`` is a register. It is high in a cycle only if
+                   the slice is empty, the words of its last write have all
+                   been asked for and the port has been open for 96 cycles.
+                   A command taken in cycle t is offered to the arbiter from
+                   cycle t + 1.
+Write words        ``wr_ready`` is a register. From cycle t + 1 the slice
+                   asks for one word in each cycle it has room, until it has
+                   asked for the command's N words, and takes the word in the
+                   same cycle. It holds up to 16 words, so it can pause, and
+                   the requester must keep ``wr_data`` and ``wr_strb`` on the
+                   next word until the next ``wr_ready``.
+Reads and          ``rd_valid``, ``rd_data``, ``resp_valid`` and
+responses          ``resp_abort`` come from the controller's own registers
+                   and pass the slice by.
+Port closed        While ``port_open`` is low the slice drops its command and
+                   words and asks for none. It stays shut for 96 cycles after
+                   the port opens again, longer than the controller takes to
+                   drain and answer a command it took from the closed port
+                   (at most 64 words and three cycles), so that no word or
+                   answer of the old command reaches the new one.
+=================  =========================================================
+
+The slice fills with the first 16 words long before the controller needs them
+at slot 15, and then asks for a word in every cycle in which the controller
+takes one, so a burst on the bus never waits for the slice. A second command
+can wait in the slice while the controller serves the first, which removes the
+cycle the arbiter needed to see a new request. An assertion in the slice
+(inside ``ifndef SYNTHESIS``) reports with ``$error`` when the controller takes
+a word that the slice does not hold while the port is open and the slice is
+not shut.
 
 Transfer on the bus
 ~~~~~~~~~~~~~~~~~~~
@@ -871,7 +913,12 @@ Resets of the unit
 The controller's own logic is reset by ``rst_sync`` of
 ``mem_reset_request``. The I/O block and the controller's link to it are
 reset by ``rst_sync`` of ``mem_reset_request`` or ``cap_reset_request``, each
-in its own clock. The I/O block reports itself up through a two-flop level,
+in its own clock. Each unit takes both requests from ``clk_ctl`` registers of
+its own at the top level, one ``clk_ctl`` cycle after the request, because a
+single request net would run from the middle of the die to the ``clk_cap``
+synchronizers of all four units. The I/O cells take their reset from a
+register of the I/O block that the synchronizer sets and that clears one
+``clk_cap`` cycle after it, so the placer can put it beside the pins. The I/O block reports itself up through a two-flop level,
 and the controller treats the I/O block as closed until then.
 
 Engine memory port
@@ -890,7 +937,13 @@ responses    mem to engine   1      8      abort
 ===========  ==============  =====  =====  ===================================
 
 The engine side takes at most 8 outstanding commands. It asks for the words of
-a write with ``wr_ready`` once the command is taken. The ``clk_mem`` side
+a write with ``wr_ready`` once the command is taken. Every engine-side output
+is a register, because the copy it feeds can sit across the die. ``cmd_ready``
+counts the command taken in the same cycle and leaves out room that may come
+back, read words and responses leave one cycle after they are taken from
+their FIFOs, in order, and ``eng_port_open`` follows the crossing one cycle
+late. A command taken in the cycle the crossing closes is ended with an abort
+like every other. The ``clk_mem`` side
 offers a write to the arbiter only when all its words have crossed, and a read
 only when the read FIFO has room for all its words on top of the reads already
 offered. It pads an aborted read with zero words to its full length, so the
@@ -1617,7 +1670,8 @@ can take every word without stalling, because a HyperRAM burst cannot pause.
 Read words of an aborted command may be missing. The engine's ports have the
 same signals on ``clk_eng``, and ``mem_port_cdc`` carries them to ``clk_mem``
 through Gray FIFOs, forwarding a write only when all its words have crossed and
-a read only when its read FIFO has room.
+a read only when its read FIFO has room. At the controller, ``cmd_ready`` and
+``wr_ready`` are registers of the port's slice (see Register slices).
 
 Engine interface
 ~~~~~~~~~~~~~~~~

@@ -20,6 +20,8 @@ rtl/cam/cam_link_monitor.sv
 rtl/cam/cam_scaler.sv
 rtl/cam/cam_writer.sv
 rtl/cam/cam_port.sv
+rtl/mem/hram_pkg.sv
+rtl/mem/burst_slice.sv
 rtl/mem/hram_ctrl.sv
 rtl/mem/hram_io.sv
 rtl/mem/hram_reset.sv

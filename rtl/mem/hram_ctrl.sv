@@ -65,9 +65,17 @@ module hram_ctrl #(
     logic [1:0]  grant;
     logic        grant_valid;
     logic        accept;
-    logic [7:1]  span_end;
+    logic        crosses;
     logic [6:0]  span_words;
     logic        refuse;
+
+    // burst ports through register slices
+    logic [3:0]       slice_cmd_valid, slice_cmd_ready, slice_cmd_write;
+    logic [3:0][22:0] slice_cmd_addr;
+    logic [3:0][6:0]  slice_cmd_len;
+    logic [3:0][15:0] slice_wr_data;
+    logic [3:0][1:0]  slice_wr_strb;
+    logic [3:0]       slice_wr_ready;
 
     // command on the bus
     logic [1:0]  port;
@@ -125,19 +133,24 @@ module hram_ctrl #(
         else if (io_open) io_seen <= 1'b1;
     end
 
-    // Round-robin grant after the last port served, from the requests of the
-    // previous cycle, so that no port's ready depends on another port's valid
-    // across the die. A port whose read is still collecting waits, so that
-    // its responses stay in order.
-    logic [3:0] requests;
-
-    always_ff @(posedge clk_mem or negedge rst_n) begin
-        if (!rst_n) requests <= '0;
-        else        requests <= cmd_valid;
+    // one register slice a port
+    for (genvar p = 0; p < 4; p++) begin : slice
+        burst_slice port_slice (
+            .clk(clk_mem), .rst_n(rst_n), .port_open(port_open[p]),
+            .in_cmd_valid(cmd_valid[p]), .in_cmd_ready(cmd_ready[p]), .in_cmd_write(cmd_write[p]),
+            .in_cmd_addr(cmd_addr[p]), .in_cmd_len(cmd_len[p]), .in_wr_data(wr_data[p]),
+            .in_wr_strb(wr_strb[p]), .in_wr_ready(wr_ready[p]),
+            .out_cmd_valid(slice_cmd_valid[p]), .out_cmd_ready(slice_cmd_ready[p]),
+            .out_cmd_write(slice_cmd_write[p]), .out_cmd_addr(slice_cmd_addr[p]),
+            .out_cmd_len(slice_cmd_len[p]), .out_wr_data(slice_wr_data[p]),
+            .out_wr_strb(slice_wr_strb[p]), .out_wr_ready(slice_wr_ready[p]));
     end
 
+    // Round-robin grant after the last port served. The slices hold every
+    // request in a register beside the controller. A port whose read is
+    // still collecting waits, so that its responses stay in order.
     always_comb begin
-        candidates = requests;
+        candidates = slice_cmd_valid;
         if (reading) candidates[read_port] = 1'b0;
         grant       = last_port;
         grant_valid = 1'b0;
@@ -150,18 +163,18 @@ module hram_ctrl #(
     end
 
     // The slot after PLAN is the first one of the transfer.
-    assign accept = state == IDLE && grant_valid && cmd_valid[grant] && device_ready && (io_open || io_seen)
+    assign accept = state == IDLE && grant_valid && slice_cmd_valid[grant] && device_ready && (io_open || io_seen)
                     && quiet >= 3'(RECOVERY_SLOTS - 2);
 
     always_comb begin
-        cmd_ready = '0;
-        cmd_ready[grant] = accept;
+        slice_cmd_ready = '0;
+        slice_cmd_ready[grant] = accept;
     end
 
     // burst length in words, and whether it stays inside its 128-byte block
-    assign span_end   = 7'(({1'b0, byte_addr[6:0]} + {1'b0, byte_len}) >> 1);
-    assign span_words = 7'({1'b0, span_end[6:1]} - {1'b0, byte_addr[6:1]} + 7'd1);
-    assign refuse     = span_end[7] || !port_open[port] || !io_open;
+    assign crosses    = {1'b0, byte_addr[6:0]} + {1'b0, byte_len} > 8'd127;
+    assign span_words = hram_pkg::span_words(byte_addr[6:0], byte_len);
+    assign refuse     = crosses || !port_open[port] || !io_open;
     assign word_addr  = byte_addr[22:1];
 
     // command-address: read, memory space, linear burst, word address
@@ -194,9 +207,9 @@ module hram_ctrl #(
                     if (accept) begin
                         last_port <= grant;
                         port      <= grant;
-                        write     <= cmd_write[grant];
-                        byte_addr <= cmd_addr[grant];
-                        byte_len  <= cmd_len[grant];
+                        write     <= slice_cmd_write[grant];
+                        byte_addr <= slice_cmd_addr[grant];
+                        byte_len  <= slice_cmd_len[grant];
                         state     <= PLAN;
                     end
                 end
@@ -241,8 +254,8 @@ module hram_ctrl #(
     end
 
     always_comb begin
-        wr_ready = '0;
-        wr_ready[port] = !dropped && (take_word || (state == DRAIN && taken != words));
+        slice_wr_ready = '0;
+        slice_wr_ready[port] = !dropped && (take_word || (state == DRAIN && taken != words));
     end
 
     // next bus slot
@@ -282,8 +295,8 @@ module hram_ctrl #(
                 next_dq_oe   = {2{write}};
                 next_rwds_oe = {2{write}};
                 next_capture = !write;
-                next_dq      = wr_data[port];
-                next_rwds    = dropped || !port_open[port] ? 2'b11 : ~wr_strb[port];
+                next_dq      = slice_wr_data[port];
+                next_rwds    = dropped || !port_open[port] ? 2'b11 : ~slice_wr_strb[port];
             end else if (!write) begin
                 // Hold CS# one more slot with CK low, so that the last byte is
                 // back before the device lets go of RWDS.

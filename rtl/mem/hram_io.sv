@@ -31,7 +31,11 @@ module hram_io #(
 );
 
     logic       cap_rst_n;
-    logic       cap_reset;
+    // The cells' reset starts set, as a flip-flop with an asynchronous set
+    // does after configuration, so that CS# is high before the first edge.
+    /* verilator lint_off PROCASSINIT */
+    logic       cap_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
     logic       toggle_rst_n;
 
     logic       toggle;
@@ -131,8 +135,13 @@ module hram_io #(
 
     // Hold CS# high and release DQ and RWDS while the I/O block is in reset.
     // CK and CK# have cells of their own and follow their registers instead,
-    // because a reset would pull CK# low.
-    assign cap_reset = !cap_rst_n;
+    // because a reset would pull CK# low. The cells take their reset from a
+    // register of their own, which the placer can put beside the pins.
+    (* keep = "true" *)
+    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
+        if (!cap_rst_n) cap_reset <= 1'b1;
+        else            cap_reset <= 1'b0;
+    end
 
     // output cells
     OFS1P3BX cs_cell (.SCLK(clk_cap), .SP(1'b1), .PD(cap_reset), .D(cs_n_out), .Q(hr_cs_n));

@@ -74,7 +74,7 @@ module mem_port_cdc #(
 
     logic        read_push, read_pop;
     logic        read_space, read_ready_eng;
-    logic [15:0] read_push_data;
+    logic [15:0] read_push_data, read_head;
     logic [READ_DEPTH_LOG2:0] read_free;
     logic        read_wr_open, read_rd_open;
 
@@ -109,7 +109,7 @@ module mem_port_cdc #(
         .wr_valid(read_push), .wr_ready(read_space),
         .wr_data(read_push_data), .wr_free(read_free),
         .rd_clk(clk_eng), .rd_rst_n(eng_link_rst_n),
-        .rd_valid(read_ready_eng), .rd_ready(read_pop), .rd_data(eng_rd_data), .rd_count(read_count),
+        .rd_valid(read_ready_eng), .rd_ready(read_pop), .rd_data(read_head), .rd_count(read_count),
         .wr_open(read_wr_open), .rd_open(read_rd_open));
 
     cdc_fifo #(.WIDTH(1), .ADDR_WIDTH(OUTSTANDING_LOG2)) response_fifo (
@@ -134,20 +134,26 @@ module mem_port_cdc #(
     logic                      head_write;
     logic [6:0]                head_words;
     logic [6:0]                command_words;
-    logic                      accept_command;
+    logic                      port_up;
+    logic                      accept_next;
+    logic [OUTSTANDING_LOG2:0] count_next;
     logic                      end_command;
 
     assign eng_link_open = command_wr_open && write_wr_open && read_rd_open && response_rd_open;
-    assign eng_port_open = eng_link_open && !closing;
+    assign port_up       = eng_link_open && !closing;
 
     assign command_words = burst_words(eng_cmd_addr[0], eng_cmd_len);
     assign head_write    = eng_entry_write[eng_head];
     assign head_words    = eng_entry_words[eng_head];
 
-    // commands in order, at most LIMIT outstanding
-    assign accept_command = eng_port_open && eng_count != (OUTSTANDING_LOG2+1)'(LIMIT) && command_space;
-    assign eng_cmd_ready  = accept_command;
-    assign command_push   = eng_cmd_valid && accept_command;
+    // Commands in order, at most LIMIT outstanding. The ready is a register
+    // that counts this cycle's command and leaves out the room that may come
+    // back, so it never promises room the FIFO lacks. A command taken in the
+    // cycle the crossing closes is ended with an abort like every other.
+    assign command_push = eng_cmd_valid && eng_cmd_ready;
+    assign count_next   = eng_count + (OUTSTANDING_LOG2+1)'(command_push) - (OUTSTANDING_LOG2+1)'(end_command);
+    assign accept_next  = port_up && count_next != (OUTSTANDING_LOG2+1)'(LIMIT)
+                          && command_free > (OUTSTANDING_LOG2+1)'(command_push);
 
     // Write words follow their command. The ready is a register, decided a
     // cycle ahead from the words still owed and the room left after this
@@ -158,7 +164,7 @@ module mem_port_cdc #(
     assign write_push   = eng_wr_ready && write_space;
     assign words_due_next = words_due + (command_push && eng_cmd_write ? 11'(command_words) : 11'd0)
                             - 11'(write_push);
-    assign write_ready_next = eng_port_open && words_due_next != 0
+    assign write_ready_next = port_up && words_due_next != 0
                               && write_free > (WRITE_DEPTH_LOG2+1)'(write_push);
 
     always_ff @(posedge clk_eng or negedge eng_rst_n) begin
@@ -168,17 +174,34 @@ module mem_port_cdc #(
 
     // Read words of the oldest command only, so that they never overtake the
     // response of an earlier write.
-    assign read_pop     = eng_link_open && eng_count != 0 && !head_write && eng_delivered != head_words
-                          && read_ready_eng;
-    assign eng_rd_valid = read_pop;
+    assign read_pop = eng_link_open && eng_count != 0 && !head_write && eng_delivered != head_words
+                      && read_ready_eng;
 
     // Responses in order. While the crossing is closed, every outstanding
     // command ends with an abort.
     assign response_pop   = eng_link_open && !closing && eng_count != 0 && response_ready_eng
                             && (head_write || eng_delivered == head_words);
-    assign end_command    = response_pop || (closing && eng_count != 0);
-    assign eng_resp_valid = end_command;
-    assign eng_resp_abort = closing || response_at_eng;
+    assign end_command = response_pop || (closing && eng_count != 0);
+
+    // Register every output to the copy, which can sit across the die. Read
+    // words and responses keep their order, one cycle late.
+    always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+        if (!eng_rst_n) begin
+            eng_port_open  <= 1'b0;
+            eng_cmd_ready  <= 1'b0;
+            eng_rd_valid   <= 1'b0;
+            eng_rd_data    <= '0;
+            eng_resp_valid <= 1'b0;
+            eng_resp_abort <= 1'b0;
+        end else begin
+            eng_port_open  <= port_up;
+            eng_cmd_ready  <= accept_next;
+            eng_rd_valid   <= read_pop;
+            if (read_pop) eng_rd_data <= read_head;
+            eng_resp_valid <= end_command;
+            eng_resp_abort <= closing || response_at_eng;
+        end
+    end
 
     always_ff @(posedge clk_eng) begin
         if (command_push) begin
@@ -206,7 +229,7 @@ module mem_port_cdc #(
             end else if (read_pop) begin
                 eng_delivered <= eng_delivered + 7'd1;
             end
-            eng_count <= eng_count + (OUTSTANDING_LOG2+1)'(command_push) - (OUTSTANDING_LOG2+1)'(end_command);
+            eng_count <= count_next;
 
             if (!eng_link_open)
                 words_due <= '0;
@@ -344,7 +367,7 @@ module mem_port_cdc #(
     // The limit on outstanding commands keeps the command and response FIFOs
     // from filling, and the credit keeps the read FIFO from filling.
     logic unused;
-    assign unused = ^{command_free, command_count, response_free, response_count, write_free, read_count,
+    assign unused = ^{command_space, command_count, response_free, response_count, write_free, read_count,
                       read_space, response_space};
 
 endmodule

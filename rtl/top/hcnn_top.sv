@@ -261,10 +261,33 @@ module hcnn_top #(
         .clk_mem(clk_mem), .pin_reset_request(pin_reset_request),
         .hr_reset_n(hr_reset_n), .device_ready(device_ready));
 
+    // Copy the memory requests once a device, because one request net would
+    // reach the clk_cap synchronizers of all four from the middle of the die.
+    // The copies start in reset like the synchronizers they feed.
+    logic [3:0] memory_mem_request, memory_cap_request;
+
+    for (genvar d = 0; d < 4; d++) begin : memory_request
+        /* verilator lint_off PROCASSINIT */
+        logic mem_copy = 1'b1;
+        logic cap_copy = 1'b1;
+        /* verilator lint_on PROCASSINIT */
+
+        /* verilator lint_off SYNCASYNCNET */
+        (* keep = "true" *)
+        always_ff @(posedge clk_ctl) begin
+            mem_copy <= mem_request;
+            cap_copy <= cap_request;
+        end
+        /* verilator lint_on SYNCASYNCNET */
+
+        assign memory_mem_request[d] = mem_copy;
+        assign memory_cap_request[d] = cap_copy;
+    end
+
     for (genvar d = 0; d < 4; d++) begin : memory
         hram_unit unit (
             .clk_mem(clk_mem), .clk_cap(clk_cap),
-            .mem_reset_request(mem_request), .cap_reset_request(cap_request),
+            .mem_reset_request(memory_mem_request[d]), .cap_reset_request(memory_cap_request[d]),
             .device_ready(device_ready),
             .port_open(port_open[d]),
             .cmd_valid(cmd_valid[d]), .cmd_ready(cmd_ready[d]), .cmd_write(cmd_write[d]),
