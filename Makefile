@@ -81,10 +81,11 @@ sim-engine:
 	BUILD=$(BUILD) tb/engine/run.sh small F
 	BUILD=$(BUILD) tb/engine/run.sh corrupt S
 
-# top level against the model: checker self-test, read-capture sweep and the
-# CI scenarios of both variants
+# top level against the model: checker self-test, port slice, read-capture
+# sweep and the CI scenarios of both variants
 sim-top:
 	tb/selftest/run_selftest.sh
+	tb/mem/run_slice.sh
 	tb/mem/run_mem.sh
 	tb/run_top.sh -v S -n normal
 	tb/run_top.sh -v F -n normal

@@ -770,26 +770,30 @@ several die-crossing routes in one ``clk_mem`` cycle.
 =================  =========================================================
 Side               Behaviour
 =================  =========================================================
-Command            ``cmd_ready`` is a register. It is high in a cycle only if
-                   the slice is empty, the words of its last write have all
-                   been asked for and the port has been open for 96 cycles.
+Command            ``cmd_ready`` is a register, masked by ``port_open``. It
+                   is high in a cycle only if the slice is empty, the words of
+                   its last write have all been asked for and the port has
+                   been open for 96 cycles since the last reset or close (the
+                   earliest is the 97th cycle in which ``port_open`` is high).
                    A command taken in cycle t is offered to the arbiter from
                    cycle t + 1.
-Write words        ``wr_ready`` is a register. From cycle t + 1 the slice
-                   asks for one word in each cycle it has room, until it has
-                   asked for the command's N words, and takes the word in the
-                   same cycle. It holds up to 16 words, so it can pause, and
-                   the requester must keep ``wr_data`` and ``wr_strb`` on the
-                   next word until the next ``wr_ready``.
+Write words        ``wr_ready`` is a register, masked by ``port_open``. From
+                   cycle t + 1 the slice asks for one word in each cycle it
+                   has room, until it has asked for the command's N words,
+                   and takes the word in the same cycle. It holds up to 16
+                   words, so it can pause, and the requester must keep
+                   ``wr_data`` and ``wr_strb`` on the next word until the
+                   next ``wr_ready``.
 Reads and          ``rd_valid``, ``rd_data``, ``resp_valid`` and
 responses          ``resp_abort`` come from the controller's own registers
                    and pass the slice by.
-Port closed        While ``port_open`` is low the slice drops its command and
-                   words and asks for none. It stays shut for 96 cycles after
-                   the port opens again, longer than the controller takes to
-                   drain and answer a command it took from the closed port
-                   (at most 64 words and three cycles), so that no word or
-                   answer of the old command reaches the new one.
+Port closed        While ``port_open`` is low both readies are low, and the
+                   slice drops its command and words and asks for none. It
+                   stays shut for 96 cycles after the port opens again,
+                   longer than the controller takes to drain and answer a
+                   command it took from the closed port (at most 64 words and
+                   three cycles), so that no word or answer of the old
+                   command reaches the new one.
 =================  =========================================================
 
 The slice fills with the first 16 words long before the controller needs them

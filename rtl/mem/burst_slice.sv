@@ -35,8 +35,14 @@ module burst_slice #(
     logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
     logic [DEPTH_LOG2:0]   count, count_next;
     logic [6:0]            owed, owed_next;
-    logic [6:0]            hold;
+    logic [6:0]            hold, hold_next;
     logic                  take, pop, full_next;
+    logic                  cmd_ready_reg, wr_ready_reg;
+
+    // The readies fall with the port in the cycle it closes, so that no
+    // command or word is taken that the slice then drops.
+    assign in_cmd_ready = cmd_ready_reg && port_open;
+    assign in_wr_ready  = wr_ready_reg && port_open;
 
     assign take = in_cmd_valid && in_cmd_ready;
     assign pop  = out_wr_ready && count != 0;
@@ -45,16 +51,17 @@ module burst_slice #(
     assign owed_next  = take && in_cmd_write ? hram_pkg::span_words(in_cmd_addr[6:0], in_cmd_len)
                                              : owed - 7'(in_wr_ready);
     assign count_next = count + (DEPTH_LOG2+1)'(in_wr_ready) - (DEPTH_LOG2+1)'(pop);
+    assign hold_next  = hold == 0 ? 7'd0 : hold - 7'd1;
 
     // Both readies are registers, decided from this cycle's next state, so
     // that no path runs from the controller to a requester across the die.
-    // After the port closes the slice stays shut for HOLD_CYCLES, longer than
-    // the controller takes to drain and answer a command it took from the
-    // closed port.
+    // After a reset or a close the port must be open for HOLD_CYCLES before
+    // the slice takes a command, longer than the controller takes to drain
+    // and answer a command it took from the closed port.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_cmd_ready  <= 1'b0;
-            in_wr_ready   <= 1'b0;
+            cmd_ready_reg <= 1'b0;
+            wr_ready_reg  <= 1'b0;
             out_cmd_valid <= 1'b0;
             out_cmd_write <= 1'b0;
             out_cmd_addr  <= '0;
@@ -65,8 +72,8 @@ module burst_slice #(
             read_pointer  <= '0;
             hold          <= 7'(HOLD_CYCLES);
         end else if (!port_open) begin
-            in_cmd_ready  <= 1'b0;
-            in_wr_ready   <= 1'b0;
+            cmd_ready_reg <= 1'b0;
+            wr_ready_reg  <= 1'b0;
             out_cmd_valid <= 1'b0;
             owed          <= '0;
             count         <= '0;
@@ -74,7 +81,7 @@ module burst_slice #(
             read_pointer  <= '0;
             hold          <= 7'(HOLD_CYCLES);
         end else begin
-            if (hold != 0) hold <= hold - 7'd1;
+            hold <= hold_next;
 
             if (take) {out_cmd_write, out_cmd_addr, out_cmd_len} <= {in_cmd_write, in_cmd_addr, in_cmd_len};
             out_cmd_valid <= full_next;
@@ -83,8 +90,8 @@ module burst_slice #(
             if (in_wr_ready) write_pointer <= write_pointer + 1'b1;
             if (pop)         read_pointer  <= read_pointer + 1'b1;
 
-            in_wr_ready  <= owed_next != 0 && count_next != (DEPTH_LOG2+1)'(DEPTH);
-            in_cmd_ready <= hold == 0 && !full_next && owed_next == 0;
+            wr_ready_reg  <= owed_next != 0 && count_next != (DEPTH_LOG2+1)'(DEPTH);
+            cmd_ready_reg <= hold_next == 0 && !full_next && owed_next == 0;
         end
     end
 

@@ -1,0 +1,1050 @@
+// Burst slice unit test
+
+`timescale 1ps / 1ps
+
+`include "tb_macros.svh"
+
+module tb_slice;
+
+    import tb_pkg::*;
+
+    localparam int     DEPTH      = 16;
+    localparam int     HOLD       = 96;
+    localparam int     FIRST_SLOT = 15;
+    localparam longint PERIOD     = 10 * NS;
+
+    // clk_mem at 100 MHz
+    logic clk = 1'b0;
+
+    initial begin
+        #(20 * NS);
+        forever begin
+            clk = 1'b1;
+            #(PERIOD / 2);
+            clk = 1'b0;
+            #(PERIOD / 2);
+        end
+    end
+
+    logic        rst_n;
+    logic        port_open;
+    logic        in_cmd_valid;
+    logic        in_cmd_ready;
+    logic        in_cmd_write;
+    logic [22:0] in_cmd_addr;
+    logic [6:0]  in_cmd_len;
+    logic [15:0] in_wr_data;
+    logic [1:0]  in_wr_strb;
+    logic        in_wr_ready;
+    logic        out_cmd_valid;
+    logic        out_cmd_ready;
+    logic        out_cmd_write;
+    logic [22:0] out_cmd_addr;
+    logic [6:0]  out_cmd_len;
+    logic [15:0] out_wr_data;
+    logic [1:0]  out_wr_strb;
+    logic        out_wr_ready;
+
+    burst_slice dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .port_open    (port_open),
+        .in_cmd_valid (in_cmd_valid),
+        .in_cmd_ready (in_cmd_ready),
+        .in_cmd_write (in_cmd_write),
+        .in_cmd_addr  (in_cmd_addr),
+        .in_cmd_len   (in_cmd_len),
+        .in_wr_data   (in_wr_data),
+        .in_wr_strb   (in_wr_strb),
+        .in_wr_ready  (in_wr_ready),
+        .out_cmd_valid(out_cmd_valid),
+        .out_cmd_ready(out_cmd_ready),
+        .out_cmd_write(out_cmd_write),
+        .out_cmd_addr (out_cmd_addr),
+        .out_cmd_len  (out_cmd_len),
+        .out_wr_data  (out_wr_data),
+        .out_wr_strb  (out_wr_strb),
+        .out_wr_ready (out_wr_ready)
+    );
+
+    typedef struct packed {
+        logic        write;
+        logic [22:0] addr;
+        logic [6:0]  len;
+        int          id;
+        int          words;
+        longint      taken;
+    } command_t;
+
+    typedef struct packed {
+        logic [15:0] data;
+        logic [1:0]  strb;
+        int          id;
+        int          index;
+    } word_t;
+
+    // rules checked in every cycle
+    localparam int READY_EMPTY     = 0;
+    localparam int READY_WORDS     = 1;
+    localparam int READY_OPEN      = 2;
+    localparam int REOPEN_EXACT    = 3;
+    localparam int WORD_OWED       = 4;
+    localparam int WORD_ROOM       = 5;
+    localparam int WORD_DEPTH      = 6;
+    localparam int PULL_HELD       = 7;
+    localparam int OUT_KNOWN       = 8;
+    localparam int OUT_HOLD        = 9;
+    localparam int CLOSED_QUIET    = 10;
+    localparam int RESET_QUIET     = 11;
+    localparam int STEADY_READY    = 12;
+    localparam int PATH_REQUESTER  = 13;
+    localparam int PATH_CONTROLLER = 14;
+    localparam int CLOSED_READY    = 15;
+    localparam int RULES           = 16;
+
+    string rule_text [RULES] = '{
+        "in_cmd_ready only while the slice holds no command",
+        "in_cmd_ready only once every word of the last write was asked for",
+        "in_cmd_ready only after 96 open cycles since the last reset or close",
+        "in_cmd_ready high exactly 96 cycles after port_open rises",
+        "in_wr_ready only for a word the requester owes",
+        "in_wr_ready in every cycle the slice has room and words are owed",
+        "in_wr_ready only while fewer than 16 words are held",
+        "the controller never pulls a word the slice does not hold",
+        "out_cmd_valid only with the oldest command taken, unchanged",
+        "out_cmd_valid held until the controller takes the command",
+        "no ready and no offer in a cycle after port_open was low",
+        "no ready and no offer while rst_n is low",
+        "in_cmd_ready and in_wr_ready steady through each cycle, or falling with port_open",
+        "no output follows a requester input within the cycle",
+        "neither ready follows a controller input within the cycle",
+        "no ready while port_open is low"
+    };
+    int rule_seen   [RULES];
+    int rule_broken [RULES];
+
+    function automatic bit rule(int index, bit ok);
+        rule_seen[index]++;
+        if (!ok)
+            rule_broken[index]++;
+        return ok;
+    endfunction
+
+    function automatic void report(int index, string detail);
+        if (rule_broken[index] <= 3)
+            `NOTE($sformatf("FAIL %s: %s", rule_text[index], detail));
+    endfunction
+
+    function automatic int word_count(logic [6:0] low, logic [6:0] len);
+        return ((int'(low) + int'(len)) >> 1) - (int'(low) >> 1) + 1;
+    endfunction
+
+    function automatic command_t make_command(logic write, logic [22:0] addr, logic [6:0] len);
+        command_t command;
+        command = '0;
+        command.write = write;
+        command.addr = addr;
+        command.len = len;
+        command.words = write ? word_count(addr[6:0], len) : 0;
+        return command;
+    endfunction
+
+    // shared state, updated at the clock edge and read by the drivers at the falling edge
+    longint   cycle;
+    command_t expected_commands [$];
+    word_t    held [$];
+    word_t    owed [$];
+    int       open_cycles;
+    int       open_run_cycles;
+    bit       port_open_before;
+    bit       rst_n_before;
+    bit       out_valid_before;
+    bit       out_taken_before;
+    logic [1:0] ready_at_start;
+    bit       open_at_start;
+    bit       start_valid;
+
+    bit       offer_check_pending;
+    longint   offer_check_cycle;
+    command_t offer_check_command;
+
+    longint   open_rise = -1;
+    longint   first_ready_after_rise = -1;
+    longint   reset_release = -1;
+    longint   first_ready_after_reset = -1;
+    longint   last_in_take = -1;
+    longint   last_out_take = -1;
+    int       out_take_ids [$];
+    bit       delivered_ids [int];
+    bit       dropped_ids [int];
+    bit       ask_log_enable;
+    longint   ask_log [$];
+
+    int       commands_taken;
+    int       commands_delivered;
+    int       commands_dropped;
+    int       writes_done;
+    int       writes_cut;
+    int       words_asked;
+    int       word_mismatches;
+    int       second_waits;
+    int       refused_writes;
+    int       held_max;
+    int       closures;
+
+    // requester model
+    command_t request_queue [$];
+    bit       request_random;
+    int       request_gap_max = 4;
+    int       request_write_percent = 50;
+    bit       request_full_only;
+    bit       offer_active;
+    command_t offer;
+    word_t    offer_words [$];
+    int       gap_left;
+    int       next_id;
+
+    // controller model
+    int       control_ready_percent;
+    int       control_delay_min = FIRST_SLOT;
+    int       control_delay_max = 40;
+    int       control_refuse_percent;
+    int       control_drain_min = 1;
+    int       control_drain_max = 20;
+    int       control_read_min = 10;
+    int       control_read_max = 60;
+    int       control_recovery_max = 4;
+    bit       control_bad;
+    bit       control_busy;
+    bit       control_checked;
+    command_t control_command;
+    longint   control_start;
+    longint   control_free;
+    longint   control_first_pull;
+    longint   cut_last_pull;
+    int       control_pulled;
+    int       control_errors;
+
+    bit       probe_enable = 1'b1;
+
+    function automatic command_t random_command();
+        command_t command;
+        logic [6:0] low;
+        logic [6:0] len;
+        int kind;
+
+        kind = $urandom_range(0, 99);
+        if (request_full_only || kind < 25) begin
+            low = 7'($urandom_range(0, 1));
+            len = 7'd127 - low;
+        end else if (kind < 35) begin
+            low = 7'($urandom_range(0, 127));
+            len = 7'd0;
+        end else begin
+            low = 7'($urandom_range(0, 127));
+            len = 7'($urandom_range(0, 127 - int'(low)));
+        end
+        return make_command(request_full_only || $urandom_range(0, 99) < request_write_percent,
+                            {16'($urandom), low}, len);
+    endfunction
+
+    function automatic void start_offer(command_t command);
+        word_t word;
+
+        command.id = next_id++;
+        command.words = command.write ? word_count(command.addr[6:0], command.len) : 0;
+        offer = command;
+        offer_words.delete();
+        for (int i = 0; i < command.words; i++) begin
+            word.data = 16'($urandom);
+            word.strb = 2'($urandom);
+            word.id = command.id;
+            word.index = i;
+            offer_words.push_back(word);
+        end
+        offer_active = 1'b1;
+    endfunction
+
+    function automatic bit out_matches(command_t command);
+        return out_cmd_write === command.write && out_cmd_addr === command.addr && out_cmd_len === command.len;
+    endfunction
+
+    function automatic void start_control(command_t command);
+        control_command = command;
+        control_pulled = 0;
+        control_errors = 0;
+        if (!command.write) begin
+            control_busy = 1'b0;
+            control_free = cycle + 1 + $urandom_range(control_read_min, control_read_max);
+            return;
+        end
+        control_busy = 1'b1;
+        if (control_bad)
+            control_start = cycle;
+        else if ($urandom_range(0, 99) < control_refuse_percent) begin
+            control_start = cycle + $urandom_range(control_drain_min, control_drain_max);
+            refused_writes++;
+        end else
+            control_start = cycle + $urandom_range(control_delay_min, control_delay_max);
+    endfunction
+
+    // drive the requester: hold each command until taken, show the next owed word
+    always @(negedge clk) begin
+        if (!offer_active) begin
+            if (request_queue.size() > 0)
+                start_offer(request_queue.pop_front());
+            else if (request_random) begin
+                if (gap_left > 0)
+                    gap_left--;
+                else
+                    start_offer(random_command());
+            end
+        end
+        in_cmd_valid = offer_active;
+        if (offer_active) begin
+            in_cmd_write = offer.write;
+            in_cmd_addr = offer.addr;
+            in_cmd_len = offer.len;
+        end else begin
+            in_cmd_write = 1'($urandom);
+            in_cmd_addr = 23'($urandom);
+            in_cmd_len = 7'($urandom);
+        end
+        if (owed.size() > 0) begin
+            in_wr_data = owed[0].data;
+            in_wr_strb = owed[0].strb;
+        end else if (offer_active && offer.write) begin
+            in_wr_data = offer_words[0].data;
+            in_wr_strb = offer_words[0].strb;
+        end else begin
+            in_wr_data = 16'($urandom);
+            in_wr_strb = 2'($urandom);
+        end
+    end
+
+    // drive the controller: take a command when free, pull a write's words in one run
+    always @(negedge clk) begin
+        out_wr_ready = control_busy && control_command.write && control_pulled < control_command.words
+                       && cycle >= control_start;
+        out_cmd_ready = !control_busy && cycle >= control_free
+                        && $urandom_range(0, 99) < control_ready_percent;
+        if (control_bad && out_cmd_ready && out_cmd_valid && out_cmd_write)
+            out_wr_ready = 1'b1;
+    end
+
+    // sample both readies and port_open just after the edge
+    always @(posedge clk) begin
+        #1;
+        ready_at_start = {in_cmd_ready, in_wr_ready};
+        open_at_start = port_open;
+        start_valid = rst_n;
+    end
+
+    // flip every input of one side for a moment and look for a combinational path
+    always @(posedge clk) begin
+        #(2 * NS);
+        if (probe_enable && rst_n)
+            probe_paths();
+    end
+
+    function automatic logic [49:0] out_view(bit words_held);
+        return {out_cmd_valid,
+                out_cmd_valid ? {out_cmd_write, out_cmd_addr, out_cmd_len} : 31'd0,
+                words_held ? {out_wr_data, out_wr_strb} : 18'd0};
+    endfunction
+
+    task automatic probe_paths();
+        logic        saved_valid;
+        logic        saved_write;
+        logic [22:0] saved_addr;
+        logic [6:0]  saved_len;
+        logic [15:0] saved_data;
+        logic [1:0]  saved_strb;
+        logic        saved_cmd_ready;
+        logic        saved_wr_ready;
+        logic [1:0]  readies;
+        logic [49:0] view;
+        bit          words_held;
+
+        words_held = held.size() > 0;
+        readies = {in_cmd_ready, in_wr_ready};
+        view = out_view(words_held);
+
+        // flip the requester side
+        saved_valid = in_cmd_valid;
+        saved_write = in_cmd_write;
+        saved_addr = in_cmd_addr;
+        saved_len = in_cmd_len;
+        saved_data = in_wr_data;
+        saved_strb = in_wr_strb;
+        in_cmd_valid = !saved_valid;
+        in_cmd_write = !saved_write;
+        in_cmd_addr = ~saved_addr;
+        in_cmd_len = ~saved_len;
+        in_wr_data = ~saved_data;
+        in_wr_strb = ~saved_strb;
+        #1;
+        if (!rule(PATH_REQUESTER, {in_cmd_ready, in_wr_ready} === readies && out_view(words_held) === view))
+            report(PATH_REQUESTER, $sformatf("cycle %0d, readies %b to %b", cycle, readies, {in_cmd_ready, in_wr_ready}));
+        in_cmd_valid = saved_valid;
+        in_cmd_write = saved_write;
+        in_cmd_addr = saved_addr;
+        in_cmd_len = saved_len;
+        in_wr_data = saved_data;
+        in_wr_strb = saved_strb;
+        #1;
+
+        // flip the controller side, raising out_wr_ready only while a word is held
+        saved_cmd_ready = out_cmd_ready;
+        saved_wr_ready = out_wr_ready;
+        out_cmd_ready = !saved_cmd_ready;
+        if (words_held || saved_wr_ready)
+            out_wr_ready = !saved_wr_ready;
+        #1;
+        if (!rule(PATH_CONTROLLER, {in_cmd_ready, in_wr_ready} === readies))
+            report(PATH_CONTROLLER, $sformatf("cycle %0d, readies %b to %b", cycle, readies, {in_cmd_ready, in_wr_ready}));
+        out_cmd_ready = saved_cmd_ready;
+        out_wr_ready = saved_wr_ready;
+    endtask
+
+    // account for each cycle from the values seen just before its closing edge
+    always @(posedge clk) begin
+        bit       exempt;
+        word_t    word;
+        command_t command;
+
+        // check the ready rules
+        if (rst_n) begin
+            if (in_cmd_ready) begin
+                if (!rule(READY_EMPTY, !out_cmd_valid && expected_commands.size() == 0))
+                    report(READY_EMPTY, $sformatf("cycle %0d, out_cmd_valid %b, %0d commands held",
+                                                  cycle, out_cmd_valid, expected_commands.size()));
+                if (!rule(READY_WORDS, owed.size() <= int'(in_wr_ready)))
+                    report(READY_WORDS, $sformatf("cycle %0d, %0d words still owed", cycle, owed.size()));
+                if (!rule(READY_OPEN, open_run_cycles >= HOLD))
+                    report(READY_OPEN, $sformatf("cycle %0d, port open for %0d cycles since the last reset or close",
+                                                 cycle, open_run_cycles));
+            end
+            if (port_open && open_cycles == HOLD && open_run_cycles == HOLD)
+                if (!rule(REOPEN_EXACT, in_cmd_ready === 1'b1))
+                    report(REOPEN_EXACT, $sformatf("cycle %0d, in_cmd_ready %b", cycle, in_cmd_ready));
+            if (in_wr_ready)
+                if (!rule(WORD_DEPTH, held.size() < DEPTH))
+                    report(WORD_DEPTH, $sformatf("cycle %0d, %0d words held", cycle, held.size()));
+            if (port_open && port_open_before && rst_n_before && open_cycles >= HOLD
+                && owed.size() > 0 && held.size() < DEPTH)
+                if (!rule(WORD_ROOM, in_wr_ready === 1'b1))
+                    report(WORD_ROOM, $sformatf("cycle %0d, %0d held, %0d owed of write %0d",
+                                                cycle, held.size(), owed.size(), owed[0].id));
+            if (start_valid)
+                if (!rule(STEADY_READY, {in_cmd_ready, in_wr_ready} === ready_at_start
+                                        || (open_at_start && !port_open
+                                            && ({in_cmd_ready, in_wr_ready} & ~ready_at_start) === 2'b00)))
+                    report(STEADY_READY, $sformatf("cycle %0d, %b after the edge, %b before the next",
+                                                   cycle, ready_at_start, {in_cmd_ready, in_wr_ready}));
+        end else begin
+            if (!rule(RESET_QUIET, !in_cmd_ready && !in_wr_ready && !out_cmd_valid))
+                report(RESET_QUIET, $sformatf("cycle %0d", cycle));
+        end
+        if (!port_open)
+            if (!rule(CLOSED_READY, !in_cmd_ready && !in_wr_ready))
+                report(CLOSED_READY, $sformatf("cycle %0d, in_cmd_ready %b, in_wr_ready %b%s", cycle, in_cmd_ready,
+                                               in_wr_ready, port_open_before ? ", first closed cycle" : ""));
+        if (rst_n && !port_open_before)
+            if (!rule(CLOSED_QUIET, !in_cmd_ready && !in_wr_ready && !out_cmd_valid))
+                report(CLOSED_QUIET, $sformatf("cycle %0d, in_cmd_ready %b, in_wr_ready %b, out_cmd_valid %b",
+                                               cycle, in_cmd_ready, in_wr_ready, out_cmd_valid));
+
+        // check what the controller side offers
+        if (rst_n && out_cmd_valid)
+            if (!rule(OUT_KNOWN, expected_commands.size() > 0 && out_matches(expected_commands[0])))
+                report(OUT_KNOWN, $sformatf("cycle %0d, offered %0b 0x%06x len %0d with %0d commands held",
+                                            cycle, out_cmd_write, out_cmd_addr, out_cmd_len,
+                                            expected_commands.size()));
+        if (out_valid_before && !out_taken_before && port_open && port_open_before && rst_n && rst_n_before)
+            if (!rule(OUT_HOLD, out_cmd_valid === 1'b1))
+                report(OUT_HOLD, $sformatf("cycle %0d", cycle));
+        if (offer_check_pending && offer_check_cycle == cycle) begin
+            offer_check_pending = 1'b0;
+            if (port_open && rst_n)
+                `CHECK(out_cmd_valid === 1'b1 && out_matches(offer_check_command),
+                       $sformatf("command %0d taken in cycle %0d is offered unchanged from the next cycle",
+                                 offer_check_command.id, offer_check_command.taken));
+        end
+
+        // take a command into the controller
+        if (rst_n && out_cmd_valid && out_cmd_ready) begin
+            if (expected_commands.size() > 0 && out_matches(expected_commands[0])) begin
+                command = expected_commands.pop_front();
+                control_checked = 1'b1;
+                checks_passed++;
+            end else begin
+                command = make_command(out_cmd_write, out_cmd_addr, out_cmd_len);
+                command.id = -1;
+                control_checked = 1'b0;
+                `FAIL($sformatf("controller took %0b 0x%06x len %0d, which is not the oldest command taken",
+                                out_cmd_write, out_cmd_addr, out_cmd_len));
+            end
+            delivered_ids[command.id] = 1'b1;
+            out_take_ids.push_back(command.id);
+            commands_delivered++;
+            last_out_take = cycle;
+            start_control(command);
+        end
+
+        // pull a word into the controller
+        if (out_wr_ready) begin
+            // A closed or shut slice holds nothing for the controller, so the rest of a run cut by a
+            // close is pulled without a check.
+            exempt = !port_open || !rst_n || open_cycles < HOLD || !control_checked;
+            if (!exempt) begin
+                if (!rule(PULL_HELD, held.size() > 0)) begin
+                    report(PULL_HELD, $sformatf("cycle %0d, word %0d of write %0d", cycle, control_pulled,
+                                                control_command.id));
+                    control_errors++;
+                end else begin
+                    word = held.pop_front();
+                    if (word.id != control_command.id || word.index != control_pulled
+                        || word.data !== out_wr_data || word.strb !== out_wr_strb) begin
+                        control_errors++;
+                        word_mismatches++;
+                        if (word_mismatches <= 5)
+                            `NOTE($sformatf("FAIL write %0d word %0d: got %04x/%b, held word %0d of write %0d is %04x/%b",
+                                            control_command.id, control_pulled, out_wr_data, out_wr_strb,
+                                            word.index, word.id, word.data, word.strb));
+                    end
+                end
+            end
+            if (control_pulled == 0)
+                control_first_pull = cycle;
+            control_pulled++;
+            if (control_busy && control_pulled >= control_command.words) begin
+                if (control_checked)
+                    `CHECK(control_errors == 0,
+                           $sformatf("write %0d: %0d words reach the controller unchanged and in order",
+                                     control_command.id, control_command.words));
+                else begin
+                    writes_cut++;
+                    cut_last_pull = cycle;
+                end
+                control_busy = 1'b0;
+                control_free = cycle + 1 + $urandom_range(0, control_recovery_max);
+                writes_done++;
+            end
+        end
+
+        // ask the requester for a word
+        if (rst_n && in_wr_ready) begin
+            if (!rule(WORD_OWED, owed.size() > 0))
+                report(WORD_OWED, $sformatf("cycle %0d", cycle));
+            else begin
+                word = owed.pop_front();
+                if (port_open)
+                    held.push_back(word);
+                if (ask_log_enable)
+                    ask_log.push_back(cycle);
+                words_asked++;
+            end
+        end
+
+        // take a command from the requester
+        if (rst_n && in_cmd_valid && in_cmd_ready) begin
+            command = offer;
+            command.taken = cycle;
+            offer_active = 1'b0;
+            gap_left = $urandom_range(0, request_gap_max);
+            last_in_take = cycle;
+
+            // A handshake in the first closed cycle is no take, because the requester behind a
+            // closed port is in reset.
+            if (port_open) begin
+                if (control_busy || cycle < control_free)
+                    second_waits++;
+                expected_commands.push_back(command);
+                foreach (offer_words[i])
+                    owed.push_back(offer_words[i]);
+                offer_check_pending = 1'b1;
+                offer_check_cycle = cycle + 1;
+                offer_check_command = command;
+                commands_taken++;
+            end else begin
+                dropped_ids[command.id] = 1'b1;
+                commands_dropped++;
+            end
+        end
+
+        // drop everything a closed port or a reset leaves behind
+        if (!port_open || !rst_n) begin
+            expected_commands.delete();
+            held.delete();
+            owed.delete();
+            offer_check_pending = 1'b0;
+            if (control_busy && (control_pulled == 0 || !rst_n)) begin
+                control_busy = 1'b0;
+                control_free = cycle + 1;
+            end else if (control_busy)
+                control_checked = 1'b0;
+            if (!rst_n)
+                control_free = cycle + 1;
+        end
+
+        // update the counters
+        if (held.size() > held_max)
+            held_max = held.size();
+        if (port_open && !port_open_before) begin
+            open_rise = cycle;
+            first_ready_after_rise = -1;
+        end
+        if (rst_n && !rst_n_before) begin
+            reset_release = cycle;
+            first_ready_after_reset = -1;
+        end
+        if (rst_n && in_cmd_ready && first_ready_after_rise < 0)
+            first_ready_after_rise = cycle;
+        if (rst_n && in_cmd_ready && first_ready_after_reset < 0)
+            first_ready_after_reset = cycle;
+        if (!port_open && port_open_before)
+            closures++;
+        port_open_before = port_open;
+        rst_n_before = rst_n;
+        out_valid_before = rst_n && out_cmd_valid;
+        out_taken_before = out_cmd_valid && out_cmd_ready;
+        open_cycles = port_open ? open_cycles + 1 : 0;
+        open_run_cycles = port_open && rst_n ? open_run_cycles + 1 : 0;
+        cycle++;
+    end
+
+    // move to just after the next edge
+    task automatic step();
+        @(posedge clk);
+        #(1 * NS);
+    endtask
+
+    function automatic bit idle();
+        return !offer_active && request_queue.size() == 0 && expected_commands.size() == 0
+               && owed.size() == 0 && held.size() == 0 && !control_busy && cycle >= control_free;
+    endfunction
+
+    task automatic wait_idle(string label);
+        longint start;
+        start = cycle;
+        while (!idle() && cycle - start < 5000)
+            step();
+        if (!idle())
+            `FAIL($sformatf("%s: traffic did not drain in 5000 cycles", label));
+    endtask
+
+    task automatic wait_ready();
+        longint start;
+        start = cycle;
+        while (in_cmd_ready !== 1'b1 && cycle - start < 500)
+            step();
+        if (in_cmd_ready !== 1'b1)
+            `FAIL("in_cmd_ready stayed low for 500 cycles on an idle slice");
+    endtask
+
+    task automatic set_controller(int ready_percent, int delay_min, int delay_max, int refuse_percent,
+                                  int drain_min, int drain_max, int read_min, int read_max, int recovery_max);
+        control_ready_percent = ready_percent;
+        control_delay_min = delay_min;
+        control_delay_max = delay_max;
+        control_refuse_percent = refuse_percent;
+        control_drain_min = drain_min;
+        control_drain_max = drain_max;
+        control_read_min = read_min;
+        control_read_max = read_max;
+        control_recovery_max = recovery_max;
+    endtask
+
+    // run random traffic until a number of commands reached the controller
+    task automatic run_random(string label, int count);
+        longint start;
+        int     target;
+        int     writes_before;
+        int     empties_before;
+
+        start = cycle;
+        target = commands_delivered + count;
+        writes_before = writes_done;
+        empties_before = rule_broken[PULL_HELD];
+        request_random = 1'b1;
+        while (commands_delivered < target && cycle - start < 400 * count)
+            step();
+        request_random = 1'b0;
+        if (commands_delivered < target)
+            `FAIL($sformatf("%s: %0d of %0d commands reached the controller", label,
+                            count - (target - commands_delivered), count));
+        wait_idle(label);
+        `NOTE($sformatf("%s: %0d commands, %0d writes in %0d cycles, %0d empty finds, at most %0d words held",
+                        label, count, writes_done - writes_before, cycle - start,
+                        rule_broken[PULL_HELD] - empties_before, held_max));
+    endtask
+
+    // check that in_cmd_ready first rises 96 cycles after the last rise of port_open
+    task automatic check_reopen(string label);
+        longint rise;
+        rise = open_rise;
+        while (first_ready_after_rise < 0 && cycle < rise + 400)
+            step();
+        `CHECK(first_ready_after_rise == rise + HOLD,
+               $sformatf("%s: port_open rose in cycle %0d and in_cmd_ready first rose %0d cycles later, expected %0d",
+                         label, rise, first_ready_after_rise < 0 ? -1 : first_ready_after_rise - rise, HOLD));
+    endtask
+
+    task automatic open_port(string label);
+        @(negedge clk);
+        port_open = 1'b1;
+        step();
+        check_reopen(label);
+    endtask
+
+    task automatic bring_up();
+        `NOTE("reset, then open the port");
+        repeat (5) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (5) @(negedge clk);
+        open_port("first opening");
+    endtask
+
+    // show the registered handshakes, then fill and drain a 64-word write
+    task automatic directed_handshakes();
+        logic   ready_early;
+        longint taken;
+        longint handed;
+        longint write_taken;
+        int     writes_before;
+        bit     asks_ok;
+
+        `NOTE("registered handshakes");
+        set_controller(0, FIRST_SLOT, FIRST_SLOT, 0, 1, 1, 20, 20, 0);
+        wait_idle("before the handshakes");
+        wait_ready();
+        step();
+
+        // raise in_cmd_valid in a cycle where in_cmd_ready is high
+        ready_early = in_cmd_ready;
+        request_queue.push_back(make_command(1'b0, 23'h012345, 7'd9));
+        #(8 * NS);
+        taken = cycle;
+        `CHECK(ready_early === 1'b1 && in_cmd_valid === 1'b1 && in_cmd_ready === 1'b1 && out_cmd_valid === 1'b0,
+               "in_cmd_valid rises: in_cmd_ready keeps its value from the edge and out_cmd_valid stays low");
+        step();
+        `CHECK(last_in_take == taken && out_cmd_valid === 1'b1 && out_cmd_write === 1'b0
+               && out_cmd_addr === 23'h012345 && out_cmd_len === 7'd9 && in_cmd_ready === 1'b0,
+               $sformatf("read taken in cycle %0d is offered in cycle %0d and in_cmd_ready falls", taken, cycle));
+
+        // offer a 64-word write while the read waits
+        ask_log.delete();
+        ask_log_enable = 1'b1;
+        request_queue.push_back(make_command(1'b1, 23'h020000, 7'd127));
+        repeat (4) step();
+        `CHECK(in_cmd_valid === 1'b1 && in_cmd_ready === 1'b0 && out_cmd_valid === 1'b1 && last_in_take == taken,
+               "a second command waits while the slice holds the first");
+
+        // let the controller take the read, in a cycle where in_cmd_ready is low
+        ready_early = in_cmd_ready;
+        control_ready_percent = 100;
+        #(8 * NS);
+        handed = cycle;
+        `CHECK(out_cmd_ready === 1'b1 && in_cmd_ready === ready_early && in_cmd_ready === 1'b0,
+               "out_cmd_ready rises: in_cmd_ready keeps its value from the edge");
+        control_ready_percent = 0;
+        while (last_in_take == taken && cycle < handed + 20)
+            step();
+        write_taken = last_in_take;
+        `NOTE($sformatf("controller took the read in cycle %0d, the slice took the write in cycle %0d",
+                        handed, write_taken));
+        `CHECK(write_taken > handed, "the waiting write is taken after the controller took the read");
+
+        // fill the slice with no pulls
+        repeat (40) step();
+        asks_ok = ask_log.size() == DEPTH;
+        for (int i = 0; i < ask_log.size() && asks_ok; i++)
+            asks_ok = ask_log[i] == write_taken + 1 + i;
+        `CHECK(asks_ok && held.size() == DEPTH && owed.size() == 64 - DEPTH,
+               $sformatf("write taken in cycle %0d: %0d words asked for in cycles t + 1 to t + 16, then a pause with %0d held",
+                         write_taken, ask_log.size(), held.size()));
+
+        // pull from slot 15 and watch the asks follow the pulls
+        writes_before = writes_done;
+        control_ready_percent = 100;
+        while (writes_done == writes_before && cycle < write_taken + 400)
+            step();
+        control_ready_percent = 0;
+        asks_ok = ask_log.size() == 64;
+        for (int i = DEPTH; i < ask_log.size() && asks_ok; i++)
+            asks_ok = ask_log[i] == control_first_pull + 1 + (i - DEPTH);
+        `CHECK(asks_ok,
+               $sformatf("first pull in cycle %0d: in_wr_ready stays low in that cycle, then is high in each of the next 48",
+                         control_first_pull));
+        ask_log_enable = 1'b0;
+        wait_idle("after the handshakes");
+    endtask
+
+    // back-to-back writes pulled from exactly slot 15 without gaps
+    task automatic slot_stress();
+        int waits_before;
+        int empties_before;
+
+        `NOTE("pulls from slot 15, back to back");
+        set_controller(100, FIRST_SLOT, FIRST_SLOT, 0, 1, 1, 1, 1, 0);
+        request_gap_max = 0;
+        waits_before = second_waits;
+        empties_before = rule_broken[PULL_HELD];
+        request_full_only = 1'b1;
+        run_random("64-word writes", 200);
+        request_full_only = 1'b0;
+        request_write_percent = 70;
+        run_random("mixed writes and reads", 400);
+        `CHECK(rule_broken[PULL_HELD] == empties_before,
+               $sformatf("a gapless run from slot 15 never finds the slice empty (%0d empty finds)",
+                         rule_broken[PULL_HELD] - empties_before));
+        `CHECK(second_waits > waits_before,
+               $sformatf("a second command waits in the slice while the controller serves the first (%0d times)",
+                         second_waits - waits_before));
+        request_write_percent = 50;
+        request_gap_max = 4;
+    endtask
+
+    // close the port with a command and 16 words held
+    task automatic closed_with_words();
+        int       takes_before;
+
+        `NOTE("port closed while the slice holds a write and 16 words");
+        set_controller(0, FIRST_SLOT, 30, 0, 1, 1, 10, 30, 2);
+        wait_idle("before the close");
+        request_queue.push_back(make_command(1'b1, 23'h030000, 7'd127));
+        repeat (30) step();
+        `CHECK(held.size() == DEPTH && out_cmd_valid === 1'b1, "slice holds the write and 16 of its words");
+        request_queue.push_back(make_command(1'b0, 23'h030080, 7'd63));
+        step();
+        @(negedge clk);
+        port_open = 1'b0;
+        #1;
+        `NOTE($sformatf("out_cmd_valid is %b in the first closed cycle", out_cmd_valid));
+        step();
+        control_ready_percent = 100;
+        takes_before = out_take_ids.size();
+        repeat (10) step();
+        `CHECK(out_take_ids.size() == takes_before && in_cmd_valid === 1'b1,
+               "from the second closed cycle the slice offers nothing and the requester's read waits");
+        open_port("after a close with a write held");
+        while (out_take_ids.size() == takes_before && cycle < open_rise + 300)
+            step();
+        `CHECK(out_take_ids.size() > takes_before && last_out_take > open_rise + HOLD
+               && !dropped_ids.exists(out_take_ids[takes_before])
+               && out_take_ids[takes_before] == next_id - 1,
+               "the first command the controller gets after the reopening is the waiting read");
+        wait_idle("after the close with words held");
+    endtask
+
+    // close the port while the controller is in the middle of a run
+    task automatic closed_in_run();
+        longint start;
+        longint close_cycle;
+        int     cut_before;
+
+        `NOTE("port closed in the middle of a run");
+        set_controller(100, FIRST_SLOT, FIRST_SLOT, 0, 1, 1, 10, 30, 0);
+        wait_idle("before the close in a run");
+        cut_before = writes_cut;
+        for (int i = 0; i < 3; i++)
+            request_queue.push_back(make_command(1'b1, 23'h040000 + 23'(128 * i), 7'd127));
+        start = cycle;
+        while (!(control_busy && control_checked && control_pulled >= 20) && cycle < start + 300)
+            step();
+        `CHECK(control_busy && control_checked && control_pulled >= 20, "the controller is in the middle of a run");
+        @(negedge clk);
+        port_open = 1'b0;
+        step();
+        close_cycle = cycle - 1;
+        repeat (2) step();
+        open_port("after a close in a run");
+        wait_idle("after the close in a run");
+        `NOTE($sformatf("the cut run pulled its last word %0d cycles after the close, %0d after the reopening",
+                        cut_last_pull - close_cycle, cut_last_pull - open_rise));
+        `CHECK(writes_cut == cut_before + 1, "the run cut by the close ends unchecked and later writes are checked");
+    endtask
+
+    // close the port for one cycle while a command waits
+    task automatic closed_one_cycle();
+        `NOTE("port closed for one cycle while a command waits");
+        set_controller(50, FIRST_SLOT, 30, 10, 1, 20, 10, 30, 2);
+        wait_idle("before the one-cycle close");
+        request_queue.push_back(make_command(1'b1, 23'h050010, 7'd40));
+        @(negedge clk);
+        port_open = 1'b0;
+        open_port("after a one-cycle close");
+        wait_idle("after the one-cycle close");
+    endtask
+
+    // close the port in the very cycle a command is handed over
+    task automatic closed_at_take();
+        int handed;
+        int takes_before;
+
+        `NOTE("port closed in the cycle a command is handed over");
+        set_controller(100, FIRST_SLOT, 30, 0, 1, 1, 10, 30, 2);
+        wait_idle("before the close at a take");
+        wait_ready();
+        takes_before = out_take_ids.size();
+        request_queue.push_back(make_command(1'b1, 23'h060000, 7'd127));
+        @(negedge clk);
+        port_open = 1'b0;
+        step();
+        handed = next_id - 1;
+        `NOTE($sformatf("in_cmd_ready was %0s in the first closed cycle",
+                        dropped_ids.exists(handed) ? "high, so the write was handed over and must be dropped"
+                                                   : "low, so the write still waits"));
+        repeat (4) step();
+        open_port("after a close at a take");
+        request_queue.push_back(make_command(1'b0, 23'h060100, 7'd15));
+        wait_idle("after the close at a take");
+        `CHECK(out_take_ids.size() > takes_before
+               && out_take_ids[takes_before] == (dropped_ids.exists(handed) ? handed + 1 : handed),
+               "the first command the controller gets after the reopening is the right one");
+    endtask
+
+    // random traffic with random closes
+    bit closing;
+
+    task automatic close_randomly();
+        int wait_cycles;
+        while (closing) begin
+            wait_cycles = $urandom_range(150, 600);
+            for (int i = 0; i < wait_cycles && closing; i++)
+                @(negedge clk);
+            if (!closing)
+                break;
+            port_open = 1'b0;
+            repeat ($urandom_range(1, 20))
+                @(negedge clk);
+            port_open = 1'b1;
+        end
+    endtask
+
+    task automatic random_closes();
+        int closures_before;
+
+        `NOTE("random traffic with random closes");
+        set_controller(60, FIRST_SLOT, 30, 15, 1, 20, 10, 60, 3);
+        closures_before = closures;
+        closing = 1'b1;
+        fork
+            begin
+                run_random("traffic with closes", 600);
+                closing = 1'b0;
+            end
+            close_randomly();
+        join
+        wait_idle("after the random closes");
+        `NOTE($sformatf("%0d closes, %0d commands dropped, %0d runs cut so far",
+                        closures - closures_before, commands_dropped, writes_cut));
+        `CHECK(closures > closures_before, "random closes happened");
+    endtask
+
+    // assert rst_n in mid-cycle and mid-traffic
+    task automatic reset_in_traffic();
+        `NOTE("asynchronous reset in mid-traffic");
+        set_controller(50, FIRST_SLOT, 30, 15, 1, 20, 10, 60, 3);
+        request_random = 1'b1;
+        repeat (400) step();
+        #(2 * NS);
+        rst_n = 1'b0;
+        #1;
+        `CHECK(in_cmd_ready === 1'b0 && in_wr_ready === 1'b0 && out_cmd_valid === 1'b0,
+               "rst_n falling in mid-cycle clears in_cmd_ready, in_wr_ready and out_cmd_valid at once");
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        step();
+        while (first_ready_after_reset < 0 && cycle < reset_release + 400)
+            step();
+        `NOTE($sformatf("in_cmd_ready first rose %0d cycles after rst_n rose, with port_open high throughout",
+                        first_ready_after_reset < 0 ? -1 : first_ready_after_reset - reset_release));
+        `CHECK(first_ready_after_reset >= 0, "the slice takes commands again after the reset");
+        `CHECK(first_ready_after_reset >= reset_release + HOLD,
+               $sformatf("in_cmd_ready stays low until the 97th open cycle after the reset, rst_n rose in cycle %0d",
+                         reset_release));
+        run_random("traffic after the reset", 300);
+    endtask
+
+    task automatic finish();
+        for (int i = 0; i < RULES; i++)
+            `CHECK(rule_seen[i] > 0 && rule_broken[i] == 0,
+                   $sformatf("%s: broken in %0d of %0d cycles", rule_text[i], rule_broken[i], rule_seen[i]));
+        `NOTE($sformatf("%0d commands taken, %0d reached the controller, %0d dropped at a close, %0d words asked for",
+                        commands_taken, commands_delivered, commands_dropped, words_asked));
+        `NOTE($sformatf("%0d writes pulled, %0d refused and drained, %0d cut by a close, %0d words mismatched",
+                        writes_done, refused_writes, writes_cut, word_mismatches));
+        $display("summary: %0d passed, %0d failed", checks_passed, checks_failed);
+        if (checks_failed > 0)
+            $fatal(1, "tb_slice: %0d checks failed", checks_failed);
+        $finish;
+    endtask
+
+    // stop a run that hangs
+    initial begin
+        #(4 * MS);
+        `FAIL("time limit of 4 ms reached");
+        finish();
+    end
+
+    initial begin
+        rst_n = 1'b1;
+        port_open = 1'b0;
+        in_cmd_valid = 1'b0;
+        in_cmd_write = 1'b0;
+        in_cmd_addr = '0;
+        in_cmd_len = '0;
+        in_wr_data = '0;
+        in_wr_strb = '0;
+        out_cmd_ready = 1'b0;
+        out_wr_ready = 1'b0;
+        offer = '0;
+        control_command = '0;
+        #(5 * NS);
+        rst_n = 1'b0;
+
+        bring_up();
+
+        // show the slice's own check firing on a controller that pulls too early
+        if ($test$plusargs("bad_controller")) begin
+            set_controller(50, FIRST_SLOT, 30, 15, 1, 20, 10, 40, 2);
+            run_random("legal traffic first", 100);
+            set_controller(100, FIRST_SLOT, FIRST_SLOT, 0, 1, 1, 10, 10, 0);
+            `NOTE("negative: the controller now pulls a write's first word in the cycle it takes the command");
+            control_bad = 1'b1;
+            request_queue.push_back(make_command(1'b1, 23'h070000, 7'd127));
+            repeat (100) step();
+            `NOTE("negative: the slice reported no error");
+            finish();
+        end
+
+        directed_handshakes();
+
+        `NOTE("random traffic");
+        set_controller(50, FIRST_SLOT, 40, 15, 1, 20, 10, 60, 4);
+        run_random("mixed traffic", 1000);
+        set_controller(10, FIRST_SLOT, 80, 20, 1, 40, 20, 120, 8);
+        request_gap_max = 1;
+        run_random("slow controller", 400);
+        set_controller(90, FIRST_SLOT, 20, 30, 1, 4, 1, 10, 0);
+        request_gap_max = 12;
+        run_random("eager controller, sparse requester", 600);
+        request_gap_max = 4;
+
+        slot_stress();
+        closed_with_words();
+        closed_in_run();
+        closed_one_cycle();
+        closed_at_take();
+        random_closes();
+        reset_in_traffic();
+
+        `NOTE("normal traffic to finish");
+        set_controller(50, FIRST_SLOT, 40, 15, 1, 20, 10, 60, 4);
+        run_random("closing traffic", 400);
+        finish();
+    end
+
+endmodule
