@@ -341,6 +341,13 @@ n mod 2 equals k mod 2 and port B otherwise, so the first burst of cameras 1
 and 3 goes to port B. A burst that would pass the end of the slot (256 KB on
 each device) is not issued, and the frame is abandoned.
 
+Device k's camera port takes port A of camera k and port B of camera k xor 1
+through ``burst_merge``, one burst at a time. The merge chooses between them
+from the previous cycle's requests, alternating when both wait, so that
+neither camera's ready depends on the other's valid. The top level copies the
+port's configuration and ``time_us`` into registers beside the port, one
+``clk_mem`` cycle late, because their sources sit in the middle of the die.
+
 Frame events
 ~~~~~~~~~~~~
 
@@ -922,8 +929,11 @@ its own at the top level, one ``clk_ctl`` cycle after the request, because a
 single request net would run from the middle of the die to the ``clk_cap``
 synchronizers of all four units. The I/O cells take their reset from a
 register of the I/O block that the synchronizer sets and that clears one
-``clk_cap`` cycle after it, so the placer can put it beside the pins. The I/O block reports itself up through a two-flop level,
-and the controller treats the I/O block as closed until then.
+``clk_cap`` cycle after it, so the placer can put it beside the pins. The I/O
+block's synchronizer (``rst_sync_high``) gives an active-high reset, which the
+ECP5 flip-flops take without an inverter between it and its loads. The I/O
+block reports itself up through a two-flop level, and the controller treats
+the I/O block as closed until then.
 
 Engine memory port
 ~~~~~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 rtl/ctl/hcnn_regs_pkg.sv
 rtl/common/cdc_sync.sv
 rtl/common/rst_sync.sv
+rtl/common/rst_sync_high.sv
 rtl/common/cdc_pulse.sv
 rtl/common/cdc_bus.sv
 rtl/common/cdc_fifo.sv

@@ -30,7 +30,7 @@ module hram_io #(
     inout  wire  [7:0]       hr_dq
 );
 
-    logic       cap_rst_n;
+    logic       cap_rst;
     // The cells' reset starts set, as a flip-flop with an asynchronous set
     // does after configuration, so that CS# is high before the first edge.
     /* verilator lint_off PROCASSINIT */
@@ -72,13 +72,13 @@ module hram_io #(
     logic [7:0] half_byte;
 
     // Both sides of the clk_mem crossing close on either request.
-    rst_sync cap_reset_sync (
-        .clk(clk_cap), .rst_req(mem_reset_request | cap_reset_request), .rst_n(cap_rst_n));
+    rst_sync_high cap_reset_sync (
+        .clk(clk_cap), .rst_req(mem_reset_request | cap_reset_request), .rst(cap_rst));
     rst_sync toggle_reset_sync (
         .clk(clk_mem), .rst_req(mem_reset_request | cap_reset_request), .rst_n(toggle_rst_n));
 
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n) io_up <= 1'b0;
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) io_up <= 1'b0;
         else            io_up <= 1'b1;
     end
 
@@ -90,8 +90,8 @@ module hram_io #(
 
     assign phase_next = toggle_sample == toggle_last;
 
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n) begin
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) begin
             toggle_sample <= 1'b0;
             toggle_last   <= 1'b0;
             phase         <= 1'b0;
@@ -104,8 +104,8 @@ module hram_io #(
 
     // Load the first half of a slot at the end of phase 0 and the second half
     // at the end of phase 1, one clk_mem cycle after the slot was registered.
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n) begin
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) begin
             cs_n_out     <= 1'b1;
             ck_first     <= 1'b0;
             ck_second    <= 1'b0;
@@ -138,8 +138,8 @@ module hram_io #(
     // because a reset would pull CK# low. The cells take their reset from a
     // register of their own, which the placer can put beside the pins.
     (* keep = "true" *)
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n) cap_reset <= 1'b1;
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) cap_reset <= 1'b1;
         else            cap_reset <= 1'b0;
     end
 
@@ -171,8 +171,8 @@ module hram_io #(
     IDDRX1F rwds_in_cell (.SCLK(clk_cap), .RST(cap_reset), .D(rwds_delayed), .Q0(rwds_rise), .Q1(rwds_fall));
 
     // register the samples, and line the window up with them
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n) begin
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) begin
             sample_dq_rise   <= '0;
             sample_dq_fall   <= '0;
             sample_rwds_rise <= 1'b0;
@@ -195,8 +195,8 @@ module hram_io #(
     assign take_fall    = started_rise ? sample_rwds_fall != sample_rwds_rise
                                        : sample_rwds_fall && !sample_rwds_rise;
 
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n) begin
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) begin
             rwds_last   <= 1'b0;
             started     <= 1'b0;
             byte_count  <= '0;
@@ -217,8 +217,8 @@ module hram_io #(
     end
 
     // pair bytes into words, even byte first
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n) begin
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) begin
             half_valid    <= 1'b0;
             half_byte     <= '0;
             capture_words <= '0;
@@ -250,8 +250,8 @@ module hram_io #(
     // check the phase indicator against clk_mem once the toggle is running
     logic phase_valid;
 
-    always_ff @(posedge clk_cap or negedge cap_rst_n) begin
-        if (!cap_rst_n)                        phase_valid <= 1'b0;
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst)                           phase_valid <= 1'b0;
         else if (toggle_sample != toggle_last) phase_valid <= 1'b1;
     end
 
@@ -259,7 +259,7 @@ module hram_io #(
     // its power-up value, which a simulator may start at 1.
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk_mem) begin
-        if (cap_rst_n && phase_valid)
+        if (!cap_rst && phase_valid)
             assert (phase && !phase_next)
             else $error("hram_io: phase is not 0 in the clk_cap cycle after a clk_mem edge");
     end

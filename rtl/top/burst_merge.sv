@@ -38,12 +38,16 @@ module burst_merge (
     logic last_granted;
     logic choice;
 
-    always_comb begin
-        if (in_cmd_valid[0] && in_cmd_valid[1]) choice = ~last_granted;
-        else                                    choice = in_cmd_valid[1];
+    // Choose from the previous cycle's requests, so that neither requester's
+    // ready depends on the other's valid. The two cameras can sit apart.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            choice <= 1'b0;
+        else if (!busy && !(out_cmd_valid && out_cmd_ready))
+            choice <= (in_cmd_valid[0] && in_cmd_valid[1]) ? ~last_granted : in_cmd_valid[1];
     end
 
-    assign out_cmd_valid = !busy && (in_cmd_valid != 2'b00);
+    assign out_cmd_valid = !busy && in_cmd_valid[choice];
     assign out_cmd_write = in_cmd_write[choice];
     assign out_cmd_addr  = in_cmd_addr[choice];
     assign out_cmd_len   = in_cmd_len[choice];

@@ -324,23 +324,37 @@ module hcnn_top #(
         logic [26:0] step_x, step_y;
         localparam int BASE = CFG_MEM_CAMERA + k * CFG_CAMERA_WIDTH;
 
-        assign crop_x0     = cfg_mem[BASE + CFG_CAMERA_CROP_X0 +: 11];
-        assign crop_y0     = cfg_mem[BASE + CFG_CAMERA_CROP_Y0 +: 11];
-        assign crop_width  = cfg_mem[BASE + CFG_CAMERA_CROP_WIDTH +: 11];
-        assign crop_height = cfg_mem[BASE + CFG_CAMERA_CROP_HEIGHT +: 11];
-        assign out_width   = cfg_mem[BASE + CFG_CAMERA_OUT_WIDTH +: 11];
-        assign out_height  = cfg_mem[BASE + CFG_CAMERA_OUT_HEIGHT +: 11];
-        assign step_x      = cfg_mem[BASE + CFG_CAMERA_STEP_X +: 27];
-        assign step_y      = cfg_mem[BASE + CFG_CAMERA_STEP_Y +: 27];
+        logic        loaded_here, enable_here, stripe_here;
+        logic [16:0] link_limit_here;
+        logic [31:0] time_here;
+
+        // Copy the configuration and the time beside the port. Their sources
+        // sit in the middle of the die and feed deep logic of every port, and
+        // they change seldom, so one cycle late is harmless.
+        always_ff @(posedge clk_mem) begin
+            loaded_here     <= mem_loaded;
+            enable_here     <= camera_enable[k];
+            stripe_here     <= stripe;
+            link_limit_here <= link_limit;
+            time_here       <= time_us;
+            crop_x0         <= cfg_mem[BASE + CFG_CAMERA_CROP_X0 +: 11];
+            crop_y0         <= cfg_mem[BASE + CFG_CAMERA_CROP_Y0 +: 11];
+            crop_width      <= cfg_mem[BASE + CFG_CAMERA_CROP_WIDTH +: 11];
+            crop_height     <= cfg_mem[BASE + CFG_CAMERA_CROP_HEIGHT +: 11];
+            out_width       <= cfg_mem[BASE + CFG_CAMERA_OUT_WIDTH +: 11];
+            out_height      <= cfg_mem[BASE + CFG_CAMERA_OUT_HEIGHT +: 11];
+            step_x          <= cfg_mem[BASE + CFG_CAMERA_STEP_X +: 27];
+            step_y          <= cfg_mem[BASE + CFG_CAMERA_STEP_Y +: 27];
+        end
 
         cam_port #(.CAMERA(k)) port (
             .cam_pclk(cam_pclk[k]), .cam_hsync(cam_hsync[k]), .cam_vsync(cam_vsync[k]),
             .cam_data(cam_data[16*k +: 16]),
             .clk_mem(clk_mem), .cam_reset_request(cam_request[k]), .mem_reset_request(mem_request),
-            .config_loaded(mem_loaded), .camera_enable(camera_enable[k]), .stripe(stripe),
+            .config_loaded(loaded_here), .camera_enable(enable_here), .stripe(stripe_here),
             .crop_x0(crop_x0), .crop_y0(crop_y0), .crop_width(crop_width), .crop_height(crop_height),
             .out_width(out_width), .out_height(out_height), .step_x(step_x), .step_y(step_y),
-            .link_limit(link_limit), .time_us(time_us),
+            .link_limit(link_limit_here), .time_us(time_here),
             .frame_start(frame_start_unused[k]), .start_slot(start_slot_unused[k]),
             .frame_done(frame_done[k]), .done_slot(done_slot[k]), .seq(frame_seq[k]),
             .timestamp(frame_timestamp[k]), .frame_abandon(frame_abandon[k]),

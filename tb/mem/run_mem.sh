@@ -8,7 +8,7 @@ cd "$root"
 
 build=build/tb/mem
 mkdir -p "$build"
-sources="sim/ecp5/ecp5_models.sv rtl/common/rst_sync.sv rtl/common/cdc_sync.sv rtl/mem/hram_pkg.sv
+sources="sim/ecp5/ecp5_models.sv rtl/common/rst_sync.sv rtl/common/rst_sync_high.sv rtl/common/cdc_sync.sv rtl/mem/hram_pkg.sv
          rtl/mem/burst_slice.sv rtl/mem/hram_ctrl.sv
          rtl/mem/hram_io.sv rtl/mem/hram_unit.sv tb/models/tb_pkg.sv tb/models/hyperram_model.sv
          tb/mem/tb_mem.sv"
