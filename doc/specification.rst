@@ -891,8 +891,11 @@ sample after each RWDS toggle is kept. The window for RWDS toggles covers the
 samples taken from slot 9 until 20 ns after CS# rises. The first byte of a
 burst is the first rising RWDS in the window, so the fall of RWDS at the end
 of the command-address is never counted, and the bytes are paired into words
-even byte first. Toggles after the last word, for example when the device lets
-go of RWDS, are ignored. The interface timing document derives the margins.
+even byte first. Each word is written into the eight-word buffer that the
+controller reads one ``clk_cap`` cycle after it is paired, so that the
+buffer's write enables come straight from registers. Toggles after the last
+word, for example when the device lets go of RWDS, are ignored. The interface
+timing document derives the margins.
 
 While the I/O block is in reset, CS# is held high and DQ and RWDS are
 released by the reset inputs of their cells. CK and CK# follow their

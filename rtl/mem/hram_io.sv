@@ -70,6 +70,8 @@ module hram_io #(
     logic [7:0] byte_first, byte_second;
     logic       half_valid;
     logic [7:0] half_byte;
+    logic       word_valid;
+    logic [15:0] word_data;
 
     // Both sides of the clk_mem crossing close on either request.
     rst_sync_high cap_reset_sync (
@@ -219,30 +221,43 @@ module hram_io #(
     // pair bytes into words, even byte first
     always_ff @(posedge clk_cap or posedge cap_rst) begin
         if (cap_rst) begin
-            half_valid    <= 1'b0;
-            half_byte     <= '0;
-            capture_words <= '0;
-            capture_count <= '0;
+            half_valid <= 1'b0;
+            half_byte  <= '0;
+            word_valid <= 1'b0;
+            word_data  <= '0;
         end else begin
+            word_valid <= 1'b0;
             case (byte_count)
                 2'd1: begin
                     if (half_valid) begin
-                        capture_words[capture_count[2:0]] <= {byte_first, half_byte};
-                        capture_count <= capture_count + 4'd1;
+                        word_valid <= 1'b1;
+                        word_data  <= {byte_first, half_byte};
                     end
                     half_valid <= !half_valid;
                     half_byte  <= byte_first;
                 end
                 2'd2: begin
-                    capture_words[capture_count[2:0]] <= half_valid ? {byte_first, half_byte}
-                                                                    : {byte_second, byte_first};
-                    capture_count <= capture_count + 4'd1;
-                    half_byte     <= byte_second;
+                    word_valid <= 1'b1;
+                    word_data  <= half_valid ? {byte_first, half_byte} : {byte_second, byte_first};
+                    half_byte  <= byte_second;
                 end
                 default: begin
                     if (!window_delay[2]) half_valid <= 1'b0;
                 end
             endcase
+        end
+    end
+
+    // Write each word a cycle after it is paired, so that the enables of the
+    // buffer come straight from registers. The controller reads the buffer on
+    // clk_mem, so the placer spreads it toward the controller.
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) begin
+            capture_words <= '0;
+            capture_count <= '0;
+        end else if (word_valid) begin
+            capture_words[capture_count[2:0]] <= word_data;
+            capture_count <= capture_count + 4'd1;
         end
     end
 
