@@ -14,7 +14,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: coverage sim-top sim-top-all sim-top-full engine-rates sim-engine mutants region-check synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
+.PHONY: sim-netlist coverage sim-top sim-top-all sim-top-full engine-rates sim-engine mutants region-check synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
 
 ci: pinplan-check test-model test-flow synth-clocks lint
 	$(MAKE) -j4 variants sim-engine mutants sim-top
@@ -99,6 +99,11 @@ sim-top-all:
 		reset_eth reset_rxc reset_cam reset_ctl writes c1 c6 r7; do \
 		tb/run_top.sh -v $$v -n $$s || exit 1; done; done
 	tb/run_top.sh -v F -n c3
+
+# the synthesized netlist under the top-level testbench, scenario normal,
+# outside CI (about 40 minutes)
+sim-netlist: synth
+	tb/netlist/run_netlist.sh -v $(VARIANT) -j $(BUILD)/synth/$(VARIANT)/hcnn.json
 
 # line coverage of the RTL by the top-level testbench, outside CI
 coverage:
