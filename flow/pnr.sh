@@ -19,7 +19,7 @@ fi
 echo "pnr: variant $variant seed $seed into $out"
 rm -f "$out/report.json" "$out/routed.json" "$out/hcnn.config"
 routed=0
-HCNN_VARIANT=$variant HCNN_REGION_APPLY=${PNR_REGIONS:-0} nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+HCNN_VARIANT=$variant HCNN_REGION_APPLY=${PNR_REGIONS:-0} HCNN_REGION_BIND=${PNR_BIND:-0} nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf constraints/hamble_cnn.lpf \
     --placer "${PNR_PLACER:-static}" --seed "$seed" --pre-place flow/regions.py \
     --write "$out/routed.json" --textcfg "$out/hcnn.config" \

@@ -3,16 +3,31 @@
 # Run inside nextpnr (ctx is given). HCNN_VARIANT selects the engine boxes,
 # HCNN_REGION_SHRINK shortens one named region by one DSP column to show that
 # the site check fails, and HCNN_REGION_APPLY=0 checks the sites without
-# constraining any cell (shell: constrain the shell's cells only). HCNN_REGION_CHECK_ONLY=1 ends nextpnr after the
-# check, with its result as the exit status.
+# constraining any cell (shell: constrain the shell's cells only).
+# HCNN_REGION_BIND=1 binds every region's multipliers and block RAMs to the
+# free sites of its boxes nearest the middle of its logic sites, and leaves
+# the logic free. HCNN_REGION_CHECK_ONLY=1 ends nextpnr after the check, with
+# its result as the exit status.
+#
+# The static placer legalises region constraints only at its end, and it never
+# moves a placed carry chain, distributed RAM or LUT and flip-flop pair, while
+# every flip-flop of a logic tile must share one clock and one LSR net. A logic
+# region drawn as tight as these boxes runs out of usable tiles, and the
+# legaliser then searches without end, so the flow binds the hard blocks
+# instead.
 
 import os
+import re
 import sys
+
+from nextpnrpy_ecp5 import STRENGTH_USER
 
 VARIANT = os.environ.get("HCNN_VARIANT", "S")
 SHRINK = os.environ.get("HCNN_REGION_SHRINK", "")
 APPLY = os.environ.get("HCNN_REGION_APPLY", "1")
 CHECK_ONLY = os.environ.get("HCNN_REGION_CHECK_ONLY", "0") == "1"
+BIND = os.environ.get("HCNN_REGION_BIND", "0") == "1"
+HARD_TYPES = {"MULT18X18D", "ALU54B", "DP16KD"}
 LUT_FILL = 0.85
 
 # Tile rectangles (x0, y0, x1, y1), inclusive. The die is 126 by 95 tiles and
@@ -26,7 +41,8 @@ SHELL = {
     "control": {"prefixes": ["registers.", "spi.", "window.", "descriptors.", "reset."],
                 "boxes": [(1, 1, 34, 9), (1, 10, 7, 10), (14, 22, 20, 22)]},
     "camera0": {"prefixes": ["camera[0].", "memory[0]."],
-                "boxes": [(1, 11, 16, 21), (1, 22, 13, 22), (1, 23, 16, 45)]},
+                "boxes": [(1, 11, 17, 21), (1, 22, 13, 22), (1, 23, 17, 33), (1, 34, 15, 34),
+                          (1, 35, 17, 45)]},
     "camera1": {"prefixes": ["camera[1].", "memory[1]."],
                 "boxes": [(1, 47, 13, 57), (1, 59, 13, 93), (16, 34, 27, 34)]},
     "network": {"prefixes": ["network."],
@@ -39,8 +55,8 @@ SHELL = {
                           (96, 34, 108, 34)]},
 }
 
-UPPER_LEFT = [(8, 10, 64, 10), (17, 11, 64, 21), (21, 22, 64, 22), (17, 23, 64, 33),
-              (28, 34, 64, 34), (17, 35, 64, 45), (1, 46, 64, 46)]
+UPPER_LEFT = [(8, 10, 64, 10), (18, 11, 64, 21), (21, 22, 64, 22), (18, 23, 64, 33),
+              (28, 34, 64, 34), (18, 35, 64, 45), (1, 46, 64, 46)]
 LOWER_LEFT = [(14, 47, 64, 94), (1, 58, 13, 58), (1, 94, 13, 94)]
 UPPER_RIGHT = [(65, 10, 125, 10), (65, 11, 109, 21), (65, 22, 107, 22), (65, 23, 109, 33),
                (65, 34, 95, 34), (65, 35, 109, 45), (65, 46, 125, 46)]
@@ -96,19 +112,28 @@ def main():
 
     # count the sites of every region
     sites = {name: {"dsp": 0, "ebr": 0, "lut": 0} for name in regions}
+    hard_sites = {name: {} for name in regions}
+    logic_spots = {name: [] for name in regions}
     owner = {}
     for bel in ctx.getBels():
-        kind = SITE_TYPES.get(ctx.getBelType(bel))
-        if kind is None:
+        bel_type = ctx.getBelType(bel)
+        kind = SITE_TYPES.get(bel_type)
+        if kind is None and bel_type not in HARD_TYPES:
             continue
         location = ctx.getBelLocation(bel)
         hits = [name for name, region in regions.items()
                 if inside(region["boxes"], location.x, location.y)]
         if len(hits) > 1:
             raise RuntimeError(f"regions {hits} overlap at ({location.x}, {location.y})")
-        if hits:
+        if not hits:
+            continue
+        if kind:
             sites[hits[0]][kind] += 1
             owner[bel] = hits[0]
+        if bel_type in HARD_TYPES:
+            hard_sites[hits[0]].setdefault(bel_type, []).append((location.x, location.y, location.z, bel))
+        if kind == "lut":
+            logic_spots[hits[0]].append((location.x, location.y))
 
     # count the cells each region must hold
     needs = {name: {"dsp": 0, "ebr": 0, "lut": 0} for name in regions}
@@ -170,8 +195,11 @@ def main():
         sys.stdout.flush()
         os._exit(0)
 
+    if BIND:
+        bind_hard_blocks(regions, members, hard_sites, logic_spots)
+
     if APPLY == "0":
-        print("regions: site check only, cells left unconstrained")
+        print("regions: site check only, logic left unconstrained")
         return
 
     # constrain the cells, or with HCNN_REGION_APPLY=shell only the shell's
@@ -188,6 +216,36 @@ def main():
         for cell_name in members[name]:
             ctx.constrainCellToRegion(cell_name, name)
     print("regions: every region holds its sites")
+
+
+def bind_hard_blocks(regions, members, hard_sites, logic_spots):
+    # Take the sites nearest the middle of the region's logic, so that the
+    # blocks pull the logic together instead of to an edge row, and fill them
+    # in name order, so that the blocks of one memory or multiplier lie side
+    # by side.
+    for name in regions:
+        spots = logic_spots[name]
+        centre_x = sum(x for x, _ in spots) / len(spots)
+        centre_y = sum(y for _, y in spots) / len(spots)
+        cells = sorted((cell_name for cell_name in members[name]
+                        if ctx.cells[cell_name].type in HARD_TYPES and not ctx.cells[cell_name].bel),
+                       key=natural_key)
+        bound = 0
+        for bel_type, entries in hard_sites[name].items():
+            wanted = [cell_name for cell_name in cells if ctx.cells[cell_name].type == bel_type]
+            free = [site for site in entries if ctx.checkBelAvail(site[3])]
+            free.sort(key=lambda site: abs(site[0] - centre_x) + abs(site[1] - centre_y))
+            free = sorted(free[:len(wanted)], key=lambda site: (site[1], site[0], site[2]))
+            if len(free) < len(wanted):
+                raise RuntimeError(f"regions: {name} has {len(free)} free {bel_type} sites for {len(wanted)}")
+            for cell_name, site in zip(wanted, free):
+                ctx.bindBel(site[3], ctx.cells[cell_name], STRENGTH_USER)
+                bound += 1
+        print(f"regions: {name:8s} {bound} hard blocks bound")
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 main()
