@@ -344,7 +344,10 @@ each device) is not issued, and the frame is abandoned.
 Device k's camera port takes port A of camera k and port B of camera k xor 1
 through ``burst_merge``, one burst at a time. The merge chooses between them
 from the previous cycle's requests, alternating when both wait, so that
-neither camera's ready depends on the other's valid. The top level copies the
+neither camera's ready depends on the other's valid. Each of the camera's two
+burst ports also passes a register slice (see Register slices) beside the
+camera before it reaches the merger, so that the readies its writer sees are
+registers of its own, whichever end of the die edge the device sits at. The top level copies the
 port's configuration and ``time_us`` into registers beside the port, one
 ``clk_mem`` cycle late, because their sources sit in the middle of the die.
 

@@ -324,6 +324,11 @@ module hcnn_top #(
         logic [26:0] step_x, step_y;
         localparam int BASE = CFG_MEM_CAMERA + k * CFG_CAMERA_WIDTH;
 
+        logic [1:0]       own_cmd_valid, own_cmd_ready, own_cmd_write, own_wr_ready;
+        logic [1:0][22:0] own_cmd_addr;
+        logic [1:0][6:0]  own_cmd_len;
+        logic [1:0][15:0] own_wr_data;
+        logic [1:0][1:0]  own_wr_strb;
         logic        loaded_here, enable_here, stripe_here;
         logic [16:0] link_limit_here;
         logic [31:0] time_here;
@@ -360,22 +365,40 @@ module hcnn_top #(
             .timestamp(frame_timestamp[k]), .frame_abandon(frame_abandon[k]),
             .frame_skipped(skipped_mem[k]), .link_up(link_up[k]), .link_lost(link_lost_mem[k]),
             .slot_lock(slot_lock[k]),
-            .a_cmd_valid(merge_cmd_valid[k][0]), .a_cmd_ready(merge_cmd_ready[k][0]),
-            .a_cmd_write(merge_cmd_write[k][0]), .a_cmd_addr(merge_cmd_addr[k][0]),
-            .a_cmd_len(merge_cmd_len[k][0]), .a_wr_data(merge_wr_data[k][0]),
-            .a_wr_strb(merge_wr_strb[k][0]), .a_wr_ready(merge_wr_ready[k][0]),
+            .a_cmd_valid(own_cmd_valid[0]), .a_cmd_ready(own_cmd_ready[0]),
+            .a_cmd_write(own_cmd_write[0]), .a_cmd_addr(own_cmd_addr[0]),
+            .a_cmd_len(own_cmd_len[0]), .a_wr_data(own_wr_data[0]),
+            .a_wr_strb(own_wr_strb[0]), .a_wr_ready(own_wr_ready[0]),
             .a_rd_valid(merge_rd_valid[k][0]), .a_rd_data(merge_rd_data[k]),
             .a_resp_valid(merge_resp_valid[k][0]), .a_resp_abort(merge_resp_abort[k]),
             .a_port_open(camera_port_open[k]),
-            .b_cmd_valid(merge_cmd_valid[PARTNER][1]), .b_cmd_ready(merge_cmd_ready[PARTNER][1]),
-            .b_cmd_write(merge_cmd_write[PARTNER][1]), .b_cmd_addr(merge_cmd_addr[PARTNER][1]),
-            .b_cmd_len(merge_cmd_len[PARTNER][1]), .b_wr_data(merge_wr_data[PARTNER][1]),
-            .b_wr_strb(merge_wr_strb[PARTNER][1]), .b_wr_ready(merge_wr_ready[PARTNER][1]),
+            .b_cmd_valid(own_cmd_valid[1]), .b_cmd_ready(own_cmd_ready[1]),
+            .b_cmd_write(own_cmd_write[1]), .b_cmd_addr(own_cmd_addr[1]),
+            .b_cmd_len(own_cmd_len[1]), .b_wr_data(own_wr_data[1]),
+            .b_wr_strb(own_wr_strb[1]), .b_wr_ready(own_wr_ready[1]),
             .b_rd_valid(merge_rd_valid[PARTNER][1]), .b_rd_data(merge_rd_data[PARTNER]),
             .b_resp_valid(merge_resp_valid[PARTNER][1]), .b_resp_abort(merge_resp_abort[PARTNER]),
             .b_port_open(camera_port_open[PARTNER]));
 
         assign captured_mem[k] = frame_done[k];
+
+        // Slice both of the camera's burst ports beside it as well, so that
+        // the readies its writer sees are registers of its own. Port B feeds
+        // the partner device, which sits at the other end of the die edge.
+        for (genvar h = 0; h < 2; h++) begin : own_slice
+            localparam int DEVICE = h == 0 ? k : PARTNER;
+
+            burst_slice port_slice (
+                .clk(clk_mem), .rst_n(mem_rst_n), .port_open(camera_port_open[DEVICE]),
+                .in_cmd_valid(own_cmd_valid[h]), .in_cmd_ready(own_cmd_ready[h]),
+                .in_cmd_write(own_cmd_write[h]), .in_cmd_addr(own_cmd_addr[h]),
+                .in_cmd_len(own_cmd_len[h]), .in_wr_data(own_wr_data[h]),
+                .in_wr_strb(own_wr_strb[h]), .in_wr_ready(own_wr_ready[h]),
+                .out_cmd_valid(merge_cmd_valid[DEVICE][h]), .out_cmd_ready(merge_cmd_ready[DEVICE][h]),
+                .out_cmd_write(merge_cmd_write[DEVICE][h]), .out_cmd_addr(merge_cmd_addr[DEVICE][h]),
+                .out_cmd_len(merge_cmd_len[DEVICE][h]), .out_wr_data(merge_wr_data[DEVICE][h]),
+                .out_wr_strb(merge_wr_strb[DEVICE][h]), .out_wr_ready(merge_wr_ready[DEVICE][h]));
+        end
 
         // device k's camera port takes camera k and camera k xor 1's striped half
         burst_merge merge (

@@ -1,4 +1,4 @@
-# Full-device timing, runs 2 to 4
+# Full-device timing, runs 2 to 7
 
 These runs followed the first full-device runs. Each was placed and routed
 by `flow/pnr.sh` with the static placer, the region site check only (the
@@ -11,6 +11,8 @@ without `--timing-allow-fail`, so nextpnr stops on failed timing and
 | 2 | commit 67cadf5 | engine copies closed at 120 MHz out of context; reset synchronizers marked keep on the variable; slot locks registered |
 | 3 | commit fd6d198 | keep moved onto the processes, where it holds; port-open level registered per device; network unit at 167 MHz out of context |
 | 4 | commit c6bfbd1 | the arbiter grants from the previous cycle's requests; the engine crossing's write ready is a register |
+| 6 | commit 90b5d69 | the camera merger chooses from registered requests; each camera port's configuration and time copied beside it; the I/O block's synchronizer active high |
+| 5 | commit 733c64f | a register slice on every controller port; every engine-side output of the engine crossing registered; reset requests copied per HyperRAM unit, and the I/O cells reset from a register of their own |
 
 ## Results
 
@@ -95,6 +97,87 @@ window still hand valid and ready straight through, which is the next pair of
 handshakes to register.
 
 ![S run 4](placement_S_run4_seed1.png)
+
+## Run 5
+
+Run 5 put a register slice (`burst_slice`) in front of every controller port,
+so that both readies a requester sees are registers and the arbiter reads its
+requests from registers beside it. It also registered every output of the
+engine crossing on the engine side, and gave each HyperRAM unit its own
+`clk_ctl` copies of the reset requests, because Yosys had merged the four
+units' identical OR of `mem_reset_request` and `cap_reset_request` into one
+LUT in the middle of the die. The region boxes of cameras 0 and 2 grew by one
+column for the slices. Four runs were placed, seeds 1 and 2 of each variant,
+from `build/r5` netlists of commit 733c64f (the slice's readies were not yet
+masked by `port_open`, which commit 2b24ac8 added).
+
+| Clock (required) | S seed 1 | S seed 2 | F seed 1 | F seed 2 |
+|---|---|---|---|---|
+| clk_mem (100 MHz) | 66.1 | 70.4 | 69.1 | 75.3 |
+| clk_cap (200 MHz) | 161.3 | 205.7 | 165.1 | 202.8 |
+| clk_eng (90 MHz) | 92.7 | 80.1 | 92.3 | 89.4 |
+| clk_eth (125 MHz) | 155.3 | 147.8 | 154.7 | 149.0 |
+| clk_ctl (50 MHz) | 89.5 | 94.7 | 90.6 | 90.9 |
+| hold violations | 0 | 0 | 0 | 0 |
+
+Run 5 used 63,129 LUTs, 49,859 flip-flops, 189 EBR, 117 DSP and 148 I/O in
+S, and 54,120 LUTs, 46,770 flip-flops, 163 EBR, 133 DSP and 148 I/O in F.
+The camera clocks and `rgmii_rxc` met in every run, and every crossing was
+within its bound, `clk_ctl` to `clk_cap` at 3.96 ns (S seed 1) against 6.14 ns
+in run 4.
+
+`clk_eng` met in two runs and `clk_cap` in two others. The worst `clk_eng`
+path of S seed 2 runs from a depthwise activation register of copy 3 at the
+bottom of the die to a multiplier the placer put at the top (5.6 ns, then
+3.5 ns back to the product register), which only a placement constraint on
+the copy's multipliers removes.
+
+    Info:    routing  5.56  5.96 Net variant.engine.g_copy[3].copy.depthwise.activation[2][4] (73,87) -> (36,10)
+    Info:      logic  3.07  9.02 Source variant.engine.g_copy[3].copy.depthwise.kernel_byte2[2]_MULT18X18D_B9.P7
+    Info:    routing  3.46 12.48 Net ...kernel_byte2[2]_MULT18X18D_B9_P9[7] (36,10) -> (51,57)
+
+The failing `clk_cap` paths run from the I/O block's synchronizer, placed in
+the middle of the die, through the inverter that Yosys puts between an
+active-low reset and the flip-flops' active-high LSR, to flip-flops of the
+I/O block 30 columns from its pins (3.0 and 2.2 ns of routing). The worst
+`clk_mem` paths start at a slice register, pass the camera merger's choice,
+which still depended on both cameras' valids, run twelve LUTs deep through
+the partner camera's writer and out to LUTs that ABC shared with the
+scheduler's time counter in the middle of the die (2.2 to 3.1 ns routes).
+Run 6 chooses the merged burst from registered requests, copies each camera
+port's configuration and `time_us` into registers beside it, and gives the
+I/O block an active-high synchronizer (`rst_sync_high`).
+
+![S run 5 seed 2](placement_S_run5_seed2.png) ![F run 5 seed 2](placement_F_run5_seed2.png)
+
+## Run 6
+
+| Clock (required) | S seed 1 | S seed 2 | F seed 1 | F seed 2 |
+|---|---|---|---|---|
+| clk_mem (100 MHz) | 69.0 | 71.3 | 70.8 | 71.4 |
+| clk_cap (200 MHz) | 217.5 | 158.8 | 204.7 | 213.8 |
+| clk_eng (90 MHz) | 86.7 | 92.8 | 84.0 | 96.0 |
+| clk_eth (125 MHz) | 118.6 | 140.9 | 173.6 | 137.9 |
+| clk_ctl (50 MHz) | 93.9 | 88.1 | 89.6 | 87.9 |
+| hold violations | 0 | 0 | 0 | 0 |
+
+Netlists of commit 90b5d69 in `build/r6`. `flow/pnr.sh` stopped after
+nextpnr had finished on S seed 1, because the script was edited while it ran,
+and that run was judged by `flow/timing_report.py` by hand. F seed 2 met every
+clock but `clk_mem`, and `clk_cap` met in three of the four runs. S seed 2's
+`clk_cap` path ran from the byte pairing through the write enables of the
+capture buffer to words spread 30 rows toward the controller, so commit
+b8ca28b writes each word a cycle after it is paired. `clk_mem` stayed at 69 to
+71 MHz on camera paths, twelve LUTs from a slice register through the merger
+and the writer, with excursions to LUTs that the flattened synthesis shares
+between the camera and logic 60 columns away; S seed 1 missed `clk_eth` on the
+reset of the network's descriptor crossing, whose inverter drove a flip-flop
+placed in the far corner (7.3 ns). `clk_eng` missed on the depthwise
+multipliers, which the placer puts far from their copy.
+
+    Info:    routing  7.25  8.15 Net network.descriptor_crossing.dst_rst_n_LUT4_D_Z (88,7) -> (4,86)
+
+![F run 6 seed 2](placement_F_run6_seed2.png)
 
 ## Where this leaves timing
 
