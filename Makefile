@@ -35,10 +35,14 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hcnn_top -GVARIANT='"S"' rtl/ecp5/ecp5_stubs.sv $(RTL_FILES) rtl/engine/lint_waivers.vlt
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hcnn_top -GVARIANT='"F"' rtl/ecp5/ecp5_stubs.sv $(RTL_FILES) rtl/engine/lint_waivers.vlt
 
-# synthesis and packing, one variant
+# Synthesis and packing, one variant. Each unit keeps its own hierarchy, so
+# that ABC shares no LUT between units that the placer puts apart.
+UNITS := cam_port* burst_merge* hram_unit* mem_port_cdc* eng_if_cdc* scheduler* mem_window* \
+	eth_unit* regbank* spi_slave* engine_copy* desc_store* reset_ctl* cfg_copy* hram_reset*
+
 $(BUILD)/synth/$(VARIANT)/hcnn.json: $(RTL_FILES) rtl/ecp5/ecp5_stubs.sv
 	mkdir -p $(dir $@)
-	$(YOSYS) -q -l $(dir $@)synth.log -p "read_slang rtl/ecp5/ecp5_stubs.sv $(RTL_FILES) --top hcnn_top -G VARIANT=\"$(VARIANT)\" $(BLACKBOXES); synth_ecp5 -nowidelut -top hcnn_top -json $@; tee -o $(dir $@)stat.txt stat"
+	$(YOSYS) -q -l $(dir $@)synth.log -p "read_slang rtl/ecp5/ecp5_stubs.sv $(RTL_FILES) --top hcnn_top -G VARIANT=\"$(VARIANT)\" $(BLACKBOXES) --best-effort-hierarchy; hierarchy -top hcnn_top; setattr -mod -set keep_hierarchy 1 $(UNITS); synth_ecp5 -nowidelut -top hcnn_top -json $@; tee -o $(dir $@)stat.txt stat -top hcnn_top"
 	$(PYTHON) flow/check_plls.py $@
 
 synth: $(BUILD)/synth/$(VARIANT)/hcnn.json
