@@ -66,6 +66,7 @@ module mem_window (
 
     // clk_mem side
     mem_state_t  mem_state;
+    logic [3:0]  offer;
     logic        pending_valid;
     logic [COMMAND_WIDTH-1:0] pending_word, arrived_word;
     logic        arrived_valid;
@@ -222,11 +223,9 @@ module mem_window (
         mem_word <= buffer[mem_address];
     end
 
-    // burst port outputs
-    always_comb begin
-        cmd_valid = 4'b0000;
-        cmd_valid[current_device] = (mem_state == MEM_OFFER) && port_open[current_device];
-    end
+    // burst port outputs; the offer is a register, because the four
+    // controllers it goes to sit at the corners of the die
+    assign cmd_valid = offer;
 
     assign cmd_write = current_write;
     assign cmd_addr  = {current_address, 7'h00};
@@ -238,6 +237,7 @@ module mem_window (
     always_ff @(posedge clk_mem or negedge mem_rst_n) begin
         if (!mem_rst_n) begin
             mem_state       <= MEM_IDLE;
+            offer           <= '0;
             pending_valid   <= 1'b0;
             pending_word    <= '0;
             current_id      <= '0;
@@ -277,6 +277,7 @@ module mem_window (
                 MEM_PREFETCH: begin
                     if (port_open[current_device]) begin
                         mem_state <= MEM_OFFER;
+                        offer     <= 4'(1) << current_device;
                     end else begin
                         current_aborted <= 1'b1;
                         mem_state       <= MEM_RESPOND;
@@ -286,8 +287,10 @@ module mem_window (
                 MEM_OFFER: begin
                     if (!port_open[current_device]) begin
                         current_aborted <= 1'b1;
+                        offer           <= '0;
                         mem_state       <= MEM_RESPOND;
                     end else if (cmd_ready[current_device]) begin
+                        offer     <= '0;
                         mem_state <= MEM_ACTIVE;
                     end
                 end
