@@ -706,7 +706,11 @@ Each device has a controller (``hram_ctrl``) on ``clk_mem`` and an I/O block
 ``hram_reset`` drives the shared ``hr_reset_n`` and tells all four controllers
 when the devices may be used. The engine's port reaches its controller through
 ``mem_port_cdc``. The arbiter serves four ports, each a burst port as described
-under Unit interfaces:
+under Unit interfaces. Ports 0, 2 and 3 open and close with ``clk_mem``, which
+resets their requesters and the controller together, so the controller takes
+them as always open, and each requester has its own register of the open
+level beside it. Only the engine's port has a ``port_open`` of its own at the
+controller.
 
 =====  =============================================
 Port   Requester

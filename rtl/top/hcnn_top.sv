@@ -81,16 +81,23 @@ module hcnn_top #(
     rst_sync mem_reset_sync (.clk(clk_mem), .rst_req(mem_request), .rst_n(mem_rst_n));
     rst_sync eng_reset_sync (.clk(clk_eng), .rst_req(eng_request), .rst_n(eng_rst_n));
 
-    // Register the clk_mem ports' open level once per device, so that it is
-    // never the reset net itself and no single register spans the die.
-    logic [3:0] mem_up;
+    // Register the open level of the clk_mem requesters once per requester,
+    // so that it is never the reset net itself and sits beside its loads.
+    // The controllers take ports 0, 2 and 3 as always open, because a reset
+    // of clk_mem resets them together with these requesters.
+    logic [3:0] camera_up;
+    logic       network_up, window_up;
 
-    for (genvar d = 0; d < 4; d++) begin : port_up
-        (* keep = "true" *)
-        always_ff @(posedge clk_mem or negedge mem_rst_n) begin
-            if (!mem_rst_n) mem_up[d] <= 1'b0;
-            else            mem_up[d] <= 1'b1;
-        end
+    (* keep = "true" *)
+    always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+        if (!mem_rst_n) network_up <= 1'b0;
+        else            network_up <= 1'b1;
+    end
+
+    (* keep = "true" *)
+    always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+        if (!mem_rst_n) window_up <= 1'b0;
+        else            window_up <= 1'b1;
     end
 
     // crossing resets of the clk_ctl status and event paths
@@ -316,7 +323,6 @@ module hcnn_top #(
     logic [3:0][1:0]       merge_wr_ready, merge_rd_valid, merge_resp_valid;
     logic [3:0][15:0]      merge_rd_data;
     logic [3:0]            merge_resp_abort;
-    logic [3:0]            camera_port_open;
 
     for (genvar k = 0; k < 4; k++) begin : camera
         localparam int PARTNER = k ^ 1;
@@ -371,14 +377,14 @@ module hcnn_top #(
             .a_wr_strb(own_wr_strb[0]), .a_wr_ready(own_wr_ready[0]),
             .a_rd_valid(merge_rd_valid[k][0]), .a_rd_data(merge_rd_data[k]),
             .a_resp_valid(merge_resp_valid[k][0]), .a_resp_abort(merge_resp_abort[k]),
-            .a_port_open(camera_port_open[k]),
+            .a_port_open(camera_up[k]),
             .b_cmd_valid(own_cmd_valid[1]), .b_cmd_ready(own_cmd_ready[1]),
             .b_cmd_write(own_cmd_write[1]), .b_cmd_addr(own_cmd_addr[1]),
             .b_cmd_len(own_cmd_len[1]), .b_wr_data(own_wr_data[1]),
             .b_wr_strb(own_wr_strb[1]), .b_wr_ready(own_wr_ready[1]),
             .b_rd_valid(merge_rd_valid[PARTNER][1]), .b_rd_data(merge_rd_data[PARTNER]),
             .b_resp_valid(merge_resp_valid[PARTNER][1]), .b_resp_abort(merge_resp_abort[PARTNER]),
-            .b_port_open(camera_port_open[PARTNER]));
+            .b_port_open(camera_up[k]));
 
         assign captured_mem[k] = frame_done[k];
 
@@ -389,7 +395,7 @@ module hcnn_top #(
             localparam int DEVICE = h == 0 ? k : PARTNER;
 
             burst_slice port_slice (
-                .clk(clk_mem), .rst_n(mem_rst_n), .port_open(camera_port_open[DEVICE]),
+                .clk(clk_mem), .rst_n(mem_rst_n), .port_open(camera_up[k]),
                 .in_cmd_valid(own_cmd_valid[h]), .in_cmd_ready(own_cmd_ready[h]),
                 .in_cmd_write(own_cmd_write[h]), .in_cmd_addr(own_cmd_addr[h]),
                 .in_cmd_len(own_cmd_len[h]), .in_wr_data(own_wr_data[h]),
@@ -415,8 +421,13 @@ module hcnn_top #(
             .out_wr_ready(wr_ready[k][0]), .out_rd_valid(rd_valid[k][0]), .out_rd_data(rd_data[k]),
             .out_resp_valid(resp_valid[k][0]), .out_resp_abort(resp_abort[k][0]));
 
-        assign port_open[k][0]     = mem_up[k];
-        assign camera_port_open[k] = mem_up[k];
+        (* keep = "true" *)
+        always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+            if (!mem_rst_n) camera_up[k] <= 1'b0;
+            else            camera_up[k] <= 1'b1;
+        end
+
+        assign port_open[k][0] = 1'b1;
     end
 
     // engine region and its crossings
@@ -604,8 +615,8 @@ module hcnn_top #(
         assign network_rd_valid[d]   = rd_valid[d][2];
         assign network_resp_valid[d] = resp_valid[d][2];
         assign network_resp_abort[d] = resp_abort[d][2];
-        assign network_port_open[d]  = mem_up[d];
-        assign port_open[d][2]       = mem_up[d];
+        assign network_port_open[d]  = network_up;
+        assign port_open[d][2]       = 1'b1;
 
         assign cmd_valid[d][3]       = window_cmd_valid[d];
         assign window_cmd_ready[d]   = cmd_ready[d][3];
@@ -618,8 +629,8 @@ module hcnn_top #(
         assign window_rd_valid[d]    = rd_valid[d][3];
         assign window_resp_valid[d]  = resp_valid[d][3];
         assign window_resp_abort[d]  = resp_abort[d][3];
-        assign window_port_open[d]   = mem_up[d];
-        assign port_open[d][3]       = mem_up[d];
+        assign window_port_open[d]   = window_up;
+        assign port_open[d][3]       = 1'b1;
     end
 
     // status of the crossings
