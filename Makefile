@@ -138,7 +138,7 @@ model:
 
 # full place and route, outside CI
 pnr: synth
-	flow/pnr.sh $(VARIANT) $(SEED)
+	PNR_BIND=1 flow/pnr.sh $(VARIANT) $(SEED)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/sim $(BUILD)/pnr

@@ -347,7 +347,9 @@ from the previous cycle's requests, alternating when both wait, so that
 neither camera's ready depends on the other's valid. Each of the camera's two
 burst ports also passes a register slice (see Register slices) beside the
 camera before it reaches the merger, so that the readies its writer sees are
-registers of its own, whichever end of the die edge the device sits at. The top level copies the
+registers of its own, whichever end of the die edge the device sits at, and
+both ports' read words and responses reach the camera through registers
+beside it, one cycle late. The top level copies the
 port's configuration and ``time_us`` into registers beside the port, one
 ``clk_mem`` cycle late, because their sources sit in the middle of the die.
 

@@ -263,6 +263,25 @@ Target                       Runs
                              CI)
 ===========================  ==================================================
 
+Port slice and netlist
+----------------------
+
+``tb/mem/run_slice.sh`` (part of ``make sim-top``, in CI) checks one
+``burst_slice`` against the table under Register slices in the specification,
+with a random requester and a controller model that takes commands with
+random delays and pulls words as the controller does. It checks every command
+and write word unchanged and in order, exactly N words a write, that both
+readies change within a cycle only by falling with ``port_open``, that the
+slice never runs ahead by more than 16 words and is never empty under a
+gapless pull from slot 15, and the 96 open cycles after a reset or a close.
+A second run with a controller that pulls from an empty slice must raise the
+slice's own ``$error``.
+
+``make sim-netlist VARIANT=S`` (outside CI) runs scenario ``normal`` on the
+``synth_ecp5`` netlist of the variant, written out as Verilog, with Yosys's
+ECP5 cell models and the models of ``DP16KD`` and ``MULT18X18D`` in
+``tb/netlist``. It passes on the same checks as the RTL run.
+
 Planted faults
 --------------
 

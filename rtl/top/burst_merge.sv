@@ -71,26 +71,21 @@ module burst_merge (
         end
     end
 
-    // route data and responses to the owner, also in the cycle the command
-    // is taken in case the controller pulls its first word at once
-    logic active;
-    logic current;
-
-    assign active  = busy || (out_cmd_valid && out_cmd_ready);
-    assign current = busy ? owner : choice;
-
-    assign out_wr_data = in_wr_data[current];
-    assign out_wr_strb = in_wr_strb[current];
-    assign in_rd_data  = out_rd_data;
+    // Route data and responses to the owner. The slice behind the merger
+    // asks for the first word a cycle after it takes the command at the
+    // earliest, so nothing is routed in the cycle the command is taken.
+    assign out_wr_data   = in_wr_data[owner];
+    assign out_wr_strb   = in_wr_strb[owner];
+    assign in_rd_data    = out_rd_data;
     assign in_resp_abort = out_resp_abort;
 
     always_comb begin
         in_wr_ready   = 2'b00;
         in_rd_valid   = 2'b00;
         in_resp_valid = 2'b00;
-        in_wr_ready[current]   = active && out_wr_ready;
-        in_rd_valid[current]   = active && out_rd_valid;
-        in_resp_valid[current] = active && out_resp_valid;
+        in_wr_ready[owner]   = busy && out_wr_ready;
+        in_rd_valid[owner]   = busy && out_rd_valid;
+        in_resp_valid[owner] = busy && out_resp_valid;
     end
 
 endmodule

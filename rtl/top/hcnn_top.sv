@@ -335,6 +335,8 @@ module hcnn_top #(
         logic [1:0][6:0]  own_cmd_len;
         logic [1:0][15:0] own_wr_data;
         logic [1:0][1:0]  own_wr_strb;
+        logic [1:0]       own_rd_valid, own_resp_valid, own_resp_abort;
+        logic [1:0][15:0] own_rd_data;
         logic        loaded_here, enable_here, stripe_here;
         logic [16:0] link_limit_here;
         logic [31:0] time_here;
@@ -375,18 +377,35 @@ module hcnn_top #(
             .a_cmd_write(own_cmd_write[0]), .a_cmd_addr(own_cmd_addr[0]),
             .a_cmd_len(own_cmd_len[0]), .a_wr_data(own_wr_data[0]),
             .a_wr_strb(own_wr_strb[0]), .a_wr_ready(own_wr_ready[0]),
-            .a_rd_valid(merge_rd_valid[k][0]), .a_rd_data(merge_rd_data[k]),
-            .a_resp_valid(merge_resp_valid[k][0]), .a_resp_abort(merge_resp_abort[k]),
+            .a_rd_valid(own_rd_valid[0]), .a_rd_data(own_rd_data[0]),
+            .a_resp_valid(own_resp_valid[0]), .a_resp_abort(own_resp_abort[0]),
             .a_port_open(camera_up[k]),
             .b_cmd_valid(own_cmd_valid[1]), .b_cmd_ready(own_cmd_ready[1]),
             .b_cmd_write(own_cmd_write[1]), .b_cmd_addr(own_cmd_addr[1]),
             .b_cmd_len(own_cmd_len[1]), .b_wr_data(own_wr_data[1]),
             .b_wr_strb(own_wr_strb[1]), .b_wr_ready(own_wr_ready[1]),
-            .b_rd_valid(merge_rd_valid[PARTNER][1]), .b_rd_data(merge_rd_data[PARTNER]),
-            .b_resp_valid(merge_resp_valid[PARTNER][1]), .b_resp_abort(merge_resp_abort[PARTNER]),
+            .b_rd_valid(own_rd_valid[1]), .b_rd_data(own_rd_data[1]),
+            .b_resp_valid(own_resp_valid[1]), .b_resp_abort(own_resp_abort[1]),
             .b_port_open(camera_up[k]));
 
         assign captured_mem[k] = frame_done[k];
+
+        // Take the answers of both ports into registers beside the camera,
+        // whose writer decides deep logic on them. One cycle late is harmless,
+        // as the writer only counts them.
+        always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+            if (!mem_rst_n) begin
+                own_rd_valid   <= '0;
+                own_resp_valid <= '0;
+                own_resp_abort <= '0;
+            end else begin
+                own_rd_valid   <= {merge_rd_valid[PARTNER][1], merge_rd_valid[k][0]};
+                own_resp_valid <= {merge_resp_valid[PARTNER][1], merge_resp_valid[k][0]};
+                own_resp_abort <= {merge_resp_abort[PARTNER], merge_resp_abort[k]};
+            end
+        end
+
+        always_ff @(posedge clk_mem) own_rd_data <= {merge_rd_data[PARTNER], merge_rd_data[k]};
 
         // Slice both of the camera's burst ports beside it as well, so that
         // the readies its writer sees are registers of its own. Port B feeds

@@ -36,9 +36,11 @@ The test command, which CI runs through `.ci/run`, is
 It checks the pin plan against the package database, runs the model's unit
 tests and its mutation check, the flow tests and the PLL check, and lints both
 variants. It then runs four jobs side by side: synthesis of both variants with
-`synth_ecp5` followed by the PLL check, `nextpnr-ecp5 --pack-only` with the LPF
-and the region site check; the engine testbench; the planted faults; and the
-top-level testbench (checker self-test, read-capture sweep and five scenarios).
+`synth_ecp5`, each unit kept as its own hierarchy, followed by the PLL check,
+`nextpnr-ecp5 --pack-only` with the LPF and the region site check; the engine
+testbench; the planted faults; and the top-level testbench (checker
+self-test, the port slice's unit test, read-capture sweep and five
+scenarios).
 The tools are Yosys with its built-in `read_slang`, nextpnr-ecp5, Verilator,
 Icarus Verilog and Python 3 with NumPy and pytest. `.ci/run` installs the
 Python packages and fails if a tool is missing.
@@ -48,7 +50,8 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | checks the two Murphi protocol models with rumur (Debian package `rumur`) |
-| `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device and judges every clock |
+| `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device, with each region's multipliers and block RAMs bound inside its box, and judges every clock |
+| `make sim-netlist VARIANT=S` | runs the synthesized netlist under the top-level testbench, scenario `normal` (about 40 minutes) |
 | `make sim-top-all` | every top-level scenario of both variants |
 | `make sim-top-full` | the top level at full size (1280×720 cameras, the whole network) |
 | `make engine-rates` | the engine region at full size, per-layer cycles against the budget |
