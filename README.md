@@ -99,27 +99,43 @@ Nothing here has been run on hardware.
   (`runs/2026-12-21-planted-faults`, commit 6efa36d).
 - Both variants synthesize and pack for the device in CI, with every DQ and
   RWDS register in its I/O cell.
+- Port register slice: its unit test, written from the specification, passes
+  10,036 checks and sees the slice's own error on a controller that pulls
+  from an empty slice (`tb/mem/run_slice.sh`, in CI).
+- Netlist smoke test: the `synth_ecp5` netlists of both variants pass scenario
+  `normal` with every line equal to the RTL run, S 713 and F 307 checks
+  (`runs/2026-12-21-netlist-smoke`, commit 733c64f).
+- Camera port, scheduler and host window out of context at 133 MHz: 136.5 to
+  173.0 MHz on `clk_mem` (`runs/2026-12-21-unit-timing`, commit b8ca28b).
+- Icarus four-state run of S `normal`: 713 checks pass at commit f82e8fd.
+- Full device, every clock but `clk_mem` (`runs/2026-12-21-full-device-timing`):
+  `clk_cap` met in ten of thirteen routed runs from run 5 on, up to 308.6 MHz (S run
+  7, sources of commit b8ca28b); `clk_eng` met in eight, up to 96.0 MHz (F run
+  6, commit 90b5d69); F run 8 seed 2 (commit 517fb16) meets every clock but
+  `clk_mem`, with every crossing within its bound and no hold violation.
 
 ### Open
 
-See the known issues. Timing is not closed on the full device in either
-variant, HyperRAM read capture does not close by calculation, and the region
-boxes are checked but not applied.
+See the known issues. `clk_mem` misses on the full device in both variants,
+so timing is not closed, HyperRAM read capture does not close by calculation,
+and region constraints on logic are not applied (the hard blocks are bound
+instead).
 
 ## Known issues
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed | Best of four rounds (`runs/2026-12-21-full-device-timing`): S clk_mem 61.2 MHz (commit 67cadf5), clk_cap 187.5 MHz and clk_eng 84.0 MHz (commits c6bfbd1 and fd6d198); F clk_mem 64.6 MHz (first run), clk_eng 74.2 MHz (c6bfbd1), clk_cap met at 205.9 MHz on one seed (fd6d198). clk_eth, clk_ctl, rgmii_rxc and the camera clocks meet in every later run, hold in every run. Every unit meets its clock out of context; the worst paths are handshakes and resets between units that the placer puts far apart, because the region boxes are not applied. |
-| Region boxes | checked, not applied | The static placer stalls in strict legalisation with any region constraint, and the heap placer cannot place a carry chain, in four attempts. The site check runs in CI and fails on a short box. |
+| Full-device timing, both variants | missed on `clk_mem` | Best `clk_mem` 75.3 MHz (F run 5 seed 2, commit 733c64f) and 71.4 MHz (S run 6 seed 2, commit 90b5d69) against 100 MHz, after nine rounds of fixes (`runs/2026-12-21-full-device-timing`). The worst paths run from one unit's register across the die into deep logic of another, mostly the camera writer's response and ready handling; each unit alone meets 133 MHz. `clk_eth` missed in two of thirteen routed runs from run 5 on (103.1 and 118.6 MHz), on resets whose synchronizer or loads the placer put in a far corner. Hold met in every run. |
+| Crossing check | failed in three runs | S run 7 seeds 1 to 3: `clk_ctl` to `rgmii_rxc` 8.01 and 8.95 ns and `clk_ctl` to `clk_eth` 8.14 ns against 8 ns, each a reset request to a synchronizer's preset placed in the far corner. The check reads only the worst path of each clock pair, so it cannot clear the data crossings of that pair; a check of every synchronizer's input from nextpnr's per-net delays is not written. |
+| Region boxes | hard blocks bound, logic not constrained | The static placer applies region constraints only in its final legalisation, never moves a placed cluster, and every flip-flop of a tile must share one clock and one LSR net, so a tight box runs out of tiles and the legaliser searches without end (`runs/2026-12-21-region-constraints`). `make pnr` binds each region's multipliers and block RAMs near the middle of its box, which met `clk_eng` where the unbound run did not. |
 | HyperRAM read capture | not closed | Oversampling on clk_cap: −0.15 ns early and −0.50 ns late once the PLL's duty is counted. A second design sampling every 1.25 ns closes by calculation (+0.44, +0.42 ns) but breaks its edge clock's minimum pulse width, so it is not in the build. The DQS block is not built (`doc/timing.rst`). |
 | clk_mem to clk_cap crossing | within bound since run 3 | 6.94 ns (S) and 5.71 ns (F) from clk_cap to clk_mem in the first runs, 3.50 to 3.65 ns in runs 3 and 4 against 5 ns; the figure leaves out the skew between the two PLL outputs, which nextpnr does not report. |
 | RGMII receive hold | negative by calculation | −1.6 ns with the PHY's receive clock delay on; +0.59 and +0.70 ns with it off, which the board must set (`doc/timing.rst`). |
 | HyperRAM transfer cut by a reset | open | a `clk_mem` or `clk_cap` reset raises CS# at once, during the command or latency of a transfer; no figure the project has says whether the device tolerates this. The testbench reports each cut inside its reset write as a note (`runs/2026-12-21-top-level-scenarios`). |
 | Variable-latency HyperRAM | not supported | the controller assumes fixed double latency; the `varlat` scenario fails, outside CI. |
-| Full-size top-level runs | partly recorded | both variants checked two processed frames per camera bit-exact, latencies 55.1 to 57.1 ms (S) and 62.1 to 63.6 ms (F) against 100 ms; the runs had not ended when recorded (`runs/2026-12-21-full-size-top-level`, commit 1ec9c03). |
+| Full-size top-level runs | partly recorded, earlier sources | both variants checked two processed frames per camera bit-exact, latencies 55.1 to 57.1 ms (S) and 62.1 to 63.6 ms (F) against 100 ms; the runs had not ended when recorded (`runs/2026-12-21-full-size-top-level`, commit 1ec9c03). The register slices and output registers added since add a few `clk_mem` cycles to each burst and were not run at full size; the CI-size scenarios pass with largest latencies within 0.1 µs of before. |
 | F frame time | over budget | 61.1 ms against 57.4 ms: F's memory-bound layers keep the device 84 to 89 % busy and run 12 to 15 % over. Headroom for the dense mode is 5.6 ms, not 9.3 ms. |
-| Netlist smoke test, the release seeds | not run | needs a netlist that meets timing first. |
+| Release seeds | not run | needs a netlist that meets timing first. The netlist smoke test ran on the netlists of commit 733c64f, not on later ones. |
 | Unknown control outputs after reset | partly checked | the Icarus run checks DQ and RWDS for unknown values at every command and write edge; no check of every control output was written. |
 | Counter of results lost to a clk_mem reset | not built | only clk_eth losses count, in `ABORTED`. |
 | Dense mode | not built | later work, after both variants close. |

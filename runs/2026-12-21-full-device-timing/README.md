@@ -1,4 +1,4 @@
-# Full-device timing, runs 2 to 7
+# Full-device timing, runs 2 to 9
 
 These runs followed the first full-device runs. Each was placed and routed
 by `flow/pnr.sh` with the static placer, the region site check only (the
@@ -11,6 +11,8 @@ without `--timing-allow-fail`, so nextpnr stops on failed timing and
 | 2 | commit 67cadf5 | engine copies closed at 120 MHz out of context; reset synchronizers marked keep on the variable; slot locks registered |
 | 3 | commit fd6d198 | keep moved onto the processes, where it holds; port-open level registered per device; network unit at 167 MHz out of context |
 | 4 | commit c6bfbd1 | the arbiter grants from the previous cycle's requests; the engine crossing's write ready is a register |
+| 8 | commit 517fb16 | a slice beside each camera on both its ports; camera boxes widened |
+| 7 | sources of commit b8ca28b, synthesis and binding as committed in 7b34d3e and 7ac4fdf | each captured word written a cycle after pairing; each unit kept as its own hierarchy in synthesis; multipliers and block RAMs bound near the middle of their box |
 | 6 | commit 90b5d69 | the camera merger chooses from registered requests; each camera port's configuration and time copied beside it; the I/O block's synchronizer active high |
 | 5 | commit 733c64f | a register slice on every controller port; every engine-side output of the engine crossing registered; reset requests copied per HyperRAM unit, and the I/O cells reset from a register of their own |
 
@@ -179,18 +181,80 @@ multipliers, which the placer puts far from their copy.
 
 ![F run 6 seed 2](placement_F_run6_seed2.png)
 
+## Runs 7 and 8
+
+Run 7 tried two flow changes on S together with the capture buffer's
+register stage. Synthesis keeps every unit as its own hierarchy
+(`keep_hierarchy` on `cam_port`, `hram_unit`, `engine_copy` and the other
+units), so that ABC shares no LUT between units, which raised the S netlist
+from 63,115 to 64,544 LUTs. `flow/regions.py` binds each region's multipliers
+and block RAMs to the free sites nearest the middle of its box and leaves the
+logic free (`PNR_BIND=1`), because region constraints on logic stall the
+static placer (see the region constraints record). Seed 1 was also placed
+without the binding.
+
+| Clock (required) | S seed 1 | S seed 2 | S seed 3 | S seed 1, not bound | F seed 2, run 8 |
+|---|---|---|---|---|---|
+| clk_mem (100 MHz) | 65.2 | 62.4 | 64.7 | 63.1 | 68.9 |
+| clk_cap (200 MHz) | 308.6 | 298.7 | 305.8 | 272.9 | 229.7 |
+| clk_eng (90 MHz) | 95.1 | 91.8 | 92.5 | 82.5 | 90.5 |
+| clk_eth (125 MHz) | 133.4 | 133.2 | 103.1 | 144.4 | 131.7 |
+| clk_ctl (50 MHz) | 96.6 | 95.9 | 95.6 | 100.3 | 95.8 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+
+With both changes `clk_cap` and `clk_eng` met on all three S seeds and
+`clk_eth` on two, against one seed in five earlier runs for `clk_cap`; without
+the binding `clk_eng` fell back to 82.5 MHz. Run 7 used 64,544 LUTs, 50,616
+flip-flops, 189 EBR and 117 DSP in S, and run 8 57,306 LUTs, 48,667
+flip-flops, 163 EBR and 133 DSP in F. `clk_mem` did not move. Its worst paths
+in run 7 started at the host window's offer, four LUTs deep and across the
+die into device 2's slice and its span arithmetic (seed 1), and at the
+per-device open-level register, placed 90 columns from device 3, through the
+slice's ready mask into camera 3's writer (seeds 2 and 3). In run 8 (F seed 2)
+it ran from a camera-side slice's open level through the merger's routing of
+responses, which still included the cycle a command is taken, into twelve
+levels of the camera writer's response handling.
+
+S seeds 1 to 3 of run 7 failed the crossing check: `clk_ctl` to `rgmii_rxc`
+at 8.01 and 8.95 ns and `clk_ctl` to `clk_eth` at 8.14 ns, against 8 ns. Each
+is a reset request reaching the asynchronous preset of a synchronizer that
+the placer put in the far corner of the die (6.6 ns of routing), most likely
+because every flip-flop of a tile must share one clock and one LSR net and
+such a synchronizer needs a tile of its own. The check reads only the worst
+path of each clock pair, so it cannot tell these apart from data crossings,
+and it stays failed.
+
+    Info:    routing  6.61  8.66 Net network.receive.event_ctl_reset.rst_req (35,8) -> (115,85)
+    Info:      setup  0.29  8.95 Source network.receive.event_rxc_reset.chain_TRELLIS_FF_DI.LSR
+
+Runs 8 S seeds 1 and 2 and F seed 1 were stopped while routing, when run 9's
+sources superseded them. The next sources register the window's offer, take
+the span arithmetic out of the slice's command ready, give each requester its
+own open-level register with ports 0, 2 and 3 always open at the controller,
+route the merger's answers by its owner alone and register each camera's
+answers beside it.
+
+![S run 7 seed 1](placement_S_run7_seed1.png) ![F run 8 seed 2](placement_F_run8_seed2.png)
+
 ## Where this leaves timing
 
-Four rounds of fixes, each aimed at the cause the previous run showed, raised
-every clock but none of `clk_mem`, `clk_cap` (in S) and `clk_eng` meets its
-target. Each unit meets its clock out of context by a third. What is left is
-placement: without region constraints the placer spreads each unit and puts
-the engine crossings, I/O resets and copies far from one another, and both
-placers failed with the region boxes applied. The next attempt is to make the
-boxes usable by nextpnr (single rectangles per unit, or constraints on the
-hard blocks only) rather than more logic changes.
+Runs 5 to 8 turned every handshake between units into registers, gave every
+unit its own reset requests and open levels, kept each unit's hierarchy
+through synthesis and bound the hard blocks near the middle of their boxes.
+`clk_cap`, `clk_eng`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks
+now meet together on some seeds of both variants, and hold meets in every
+run. `clk_mem` has stayed between 62 and 75 MHz since run 5. Its worst paths
+are no longer one handshake but a register in one unit, a route across the
+die and deep logic in another unit, most often the camera writer's ready and
+response handling, which meets 136 MHz alone. Runs 9 and 10 register the last
+of these interfaces. If `clk_mem` still misses, the next step is to keep the
+logic of each camera, memory and engine group inside its box, which nextpnr's
+static placer cannot do with region constraints today, or to pipeline the
+camera writer's response handling.
 
 ## Not checked
 
 No run met every clock, so no bitstream from these runs is a release
-candidate, and no other seed of run 4 was placed.
+candidate. No other seed of run 4 was placed, runs 7 to 10 were not placed
+with the region boxes' logic constraints, and the crossing check reads only
+the worst path of each clock pair.
