@@ -11,6 +11,7 @@ without `--timing-allow-fail`, so nextpnr stops on failed timing and
 | 2 | commit 67cadf5 | engine copies closed at 120 MHz out of context; reset synchronizers marked keep on the variable; slot locks registered |
 | 3 | commit fd6d198 | keep moved onto the processes, where it holds; port-open level registered per device; network unit at 167 MHz out of context |
 | 4 | commit c6bfbd1 | the arbiter grants from the previous cycle's requests; the engine crossing's write ready is a register |
+| 9 | commit f82e8fd | the window's offer a register; the slice's command ready without the span arithmetic; each requester's open level its own register, ports 0, 2 and 3 always open at the controller |
 | 8 | commit 517fb16 | a slice beside each camera on both its ports; camera boxes widened |
 | 7 | sources of commit b8ca28b, synthesis and binding as committed in 7b34d3e and 7ac4fdf | each captured word written a cycle after pairing; each unit kept as its own hierarchy in synthesis; multipliers and block RAMs bound near the middle of their box |
 | 6 | commit 90b5d69 | the camera merger chooses from registered requests; each camera port's configuration and time copied beside it; the I/O block's synchronizer active high |
@@ -235,6 +236,34 @@ route the merger's answers by its owner alone and register each camera's
 answers beside it.
 
 ![S run 7 seed 1](placement_S_run7_seed1.png) ![F run 8 seed 2](placement_F_run8_seed2.png)
+
+## Run 9
+
+| Clock (required) | S seed 2 | F seed 2 |
+|---|---|---|
+| clk_mem (100 MHz) | 81.8 | 85.6 |
+| clk_cap (200 MHz) | 283.6 | 250.0 |
+| clk_eng (90 MHz) | 88.7 | 90.9 |
+| clk_eth (125 MHz) | 118.2 | 153.3 |
+| clk_ctl (50 MHz) | 85.8 | 98.3 |
+| hold violations | 0 | 0 |
+
+`clk_mem` rose from 62 to 71 MHz in runs 7 and 8 to 81.8 and 85.6 MHz. F seed
+2 met every other clock and every crossing. S seed 2 missed `clk_eng` by
+1.3 MHz, `clk_eth` at 118.2 MHz and the crossing check at 9.01 ns from
+`clk_ctl` to `clk_eth`. Seeds 1 of both variants were stopped while routing:
+the router had cut S seed 1's unrouted arcs only from 134,000 to 118,000 in
+40 minutes, and F seed 1 was stopped with it by mistake. With the hard blocks
+bound, routing takes 40 to 80 minutes against 15 in runs 5 and 6. The worst
+`clk_mem` path in both seeds runs from the controller slice's command ready
+through the merger's response routing, which still used that ready in the
+cycle a command is taken, into the camera writer's response handling, 9.5 to
+10.0 ns of routing. Run 10 removes it.
+
+    Info:    routing  1.69  5.24 Net merge_resp_valid[0] (19,42) -> (14,29)
+    Info:    routing  2.19 11.39 Net camera[0].port.a_resp_valid_..._LUT4 (32,33) -> (58,41)
+
+![F run 9 seed 2](placement_F_run9_seed2.png)
 
 ## Where this leaves timing
 
