@@ -1,4 +1,4 @@
-# Full-device timing, runs 2 to 9
+# Full-device timing, runs 2 to 10
 
 These runs followed the first full-device runs. Each was placed and routed
 by `flow/pnr.sh` with the static placer, the region site check only (the
@@ -11,6 +11,7 @@ without `--timing-allow-fail`, so nextpnr stops on failed timing and
 | 2 | commit 67cadf5 | engine copies closed at 120 MHz out of context; reset synchronizers marked keep on the variable; slot locks registered |
 | 3 | commit fd6d198 | keep moved onto the processes, where it holds; port-open level registered per device; network unit at 167 MHz out of context |
 | 4 | commit c6bfbd1 | the arbiter grants from the previous cycle's requests; the engine crossing's write ready is a register |
+| 10 | commit 310f967 | the camera merger routes answers by its owner alone; each camera's answers registered beside it |
 | 9 | commit f82e8fd | the window's offer a register; the slice's command ready without the span arithmetic; each requester's open level its own register, ports 0, 2 and 3 always open at the controller |
 | 8 | commit 517fb16 | a slice beside each camera on both its ports; camera boxes widened |
 | 7 | sources of commit b8ca28b, synthesis and binding as committed in 7b34d3e and 7ac4fdf | each captured word written a cycle after pairing; each unit kept as its own hierarchy in synthesis; multipliers and block RAMs bound near the middle of their box |
@@ -265,21 +266,45 @@ cycle a command is taken, into the camera writer's response handling, 9.5 to
 
 ![F run 9 seed 2](placement_F_run9_seed2.png)
 
+## Run 10
+
+| Clock (required) | F seed 2 |
+|---|---|
+| clk_mem (100 MHz) | 88.5 |
+| clk_cap (200 MHz) | 237.2 |
+| clk_eng (90 MHz) | 90.8 |
+| clk_eth (125 MHz) | 127.9 |
+| clk_ctl (50 MHz) | 93.7 |
+| hold violations | 0 |
+
+F seed 2 met every clock but `clk_mem`, which rose to 88.5 MHz, with every
+crossing within its bound. Its worst `clk_mem` path is no longer a handshake:
+it runs from camera 1's scaler registers to a multiplier that the binding put
+on DSP row 34, where the region boxes give cameras 1 and 3 their multipliers,
+45 rows from the logic the placer gathered near camera 1's pins, and back
+(4.1 and 3.7 ns of routing around the multiplier's 3.1 ns). The next run binds
+only the engine copies' hard blocks and leaves the cameras' multipliers free,
+or gives the cameras their multipliers on row 58.
+
+    Info:    routing  4.11  4.50 Net camera[1].port.scaler.h1_fx[5] (53,79) -> (17,34)
+    Info:      logic  3.07  7.57 Source camera[1].port.scaler.product_MULT18X18D_P9.P0
+    Info:    routing  3.73 11.30 Net camera[1].port.scaler.product[0] (17,34) -> (53,79)
+
+![F run 10 seed 2](placement_F_run10_seed2.png)
+
 ## Where this leaves timing
 
-Runs 5 to 8 turned every handshake between units into registers, gave every
+Runs 5 to 10 turned every handshake between units into registers, gave every
 unit its own reset requests and open levels, kept each unit's hierarchy
 through synthesis and bound the hard blocks near the middle of their boxes.
 `clk_cap`, `clk_eng`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks
-now meet together on some seeds of both variants, and hold meets in every
-run. `clk_mem` has stayed between 62 and 75 MHz since run 5. Its worst paths
-are no longer one handshake but a register in one unit, a route across the
-die and deep logic in another unit, most often the camera writer's ready and
-response handling, which meets 136 MHz alone. Runs 9 and 10 register the last
-of these interfaces. If `clk_mem` still misses, the next step is to keep the
-logic of each camera, memory and engine group inside its box, which nextpnr's
-static placer cannot do with region constraints today, or to pipeline the
-camera writer's response handling.
+meet together on some seeds of both variants, and hold meets in every run.
+`clk_mem` rose from 45 to 61 MHz in run 4 to 88.5 MHz in run 10 but still
+misses 100 MHz. Its worst path in run 10 is a camera multiplier that the
+binding put far from its logic, so the next run binds only the engines' hard
+blocks. Beyond that, the remaining lever is to keep each camera, memory and
+engine group's logic inside its box, which nextpnr's static placer cannot do
+with region constraints today.
 
 ## Not checked
 
