@@ -130,7 +130,7 @@ instead).
 | Crossing check | failed in four runs | S run 7 seeds 1 to 3 and S run 9 seed 2: `clk_ctl` to `rgmii_rxc` 8.01 and 8.95 ns and `clk_ctl` to `clk_eth` 8.14 and 9.01 ns against 8 ns, each a reset request to a synchronizer's preset placed far from its source. The check reads only the worst path of each clock pair, so it cannot clear the data crossings of that pair; a check of every synchronizer's input from nextpnr's per-net delays is not written. |
 | Region boxes | hard blocks bound, logic not constrained | The static placer applies region constraints only in its final legalisation, never moves a placed cluster, and every flip-flop of a tile must share one clock and one LSR net, so a tight box runs out of tiles and the legaliser searches without end (`runs/2026-12-21-region-constraints`). `make pnr` binds each region's multipliers and block RAMs near the middle of its box, which met `clk_eng` where the unbound run did not. |
 | HyperRAM read capture | not closed | Oversampling on clk_cap: −0.15 ns early and −0.50 ns late once the PLL's duty is counted. A second design sampling every 1.25 ns closes by calculation (+0.44, +0.42 ns) but breaks its edge clock's minimum pulse width, so it is not in the build. The DQS block is not built (`doc/timing.rst`). |
-| clk_mem to clk_cap crossing | within bound since run 3 | 6.94 ns (S) and 5.71 ns (F) from clk_cap to clk_mem in the first runs, 3.50 to 3.65 ns in runs 3 and 4 against 5 ns; the figure leaves out the skew between the two PLL outputs, which nextpnr does not report. |
+| clk_mem to clk_cap crossing | within bound since run 3 | 6.94 ns (S) and 5.71 ns (F) from clk_cap to clk_mem in the first runs, 3.50 to 3.65 ns in runs 3 and 4 and 2.04 to 4.46 ns in runs 5 to 10 against 5 ns; the figure leaves out the skew between the two PLL outputs, which nextpnr does not report. |
 | RGMII receive hold | negative by calculation | −1.6 ns with the PHY's receive clock delay on; +0.59 and +0.70 ns with it off, which the board must set (`doc/timing.rst`). |
 | HyperRAM transfer cut by a reset | open | a `clk_mem` or `clk_cap` reset raises CS# at once, during the command or latency of a transfer; no figure the project has says whether the device tolerates this. The testbench reports each cut inside its reset write as a note (`runs/2026-12-21-top-level-scenarios`). |
 | Variable-latency HyperRAM | not supported | the controller assumes fixed double latency; the `varlat` scenario fails, outside CI. |
