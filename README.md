@@ -109,8 +109,8 @@ Nothing here has been run on hardware.
   173.0 MHz on `clk_mem` (`runs/2026-12-21-unit-timing`, commit b8ca28b).
 - Icarus four-state run of S `normal`: 713 checks pass at commit f82e8fd.
 - Full device, every clock but `clk_mem` (`runs/2026-12-21-full-device-timing`):
-  `clk_cap` met in 12 of 15 routed runs from run 5 on, up to 308.6 MHz (S run
-  7, sources of commit b8ca28b); `clk_eng` met in nine, up to 96.0 MHz (F run
+  `clk_cap` met in 15 of 18 routed runs from run 5 on, up to 308.6 MHz (S run
+  7, sources of commit b8ca28b); `clk_eng` met in eleven, up to 96.0 MHz (F run
   6, commit 90b5d69). F run 9 seed 2 (commit f82e8fd) and F run 10 seed 2
   (commit 310f967) meet every clock but `clk_mem`, with every crossing within
   its bound and no hold violation.
@@ -126,8 +126,8 @@ instead).
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed on `clk_mem` | Best `clk_mem` 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd) against 100 MHz, after ten rounds of fixes (`runs/2026-12-21-full-device-timing`). Until run 9 the worst paths ran from one unit's register across the die into deep logic of another; in run 10 it is a camera multiplier that the hard-block binding put 45 rows from its logic, so the next run binds only the engines' hard blocks. Each unit alone meets 133 MHz. `clk_eth` missed in three of 15 routed runs from run 5 on (103.1 to 118.6 MHz) and `clk_eng` in six, on resets and multipliers the placer put far from their loads. Hold met in every run. With the hard blocks bound, routing takes 40 to 80 minutes a seed. |
-| Crossing check | failed in four runs | S run 7 seeds 1 to 3 and S run 9 seed 2: `clk_ctl` to `rgmii_rxc` 8.01 and 8.95 ns and `clk_ctl` to `clk_eth` 8.14 and 9.01 ns against 8 ns, each a reset request to a synchronizer's preset placed far from its source. The check reads only the worst path of each clock pair, so it cannot clear the data crossings of that pair; a check of every synchronizer's input from nextpnr's per-net delays is not written. |
+| Full-device timing, both variants | missed on `clk_mem` | Best `clk_mem` 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd) against 100 MHz, after ten rounds of fixes (`runs/2026-12-21-full-device-timing`). Until run 9 the worst paths ran from one unit's register across the die into deep logic of another; in run 10 it is a camera multiplier that the hard-block binding put 45 rows from its logic, so the next run binds only the engines' hard blocks. Each unit alone meets 133 MHz. `clk_eth` missed in three of 18 routed runs from run 5 on (103.1 to 118.6 MHz) and `clk_eng` in seven, on resets and multipliers the placer put far from their loads. Hold met in every run. With the hard blocks bound, routing takes 40 to 80 minutes a seed. |
+| Crossing check | failed in five runs | S run 7 seeds 1 to 3 and S run 9 seed 2: `clk_ctl` to `rgmii_rxc` 8.01 and 8.95 ns and `clk_ctl` to `clk_eth` 8.14 and 9.01 ns against 8 ns, each a reset request to a synchronizer's preset placed far from its source; S run 10 seed 1: `clk_ctl` to `clk_cap` 5.30 ns against 5 ns, not read. The check reads only the worst path of each clock pair, so it cannot clear the data crossings of that pair; a check of every synchronizer's input from nextpnr's per-net delays is not written. |
 | Region boxes | hard blocks bound, logic not constrained | The static placer applies region constraints only in its final legalisation, never moves a placed cluster, and every flip-flop of a tile must share one clock and one LSR net, so a tight box runs out of tiles and the legaliser searches without end (`runs/2026-12-21-region-constraints`). `make pnr` binds each region's multipliers and block RAMs near the middle of its box, which met `clk_eng` where the unbound run did not. |
 | HyperRAM read capture | not closed | Oversampling on clk_cap: −0.15 ns early and −0.50 ns late once the PLL's duty is counted. A second design sampling every 1.25 ns closes by calculation (+0.44, +0.42 ns) but breaks its edge clock's minimum pulse width, so it is not in the build. The DQS block is not built (`doc/timing.rst`). |
 | clk_mem to clk_cap crossing | within bound since run 3 | 6.94 ns (S) and 5.71 ns (F) from clk_cap to clk_mem in the first runs, 3.50 to 3.65 ns in runs 3 and 4 and 2.04 to 4.46 ns in runs 5 to 10 against 5 ns; the figure leaves out the skew between the two PLL outputs, which nextpnr does not report. |

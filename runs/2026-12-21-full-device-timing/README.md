@@ -268,14 +268,18 @@ cycle a command is taken, into the camera writer's response handling, 9.5 to
 
 ## Run 10
 
-| Clock (required) | F seed 2 |
-|---|---|
-| clk_mem (100 MHz) | 88.5 |
-| clk_cap (200 MHz) | 237.2 |
-| clk_eng (90 MHz) | 90.8 |
-| clk_eth (125 MHz) | 127.9 |
-| clk_ctl (50 MHz) | 93.7 |
-| hold violations | 0 |
+| Clock (required) | S seed 1 | S seed 2 | F seed 2 |
+|---|---|---|---|
+| clk_mem (100 MHz) | 74.8 | 79.3 | 88.5 |
+| clk_cap (200 MHz) | 229.4 | 300.2 | 237.2 |
+| clk_eng (90 MHz) | 95.2 | 86.9 | 90.8 |
+| clk_eth (125 MHz) | 136.2 | 125.6 | 127.9 |
+| clk_ctl (50 MHz) | 96.3 | 93.4 | 93.7 |
+| hold violations | 0 | 0 | 0 |
+
+S seed 1 failed the crossing check at 5.30 ns from `clk_ctl` to `clk_cap`
+against 5 ns. F seed 1 was still routing when the session ended, and the S
+paths were not read.
 
 F seed 2 met every clock but `clk_mem`, which rose to 88.5 MHz, with every
 crossing within its bound. Its worst `clk_mem` path is no longer a handshake:
