@@ -34,7 +34,7 @@ module burst_slice #(
     logic [17:0]           words [DEPTH];
     logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
     logic [DEPTH_LOG2:0]   count, count_next;
-    logic [6:0]            span, owed, owed_left, owed_next;
+    logic [6:0]            owed, owed_left, owed_next;
     logic [6:0]            hold, hold_next;
     logic                  take, pop, full_next;
     logic                  cmd_ready_reg, wr_ready_reg;
@@ -48,9 +48,9 @@ module burst_slice #(
     assign pop  = out_wr_ready && count != 0;
 
     assign full_next  = take || (out_cmd_valid && !out_cmd_ready);
-    assign span       = hram_pkg::span_words(in_cmd_addr[6:0], in_cmd_len);
     assign owed_left  = owed - 7'(in_wr_ready);
-    assign owed_next  = take && in_cmd_write ? span : owed_left;
+    assign owed_next  = take && in_cmd_write ? hram_pkg::span_words(in_cmd_addr[6:0], in_cmd_len)
+                                             : owed_left;
     assign count_next = count + (DEPTH_LOG2+1)'(in_wr_ready) - (DEPTH_LOG2+1)'(pop);
     assign hold_next  = hold == 0 ? 7'd0 : hold - 7'd1;
 
@@ -91,8 +91,7 @@ module burst_slice #(
             if (in_wr_ready) write_pointer <= write_pointer + 1'b1;
             if (pop)         read_pointer  <= read_pointer + 1'b1;
 
-            wr_ready_reg  <= (take && in_cmd_write ? span != 0 : owed_left != 0)
-                             && count_next != (DEPTH_LOG2+1)'(DEPTH);
+            wr_ready_reg  <= owed_next != 0 && count_next != (DEPTH_LOG2+1)'(DEPTH);
             cmd_ready_reg <= hold_next == 0 && !full_next && owed_left == 0;
         end
     end
