@@ -154,16 +154,27 @@ What the board must provide
   the controller uses the power-up configuration and writes no register.
 * PHY straps for RGMII at 1000 Mb/s with the PHY's receive clock delay off and
   its transmit clock delay off. The FPGA centres TXC itself (2 ns after the
-  data), and the receive budget in the interface timing document closes only
-  with the PHY's RXC delay off.
+  data), and the receive budget closes only with the RXC delay off, as worked
+  out below.
 
 The design writes nothing over MDIO at start-up. It holds ``phy_reset_n`` low
 from configuration until the host clears ``PHY_CTRL[0]``, so the PHY latches
-its straps when the host releases it. If the board cannot strap the clock
-delays, the host must set them over MDIO after the release and before it sets
-``CONTROL.run``. The PHY's MDIO address is the board's, and the host gives it
-in every ``MDIO_CMD``. The design does not read ``phy_int_n``, and no register
-shows it.
+its straps when the host releases it and runs with the clock delays that they
+set. The receive budget of the interface timing document (section RGMII
+receive) needs the RXC delay strapped off. The ``IDDRX1F`` cells sample RXD
+and RX_CTL 2.00 to 3.02 ns after each RXC edge at the pins: 0.55 to 0.57 ns
+from the RXC pad to its global buffer in the routed run, 1.5 to 2.5 ns
+assumed from the buffer to the cells, less the 0.05 ns from each data pad to
+its cell. With the delay off the data is valid from 0.5 to 3.5 ns after the
+edge (assumed), which leaves 2.00 − 0.5 = 1.50 ns before the sample and
+3.5 − 3.02 = 0.48 ns after it. Less 0.10 ns of board skew, 0.05 ns of pin
+mismatch and the cell's setup and hold of 0.31 and 0.20 ns, the margins are
+1.04 ns of setup and 0.13 ns of hold. With the delay on the data is valid only
+to 1.2 ns after the edge, and hold fails by 1.2 − 3.02 − 0.35 = −2.17 ns. A
+board that leaves the RXC delay on, or a host that turns it on over MDIO, is
+outside the budget. The PHY's MDIO address is the board's, and the host gives
+it in every ``MDIO_CMD``. The design does not read ``phy_int_n``, and no
+register shows it.
 
 ``hr_reset_n`` is low during the pin reset and for 320 ns after it, and the
 controllers wait a further 150 µs before the first command. The camera

@@ -2,15 +2,80 @@ Interface timing
 ================
 
 Every external interface of the FPGA is timed by calculation here, because
-nextpnr does not analyse the paths through the pins. Each budget starts from
+nextpnr does not check the paths through the pins. Each budget starts from
 the ideal relation between clock and data that the design sets up, and then
-takes off the FPGA's cell timing, the skews, the jitter and the far device's
-requirement. All times are in ns.
+takes off the FPGA's cell and routing delays, the skews, the jitter and the
+far device's requirement. All times are in ns.
 
-The FPGA figures for speed grade 8 come from the Project Trellis timing
-database for the ECP5. Every other figure is marked assumed, and you should
-replace it with the data sheet value of the part that is fitted, then redo the
-arithmetic.
+Sources of the figures
+----------------------
+
+The delays of the routed nets at the pins come from one routed full-device
+run: variant F, run t2, seed 1, on the netlist of commit d13d6b8, routed with
+the installed nextpnr-ecp5 0.11.1 and recorded in
+``runs/2026-12-22-full-device-shell-locked``. The pins, I/O cells and clock
+nets belong to the shell, which both variants share. ``flow/io_budget.py``
+reads the run's delay file and log and prints these delays per interface. It
+fails when a pad, net or cell that a budget needs is missing, or when a line
+of the delay file cannot be read. Run it on every new routed run, for example
+
+    python3 flow/io_budget.py build/pnr/F/t2_seed1
+
+and redo the arithmetic below with what it prints. The release run will
+replace these figures.
+
+=========================================  ==================  ===============
+Delay in run F t2 seed 1                   Value               In the budgets
+=========================================  ==================  ===============
+PLL output to its global buffer            0.150               yes
+``cam_pclk`` pad to its global buffer      0.250               yes
+``rgmii_rxc`` pad to its global buffer     0.550 to 0.574      yes
+Global buffer, and buffer to each cell     0                   no
+Pad to input cell (``PADDI``)              0.050               yes
+Output cell to pad, data (``IOLDO``) and   0.100, 0.050        yes
+enable (``IOLTO``)
+RWDS from its delay into its input cell    0.100               yes
+(``INDD`` to ``DI``)
+Camera HSYNC, VSYNC and data, pad to       0.508 to 3.296      yes
+register
+SPI SCLK and MOSI, pad to first register   0.796 to 0.926,     yes
+                                           0.760 to 0.896
+SPI MISO, clock to Q and register to pad   0.329 to 0.395,     yes
+                                           0.966 to 1.183
+SPI CS# pad to the MISO enable             2.322 to 2.825      yes
+Fabric register setup and hold at ``M``    0, 0.231            yes
+I/O cell setup, hold and clock to output   0.100, 0, 0.500     no
+Pad input and output buffers               none                no
+=========================================  ==================  ===============
+
+nextpnr gives only part of each path a delay, and three parts of the table
+cannot be used as they stand.
+
+* nextpnr gives the global buffer (``DCCA``) and every net from it to a cell
+  no delay, so it reports neither the insertion delay nor the skew of a
+  global clock. The budgets keep an assumed 1.5 to 2.5 ns from the global
+  buffer to the cell, on top of the routed net from the pad or PLL to the
+  buffer, and an assumed skew between cells. Earlier issues of this document
+  took the same range from the pad to the cell. Adding the routed net to it
+  is the cautious reading for the hold side of the input budgets, which is
+  their thin side.
+* Its ECP5 timing gives every I/O cell a setup of 0.1 ns, a hold of 0 and a
+  clock to output of 0.5 ns, whatever the cell's mode, and no delay from the
+  cell to its pad. These are not the cells' own figures, so the budgets take
+  the ``IDDRX1F``, ``ODDRX1F`` and output register figures from the Project
+  Trellis timing database for speed grade 8, which nextpnr does not apply to
+  I/O cells.
+* It writes no delay for a pad cell (``TRELLIS_IO``), so the input and output
+  buffers come from the Trellis database as well.
+
+The routed nets and the fabric registers' setup and hold are the Trellis
+database's figures as nextpnr applies them to this placement and routing.
+
+nextpnr does not time the PLL, so the duty, jitter and phase error of its
+outputs are assumed, and it gives the ``DELAYG`` on RWDS no delay of its own.
+Each figure in the budgets below is marked routed, Trellis or assumed. You
+should replace each assumed figure with the data sheet value of the part that
+is fitted, then redo the arithmetic.
 
 ======================================  =========================  ===========
 FPGA figure                             Value                      Source
@@ -23,15 +88,21 @@ LVCMOS18 output, input buffer           1.44 to 1.73, 1.15 to      Trellis
                                         1.24
 LVCMOS25 output, input buffer           1.74 to 1.77, 0.83 to      Trellis
                                         0.88
-Fabric register setup, hold             0, 0.23                    Trellis
+LVCMOS33 output, input buffer           1.82 to 2.19, 0.92 to      Trellis
+                                        0.97
 ``DELAYG`` step                         0.025                      assumed
 ``DELAYG`` tolerance at 50 steps        ±0.25                      assumed
 PLL output duty                         45 to 55 %                 assumed
 PLL output jitter                       ±0.10                      assumed
 Clock skew between cells of one bank    ±0.05                      assumed
 Pin-to-pin mismatch in one bank         ±0.05 in, ±0.10 out        assumed
-Primary clock network, pad to cell      1.5 to 2.5                 assumed
+Global buffer and network, buffer to    1.5 to 2.5                 assumed
+cell
 ======================================  =========================  ===========
+
+The Trellis database gives one buffer figure per I/O standard and none per
+slew rate, so the slow outputs of bank 0 (``spi_miso``, ``host_irq_n``) are
+taken at the same figure as the fast ones.
 
 HyperRAM write
 --------------
@@ -42,25 +113,35 @@ edge therefore follows a data change by the high or low time of ``clk_cap``,
 and precedes the next change by the other one. At 45 to 55 % duty each is at
 least 2.25 ns.
 
+In the routed run every CK, CK#, CS#, DQ and RWDS pin of all four devices lies
+0.250 ns from the PLL output as nextpnr times it (0.150 to the global buffer,
+0 on the network and 0.100 from the cell to the pad), so the routed nets add
+no skew between CK and DQ. The cell and buffer delays, which nextpnr does not
+give, are those of one cell type and one standard on every pin, apart from
+the assumed mismatch.
+
 ======================================  =======  =======
 Item                                    Setup    Hold
 ======================================  =======  =======
 High or low time of ``clk_cap``         2.25     2.25
-Output mismatch, CK to DQ               −0.10    −0.10
-Clock skew between the cells            −0.05    −0.05
+(assumed duty)
+CK against DQ, clock to pad (routed)    0        0
+Output mismatch, CK to DQ (assumed)     −0.10    −0.10
+Clock skew between the cells (assumed)  −0.05    −0.05
 Board skew, CK to DQ (assumed)          −0.10    −0.10
-Jitter                                  −0.10    −0.10
+Jitter (assumed)                        −0.10    −0.10
 Device tIS, tIH (assumed 1.0 each)      −1.00    −1.00
 Margin                                  0.90     0.90
 ======================================  =======  =======
 
-CS# comes from an output register, 0.28 ns later than the ``ODDRX1F`` cells.
-It falls 7.5 ns before the first CK edge, against a tCSS of 3 ns (assumed),
-which leaves 7.5 − 0.28 − 0.25 − 3.0 = 3.97 ns after the skews above. It rises
-2.25 ns or more after the last CK edge of a write and 12.5 ns after that of a
-read, against a tCSH of 0 (assumed), and the later CS# only adds to that. It
-is high for 45 ns between transfers, 5 ns more than the read-write recovery of
-40 ns (assumed).
+CS# comes from an output register, 0.28 ns later than the ``ODDRX1F`` cells
+(Trellis), through the same 0.100 ns net to its pad (routed). It falls 7.5 ns
+before the first CK edge, against a tCSS of 3 ns (assumed), which leaves
+7.5 − 0.28 − 0.25 − 3.0 = 3.97 ns after the skews above. It rises 2.25 ns or
+more after the last CK edge of a write and 12.5 ns after that of a read,
+against a tCSH of 0 (assumed), and the later CS# only adds to that. It is high
+for 45 ns between transfers, 5 ns more than the read-write recovery of 40 ns
+(assumed).
 
 HyperRAM read capture
 ---------------------
@@ -72,39 +153,46 @@ Parameters, Table 9.4) gives the skew between RWDS and DQ, tDSS and tDSH, as
 ±0.80 ns at 100 MHz, so the data eye at the pins runs from 0.80 to 4.20 ns
 after the true strobe edge.
 
-The FPGA samples DQ and RWDS on both edges of ``clk_cap``. RWDS passes a delay
-of 1.25 ns, and the DQ sample taken with the first RWDS sample after each
-toggle is kept. With ideal clocks that sample lies 1.25 to 3.75 ns after the
-true strobe edge. At 45 to 55 % duty the samples are 2.25 and 2.75 ns apart,
-so it lies 1.25 to 4.0 ns after the edge. The register that samples RWDS can
-see the new level up to its hold time early and up to its setup time late,
-which widens the range by the aperture of the RWDS cell. The DQ cell then
-needs its own setup and hold inside the eye.
+The FPGA samples DQ and RWDS on both edges of ``clk_cap``. RWDS passes a
+``DELAYG`` of 50 steps, 1.25 ns at the assumed step, and the DQ sample taken
+with the first RWDS sample after each toggle is kept. In the routed run every
+DQ and RWDS pad reaches its cell over 0.050 ns, and the net from the delay
+back into the RWDS cell adds 0.100 ns that the DQ inputs do not have, so RWDS
+reaches its sampling register 1.35 ns after DQ. With ideal clocks the kept
+sample lies 1.35 to 3.85 ns after the true strobe edge. At 45 to 55 % duty the
+samples are 2.25 and 2.75 ns apart, so it lies 1.35 to 4.10 ns after the edge.
+The register that samples RWDS can see the new level up to its hold time early
+and up to its setup time late, which widens the range by the aperture of the
+RWDS cell. The DQ cell then needs its own setup and hold inside the eye.
 
 ======================================  =======  =======
 Item                                    Early    Late
 ======================================  =======  =======
-Eye edge to sample limit, 1.25 − 0.80   0.45     0.20
-and 4.20 − 4.00
-``DELAYG`` tolerance                    −0.25    −0.25
+Eye edge to sample limit, 1.35 − 0.80   0.55     0.10
+and 4.20 − 4.10 (routed delay net)
+``DELAYG`` tolerance (assumed)          −0.25    −0.25
 RWDS cell hold early, setup late        −0.197   −0.305
+(Trellis)
 DQ cell setup early, hold late          −0.305   −0.197
+(Trellis)
 Board skew, RWDS to DQ (assumed)        −0.10    −0.10
-Clock skew between the cells            −0.05    −0.05
+Clock skew between the cells (assumed)  −0.05    −0.05
 Input mismatch between the pins         −0.05    −0.05
-Jitter on the sample spacing            0        −0.10
-Margin                                  −0.502   −0.852
+(assumed)
+Jitter on the sample spacing (assumed)  0        −0.10
+Margin                                  −0.402   −0.952
 ======================================  =======  =======
 
 The margin is negative on both sides, so read capture by oversampling is not
-closed by this calculation. Moving the delay cannot fix it, because the sum of
-both sides is fixed. A delay of 43 steps (1.075 ns) balances them at −0.677 ns
-each, and even with a 50 % duty and no delay tolerance the two sides add up to
-−0.60 ns. Earlier issues of this budget took tDSS and tDSH as ±0.45 ns
-(assumed), which is the specification's figure at 166 MHz, and gave −0.152 and
-−0.502 ns. The ±0.80 ns figure is the common value for every HyperBus device at
-100 MHz. If the data sheet of the fitted part gives less at 100 MHz, use its
-figure and redo the arithmetic.
+closed by this calculation. Before the routed net was counted the margins were
+−0.502 and −0.852 ns. Moving the delay cannot fix it, because the sum of both
+sides is fixed. A delay of 39 steps (0.975 ns, 1.075 ns with the routed net)
+balances them at −0.677 ns each, and even with a 50 % duty and no delay
+tolerance the two sides add up to −0.60 ns. With tDSS and tDSH of ±0.45 ns
+(assumed), which is the specification's figure at 166 MHz, the margins are
+−0.052 and −0.602 ns. The ±0.80 ns figure is the common value for every
+HyperBus device at 100 MHz. If the data sheet of the fitted part gives less at
+100 MHz, use its figure and redo the arithmetic.
 
 The capture rule itself works, and the controller bench reads bit-exact over
 a sweep of the device's clock-to-output delay from 1.0 to 7.0 ns in 0.1 ns
@@ -132,21 +220,30 @@ RGMII transmit
 
 TXD and TX_CTL leave through ``ODDRX1F`` cells on ``clk_eth``, and TXC
 through an ``ODDRX1F`` cell on ``clk_eth90``, a quarter period (2 ns) later.
-The PHY takes TXC as it comes, with no delay of its own (assumed). Each TXC
-edge follows the data change by 2 ns. The next change comes one half-period of
-``clk_eth`` after the previous one, 3.6 to 4.4 ns at 45 to 55 % duty, so the
-hold before skew is 1.6 ns at worst.
+The PHY takes TXC as it comes, with its own transmit clock delay off
+(assumed, a board strap). Each TXC edge follows the data change by 2 ns. The
+next change comes one half-period of ``clk_eth`` after the previous one, 3.6
+to 4.4 ns at 45 to 55 % duty, so the hold before skew is 1.6 ns at worst.
+
+In the routed run TXC and every data pin lie 0.250 ns from their PLL output as
+nextpnr times it (0.150 to the global buffer, 0 on the network and 0.100 from
+the cell to the pad). nextpnr does not time the PLL and gives the network no
+delay, so the phase error and skew between ``clk_eth`` and ``clk_eth90`` stay
+assumed.
 
 ======================================  =======  =======
 Item                                    Setup    Hold
 ======================================  =======  =======
 TXC edge after, and before, a change    2.00     1.60
-Output mismatch, TXC to data            −0.10    −0.10
-Skew and phase error between            −0.20    −0.20
+(assumed duty)
+TXC against data, clock to pad          0        0
+(routed)
+Output mismatch, TXC to data (assumed)  −0.10    −0.10
+Phase error and network skew between    −0.20    −0.20
 ``clk_eth`` and ``clk_eth90``
 (assumed)
 Board skew (assumed)                    −0.10    −0.10
-Jitter                                  −0.10    −0.10
+Jitter (assumed)                        −0.10    −0.10
 PHY setup and hold (assumed 1.0 each)   −1.00    −1.00
 Margin                                  0.50     0.10
 ======================================  =======  =======
@@ -159,60 +256,89 @@ RGMII receive
 -------------
 
 RXD and RX_CTL are captured by ``IDDRX1F`` cells on ``rgmii_rxc``, which
-enters on a PCLK pin and reaches the cells through the primary clock network.
-The pad delays of clock and data cancel, so the cells sample 1.5 to 2.5 ns
-after the RXC edge at the pins. With the PHY's internal RXC delay on
-(assumed), the data at the pins is valid from 1.2 ns before to 1.2 ns after
-each RXC edge (assumed).
+enters on a PCLK pin and reaches the cells through a global buffer. The input
+buffers of clock and data are of one standard and cancel, apart from the
+assumed pin mismatch. In the routed run the clock takes 0.550 to 0.574 ns from
+its pad to the global buffer, a route through general wiring, and each data
+pad 0.050 ns to its cell. With the assumed 1.5 to 2.5 ns from the buffer to
+the cells, the cells sample 0.550 + 1.5 − 0.050 = 2.00 to
+0.574 + 2.5 − 0.050 = 3.02 ns after the RXC edge at the pins.
 
-======================================  =======  =======
-Item                                    Setup    Hold
-======================================  =======  =======
-Data valid before, after the RXC edge   1.20     1.20
-Board skew (assumed)                    −0.10    −0.10
-Clock network delay, 1.5 to 2.5         +1.50    −2.50
-``IDDRX1F`` setup, hold                 −0.31    −0.20
-Margin                                  2.29     −1.60
-======================================  =======  =======
-
-The hold side fails by 1.6 ns, because the clock network delays the sampling
-edge by about a quarter period on top of the PHY's own delay. You should turn
-the PHY's RXC delay off, by strap or over MDIO. The data then changes within
-0.5 ns of each RXC edge (assumed) and is valid from 0.5 to 3.5 ns after it,
-and the network delay itself centres the sample. Each edge still captures the
-nibble that the PHY sent with it.
+The design writes nothing over MDIO at start-up, so the PHY runs with the
+receive clock delay that its straps set. With the PHY's RXC delay off, the
+data changes within 0.5 ns of each RXC edge (assumed) and is valid from 0.5 to
+3.5 ns after it, and the network delay itself centres the sample. Each edge
+still captures the nibble that the PHY sent with it.
 
 ======================================  =======  =======
 Item, PHY delay off                     Setup    Hold
 ======================================  =======  =======
-Clock network delay against data valid  1.00     1.00
-from 0.5 to 3.5 (1.5 − 0.5 and 3.5 −
-2.5)
+Sample against data valid from 0.5 to   1.50     0.48
+3.5 (2.00 − 0.5 and 3.5 − 3.02, routed
+and assumed)
 Board skew (assumed)                    −0.10    −0.10
-``IDDRX1F`` setup, hold                 −0.31    −0.20
-Margin                                  0.59     0.70
+Input mismatch between the pins         −0.05    −0.05
+(assumed)
+``IDDRX1F`` setup, hold (Trellis)       −0.31    −0.20
+Margin                                  1.04     0.13
 ======================================  =======  =======
+
+Both sides are positive, so the receive path closes with the RXC delay off.
+The hold side is thin and rests on the upper end of the assumed network delay.
+Every 0.1 ns that the network takes beyond 2.5 ns comes off it. With the PHY's
+RXC delay on (assumed), the data at the pins is valid only from 1.2 ns before
+to 1.2 ns after each RXC edge, and hold fails.
+
+======================================  =======  =======
+Item, PHY delay on                      Setup    Hold
+======================================  =======  =======
+Sample against data valid from −1.2 to  3.20     −1.82
+1.2 (2.00 + 1.2 and 1.2 − 3.02)
+Board skew (assumed)                    −0.10    −0.10
+Input mismatch between the pins         −0.05    −0.05
+(assumed)
+``IDDRX1F`` setup, hold (Trellis)       −0.31    −0.20
+Margin                                  2.74     −2.17
+======================================  =======  =======
+
+The board must therefore strap the PHY's RXC delay off. The pin and bank plan
+lists it among the board's requirements. Before the routed net and the pin
+mismatch were counted, these budgets gave 0.59 and 0.70 ns with the delay off
+and −1.60 ns of hold with it on.
 
 Camera input
 ------------
 
 HSYNC, VSYNC and D[15:0] are registered on the rising edge of ``cam_pclk``
 (74.25 MHz, 13.47 ns) by fabric registers next to the pins. PCLK enters on a
-PCLK pin and uses the primary clock network. The deserializer holds its
-outputs valid from 3.0 ns before to 3.0 ns after each rising PCLK edge at its
-pins (assumed). The clock reaches the registers later than the data by the
-network delay less the data's route from its pad (0.3 to 1.5 ns, assumed),
-give or take the input mismatch of up to 0.09 ns, that is −0.09 to 2.29 ns.
+PCLK pin and uses a global buffer. The deserializer holds its outputs valid
+from 3.0 ns before to 3.0 ns after each rising PCLK edge at its pins
+(assumed). The input buffers cancel to within 0.09 ns (Trellis, the range of
+the LVCMOS18 input buffer). In the routed run the PCLK pads take 0.250 ns to
+their global buffers, and the HSYNC, VSYNC and data pads of the four cameras
+take 0.508 to 3.296 ns to their registers (camera 0 0.508 to 2.275, camera 1
+0.625 to 2.685, camera 2 0.654 to 1.635, camera 3 0.823 to 3.296). The clock
+therefore reaches a register later than its data by
+0.250 + 1.5 − 3.296 − 0.09 = −1.64 to 0.250 + 2.5 − 0.508 + 0.09 = 2.33 ns.
+Before this run the data routes were assumed at 0.3 to 1.5 ns.
 
 ======================================  =======  =======
 Item                                    Setup    Hold
 ======================================  =======  =======
 Data valid before, after the PCLK edge  3.00     3.00
+(assumed)
 Board skew (assumed)                    −0.10    −0.10
-Clock later than data, −0.09 to 2.29    −0.09    −2.29
-Register setup, hold                    0        −0.23
-Margin                                  2.81     0.38
+Clock later than data, −1.64 to 2.33    −1.64    −2.33
+(routed and assumed)
+Register setup, hold (routed)           0        −0.23
+Margin                                  1.26     0.34
 ======================================  =======  =======
+
+Both sides are positive. The setup side lost 1.55 ns to the longest routed
+data net (camera 3) and the hold side 0.04 ns against the earlier issue of
+this budget. The nets come from the placer and router of each run, so a new
+run can move both margins, and the hold side also rests on the upper end of
+the assumed network delay.
 
 SPI
 ---
@@ -220,24 +346,47 @@ SPI
 ``clk_ctl`` (50 MHz, 20 ns) samples SCLK, CS# and MOSI through two-flop
 synchronizers, and SCLK must stay at or below 10 MHz (assumed host limit), so
 every SCLK level lasts at least 45 ns at a host duty of 45 to 55 % (assumed)
-and is seen at least twice. The first sample that shows SCLK high lies 0 to
-20.3 ns after the rising edge at the pin, allowing for the aperture of the
-first flop, and MOSI is taken at that same instant. The host changes MOSI on
-the falling edges (mode 0), with a skew of 5 ns (assumed). MISO changes on the
-second ``clk_ctl`` edge after a rising SCLK edge is seen, 43 to 63 ns after
-that edge at the pin (including about 3 ns to the pad, assumed), and the host
-samples it on the next rising edge, 100 ns after the last.
+and is seen at least twice. The host changes MOSI on the falling edges
+(mode 0), with a skew of 5 ns (assumed). In the routed run SCLK takes 0.796 to
+0.926 ns from its pad to the first flop and MOSI 0.760 to 0.896 ns, so SCLK
+reaches its flop later than MOSI by −0.15 to 0.22 ns, with the assumed
+0.05 ns of pin mismatch. The first flop takes the new SCLK level on an edge
+from its hold time (0.231 ns, routed) before the level arrives to 20 ns after
+it, and MOSI is taken on that same edge.
+
+MISO changes on the second ``clk_ctl`` edge after that edge. It then takes
+0.329 to 0.395 ns from clock to Q and 0.966 to 1.183 ns to its pad (routed),
+and 1.82 to 2.19 ns through the LVCMOS33 output buffer (Trellis). Counted from
+the rising SCLK edge at its pin, through the input buffer (0.92 to 0.97 ns,
+Trellis), the net to the first flop, that flop and an assumed 0.05 ns of clock
+skew between the two registers, MISO changes 44.55 to 65.72 ns after that
+edge. The host samples it
+on the next rising edge, 100 ns after the last.
 
 ======================================  =======  =======
 Item                                    Setup    Hold
 ======================================  =======  =======
-MOSI at the sample, from the falling    39.8     19.7
-edge before (45 − 5 − 0.2) and to the
-one after (45 − 5 − 20.3)
-MISO at the host, 100 − 63 and 43       37.0     43.0
-Host input setup, hold (assumed 10, 5)  −10.0    −5.0
-MISO margin                             27.0     38.0
+MOSI stable before and after the SCLK   40.00    40.00
+rise, 45 − 5 (assumed)
+First sample of the new SCLK level, 0   0        −20.00
+to 20 ns after it reaches the flop
+SCLK later than MOSI at the flops,      −0.15    −0.22
+−0.15 to 0.22 (routed and assumed)
+Flop hold, early sample and MOSI hold   −0.23    −0.23
+(routed)
+MOSI margin                             39.62    19.55
+MISO at the host, 100 − 65.72 and       34.28    44.55
+44.55 (routed, Trellis and assumed)
+Host input setup, hold (assumed 10, 5)  −10.00   −5.00
+MISO margin                             24.28    39.55
 ======================================  =======  =======
+
+MISO is driven while CS# is low, straight from the pin through two LUTs, so
+that it floats as soon as CS# rises. That path takes 2.32 to 2.83 ns from the
+CS# pad to the MISO enable (routed), 5.36 to 6.34 ns from pin to pin with the
+LVCMOS33 input buffer and the tristate driver of 2.11 to 2.54 ns (Trellis).
+The earlier issue of this budget gave margins of 27.0 and 38.0 ns for MISO,
+with about 3 ns to the pad assumed.
 
 Capture designs considered
 --------------------------
@@ -250,7 +399,7 @@ it would need first.
 ==============================  =======  =======  ============================
 Read capture                    Early    Late     Status
 ==============================  =======  =======  ============================
-Samples every 2.5 ns through a  −0.502   −0.852   built (``hram_io``), not
+Samples every 2.5 ns through a  −0.402   −0.952   built (``hram_io``), not
 fixed delay                                       closed
 Delay tracked to the strobe     −0.022   −0.022   proposed, not built
 Samples every 1.25 ns on a      0.093    0.068    ``hram_io2``, not in the
@@ -269,7 +418,9 @@ DQS block of the group          1.09     1.20     not built
   output sit at their maximum, and nextpnr reports its gearing combination as
   unofficial and unsupported. It would need the data sheet's rating of the
   edge clock at the PLL's own duty and a trial of the combined gearing mode on
-  hardware.
+  hardware. Its budget below was not redone with the routed run. If its RWDS
+  delay net is also 0.100 ns longer than the DQ inputs, its margins become
+  0.193 and −0.032 ns, and 24 steps instead of 28 restore those of the table.
 * The DQS block has the largest margin, on an assumed quarter-period error,
   but neither ECP5 document available to the project gives the lowest
   frequency at which ``DDRDLLA`` locks. It would need the DLL's lock range at
@@ -797,13 +948,24 @@ one pin                         unsupported, as the script requires.
 What was not checked
 --------------------
 
-No figure above comes from a routed timing report, because nextpnr does not
-time the paths through the pads. The primary clock network delay, the
-deserializer's and the PHY's output timing and the HyperRAM figures other than
-tDSS and tDSH must be taken from their data sheets. The ECP5 documents
+The routed figures come from one run of variant F on the netlist of commit
+d13d6b8, made before the box interfaces were registered. No routed run of S
+and no run of a later netlist was read. The camera data nets and the route
+from the ``rgmii_rxc`` pad to its global buffer are chosen by the router, so
+they change from run to run. nextpnr routed that clock through general wiring
+into a global buffer at the top edge (``TDCC1``), not over the pin's dedicated
+clock input as it did the camera clocks. nextpnr gives the global buffers and
+the global network no delay and does not time the I/O cells, the pad buffers
+or the PLLs, so the network delay and skew, the I/O cell figures and the PLL's
+duty, jitter and phase error rest on the Trellis database or on assumptions.
+The deserializer's and the PHY's output timing and the HyperRAM figures other
+than tDSS and tDSH must be taken from their data sheets. The ECP5 documents
 available to the project give neither the ``DELAYG`` and ``DELAYF`` step,
 tolerance and mismatch nor the lowest frequency at which ``DDRDLLA`` locks.
 The read-capture budget of the build is negative, and none of the designs that
 would close it is built. The tracked design was neither built nor simulated.
-The RGMII receive budget is negative as it stands, and the changes above are
-not yet made in the RTL.
+The RGMII receive budget closes only with the PHY's RXC delay strapped off,
+because the design writes nothing over MDIO at start-up, and its hold margin
+of 0.13 ns rests on the assumed upper end of the network delay. MDC, MDIO,
+the PHY reset and interrupt, the host interrupt, the HyperRAM reset, the
+reference clock and the pin reset have no budget.
