@@ -68,7 +68,12 @@ network: the six PLL outputs in use, ``rgmii_rxc`` and the four pixel clocks.
 In every one of those runs nextpnr placed PLL C in the upper-left corner beside
 the reference pin, PLL A in the upper-right corner and PLL B in the lower-left
 corner. It did not put ``clk_ref`` on a global net, so the reference reaches
-PLL A and PLL B, at the other corners, through general routing.
+PLL A and PLL B, at the other corners, through general routing. In run F t2
+seed 1 the camera clocks took their pins' dedicated inputs to their global
+buffers, while ``rgmii_rxc`` reached its buffer at the top edge through
+general wiring from the pad (0.55 to 0.57 ns). nextpnr gives every global
+buffer and global net no delay, so the interface timing document assumes the
+network's delay.
 
 Domains
 -------

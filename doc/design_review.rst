@@ -45,9 +45,9 @@ First review
        taken with the first RWDS sample after each toggle is kept.
      - The sweep from 1.0 to 7.0 ns in 0.1 ns steps reads bit-exact at 45,
        50 and 55 % duty. The written budget is negative on both sides
-       (−0.50 and −0.85 ns with the HyperBus Specification's tDSS and tDSH of
-       ±0.80 ns), so the case stays open (interface timing, HyperRAM read
-       capture).
+       (−0.40 and −0.95 ns with the HyperBus Specification's tDSS and tDSH of
+       ±0.80 ns and the routed net through the RWDS delay), so the case stays
+       open (interface timing, HyperRAM read capture).
    * - R3
      - Capture registers on ``clk_cap`` and output registers on ``clk_mem``
        share the DQ and RWDS cells, which have one clock.
@@ -153,8 +153,9 @@ Second reading
      - CK is generated on ``clk_cap``'s falling edge only, so its half-period
        is one ``clk_cap`` period whatever the duty. The budget carries the
        sample-spacing error.
-     - The budget still closes on neither side with the CK fix alone (−0.50
-       and −0.85 ns with tDSS and tDSH of ±0.80 ns). A second design sampling
+     - The budget still closes on neither side with the CK fix alone (−0.40
+       and −0.95 ns with tDSS and tDSH of ±0.80 ns and the routed net through
+       the RWDS delay). A second design sampling
        every 1.25 ns closes by calculation but breaks the edge clock's
        minimum pulse width, the tracked delay closes on neither side and the
        DQS block waits for the DLL's lock range, so none of them is built.

@@ -62,6 +62,7 @@ Outside CI:
 | `make engine-rates` | the engine region at full size, per-layer cycles against the budget |
 | `flow/unit_timing.sh UNIT [MHz]` | synthesizes one unit alone and places it out of context on seeds 1 and 2 (`UNIT_SEEDS`, `UNIT_PARAMS`) |
 | `python3 model/budget.py` | the per-layer budget of both variants |
+| `python3 flow/io_budget.py build/pnr/F/seed1` | the pad, I/O-cell and clock-network delays of every external interface in a routed run, for the budgets in `doc/timing.rst`; fails when a pad, net or cell is missing |
 | `python3 flow/unit_resources.py --top build/synth/S/stat.txt` | cells of every kept module, summed per module; `--region build/synth/region/F_stat.txt --title F` gives variant F |
 
 Keep `build/` as a link to a folder outside the checkout (for example under
@@ -165,6 +166,12 @@ Nothing here has been run on hardware.
   7, sources of commit b8ca28b); `clk_eng` met in eleven, up to 96.0 MHz (F run
   6, commit 90b5d69). F run 9 seed 2 (commit f82e8fd) and F run 10 seed 2
   (commit 310f967) meet every clock but `clk_mem`, with no hold violation.
+- Interface budgets: HyperRAM write (0.90 and 0.90 ns), RGMII transmit (0.50
+  and 0.10 ns), camera input (1.26 and 0.34 ns) and SPI (MISO 24.28 and
+  39.55 ns) close by calculation with the routed pad, I/O-cell and clock
+  delays of run F t2 seed 1 (commit d13d6b8), every other figure from the
+  Trellis database or marked assumed (`doc/timing.rst`,
+  `runs/2026-12-22-interface-budgets`).
 - Crossing check: every crossing of the RTL is listed in the specification
   with a bound derived from the design, and `flow/crossings.py` holds each of
   about 3,300 paths between clocks to its row, reset requests apart from data.
@@ -180,8 +187,9 @@ See the known issues. Timing is not closed on the full device: `clk_mem` and
 `clk_eng` miss, and no run of the current netlist has finished routing. The
 shell is placed in its region boxes by the flow's own packer and locked in
 both variants, but routing around it is slow. HyperRAM read capture does not
-close by calculation, the interface budgets do not yet take figures from a
-routed run, the release target has not been run, F's frame time is over its
+close by calculation, the interface budgets take their routed figures from
+one run of an earlier netlist (F t2 seed 1, commit d13d6b8), the release
+target has not been run, F's frame time is over its
 budget, and seven reset misses found by the port rules are open. Figures in
 this README come from the commits and run records they name; the newest
 sources are those of the last commit on main.
@@ -194,9 +202,9 @@ sources are those of the last commit on main.
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, not yet routed clean | The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`, `runs/2026-12-22-shell-placement`). The lock binds every shell cell of both variants (50,525 in S). The one routed run (t2 F, an earlier netlist) had 56 cells outside, LUTs packed with another unit's flip-flop, which the registered box interfaces remove; routing with the locked shell takes two hours or more. |
-| HyperRAM read capture | not closed | Oversampling on clk_cap: −0.50 ns early and −0.85 ns late with the PLL's duty and the HyperBus Specification's tDSS and tDSH of ±0.80 ns at 100 MHz (−0.15 and −0.50 ns at the ±0.45 ns assumed before). None of the designs that would replace it is built. A second design sampling every 1.25 ns closes by calculation (+0.09, +0.07 ns) but breaks its edge clock's minimum pulse width. A delay tracked to RWDS closes on neither side (−0.02 ns). The DQS block (+1.09, +1.20 ns) needs the DLL's lowest lock frequency, which no data sheet available to the project gives (`doc/timing.rst`, Capture designs considered). |
+| HyperRAM read capture | not closed | Oversampling on clk_cap: −0.40 ns early and −0.95 ns late with the PLL's duty, the HyperBus Specification's tDSS and tDSH of ±0.80 ns at 100 MHz and the 0.100 ns that routed run F t2 seed 1 gives the net through the RWDS delay (−0.05 and −0.60 ns at the ±0.45 ns assumed before). None of the designs that would replace it is built. A second design sampling every 1.25 ns closes by calculation (+0.09, +0.07 ns) but breaks its edge clock's minimum pulse width. A delay tracked to RWDS closes on neither side (−0.02 ns). The DQS block (+1.09, +1.20 ns) needs the DLL's lowest lock frequency, which no data sheet available to the project gives (`doc/timing.rst`, Capture designs considered). |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
-| RGMII receive hold | negative by calculation | −1.6 ns with the PHY's receive clock delay on; +0.59 and +0.70 ns with it off, which the board must set (`doc/timing.rst`). |
+| RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns, run F t2 seed 1) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
 | HyperRAM transfer cut by a reset | fixed for soft resets | a `clk_mem` or `clk_cap` soft reset now waits until every controller has ended its transfer, up to 0.88 µs in the runs and 1.34 µs at most from the `RESET` write, and the device model fails any CS# that rises during a command, its latency or a word, with no exception; `reset_mem`, `reset_cap` and `c1` pass in both variants (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The pin reset and a loss of PLL A's lock still cut a transfer at once; the pin reset also resets the devices. The bound was not reached in simulation, and the 1.02 µs longest drain is calculated. |
 | Variable-latency HyperRAM | handled by the CR0 write | each controller writes CR0 = 0x8F1F (fixed double latency, 6 clocks) after the power-up wait and after every `clk_mem` reset, so a device that starts with variable latency is set to fixed; the controller itself still runs fixed latency only. `varlat` passes in both variants and is in `make sim-top-all` (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The CR0 address and drive-strength code come from the HyperBus Specification and a sister device's data sheet, not from the fitted part's, and are marked assumed. |
 | Full-size top-level runs | passed on earlier sources | all four runs of `make sim-top-full` ended with every check passed on the RTL of commit bed3c1b, and again on commit b3059c0 with the same latencies and frame times to within 10 µs (`runs/2026-12-22-full-size-top-level`). The box interfaces, the drain of refused writes from slot 15 and the engine port's closing came later and were not run at full size. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame. |
