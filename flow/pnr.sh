@@ -50,6 +50,9 @@ if [ $routed = 0 ]; then
     exit 1
 fi
 
+echo "pnr: interface delays"
+python3 flow/io_budget.py "$out" | tee "$out/io_budget.txt" || status=1
+
 echo "pnr: judging the shell's boxes"
 cat "$out/regions.txt"
 awk '/^cells without a region: / { if ($5 != 0) bad = 1; seen++ }
