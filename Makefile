@@ -206,14 +206,19 @@ model:
 SHELL_PLACE := $(BUILD)/pnr/shell/placed.json
 
 $(SHELL_PLACE): $(BUILD)/synth/shell/hcnn.json flow/floorplan.py flow/members.py flow/regions.py \
-		flow/shell_pack.py flow/region_report.py constraints/hamble_cnn.lpf
+		flow/shell_pack.py flow/shell_place.py flow/placement_lock.py constraints/hamble_cnn.lpf
 	mkdir -p $(dir $@)
-	HCNN_VARIANT=shell HCNN_REGION_BIND=1 HCNN_REGION_REPORT=$(dir $@)regions.txt HCNN_PACK_SAVE=$(dir $@)unpacked.json \
-		$(NEXTPNR) --85k \
+	# place the shell alone, its hard blocks bound in their boxes
+	HCNN_VARIANT=shell HCNN_REGION_BIND=1 $(NEXTPNR) --85k --package CABGA381 --speed 8 --json $< \
+		--lpf constraints/hamble_cnn.lpf --placer static --seed 1 --pre-place flow/regions.py --no-route \
+		--timing-allow-fail --write $(dir $@)unconstrained.json --log $(dir $@)place.log
+	$(PYTHON) flow/placement_lock.py $(dir $@)unconstrained.json $(dir $@)unpacked.json
+	# pack that placement into the boxes
+	HCNN_VARIANT=shell HCNN_REGION_BIND=1 HCNN_SHELL_LOCK=$(dir $@)unpacked.json $(NEXTPNR) --85k \
 		--package CABGA381 --speed 8 --json $< --lpf constraints/hamble_cnn.lpf --placer static --seed 1 \
-		--pre-place flow/regions.py --pre-route flow/shell_pack.py --post-route flow/region_report.py \
-		--timing-allow-fail --write $@.part --report $(dir $@)report.json --log $(dir $@)nextpnr.log
-	cat $(dir $@)regions.txt
+		--pre-place flow/shell_place.py --no-route --timing-allow-fail --write $@.part \
+		--log $(dir $@)nextpnr.log | tee $(dir $@)pack.txt | grep "shell_pack:"
+	grep -q "shell_pack: camera3 " $(dir $@)pack.txt
 	mv $@.part $@
 
 shell-place: $(SHELL_PLACE)

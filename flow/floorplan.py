@@ -15,27 +15,28 @@ SHELL = {
                      "clocks.", "ctl_mem_at_ctl", "ctl_eng_at_ctl", "ctl_eth_at_ctl",
                      "ctl_reset_sync", "sched_running_ctl",
                      "run_", "irq_n", "crossing_open_raw", "spi_miso$", "host_irq_n$"],
-        "boxes": [(1, 1, 34, 9), (1, 10, 7, 10), (26, 11, 34, 22)],
+        "boxes": [(1, 1, 34, 10), (26, 11, 34, 22)],
     },
     "hub": {
         "prefixes": ["scheduler.", "mem_config.", "eng_config.", "ctl_mem_at_mem",
                      "ctl_eng_at_eng", "eng_reset_sync", "mem_reset_sync.", "engine_idle_eng",
                      "window_up", "memory_status_sync", "engine_status_sync"]
                     + [f"engine_cross[{k}].interface_cross." for k in range(4)],
-        "boxes": [(35, 1, 69, 16)],
+        "boxes": [(35, 1, 69, 21)],
     },
     "network": {
         "prefixes": ["network.", "eth_config.", "eth_reset_sync", "ctl_eth_at_eth", "network_up",
                      "mdio$"],
-        "boxes": [(70, 1, 125, 9), (90, 10, 99, 22)],
+        "boxes": [(70, 1, 125, 11), (88, 12, 99, 22)],
     },
 }
-for _k, (_x0, _x1, _y0, _y1) in enumerate([(1, 25, 11, 45), (1, 21, 47, 93),
-                                           (100, 125, 10, 45), (105, 125, 47, 93)]):
+WIDE = {0: [(1, 11, 25, 22), (1, 23, 33, 45)], 1: [(1, 47, 26, 93)],
+        2: [(100, 12, 125, 22), (92, 23, 125, 45)], 3: [(100, 47, 125, 93), (93, 58, 99, 58)]}
+for _k in range(4):
     SHELL[f"camera{_k}"] = {
         "prefixes": [f"camera[{_k}].", f"memory[{_k}].", f"engine_cross[{_k}].",
                      f"event_cross[{_k}].", f"memory_request[{_k}]"],
-        "boxes": [(_x0, _y0, _x1, _y1)] + {0: [(26, 23, 27, 45)], 3: [(97, 58, 104, 58)]}.get(_k, []),
+        "boxes": WIDE[_k],
     }
 
 ENGINE_PREFIX = "variant.engine."

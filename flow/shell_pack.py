@@ -25,6 +25,11 @@ from nextpnrpy_ecp5 import STRENGTH_USER  # noqa: E402
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 LETTERS = "ABCD"
 BEL_NAME = re.compile(r"X(\d+)/Y(\d+)/SLICE([ABCD])\.(\w+)$")
+INSTANCE_SPLIT = re.compile(r"\.(?![^\[]*\])")
+SMALL_MODULE = 100
+MODULE_AREAS = os.environ.get("HCNN_PACK_AREAS", "0") == "1"
+TILE_CAP = int(os.environ.get("HCNN_PACK_CAP", "8"))
+LINEAR = os.environ.get("HCNN_PACK_MAP", "rank") == "linear"
 
 
 def fail(message):
@@ -40,6 +45,49 @@ def rank_map(values, low, high):
     for index, value in enumerate(values):
         spot.setdefault(value, []).append(low + (high - low) * (index + 0.5) / len(values))
     return {value: sum(places) / len(places) for value, places in spot.items()}
+
+
+def linear_map(values, low, high):
+    # the module's middle 96 % stretched or shrunk onto low to high
+    ordered = sorted(values)
+    first = ordered[len(ordered) // 50]
+    last = ordered[-1 - len(ordered) // 50]
+    scale = (high - low) / max(1, last - first)
+    return {value: min(high, max(low, low + (value - first) * scale)) for value in ordered}
+
+
+def place_map(values, low, high):
+    return linear_map(values, low, high) if LINEAR else rank_map(values, low, high)
+
+
+def module_key(cell_name):
+    # kept module of a cell: the instance under the unit's top, where there is one
+    parts = INSTANCE_SPLIT.split(cell_name)
+    return ".".join(parts[:2]) if len(parts) >= 3 else parts[0]
+
+
+def split_area(tiles, modules):
+    # Cut the tiles in two across their longer side, modules ordered by
+    # their centre along it, each side sized by its modules' demand; repeat
+    # until each module has its own area.
+    if len(modules) == 1:
+        return {modules[0][0]: tiles}
+    xs = [x for x, _ in tiles]
+    ys = [y for _, y in tiles]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    modules = sorted(modules, key=lambda m: m[2][axis])
+    total = sum(m[1] for m in modules)
+    best, running = None, 0
+    for index in range(1, len(modules)):
+        running += modules[index - 1][1]
+        if best is None or abs(running - total / 2) < abs(best[1] - total / 2):
+            best = (index, running)
+    index, first = best
+    tiles = sorted(tiles, key=lambda t: (t[axis], t[1 - axis]))
+    count = min(len(tiles) - 1, max(1, round(len(tiles) * first / total)))
+    areas = split_area(tiles[:count], modules[:index])
+    areas.update(split_area(tiles[count:], modules[index:]))
+    return areas
 
 
 def port_net(cell_name, port_name):
@@ -179,8 +227,34 @@ def main():
         for cell in atom[2]:
             ctx.unbindBel(ctx.cells[cell[0]].bel)
 
-    def try_bind(pairs):
-        # bind (cell, bel) pairs, keep them if every tile stays legal
+    # LUTs and flip-flops in use per tile, the packer's own cells excluded
+    in_use = {}
+    for bel in slice_bels:
+        if ctx.checkBelAvail(bel):
+            continue
+        match = BEL_NAME.match(bel)
+        count = in_use.setdefault((int(match.group(1)), int(match.group(2))), [0, 0])
+        if match.group(4).startswith(("K", "FF")):
+            count[0 if match.group(4).startswith("K") else 1] += 1
+
+    def try_bind(pairs, capped):
+        # bind (cell, bel) pairs, keep them if every tile stays legal and,
+        # when capped, no tile holds more than TILE_CAP LUTs or flip-flops
+        adding = {}
+        for _, bel in pairs:
+            match = BEL_NAME.match(bel)
+            if match is None:
+                return False
+            count = adding.setdefault((int(match.group(1)), int(match.group(2))), [0, 0])
+            if match.group(4).startswith("K"):
+                count[0] += 1
+            elif match.group(4).startswith("FF"):
+                count[1] += 1
+        if capped:
+            for tile, count in adding.items():
+                used = in_use.get(tile, [0, 0])
+                if used[0] + count[0] > TILE_CAP or used[1] + count[1] > TILE_CAP:
+                    return False
         bound = []
         for cell_name, bel in pairs:
             if bel not in slice_bels or not ctx.checkBelAvail(bel):
@@ -190,6 +264,10 @@ def main():
             ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
             bound.append((cell_name, bel))
         if all(ctx.isBelLocationValid(bel, False) for _, bel in bound):
+            for tile, count in adding.items():
+                used = in_use.setdefault(tile, [0, 0])
+                used[0] += count[0]
+                used[1] += count[1]
             return True
         for _, bel in bound:
             ctx.unbindBel(bel)
@@ -223,8 +301,52 @@ def main():
         rank_x = rank_map([atom[1][0] for atom in unit_atoms], min(bx), max(bx))
         rank_y = rank_map([atom[1][1] for atom in unit_atoms], min(by), max(by))
 
+        # give each kept module its own part of the box, so that a small
+        # module is not spread over the whole box by the rank map
+        module_of = {id(atom): "all" for atom in unit_atoms}
+        if MODULE_AREAS:
+            sizes = {}
+            for atom in unit_atoms:
+                keys = [module_key(cell[0]) for cell in atom[2] if not cell[0].startswith("$")]
+                key = max(set(keys), key=keys.count) if keys else "rest"
+                module_of[id(atom)] = key
+                sizes[key] = sizes.get(key, 0) + len(atom[2])
+            joined = {}
+            for key, size in sizes.items():
+                parent = INSTANCE_SPLIT.split(key)[0]
+                if size >= SMALL_MODULE:
+                    joined[key] = key
+                elif parent != key and sizes.get(parent, 0) >= SMALL_MODULE:
+                    joined[key] = parent
+                else:
+                    joined[key] = "rest"
+            for atom in unit_atoms:
+                module_of[id(atom)] = joined[module_of[id(atom)]]
+        members = {}
+        for atom in unit_atoms:
+            members.setdefault(module_of[id(atom)], []).append(atom)
+        demand = []
+        for key, atoms in members.items():
+            luts = sum(1 for atom in atoms for cell in atom[2] if cell[-1].startswith(("K", "RAMW")))
+            flops = sum(1 for atom in atoms for cell in atom[2] if cell[-1].startswith("FF"))
+            centre = (sum(rank_x[atom[1][0]] for atom in atoms) / len(atoms),
+                      sum(rank_y[atom[1][1]] for atom in atoms) / len(atoms))
+            demand.append((key, max(luts, flops, 1), centre))
+        areas = split_area(sorted(tiles_of[name]), demand)
+        targets = {}
+        for key, atoms in members.items():
+            ax = [x for x, _ in areas[key]]
+            ay = [y for _, y in areas[key]]
+            module_x = place_map([atom[1][0] for atom in atoms], min(ax), max(ax))
+            module_y = place_map([atom[1][1] for atom in atoms], min(ay), max(ay))
+            for atom in atoms:
+                targets[id(atom)] = (module_x[atom[1][0]], module_y[atom[1][1]])
+        if MODULE_AREAS:
+            print(f"shell_pack: {name:8s} " + ", ".join(f"{key} {len(areas[key])} tiles"
+                                                        for key, _, _ in sorted(demand)))
+
         def target(atom):
-            return rank_x[atom[1][0]], rank_y[atom[1][1]]
+            return targets[id(atom)]
 
         unit_atoms.sort(key=lambda atom: (order[atom[0]], -len(atom[2]), target(atom)[1], target(atom)[0]))
         inside_tiles = sorted(tiles_of[name])
@@ -232,17 +354,21 @@ def main():
             tx, ty = target(atom)
             total[name] += len(atom[2])
             placed = False
-            for tiles, allowed in ((inside_tiles, tiles_of[name]), (all_tiles, None)):
+            own = areas[module_of[id(atom)]]
+            passes = ((own, tiles_of[name], True), (inside_tiles, tiles_of[name], True),
+                      (inside_tiles, tiles_of[name], False), (all_tiles, None, True), (all_tiles, None, False))
+            for tiles, allowed, capped in passes:
+                if allowed is None and capped:
+                    outside[name] += len(atom[2])
                 for x, y in sorted(tiles, key=lambda t: abs(t[0] - tx) + abs(t[1] - ty)):
                     for pairs in choices(atom, x, y, allowed):
-                        if try_bind(pairs):
+                        if try_bind(pairs, capped):
                             placed = True
                             break
                     if placed:
                         break
                 if placed:
                     break
-                outside[name] += len(atom[2])
             if not placed:
                 fail(f"no site for {atom[2][0][0]} of {name}")
 
