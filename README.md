@@ -201,7 +201,7 @@ sources are those of the last commit on main.
 | Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. Its `clk_mem` path was the port slice's arithmetic on an incoming command, which commit 9e94254 registers; its `clk_eng` path bounces across camera 2's band, because the packer spreads a small unit over its whole box. No run of commit 9e94254 or later finished routing (S and F seed 1 had 205,000 and 179,000 of about 300,000 arcs left after an hour). Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. Every shell unit timed alone meets 133 MHz on `clk_mem` (`runs/2026-12-22-unit-timing`, `runs/2026-12-22-box-interfaces`). |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
-| Region boxes | shell placed in its boxes, not yet routed clean | The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`, `runs/2026-12-22-shell-placement`). The lock binds every shell cell of both variants (50,525 in S). The one routed run (t2 F, an earlier netlist) had 56 cells outside, LUTs packed with another unit's flip-flop, which the registered box interfaces remove; routing with the locked shell takes two hours or more. |
+| Region boxes | shell placed in its boxes, full-device routing in progress | The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`, `runs/2026-12-22-shell-placement`). Packed into boxes filled to 80 % the shell alone routed in 45 minutes at 71.6 MHz on `clk_mem`; the boxes are now drawn at 60 to 68 % of their LUTs (76 % for the control unit's corner), where it routed in 35 minutes at 92.0 MHz, against 101.7 MHz for the same placement left unpacked across the die (commit d658a7a's netlist, `runs/2026-12-22-shell-packing-trials`). Every shell cell of both variants is locked and the packer left none outside its box. |
 | HyperRAM read capture | not closed | Oversampling on clk_cap: −0.40 ns early and −0.95 ns late with the PLL's duty, the HyperBus Specification's tDSS and tDSH of ±0.80 ns at 100 MHz and the 0.100 ns that routed run F t2 seed 1 gives the net through the RWDS delay (−0.05 and −0.60 ns at the ±0.45 ns assumed before). None of the designs that would replace it is built. A second design sampling every 1.25 ns closes by calculation (+0.09, +0.07 ns) but breaks its edge clock's minimum pulse width. A delay tracked to RWDS closes on neither side (−0.02 ns). The DQS block (+1.09, +1.20 ns) needs the DLL's lowest lock frequency, which no data sheet available to the project gives (`doc/timing.rst`, Capture designs considered). |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns, run F t2 seed 1) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
