@@ -193,9 +193,10 @@ engine-rates:
 	BUILD=$(BUILD) tb/engine/run.sh rate-all S
 	BUILD=$(BUILD) tb/engine/run.sh rate-all F
 
-# planted faults: each must be caught by its check
+# planted faults: each must be caught by its check. Under make -j the runner
+# takes its jobs from make's pool, otherwise it runs JOBS at a time.
 mutants:
-	$(PYTHON) flow/mutate.py --run
+	$(PYTHON) flow/mutate.py --run --jobs $(JOBS)
 
 # protocol models, outside CI
 model:

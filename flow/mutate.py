@@ -7,8 +7,10 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
@@ -202,9 +204,83 @@ def make_tree(name):
     return tree
 
 
-def run(selected, timeout):
+class Slots:
+    """Job slots: make's jobserver when the runner is started from make -j, else a fixed count."""
+
+    def __init__(self, jobs):
+        self.free = jobs
+        self.jobserver = None
+        self.changed = threading.Condition()
+
+        # Only the named pipe of GNU make 4.4 is used, because a client that
+        # made make's own pipe non-blocking would change it for make as well.
+        auth = re.search(r"--jobserver-auth=fifo:(\S+)", os.environ.get("MAKEFLAGS", ""))
+        if auth and os.path.exists(auth.group(1)):
+            self.jobserver = os.open(auth.group(1), os.O_RDWR | os.O_NONBLOCK)
+            self.free = 1
+
+    def take(self):
+        with self.changed:
+            while True:
+                if self.free > 0:
+                    self.free -= 1
+                    return None
+                if self.jobserver is not None:
+                    try:
+                        token = os.read(self.jobserver, 1)
+                        if token:
+                            return token
+                    except BlockingIOError:
+                        pass
+                self.changed.wait(0.2 if self.jobserver is not None else None)
+
+    def give(self, token):
+        with self.changed:
+            if token is None:
+                self.free += 1
+            else:
+                os.write(self.jobserver, token)
+            self.changed.notify()
+
+
+RUNNING = set()
+
+
+def run_check(check, tree, timeout):
+    """Run a check in its tree; return its exit status (None at the time limit) and its output lines."""
     # a top-level run stops at its first failed check, and the baseline runs so too
     environment = dict(os.environ, TB_FAIL_FAST="1")
+    process = subprocess.Popen(check, shell=True, cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                               text=True, env=environment, start_new_session=True)
+    RUNNING.add(process)
+    try:
+        output, errors = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        # stop the simulator as well as the shell, so that it holds no core after its time
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        return None, ["time-out"]
+    finally:
+        RUNNING.discard(process)
+    return process.returncode, (output + errors).strip().splitlines() or [""]
+
+
+def stop_all(*_):
+    # each check runs in a session of its own, so an interrupt must be passed on
+    for process in list(RUNNING):
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+    sys.exit("mutate: FAIL: stopped")
+
+
+def weight(check):
+    # the benches that build a simulator go first, the top level ahead of the engine
+    return 2 if "run_top.sh" in check else 1 if "sim-engine" in check else 0
+
+
+def run(selected, timeout, jobs):
     rows = [row for row in read_table() if not selected or row["id"] in selected]
     if not rows:
         sys.exit("mutate: no fault to run")
@@ -212,24 +288,30 @@ def run(selected, timeout):
 
     # every check must pass on an unchanged copy, or a failure proves nothing
     baseline = make_tree("baseline")
-    for check in sorted({row["check"] for row in rows if row["id"] not in equivalent}):
+    checks = sorted({row["check"] for row in rows if row["id"] not in equivalent}, key=lambda check: -weight(check))
+    faults = sorted(rows, key=lambda row: -weight(row["check"]) if row["id"] not in equivalent else 0)
+    tasks = [("baseline", check) for check in checks] + [("fault", row) for row in faults]
+    slots = Slots(jobs)
+    broken = threading.Event()
+    survivors = []
+
+    def baseline_check(check):
         started = time.time()
-        result = subprocess.run(check, shell=True, cwd=baseline, capture_output=True, text=True,
-                                timeout=timeout, env=environment)
-        if result.returncode != 0:
-            print((result.stdout + result.stderr)[-2000:])
-            sys.exit(f"mutate: FAIL: '{check}' fails on the unchanged tree")
+        status, tail = run_check(check, baseline, timeout)
+        if status != 0:
+            print("\n".join(tail[-40:]))
+            print(f"mutate: FAIL: '{check}' fails on the unchanged tree", flush=True)
+            broken.set()
+            return
         print(f"mutate: '{check}' passes on the unchanged tree in {time.time() - started:.0f} s", flush=True)
 
-    survivors = []
-    for row in rows:
-        tree = os.path.join(ROOT, "build", "mutants", row["id"])
+    def fault(row):
         tree = make_tree(row["id"])
         problem = apply(row, tree)
         if problem:
-            print(f"mutate: {row['id']} FAIL: {problem}")
+            print(f"mutate: {row['id']} FAIL: {problem}", flush=True)
             survivors.append(row["id"])
-            continue
+            return
         started = time.time()
 
         # a fault shown equivalent is proved so again instead of run
@@ -241,23 +323,50 @@ def run(selected, timeout):
                   flush=True)
             if not proved:
                 survivors.append(row["id"])
-            continue
+            return
 
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True,
-                                    text=True, timeout=timeout, env=environment)
-            caught = result.returncode != 0
-            tail = (result.stdout + result.stderr).strip().splitlines()[-1:] or [""]
-        except subprocess.TimeoutExpired:
-            caught = False
-            tail = ["time-out"]
+        status, tail = run_check(row["check"], tree, timeout)
+        caught = status not in (0, None)
         state = "caught" if caught else "SURVIVED"
         print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: {state} "
-              f"by '{row['check']}' in {time.time() - started:.0f} s ({tail[0][:100]})", flush=True)
+              f"by '{row['check']}' in {time.time() - started:.0f} s ({tail[-1][:100]})", flush=True)
         if not caught:
             survivors.append(row["id"])
+
+    def work(kind, item, token):
+        try:
+            if kind == "baseline":
+                baseline_check(item)
+            else:
+                fault(item)
+        except Exception as error:
+            print(f"mutate: FAIL: {kind} {item if kind == 'baseline' else item['id']} stopped: {error}", flush=True)
+            broken.set()
+        finally:
+            slots.give(token)
+
+    # Run the baseline and the faults side by side, the longest first. A
+    # baseline that fails stops the faults not yet started.
+    share = "in make's job slots" if slots.jobserver is not None else f"{jobs} at a time"
+    print(f"mutate: {len(checks)} checks on the unchanged tree and {len(rows)} faults, {share}", flush=True)
+    signal.signal(signal.SIGTERM, stop_all)
+    signal.signal(signal.SIGINT, stop_all)
+    threads = []
+    for kind, item in tasks:
+        token = slots.take()
+        if broken.is_set():
+            slots.give(token)
+            break
+        thread = threading.Thread(target=work, args=(kind, item, token), daemon=True)
+        thread.start()
+        threads.append(thread)
+    for thread in threads:
+        thread.join()
+
+    if broken.is_set():
+        sys.exit("mutate: FAIL: a check fails on the unchanged tree or a run stopped, so no fault is judged")
     if survivors:
-        sys.exit(f"mutate: FAIL: not caught: {', '.join(survivors)}")
+        sys.exit(f"mutate: FAIL: not caught: {', '.join(sorted(survivors))}")
     proved = sum(1 for row in rows if row["id"] in equivalent)
     print(f"mutate: all {len(rows) - proved} faults caught, {proved} proved equivalent")
 
@@ -269,11 +378,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--run", nargs="*", metavar="ID")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--jobs", type=int, default=1, help="runs at a time outside make -j")
     args = parser.parse_args()
     if args.draw:
         draw(args.draw, args.count, args.seed)
     elif args.run is not None:
-        run(args.run, args.timeout)
+        run(args.run, args.timeout, args.jobs)
     else:
         parser.error("give --draw or --run")
 
