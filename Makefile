@@ -15,7 +15,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top sim-top-all sim-top-full engine-rates sim-engine mutants region-check synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
+.PHONY: release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top sim-top-all sim-top-full engine-rates sim-engine top-selftest top-slice top-mem mutants region-check synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
 
 ci: pinplan-check test-model test-flow synth-clocks lint
 	$(MAKE) -j4 variants sim-engine mutants sim-top
@@ -118,22 +118,35 @@ sim-engine:
 	BUILD=$(BUILD) tb/engine/run.sh small F
 	BUILD=$(BUILD) tb/engine/run.sh corrupt S
 
-# top level against the model: checker self-test, port slice, read-capture
+# Top level against the model: checker self-test, port slice, read-capture
 # sweep and the CI scenarios of both variants, one with its reset placed in a
-# write burst
-sim-top:
+# write burst. Each run is a job of its own, listed longest first, and each
+# variant's simulator is built once ahead of its runs.
+TOP_RUNS_S := linkdrop errors reset_mem writes reset_cap-write_burst normal
+TOP_RUNS_F := irq c3 normal
+
+sim-top: $(addprefix top-S-,$(TOP_RUNS_S)) $(addprefix top-F-,$(TOP_RUNS_F)) top-slice top-mem top-selftest
+
+$(addprefix top-S-,$(TOP_RUNS_S)): top-build-S
+$(addprefix top-F-,$(TOP_RUNS_F)): top-build-F
+
+top-build-%:
+	tb/run_top.sh -b -v $*
+
+# top-VARIANT-SCENARIO, or top-VARIANT-SCENARIO-PLACE for a reset placed by +reset_land
+top_run = $(subst -, ,$*)
+
+top-%:
+	tb/run_top.sh -v $(word 1,$(top_run)) -n $(word 2,$(top_run)) $(addprefix +reset_land=,$(word 3,$(top_run)))
+
+top-selftest:
 	tb/selftest/run_selftest.sh
+
+top-slice:
 	tb/mem/run_slice.sh
+
+top-mem:
 	tb/mem/run_mem.sh
-	tb/run_top.sh -v S -n normal
-	tb/run_top.sh -v F -n normal
-	tb/run_top.sh -v S -n reset_mem
-	tb/run_top.sh -v F -n c3
-	tb/run_top.sh -v S -n writes
-	tb/run_top.sh -v S -n linkdrop
-	tb/run_top.sh -v S -n errors
-	tb/run_top.sh -v F -n irq
-	tb/run_top.sh -v S -n reset_cap +reset_land=write_burst
 
 # every scenario of both variants, outside CI
 # Every run goes ahead when one fails, and the target fails at the end with

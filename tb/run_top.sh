@@ -13,7 +13,8 @@ scenario=normal
 seed=1
 limit=3600
 tag=""
-while getopts "s:v:c:n:r:t:l:" option; do
+build_only=0
+while getopts "bs:v:c:n:r:t:l:" option; do
     case "$option" in
         s) simulator="$OPTARG" ;;
         v) variant="$OPTARG" ;;
@@ -22,7 +23,8 @@ while getopts "s:v:c:n:r:t:l:" option; do
         r) seed="$OPTARG" ;;
         t) limit="$OPTARG" ;;
         l) tag="_$OPTARG" ;;
-        *) echo "usage: tb/run_top.sh [-s verilator|icarus] [-v S|F] [-c case] [-n scenario] [-r seed] [-t seconds] [-l log tag] [+plusarg ...]"
+        b) build_only=1 ;;
+        *) echo "usage: tb/run_top.sh [-b] [-s verilator|icarus] [-v S|F] [-c case] [-n scenario] [-r seed] [-t seconds] [-l log tag] [+plusarg ...]"
            exit 2 ;;
     esac
 done
@@ -109,6 +111,12 @@ if [ "$stale" = 1 ]; then
     echo "run_top: built in $(( $(date +%s) - start )) s"
 fi
 flock -u 9
+
+# -b builds the simulator and runs nothing
+if [ "$build_only" = 1 ]; then
+    echo "run_top: $simulator variant $variant built"
+    exit 0
+fi
 
 # run
 # plusargs given on the command line come first, because the first match wins;
