@@ -17,8 +17,12 @@ SIM_MODELS := sim/ecp5/ecp5_models.sv
 
 .PHONY: release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top sim-top-all sim-top-full engine-rates sim-engine top-selftest top-slice top-mem mutants region-check synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
 
-ci: pinplan-check test-model test-flow synth-clocks lint
-	$(MAKE) -j4 variants sim-engine mutants sim-top
+# Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
+# job, is listed first and the quick checks last, and each job's output is
+# printed whole when it ends.
+ci:
+	$(MAKE) -j$(JOBS) --output-sync=target variants sim-top mutants sim-engine \
+		pinplan-check test-model test-flow synth-clocks lint
 
 # model and flow scripts
 test-model:
