@@ -234,8 +234,10 @@ running camera has had at least two frames checked, then drains. A CI run
 simulates 3 to 5.5 ms in 1 to 3 minutes with Verilator (about 40 µs of
 simulated time per second in S and 60 µs in F), after a build of about one
 minute per variant. CI (``make sim-top``) runs ``normal`` of both variants,
-``reset_mem``, ``writes``, ``linkdrop`` and ``errors`` of S, and ``c3`` and
-``irq`` of F. ``make sim-top-all`` runs every scenario of both variants.
+``reset_mem``, ``writes``, ``linkdrop`` and ``errors`` of S, ``reset_cap`` of
+S with its reset placed in a write burst, and ``c3`` and ``irq`` of F, each
+run as a make job of its own. ``make sim-top-all`` runs every scenario of
+both variants.
 
 ===========  ================================  ================================
 Scenario     What happens                      What is checked besides the
@@ -913,10 +915,13 @@ Planted faults
 
 ``tests/mutation/faults.tsv`` lists faults drawn by ``flow/mutate.py --draw``
 from a fixed list of operators, each with the check that must catch it. Rows
-are only ever added. ``make mutants`` (part of CI) first runs every named
-check on an unchanged copy of the tree, then each fault in its own copy, and
-fails unless every fault is caught. A fault whose line has moved is found by
-its text. Every check runs with ``TB_FAIL_FAST=1``, the baseline included.
+are only ever added. ``make mutants`` (part of CI) runs every named check on
+an unchanged copy of the tree and each fault in its own copy, and fails
+unless every check passes on the unchanged copy and every fault is caught.
+The runs go side by side in make's job slots, or ``JOBS`` at a time outside
+``make -j``, and a check that fails on the unchanged copy stops the faults
+not yet started. A fault whose line has moved is found by its text. Every
+check runs with ``TB_FAIL_FAST=1``, the baseline included.
 
 A draw takes a pool, which names the files and the check. Every candidate
 line of the pool is equally likely. A pool that names commits draws only from

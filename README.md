@@ -37,12 +37,14 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the pin plan against the package database, runs the model's unit
 tests and its mutation check, the flow tests and the PLL check, and lints both
-variants. It then runs four jobs side by side: synthesis of both variants with
-`synth_ecp5`, each unit kept as its own hierarchy, followed by the PLL check,
-`nextpnr-ecp5 --pack-only` with the LPF and the region site check; the engine
-testbench; the planted faults; and the top-level testbench (checker
-self-test, the port slice's unit test, read-capture sweep and eight
-scenarios).
+variants. It synthesizes both variants with `synth_ecp5`, each unit kept as
+its own hierarchy, followed by the PLL check, `nextpnr-ecp5 --pack-only` with
+the LPF and the region site check. It runs the engine testbench, the planted
+faults and the top-level testbench (checker self-test, the port slice's unit
+test, read-capture sweep and nine scenario runs). All of these share one pool
+of `JOBS` make jobs (default 4), with synthesis started first; every
+top-level run and every planted fault is a job of its own. `.ci/run` uses
+`JOBS=12`.
 The tools are Yosys with its built-in `read_slang`, nextpnr-ecp5, Verilator,
 Icarus Verilog and Python 3 with NumPy and pytest. `.ci/run` installs the
 Python packages and fails if a tool is missing.
