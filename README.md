@@ -203,7 +203,7 @@ sources are those of the last commit on main.
 | Variable-latency HyperRAM | handled by the CR0 write | each controller writes CR0 = 0x8F1F (fixed double latency, 6 clocks) after the power-up wait and after every `clk_mem` reset, so a device that starts with variable latency is set to fixed; the controller itself still runs fixed latency only. `varlat` passes in both variants and is in `make sim-top-all` (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The CR0 address and drive-strength code come from the HyperBus Specification and a sister device's data sheet, not from the fitted part's, and are marked assumed. |
 | Full-size top-level runs | passed on earlier sources | all four runs of `make sim-top-full` ended with every check passed on the RTL of commit bed3c1b, and again on commit b3059c0 with the same latencies and frame times to within 10 µs (`runs/2026-12-22-full-size-top-level`). The box interfaces, the drain of refused writes from slot 15 and the engine port's closing came later and were not run at full size. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame. |
 | F frame time | over budget, change proposed | 61.1 ms in the engine testbench and 60.6 ms at the top level against 59.0 ms (RTL of commit bed3c1b, budget of commit 3f1a3be, `runs/2026-12-22-full-size-top-level`). The budget's fill was wrong for layers that few bands cover, which explained pairs 6 and 12 and moved the budget from 57.4 ms. F's pairs 1, 2 and 4 still run 12 to 15 % over in the testbench and 8 to 11 % at the top level, because the copy's row fetcher and output writer move one halfword per `clk_eng` cycle (180 MB/s) while the two devices deliver 264 MB/s. Two halfwords per cycle brought F to 58.8 ms in an uncommitted prototype, engine testbench only (`runs/2026-12-22-f-frame-time`, commit f510b0d). Headroom for the dense mode is 5.6 to 6.0 ms as built. |
-| CI time | over the 20-minute aim | `.ci/run` from a clean clone with an empty HOME passed in 25 min 50 s at commit 58fdd62, and took 26 min 14 s at commit 10a858d, where it failed on planted fault F06, whose line the box interface work had renamed (the row follows the new line since 58fdd62). Both ran while place-and-route runs and full-size simulations shared the machine. `make mutants` (1,053 s with 13 rows against 203 s with four) and `make sim-top` run side by side and set the time. |
+| CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 8 min 22 s at commit 459e714, with every CI job in one pool of twelve make jobs, while other runs kept about 6 of the 15 cores busy (load average 16.5 on average); about 6 to 7 minutes is estimated for the machine alone. Before, `make sim-top` (1,526 s alone) and `make mutants` (1,275 s) ran their runs in series and set a time of about 26 minutes (`runs/2026-12-22-ci-time`). |
 | Release | target written, not run | `make release` runs synthesis, the shell placement, four seeds of each variant and the full-size runs and writes a summary that fails unless each variant closes on the committed seed and one other; it has not been run from a clean checkout, because neither variant meets timing and a full-device route of S takes over 90 minutes. The netlist smoke test ran on the netlists of commit bed3c1b, not on later ones. |
 | Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost` in both variants; `STALE` counted four reports for two running frames in S (miss H of `runs/2026-12-22-reset-tests`), saturation not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. |
