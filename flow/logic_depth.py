@@ -13,7 +13,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="JSON netlist written by synth_ecp5")
     parser.add_argument("module", help="module whose input ports are followed")
-    parser.add_argument("ports", nargs="+", help="input ports")
+    parser.add_argument("ports", nargs="+", help="input ports, or nets with --back")
+    parser.add_argument("--back", action="store_true",
+                        help="count back from each port or net to the last flip-flop, hard cell or input")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -22,15 +24,20 @@ def main():
         sys.exit(f"logic_depth: no module {args.module} in {args.netlist}")
     cells = modules[args.module]["cells"]
     ports = modules[args.module]["ports"]
+    nets = modules[args.module]["netnames"]
 
-    # index the cell inputs on each net
+    # index the cell inputs and the driver of each net
     loads = {}
+    driver = {}
     for name, cell in cells.items():
         for port, bits in cell["connections"].items():
-            if cell["port_directions"][port] != "output":
-                for bit in bits:
-                    if isinstance(bit, int):
-                        loads.setdefault(bit, []).append(name)
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if cell["port_directions"][port] == "output":
+                    driver[bit] = name
+                else:
+                    loads.setdefault(bit, []).append(name)
 
     # count LUT and carry cells up to the first sequential or hard cell
     sys.setrecursionlimit(100000)
@@ -52,11 +59,40 @@ def main():
                             best = (levels + 1, end or name)
         return best
 
+    # count them back to the last sequential or hard cell
+    @functools.lru_cache(maxsize=None)
+    def depth_back(bit):
+        name = driver.get(bit)
+        if name is None or cells[name]["type"] not in COMBINATIONAL:
+            return (0, "")
+        cell = cells[name]
+        best = (1, name)
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                continue
+            for source in bits:
+                if isinstance(source, int):
+                    levels, start = depth_back(source)
+                    if levels + 1 > best[0]:
+                        best = (levels + 1, start)
+        return best
+
     for port in args.ports:
-        if port not in ports:
-            sys.exit(f"logic_depth: no port {port} on {args.module}")
-        levels, end = max(depth(bit) for bit in ports[port]["bits"] if isinstance(bit, int))
-        print(f"logic_depth: {port}: {levels} levels, ending at {end}")
+        if port in ports:
+            bits = ports[port]["bits"]
+        elif args.back and port in nets:
+            bits = nets[port]["bits"]
+        else:
+            sys.exit(f"logic_depth: no {'port or net' if args.back else 'port'} {port} on {args.module}")
+        bits = [bit for bit in bits if isinstance(bit, int)]
+        if not bits:
+            sys.exit(f"logic_depth: {port} on {args.module} has no net")
+        if args.back:
+            levels, start = max(depth_back(bit) for bit in bits)
+            print(f"logic_depth: {port}: {levels} levels back, starting at {start}")
+        else:
+            levels, end = max(depth(bit) for bit in bits)
+            print(f"logic_depth: {port}: {levels} levels, ending at {end}")
 
 
 if __name__ == "__main__":
