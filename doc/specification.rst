@@ -865,6 +865,15 @@ assertion in the slice (inside ``ifndef SYNTHESIS``) reports with ``$error``
 when the controller takes a word that the slice does not hold while the port
 is open and the slice is not shut.
 
+The controller decides its pull of a word from each slice (the slice's
+``wr_ready`` on the controller side) one cycle ahead, from its own state, into
+a register per port. In the cycle of the pull one LUT adds the I/O block's
+open level and the port's close, and the slice takes the pull into its count,
+word flag and read pointer through one more LUT. The pull comes in exactly the
+cycles in which the controller takes a word on the bus or drains one, and an
+assertion in ``hram_ctrl`` (inside ``ifndef SYNTHESIS``) checks it against the
+pull decided in its own cycle and reports with ``$error``.
+
 A requester in another box has a slice of its own beside it, linked to the
 controller's slice, so that the long route runs between registers at both
 ends. These are the output reader's four ports, the host window's four ports
@@ -1164,21 +1173,24 @@ Measured results
 
 The figures come from ``synth_ecp5 -nowidelut`` and from nextpnr with
 ``--placer static``. ``hram_unit`` was placed with a PLL on the pins of
-HyperRAM 0 (seeds 1 and 2), the others out of context at 133 MHz (seeds 1 to
-3, ``mem_port_cdc`` seeds 1 and 2). CCU counts ``CCU2C`` cells of two LUTs
-each.
+HyperRAM 0 (seeds 1 and 2) before the controller had its slices, and
+``hram_ctrl`` out of context at 133 MHz on seeds 1 to 3
+(``flow/unit_timing.sh``), counted with its four slices. ``mem_port_cdc`` was
+placed out of context at 133 MHz on seeds 1 and 2. CCU counts ``CCU2C`` cells
+of two LUTs each.
 
 ==================  ====  ===  ===  ===  =====================================
 Unit                LUT4  CCU  FF   EBR  Fmax
 ==================  ====  ===  ===  ===  =====================================
 ``hram_unit``       563   40   373  0    147 to 149 MHz ``clk_mem``, 220 to
                                          239 MHz ``clk_cap``
-``hram_ctrl``       481   40   157  0    146 to 148 MHz ``clk_mem``
+``hram_ctrl``       797   134  420  0    150 to 155 MHz ``clk_mem``
 ``mem_port_cdc``    476   98   405  1    137 to 151 MHz ``clk_mem``, 117 to
                                          126 MHz ``clk_eng``
 ==================  ====  ===  ===  ===  =====================================
 
-``mem_port_cdc`` also uses 55 ``TRELLIS_DPR16X4`` for its FIFOs. Its
+``hram_ctrl`` also uses 20 ``TRELLIS_DPR16X4`` for the slices' word
+memories and ``mem_port_cdc`` 55 for its FIFOs. Its
 ``clk_mem`` side meets 133 MHz since its FIFOs register the decoded pointers.
 Its ``clk_eng`` side reaches 117 MHz on seed 2, below the 120 MHz asked of the
 engine domain, in the write ready, which takes the write FIFO's room and the

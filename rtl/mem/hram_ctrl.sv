@@ -104,6 +104,10 @@ module hram_ctrl #(
     logic        opened;
     logic        data_step;
     logic        take_word;
+    logic        pull_next;
+    logic        pull_bus_next;
+    logic        pull_bus;
+    logic [3:0]  pull_port;
     logic        bus_end;
     logic        hand_over;
     logic [2:0]  quiet;
@@ -318,9 +322,41 @@ module hram_ctrl #(
         end
     end
 
+    // Decide next cycle's word pull from this cycle's registers, so that the
+    // slice's pull leaves a register and meets one LUT for the I/O block's
+    // level and the close. A pull on the bus needs the I/O block open in its
+    // own cycle, a drained word does not.
     always_comb begin
-        slice_wr_ready = '0;
-        slice_wr_ready[port] = !dropped && (take_word || (state == DRAIN && step >= 7'(DATA_FIRST) && taken != words));
+        pull_next     = 1'b0;
+        pull_bus_next = 1'b0;
+        case (state)
+            BUS: begin
+                pull_bus_next = io_open;
+                if (!write)       pull_next = 1'b0;
+                else if (io_open) pull_next = step >= 7'(DATA_FIRST - 1) && step < 7'(DATA_FIRST - 1) + words;
+                else              pull_next = step >= 7'(DATA_FIRST - 1) && taken != words;
+            end
+            DRAIN: begin
+                if (step < 7'(DATA_FIRST)) pull_next = step == 7'(DATA_FIRST - 1) && taken != words;
+                else                       pull_next = !dropped && taken != words && taken + 7'd1 != words;
+            end
+            default: pull_next = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge clk_mem or negedge rst_n) begin
+        if (!rst_n) begin
+            pull_port <= '0;
+            pull_bus  <= 1'b0;
+        end else begin
+            pull_port       <= '0;
+            pull_port[port] <= pull_next;
+            pull_bus        <= pull_bus_next;
+        end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : slice_pull
+        assign slice_wr_ready[p] = pull_port[p] && !dropped && (io_open || !pull_bus);
     end
 
     // next bus slot
@@ -489,6 +525,22 @@ module hram_ctrl #(
     end
 
 `ifndef SYNTHESIS
+    // the registered pull matches the pull decided in its own cycle
+    logic [3:0] pull_now;
+
+    always_comb begin
+        pull_now = '0;
+        pull_now[port] = !dropped && (take_word || (state == DRAIN && step >= 7'(DATA_FIRST) && taken != words));
+    end
+
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk_mem) begin
+        if (rst_n)
+            assert (slice_wr_ready == pull_now)
+            else $error("hram_ctrl: word pull %b, expected %b", slice_wr_ready, pull_now);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+
     // a read is never handed over while the previous one still collects
     always @(posedge clk_mem) begin
         if (hand_over)
