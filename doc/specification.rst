@@ -1141,10 +1141,26 @@ counts the command taken in the same cycle and leaves out room that may come
 back, read words and responses leave one cycle after they are taken from
 their FIFOs, in order, and ``eng_port_open`` follows the crossing one cycle
 late. A command taken in the cycle the crossing closes is ended with an abort
-like every other. The ``clk_mem`` side
-offers a write to the arbiter only when all its words have crossed, and a read
-only when the read FIFO has room for all its words on top of the reads already
-offered. Because the slice asks for exactly the words of a write whose words
+like every other.
+
+The copy's command signals arrive from across the die as well. The engine
+side puts ``cmd_write``, ``cmd_addr`` and ``cmd_len`` into registers with no
+logic before them, registers ``cmd_valid`` and its own ``cmd_ready`` beside
+them, and pushes the command into the command FIFO from these registers in
+the cycle after the take. Both readies are decided for the two outcomes of
+the take, from registers, and ``cmd_valid`` (with ``cmd_write`` for
+``wr_ready``) meets one LUT that picks the outcome before each ready's
+register. Both readies therefore rise and fall in the same cycles as when the
+command was pushed in the cycle of its take, and the command reaches the
+``clk_mem`` side one ``clk_eng`` cycle later. A word is counted as given in
+every cycle in which ``wr_ready`` is high, because the ready never rises
+without room in the write FIFO. Whether a write's words stay owed is decided
+without the sum of the words due, and a simulation assertion checks it
+against the sum while the crossing is open.
+
+The ``clk_mem`` side offers a write to the arbiter only when all its words
+have crossed, and a read only when the read FIFO has room for all its words
+on top of the reads already offered. Because the slice asks for exactly the words of a write whose words
 have all crossed, the ``clk_mem`` side pops a word and counts it as delivered
 on ``wr_ready`` alone, and an assertion checks that every ``wr_ready`` finds
 a word in the FIFO. It pads an aborted read with zero words to its full length, so the
@@ -1173,11 +1189,10 @@ Measured results
 
 The figures come from ``synth_ecp5 -nowidelut`` and from nextpnr with
 ``--placer static``. ``hram_unit`` was placed with a PLL on the pins of
-HyperRAM 0 (seeds 1 and 2) before the controller had its slices, and
-``hram_ctrl`` out of context at 133 MHz on seeds 1 to 3
-(``flow/unit_timing.sh``), counted with its four slices. ``mem_port_cdc`` was
-placed out of context at 133 MHz on seeds 1 and 2. CCU counts ``CCU2C`` cells
-of two LUTs each.
+HyperRAM 0 (seeds 1 and 2) before the controller had its slices, and the
+others out of context at 133 MHz on seeds 1 to 3 (``flow/unit_timing.sh``).
+The ``hram_ctrl`` row counts the controller with its four slices. CCU counts
+``CCU2C`` cells of two LUTs each.
 
 ==================  ====  ===  ===  ===  =====================================
 Unit                LUT4  CCU  FF   EBR  Fmax
@@ -1185,16 +1200,18 @@ Unit                LUT4  CCU  FF   EBR  Fmax
 ``hram_unit``       563   40   373  0    147 to 149 MHz ``clk_mem``, 220 to
                                          239 MHz ``clk_cap``
 ``hram_ctrl``       797   134  420  0    150 to 155 MHz ``clk_mem``
-``mem_port_cdc``    476   98   405  1    137 to 151 MHz ``clk_mem``, 117 to
-                                         126 MHz ``clk_eng``
+``mem_port_cdc``    493   101  440  1    157 MHz ``clk_mem``, 131 to 142 MHz
+                                         ``clk_eng``
 ==================  ====  ===  ===  ===  =====================================
 
 ``hram_ctrl`` also uses 20 ``TRELLIS_DPR16X4`` for the slices' word
-memories and ``mem_port_cdc`` 55 for its FIFOs. Its
-``clk_mem`` side meets 133 MHz since its FIFOs register the decoded pointers.
-Its ``clk_eng`` side reaches 117 MHz on seed 2, below the 120 MHz asked of the
-engine domain, in the write ready, which takes the write FIFO's room and the
-sum of the words still owed in one cycle.
+memories and ``mem_port_cdc`` 55 for its FIFOs. The ``clk_mem`` side of
+``mem_port_cdc`` meets 133 MHz since its FIFOs register the decoded pointers.
+Its ``clk_eng`` side meets the 120 MHz asked of the engine domain since the
+incoming command is registered and the write ready no longer waits for the
+sum of the words still owed. Its longest ``clk_eng`` path on all three seeds
+runs from the head of the outstanding commands through the response pop and
+the count into ``cmd_ready``.
 
 Output reader and MAC
 ---------------------

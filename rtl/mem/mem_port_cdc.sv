@@ -67,6 +67,31 @@ module mem_port_cdc #(
         return 7'((({6'd0, odd} + len) >> 1) + 7'd1);
     endfunction
 
+    // The copy's command comes from across the die, so it goes into
+    // registers before any logic. The readies take it in their last LUT.
+    logic        valid_seen, ready_seen, held;
+    logic        held_write;
+    logic [22:0] held_addr;
+    logic [6:0]  held_len;
+
+    always_ff @(posedge clk_eng or negedge eng_rst_n) begin
+        if (!eng_rst_n) begin
+            valid_seen <= 1'b0;
+            ready_seen <= 1'b0;
+            held_write <= 1'b0;
+            held_addr  <= '0;
+            held_len   <= '0;
+        end else begin
+            valid_seen <= eng_cmd_valid;
+            ready_seen <= eng_cmd_ready;
+            held_write <= eng_cmd_write;
+            held_addr  <= eng_cmd_addr;
+            held_len   <= eng_cmd_len;
+        end
+    end
+
+    assign held = valid_seen && ready_seen;
+
     // FIFOs
 
     logic        command_push, command_pop;
@@ -98,7 +123,7 @@ module mem_port_cdc #(
     cdc_fifo #(.WIDTH(31), .ADDR_WIDTH(OUTSTANDING_LOG2), .DECODE_REGISTER(1'b1)) command_fifo (
         .wr_clk(clk_eng), .wr_rst_n(eng_link_rst_n),
         .wr_valid(command_push), .wr_ready(command_space),
-        .wr_data({eng_cmd_write, eng_cmd_addr, eng_cmd_len}), .wr_free(command_free),
+        .wr_data({held_write, held_addr, held_len}), .wr_free(command_free),
         .rd_clk(clk_mem), .rd_rst_n(mem_rst_n),
         .rd_valid(command_ready_mem), .rd_ready(command_pop), .rd_data(command_at_mem),
         .rd_count(command_count),
@@ -145,40 +170,76 @@ module mem_port_cdc #(
     logic                      port_up;
     logic                      accept_next;
     logic [OUTSTANDING_LOG2:0] count_next;
+    logic                      accept_taken;
+    (* keep *) logic           accept_offered, accept_idle;
     logic                      end_command;
 
     assign eng_link_open = command_wr_open && write_wr_open && read_rd_open && response_rd_open;
     assign port_up       = eng_link_open && !closing;
 
-    assign command_words = burst_words(eng_cmd_addr[0], eng_cmd_len);
+    assign command_words = burst_words(held_addr[0], held_len);
     assign head_write    = eng_entry_write[eng_head];
     assign head_words    = eng_entry_words[eng_head];
 
-    // Commands in order, at most LIMIT outstanding. The ready is a register
-    // that counts this cycle's command and leaves out the room that may come
-    // back, so it never promises room the FIFO lacks. A command taken in the
-    // cycle the crossing closes is ended with an abort like every other.
-    assign command_push = eng_cmd_valid && eng_cmd_ready;
-    assign count_next   = eng_count + (OUTSTANDING_LOG2+1)'(command_push) - (OUTSTANDING_LOG2+1)'(end_command);
-    assign accept_next  = port_up && !eng_closing && count_next != (OUTSTANDING_LOG2+1)'(LIMIT)
-                          && command_free > (OUTSTANDING_LOG2+1)'(command_push);
+    // Commands in order, at most LIMIT outstanding. A command is pushed from
+    // the held registers in the cycle after it is taken. The ready is a
+    // register that counts the held command and this cycle's command and
+    // leaves out the room that may come back, so it never promises room the
+    // FIFO lacks. A command taken in the cycle the crossing closes is ended
+    // with an abort like every other.
+    assign command_push = held;
+    assign count_next   = eng_count + (OUTSTANDING_LOG2+1)'(held) - (OUTSTANDING_LOG2+1)'(end_command);
+    assign accept_taken = port_up && !eng_closing && count_next + 1'b1 != (OUTSTANDING_LOG2+1)'(LIMIT)
+                          && command_free > (OUTSTANDING_LOG2+1)'(held) + 1'b1;
+    assign accept_idle  = port_up && !eng_closing && count_next != (OUTSTANDING_LOG2+1)'(LIMIT)
+                          && command_free > (OUTSTANDING_LOG2+1)'(held);
+
+    // Keep both choices of the ready, so that synthesis leaves the copy's
+    // valid to the last LUT.
+    assign accept_offered = eng_cmd_ready ? accept_taken : accept_idle;
+    assign accept_next    = eng_cmd_valid ? accept_offered : accept_idle;
 
     // Write words follow their command. The ready is a register, decided a
     // cycle ahead from the words still owed and the room left after this
     // cycle's word, because the copy it feeds can sit far across the die.
+    // The copy gives a word in every cycle the ready is high. A write taken
+    // in this cycle owes at least one word, so its take only picks between
+    // the two kept choices.
     logic        write_ready_next;
+    logic        write_room_left;
+    logic        single_word, words_left;
+    (* keep *) logic write_ready_owed, write_ready_taken;
     logic [10:0] words_due_next;
 
-    assign write_push   = eng_wr_ready && write_space;
-    assign words_due_next = words_due + (command_push && eng_cmd_write ? 11'(command_words) : 11'd0)
-                            - 11'(write_push);
-    assign write_ready_next = port_up && !eng_closing && words_due_next != 0
-                              && write_free > (WRITE_DEPTH_LOG2+1)'(write_push);
+    assign write_push      = eng_wr_ready && write_space;
+    assign words_due_next  = words_due + (held && held_write ? 11'(command_words) : 11'd0) - 11'(eng_wr_ready);
+    assign write_room_left = port_up && !eng_closing && write_free > (WRITE_DEPTH_LOG2+1)'(eng_wr_ready);
+
+    // Decide whether words stay owed without the sum, which only loads the
+    // count. A held write owes at least one word.
+    assign single_word = held_len == 7'd0 || (held_len == 7'd1 && !held_addr[0]);
+    assign words_left  = held && held_write ? !(words_due == 0 && single_word && eng_wr_ready)
+                                            : !(words_due == 0 || (words_due == 1 && eng_wr_ready));
+
+    assign write_ready_owed  = write_room_left && words_left;
+    assign write_ready_taken = write_ready_owed || (write_room_left && eng_cmd_ready);
+    assign write_ready_next  = eng_cmd_valid && eng_cmd_write ? write_ready_taken : write_ready_owed;
 
     always_ff @(posedge clk_eng or negedge eng_rst_n) begin
         if (!eng_rst_n) eng_wr_ready <= 1'b0;
         else            eng_wr_ready <= write_ready_next;
     end
+
+`ifndef SYNTHESIS
+    // the words left agree with the sum while the crossing is open
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk_eng) begin
+        if (eng_rst_n && eng_link_open)
+            assert (words_left == (words_due_next != 0))
+            else $error("mem_port_cdc: words left %b with %0d words due next", words_left, words_due_next);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // Read words of the oldest command only, so that they never overtake the
     // response of an earlier write.
@@ -189,7 +250,7 @@ module mem_port_cdc #(
     // command ends with an abort.
     assign response_pop   = eng_link_open && !closing && eng_count != 0 && response_ready_eng
                             && (head_write || eng_delivered == head_words);
-    assign end_command = response_pop || (closing && eng_count != 0);
+    assign end_command = response_pop || (closing && (eng_count != 0 || held));
 
     // Register every output to the copy, which can sit across the die. Read
     // words and responses keep their order, one cycle late.
@@ -213,7 +274,7 @@ module mem_port_cdc #(
 
     always_ff @(posedge clk_eng) begin
         if (command_push) begin
-            eng_entry_write[eng_tail] <= eng_cmd_write;
+            eng_entry_write[eng_tail] <= held_write;
             eng_entry_words[eng_tail] <= command_words;
         end
     end
@@ -228,7 +289,7 @@ module mem_port_cdc #(
             words_due     <= '0;
         end else begin
             if (!eng_link_open)     closing <= 1'b1;
-            else if (eng_count == 0) closing <= 1'b0;
+            else if (eng_count == 0 && !held) closing <= 1'b0;
 
             if (command_push) eng_tail <= eng_tail + 1'b1;
             if (end_command) begin
