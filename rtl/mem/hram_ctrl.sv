@@ -207,8 +207,10 @@ module hram_ctrl #(
         end
     end
 
-    // The slot after PLAN is the first one of the transfer.
-    assign accept = state == IDLE && grant_valid && slice_cmd_valid[grant] && admit
+    // The slot after PLAN is the first one of the transfer. The drain also
+    // stops the take in the cycle it is seen, a cycle ahead of admit, so that
+    // no CS# falls later than 0.1 us after the RESET write.
+    assign accept = state == IDLE && grant_valid && slice_cmd_valid[grant] && admit && !(drain_seen && io_open)
                     && quiet >= 3'(RECOVERY_SLOTS - 2);
 
     // The CR0 write goes first after every reset, straight from IDLE.
