@@ -1199,7 +1199,7 @@ Unit                LUT4  CCU  FF   EBR  Fmax
 ==================  ====  ===  ===  ===  =====================================
 ``hram_unit``       563   40   373  0    147 to 149 MHz ``clk_mem``, 220 to
                                          239 MHz ``clk_cap``
-``hram_ctrl``       797   134  420  0    150 to 155 MHz ``clk_mem``
+``hram_ctrl``       803   134  420  0    150 to 157 MHz ``clk_mem``
 ``mem_port_cdc``    493   101  440  1    157 MHz ``clk_mem``, 131 to 142 MHz
                                          ``clk_eng``
 ==================  ====  ===  ===  ===  =====================================
