@@ -25,7 +25,19 @@ module engine_writer
     input  logic [PIXELS-1:0]          write_word_pop
 );
 
-    localparam int PORTS = PIXELS;
+    localparam int PORTS  = PIXELS;
+    localparam bit WIDE   = PIXELS == 2;
+    localparam int HALVES = PIXELS;
+
+    // In F a step emits two halfwords, one of each lane pair it covers,
+    // unless the layer's width is odd and a row can end on one pixel
+    logic wide_step;
+
+    assign wide_step = WIDE && !layer.out_w[0];
+
+    function automatic logic [3:0] lane_pair(input logic [3:0] halfword, input logic [2:0] half);
+        return (halfword < 4'(half)) ? halfword : halfword + 4'd5 - 4'(half);
+    endfunction
 
     // ------------------------------------------------------------------
     // Walk band, block, row, pixel word, pixel and lane pair
@@ -47,7 +59,7 @@ module engine_writer
     logic        step;
     logic        last_pair, last_pixel_of_word, last_word, segment_end, segment_first;
     logic        row_last, block_last, band_final, words_single;
-    logic        pair_single, next_pair_single, first_pair_single;
+    logic        pair_single, next_pair_single, first_pair_single, single_next;
     logic [11:0] rows_left;
     logic [23:0] ten_widths;
 
@@ -74,8 +86,12 @@ module engine_writer
         first_pair_single <= first_block_size == 4'd2;
     end
 
-    assign last_pixel_of_word = (PIXELS == 1) || pixel || (last_word && layer.out_w[0]);
+    assign last_pixel_of_word = (PIXELS == 1) || wide_step || pixel || (last_word && layer.out_w[0]);
     assign segment_end        = last_pair && last_pixel_of_word && last_word;
+
+    // the next pixel has a single lane pair
+    assign single_next = (!segment_end || !row_last) ? pair_single
+                       : !block_last ? next_pair_single : first_pair_single;
 
     assign step       = active && result_valid && room && !flush && !settle;
     assign result_pop = step && last_pair && last_pixel_of_word;
@@ -126,17 +142,15 @@ module engine_writer
         end else begin
             settle <= step && segment_end;
             if (step) begin
-                offset        <= offset + 24'd2;
+                offset        <= offset + (wide_step ? 24'd4 : 24'd2);
                 segment_first <= 1'b0;
                 // the last lane pair of a pixel, for the block size that comes next
                 if (!last_pair) begin
                     pair      <= pair + 3'd1;
                     last_pair <= {pair, 1'b0} + 4'd4 == block_size;
                 end else begin
-                    pair <= '0;
-                    if (!segment_end || !row_last) last_pair <= pair_single;
-                    else if (!block_last)          last_pair <= next_pair_single;
-                    else                           last_pair <= first_pair_single;
+                    pair      <= '0;
+                    last_pair <= single_next;
                 end
                 if (last_pair) pixel <= !last_pixel_of_word;
                 if (last_pair && last_pixel_of_word) begin
@@ -186,12 +200,12 @@ module engine_writer
     end
 
     // ------------------------------------------------------------------
-    // Requantize two lanes into one halfword
+    // Requantize two lanes into each halfword
 
-    logic        word_valid, word_chunk_end;
-    logic [31:0] low_sum, high_sum;
-    logic [23:0] word_offset, word_chunk_start;
-    logic        chunk_first;
+    logic                    word_valid, word_chunk_end;
+    logic [HALVES-1:0][31:0] low_sum, high_sum;
+    logic [23:0]             word_offset, word_chunk_start;
+    logic                    chunk_first;
 
     assign chunk_first = offset[6:0] == 7'd0 || segment_first;
 
@@ -206,23 +220,65 @@ module engine_writer
     end
 
     always_ff @(posedge clk) begin
-        low_sum          <= result_data[32*(LANES*pixel + 2*pair) +: 32];
-        high_sum         <= result_data[32*(LANES*pixel + 2*pair + 1) +: 32];
         word_offset      <= offset;
-        word_chunk_end   <= offset[6:0] == 7'd126 || segment_end;
+        word_chunk_end   <= offset[6:0] == (wide_step ? 7'd124 : 7'd126) || segment_end;
         word_chunk_start <= chunk_first ? offset : chunk_start;
     end
 
-    logic [15:0] word_data;
-    logic        word_port;
-    logic [22:0] chunk_addr;
-    logic [6:0]  chunk_len;
-    logic        shifted_valid, shifted_chunk_end, shifted_port;
-    logic [31:0] low_shifted, high_shifted;
-    logic [22:0] shifted_addr;
-    logic [6:0]  shifted_len;
+    generate
+        if (PIXELS == 1) begin : g_plain_select
+            always_ff @(posedge clk) begin
+                low_sum[0]  <= result_data[32*(LANES*pixel + 2*pair) +: 32];
+                high_sum[0] <= result_data[32*(LANES*pixel + 2*pair + 1) +: 32];
+            end
+        end else begin : g_pair_select
+            // Lane pair of each halfword in the result word, 5 · pixel + pair,
+            // prepared a step ahead. A wide step covers halfwords 2 · pair and
+            // 2 · pair + 1 of the result, pixel 0's lane pairs first.
+            logic [3:0] select [HALVES];
+            logic [2:0] half;
 
-    assign chunk_len = 7'(word_offset - word_chunk_start + 24'd1);
+            assign half = block_size[3:1];
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    select[0] <= '0;
+                    select[1] <= '0;
+                end else if (layer_start) begin
+                    select[0] <= '0;
+                    select[1] <= (layer.out_c == 16'd2) ? 4'd5 : 4'd1;
+                end else if (step) begin
+                    if (!last_pair) begin
+                        select[0] <= wide_step ? lane_pair({pair, 1'b0} + 4'd2, half) : select[0] + 4'd1;
+                        select[1] <= lane_pair({pair, 1'b1} + 4'd2, half);
+                    end else if (!last_pixel_of_word) begin
+                        select[0] <= 4'd5;
+                    end else begin
+                        select[0] <= '0;
+                        select[1] <= single_next ? 4'd5 : 4'd1;
+                    end
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                for (int k = 0; k < HALVES; k++) begin
+                    low_sum[k]  <= result_data[64*select[k] +: 32];
+                    high_sum[k] <= result_data[64*select[k] + 32 +: 32];
+                end
+            end
+        end
+    endgenerate
+
+    logic [HALVES-1:0][15:0] word_data;
+    logic                    word_port;
+    logic [22:0]             chunk_addr;
+    logic [6:0]              chunk_len;
+    logic                    shifted_valid, shifted_chunk_end, shifted_port;
+    logic [HALVES-1:0][31:0] low_shifted, high_shifted;
+    logic [22:0]             shifted_addr;
+    logic [6:0]              shifted_len;
+
+    assign chunk_len = 7'(word_offset - word_chunk_start + (wide_step ? 24'd3 : 24'd1));
 
     generate
         if (PIXELS == 1) begin : g_plain
@@ -240,15 +296,19 @@ module engine_writer
     end
 
     always_ff @(posedge clk) begin
-        low_shifted       <= shift_down(low_sum, layer.pw_shift);
-        high_shifted      <= shift_down(high_sum, layer.pw_shift);
+        for (int k = 0; k < HALVES; k++) begin
+            low_shifted[k]  <= shift_down(low_sum[k], layer.pw_shift);
+            high_shifted[k] <= shift_down(high_sum[k], layer.pw_shift);
+        end
         shifted_chunk_end <= word_chunk_end;
         shifted_port      <= word_port;
         shifted_addr      <= chunk_addr;
         shifted_len       <= chunk_len;
     end
 
-    assign word_data = {saturate(high_shifted, layer.pw_relu), saturate(low_shifted, layer.pw_relu)};
+    for (genvar k = 0; k < HALVES; k++) begin : g_saturate
+        assign word_data[k] = {saturate(high_shifted[k], layer.pw_relu), saturate(low_shifted[k], layer.pw_relu)};
+    end
 
     // ------------------------------------------------------------------
     // Per port: words, then the burst once its last word is in
@@ -257,29 +317,74 @@ module engine_writer
     logic [PORTS-1:0] port_pending;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-        logic [9:0]  data_count;
+        logic        push;
+        logic        data_valid, data_room, data_pending;
         logic [4:0]  chunk_count;
-        logic        data_valid, chunk_valid;
+        logic        chunk_valid;
         logic [29:0] chunk_head;
 
-        engine_fifo #(.WIDTH(16), .ADDR_WIDTH(9)) data_fifo (
-            .clk, .rst_n, .flush,
-            .push(shifted_valid && shifted_port == 1'(p)), .push_data(word_data),
-            .pop(write_word_pop[p] && data_valid), .head_valid(data_valid), .head(write_word[p]),
-            .count(data_count));
+        assign push = shifted_valid && shifted_port == 1'(p);
+
+        if (!WIDE) begin : g_single
+            logic [9:0] data_count;
+
+            engine_fifo #(.WIDTH(16), .ADDR_WIDTH(9)) data_fifo (
+                .clk, .rst_n, .flush,
+                .push, .push_data(word_data[0]),
+                .pop(write_word_pop[p] && data_valid), .head_valid(data_valid), .head(write_word[p]),
+                .count(data_count));
+
+            assign data_room    = data_count < 10'd496;
+            assign data_pending = data_valid || data_count != 0;
+        end else begin : g_lanes
+            // Halfwords go to two lanes in turn, and a wide step fills both,
+            // so that the oldest is always at the head of pop_lane. A pop of
+            // an empty lane, as in an abort, changes nothing in it.
+            logic        push_lane, pop_lane;
+            logic [1:0]  lane_valid;
+            logic [15:0] lane_head [2];
+            logic [8:0]  lane_count [2];
+
+            for (genvar l = 0; l < 2; l++) begin : g_lane
+                engine_fifo #(.WIDTH(16), .ADDR_WIDTH(8)) lane_fifo (
+                    .clk, .rst_n, .flush,
+                    .push(push && (wide_step || push_lane == 1'(l))),
+                    .push_data((push_lane == 1'(l)) ? word_data[0] : word_data[1]),
+                    .pop(write_word_pop[p] && pop_lane == 1'(l)),
+                    .head_valid(lane_valid[l]), .head(lane_head[l]), .count(lane_count[l]));
+            end
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    push_lane <= 1'b0;
+                    pop_lane  <= 1'b0;
+                end else if (flush) begin
+                    push_lane <= 1'b0;
+                    pop_lane  <= 1'b0;
+                end else begin
+                    if (push && !wide_step) push_lane <= !push_lane;
+                    if (write_word_pop[p] && data_valid) pop_lane <= !pop_lane;
+                end
+            end
+
+            assign data_valid    = lane_valid[pop_lane];
+            assign write_word[p] = lane_head[pop_lane];
+            assign data_room     = lane_count[0] < 9'd248 && lane_count[1] < 9'd248;
+            assign data_pending  = |lane_valid || lane_count[0] != 0 || lane_count[1] != 0;
+        end
 
         engine_fifo #(.WIDTH(30), .ADDR_WIDTH(4)) chunk_fifo (
             .clk, .rst_n, .flush,
-            .push(shifted_valid && shifted_chunk_end && shifted_port == 1'(p)),
+            .push(push && shifted_chunk_end),
             .push_data({shifted_addr, shifted_len}),
             .pop(write_taken[p]), .head_valid(chunk_valid), .head(chunk_head),
             .count(chunk_count));
 
-        assign write_valid[p] = chunk_valid;
-        assign write_addr[p]  = chunk_head[29:7];
-        assign write_len[p]   = chunk_head[6:0];
-        assign port_room[p]   = data_count < 10'd496 && chunk_count < 5'd12;
-        assign port_pending[p] = data_valid || chunk_valid || data_count != 0;
+        assign write_valid[p]  = chunk_valid;
+        assign write_addr[p]   = chunk_head[29:7];
+        assign write_len[p]    = chunk_head[6:0];
+        assign port_room[p]    = data_room && chunk_count < 5'd12;
+        assign port_pending[p] = data_pending || chunk_valid;
     end
 
     // The fill levels leave room for the words still in the pipeline and for
