@@ -345,7 +345,8 @@ module engine_copy
     logic                          line_write;
     logic [2:0]                    line_slot;
     logic [12:0]                   line_byte;
-    logic [15:0]                   line_data;
+    logic [15:0]                   line_data, line_data_high;
+    logic                          line_pair;
     logic                          kernel_write, kernels_loaded;
     logic [8:0]                    kernel_addr;
     logic [103:0]                  kernel_data;
@@ -369,7 +370,7 @@ module engine_copy
     engine_reader #(.PIXELS(PIXELS)) reader (
         .clk, .rst_n, .flush(flush_reader), .layer_start(start_reader), .layer, .busy(reader_busy),
         .depthwise_row, .blocks_used,
-        .line_write, .line_slot, .line_byte, .line_data, .rows_received,
+        .line_write, .line_slot, .line_byte, .line_data, .line_data_high, .line_pair, .rows_received,
         .kernel_write, .kernel_addr, .kernel_data, .kernels_loaded,
         .record_write, .record_addr, .record_data, .blocks_loaded,
         .read_valid, .read_addr, .read_len, .read_taken,
@@ -377,7 +378,7 @@ module engine_copy
 
     engine_depthwise #(.PIXELS(PIXELS)) depthwise (
         .clk, .rst_n, .flush(flush_depthwise), .layer_start(start_depthwise), .layer, .busy(depthwise_busy),
-        .line_write, .line_slot, .line_byte, .line_data, .rows_received,
+        .line_write, .line_slot, .line_byte, .line_data, .line_data_high, .line_pair, .rows_received,
         .kernel_write, .kernel_addr, .kernel_data, .kernels_loaded,
         .issue_row(depthwise_row),
         .bands_released, .filling_band, .rows_written,

@@ -17,6 +17,8 @@ module engine_depthwise
     input  logic [2:0]            line_slot,
     input  logic [12:0]           line_byte,
     input  logic [15:0]           line_data,
+    input  logic [15:0]           line_data_high,
+    input  logic                  line_pair,
     input  logic [11:0]           rows_received,
     input  logic                  kernel_write,
     input  logic [8:0]            kernel_addr,
@@ -57,6 +59,18 @@ module engine_depthwise
 
     assign write_dword = line_byte[DWORD_BITS+1:2];
 
+    // upper halfword, or the second word of a pair in F
+    logic        high_write;
+    logic [15:0] high_data;
+
+    if (PIXELS == 1) begin : g_half_writes
+        assign high_write = line_byte[1];
+        assign high_data  = line_data;
+    end else begin : g_pair_writes
+        assign high_write = line_byte[1] || line_pair;
+        assign high_data  = line_pair ? line_data_high : line_data;
+    end
+
     for (genvar c = 0; c < COLUMNS; c++) begin : g_column
         (* no_rw_check *) logic [31:0] line_buffer [LINE_DEPTH];
         logic [SLOT_BITS-1:0] write_row_addr, read_row_addr;
@@ -81,8 +95,8 @@ module engine_depthwise
         always_ff @(posedge clk) begin
             if (line_write && selected && !line_byte[1])
                 line_buffer[{line_slot[ROW_BITS-1:0], write_row_addr}][15:0] <= line_data;
-            if (line_write && selected && line_byte[1])
-                line_buffer[{line_slot[ROW_BITS-1:0], write_row_addr}][31:16] <= line_data;
+            if (line_write && selected && high_write)
+                line_buffer[{line_slot[ROW_BITS-1:0], write_row_addr}][31:16] <= high_data;
             line_word <= line_buffer[{read_slot[ROW_BITS-1:0], read_row_addr}];
         end
 

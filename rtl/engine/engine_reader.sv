@@ -21,6 +21,8 @@ module engine_reader
     output logic [2:0]         line_slot,
     output logic [12:0]        line_byte,
     output logic [15:0]        line_data,
+    output logic [15:0]        line_data_high,
+    output logic               line_pair,
     output logic [11:0]        rows_received,
     output logic               kernel_write,
     output logic [8:0]         kernel_addr,
@@ -44,6 +46,7 @@ module engine_reader
     localparam int ROWS        = 5;
     localparam int RX_BITS     = (PIXELS == 1) ? 4 : 9;
     localparam int WEIGHT_PORT = PORTS - 1;
+    localparam bit WIDE        = PIXELS == 2;
 
     // ------------------------------------------------------------------
     // Row stream
@@ -326,14 +329,27 @@ module engine_reader
     // ------------------------------------------------------------------
     // Receive FIFOs, one per port, read in tag order
 
-    logic [PORTS-1:0] rx_valid, rx_pop;
+    logic [PORTS-1:0] rx_valid, rx_pair_valid, burst_on, take_port, pair_port;
+    logic [1:0]       rx_pops [PORTS];
     logic [15:0]      rx_head [PORTS];
-    logic             take;
-    logic             burst_valid, burst_weight, burst_port, burst_last;
+    logic [15:0]      rx_second [PORTS];
+    logic             take, take_pair, pair_go, pair_fits, burst_end;
+    logic             burst_valid, burst_weight, burst_port, burst_last, burst_two;
     logic [6:0]       burst_left;
 
-    assign take    = burst_valid && rx_valid[burst_port] && !flush;
-    assign tag_pop = tag_valid && !flush && (!burst_valid || (take && burst_last));
+    // F takes two words of a row burst at once when they fill one line word.
+    // It decides for each port apart, from the port's own burst flag, so
+    // that no port select lies between the FIFO heads and their pops.
+    assign pair_go   = pair_fits && !burst_last && !flush;
+    assign take      = WIDE ? |take_port : burst_valid && rx_valid[burst_port] && !flush;
+    assign take_pair = |pair_port;
+    assign burst_end = burst_last || (take_pair && burst_two);
+    assign tag_pop   = tag_valid && !flush && (!burst_valid || (take && burst_end));
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_take
+        assign take_port[p] = WIDE ? burst_on[p] && rx_valid[p] && !flush : take && burst_port == 1'(p);
+        assign pair_port[p] = burst_on[p] && rx_pair_valid[p] && pair_go;
+    end
 
     // hold the burst being received, and take the next tag with its last word
     always_ff @(posedge clk or negedge rst_n) begin
@@ -342,47 +358,110 @@ module engine_reader
             burst_weight <= 1'b0;
             burst_port   <= 1'b0;
             burst_last   <= 1'b0;
+            burst_two    <= 1'b0;
             burst_left   <= '0;
+            burst_on     <= '0;
         end else if (flush) begin
             burst_valid <= 1'b0;
+            burst_on    <= '0;
         end else if (tag_pop) begin
             burst_valid  <= 1'b1;
+            burst_on     <= PORTS'(1) << ((PORTS == 1) ? 1'b0 : tag_head[7]);
             burst_weight <= tag_head[8];
             burst_port   <= (PORTS == 1) ? 1'b0 : tag_head[7];
             burst_last   <= tag_head[6:0] == 7'd1;
+            burst_two    <= tag_head[6:0] == 7'd2;
             burst_left   <= tag_head[6:0];
         end else if (take) begin
-            if (burst_last) burst_valid <= 1'b0;
-            burst_left <= burst_left - 7'd1;
-            burst_last <= burst_left == 7'd2;
+            if (burst_end) begin
+                burst_valid <= 1'b0;
+                burst_on    <= '0;
+            end
+            burst_left <= take_pair ? burst_left - 7'd2 : burst_left - 7'd1;
+            burst_last <= take_pair ? burst_left == 7'd3 : burst_left == 7'd2;
+            burst_two  <= take_pair ? burst_left == 7'd4 : burst_left == 7'd3;
         end
     end
 
     for (genvar p = 0; p < PORTS; p++) begin : g_rx
-        logic [RX_BITS:0] rx_count;
+        logic [1:0] rx_popped;
 
-        assign rx_pop[p] = flush ? rx_valid[p] : (take && burst_port == 1'(p));
+        assign rx_pops[p] = flush ? {1'b0, rx_valid[p]} : {pair_port[p], take_port[p] && !pair_port[p]};
 
-        engine_fifo #(.WIDTH(16), .ADDR_WIDTH(RX_BITS)) rx_fifo (
-            .clk, .rst_n, .flush(1'b0),
-            .push(rd_valid[p]), .push_data(rd_data[p]),
-            .pop(rx_pop[p]), .head_valid(rx_valid[p]), .head(rx_head[p]), .count(rx_count));
+        if (!WIDE) begin : g_single
+            logic [RX_BITS:0] rx_count;
+
+            engine_fifo #(.WIDTH(16), .ADDR_WIDTH(RX_BITS)) rx_fifo (
+                .clk, .rst_n, .flush(1'b0),
+                .push(rd_valid[p]), .push_data(rd_data[p]),
+                .pop(rx_pops[p][0]), .head_valid(rx_valid[p]), .head(rx_head[p]), .count(rx_count));
+
+            assign rx_pair_valid[p] = 1'b0;
+            assign rx_second[p]     = '0;
+        end else begin : g_lanes
+            // Words go to two lanes in turn, so that the oldest is at the head
+            // of pop_lane and the next at the head of the other lane. A pair
+            // pops both and leaves pop_lane as it was.
+            logic             push_lane, pop_lane;
+            logic [1:0]       lane_valid;
+            logic [15:0]      lane_head [2];
+            logic [RX_BITS-1:0] rx_count [2];
+
+            for (genvar l = 0; l < 2; l++) begin : g_lane
+                engine_fifo #(.WIDTH(16), .ADDR_WIDTH(RX_BITS - 1)) lane_fifo (
+                    .clk, .rst_n, .flush(1'b0),
+                    .push(rd_valid[p] && push_lane == 1'(l)), .push_data(rd_data[p]),
+                    .pop(rx_pops[p][1] || (rx_pops[p][0] && pop_lane == 1'(l))),
+                    .head_valid(lane_valid[l]), .head(lane_head[l]), .count(rx_count[l]));
+            end
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    push_lane <= 1'b0;
+                    pop_lane  <= 1'b0;
+                end else begin
+                    if (rd_valid[p]) push_lane <= !push_lane;
+                    if (rx_pops[p][0]) pop_lane <= !pop_lane;
+                end
+            end
+
+            // The older word of the two heads never shows later than the
+            // younger, so any valid head means a valid head on pop_lane
+            assign rx_valid[p]      = |lane_valid;
+            assign rx_pair_valid[p] = &lane_valid;
+            assign rx_head[p]       = lane_head[pop_lane];
+            assign rx_second[p]     = lane_head[!pop_lane];
+
+`ifndef SYNTHESIS
+            /* verilator lint_off SYNCASYNCNET */
+            always @(posedge clk) begin
+                if (rst_n && lane_valid[!pop_lane])
+                    assert (lane_valid[pop_lane])
+                    else $error("engine_reader: port %0d has the younger head word without the older", p);
+            end
+            /* verilator lint_on SYNCASYNCNET */
+`endif
+        end
 
         // Count words promised to this FIFO by issued reads. The room flag
-        // lags by a cycle, which the two-cycle pick spacing allows.
+        // lags by a cycle, which the two-cycle pick spacing allows. Words
+        // taken are subtracted a cycle late, which only holds the room back.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 reserved[p]  <= '0;
                 port_room[p] <= 1'b1;
+                rx_popped    <= '0;
             end else if (flush) begin
                 reserved[p]  <= '0;
                 port_room[p] <= 1'b1;
+                rx_popped    <= '0;
             end else begin
                 reserved[p] <= reserved[p]
                      + ((pick_row && row_port == 1'(p)) ? 10'(row_words) : 10'd0)
                      + ((pick_weight && WEIGHT_PORT == p) ? 10'(load_words) : 10'd0)
-                     - 10'(rx_pop[p]);
+                     - 10'(rx_popped);
                 port_room[p] <= (PIXELS == 1) || reserved[p] <= 10'd448;
+                rx_popped    <= rx_pops[p];
             end
         end
     end
@@ -390,8 +469,10 @@ module engine_reader
     // ------------------------------------------------------------------
     // Dispatch each word to the line buffer or the parser
 
-    logic        word_valid, word_weight;
-    logic [15:0] word_data;
+    logic        word_valid, word_weight, word_pair;
+    logic [15:0] word_data, word_data_high;
+    logic [2:0]  word_slot;
+    logic [12:0] word_byte;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -403,7 +484,11 @@ module engine_reader
         end
     end
 
-    always_ff @(posedge clk) word_data <= rx_head[burst_port];
+    always_ff @(posedge clk) begin
+        word_data      <= rx_head[burst_port];
+        word_data_high <= rx_second[burst_port];
+        word_pair      <= take_pair;
+    end
 
     // Place row bytes in pixel-major order, C bytes per pixel, so that a
     // depthwise read finds consecutive channels of one pixel.
@@ -415,19 +500,32 @@ module engine_reader
     logic [9:0]  block_offset;
     logic [2:0]  slot;
     logic [9:0]  channels_after;
-    logic [11:0] rows_landed;
-    logic        row_word;
+    logic [11:0] rows_landed, rows_placed;
+    logic        row_word, place, place_last, block_end;
 
     assign channels_after = layer.in_c - block_offset - 10'd10;
     assign row_word       = word_valid && !word_weight && !flush;
 
+    // F places each word as it is taken, because a pair is decided from the
+    // counters, and S a cycle later, from the registered word. The first
+    // word of a pair never ends a pixel's block or the row.
+    logic [2:0] block_left, block_left_next;
+    logic       block_word_last, pair_block_last, row_two_left, row_double;
+    logic       place_odd, place_odd_next;
+
+    assign place      = WIDE ? take && !burst_weight : row_word;
+    assign pair_fits  = WIDE && !burst_weight && !row_word_last && !block_word_last && !place_odd;
+    assign place_last = take_pair ? row_two_left : row_word_last;
+    assign block_end  = WIDE ? (take_pair ? pair_block_last : block_word_last) : in_pixel + 4'd2 == block_size;
+
     // Sizes of the next block and of a row, prepared ahead. Only the last
     // block of a row can hold fewer than ten channels, so a block change is
-    // always at least five words after the previous one.
+    // always at least three takes after the previous one.
     always_ff @(posedge clk) begin
         next_block_size  <= (channels_after < 10'd10) ? channels_after[3:0] : 4'd10;
         first_block_size <= (layer.in_c < 10'd10) ? layer.in_c[3:0] : 4'd10;
         row_single       <= layer.in_row_bytes[23:1] == 23'd1;
+        row_double       <= layer.in_row_bytes[23:1] == 23'd2;
         width_single     <= layer.in_w == 12'd1;
     end
 
@@ -454,8 +552,8 @@ module engine_reader
             block_offset       <= '0;
             block_size         <= (layer.in_c < 10'd10) ? layer.in_c[3:0] : 4'd10;
             slot               <= '0;
-        end else if (row_word) begin
-            if (row_word_last) begin
+        end else if (place) begin
+            if (place_last) begin
                 rows_landed        <= rows_landed + 12'd1;
                 row_halfwords_left <= 23'(layer.in_row_bytes >> 1);
                 row_word_last      <= row_single;
@@ -467,9 +565,9 @@ module engine_reader
                 block_size         <= first_block_size;
                 slot               <= (slot == 3'(ROWS - 1)) ? 3'd0 : slot + 3'd1;
             end else begin
-                row_halfwords_left <= row_halfwords_left - 23'd1;
-                row_word_last      <= row_halfwords_left == 23'd2;
-                if (in_pixel + 4'd2 == block_size) begin
+                row_halfwords_left <= take_pair ? row_halfwords_left - 23'd2 : row_halfwords_left - 23'd1;
+                row_word_last      <= take_pair ? row_halfwords_left == 23'd3 : row_halfwords_left == 23'd2;
+                if (block_end) begin
                     in_pixel <= '0;
                     if (x_last) begin
                         in_x         <= '0;
@@ -483,27 +581,82 @@ module engine_reader
                         pixel_offset <= pixel_offset + 13'(layer.in_c);
                     end
                 end else begin
-                    in_pixel <= in_pixel + 4'd2;
+                    in_pixel <= take_pair ? in_pixel + 4'd4 : in_pixel + 4'd2;
                 end
             end
         end
+    end
+
+    // Words left in the pixel's block, and the half of the line word that
+    // the next word fills. Offsets and channel counts are even, so bit 1 of
+    // the line byte is the exclusive or of their bits 1.
+    always_comb begin
+        if (place_last) begin
+            block_left_next = first_block_size[3:1];
+            place_odd_next  = 1'b0;
+        end else if (block_end) begin
+            block_left_next = x_last ? next_block_size[3:1] : block_size[3:1];
+            place_odd_next  = x_last ? !block_offset[1] : pixel_offset[1] ^ layer.in_c[1] ^ block_offset[1];
+        end else begin
+            block_left_next = take_pair ? block_left - 3'd2 : block_left - 3'd1;
+            place_odd_next  = take_pair ? place_odd : !place_odd;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_left      <= '0;
+            block_word_last <= 1'b0;
+            pair_block_last <= 1'b0;
+            place_odd       <= 1'b0;
+            row_two_left    <= 1'b0;
+        end else if (layer_start) begin
+            block_left      <= (layer.in_c < 10'd10) ? layer.in_c[3:1] : 3'd5;
+            block_word_last <= layer.in_c == 10'd2;
+            pair_block_last <= layer.in_c == 10'd4;
+            place_odd       <= 1'b0;
+            row_two_left    <= layer.in_row_bytes[23:1] == 23'd2;
+        end else if (place) begin
+            block_left      <= block_left_next;
+            block_word_last <= block_left_next == 3'd1;
+            pair_block_last <= block_left_next == 3'd2;
+            place_odd       <= place_odd_next;
+            if (place_last)     row_two_left <= row_double;
+            else if (take_pair) row_two_left <= row_halfwords_left == 23'd4;
+            else                row_two_left <= row_halfwords_left == 23'd3;
+        end
+    end
+
+    logic [12:0] place_byte;
+
+    assign place_byte = pixel_offset + 13'(block_offset) + 13'(in_pixel);
+
+    // In F the word's place is held for the line buffer write stage, and
+    // rows are counted a cycle earlier
+    always_ff @(posedge clk) begin
+        word_slot <= slot;
+        word_byte <= place_byte;
     end
 
     // Register the line buffer write, and announce a row with its last write
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_write    <= 1'b0;
+            rows_placed   <= '0;
             rows_received <= '0;
         end else begin
             line_write    <= row_word;
-            rows_received <= layer_start ? 12'd0 : rows_landed;
+            rows_placed   <= layer_start ? 12'd0 : rows_landed;
+            rows_received <= layer_start ? 12'd0 : (WIDE ? rows_placed : rows_landed);
         end
     end
 
     always_ff @(posedge clk) begin
-        line_slot <= slot;
-        line_byte <= pixel_offset + 13'(block_offset) + 13'(in_pixel);
-        line_data <= word_data;
+        line_slot      <= WIDE ? word_slot : slot;
+        line_byte      <= WIDE ? word_byte : place_byte;
+        line_data      <= word_data;
+        line_data_high <= word_data_high;
+        line_pair      <= word_pair;
     end
 
     // ------------------------------------------------------------------

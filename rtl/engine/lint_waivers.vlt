@@ -14,6 +14,10 @@ lint_off -rule UNUSEDSIGNAL -file "*/engine_depthwise.sv" -match "*'line_slot'*"
 lint_off -rule UNUSEDSIGNAL -file "*/engine_depthwise.sv" -match "*'read_slot'*"
 lint_off -rule UNUSEDSIGNAL -file "*/engine_reader.sv" -match "*'row_position'*"
 
+// Only F writes a pair of words into one line word
+lint_off -rule UNUSEDSIGNAL -file "*/engine_depthwise.sv" -match "*'line_pair'*"
+lint_off -rule UNUSEDSIGNAL -file "*/engine_depthwise.sv" -match "*'line_data_high'*"
+
 // FIFO fill levels that a user does not need
 lint_off -rule UNUSEDSIGNAL -file "*/engine_reader.sv" -match "*'rx_count'*"
 lint_off -rule UNUSEDSIGNAL -file "*/engine_pointwise.sv" -match "*'result_count'*"
