@@ -1871,16 +1871,29 @@ plus one band of the faster compute stage for the ping-pong fill:
 * the pointwise array, ⌈W_o / P⌉ · H_o · ⌈C_out / 10⌉ · N_g cycles, with
   N_g = C_in / 4 (14 for conv1);
 * the memory time, which is the traffic of the busier device at the
-  bandwidth that camera writes and result reads leave it, or the copy's own
-  read or write traffic at 180 MB/s when that is longer. The row fetcher
-  takes one 16-bit word per ``clk_eng`` cycle from its receive FIFOs and the
-  output writer emits one, whichever device the word belongs to.
+  bandwidth that camera writes and result reads leave it, or the time the
+  copy's own word paths need for its read or write traffic when that is
+  longer.
+
+The word paths move one 16-bit word per ``clk_eng`` cycle in S, 180 MB/s. In
+F the output writer emits two words a cycle when the layer's width is even,
+4 bytes · 90 MHz = 360 MB/s, and one otherwise. The row fetcher takes two
+words of a row in one cycle when they fill one 32-bit line buffer word, so a
+ten-channel block of five words takes three cycles. A pixel of 32 channels
+therefore takes 10 cycles for its 16 words (3.2 bytes a cycle, 288 MB/s), one
+of 512 channels 154 cycles for 256 words (3.3 bytes a cycle), and a conv1
+pixel one cycle for its two words. Weight bursts move one word a cycle,
+180 MB/s. ``model/budget.py`` counts the fetcher's cycles per pixel exactly.
+The two devices of an F copy deliver 263.7 MB/s between them beside camera
+writes and result reads, less than either word path, so in F the devices set
+the memory time of every layer.
 
 The pointwise array starts on a band only when the depthwise unit has filled
 it, and the first band fills no faster than its input rows (2G rows at stride
 2, G + 1 at stride 1) and its first weights arrive. They arrive at the
-bandwidth left on the device in S, and at the row fetcher's 180 MB/s in F,
-where two devices could deliver more. A pointwise-bound layer therefore takes
+bandwidth left on the device in S. In F they arrive at the bandwidth of both
+devices or as fast as the fetcher takes them, whichever is slower, which is
+the devices in the reference network. A pointwise-bound layer therefore takes
 at least that first-band time plus the pointwise time, which is longer than
 the fill above when few bands cover the layer.
 
@@ -1902,20 +1915,20 @@ frame of one copy, and the bound column names the longest stage in S and F.
 =======  =====  ======  ====  ====  =====  =======  ====  ====  =====  =======  =========
 Layer    G      Cached  S dw  S pw  S mem  S layer  F dw  F pw  F mem  F layer  Bound
 =======  =====  ======  ====  ====  =====  =======  ====  ====  =====  =======  =========
-conv1    2 / 2  yes     0.94  3.90  3.03   3.94     0.54  4.46  3.49   4.50     pw / pw
+conv1    2 / 2  yes     0.94  3.90  3.03   3.94     0.54  4.46  3.49   4.49     pw / pw
 pair 1   4 / 4  yes     5.02  2.23  4.54   5.10     2.87  2.55  5.23   5.31     dw / mem
 pair 2   9 / 9  yes     2.51  1.95  4.55   4.83     1.43  2.23  5.24   5.42     mem / mem
-pair 3   4 / 4  yes     5.02  3.90  3.05   5.30     2.87  4.46  3.51   4.68     dw / pw
+pair 3   4 / 4  yes     5.02  3.90  3.05   5.30     2.87  4.46  3.51   4.64     dw / pw
 pair 4   9 / 9  yes     1.25  1.81  2.32   2.63     0.72  2.07  2.66   2.84     mem / mem
-pair 5   4 / 4  yes     2.51  3.62  1.61   3.98     1.43  4.14  1.84   4.41     pw / pw
-pair 6   9 / 9  no      0.63  1.81  1.49   2.32     0.36  2.07  1.67   2.80     pw / pw
-pair 7   4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.37     pw / pw
-pair 8   4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.37     pw / pw
-pair 9   4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.37     pw / pw
-pair 10  4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.37     pw / pw
-pair 11  4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.37     pw / pw
-pair 12  7 / 8  no      0.31  1.81  1.24   2.23     0.18  2.07  1.33   2.74     pw / pw
-pair 13  4 / 4  no      0.63  3.62  3.04   3.94     0.36  4.14  3.12   4.40     pw / pw
+pair 5   4 / 4  yes     2.51  3.62  1.61   3.98     1.43  4.14  1.84   4.33     pw / pw
+pair 6   9 / 9  no      0.63  1.81  1.49   2.32     0.36  2.07  1.67   2.57     pw / pw
+pair 7   4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.32     pw / pw
+pair 8   4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.32     pw / pw
+pair 9   4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.32     pw / pw
+pair 10  4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.32     pw / pw
+pair 11  4 / 4  no      1.25  3.62  2.16   3.94     0.72  4.14  2.29   4.32     pw / pw
+pair 12  7 / 8  no      0.31  1.81  1.24   2.23     0.18  2.07  1.33   2.53     pw / pw
+pair 13  4 / 4  no      0.63  3.62  3.04   3.94     0.36  4.14  3.12   4.32     pw / pw
 =======  =====  ======  ====  ====  =====  =======  ====  ====  =====  =======  =========
 
 S pairs 1 and 3 are bound by the depthwise unit, and the stride-2 pairs 2 and
@@ -1928,20 +1941,20 @@ Budget                                     S        F
 Depthwise unit alone                       25.1 ms  14.3 ms
 Pointwise array alone                      42.8 ms  48.9 ms
 Memory alone (busier device or copy path)  35.7 ms  39.5 ms
-Frame, per layer as above                  53.9 ms  59.0 ms
-Share of the 66.7 ms frame period          81 %     88 %
+Frame, per layer as above                  53.9 ms  58.0 ms
+Share of the 66.7 ms frame period          81 %     87 %
 Multipliers, all copies                    96       112
 Multipliers busy in aggregate              60 %     59 %
 Pointwise array busy                       64 %     73 %
 One frame's results on the wire            0.65 ms  1.49 ms
 Every copy's results queued                2.60 ms  2.97 ms
-Worst latency                              86.5 ms  91.9 ms
+Worst latency                              86.5 ms  91.0 ms
 Results queued, reads one burst in three   6.45 ms  3.69 ms
-Worst latency, reads one burst in three    90.4 ms  92.7 ms
+Worst latency, reads one burst in three    90.4 ms  91.7 ms
 =========================================  =======  =======
 
 Both variants fit the 66.7 ms period of a camera at 15 frames/s, with 12.7 ms
-left in S and 7.7 ms in F. A later dense mode must fit its extra pointwise
+left in S and 8.7 ms in F. A later dense mode must fit its extra pointwise
 time into that headroom. The customer's figure of at most two-thirds busy
 holds for the engine multipliers in aggregate only. A fixed split between
 depthwise and pointwise multipliers cannot suit every layer, so in each layer
@@ -1951,32 +1964,31 @@ build (0.9 ms in S, 0.5 ms in F), which never sets a layer's time because
 conv1 is bound by the pointwise array.
 
 The full-size engine runs measure one S copy at 55.0 ms per frame and one F
-copy at 61.1 ms, every layer bit-exact (engine rate runs). With the HyperRAM
-controllers and the cameras, the top level takes 54.5 ms and 60.6 ms
-(full-size top-level runs). No S layer, and no F layer but pairs 1, 2 and 4,
-takes more than 4 % longer than the table above. An earlier form of this
-budget took the fill of every layer as one band of the faster compute stage.
-That holds only where the depthwise unit is slower than the rows it reads. In
-the stride-2 layers with streamed weights (pairs 6 and 12) the first band
-takes half the input map or all of it, and the pointwise array waits for those
-rows. F pair 12, for example, reads its whole 114,688-byte input before the
-pointwise array starts, which takes 0.64 ms at 180 MB/s against the 0.18 ms of
-the old fill, so the layer takes 2.74 ms, not 2.25 ms. That arithmetic put S
-at 53.6 ms and F at 57.4 ms.
+copy at 58.8 ms, every layer bit-exact (engine rate runs, F word paths). No
+layer of either variant takes more than 4 % longer than the table above, and
+the frames take 1.9 % (S) and 1.3 % (F) longer. With the HyperRAM controllers
+and the cameras, the top level took 54.5 ms and 60.6 ms (full-size top-level
+runs), the F figure with the word paths of one word a cycle. The top level
+has not been run at full size since.
 
-F's pairs 1, 2 and 4 take 5.93, 6.09 and 3.26 ms in the engine testbench and
-5.79, 5.87 and 3.14 ms at the top level, against 5.31, 5.42 and 2.84 ms. In
-these layers one direction carries two thirds of the traffic of both devices,
-so the output writer (pair 1) or the row fetcher (pairs 2 and 4) must move a
-word in 91 to 96 % of the cycles while both devices are busy all the time. Two
-limits that close to each other do not overlap fully, and in the engine
-testbench the copy moves a word in only 79 to 86 % of the cycles while the
-devices are busy 84 to 89 % of the time. When the engine testbench runs the
-copy at 120 MHz against the same memory (``+engine_ticks=75``), so that the
-word paths carry 240 MB/s, the three layers take 5.30, 5.31 and 2.84 ms and
-meet the table. A writer and a row fetcher that move two words per cycle in F
-would therefore bring F to about 59.4 ms. Until then F has 5.6 ms of headroom
-for the dense mode, and S has 11.7 ms.
+An earlier form of this budget took the fill of every layer as one band of
+the faster compute stage. That holds only where the depthwise unit is slower
+than the rows it reads. In the stride-2 layers with streamed weights (pairs 6
+and 12) the first band takes half the input map or all of it, and the
+pointwise array waits for those rows. F pair 12, for example, reads its whole
+114,688-byte input and its first weights before the pointwise array starts,
+which takes 0.46 ms at 263.7 MB/s against the 0.18 ms of the old fill, so the
+layer takes 2.53 ms, not 2.25 ms.
+
+With one word a cycle in each F word path, F's pairs 1, 2 and 4 took 5.93,
+6.09 and 3.26 ms in the engine testbench against 5.31, 5.42 and 2.84 ms. In
+these layers one direction carries two thirds of the traffic of both
+devices, so the writer (pair 1) or the fetcher (pairs 2 and 4) had to move a
+word in 91 to 96 % of the cycles while both devices were busy all the time,
+and the two limits did not overlap fully. With two words a cycle they take
+5.26, 5.31 and 2.94 ms, and the busier device serves in 99.7, 98.9 and 92.1 %
+of their cycles. The frame went from 61.1 to 58.8 ms, which leaves 7.9 ms of
+the period for the dense mode in F and 11.7 ms in S.
 
 =============  ================  ================  ================
 Per device     S                 F (even device)   F (odd device)
@@ -2005,20 +2017,20 @@ and FCS 18, IPv4 20, UDP 8, payload header 16). The wire is the limit as long
 as the output reader gets its bursts. On a device that the engine and camera
 keep busy, round-robin arbitration gives the reader one burst in three, about
 47 MB/s per device, and the last two rows of the summary give the latency in
-that case. Both stay within the 100 ms deadline, with about 7 ms to spare in
+that case. Both stay within the 100 ms deadline, with about 8 ms to spare in
 F.
 
 A frame can wait for its copy only after its camera rejoins at a new phase.
 With the camera phases fixed, a copy is idle again well before the next
 selected frame of its camera completes, because the frame time and the
-queued results take at most 61.1 + 2.97 = 64.1 ms (F) of the 66.7 ms between
+queued results take at most 58.8 + 2.97 = 61.8 ms (F) of the 66.7 ms between
 selected frames. The longest wait is then at the MAC. It is longest when every
 camera completes its frame at the same time, so that every copy reports done
 together, and the frame of the camera whose copy starts last (camera 3 in S,
 camera 2 in F, because the scheduler starts the lowest camera first) waits
 for the results of all the others. Its latency is the frame time plus every
-copy's results on the wire, 55.0 + 2.60 = 57.6 ms in S and 61.1 + 2.97 =
-64.1 ms in F. Cameras whose phases differ by more than one frame's results
+copy's results on the wire, 55.0 + 2.60 = 57.6 ms in S and 58.8 + 2.97 =
+61.8 ms in F. Cameras whose phases differ by more than one frame's results
 (0.65 ms in S, 1.49 ms in F) never queue behind one another.
 
 Resources

@@ -21,11 +21,34 @@ WIRE_BITS_PER_S = 1e9
 WAIT_LIMIT = 30e-3
 DEADLINE = 100e-3
 READER_SHARE = 3
-COPY_WORD_RATE = 2 * ENGINE_HZ
+COPY_WORD_RATE = {"S": 2 * ENGINE_HZ, "F": 4 * ENGINE_HZ}
+BLOCK = 10
 
 
 def per_device(length, variant):
     return length / 2 if variant.striped else length
+
+
+def write_rate(layer, variant):
+    # an odd width ends its rows on one pixel, so the writer keeps one halfword a cycle
+    if layer.out_w % 2:
+        return 2 * ENGINE_HZ
+    return COPY_WORD_RATE[variant.name]
+
+
+def fetch_cycles(pixel_bytes, variant):
+    # In F two words of a row go in one cycle when they fill one line buffer
+    # word, that is when the first starts a dword and does not end its
+    # ten-channel block. Pixels start on dwords, because C is a multiple of 4.
+    if variant.pixels == 1:
+        return pixel_bytes // 2
+    cycles = 0
+    for start in range(0, pixel_bytes, BLOCK):
+        offset, words = start, min(BLOCK, pixel_bytes - start) // 2
+        while words:
+            taken = 2 if offset % 4 == 0 and words >= 2 else 1
+            offset, words, cycles = offset + 2 * taken, words - taken, cycles + 1
+    return cycles
 
 
 def result_bytes(layers):
@@ -50,9 +73,10 @@ def layer_budget(layer, variant, bandwidth):
     image = hcnn.weight_bytes(layer)
     weights = image * (1 if layer.weights_cached else layer.bands)
 
-    # the copy's reader and writer each move one halfword per clk_eng cycle
-    read_path = (in_bytes + weights) / COPY_WORD_RATE
-    write_path = out_bytes / COPY_WORD_RATE
+    # the copy's own word paths; weight bursts move one halfword a cycle
+    pixel_cycles = fetch_cycles(pixel_bytes, variant)
+    read_path = (pixel_cycles * layer.in_w * layer.in_h + weights / 2) / ENGINE_HZ
+    write_path = out_bytes / write_rate(layer, variant)
 
     dw_time = dw_cycles / ENGINE_HZ
     pw_time = pw_cycles / ENGINE_HZ
@@ -62,8 +86,9 @@ def layer_budget(layer, variant, bandwidth):
     # cannot fill faster than its input rows and first weights arrive.
     first_rows = min(layer.in_h, layer.stride * layer.band + (1 if layer.stride == 1 else 0))
     first_weights = image if layer.weights_cached else depthwise_bytes(layer) + hcnn.block_bytes(layer)
-    read_rate = min(bandwidth * (2 if variant.striped else 1), COPY_WORD_RATE)
-    first_read = (first_rows * layer.in_w * pixel_bytes + first_weights) / read_rate
+    first_bytes = first_rows * layer.in_w * pixel_bytes + first_weights
+    first_read = max(first_bytes / (bandwidth * (2 if variant.striped else 1)),
+                     (pixel_cycles * first_rows * layer.in_w + first_weights / 2) / ENGINE_HZ)
     first_band = max(dw_time / layer.bands, first_read)
 
     fill = min(dw_time, pw_time) / layer.bands
