@@ -30,13 +30,15 @@ First review
        memory time plus one band of fill. F stripes every map over two
        devices and keeps 56 multipliers per copy.
      - Budget in the specification (Budgets), whose fill term was corrected
-       to 53.9 ms (S) and 59.0 ms (F). Full-size top-level runs of both
+       to 53.9 ms (S) and 59.0 ms (F), and 58.0 ms (F) once F's row fetcher
+       and writer moved two words a cycle. Full-size top-level runs of both
        variants print each layer's cycles and memory-stall cycles against
        the budget: S 54.5 ms and F 60.6 ms per frame, both inside 66.7 ms,
        four processed frames per camera bit-exact, largest latency 57.1 ms
-       (S) and 63.6 ms (F). F's pairs 1, 2 and 4 run 8 to 11 % over, held by
-       the copy's one-halfword-per-cycle row fetcher and writer; a change to
-       two halfwords is proposed (full-size top-level runs, F frame time).
+       (S) and 63.6 ms (F), with one word a cycle in F (full-size top-level
+       runs). With two words a cycle the engine testbench gives F 58.8 ms,
+       every layer within 4 % of the budget (F word paths); the top level
+       has not been run at full size with it.
    * - R2
      - Read capture on a 2.5 ns grid reads inside the strobe skew or past the
        end of the eye, depending on where the first sample falls.

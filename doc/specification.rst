@@ -44,7 +44,7 @@ SPI register bus, descriptor store     1      1,200   2      0      clk_ctl,
 and memory window                                                   clk_eng
 Frame scheduler and link monitor       1      800     1      0      clk_mem
 Engine copy, variant S                 4      8,500   42     24     clk_eng
-Engine copy, variant F                 2      17,000  71     56     clk_eng
+Engine copy, variant F                 2      17,000  75     56     clk_eng
 =====================================  =====  ======  =====  =====  ==========
 
 The LUT figures are the customer's estimates. The EBR and DSP figures of the
@@ -520,12 +520,25 @@ in turn, so that 16 channels starting at any multiple of four are read in one
 cycle and rotated into place.
 
 Reads are issued in a fixed order that the read path follows back. At most 14
-reads are in flight. In S a read word goes straight to its destination. In F
-each port has a 512-word receive FIFO, and a read is issued only while its port
-has at least 64 words unreserved. The receive path moves one 16-bit word per
-cycle in either variant (180 MB/s at 90 MHz). Reads leave at most every second
-cycle, and the next burst's address and length are prepared in the cycle
-between. No read of a row is issued in the cycle after the row's last burst.
+reads are in flight. In S a read word goes straight to its destination, and
+the receive path moves one 16-bit word per cycle (180 MB/s at 90 MHz). In F
+each port has a receive FIFO of two 256-word lanes that the words fill in
+turn, and a read is issued only while its port has at least 64 of the 512
+words unreserved. The fetcher takes two words of a row burst in one cycle
+when they fill one 32-bit line buffer word, that is when the first lies in
+the lower half and ends neither its pixel's block nor the row, and the line
+buffer then writes both halves at once. Weight bursts and the other row words
+go one word per cycle. Reads leave at most every second cycle, and the next
+burst's address and length are prepared in the cycle between. No read of a
+row is issued in the cycle after the row's last burst.
+
+F places each row word in the line buffer as it is taken, so that the next
+pair can be decided from flags that move with the placement counters (words
+left in the pixel's block, the half of the line word, the row's last words
+and the burst's last words). The fetcher decides for each port apart, from a
+registered flag of the burst it is receiving. The row count that the
+depthwise unit sees is registered once more than in S, so it still follows
+the row's last line buffer write.
 
 Weights
 ~~~~~~~
@@ -641,14 +654,21 @@ Output writer
 
 The writer takes the result queue in order and requantizes two lanes per cycle
 into one 16-bit word, so it writes the results of block b for one output row
-(W · n_b bytes, contiguous in memory) at 2 bytes per cycle. It cuts the row
-segment at every 128-byte boundary of the logical offset. The offsets of the
-next segment are prepared while the current one is written, and the writer
-idles for one cycle after every segment and at the start of a layer so that
-they have settled. Each port has a 512-word FIFO and a queue of bursts, and a
-write is offered only when all of its words are in the FIFO. The copy reports a
-layer complete when every write has been acknowledged, and done when the last
-layer is complete.
+(W · n_b bytes, contiguous in memory) at 2 bytes per cycle. In F, when the
+layer's output width is even, it requantizes four lanes per cycle into two
+words and writes 4 bytes per cycle. Word h of a result of two pixels then
+holds lane pair h of pixel 0 for h < n_b / 2 and lane pair h − n_b / 2 of
+pixel 1 otherwise, and the lane pairs of each step are selected from
+registers prepared a step ahead. With an odd width a row ends on a single
+pixel, so the writer keeps one word per cycle. It cuts the row segment at
+every 128-byte boundary of the logical offset. The offsets of the next segment
+are prepared while the current one is written, and the writer idles for one
+cycle after every segment and at the start of a layer so that they have
+settled. Each port has a queue of bursts and a FIFO of 512 words, in F as two
+256-word lanes that the words fill in turn and that a step of two words fills
+together. The port pops the lanes in turn. A write is offered only when all of
+its words are in the FIFO. The copy reports a layer complete when every write
+has been acknowledged, and done when the last layer is complete.
 
 Memory port behaviour
 ~~~~~~~~~~~~~~~~~~~~~
@@ -706,16 +726,20 @@ counts ``CCU2C`` cells of two LUTs each.
 Copy   LUT4    CCU    FF      DPR16  EBR  DSP  Fmax, seeds 1 and 2
 =====  ======  =====  ======  =====  ===  ===  ======================
 S      6,064   1,359  8,126   103    42   24   129.0 and 137.9 MHz
-F      10,148  1,916  15,039  187    71   56   125.3 and 126.8 MHz
+F      11,477  1,994  15,340  187    75   56   131.8 and 125.6 MHz
 =====  ======  =====  ======  =====  ===  ===  ======================
 
 Every stall check, loop end and burst size above is decided from registers, and
-the flush and layer start reach each unit through a register of its own. The
-longest paths left are the line buffer read into its hold register (4.3 ns from
-the clock to the memory output, then the select between its memories), the
-weight burst pick in the fetcher, whose 1.5 ns of logic the placer can stretch
-to 7.8 ns, and in F the writer's lane select from the result queue, with 6.1 ns
-of routing.
+the flush and layer start reach each unit through a register of its own. In S
+the longest paths left are the line buffer read into its hold register (4.3 ns
+from the clock to the memory output, then the select between its memories) and
+the weight burst pick in the fetcher, whose 1.5 ns of logic the placer can
+stretch to 7.8 ns. In F, with two words a cycle, they are the port's word pop
+into the head load of a writer lane (7.6 ns, 6.1 ns of it routing), the
+fetcher's pair take into the pop of its tag FIFO (8.0 ns) and the writer's step
+into the enables of its walk counters (8.2 ns, seed 3, 122.7 MHz). The two
+words a cycle cost F 1,329 LUT4, 78 CCU2C, 301 flip-flops and 4 EBRs per copy,
+mostly in the writer's second lane select and requantizer.
 
 HyperRAM controller and arbiter
 -------------------------------
@@ -2048,13 +2072,17 @@ Line buffer                 10    20    five rows of 1024 (S) or 2048 (F)
                                         32-bit words, in one (S) or four (F)
                                         memories
 Kernel store                3     3     512 records of 104 bits
-Receive FIFOs               0     2     one of 512 words per port in F
-Write FIFOs                 1     2     one of 512 words per port
-Total                       42    71
+Receive FIFOs               0     4     two lanes of 256 words per port in F
+Write FIFOs                 1     4     one of 512 words per port in S, two
+                                        lanes of 256 words per port in F
+Total                       42    75
 ==========================  ====  ====  =========================================
 
-These are the counts that synthesis reports for ``engine_copy``. S then needs
-4 × 42 + 23 = 191 of the device's 208 EBRs and F 2 × 71 + 23 = 165. The DSP
+These are the counts that synthesis reports for ``engine_copy``. A lane of
+256 × 16 bits takes a block of its own, because the two lanes of a FIFO are
+written and read at different addresses, so the lanes cost F four EBRs per
+copy more than one 512-word FIFO per port. S then needs 4 × 42 + 23 = 191 of
+the device's 208 EBRs and F 2 × 75 + 23 = 173. The DSP
 count is 4 × 24 + 4 × 5 = 116 for S and 2 × 56 + 4 × 5 = 132 for F, of the
 device's 156.
 
@@ -2108,6 +2136,14 @@ The variant totals also hold the engine region's own logic (56 LUT4 and 22 FF
 in S, 13 LUT4 and 15 FF in F). A ``CCU2C`` holds two LUTs beside those counted
 as ``LUT4``. S leaves 19 of the 208 EBRs and 39 of the 156 DSPs, and F leaves
 45 EBRs and 23 DSPs.
+
+The table's F rows predate F's two-word paths. On the sources of commit
+c4317c7, ``make build/synth/region/F.json`` gives each F copy 75 EBRs, 56
+DSPs, 11,435 and 11,486 LUT4, 1,995 ``CCU2C`` and 15,340 flip-flops, against
+the Units table's 75 EBRs, 56 DSPs and 17,000 LUTs. With the S netlist's
+shell at that commit, F then uses 171 of the 208 EBRs and 133 of the 156 DSPs,
+which leaves 37 and 23, and the region check finds the engine region holding
+150 of its 187 EBR sites and 112 of its 135 DSP sites.
 
 The shell takes 21 EBRs where the Units table has 23. The camera port holds
 its line buffer (2048 × 16 bits) in two EBRs and its frame buffer (512 × 24

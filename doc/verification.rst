@@ -225,7 +225,7 @@ compared. ``+spi_windows=-1`` sends every window line over SPI.
 
 The CI cases have 64 × 48 frames. The camera frame period is stretched to
 250 µs by vertical blanking, so that an engine copy finishes a frame within
-two camera frames as it does at full size (59.0 ms against 66.7 ms).
+two camera frames as it does at full size (58.8 ms against 66.7 ms).
 ``WAIT_LIMIT`` and ``LINK_LIMIT`` are set to 0.9 and 1.5 frame periods, the
 same fractions as 30 ms and 50 ms of a 33.3 ms frame. The pin reset is low
 from 10 ns to 5 µs, past the lock of the PLLs, and the cameras start 10 µs
