@@ -2010,7 +2010,7 @@ these layers one direction carries two thirds of the traffic of both
 devices, so the writer (pair 1) or the fetcher (pairs 2 and 4) had to move a
 word in 91 to 96 % of the cycles while both devices were busy all the time,
 and the two limits did not overlap fully. With two words a cycle they take
-5.26, 5.31 and 2.94 ms, and the busier device serves in 99.7, 98.9 and 92.1 %
+5.26, 5.31 and 2.94 ms, and the busier device serves in 99.7, 98.8 and 92.1 %
 of their cycles. The frame went from 61.1 to 58.8 ms, which leaves 7.9 ms of
 the period for the dense mode in F and 11.7 ms in S.
 
