@@ -462,6 +462,13 @@ module hram_ctrl #(
                           && (read_moved == read_words || read_failed || !io_open
                               || read_wait == 4'(READ_TIMEOUT));
 
+    // Hide a word or response held from the cycle before a port closed, so
+    // that a requester in reset never sees one.
+    logic [3:0] rd_valid_held, resp_valid_held;
+
+    assign rd_valid   = rd_valid_held & port_open;
+    assign resp_valid = resp_valid_held & port_open;
+
     always_ff @(posedge clk_mem or negedge rst_n) begin
         if (!rst_n) begin
             reading      <= 1'b0;
@@ -473,10 +480,10 @@ module hram_ctrl #(
             read_opened  <= 1'b0;
             read_wait    <= '0;
             read_pointer <= '0;
-            rd_valid     <= '0;
-            rd_data      <= '0;
+            rd_valid_held <= '0;
+            rd_data       <= '0;
         end else begin
-            rd_valid <= '0;
+            rd_valid_held <= '0;
 
             if (hand_over) begin
                 // drop words left over from an earlier read
@@ -500,7 +507,7 @@ module hram_ctrl #(
                     read_pointer        <= read_pointer + 4'd1;
                     read_moved          <= read_moved + 7'd1;
                     rd_data             <= capture_words[read_pointer[2:0]];
-                    rd_valid[read_port] <= !read_dropped && !(read_opened && !port_open[read_port]);
+                    rd_valid_held[read_port] <= !read_dropped && !(read_opened && !port_open[read_port]);
                 end
             end
         end
@@ -510,17 +517,17 @@ module hram_ctrl #(
     // collector for reads
     always_ff @(posedge clk_mem or negedge rst_n) begin
         if (!rst_n) begin
-            resp_valid <= '0;
-            resp_abort <= '0;
+            resp_valid_held <= '0;
+            resp_abort      <= '0;
         end else begin
-            resp_valid <= '0;
-            resp_abort <= '0;
+            resp_valid_held <= '0;
+            resp_abort      <= '0;
             if (state == REPLY) begin
-                resp_valid[port] <= !dropped;
+                resp_valid_held[port] <= !dropped && !(opened && !port_open[port]);
                 resp_abort[port] <= failed;
             end
             if (read_done) begin
-                resp_valid[read_port] <= !read_dropped && !(read_opened && !port_open[read_port]);
+                resp_valid_held[read_port] <= !read_dropped && !(read_opened && !port_open[read_port]);
                 resp_abort[read_port] <= read_failed || !io_open || read_moved != read_words;
             end
         end
