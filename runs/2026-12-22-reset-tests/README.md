@@ -103,6 +103,23 @@ a register set in the cycle before the close, against the specification's row
 
     [  1643.418 us] FAIL port rule, controller port (both partners): HyperRAM 3 engine port gave a response with controller reset 0, requester reset 1
 
+Fixed in commit 667f0a0. Each controller now hides a read word or response
+held from the cycle before its port closed behind the port's open level (one
+AND gate each), and a write response whose port closes in the reply cycle is
+dropped like a read's. On the sources of commit c7a4928 with the fix, Verilator,
+seed 1:
+
+| Case | S | F |
+|---|---|---|
+| reset_eng | 970 passed | 472 passed |
+| c6 | 973 passed | 473 passed |
+| edge_eng | 968 passed | 470 passed |
+| irq | not run | 957 passed |
+| reset_mem, read latency | 969 passed | not run |
+
+F `irq` had failed on this rule with F's two-word word paths (956 passed,
+1 failed). The rest of CI's scenarios passed with the fix as well.
+
 C. `TIME` starts again from zero after a `clk_mem` reset (S and F
 `edge_mem`), although the specification clears it only with the pin reset.
 The scheduler's time counter takes `mem_rst_n` at the top level.

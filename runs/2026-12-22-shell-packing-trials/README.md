@@ -21,7 +21,7 @@ da1bdad).
 | areas_9e | 9e94254 | 80 % fill | module areas, rank map | router1 | stopped with 100,550 arcs left after 1,717 s | | | |
 | areas_9e_r2 | 9e94254 | 80 % fill | module areas, rank map | router2 | stopped at iteration 10, 9,158 wires overused | | | |
 | head_rank_r2 | d658a7a | 80 % fill | rank map | router2 | stopped at iteration 15, 5,671 wires overused | | | |
-| X1 | d658a7a | 60 to 68 % | module areas, tile cap 6 | router1 | 93,069 arcs left after 1,514 s, still running when recorded | | | |
+| X1 | d658a7a | 60 to 68 % | module areas, tile cap 6 | router1 | stopped with 93,069 arcs left after 1,514 s, when the session that ran it ended | | | |
 | X2 to X6 | d658a7a | both | rank or linear map, module areas, tile caps 6 and 7 | router1 | stopped after 4 to 15 minutes to free cores | | | |
 
 Every other clock met its target in every routed trial (clk_cap 317 to
@@ -74,5 +74,6 @@ hour).
 Not done here: the `clk_mem` path inside HyperRAM unit 0 (controller word
 count through the slices' ready and pop logic) needs a register, and the
 engine side of engine crossing 2 takes the engine's command valid straight
-into the crossing's word count. Neither RTL change was made. The full-device
-runs on these boxes are recorded in runs/2026-12-22-full-device-wide-boxes.
+into the crossing's word count. Both are registered since commits c80b440 and 6eb1774
+(shell path pipelining record). The full-device runs on these boxes are in
+runs/2026-12-22-full-device-wide-boxes.
