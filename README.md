@@ -114,7 +114,9 @@ Nothing here has been run on hardware.
   run also checks each port's transfers against the resets of both partners,
   and the reset scenarios with an access at each release, placed resets and
   `LOST` add 28 runs; 42 of the 61 runs pass and the other 19 fail on eight listed misses
-  (`runs/2026-12-22-reset-tests`).
+  (`runs/2026-12-22-reset-tests`). Misses A and B are fixed since: with B's
+  fix (commit 667f0a0) S and F `reset_eng`, `c6` and `edge_eng`, F `irq` and
+  every CI scenario pass.
 - Line coverage of the RTL by the top-level testbench: 95.4 % in Verilator
   over nine scenario runs of both variants, against 90 % (commit b3059c0,
   `runs/2026-12-22-coverage`); 95.2 % at commit 075fbcf, when the Icarus
@@ -147,7 +149,10 @@ Nothing here has been run on hardware.
   against 177 of 313 before (`make box-paths`,
   `runs/2026-12-22-box-interfaces`). `burst_slice` runs at 164.6 to 165.8 MHz
   and the controller with its slices at 143.5 to 143.9 MHz alone on
-  `clk_mem`.
+  `clk_mem`. The controller's word pull and the engine crossing's command are
+  registered at their cause since commits c80b440 and 6eb1774, so that the
+  controller reaches 150 to 157 MHz and the crossing's `clk_eng` side 131.5 to
+  141.6 MHz alone (`runs/2026-12-22-shell-path-pipelining`).
 - Netlist smoke test: the `synth_ecp5` netlists of both variants pass scenario
   `normal` with every line equal to the RTL run, S 713 and F 307 checks
   (`runs/2026-12-22-link-error-tests`, netlists of commit bed3c1b).
@@ -192,21 +197,26 @@ Nothing here has been run on hardware.
 ### Open
 
 See the known issues. Timing is not closed on the full device: `clk_mem` and
-`clk_eng` miss, and no run of the current netlist has finished routing. The
-shell is placed in its region boxes by the flow's own packer and locked in
-both variants, but routing around it is slow. HyperRAM read capture does not
-close by calculation, the interface budgets take their routed figures from
-one run of an earlier netlist (F t2 seed 1, commit d13d6b8), the release
-target has not been run, F's frame time is over its
-budget, and seven reset misses found by the port rules are open. Figures in
-this README come from the commits and run records they name; the newest
-sources are those of the last commit on main.
+`clk_eng` miss, and no run of a netlist after commit d13d6b8 has finished
+routing. The shell is placed in its region boxes by the flow's own packer and
+locked in both variants, but a full-device route around it takes over two
+hours, and the four runs of commit c7a4928 were still routing when this
+README was written. HyperRAM read capture does not close by calculation, the
+interface budgets take their routed figures from one run of an earlier
+netlist (F t2 seed 1, commit d13d6b8), and the release target has not been
+run. The full-size runs, the netlist smoke test and coverage were not run on
+the current sources, F's frame time with its two-word paths has not been
+measured at the top level, the new code of F's word paths and of the
+pipelined shell paths has no planted-fault rows yet, and six reset misses
+found by the port rules are open. Figures in this README come from the
+commits and run records they name; the newest sources are those of the last
+commit on main.
 
 ## Known issues
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. Its `clk_mem` path was the port slice's arithmetic on an incoming command, which commit 9e94254 registers; its `clk_eng` path bounces across camera 2's band, because the packer spreads a small unit over its whole box. No run of commit 9e94254 or later finished routing (S and F seed 1 had 205,000 and 179,000 of about 300,000 arcs left after an hour). Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. Every shell unit timed alone meets 133 MHz on `clk_mem` (`runs/2026-12-22-unit-timing`, `runs/2026-12-22-box-interfaces`). |
+| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. Its `clk_mem` path was the port slice's arithmetic on an incoming command, which commit 9e94254 registers; its `clk_eng` path bounces across camera 2's band, because the packer spreads a small unit over its whole box. No run of commit 9e94254 or later finished routing (S and F seed 1 had 205,000 and 179,000 of about 300,000 arcs left after an hour). Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. Every shell unit timed alone meets 133 MHz on `clk_mem` (`runs/2026-12-22-unit-timing`, `runs/2026-12-22-box-interfaces`). With the wider boxes, commit c7a4928 (pipelined shell paths, F's two-word paths) placed at an estimated 65.05 MHz on `clk_mem`, 56.8 to 71.4 MHz on `clk_eng` and 99.08 MHz on `clk_eth` against 125 MHz, in all four runs of S and F, seeds 1 and 2; the runs were still routing, with 225,000 to 250,000 arcs left after ten minutes of routing, when this README was written, and end with the session (`runs/2026-12-22-full-device-wide-boxes`). An earlier round on the same boxes (commit d658a7a) was stopped by the end of a session before it routed. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, full-device routing in progress | The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`, `runs/2026-12-22-shell-placement`). Packed into boxes filled to 80 % the shell alone routed in 45 minutes at 71.6 MHz on `clk_mem`; the boxes are now drawn at 60 to 68 % of their LUTs (76 % for the control unit's corner), where it routed in 35 minutes at 92.0 MHz, against 101.7 MHz for the same placement left unpacked across the die (commit d658a7a's netlist, `runs/2026-12-22-shell-packing-trials`). Every shell cell of both variants is locked and the packer left none outside its box. |
@@ -215,13 +225,14 @@ sources are those of the last commit on main.
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns, run F t2 seed 1) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
 | HyperRAM transfer cut by a reset | fixed for soft resets | a `clk_mem` or `clk_cap` soft reset now waits until every controller has ended its transfer, up to 0.88 µs in the runs and 1.34 µs at most from the `RESET` write, and the device model fails any CS# that rises during a command, its latency or a word, with no exception; `reset_mem`, `reset_cap` and `c1` pass in both variants (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The pin reset and a loss of PLL A's lock still cut a transfer at once; the pin reset also resets the devices. The bound was not reached in simulation, and the 1.02 µs longest drain is calculated. |
 | Variable-latency HyperRAM | handled by the CR0 write | each controller writes CR0 = 0x8F1F (fixed double latency, 6 clocks) after the power-up wait and after every `clk_mem` reset, so a device that starts with variable latency is set to fixed; the controller itself still runs fixed latency only. `varlat` passes in both variants and is in `make sim-top-all` (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The CR0 address and drive-strength code come from the HyperBus Specification and a sister device's data sheet, not from the fitted part's, and are marked assumed. |
-| Full-size top-level runs | passed on earlier sources | all four runs of `make sim-top-full` ended with every check passed on the RTL of commit bed3c1b, and again on commit b3059c0 with the same latencies and frame times to within 10 µs (`runs/2026-12-22-full-size-top-level`). The box interfaces, the drain of refused writes from slot 15 and the engine port's closing came later and were not run at full size. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame. |
+| Full-size top-level runs | passed on earlier sources | all four runs of `make sim-top-full` ended with every check passed on the RTL of commit bed3c1b, and again on commit b3059c0 with the same latencies and frame times to within 10 µs (`runs/2026-12-22-full-size-top-level`). The box interfaces, the drain of refused writes from slot 15 and the engine port's closing came later and were not run at full size. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame. F's two-word word paths (commit c4317c7), the pipelined shell paths (commits c80b440, 6eb1774, 9bff2b3) and the fix of miss B (commit 667f0a0) were not run at full size either, and neither were the netlist smoke test and the coverage measurement on those sources. |
 | F frame time | met in the engine testbench, top level not measured | F's row fetcher and output writer move two words a `clk_eng` cycle since commit c4317c7, and one F copy takes 58.8 ms in the engine testbench, against 61.1 ms before and the 59.0 ms budget the change was made for. The budget with the wider paths is 58.0 ms, which F exceeds by 1.3 % with every layer within 4 % (S exceeds its own by 1.9 %). The top level at full size gave 60.6 ms with the old paths and has not been run since (`runs/2026-12-22-f-word-paths`). Headroom for the dense mode is 7.9 ms in the engine testbench. |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 8 min 22 s at commit 459e714, with every CI job in one pool of twelve make jobs, while other runs kept about 6 of the 15 cores busy (load average 16.5 on average); about 6 to 7 minutes is estimated for the machine alone. Before, `make sim-top` (1,526 s alone) and `make mutants` (1,275 s) ran their runs in series and set a time of about 26 minutes (`runs/2026-12-22-ci-time`). |
 | Release | target written, not run | `make release` runs synthesis, the shell placement, four seeds of each variant and the full-size runs and writes a summary that fails unless each variant closes on the committed seed and one other; it has not been run from a clean checkout, because neither variant meets timing and a full-device route of S takes over 90 minutes. The netlist smoke test ran on the netlists of commit bed3c1b, not on later ones. |
+| Planted faults for the newest code | not drawn | F's two-word row fetcher and output writer, the controller's registered word pull, the engine crossing's held command and the fix of miss B have no planted-fault row. They were not drawn for lack of time. The existing 13 rows pass on the merged sources (11 caught, 2 proved equivalent). |
 | Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost` in both variants; `STALE` counted four reports for two running frames in S (miss H of `runs/2026-12-22-reset-tests`), saturation not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. |
-| Ports around a reset | one of two fixed | the engine memory crossing took a command or write word on the edge after a `clk_mem` reset asserted (A); since commit da1bdad it stops taking them once the reset is asked for, and S and F `reset_mem` and F `c3` pass. A controller still answers the engine port in the cycle its `port_open` falls on a `clk_eng` reset (B), which fails S `reset_eng`, `c6` and `edge_eng` outside CI (`runs/2026-12-22-reset-tests`) and, with F's two-word paths, F `irq` in CI (`runs/2026-12-22-f-word-paths`). |
+| Ports around a reset | fixed | the engine memory crossing took a command or write word on the edge after a `clk_mem` reset asserted (A); since commit da1bdad it stops taking them once the reset is asked for. A controller answered the engine port in the cycle after its `port_open` fell on a `clk_eng` reset (B); since commit 667f0a0 each controller's read word and response are held back by the port's open level, and S and F `reset_eng`, `c6`, `edge_eng` and F `irq` pass (`runs/2026-12-22-reset-tests`). |
 | CS# after a RESET write | missed in F `c3` | a controller takes a command in the cycle its `drain_seen` rises, because `admit` is a register of that level (since commit 37cffb3), and CS# falls 105 ns after the `RESET` write against the specification's 0.1 µs. F `c3` meets it with F's two-word paths, and `make mutants` fails with it, because it runs F `c3` on the unchanged tree. Adding `!(drain_seen && io_open)` to `accept` made F `c3` pass in an uncommitted copy (`runs/2026-12-22-f-word-paths`). |
 | Resets of clk_mem | missed | `TIME` restarts from zero (C); a frame starting on the second PCLK edge after the release is not captured (D); in F a reset whose write lands in a read's latency leaves every later result wrong, which the drained reset brought (F). |
 | Reset of clk_cap placed in a read's latency | missed | one engine command is never answered and the engines stop, because `mem_port_cdc` takes a second abort as the padded read's response (G). |
