@@ -949,6 +949,14 @@ engine-crossing    ``cdc_fifo.sv`` and                 ``tb/run_top.sh -v F -n
                    4bcd02f
 crossing-check     ``flow/crossings.py``, commits      ``make test-flow``
                    ab4ab1d, 2f156d2 and 01ab802
+word-fetch         ``engine_reader.sv``, commit        ``make sim-engine``
+                   c4317c7
+word-writer        ``engine_writer.sv``, commit        ``make sim-engine``
+                   2201591
+memory-pull        ``hram_ctrl.sv``, commit c80b440    ``tb/run_top.sh -v F -n
+                                                       c3``
+crossing-command   ``mem_port_cdc.sv``, commit         ``tb/run_top.sh -v F -n
+                   6eb1774                             c3``
 =================  ==================================  ========================
 
 A fault that is shown equivalent stays in the table, is listed with its
@@ -958,6 +966,11 @@ equals the unchanged one. Yosys reads both, flattens them, turns asynchronous
 resets into synchronous ones, and must prove every matched signal equal with
 ``equiv_simple`` and ``equiv_induct``. A fault that no longer proves
 equivalent fails the run like one that is not caught.
+
+A fault that its check does not catch stays in the table as a listed miss in
+``tests/mutation/missed.tsv``, with the reason. It is run like every other
+fault and must still survive, so that a run in which it is caught fails until
+the list is corrected. Fault F17 is the only listed miss.
 
 The top-level testbench also takes ``+plant=NAME[,NAME]``, which turns on
 faults in the testbench itself, to show that the checks of the link, error and

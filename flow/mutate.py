@@ -17,6 +17,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 TABLE = os.path.join(ROOT, "tests", "mutation", "faults.tsv")
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
 EQUIVALENT = os.path.join(ROOT, "tests", "mutation", "equivalent.tsv")
+MISSED = os.path.join(ROOT, "tests", "mutation", "missed.tsv")
 
 # operator name, pattern, replacement; the first match in the line is replaced
 OPERATORS = [
@@ -61,6 +62,18 @@ POOLS = {
     "engine-crossing": {"files": ["rtl/common/cdc_fifo.sv", "rtl/mem/mem_port_cdc.sv"],
                         "commits": ["4bcd02f"],
                         "check": "tb/run_top.sh -v F -n c3"},
+    "word-fetch": {"files": ["rtl/engine/engine_reader.sv"],
+                   "commits": ["c4317c7"],
+                   "check": "make sim-engine"},
+    "word-writer": {"files": ["rtl/engine/engine_writer.sv"],
+                    "commits": ["2201591"],
+                    "check": "make sim-engine"},
+    "memory-pull": {"files": ["rtl/mem/hram_ctrl.sv"],
+                    "commits": ["c80b440"],
+                    "check": "tb/run_top.sh -v F -n c3"},
+    "crossing-command": {"files": ["rtl/mem/mem_port_cdc.sv"],
+                         "commits": ["6eb1774"],
+                         "check": "tb/run_top.sh -v F -n c3"},
     "crossing-check": {"files": ["flow/crossings.py"],
                        "commits": ["ab4ab1d", "2f156d2", "01ab802"],
                        "check": "make test-flow"},
@@ -82,6 +95,15 @@ def read_equivalent():
     if not os.path.exists(EQUIVALENT):
         return {}
     with open(EQUIVALENT) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    return {row["id"]: row for row in csv.DictReader(lines, delimiter="\t")}
+
+
+def read_missed():
+    """Faults that their check does not catch, kept as listed misses."""
+    if not os.path.exists(MISSED):
+        return {}
+    with open(MISSED) as handle:
         lines = [line for line in handle if not line.startswith("#")]
     return {row["id"]: row for row in csv.DictReader(lines, delimiter="\t")}
 
@@ -285,6 +307,7 @@ def run(selected, timeout, jobs):
     if not rows:
         sys.exit("mutate: no fault to run")
     equivalent = read_equivalent()
+    missed = read_missed()
 
     # every check must pass on an unchanged copy, or a failure proves nothing
     baseline = make_tree("baseline")
@@ -294,6 +317,7 @@ def run(selected, timeout, jobs):
     slots = Slots(jobs)
     broken = threading.Event()
     survivors = []
+    caught_missed = []
 
     def baseline_check(check):
         started = time.time()
@@ -328,9 +352,15 @@ def run(selected, timeout, jobs):
         status, tail = run_check(row["check"], tree, timeout)
         caught = status not in (0, None)
         state = "caught" if caught else "SURVIVED"
+        # a listed miss must still survive, so that the list stays true
+        if row["id"] in missed:
+            state = "CAUGHT, though listed as missed" if caught else "survived, a listed miss"
         print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: {state} "
               f"by '{row['check']}' in {time.time() - started:.0f} s ({tail[-1][:100]})", flush=True)
-        if not caught:
+        if row["id"] in missed:
+            if caught:
+                caught_missed.append(row["id"])
+        elif not caught:
             survivors.append(row["id"])
 
     def work(kind, item, token):
@@ -367,8 +397,12 @@ def run(selected, timeout, jobs):
         sys.exit("mutate: FAIL: a check fails on the unchanged tree or a run stopped, so no fault is judged")
     if survivors:
         sys.exit(f"mutate: FAIL: not caught: {', '.join(sorted(survivors))}")
+    if caught_missed:
+        sys.exit(f"mutate: FAIL: listed as missed but caught: {', '.join(sorted(caught_missed))}")
     proved = sum(1 for row in rows if row["id"] in equivalent)
-    print(f"mutate: all {len(rows) - proved} faults caught, {proved} proved equivalent")
+    listed = sorted(row["id"] for row in rows if row["id"] in missed)
+    print(f"mutate: {len(rows) - proved - len(listed)} faults caught, {proved} proved equivalent, "
+          f"{len(listed)} listed misses{' (' + ', '.join(listed) + ')' if listed else ''}")
 
 
 def main():

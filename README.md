@@ -135,7 +135,9 @@ Nothing here has been run on hardware.
   two of them in the flow; the nine new rows cover the HyperRAM drain and CR0
   write, `LOST`, the camera multipliers and abandon, the engine crossing's
   pointer decode and the crossing check (`runs/2026-12-22-planted-faults`,
-  commit c9f563f; the first four in `runs/2026-12-21-planted-faults`).
+  commit c9f563f; the first four in `runs/2026-12-21-planted-faults`). Four
+  more rows for F's two-word paths and the pipelined shell paths bring it to
+  17: three caught, one listed miss (`runs/2026-12-22-planted-faults-new-code`).
 - Both variants synthesize and pack for the device in CI, with every DQ and
   RWDS register in its I/O cell.
 - Port register slice: its unit test checks one slice and a linked pair
@@ -229,7 +231,7 @@ commit on main.
 | F frame time | met in the engine testbench, top level not measured | F's row fetcher and output writer move two words a `clk_eng` cycle since commit c4317c7, and one F copy takes 58.8 ms in the engine testbench, against 61.1 ms before and the 59.0 ms budget the change was made for. The budget with the wider paths is 58.0 ms, which F exceeds by 1.3 % with every layer within 4 % (S exceeds its own by 1.9 %). The top level at full size gave 60.6 ms with the old paths and has not been run since (`runs/2026-12-22-f-word-paths`). Headroom for the dense mode is 7.9 ms in the engine testbench. |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 8 min 22 s at commit 459e714, with every CI job in one pool of twelve make jobs, while other runs kept about 6 of the 15 cores busy (load average 16.5 on average); about 6 to 7 minutes is estimated for the machine alone. Before, `make sim-top` (1,526 s alone) and `make mutants` (1,275 s) ran their runs in series and set a time of about 26 minutes (`runs/2026-12-22-ci-time`). |
 | Release | target written, not run | `make release` runs synthesis, the shell placement, four seeds of each variant and the full-size runs and writes a summary that fails unless each variant closes on the committed seed and one other; it has not been run from a clean checkout, because neither variant meets timing and a full-device route of S takes over 90 minutes. The netlist smoke test ran on the netlists of commit bed3c1b, not on later ones. |
-| Planted faults for the newest code | not drawn | F's two-word row fetcher and output writer, the controller's registered word pull, the engine crossing's held command and the fix of miss B have no planted-fault row. They were not drawn for lack of time. The existing 13 rows pass on the merged sources (11 caught, 2 proved equivalent). |
+| Planted faults for the newest code | one of four missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle, which no check measures, and would take one while closing, which no scenario reaches. It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). The fix of miss B has no row. |
 | Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost` in both variants; `STALE` counted four reports for two running frames in S (miss H of `runs/2026-12-22-reset-tests`), saturation not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. |
 | Ports around a reset | fixed | the engine memory crossing took a command or write word on the edge after a `clk_mem` reset asserted (A); since commit da1bdad it stops taking them once the reset is asked for. A controller answered the engine port in the cycle after its `port_open` fell on a `clk_eng` reset (B); since commit 667f0a0 each controller's read word and response are held back by the port's open level, and S and F `reset_eng`, `c6`, `edge_eng` and F `irq` pass (`runs/2026-12-22-reset-tests`). |
