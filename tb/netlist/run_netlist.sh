@@ -39,7 +39,8 @@ tristate_models="$datdir/simcells.v"
 models="sim/ecp5/ecp5_models.sv tb/netlist/ecp5_netlist_models.sv $cell_models"
 testbench="tb/models/tb_pkg.sv tb/models/cam_model.sv tb/models/hyperram_model.sv tb/models/spi_host.sv
            tb/models/rgmii_checker.sv tb/top/tb_top.sv"
-includes="tb/top/scenarios.svh tb/top/scenarios_link.svh tb/top/unknown_outputs.svh tb/models/tb_macros.svh"
+includes="tb/top/scenarios.svh tb/top/scenarios_link.svh tb/top/scenarios_reset.svh tb/top/unknown_outputs.svh
+          tb/models/tb_macros.svh"
 for file in "$netlist" $models $tristate_models tb/netlist/hcnn_top_wrapper.sv $testbench \
             $includes rtl/top/hcnn_top.sv tb/case_plusargs.py; do
     [ -f "$file" ] || { echo "run_netlist: FAILED, $file not found"; exit 1; }
@@ -47,6 +48,13 @@ done
 
 build="build/tb/netlist_$variant"
 mkdir -p "$build"
+
+# take the port rules' package alone, because its rules bind to RTL modules that a netlist lacks
+sed -n '/^package port_rules_pkg;/,/^endpackage/p' tb/top/port_rules.sv > "$build/port_rules_pkg.sv.new"
+grep -q '^endpackage' "$build/port_rules_pkg.sv.new" \
+    || { echo "run_netlist: FAILED, no port_rules_pkg in tb/top/port_rules.sv"; exit 1; }
+cmp -s "$build/port_rules_pkg.sv.new" "$build/port_rules_pkg.sv" || mv "$build/port_rules_pkg.sv.new" "$build/port_rules_pkg.sv"
+rm -f "$build/port_rules_pkg.sv.new"
 exec 9> "$build/.lock"
 flock 9
 
@@ -63,7 +71,8 @@ if "hcnn_top" not in modules:
 units = {name for name, module in modules.items() if not module.get("attributes", {}).get("blackbox")}
 copies = set()
 for name in units:
-    match = re.match(r"engine_copy\$hcnn_top\.variant\.engine\.g_copy\[(\d+)\]\.", name)
+    # F's netlist takes its engine region from a synthesis of its own
+    match = re.match(r"engine_copy\$(?:hcnn_top\.variant\.engine|engine_region)\.g_copy\[(\d+)\]\.", name)
     if match:
         copies.add(match.group(1))
 for name in modules["hcnn_top"]["netnames"]:
@@ -155,7 +164,7 @@ if [ ! -f "$verilog" ] || [ "$netlist" -nt "$verilog" ] || [ tb/netlist/run_netl
 fi
 
 # build when any source is newer than the simulation
-sources="$models $verilog tb/netlist/hcnn_top_wrapper.sv $testbench"
+sources="$models $verilog tb/netlist/hcnn_top_wrapper.sv $build/port_rules_pkg.sv $testbench"
 binary="$build/tb_top"
 defines="-DHCNN_NETLIST_VARIANT=\"$variant\" -DHCNN_NETLIST_POWERUP_CYCLES=$powerup"
 if [ ! -f "$binary" ] || [ -n "$(find $sources $tristate_models $includes -newer "$binary")" ] \

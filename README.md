@@ -229,7 +229,7 @@ commit on main.
 | Variable-latency HyperRAM | handled by the CR0 write | each controller writes CR0 = 0x8F1F (fixed double latency, 6 clocks) after the power-up wait and after every `clk_mem` reset, so a device that starts with variable latency is set to fixed; the controller itself still runs fixed latency only. `varlat` passes in both variants and is in `make sim-top-all` (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The CR0 address and drive-strength code come from the HyperBus Specification and a sister device's data sheet, not from the fitted part's, and are marked assumed. |
 | Full-size top-level runs | passed on earlier sources | all four runs of `make sim-top-full` ended with every check passed on the RTL of commit bed3c1b, and again on commit b3059c0 with the same latencies and frame times to within 10 µs (`runs/2026-12-22-full-size-top-level`). The box interfaces, the drain of refused writes from slot 15 and the engine port's closing came later and were not run at full size. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame. F's two-word word paths (commit c4317c7), the pipelined shell paths (commits c80b440, 6eb1774, 9bff2b3) and the fix of miss B (commit 667f0a0) were not run at full size either, and neither were the netlist smoke test and the coverage measurement on those sources. |
 | F frame time | met in the engine testbench, top level not measured | F's row fetcher and output writer move two words a `clk_eng` cycle since commit c4317c7, and one F copy takes 58.8 ms in the engine testbench, against 61.1 ms before and the 59.0 ms budget the change was made for. The budget with the wider paths is 58.0 ms, which F exceeds by 1.3 % with every layer within 4 % (S exceeds its own by 1.9 %). The top level at full size gave 60.6 ms with the old paths and has not been run since (`runs/2026-12-22-f-word-paths`). Headroom for the dense mode is 7.9 ms in the engine testbench. |
-| CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 8 min 22 s at commit 459e714, with every CI job in one pool of twelve make jobs, while other runs kept about 6 of the 15 cores busy (load average 16.5 on average); about 6 to 7 minutes is estimated for the machine alone. Before, `make sim-top` (1,526 s alone) and `make mutants` (1,275 s) ran their runs in series and set a time of about 26 minutes (`runs/2026-12-22-ci-time`). |
+| CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 8 min 7 s at commit eb402cc (17 planted faults, every CI scenario passing), while four full-device runs, two syntheses and two netlist builds shared the machine, and in 6 min 42 s at commit 6585512. Before one pool of twelve make jobs, `make sim-top` (1,526 s alone) and `make mutants` (1,275 s) ran their runs in series and set a time of about 26 minutes (`runs/2026-12-22-ci-time`). |
 | Release | target written, not run | `make release` runs synthesis, the shell placement, four seeds of each variant and the full-size runs and writes a summary that fails unless each variant closes on the committed seed and one other; it has not been run from a clean checkout, because neither variant meets timing and a full-device route of S takes over 90 minutes. The netlist smoke test ran on the netlists of commit bed3c1b, not on later ones. |
 | Planted faults for the newest code | one of four missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle, which no check measures, and would take one while closing, which no scenario reaches. It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). The fix of miss B has no row. |
 | Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
