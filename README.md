@@ -218,7 +218,7 @@ commit on main.
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. Its `clk_mem` path was the port slice's arithmetic on an incoming command, which commit 9e94254 registers; its `clk_eng` path bounces across camera 2's band, because the packer spreads a small unit over its whole box. No run of commit 9e94254 or later finished routing (S and F seed 1 had 205,000 and 179,000 of about 300,000 arcs left after an hour). Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. Every shell unit timed alone meets 133 MHz on `clk_mem` (`runs/2026-12-22-unit-timing`, `runs/2026-12-22-box-interfaces`). With the wider boxes, commit c7a4928 (pipelined shell paths, F's two-word paths) placed at an estimated 65.05 MHz on `clk_mem`, 56.8 to 71.4 MHz on `clk_eng` and 99.08 MHz on `clk_eth` against 125 MHz, in all four runs of S and F, seeds 1 and 2; the runs were still routing, with 225,000 to 250,000 arcs left after ten minutes of routing, when this README was written, and end with the session (`runs/2026-12-22-full-device-wide-boxes`). An earlier round on the same boxes (commit d658a7a) was stopped by the end of a session before it routed. |
+| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. Its `clk_mem` path was the port slice's arithmetic on an incoming command, which commit 9e94254 registers; its `clk_eng` path bounces across camera 2's band, because the packer spreads a small unit over its whole box. No run of commit 9e94254 or later finished routing (S and F seed 1 had 205,000 and 179,000 of about 300,000 arcs left after an hour). Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. Every shell unit timed alone meets 133 MHz on `clk_mem` (`runs/2026-12-22-unit-timing`, `runs/2026-12-22-box-interfaces`). With the wider boxes, commit c7a4928 (pipelined shell paths, F's two-word paths) placed at an estimated 65.05 MHz on `clk_mem`, 56.8 to 71.4 MHz on `clk_eng` and 99.08 MHz on `clk_eth` against 125 MHz, in all four runs of S and F, seeds 1 and 2; the runs were still routing, with 192,000 to 220,000 arcs left after an hour of routing, when this README was written, and end with the session (`runs/2026-12-22-full-device-wide-boxes`). An earlier round on the same boxes (commit d658a7a) was stopped by the end of a session before it routed. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, full-device routing in progress | The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`, `runs/2026-12-22-shell-placement`). Packed into boxes filled to 80 % the shell alone routed in 45 minutes at 71.6 MHz on `clk_mem`; the boxes are now drawn at 60 to 68 % of their LUTs (76 % for the control unit's corner), where it routed in 35 minutes at 92.0 MHz, against 101.7 MHz for the same placement left unpacked across the die (commit d658a7a's netlist, `runs/2026-12-22-shell-packing-trials`). Every shell cell of both variants is locked and the packer left none outside its box. |
@@ -227,7 +227,7 @@ commit on main.
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns, run F t2 seed 1) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
 | HyperRAM transfer cut by a reset | fixed for soft resets | a `clk_mem` or `clk_cap` soft reset now waits until every controller has ended its transfer, up to 0.88 µs in the runs and 1.34 µs at most from the `RESET` write, and the device model fails any CS# that rises during a command, its latency or a word, with no exception; `reset_mem`, `reset_cap` and `c1` pass in both variants (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The pin reset and a loss of PLL A's lock still cut a transfer at once; the pin reset also resets the devices. The bound was not reached in simulation, and the 1.02 µs longest drain is calculated. |
 | Variable-latency HyperRAM | handled by the CR0 write | each controller writes CR0 = 0x8F1F (fixed double latency, 6 clocks) after the power-up wait and after every `clk_mem` reset, so a device that starts with variable latency is set to fixed; the controller itself still runs fixed latency only. `varlat` passes in both variants and is in `make sim-top-all` (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The CR0 address and drive-strength code come from the HyperBus Specification and a sister device's data sheet, not from the fitted part's, and are marked assumed. |
-| Full-size top-level runs | passed on earlier sources | all four runs of `make sim-top-full` ended with every check passed on the RTL of commit bed3c1b, and again on commit b3059c0 with the same latencies and frame times to within 10 µs (`runs/2026-12-22-full-size-top-level`). The box interfaces, the drain of refused writes from slot 15 and the engine port's closing came later and were not run at full size. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame. F's two-word word paths (commit c4317c7), the pipelined shell paths (commits c80b440, 6eb1774, 9bff2b3) and the fix of miss B (commit 667f0a0) were not run at full size either, and neither were the netlist smoke test and the coverage measurement on those sources. |
+| Full-size top-level runs | passed on earlier sources | all four runs of `make sim-top-full` ended with every check passed on the RTL of commit bed3c1b, and again on commit b3059c0 with the same latencies and frame times to within 10 µs (`runs/2026-12-22-full-size-top-level`). The box interfaces, the drain of refused writes from slot 15 and the engine port's closing came later and were not run at full size. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame. F's two-word word paths (commit c4317c7), the pipelined shell paths (commits c80b440, 6eb1774, 9bff2b3) and the fix of miss B (commit 667f0a0) were not run at full size either, and neither was the coverage measurement on those sources. The netlist smoke test, repaired so that it builds with the port rules' package and F's composed netlist (commit fb597c6), was still building both variants when this README was written. |
 | F frame time | met in the engine testbench, top level not measured | F's row fetcher and output writer move two words a `clk_eng` cycle since commit c4317c7, and one F copy takes 58.8 ms in the engine testbench, against 61.1 ms before and the 59.0 ms budget the change was made for. The budget with the wider paths is 58.0 ms, which F exceeds by 1.3 % with every layer within 4 % (S exceeds its own by 1.9 %). The top level at full size gave 60.6 ms with the old paths and has not been run since (`runs/2026-12-22-f-word-paths`). Headroom for the dense mode is 7.9 ms in the engine testbench. |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 8 min 7 s at commit eb402cc (17 planted faults, every CI scenario passing), while four full-device runs, two syntheses and two netlist builds shared the machine, and in 6 min 42 s at commit 6585512. Before one pool of twelve make jobs, `make sim-top` (1,526 s alone) and `make mutants` (1,275 s) ran their runs in series and set a time of about 26 minutes (`runs/2026-12-22-ci-time`). |
 | Release | target written, not run | `make release` runs synthesis, the shell placement, four seeds of each variant and the full-size runs and writes a summary that fails unless each variant closes on the committed seed and one other; it has not been run from a clean checkout, because neither variant meets timing and a full-device route of S takes over 90 minutes. The netlist smoke test ran on the netlists of commit bed3c1b, not on later ones. |

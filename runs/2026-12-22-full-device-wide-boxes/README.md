@@ -55,6 +55,13 @@ routed, arcs left, time in seconds):
     F seed 1  Info:     124000 |    24489      99510 |  148   852 |    225357|       2.69     593.58|
     F seed 2  Info:     123000 |    24063      98936 |  399   601 |    226313|      36.77     539.69|
 
+About an hour later the arcs left had fallen only to 192,000 to 220,000:
+
+    S seed 1  Info:     214000 |    55892     158107 |  328   672 |    217855|      37.45    3491.30|
+    S seed 2  Info:     206000 |    53892     152107 |  390   610 |    220053|      50.06    3529.71|
+    F seed 1  Info:     222000 |    53573     168411 |  334   666 |    191876|      36.18    3602.98|
+    F seed 2  Info:     217000 |    51593     165393 |  299   701 |    192303|      32.88    3516.16|
+
 The runs were still routing when this record was written, and they end with
 the session, so no routed figure, worst path, crossing check or placement
 picture comes from them. The netlists lack commit 667f0a0 (two AND gates on
