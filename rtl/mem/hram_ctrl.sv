@@ -463,11 +463,15 @@ module hram_ctrl #(
                               || read_wait == 4'(READ_TIMEOUT));
 
     // Hide a word or response held from the cycle before a port closed, so
-    // that a requester in reset never sees one.
+    // that a requester in reset never sees one. Linked ports never close, and
+    // their valids must leave a flip-flop with no logic after it, because
+    // they run to another box.
     logic [3:0] rd_valid_held, resp_valid_held;
+    logic [3:0] port_shown;
 
-    assign rd_valid   = rd_valid_held & port_open;
-    assign resp_valid = resp_valid_held & port_open;
+    assign port_shown = LINKED_PORTS | port_open;
+    assign rd_valid   = rd_valid_held & port_shown;
+    assign resp_valid = resp_valid_held & port_shown;
 
     always_ff @(posedge clk_mem or negedge rst_n) begin
         if (!rst_n) begin
