@@ -90,20 +90,11 @@ def read_table():
     return list(csv.DictReader(lines, delimiter="\t"))
 
 
-def read_equivalent():
-    """Faults shown equivalent, with the module in which Yosys proves it."""
-    if not os.path.exists(EQUIVALENT):
+def read_listed(path):
+    """Faults listed by id in a table beside the faults: shown equivalent, or missed."""
+    if not os.path.exists(path):
         return {}
-    with open(EQUIVALENT) as handle:
-        lines = [line for line in handle if not line.startswith("#")]
-    return {row["id"]: row for row in csv.DictReader(lines, delimiter="\t")}
-
-
-def read_missed():
-    """Faults that their check does not catch, kept as listed misses."""
-    if not os.path.exists(MISSED):
-        return {}
-    with open(MISSED) as handle:
+    with open(path) as handle:
         lines = [line for line in handle if not line.startswith("#")]
     return {row["id"]: row for row in csv.DictReader(lines, delimiter="\t")}
 
@@ -306,8 +297,8 @@ def run(selected, timeout, jobs):
     rows = [row for row in read_table() if not selected or row["id"] in selected]
     if not rows:
         sys.exit("mutate: no fault to run")
-    equivalent = read_equivalent()
-    missed = read_missed()
+    equivalent = read_listed(EQUIVALENT)
+    missed = read_listed(MISSED)
 
     # every check must pass on an unchanged copy, or a failure proves nothing
     baseline = make_tree("baseline")
@@ -351,17 +342,17 @@ def run(selected, timeout, jobs):
 
         status, tail = run_check(row["check"], tree, timeout)
         caught = status not in (0, None)
-        state = "caught" if caught else "SURVIVED"
         # a listed miss must still survive, so that the list stays true
         if row["id"] in missed:
             state = "CAUGHT, though listed as missed" if caught else "survived, a listed miss"
-        print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: {state} "
-              f"by '{row['check']}' in {time.time() - started:.0f} s ({tail[-1][:100]})", flush=True)
-        if row["id"] in missed:
             if caught:
                 caught_missed.append(row["id"])
-        elif not caught:
-            survivors.append(row["id"])
+        else:
+            state = "caught" if caught else "SURVIVED"
+            if not caught:
+                survivors.append(row["id"])
+        print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: {state} "
+              f"by '{row['check']}' in {time.time() - started:.0f} s ({tail[-1][:100]})", flush=True)
 
     def work(kind, item, token):
         try:
