@@ -120,6 +120,12 @@ seed 1:
 F `irq` had failed on this rule with F's two-word word paths (956 passed,
 1 failed). The rest of CI's scenarios passed with the fix as well.
 
+That fix first gated every port, which put an AND gate after the valids of
+the two linked ports that run to other boxes, and `make box-paths` failed on
+16 of 321 nets. The gate now covers only the ports that can close. Box-paths
+then reported 0 of 321 nets over, and CI's scenarios with S and F
+`reset_eng` and S `edge_eng` passed again.
+
 C. `TIME` starts again from zero after a `clk_mem` reset (S and F
 `edge_mem`), although the specification clears it only with the pin reset.
 The scheduler's time counter takes `mem_rst_n` at the top level.
