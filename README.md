@@ -150,7 +150,7 @@ Nothing here has been run on hardware.
   flip-flop and meets at most one LUT before the next, 0 of 317 nets over
   against 177 of 313 before (`make box-paths`,
   `runs/2026-12-22-box-interfaces`); 0 of 321 at commit 821584d with the fix of
-  miss B limited to ports that can close (run by hand, not recorded under `runs/`). `burst_slice` runs at 164.6 to 165.8 MHz
+  miss B limited to ports that can close (`runs/2026-12-22-reset-tests`). `burst_slice` runs at 164.6 to 165.8 MHz
   and the controller with its slices at 143.5 to 143.9 MHz alone on
   `clk_mem`. The controller's word pull and the engine crossing's command are
   registered at their cause since commits c80b440 and 6eb1774, so that the
