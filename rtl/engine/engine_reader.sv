@@ -408,12 +408,24 @@ module engine_reader
             logic [1:0]       lane_valid;
             logic [15:0]      lane_head [2];
             logic [RX_BITS-1:0] rx_count [2];
+            logic [1:0]       lane_pop, lane_first;
+            logic             pair_ready;
+
+            // A lane's pop only counts while its own head is valid, and then
+            // it needs no more than the partner lane's head flag and
+            // registers. Each lane decides it alone, so that its block RAM
+            // clock enable does not make a round trip through the port's
+            // shared pops beside the burst logic.
+            assign pair_ready = burst_on[p] && pair_go;
 
             for (genvar l = 0; l < 2; l++) begin : g_lane
+                assign lane_first[l] = pop_lane == 1'(l) && (flush || burst_on[p]);
+                assign lane_pop[l]   = lane_first[l] || (pair_ready && lane_valid[1 - l]);
+
                 engine_fifo #(.WIDTH(16), .ADDR_WIDTH(RX_BITS - 1)) lane_fifo (
                     .clk, .rst_n, .flush(1'b0),
                     .push(rd_valid[p] && push_lane == 1'(l)), .push_data(rd_data[p]),
-                    .pop(rx_pops[p][1] || (rx_pops[p][0] && pop_lane == 1'(l))),
+                    .pop(lane_pop[l]),
                     .head_valid(lane_valid[l]), .head(lane_head[l]), .count(rx_count[l]));
             end
 
