@@ -38,7 +38,8 @@ module engine_port (
 );
 
     logic [5:0]  outstanding;
-    logic [10:0] owed;
+    logic [10:0] owed, owed_plus, owed_less;
+    logic        owed_any;
     logic        prefer_write;
     logic        offer_free;
     logic        take_write, take_read;
@@ -93,31 +94,40 @@ module engine_port (
 
     assign outstanding_next = outstanding + 6'(cmd_valid && cmd_ready) - 6'(resp_valid && outstanding != 0);
 
+    // The word pop reaches the writer's lanes, so it selects between two
+    // sums worked out without it, and the owed count has a flag of its own
+    // for not zero. A compare and a carry chain behind the pop made a path
+    // to the writer and back that missed the engine's clock.
+    assign owed_plus = owed + ((cmd_valid && cmd_ready && cmd_write) ? 11'(offer_words) : 11'd0);
+    assign owed_less = owed_plus - 11'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             outstanding <= '0;
             owed        <= '0;
+            owed_any    <= 1'b0;
             room        <= 1'b1;
         end else if (!port_open) begin
             outstanding <= '0;
             owed        <= '0;
+            owed_any    <= 1'b0;
             room        <= 1'b1;
         end else begin
             outstanding <= outstanding_next;
             room        <= outstanding_next < 6'd30;
-            owed <= owed + ((cmd_valid && cmd_ready && cmd_write) ? 11'(offer_words) : 11'd0)
-                         - 11'(write_word_pop);
+            owed        <= write_word_pop ? owed_less : owed_plus;
+            owed_any    <= write_word_pop ? owed_less != 0 : owed_plus != 0;
         end
     end
 
     // Words of an accepted write are always in the writer's FIFO. During an
     // abort the FIFO is empty and the owed words go out as zeros, so the
     // crossing still sees every word it was promised.
-    assign write_word_pop = wr_ready && owed != 0 && port_open;
+    assign write_word_pop = wr_ready && owed_any && port_open;
     assign wr_data = flush ? 16'd0 : write_word;
     assign wr_strb = 2'b11;
 
-    assign quiet   = outstanding == 0 && owed == 0 && !cmd_valid;
+    assign quiet   = outstanding == 0 && !owed_any && !cmd_valid;
     assign aborted = !port_open || (resp_valid && resp_abort);
 
 endmodule
