@@ -130,4 +130,14 @@ module engine_port (
     assign quiet   = outstanding == 0 && !owed_any && !cmd_valid;
     assign aborted = !port_open || (resp_valid && resp_abort);
 
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (owed_any == (owed != 0))
+            else $error("engine_port: owed flag %0d with %0d words owed", owed_any, owed);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
 endmodule

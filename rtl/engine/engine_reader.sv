@@ -453,6 +453,10 @@ module engine_reader
                 if (rst_n && lane_valid[!pop_lane])
                     assert (lane_valid[pop_lane])
                     else $error("engine_reader: port %0d has the younger head word without the older", p);
+                for (int l = 0; l < 2; l++)
+                    if (rst_n && lane_valid[l])
+                        assert (lane_pop[l] == (rx_pops[p][1] || (rx_pops[p][0] && pop_lane == 1'(l))))
+                        else $error("engine_reader: port %0d lane %0d pop differs from the port's pops", p, l);
             end
             /* verilator lint_on SYNCASYNCNET */
 `endif
