@@ -731,27 +731,30 @@ Measured results
 ~~~~~~~~~~~~~~~~
 
 Each copy is synthesized alone with ``synth_ecp5 -nowidelut`` and placed out of
-context by nextpnr with ``--placer static --freq 120`` on seeds 1 and 2. CCU
-counts ``CCU2C`` cells of two LUTs each.
+context by nextpnr with ``--placer static --freq 120``, S on seeds 1 and 2 and
+F on seeds 1 to 3, from the RTL of commit ed9430c. CCU counts ``CCU2C`` cells
+of two LUTs each.
 
-=====  ======  =====  ======  =====  ===  ===  ======================
-Copy   LUT4    CCU    FF      DPR16  EBR  DSP  Fmax, seeds 1 and 2
-=====  ======  =====  ======  =====  ===  ===  ======================
-S      6,064   1,359  8,126   103    42   24   129.0 and 137.9 MHz
-F      11,477  1,994  15,340  187    75   56   131.8 and 125.6 MHz
-=====  ======  =====  ======  =====  ===  ===  ======================
+=====  ======  =====  ======  =====  ===  ===  ===========================
+Copy   LUT4    CCU    FF      DPR16  EBR  DSP  Fmax by seed (MHz)
+=====  ======  =====  ======  =====  ===  ===  ===========================
+S      6,050   1,365  8,127   103    42   24   144.2, 145.5
+F      11,487  2,001  15,343  187    75   56   129.2, 125.9, 125.6
+=====  ======  =====  ======  =====  ===  ===  ===========================
 
 Every stall check, loop end and burst size above is decided from registers, and
-the flush and layer start reach each unit through a register of its own. In S
-the longest paths left are the line buffer read into its hold register (4.3 ns
-from the clock to the memory output, then the select between its memories) and
-the weight burst pick in the fetcher, whose 1.5 ns of logic the placer can
-stretch to 7.8 ns. In F, with two words a cycle, they are the port's word pop
-into the head load of a writer lane (7.6 ns, 6.1 ns of it routing), the
-fetcher's pair take into the pop of its tag FIFO (8.0 ns) and the writer's step
-into the enables of its walk counters (8.2 ns, seed 3, 122.7 MHz). The two
-words a cycle cost F 1,329 LUT4, 78 CCU2C, 301 flip-flops and 4 EBRs per copy,
-mostly in the writer's second lane select and requantizer.
+the flush and layer start reach each unit through a register of its own. Each
+of F's receive lanes decides its own pop from registers and the head flag of
+its partner lane, and the port's word pop picks between two sums of the owed
+count worked out without it. Both had looped through shared logic across the
+copy and back, which held F to 115.5 MHz on seed 1 and 109.0 MHz on seed 3. In
+S the longest paths left are the writer's flush into the enables of its band
+counters and the weight parser's byte count (6.9 ns each). In F they are the
+fetcher's weight pick from its row position into the enables of the load
+counters (7.7 and 8.0 ns, seeds 1 and 2) and the writer's shifted result into
+the data input of a lane's block RAM (8.0 ns, seed 3). The two words a cycle
+cost F 1,329 LUT4, 78 CCU2C, 301 flip-flops and 4 EBRs per copy, mostly in the
+writer's second lane select and requantizer.
 
 HyperRAM controller and arbiter
 -------------------------------

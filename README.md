@@ -91,7 +91,10 @@ Nothing here has been run on hardware.
 - Engine copy out of context at 120 MHz: S 129.0 to 146.8 MHz and F 123.9 to
   126.8 MHz on seeds 1 to 3 (`runs/2026-12-21-engine-timing`, commit b28081f);
   F with its two-word fetcher and writer 122.7 to 131.8 MHz
-  (`runs/2026-12-22-f-word-paths`, commit c4317c7).
+  (`runs/2026-12-22-f-word-paths`, commit c4317c7). After the fix of miss F
+  and the rework of the receive lane pops and the port's word pop, F reaches
+  129.20, 125.85 and 125.61 MHz on seeds 1 to 3 and S 144.15 and 145.54 MHz
+  on seeds 1 and 2 (`runs/2026-12-22-engine-copy-timing`, commit ed9430c).
 - Engine rates at full size, bit-exact: S 55.0 ms and F 61.1 ms per frame, both
   inside the 66.7 ms period; worst latency 91.4 ms (S) and 94.8 ms (F) against
   100 ms (`runs/2026-12-21-engine-rates`, commit b28081f). With two words a
@@ -225,14 +228,14 @@ its boxes, because router1 leaves over 220,000 of about 300,000 arcs after an
 hour and router2 does not converge. The shell alone routes in 16 to 48
 minutes; it met every clock with every unit packed by bisection but six
 control cells outside their box, and reached 86.85 MHz on `clk_mem` with the
-control unit on the rank map as committed. The F engine copy misses its
-out-of-context target on one seed (115.47 MHz against 120 MHz). HyperRAM read
+control unit on the rank map as committed. HyperRAM read
 capture does not close by calculation, the interface budgets take their
 routed figures from one run of an earlier netlist (F t2 seed 1, commit
 d13d6b8), and the release target has not been run. Figures in this README
 come from the commits and run records they name; the newest RTL is that of
-commit 9b6fc47, and later commits change the testbench, the flow and the
-documents.
+commit ed9430c, whose engine receive lanes and port are proven equal to those
+of commit 9b6fc47 register for register, and the full-size and full-device
+runs were made on earlier sources.
 
 ## Known issues
 
@@ -256,7 +259,7 @@ documents.
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost`, `edge_mem` and the reset scenarios of both variants; `STALE` counts a done report of every copy running at the reset, four in S `lost`, which the scenario checks since its race was mended (commit 920af51). Saturation is not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. In `eng_if_cdc`, a done report that has reached `clk_mem` but whose acknowledge has not returned when a `clk_mem` reset hits would be sent again and count in `STALE` for a frame that was not running, in a window of about 30 ns; no test reaches it. |
 | Ports around a reset | fixed | the engine memory crossing took a command or write word on the edge after a `clk_mem` reset asserted (A); since commit da1bdad it stops taking them once the reset is asked for. A controller answered the engine port in the cycle after its `port_open` fell on a `clk_eng` reset (B); since commit 667f0a0 each controller's read word and response are held back by the port's open level, and S and F `reset_eng`, `c6`, `edge_eng` and F `irq` pass. A `clk_cap` reset in a read's latency lost an engine response, because the crossing held a padded read's response back while a second abort came in (G); since commit 00d1f3c every response crosses at once with its count of read words, and S and F `reset_cap` pass with both placements (`runs/2026-12-22-reset-tests`). |
 | CS# after a RESET write | fixed | a controller took a command in the cycle its `drain_seen` rose, because `admit` is a register of that level, and CS# fell 105 ns after the `RESET` write against the specification's 0.1 µs. Since commit 9bff2b3 the controller stops taking in the cycle the drain is seen; the latest CS# is 95 ns after the write, and S `reset_mem` and F `c3` pass (`runs/2026-12-22-shell-path-pipelining`). |
-| F engine copy timing after the fix of miss F | missed on seed 1 | out of context at 120 MHz the F copy of commit 8ea4825 gives 115.47 MHz on seed 1 and 132.12 MHz on seed 2, against 131.79 and 125.63 MHz before the fix (commit 033f7b4). The fix adds 13 LUT4 and one flip-flop, and seed 1's worst path, from the fetcher's pop register to a lane's block RAM clock enable, is 7.1 of 8.7 ns routing through logic the fix did not change (`runs/2026-12-22-reset-tests`). |
+| F engine copy timing after the fix of miss F | met | out of context at 120 MHz the F copy of commit 8ea4825 gave 115.47, 132.12 and 109.04 MHz on seeds 1 to 3. Seed 1's worst path ran from a receive lane's head flag through the port's shared pops and back to the lane's block RAM clock enable, and seed 3's from the engine port's owed count through the word pop and back into the count. Each lane now decides its own pop and the port's pop picks between two precomputed sums, with no change at the copy's ports, and F reaches 129.20, 125.85 and 125.61 MHz, S 144.15 and 145.54 MHz (commit ed9430c, `runs/2026-12-22-engine-copy-timing`). Hold was not reported. |
 | Resets of clk_mem | fixed | `TIME` restarted from zero (C) and a frame starting on the second PCLK edge after the release was not captured (D), both fixed since commits 326c986, 7200340 and dc34107. In F a reset whose write lands in a read's latency left every later result wrong (F), fixed since commit 8ea4825. S and F `edge_mem` pass since the testbench counts `LOST` across a held reset (commit 920af51). A first version of D's fix also kept a frame start seen during the reset, and S `lost` then captured a frame that began 0.4 µs before the release, whose results differed from the model; the start is now dropped while the FIFO's write side is in reset, and why that frame's results were wrong was not found (`runs/2026-12-22-reset-tests`). |
 | Engine memory crossing after an abort | assumed, not checked | Since the fix of miss G (commit 00d1f3c) the engine side ends an aborted read after the words its response counts. This relies on the controller never giving a read word and a response in the same cycle, which no assertion checks. After an aborted short read the words it never got stay counted as owed until the port is idle, which can only hold a read offer back. The engine monitor counts such words as still owed, so its stall figures after an abort run high; it checks nothing. F's flush end takes a lane as empty one cycle after its last word, and like the 32-cycle flush it assumes no word trails later (`runs/2026-12-22-reset-tests`). |
 | Camera port release | fixed | a frame starting on the second PCLK edge after a `cam_pclk[2]` release was not captured in F (E), because the FIFO refused its start while reopening; since commit 7200340 the start waits for the FIFO, and F `edge_cam` passes. |
