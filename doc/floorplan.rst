@@ -19,21 +19,21 @@ the table that every script reads.
 ========  ==========================  ==========================================
 Region    Boxes (x0, y0, x1, y1)      Contents
 ========  ==========================  ==========================================
-control   (1, 1, 34, 10),             register bank, SPI slave, host window,
-          (26, 11, 34, 22)            descriptor store, reset control, HyperRAM
+control   (1, 1, 37, 10),             register bank, SPI slave, host window,
+          (26, 11, 37, 22)            descriptor store, reset control, HyperRAM
                                       reset, the ``clk_ctl`` synchronizers
-hub       (35, 1, 69, 21)             scheduler, the ``clk_mem`` and
+hub       (38, 1, 69, 20)             scheduler, the ``clk_mem`` and
                                       ``clk_eng`` configuration copies
 network   (70, 1, 125, 11),           network unit and its ``clk_eth``
-          (88, 12, 99, 22)            configuration copy
+          (90, 12, 99, 22)            configuration copy
 camera0   (1, 11, 25, 22),            camera port 0, HyperRAM unit 0 with its
-          (1, 23, 33, 45)             slices and burst merger, engine crossing
+          (1, 23, 26, 45)             slices and burst merger, engine crossing
                                       0, frame events of camera 0
-camera1   (1, 47, 26, 93)             the same for camera 1 and HyperRAM 1
+camera1   (1, 47, 20, 93)             the same for camera 1 and HyperRAM 1
 camera2   (100, 12, 125, 22),         the same for camera 2 and HyperRAM 2
-          (92, 23, 125, 45)
-camera3   (100, 47, 125, 93),         the same for camera 3 and HyperRAM 3
-          (93, 58, 99, 58)
+          (98, 23, 125, 45)
+camera3   (106, 47, 125, 93),         the same for camera 3 and HyperRAM 3
+          (99, 58, 105, 58)
 ========  ==========================  ==========================================
 
 Each camera shares a side bank with its HyperRAM (see the pin plan), so the
@@ -48,38 +48,40 @@ Sizes
 -----
 
 A box must hold its unit's multipliers and block RAMs, and its LUTs and
-flip-flops must fill no more than 85 % of its sites. The boxes are drawn
-larger than that rule needs, at 60 to 68 % of their LUTs where the die
-allows, because the packed shell routes slowly and misses ``clk_mem`` by far
-more in boxes filled to 80 % (see Placement trials below). The figures are
-what the region check printed for the S netlist of commit d658a7a. The F and
-shell netlists are S's with another engine region, so their shell figures are
-the same.
+flip-flops must fill no more than 85 % of its sites. Within that rule the
+boxes are drawn as full as the packer can seat every cell, because S uses
+82 % of the device's logic cells and whatever a box leaves empty crowds the
+engines in the middle. The camera boxes are filled to 79 to 81 % of their
+LUTs. The hub and the network hold mostly flip-flops, whose slices must share
+a clock, reset and enable, and at 78 and 76 % of their flip-flops the packer
+left 44 and 41 of them without a site, so both are drawn at about 70 %. The
+control unit's register bits are spread over many enables, and its box is
+drawn at 66 %, where the bisection seats every one of them (at 76 % it left
+ten outside). The figures are what the region check printed for the S
+netlist of commit 4f57453. The F and shell netlists are S's with another
+engine region, so their shell figures are the same.
 
 ========  ===========  ===========  ==============  ==============
 Region    DSP          EBR          LUT             FF
           need / have  need / have  need / have     need / have
 ========  ===========  ===========  ==============  ==============
-control   1 / 14       3 / 4        2,221 / 2,904   2,181 / 2,904
-hub       0 / 15       0 / 0        1,167 / 5,320   3,273 / 5,320
-network   0 / 23       2 / 5        3,276 / 4,920   3,327 / 4,920
-camera0   5 / 14       4 / 10       5,227 / 7,744   3,387 / 7,744
-camera1   5 / 11       4 / 22       5,261 / 8,800   3,419 / 8,800
-camera2   5 / 13       4 / 10       5,240 / 7,808   3,387 / 7,808
-camera3   5 / 12       4 / 20       5,261 / 8,800   3,419 / 8,800
+control   1 / 16       3 / 6        2,221 / 3,360   2,181 / 3,360
+hub       0 / 13       0 / 0        1,170 / 4,608   3,275 / 4,608
+network   0 / 23       2 / 4        3,276 / 4,760   3,327 / 4,760
+camera0   5 / 11       4 / 10       5,262 / 6,512   3,418 / 6,512
+camera1   5 / 8        4 / 16       5,271 / 6,688   3,450 / 6,688
+camera2   5 / 10       4 / 10       5,276 / 6,752   3,418 / 6,752
+camera3   5 / 10       4 / 14       5,276 / 6,688   3,450 / 6,688
 ========  ===========  ===========  ==============  ==============
 
-The fullest box is the control unit's at 76 % of its LUTs and flip-flops,
-because the SPI pins and the corner leave it no room to grow. The cameras'
-boxes are filled to 60 to 68 % of their LUTs, the hub to 62 % of its
-flip-flops and the network to 68 %. The shell takes 27,600 of the device's
-83,640 LUTs and its boxes hold 46,300 LUT sites. The engines are not boxed.
-Their multipliers and block RAMs are bound near the middle of their quadrant
-(S) or half (F) before placement, and a copy short of sites there takes the
-free ones nearest outside. Engine logic may use sites the shell leaves free
-inside its boxes, so the larger boxes take no capacity from the engines: the
-region check counts 55,987 LUT sites open to S's 40,624 engine LUTs and F's
-32,170.
+The shell takes 27,752 of the device's 83,640 LUTs and its boxes hold 39,368
+LUT sites, which leaves 44,272 outside them. The engines are not boxed. Their
+multipliers and block RAMs are bound near the middle of their quadrant (S) or
+half (F) before placement, and a copy short of sites there takes the free
+ones nearest outside. F's engines need 35,300 LUTs, 80 % of the sites outside
+the boxes, and S's need 40,646, which is 92 %, so S's engines must also take
+sites that the shell leaves free inside its boxes (the region check counts
+55,888 sites open to them).
 
 How the shell is placed
 -----------------------
@@ -102,11 +104,10 @@ The flow therefore places the shell in two steps.
    proportion, along the longer side, until each group of atoms has one
    tile, so a unit fills its box evenly and keeps the order of its
    placement. Lone flip-flops of one clock, reset and enable go in pairs,
-   and those of rare control sets are placed first. The control unit,
-   whose box is the fullest and holds mostly register bits of many enables,
-   keeps the older map of each coordinate by its rank. Each move is kept
-   only where nextpnr finds the tile legal. The packer prints each unit's cells outside its box, which must be
-   none. Both runs take about eight minutes together.
+   and those of rare control sets are placed first. Each move is kept only
+   where nextpnr finds the tile legal. The packer prints each unit's cells
+   outside its box, which must be none. Both runs take about eight minutes
+   together.
 2. ``make pnr VARIANT=S SEED=1`` packs the variant's netlist, maps the shell
    placement onto it by cell name (``flow/shell_lock.py``; the packer's own
    cells are matched by the nets on their ports), binds every shell cell
@@ -125,25 +126,35 @@ and ``flow/pnr.sh`` fails the run unless all of them are.
 Placement trials
 ----------------
 
-The packer has three settings that the trials below compared. They are off
-by default. ``HCNN_PACK_AREAS=1`` gives each kept module its own part of the
-box, cut in proportion to its LUTs or flip-flops. ``HCNN_PACK_MAP=linear``
-maps a module's placement linearly instead of by rank. ``HCNN_PACK_CAP=N``
-fills a tile with at most N LUTs and N flip-flops while the box has room.
+The packer has settings that the trials below compared. They are off by
+default. ``HCNN_PACK_AREAS=1`` gives each kept module its own part of the
+box, cut in proportion to its LUTs or flip-flops. ``HCNN_PACK_MAP=rank`` or
+``linear`` maps each coordinate by its rank or linearly instead of by
+bisection, and ``HCNN_PACK_RANK_UNITS`` names units that keep the rank map.
+``HCNN_PACK_CAP=N`` fills a tile with at most N LUTs and N flip-flops while
+the box has room.
 
-Every trial placed and routed the shell alone from the same unconstrained
-placement of the shell netlist of commit d658a7a (router1, seed 1). The
-figures are those of the run record "Shell packing trials" of 2026-12-22.
+The first five trials placed and routed the shell alone from the same
+unconstrained placement of the shell netlist of commit d658a7a or bdb3ed0
+(router1, seed 1), in the boxes of the run records "Shell packing trials" and
+"Shell packing by bisection" of 2026-12-22: about 80 % full, or the wider
+boxes that followed at 60 to 68 %. The last three used the netlist of commit
+4f57453 and the camera boxes of the table above, first with the control and
+hub boxes 3 columns narrower (run record "Engine room on the full device" of
+2026-12-22).
 
-=========================  ===========  ============  =========  =========
-Trial                      Boxes        Router time   clk_mem    clk_eng
-=========================  ===========  ============  =========  =========
-no packing (outside)       none         178 s         101.7 MHz  110.1 MHz
-rank map                   80 % fill    2,689 s       71.6 MHz   74.2 MHz
-rank map                   this table   2,078 s       92.0 MHz   97.8 MHz
-rank map, commit bdb3ed0   this table   2,967 s       77.7 MHz   110.0 MHz
-bisection, commit bdb3ed0  this table   966 s         100.8 MHz  116.7 MHz
-=========================  ===========  ============  =========  =========
+==========================  ============  ==================  =========  =========
+Trial                       Boxes         Router time         clk_mem    clk_eng
+==========================  ============  ==================  =========  =========
+no packing (outside)        none          178 s               101.7 MHz  110.1 MHz
+rank map                    80 % fill     2,689 s             71.6 MHz   74.2 MHz
+rank map                    60 to 68 %    2,078 s             92.0 MHz   97.8 MHz
+rank map, commit bdb3ed0    60 to 68 %    2,967 s             77.7 MHz   110.0 MHz
+bisection, commit bdb3ed0   60 to 68 %    966 s               100.8 MHz  116.7 MHz
+bisection, control by rank  control 76 %  stopped at 2,357 s
+bisection, 10 cells out     control 76 %  1,491 s             99.0 MHz   112.3 MHz
+bisection                   this table    752 s               101.6 MHz  112.7 MHz
+==========================  ============  ==================  =========  =========
 
 The shell as the placer leaves it meets 100 MHz, but it lies across the whole
 die. Packed into the boxes of the first table above it routed 15 times
@@ -164,13 +175,16 @@ map sends each coordinate to the box's bounding rectangle and then to the
 nearest tile inside. The bisection keeps every target inside the box and
 spreads each unit evenly. It routed in a third of the time and met every
 clock of the shell, ``clk_mem`` at 100.8 MHz with the scheduler's own logic
-as its worst path (run record "Shell packing by bisection" of 2026-12-22).
-That trial placed six of the control unit's cells outside its box, which led
-to the rank map for that unit. With it, the shell of commit fe3eec3 reached
-86.85 MHz, its worst path in the host window spread over the control box's
-two rectangles, so the control unit still needs the bisection.
+as its worst path. In the control box of that time (76 %) it left a few
+register bits without a site, so the control unit kept the rank map for a
+while, and the shell then reached only 86.85 MHz, its worst path spread over
+the control box's two rectangles. With the control box three columns wider
+every unit is bisected, every cell is inside its box, and the shell alone
+meets every clock with no hold violation, ``clk_mem`` at 101.6 MHz. Its worst
+``clk_mem`` path runs from an engine crossing's done flag into the
+scheduler.
 
-The picture shows the committed packer's shell placement of commit fe3eec3,
+The picture shows the committed packer's shell placement of commit 4f57453,
 drawn by ``flow/placement_png.py`` from the placement that
 ``make shell-place`` writes. The control unit is grey, the hub pink, the
 network cyan, cameras 0 to 3 orange, olive, light orange and light olive,

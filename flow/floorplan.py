@@ -15,28 +15,28 @@ SHELL = {
                      "clocks.", "ctl_mem_at_ctl", "ctl_eng_at_ctl", "ctl_eth_at_ctl",
                      "ctl_reset_sync", "sched_running_ctl",
                      "run_", "irq_n", "crossing_open_raw", "spi_miso$", "host_irq_n$"],
-        "boxes": [(1, 1, 34, 10), (26, 11, 34, 22)],
+        "boxes": [(1, 1, 37, 10), (26, 11, 37, 22)],
     },
     "hub": {
         "prefixes": ["scheduler.", "mem_config.", "eng_config.", "ctl_mem_at_mem",
                      "ctl_eng_at_eng", "eng_reset_sync", "mem_reset_sync.", "time_reset_sync.", "engine_idle_eng",
                      "window_up", "memory_status_sync", "engine_status_sync"]
                     + [f"engine_cross[{k}].interface_cross." for k in range(4)],
-        "boxes": [(35, 1, 69, 21)],
+        "boxes": [(38, 1, 69, 20)],
     },
     "network": {
         "prefixes": ["network.", "eth_config.", "eth_reset_sync", "ctl_eth_at_eth", "network_up",
                      "mdio$"],
-        "boxes": [(70, 1, 125, 11), (88, 12, 99, 22)],
+        "boxes": [(70, 1, 125, 11), (90, 12, 99, 22)],
     },
 }
-WIDE = {0: [(1, 11, 25, 22), (1, 23, 33, 45)], 1: [(1, 47, 26, 93)],
-        2: [(100, 12, 125, 22), (92, 23, 125, 45)], 3: [(100, 47, 125, 93), (93, 58, 99, 58)]}
+CAMERA_BOXES = {0: [(1, 11, 25, 22), (1, 23, 26, 45)], 1: [(1, 47, 20, 93)],
+        2: [(100, 12, 125, 22), (98, 23, 125, 45)], 3: [(106, 47, 125, 93), (99, 58, 105, 58)]}
 for _k in range(4):
     SHELL[f"camera{_k}"] = {
         "prefixes": [f"camera[{_k}].", f"memory[{_k}].", f"engine_cross[{_k}].",
                      f"event_cross[{_k}].", f"memory_request[{_k}]"],
-        "boxes": WIDE[_k],
+        "boxes": CAMERA_BOXES[_k],
     }
 
 ENGINE_PREFIX = "variant.engine."

@@ -34,10 +34,8 @@ TILE_CAP = int(os.environ.get("HCNN_PACK_CAP", "8"))
 PACK_MAP = os.environ.get("HCNN_PACK_MAP", "bisect")
 LINEAR = PACK_MAP == "linear"
 BISECT = PACK_MAP == "bisect"
-# The control unit's box is the fullest and holds mostly flip-flops of many
-# enables, which an even spread leaves without a fitting slice, so it keeps the
-# rank map.
-RANK_UNITS = os.environ.get("HCNN_PACK_RANK_UNITS", "control").split(",")
+# units that keep the rank map, for trials only
+RANK_UNITS = [name for name in os.environ.get("HCNN_PACK_RANK_UNITS", "").split(",") if name]
 
 
 def fail(message):

@@ -1,0 +1,108 @@
+# Engine room on the full device
+
+No full-device run with the shell locked in its boxes had routed since
+commit d13d6b8. These runs looked for the cause in the room that the boxes
+leave the engines. All runs used nextpnr-ecp5 0.11.1, router1 and
+`--timing-allow-fail` so that the reports could be read, one core each, and
+the netlists of commit 4f57453 (RTL of commit 9b6fc47).
+
+## Room left by the boxes
+
+The wider boxes of commit b029ddd held 46,296 of the device's 83,640 LUT
+sites, which left 37,344 outside them for S's 40,646 engine LUTs (109 %) and
+F's 35,300 (95 %). The region check passed because it counts the sites that
+the shell leaves free inside its boxes as the engines' too. The engines
+therefore filled the middle and spilled into the boxes.
+
+The boxes were drawn again near the fill of the whole device (S uses 82 % of
+its logic cells). `make shell-place` on the shell netlist of commit 4f57453
+with each table:
+
+| Table | Camera boxes | Hub, network (FF) | Control | Cells outside |
+|---|---|---|---|---|
+| n3 | 79 to 83 % | 78 %, 76 % | 76 %, rank map | hub 44, network 41 |
+| n5 | 79 to 81 % | 69 %, 70 % | 76 %, rank map | none |
+| n6 (committed) | 79 to 81 % | 71 %, 70 % | 66 %, bisection | none |
+
+In n3 the hub's and the network's lone flip-flops (configuration copy bits
+and the output reader's taken time) found no slice whose clock, reset and
+enable fitted, so both boxes went back to about 70 %. n6 takes three columns
+from the hub for the control unit, and the bisection then seats every
+register bit of the control unit, which the rank map had to do before.
+
+## The shell alone in the new boxes
+
+Each trial packed and routed the shell netlist alone (seed 1):
+
+| Trial | Control | Cells outside | Router time | clk_mem | clk_eng | clk_eth |
+|---|---|---|---|---|---|---|
+| n5, committed packer | rank map | 0 | stopped at 2,357 s, 19,921 arcs left | | | |
+| n5, control bisected | bisection | 10 (control) | 1,491 s | 98.99 | 112.26 | 145.05 |
+| n6, control bisected | bisection | 0 | 752 s | 101.58 | 112.69 | 146.43 |
+
+n6 meets every clock with no hold violation, `clk_cap` at 301.20 MHz and
+`clk_ctl` at 90.93 MHz, so the control unit no longer keeps the rank map
+(`HCNN_PACK_RANK_UNITS` is empty by default). Its worst `clk_mem` path runs
+from engine crossing 2's done flag through the scheduler's `engine_idle`
+logic to a result register:
+
+    Source engine_cross[2].interface_cross.sent_done_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    Sink   scheduler.engine_idle_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z_B_LUT4_B_D_LUT4_Z.D
+    ...
+    Sink   scheduler.res_camera_LUT4_B_Z_LUT4_A_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D_LUT4_D_Z_LUT4_Z.D
+
+## Round n1: the full device in boxes n5
+
+`flow/pnr.sh` on S and F, seeds 1 and 2 (static placer) and F seed 3 (heap
+placer), with the n5 placement locked. The placer estimated 62.29 MHz on
+`clk_mem` in every run. Routing was no faster than in the earlier rounds:
+
+| Run | Router time | Arcs left |
+|---|---|---|
+| S seed 1 | 1,757 s | 250,886 |
+| S seed 2 | 1,823 s | 246,450 |
+| F seed 1 | 1,878 s | 218,938 |
+| F seed 2 | 1,800 s | 218,166 |
+| F seed 3 (heap) | 1,570 s | 228,921 |
+
+All five were stopped. A placement of S seed 1 alone (`--no-route`) showed
+why. The middle of the die and the boxes were both filled to 82 to 84 % of
+their LUTs, but thousands of engine cells sat in the slices that the shell
+leaves free inside its boxes, far from the rest of their copy:
+
+| Copy | Cells | In shell boxes | Mean distance of those from the copy's centre |
+|---|---|---|---|
+| 0 | 17,702 | 2,702 (hub 1,254, camera0 729, control 614, camera1 105) | 37 tiles |
+| 1 | 17,696 | 675 | 36 tiles |
+| 2 | 17,693 | 2,295 (camera2 1,189, network 499, hub 393, camera3 214) | 39 tiles |
+| 3 | 17,687 | 577 | 39 tiles |
+
+Router2's first iteration on that placement (`--router2-heatmap`) found
+109,168 wires overused, spread over the whole die, a little more in the
+camera boxes than in the middle.
+
+## Round k1: engines kept out of the boxes
+
+`flow/regions.py` now takes `HCNN_ENGINE_KEEP_OUT=1`, which constrains every
+engine cell to the sites outside the shell's boxes. With the n6 placement
+locked, the placer estimated 74.54 MHz on `clk_mem` and 125.27 MHz on
+`clk_eth` (62.29 and 116.05 MHz in round n1).
+
+- F, seeds 1 and 2 (static placer): placed, and routed about twice as many
+  arcs a second as in round n1 (see below).
+- S, seeds 1 and 2 (static placer): the annealing refinement stopped at its
+  tenth iteration for 25 minutes, and both runs were stopped.
+- S, seed 1 (heap placer): failed, "Unable to find legal placement for cell
+  'variant.engine.g_copy[0].copy.depthwise.activation[3]_TRELLIS_FF_Q_7'",
+  because S's engines need 92 % of the LUT sites outside the boxes.
+
+Keeping the engines' multipliers and block RAMs unbound as well (round k2,
+S and F seed 1) stopped the static placer in "Strict legalising 483 cells"
+for 20 minutes, and both runs were stopped. An unconstrained S placement
+without a lock stopped in its strict legalisation the same way.
+
+## Not done
+
+No placement picture of a full device exists yet, because `flow/pnr.sh`
+draws one after routing. The spill of F's engines into the boxes in round n1
+was not counted.
