@@ -16,6 +16,10 @@ def main():
     parser.add_argument("ports", nargs="+", help="input ports, or nets with --back")
     parser.add_argument("--back", action="store_true",
                         help="count back from each port or net to the last flip-flop, hard cell or input")
+    parser.add_argument("--through", action="store_true",
+                        help="count the longest path through each net, from the last flip-flop to the next")
+    parser.add_argument("--chains", action="store_true",
+                        help="count a carry chain as one level, not one per CCU2C")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -37,7 +41,12 @@ def main():
                 if cell["port_directions"][port] == "output":
                     driver[bit] = name
                 else:
-                    loads.setdefault(bit, []).append(name)
+                    loads.setdefault(bit, []).append((name, port))
+
+    # A carry input continues the chain of the cell before, so with --chains
+    # it adds no level.
+    def step(port):
+        return 0 if args.chains and port == "CIN" else 1
 
     # count LUT and carry cells up to the first sequential or hard cell
     sys.setrecursionlimit(100000)
@@ -45,7 +54,7 @@ def main():
     @functools.lru_cache(maxsize=None)
     def depth(bit):
         best = (0, "")
-        for name in loads.get(bit, []):
+        for name, entry in loads.get(bit, []):
             cell = cells[name]
             if cell["type"] not in COMBINATIONAL:
                 continue
@@ -55,8 +64,8 @@ def main():
                 for out in bits:
                     if isinstance(out, int):
                         levels, end = depth(out)
-                        if levels + 1 > best[0]:
-                            best = (levels + 1, end or name)
+                        if levels + step(entry) > best[0]:
+                            best = (levels + step(entry), end or name)
         return best
 
     # count them back to the last sequential or hard cell
@@ -73,21 +82,25 @@ def main():
             for source in bits:
                 if isinstance(source, int):
                     levels, start = depth_back(source)
-                    if levels + 1 > best[0]:
-                        best = (levels + 1, start)
+                    if levels + step(port) > best[0]:
+                        best = (levels + step(port), start)
         return best
 
     for port in args.ports:
         if port in ports:
             bits = ports[port]["bits"]
-        elif args.back and port in nets:
+        elif (args.back or args.through) and port in nets:
             bits = nets[port]["bits"]
         else:
-            sys.exit(f"logic_depth: no {'port or net' if args.back else 'port'} {port} on {args.module}")
+            sys.exit(f"logic_depth: no {'port or net' if args.back or args.through else 'port'} {port} on {args.module}")
         bits = [bit for bit in bits if isinstance(bit, int)]
         if not bits:
             sys.exit(f"logic_depth: {port} on {args.module} has no net")
-        if args.back:
+        if args.through:
+            levels, start, end = max((depth_back(bit)[0] + depth(bit)[0], depth_back(bit)[1], depth(bit)[1])
+                                     for bit in bits)
+            print(f"logic_depth: {port}: {levels} levels through, from {start} to {end}")
+        elif args.back:
             levels, start = max(depth_back(bit) for bit in bits)
             print(f"logic_depth: {port}: {levels} levels back, starting at {start}")
         else:
