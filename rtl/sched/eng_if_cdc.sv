@@ -8,8 +8,8 @@ module eng_if_cdc (
 
     // scheduler side, clk_mem
     output logic       mem_open,
-    output logic       mem_present,
     output logic       mem_idle,
+    output logic       mem_startable,
     input  logic       mem_start,
     input  logic [7:0] mem_start_tag,
     input  logic [1:0] mem_start_slot,
@@ -47,6 +47,7 @@ module eng_if_cdc (
 
     logic       present_level, idle_level, present_at_mem, idle_at_mem;
     logic [3:0] settle;
+    logic       settled;
     logic       started;
 
     // reset the crossing on either request
@@ -68,7 +69,10 @@ module eng_if_cdc (
     cdc_sync eng_up_stage (.clk(clk_mem), .rst_n(mem_cross_rst_n), .d(eng_up), .q(eng_up_at_mem));
     cdc_sync mem_up_stage (.clk(clk_eng), .rst_n(eng_cross_rst_n), .d(mem_up), .q(mem_up_at_eng));
 
-    assign mem_open = mem_up && eng_up_at_mem;
+    // The synchronizer's output rises two edges after the release at the
+    // earliest and mem_up one edge after it, and both clear together, so the
+    // output alone is the open level and the scheduler takes it from a flop.
+    assign mem_open = eng_up_at_mem;
     assign eng_open = eng_up && mem_up_at_eng;
 
     // start, tag and slot
@@ -86,6 +90,12 @@ module eng_if_cdc (
         if (!mem_cross_rst_n)       settle <= '0;
         else if (mem_start)         settle <= '1;
         else if (start_ready && settle != '0) settle <= settle - 1'b1;
+    end
+
+    // flag the count's next zero
+    always_ff @(posedge clk_mem or negedge mem_cross_rst_n) begin
+        if (!mem_cross_rst_n) settled <= 1'b1;
+        else                  settled <= !mem_start && (settle == '0 || (settle == 4'd1 && start_ready));
     end
 
     // the copy is busy from a start until it reports done
@@ -165,7 +175,12 @@ module eng_if_cdc (
         .clk(clk_mem), .rst_n(mem_cross_rst_n),
         .d({present_level, idle_level}), .q({present_at_mem, idle_at_mem}));
 
-    assign mem_present = present_at_mem && mem_open;
-    assign mem_idle    = idle_at_mem && mem_open && !mem_start && settle == '0;
+    assign mem_idle = idle_at_mem && mem_open && !mem_start && settled;
+
+    // A copy can take a start when it is open, present, idle and the start
+    // crossing is ready. Idle crosses one clk_eng cycle after eng_up at the
+    // earliest, and the count only runs down while the crossing is ready, so
+    // the present and idle levels and the count cover all four terms.
+    assign mem_startable = present_at_mem && idle_at_mem && !mem_start && settled;
 
 endmodule

@@ -26,8 +26,8 @@ module scheduler #(
 
     // engine interfaces
     input  logic [3:0]       engine_open,
-    input  logic [3:0]       engine_present,
     input  logic [3:0]       engine_idle,
+    input  logic [3:0]       engine_startable,
     input  logic [3:0]       engine_start_ready,
     output logic [3:0]       engine_start,
     output logic [7:0]       start_tag,
@@ -98,9 +98,14 @@ module scheduler #(
     assign run = run_bit && config_loaded;
 
     // decisions of this cycle
-    logic [3:0]  selecting, drop_now, can_start, start_now, done_match, push, closed_now, hold_expired;
+    logic [3:0]  selecting, drop_now, done_match, push, closed_now, hold_expired;
+    (* keep *) logic [3:0] can_start, start_now;
     logic [3:0]  lost_now;
     logic [3:0]  wait_free;
+
+    // the next cycle's start conditions of the scheduler's own
+    logic [3:0]  frame_ready, frame_ready_next, wait_held, run_kept, busy_next;
+    (* keep *) logic [3:0] frame_ready_unless_start;
 
     // count microseconds; only the pin reset clears the time
     assign time_next = time_us + 32'd1;
@@ -165,8 +170,7 @@ module scheduler #(
         for (int k = 0; k < 4; k++) begin
             selecting[k]    = run && camera_enable[k] && link_seen[k];
             drop_now[k]     = wait_valid[k] && wait_over[k];
-            can_start[k]    = wait_valid[k] && !drop_now[k] && run && engine_open[k] && engine_present[k]
-                              && engine_idle[k] && engine_start_ready[k] && !run_valid[k] && !result_busy[k];
+            can_start[k]    = frame_ready[k] && run && engine_startable[k];
             done_match[k]   = engine_done[k] && run_valid[k] && (engine_done_tag[k] == run_tag[k]);
             push[k]         = done_match[k] && !engine_done_abort[k];
             lost_now[k]     = run_valid[k] && engine_idle[k] && !engine_done[k];
@@ -175,8 +179,7 @@ module scheduler #(
         end
 
         // one start per cycle, lowest camera first
-        start_now = 4'b0000;
-        for (int k = 3; k >= 0; k--) if (can_start[k]) start_now = 4'b0001 << k;
+        for (int k = 0; k < 4; k++) start_now[k] = can_start[k] && (can_start & 4'((1 << k) - 1)) == 4'b0000;
 
         for (int k = 0; k < 4; k++) begin
             wait_free[k]  = !wait_valid[k] || drop_now[k] || start_now[k];
@@ -185,6 +188,29 @@ module scheduler #(
             over_now[k]   = wait_age[k] >= wait_limit;
             over_next[k]  = {1'b0, wait_age[k]} + 17'd1 >= {1'b0, wait_limit};
         end
+
+        // Work out frame_ready's next value with the start as the last term,
+        // so that the start decision reaches its register through one LUT.
+        // Without a start of its own, a frame that waits within its limit
+        // stays, and a free camera takes the frame it selects.
+        for (int k = 0; k < 4; k++) begin
+            wait_held[k]        = wait_valid[k] && !wait_over[k];
+            run_kept[k]         = run_valid[k] && !done_match[k] && !lost_now[k] && !closed_now[k];
+            busy_next[k]        = push[k] || (result_busy[k] && !(free_seen && free_camera_seen == 2'(k)));
+            frame_ready_unless_start[k] = !run_kept[k] && !busy_next[k]
+                                          && (wait_held[k] ? !(aging[k] ? over_next[k] : over_now[k])
+                                                           : selecting[k] && done_seen[k] && take_next[k]
+                                                             && wait_limit != 16'd0);
+            frame_ready_next[k] = !start_now[k] && frame_ready_unless_start[k];
+        end
+    end
+
+    // A frame waits within its limit, the copy runs no frame and its result
+    // buffer is free. Registered from the next state, it equals those
+    // registers' own AND in every cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) frame_ready <= '0;
+        else        frame_ready <= frame_ready_next;
     end
 
     // Compare the age that the next cycle will hold, so that the wait limit
@@ -379,6 +405,10 @@ module scheduler #(
         if (rst_n && res_taken)
             assert (!res_ready)
             else $error("scheduler: res_ready high in the cycle after a take");
+        for (int k = 0; k < 4; k++)
+            if (rst_n && engine_start[k] && engine_open[k])
+                assert (engine_start_ready[k])
+                else $error("scheduler: start of copy %0d refused by its open crossing", k);
     end
 `endif
 

@@ -556,7 +556,7 @@ module hcnn_top #(
         .host_write_data(store_write_data), .host_read_data(store_read_data),
         .clk_eng(clk_eng), .desc_addr(desc_addr), .desc_data(desc_data));
 
-    logic [3:0]      sched_open, sched_present, sched_idle, sched_start_ready, sched_start;
+    logic [3:0]      sched_open, sched_idle, sched_startable, sched_start_ready, sched_start;
     logic [3:0]      sched_conv1_done, sched_done, sched_done_abort;
     logic [3:0][7:0] sched_done_tag;
     logic [7:0]      sched_start_tag;
@@ -585,7 +585,7 @@ module hcnn_top #(
         eng_if_cdc interface_cross (
             .clk_mem(clk_mem), .mem_reset_request(mem_request),
             .clk_eng(clk_eng), .eng_reset_request(eng_request),
-            .mem_open(sched_open[d]), .mem_present(sched_present[d]), .mem_idle(sched_idle[d]),
+            .mem_open(sched_open[d]), .mem_idle(sched_idle[d]), .mem_startable(sched_startable[d]),
             .mem_start(sched_start[d]), .mem_start_tag(sched_start_tag), .mem_start_slot(sched_start_slot),
             .mem_start_ready(sched_start_ready[d]), .mem_conv1_done(sched_conv1_done[d]),
             .mem_done(sched_done[d]), .mem_done_tag(sched_done_tag[d]), .mem_done_abort(sched_done_abort[d]),
@@ -615,7 +615,7 @@ module hcnn_top #(
         .frame_done(frame_done), .frame_slot(done_slot), .frame_seq(frame_seq),
         .frame_timestamp(frame_timestamp), .link_up(link_up), .slot_lock(slot_lock),
         .time_us(time_us), .time_gray(time_gray),
-        .engine_open(sched_open), .engine_present(sched_present), .engine_idle(sched_idle),
+        .engine_open(sched_open), .engine_idle(sched_idle), .engine_startable(sched_startable),
         .engine_start_ready(sched_start_ready), .engine_start(sched_start),
         .start_tag(sched_start_tag), .start_slot(sched_start_slot),
         .engine_conv1_done(sched_conv1_done), .engine_done(sched_done),
