@@ -15,7 +15,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top sim-top-all sim-top-full engine-rates sim-engine top-selftest top-slice top-mem mutants region-check synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
+.PHONY: formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top sim-top-all sim-top-full engine-rates sim-engine top-selftest top-slice top-mem mutants region-check synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
@@ -218,6 +218,17 @@ mutants:
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
+
+# The scheduler and its engine crossings against their copies of commit
+# 4f57453, proved equal by k-induction. The planted copy delays one startable
+# level by a cycle and must fail, so that a proof that passes on anything is
+# caught. An undecided proof counts as a failure.
+formal:
+	mkdir -p $(BUILD)/formal
+	sby -f tests/formal/start_path.sby -d $(BUILD)/formal/prove prove
+	if sby -f tests/formal/start_path.sby -d $(BUILD)/formal/planted planted > $(BUILD)/formal/planted.log 2>&1; then \
+		echo "formal: the planted delay was proved equal"; exit 1; fi
+	grep -m1 "failed assertion" $(BUILD)/formal/planted.log
 
 # The shell alone, placed without region constraints and then packed into
 # its boxes; both variants' runs lock this placement.

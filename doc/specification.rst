@@ -168,6 +168,19 @@ the lowest camera first. The start carries an 8-bit tag and the slot number.
 One tag counter serves all copies. It counts up by one for every start and
 starts from 0 after a ``clk_mem`` reset.
 
+The start decision is taken from registers, because its path from the engine
+interface crossings to the wait registers gets long wires in the full device.
+Each crossing gives one startable level made from its synchronized
+present and idle levels, the start register and a registered flag that its
+settle count has reached zero. The idle level crosses only while the crossing
+is open, and the settle count runs down only while the start crossing is
+ready, so the startable level equals open, present, idle and start ready
+together. The scheduler keeps its own part of the condition (a frame waits
+within ``WAIT_LIMIT``, no frame runs on the copy and its result buffer is
+free) in a register loaded from the next-state values. Neither register adds a
+cycle, and ``make formal`` proves by k-induction that the scheduler and the
+four crossings give the same ``clk_mem`` outputs in every cycle as before.
+
 A done report carries the tag and an abort bit. The engine interface crossing
 shows a copy idle only after the done of its last start has reached the
 scheduler, so a done always arrives before the idle that follows it. The
