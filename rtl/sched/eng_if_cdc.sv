@@ -178,9 +178,10 @@ module eng_if_cdc (
     assign mem_idle = idle_at_mem && mem_open && !mem_start && settled;
 
     // A copy can take a start when it is open, present, idle and the start
-    // crossing is ready. Idle crosses one clk_eng cycle after eng_up at the
-    // earliest, and the count only runs down while the crossing is ready, so
-    // the present and idle levels and the count cover all four terms.
+    // crossing is ready. The idle level is set a clk_eng cycle after eng_up at
+    // the earliest and crosses on the same edges, so it implies open even
+    // where two synchronizers resolve apart, and the count runs down only
+    // while the start crossing is ready.
     assign mem_startable = present_at_mem && idle_at_mem && !mem_start && settled;
 
 endmodule

@@ -99,11 +99,14 @@ module scheduler #(
 
     // decisions of this cycle
     logic [3:0]  selecting, drop_now, done_match, push, closed_now, hold_expired;
+
+    // Keep the start nets, so that synthesis does not spread the priority
+    // through the wait logic.
     (* keep *) logic [3:0] can_start, start_now;
     logic [3:0]  lost_now;
     logic [3:0]  wait_free;
 
-    // the next cycle's start conditions of the scheduler's own
+    // own part of the start condition
     logic [3:0]  frame_ready, frame_ready_next, wait_held, run_kept, busy_next;
     (* keep *) logic [3:0] frame_ready_unless_start;
 
@@ -189,8 +192,7 @@ module scheduler #(
             over_next[k]  = {1'b0, wait_age[k]} + 17'd1 >= {1'b0, wait_limit};
         end
 
-        // Work out frame_ready's next value with the start as the last term,
-        // so that the start decision reaches its register through one LUT.
+        // Work out frame_ready's next value with the start as the last term.
         // Without a start of its own, a frame that waits within its limit
         // stays, and a free camera takes the frame it selects.
         for (int k = 0; k < 4; k++) begin
@@ -405,6 +407,9 @@ module scheduler #(
         if (rst_n && res_taken)
             assert (!res_ready)
             else $error("scheduler: res_ready high in the cycle after a take");
+
+        // The startable level leaves start ready out, so an open crossing
+        // must never refuse a start.
         for (int k = 0; k < 4; k++)
             if (rst_n && engine_start[k] && engine_open[k])
                 assert (engine_start_ready[k])
