@@ -22,7 +22,7 @@ SIM_MODELS := sim/ecp5/ecp5_models.sv
 # printed whole when it ends.
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target variants sim-top mutants sim-engine \
-		pinplan-check test-model test-flow synth-clocks lint
+		pinplan-check test-model test-flow synth-clocks lint formal
 
 # model and flow scripts
 test-model:
