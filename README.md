@@ -174,14 +174,24 @@ Nothing here has been run on hardware.
   `normal`, S 719 and F 313 checks, with every line of the run equal to the
   RTL run but the final summary lines, which carry the same text 1 ns earlier
   (netlists of commits 033f7b4 and 9b6fc47, `runs/2026-12-21-netlist-smoke`).
-- Shell alone in its boxes: packed by the bisection map, the shell netlist of
-  commit bdb3ed0 routed in 966 s of router time with every clock met,
-  `clk_mem` at 100.8 MHz, `clk_eng` (the shell's side) at 116.7 MHz and no
-  hold violation, where the rank map gave 77.7 MHz after 2,967 s. That trial
-  left six control-unit cells outside its box, so the committed packer keeps
-  the rank map for the control unit, and with it the shell of commit fe3eec3
-  reached only 86.85 MHz, its worst path spread over the control box's two
-  rectangles (`runs/2026-12-22-bisection-packing`).
+- Shell alone in its boxes: with the boxes of commit 02b00b3 (camera boxes at
+  79 to 81 % of their LUTs, hub and network at about 70 % of their
+  flip-flops, control at 66 %) and every unit packed by the bisection map,
+  every shell cell lies inside its box and the shell netlist of commit
+  4f57453 routed alone in 752 s of router time with every clock met and no
+  hold violation: `clk_mem` 101.58 MHz, `clk_eng` (the shell's side)
+  112.69 MHz, `clk_eth` 146.43 MHz, `clk_cap` 301.20 MHz, `clk_ctl`
+  90.93 MHz (`runs/2026-12-22-engine-room`). Before, the control unit kept
+  the rank map and the shell of commit fe3eec3 reached only 86.85 MHz
+  (`runs/2026-12-22-bisection-packing`).
+- Scheduler start path: each engine crossing gives the scheduler one
+  registered startable level and the scheduler keeps its own part of the
+  start condition in a register, so the path from a crossing's open level to
+  the wait registers falls from 10 to 8 LUT levels against a target of 5.
+  `make formal` (in CI) proves by k-induction that the scheduler and its four
+  crossings keep their outputs cycle for cycle against the copies of commit
+  4f57453, and refutes a planted one-cycle delay; the proof takes the
+  synchronizers as ideal (commit 2a14e9f, `runs/2026-12-22-start-path`).
 - Link monitor, errors and interrupts: `linkdrop`, `nosync`, `shortframe`,
   `errors`, `irq` and `desc_limits` pass in both variants; a dropped link is
   flagged 220 to 345 µs after the drop against 501.7 µs (two frame times of
