@@ -41,6 +41,11 @@ for _k in range(4):
 
 ENGINE_PREFIX = "variant.engine."
 
+# F's engines are kept out of the shell's boxes. S's need 92 % of the LUT
+# sites outside them, which the placers cannot legalise, so they also take
+# the sites that the shell leaves free inside its boxes.
+ENGINE_KEEP_OUT = {"S": False, "F": True}
+
 # Engine regions: a rectangle less the shell's boxes
 UPPER_LEFT = (0, 0, 64, 46)
 LOWER_LEFT = (0, 47, 64, 94)

@@ -14,6 +14,10 @@
 #   HCNN_REGION_BIND        1 binds the engines' multipliers and block RAMs to
 #                           the free sites of their region nearest its middle
 #                           (the shell's, for the shell netlist)
+#   HCNN_ENGINE_KEEP_OUT    1 keeps the engines' other cells out of the
+#                           shell's boxes, and the site check then gives the
+#                           engines only the sites outside the boxes (the
+#                           default is the variant's in flow/floorplan.py)
 # and, for the trials of the shell placement record: HCNN_BOX_OVERRIDE
 # (name=x0,y0,x1,y1;...) redraws boxes, HCNN_REGION_ONLY and
 # HCNN_REGION_TYPES limit HCNN_REGION_APPLY to named regions and cell types,
@@ -32,7 +36,7 @@ import sys
 
 sys.path.insert(0, "flow")
 
-from floorplan import ENGINE, SHELL, in_boxes, overlaps, region_of_cell  # noqa: E402
+from floorplan import ENGINE, ENGINE_KEEP_OUT, SHELL, in_boxes, overlaps, region_of_cell  # noqa: E402
 from members import assign_regions  # noqa: E402
 from nextpnrpy_ecp5 import STRENGTH_USER  # noqa: E402
 
@@ -42,6 +46,7 @@ APPLY = os.environ.get("HCNN_REGION_APPLY", "0")
 CHECK_ONLY = os.environ.get("HCNN_REGION_CHECK_ONLY", "0") == "1"
 BIND = os.environ.get("HCNN_REGION_BIND", "0") == "1"
 LOCK = os.environ.get("HCNN_SHELL_LOCK", "")
+KEEP_OUT = os.environ.get("HCNN_ENGINE_KEEP_OUT", "1" if ENGINE_KEEP_OUT.get(VARIANT) else "0") == "1"
 HARD_TYPES = {"MULT18X18D", "ALU54B", "DP16KD"}
 SITE_TYPES = {"MULT18X18D": "dsp", "DP16KD": "ebr", "TRELLIS_COMB": "lut", "TRELLIS_FF": "ff"}
 LUT_FILL = 0.85
@@ -124,9 +129,10 @@ def main():
         x0, y0, x1, y1 = regions[name]["boxes"][0]
         for area in regions_at((x0 + x1) // 2, (y0 + y1) // 2)[1:]:
             for kind in sites[area]:
-                sites[area][kind] -= needs[name][kind]
+                sites[area][kind] -= sites[name][kind] if KEEP_OUT and kind in ("lut", "ff") else needs[name][kind]
     # The engines are placed freely around the locked shell, so they are
-    # checked together, against every site their areas have left.
+    # checked together, against every site their areas have left (logic
+    # sites outside the boxes only, when they are kept out).
     if engines:
         regions["engines"] = {}
         sites["engines"] = {kind: sum(sites[name][kind] for name in engines) for kind in SITE_TYPES.values()}
@@ -165,6 +171,25 @@ def main():
 
     if BIND:
         bind_hard_blocks(SHELL if VARIANT == "shell" else engines, members, hard_sites, logic_spots)
+
+    # Keep the engines' logic out of the shell's boxes; their hard blocks are
+    # bound already and may take a box's free sites. Left free, the placer
+    # scatters thousands of engine cells into the slices that the shell
+    # leaves, 36 to 39 tiles on average from the middle of their copy, and
+    # their long nets crowd the router.
+    if KEEP_OUT and engines:
+        ctx.createRectangularRegion("engine_area", 0, 0, 0, 0)
+        for bel in ctx.getBels():
+            location = ctx.getBelLocation(bel)
+            if not any(in_boxes(region["boxes"], location.x, location.y) for region in SHELL.values()):
+                ctx.addBelToRegion("engine_area", bel)
+        constrained = 0
+        for name in engines:
+            for cell_name in members[name]:
+                if not ctx.cells[cell_name].bel:
+                    ctx.constrainCellToRegion(cell_name, "engine_area")
+                    constrained += 1
+        print(f"regions: {constrained} engine cells kept out of the shell's boxes")
 
     if APPLY == "shell":
         only = os.environ.get("HCNN_REGION_ONLY", "")
