@@ -79,9 +79,12 @@ LUT sites, which leaves 44,272 outside them. The engines are not boxed. Their
 multipliers and block RAMs are bound near the middle of their quadrant (S) or
 half (F) before placement, and a copy short of sites there takes the free
 ones nearest outside. F's engines need 35,300 LUTs, 80 % of the sites outside
-the boxes, and S's need 40,646, which is 92 %, so S's engines must also take
-sites that the shell leaves free inside its boxes (the region check counts
-55,888 sites open to them).
+the boxes, and their logic is kept out of the boxes (``ENGINE_KEEP_OUT`` in
+``flow/floorplan.py``), because the placer otherwise scatters thousands of
+engine cells into the slices that the shell leaves free, 36 to 39 tiles from
+the rest of their copy. S's engines need 40,646 LUTs, which is 92 % of the
+sites outside the boxes, so they must also take sites that the shell leaves
+free inside its boxes (the region check counts 55,888 sites open to them).
 
 How the shell is placed
 -----------------------
@@ -193,5 +196,9 @@ the engine stand-in brown, and the boxes are outlined in black.
 .. image:: shell_placement.png
 
 With the engines around it, the full device has not routed with the shell
-locked: in the rounds of both maps, over 220,000 of about 300,000 arcs were
-left after an hour of routing.
+locked since commit d13d6b8. With these boxes and F's engines kept out, the
+router still had about 160,000 of 288,000 arcs left after an hour. Its
+congestion lies in the engines, on a few nets that reach across a whole copy
+(the copy's reset with 2,335 sinks, the depthwise shift enable with 1,666)
+and on the constant nets, and not at the boxes (run record "Engine room on
+the full device" of 2026-12-22).

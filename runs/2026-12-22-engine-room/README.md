@@ -84,25 +84,66 @@ camera boxes than in the middle.
 ## Round k1: engines kept out of the boxes
 
 `flow/regions.py` now takes `HCNN_ENGINE_KEEP_OUT=1`, which constrains every
-engine cell to the sites outside the shell's boxes. With the n6 placement
-locked, the placer estimated 74.54 MHz on `clk_mem` and 125.27 MHz on
-`clk_eth` (62.29 and 116.05 MHz in round n1).
+engine cell but the hard blocks to the sites outside the shell's boxes, and
+`flow/floorplan.py` sets it for F. With the n6 placement locked, the placer
+estimated 74.54 MHz on `clk_mem` and 125.27 MHz on `clk_eth` (62.29 and
+116.05 MHz in round n1), and F's engine logic stayed outside the boxes.
 
-- F, seeds 1 and 2 (static placer): placed, and routed about twice as many
-  arcs a second as in round n1 (see below).
+- F, seeds 1 and 2 (static placer): placed, and routed faster than in round
+  n1 at first, but then slowed down as much (table below).
 - S, seeds 1 and 2 (static placer): the annealing refinement stopped at its
   tenth iteration for 25 minutes, and both runs were stopped.
 - S, seed 1 (heap placer): failed, "Unable to find legal placement for cell
   'variant.engine.g_copy[0].copy.depthwise.activation[3]_TRELLIS_FF_Q_7'",
-  because S's engines need 92 % of the LUT sites outside the boxes.
+  because S's engines need 92 % of the LUT sites outside the boxes. The site
+  check shows the same when S is given the rule:
 
-Keeping the engines' multipliers and block RAMs unbound as well (round k2,
-S and F seed 1) stopped the static placer in "Strict legalising 483 cells"
-for 20 minutes, and both runs were stopped. An unconstrained S placement
-without a lock stopped in its strict legalisation the same way.
+      regions: engines  cells  73816  DSP  96/135  EBR 168/187  LUT  40632/ 44272  FF  32508/ 44272
+      regions: FAIL: engines needs 40632 LUTs, over 85% of 44272
+
+  so S keeps its engines free to use the boxes' spare sites.
+
+| Run | Router time | Arcs left |
+|---|---|---|
+| F seed 1, n1 | 1,878 s | 218,938 |
+| F seed 1, k1 | 1,303 s | 197,185 |
+| F seed 1, k1 | 3,502 s | 170,302 |
+| F seed 2, k1 | 1,323 s | 182,550 |
+| F seed 2, k1 | 3,579 s | 158,805 |
+
+In round k2 the engines' multipliers and block RAMs were left unbound as
+well, and the static placer stopped in "Strict legalising 483 cells" for 20
+minutes (S and F seed 1, both stopped): F's engines need 150 block RAMs and
+only 148 sites lie outside the boxes. Round k3 therefore kept only the logic
+out and left the hard blocks free. It routed no faster than k1 (F seed 1
+227,697 and seed 2 215,148 arcs left after about 600 s, against k1's
+214,298), so the binding is not the cause, and the runs were stopped. An
+unconstrained S placement without a lock stopped in its strict legalisation
+the same way and was stopped after 30 minutes.
+
+## Where the router is stuck
+
+Router2's congestion maps of k1's F seed 1 placement (`--router2-heatmap`,
+four iterations, 106,571 wires overused in the first and 40,311 in the
+fourth) place the overuse in the engine area, most of it below the hub and
+the network boxes, and list the nets that carry it. The worst are nets that
+reach across a whole copy:
+
+| Net (copy 0 or 1) | Sinks | Overused wires, iteration 4 |
+|---|---|---|
+| `$PACKER_GND_NET` | 5,460 | 641 |
+| `copy.reader.load_depthwise_..._Q` | 512 | 223 |
+| `copy.depthwise.next_shifting` | 1,666 | 212 |
+| `copy.depthwise.g_column[0].line_buffer.0.1_DOA0[0]` | 256 | 164 |
+| `copy.depthwise.out_row_last_..._Z[2]` | 1,152 | 158 |
+| `copy.rst_n_LUT4_D_Z` | 2,335 | 147 |
+| `copy.pointwise.result_fifo.read_pointer[1]` | 641 | 113 |
+
+The ground net's sinks are mostly the A and C inputs of carry cells (4,046)
+and of distributed RAM write ports (872), all routed from one driver.
 
 ## Not done
 
-No placement picture of a full device exists yet, because `flow/pnr.sh`
-draws one after routing. The spill of F's engines into the boxes in round n1
-was not counted.
+No placement picture of a routed full device exists yet. The spill of F's
+engines into the boxes in round n1 was not counted. The constant nets were
+left as they are.
