@@ -234,27 +234,25 @@ Nothing here has been run on hardware.
 
 See the known issues. Timing is not closed on the full device: no run of a
 netlist after commit d13d6b8 has finished routing with the shell locked in
-its boxes, because router1 leaves over 220,000 of about 300,000 arcs after an
-hour and router2 does not converge. The shell alone routes in 16 to 48
-minutes; it met every clock with every unit packed by bisection but six
-control cells outside their box, and reached 86.85 MHz on `clk_mem` with the
-control unit on the rank map as committed. HyperRAM read
-capture does not close by calculation, the interface budgets take their
-routed figures from one run of an earlier netlist (F t2 seed 1, commit
-d13d6b8), and the release target has not been run. Figures in this README
-come from the commits and run records they name; the newest RTL is that of
-commit ed9430c, whose engine receive lanes and port are proven equal to those
-of commit 9b6fc47 register for register, and the full-size and full-device
-runs were made on earlier sources.
+its boxes. The shell alone meets every clock in its boxes, and router2's
+congestion maps place the full device's overuse on engine nets that reach
+across a copy and on the ground net. HyperRAM read capture does not close by
+calculation, the interface budgets take their routed figures from one run of
+an earlier netlist (F t2 seed 1, commit d13d6b8), and the release target has
+not been run. Figures in this README come from the commits and run records
+they name. The full-size runs and the netlist smoke test were made on the RTL
+of commit 9b6fc47; the RTL changed since in the engine receive lanes and port
+(proven equal register for register, commit ed9430c) and in the scheduler's
+start decision (proven cycle for cycle equal by k-induction, commit 2a14e9f).
 
 ## Known issues
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. No run of a later netlist has finished routing. In four rounds since (commits d658a7a, c7a4928, bdb3ed0 and fe3eec3, `runs/2026-12-22-full-device-wide-boxes` and `runs/2026-12-22-bisection-packing`) router1 left 190,000 to 266,000 of about 300,000 arcs after 10 to 70 minutes and router2 did not converge (29,669 and 37,214 wires overused after 57 minutes); the placer estimated 56.7 to 65.1 MHz on `clk_mem`, 56.7 to 76.9 MHz on `clk_eng` and 99.1 to 105.4 MHz on `clk_eth`. The shell alone, packed by the bisection map, routes in 16 minutes and meets every clock, `clk_mem` at 100.8 MHz, so the congestion most likely lies where the engines (75 to 81 % of the LUTs) meet the locked boxes; no congestion map was drawn. Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. Every shell unit timed alone meets 133 MHz on `clk_mem` (`runs/2026-12-22-unit-timing`, `runs/2026-12-22-box-interfaces`, `runs/2026-12-22-shell-path-pipelining`). |
+| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. No run of a later netlist has finished routing. In four rounds on commits d658a7a to fe3eec3 (`runs/2026-12-22-full-device-wide-boxes`, `runs/2026-12-22-bisection-packing`) router1 left 190,000 to 266,000 of about 300,000 arcs after 10 to 70 minutes and router2 did not converge. The boxes of that time left S's engines 109 % of the sites outside them, so thousands of engine cells sat in the boxes' spare slices 36 to 39 tiles from their copy. With the boxes of commit 02b00b3 and F's engines kept out of them (commit 3c88b6b), F still had 150,524 of 288,000 arcs left after 76 minutes and router2 stayed at about 35,000 overused wires; S's engines cannot be kept out (92 % of the sites outside the boxes) and S left 237,000 to 250,000 arcs after 26 to 30 minutes (`runs/2026-12-22-engine-room`). Router2's congestion maps put the overuse in the engines, on nets that reach across a copy (the copy's reset with 2,335 sinks, the depthwise shift enable with 1,666) and on the ground net (5,460 sinks), not at the boxes. The placer estimated 74.5 MHz on `clk_mem`, 59 to 60 MHz on `clk_eng` and 125.3 MHz on `clk_eth` for F. The shell alone in these boxes meets every clock, `clk_mem` at 101.58 MHz. Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
-| Region boxes | shell placed in its boxes, full device not routed | The placers stall when the boxes are region constraints (the annealing placer again stopped at 40,500 of 51,664 cells in its initial placement), so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`). The packer now cuts each unit and its box in the same proportion (bisection) and keeps the rank map only for the control unit; every shell cell of commit fe3eec3 lies inside its box. The shell alone met every clock with the bisection for every unit but six control cells outside, and reached 86.85 MHz on `clk_mem` with the control unit on the rank map as committed, so the control unit still needs a way to seat its register bits under the bisection (`runs/2026-12-22-bisection-packing`). |
+| Region boxes | shell placed in its boxes, full device not routed | The placers stall when the boxes are region constraints (the annealing placer stopped at 40,500 of 51,664 cells in its initial placement), so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`). Every unit is packed by bisection, and every shell cell lies inside its box. The boxes of commit 02b00b3 are drawn near the device's own fill: camera boxes at 79 to 81 % of their LUTs, hub and network at about 70 % of their flip-flops (at 76 to 78 % the packer left 41 and 44 flip-flops without a site), control at 66 % (at 76 % the bisection left ten register bits outside). F's engine logic is kept out of the boxes; S's cannot be (`runs/2026-12-22-engine-room`). No full-device run with these boxes has routed, so no run has yet reported the share of each unit inside its box after routing. |
 | HyperRAM read capture | not closed | Oversampling on clk_cap: −0.40 ns early and −0.95 ns late with the PLL's duty, the HyperBus Specification's tDSS and tDSH of ±0.80 ns at 100 MHz and the 0.100 ns that routed run F t2 seed 1 gives the net through the RWDS delay (−0.05 and −0.60 ns at the ±0.45 ns assumed before). None of the designs that would replace it is built. A second design sampling every 1.25 ns closes by calculation (+0.09, +0.07 ns) but breaks its edge clock's minimum pulse width. A delay tracked to RWDS closes on neither side (−0.02 ns). The DQS block (+1.09, +1.20 ns) needs the DLL's lowest lock frequency, which no data sheet available to the project gives (`doc/timing.rst`, Capture designs considered). |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns, run F t2 seed 1) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
