@@ -142,6 +142,28 @@ reach across a whole copy:
 The ground net's sinks are mostly the A and C inputs of carry cells (4,046)
 and of distributed RAM write ports (872), all routed from one driver.
 
+## The shell alone on the current RTL
+
+`make shell-place` and a routed shell-alone run on commit 65fb9f7 (with the
+registered start decision of commit 2a14e9f) put every cell inside its box
+and met every clock but `clk_mem`, at 97.11 MHz (router time 750 s). The
+worst path now runs from engine crossing 2's done report through the
+scheduler's tag compare, result queue count and indexed write into a result
+register, about ten LUT levels, 8.10 of its 10.30 ns routing.
+
+`flow/crossings.py` on that routed shell (variant S's list) found four
+crossings that the list lacked, each `engine_idle_eng` bit (`clk_eng`) into
+`engine_status_sync` (`clk_ctl`):
+
+    crossings: FAIL: unlisted: engine_idle_eng_TRELLIS_FF_Q.Q (clk_eng) -> engine_status_sync.stage_TRELLIS_FF_Q_47.M (clk_ctl), 1.112 ns
+
+The register was added when the synchronizer's input was taken from a flop,
+and the list's row `status.engine` did not name it. With the row extended to
+`engine_idle_eng*` and `engine_present_eng*` the check passes, worst
+synchronous `clk_mem` to `clk_cap` path 4.231 ns against 4.700 ns and hold
+slack 0.109 ns. The stand-in replaces the engines in this netlist, so the
+engines' own crossings were not checked.
+
 ## Not done
 
 No placement picture of a routed full device exists yet. The spill of F's
