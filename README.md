@@ -41,12 +41,15 @@ variants. It synthesizes both variants with `synth_ecp5`, each unit kept as
 its own hierarchy, followed by the PLL check, `nextpnr-ecp5 --pack-only` with
 the LPF and the region site check. It runs the engine testbench, the planted
 faults and the top-level testbench (checker self-test, the port slice's unit
-test, read-capture sweep and nine scenario runs). All of these share one pool
+test, read-capture sweep and nine scenario runs), and `make formal`, the
+k-induction proof that the scheduler and its engine crossings keep their
+outputs against a reference copy, with a planted delay that the proof must
+refute. All of these share one pool
 of `JOBS` make jobs (default 4), with synthesis started first; every
 top-level run and every planted fault is a job of its own. `.ci/run` uses
 `JOBS=12`.
 The tools are Yosys with its built-in `read_slang`, nextpnr-ecp5, Verilator,
-Icarus Verilog and Python 3 with NumPy and pytest. `.ci/run` installs the
+Icarus Verilog, SymbiYosys with Yices and Python 3 with NumPy and pytest. `.ci/run` installs the
 Python packages and fails if a tool is missing.
 
 Outside CI:
@@ -55,7 +58,7 @@ Outside CI:
 |---|---|
 | `make model` | checks the two Murphi protocol models with rumur (Debian package `rumur`) |
 | `make shell-place` | places the shell netlist alone and packs every shell cell into its region box (`doc/floorplan.rst`) |
-| `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device with the shell locked where `make shell-place` put it and the engines' multipliers and block RAMs bound, judges every clock, checks every clock crossing against the routed delays and fails if a shell cell lies outside its box |
+| `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device with the shell locked where `make shell-place` put it, the engines' multipliers and block RAMs bound and F's engine logic kept out of the boxes, judges every clock, checks every clock crossing against the routed delays and fails if a shell cell lies outside its box |
 | `make release` | synthesis, the shell placement, four seeds of each variant and the full-size runs, with a summary in `build/release/summary.md` |
 | `make crossings VARIANT=S RUN=build/pnr/S/seed1` | checks the crossings of a run routed before the delays were written, by loading its routed netlist again |
 | `make sim-netlist VARIANT=S` | runs the synthesized netlist under the top-level testbench, scenario `normal` (about 40 minutes) |
