@@ -110,6 +110,7 @@ estimated 74.54 MHz on `clk_mem` and 125.27 MHz on `clk_eth` (62.29 and
 | F seed 1, k1 | 3,502 s | 170,302 |
 | F seed 2, k1 | 1,323 s | 182,550 |
 | F seed 2, k1 | 3,579 s | 158,805 |
+| F seed 2, k1, stopped | 7,567 s | 134,833 |
 
 In round k2 the engines' multipliers and block RAMs were left unbound as
 well, and the static placer stopped in "Strict legalising 483 cells" for 20
