@@ -12,7 +12,9 @@ module cdc_bus #(
     input  logic             dst_clk,
     input  logic             dst_rst_n,
     output logic             dst_valid,
-    output logic [WIDTH-1:0] dst_data
+    output logic [WIDTH-1:0] dst_data,
+    output logic             dst_next_valid,
+    output logic [WIDTH-1:0] dst_next_data
 );
 
     logic             request;
@@ -37,6 +39,12 @@ module cdc_bus #(
     assign src_ready = (request == acknowledge_sync);
 
     cdc_sync req_sync (.clk(dst_clk), .rst_n(dst_rst_n), .d(request), .q(request_sync));
+
+    // The values that dst_valid and dst_data take on the next edge. A user
+    // that registers a decode of them loads it on the same edge as dst_data,
+    // so the held word keeps its two capture periods.
+    assign dst_next_valid = request_sync != acknowledge;
+    assign dst_next_data  = dst_next_valid ? held : dst_data;
 
     // sample the held word once the request is seen
     always_ff @(posedge dst_clk or negedge dst_rst_n) begin

@@ -24,3 +24,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/engine_pointwise.sv" -match "*'result_count
 
 // The accumulator stage no longer needs the group select
 lint_off -rule UNUSEDSIGNAL -file "*/engine_pointwise.sv" -match "*'step_sum'*"
+
+// Only the engine report crossing reads a bus word a cycle ahead
+lint_off -rule PINMISSING -file "*.sv" -match "*'dst_next_*'"

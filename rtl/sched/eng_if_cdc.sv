@@ -16,8 +16,9 @@ module eng_if_cdc (
     output logic       mem_start_ready,
     output logic       mem_conv1_done,
     output logic       mem_done,
-    output logic [7:0] mem_done_tag,
     output logic       mem_done_abort,
+    output logic [7:0] mem_done_tag_next,
+    output logic       mem_done_abort_next,
 
     // engine side, clk_eng
     input  logic       eng_present,
@@ -42,8 +43,13 @@ module eng_if_cdc (
     logic       report_valid, report_ready;
     logic [10:0] report_word;
     logic       report_sent, report_acknowledged;
-    logic       report_arrived;
-    logic [10:0] arrived_word;
+    logic       report_arrived, report_arriving;
+
+    // Done and its tag are decoded from the arriving word, conv1_done and
+    // abort from the arrived one, so each word leaves some bits unread.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0] arrived_word, arriving_word;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic       present_level, idle_level, present_at_mem, idle_at_mem;
     logic [3:0] settle;
@@ -150,12 +156,22 @@ module eng_if_cdc (
         .src_clk(clk_eng), .src_rst_n(eng_cross_rst_n),
         .src_valid(report_valid), .src_ready(report_ready), .src_data(report_word),
         .dst_clk(clk_mem), .dst_rst_n(mem_cross_rst_n),
-        .dst_valid(report_arrived), .dst_data(arrived_word));
+        .dst_valid(report_arrived), .dst_data(arrived_word),
+        .dst_next_valid(report_arriving), .dst_next_data(arriving_word));
 
     assign mem_conv1_done = report_arrived && arrived_word[10];
-    assign mem_done       = report_arrived && arrived_word[9];
     assign mem_done_abort = arrived_word[8];
-    assign mem_done_tag   = arrived_word[7:0];
+
+    // Decode done from the word that arrives on the next edge, so that the
+    // scheduler takes it from a flop. It equals the arrived word's decode in
+    // every cycle, and the scheduler compares the next tag the same way.
+    always_ff @(posedge clk_mem or negedge mem_cross_rst_n) begin
+        if (!mem_cross_rst_n) mem_done <= 1'b0;
+        else                  mem_done <= report_arriving && arriving_word[9];
+    end
+
+    assign mem_done_tag_next   = arriving_word[7:0];
+    assign mem_done_abort_next = arriving_word[8];
 
     // Idle is reported only after the done of the last start and with no
     // event waiting or in flight, so the scheduler always sees a copy's done

@@ -34,8 +34,9 @@ module scheduler #(
     output logic [1:0]       start_slot,
     input  logic [3:0]       engine_conv1_done,
     input  logic [3:0]       engine_done,
-    input  logic [3:0][7:0]  engine_done_tag,
     input  logic [3:0]       engine_done_abort,
+    input  logic [3:0][7:0]  engine_done_tag_next,
+    input  logic [3:0]       engine_done_abort_next,
 
     // result queue
     output logic             res_valid,
@@ -89,8 +90,15 @@ module scheduler #(
     // result queue of camera numbers
     logic [1:0]  queue [4];
     logic [2:0]  queue_count;
-    logic [1:0]  queue_next [5];
-    logic [2:0]  count_next;
+    logic [1:0]  queue_next [4];
+    logic [2:0]  count_next, count_taken;
+    logic [3:0]  slot_rank [4], push_rank [4], slot_write [4];
+    logic [3:0]  head;
+    logic [15:0] head_seq;
+    logic [31:0] head_time;
+
+    // done tag compared a cycle ahead
+    logic [3:0]  done_for_run, done_for_start, keep_for_run, keep_for_start;
 
     // The copy of CONTROL.run counts only once the configuration is loaded.
     logic        run;
@@ -174,8 +182,8 @@ module scheduler #(
             selecting[k]    = run && camera_enable[k] && link_seen[k];
             drop_now[k]     = wait_valid[k] && wait_over[k];
             can_start[k]    = frame_ready[k] && run && engine_startable[k];
-            done_match[k]   = engine_done[k] && run_valid[k] && (engine_done_tag[k] == run_tag[k]);
-            push[k]         = done_match[k] && !engine_done_abort[k];
+            done_match[k]   = engine_done[k] && (engine_start[k] ? done_for_start[k] : done_for_run[k]);
+            push[k]         = engine_done[k] && (engine_start[k] ? keep_for_start[k] : keep_for_run[k]);
             lost_now[k]     = run_valid[k] && engine_idle[k] && !engine_done[k];
             closed_now[k]   = !engine_open[k] && run_valid[k];
             hold_expired[k] = (hold_age[k] >= HOLD_WIDTH'(HOLD_US));
@@ -226,20 +234,57 @@ module scheduler #(
         end
     end
 
+    // Compare the tag that arrives on the next edge with the running frame's
+    // and with the tag a start issues now, so that done_match and push leave
+    // flops through one LUT. A run that ends now cannot match, and a start
+    // selects the second compare in the next cycle through engine_start.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_for_run   <= '0;
+            done_for_start <= '0;
+            keep_for_run   <= '0;
+            keep_for_start <= '0;
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                done_for_run[k]   <= run_kept[k] && engine_done_tag_next[k] == run_tag[k];
+                done_for_start[k] <= engine_done_tag_next[k] == tag;
+                keep_for_run[k]   <= run_kept[k] && engine_done_tag_next[k] == run_tag[k] && !engine_done_abort_next[k];
+                keep_for_start[k] <= engine_done_tag_next[k] == tag && !engine_done_abort_next[k];
+            end
+        end
+    end
+
     // queue results in done order, lowest camera first within a cycle
     always_comb begin
-        for (int i = 0; i < 4; i++) queue_next[i] = queue[i];
-        queue_next[4] = '0;
-        count_next = queue_count;
-        if (res_taken) begin
-            for (int i = 0; i < 3; i++) queue_next[i] = queue[i + 1];
-            count_next = queue_count - 3'd1;
-        end
+        count_taken = queue_count - 3'(res_taken);
+        count_next  = count_taken + 3'($countones(push));
+
+        // Write each slot from the push whose rank among this cycle's pushes
+        // equals the slot's distance from the registered count, so that no
+        // running count sits before the write. A count past the four slots
+        // wraps and writes nothing, as an indexed write out of range would.
+        for (int i = 0; i < 4; i++)
+            for (int m = 0; m < 4; m++) slot_rank[i][m] = 3'(3'(i) - count_taken) == 3'(m);
+        for (int k = 0; k < 4; k++)
+            for (int m = 0; m < 4; m++) push_rank[k][m] = $countones(push & 4'((1 << k) - 1)) == m;
+        for (int i = 0; i < 4; i++)
+            for (int k = 0; k < 4; k++) slot_write[i][k] = push[k] && (slot_rank[i] & push_rank[k]) != 4'b0000;
+
+        // shift on a take
+        for (int i = 0; i < 3; i++) queue_next[i] = res_taken ? queue[i + 1] : queue[i];
+        queue_next[3] = queue[3];
+
+        for (int i = 0; i < 4; i++)
+            for (int k = 0; k < 4; k++)
+                if (slot_write[i][k]) queue_next[i] = 2'(k);
+
+        // select the head's frame
+        for (int k = 0; k < 4; k++) head[k] = queue_next[0] == 2'(k);
+        head_seq  = '0;
+        head_time = '0;
         for (int k = 0; k < 4; k++) begin
-            if (push[k]) begin
-                queue_next[count_next] = 2'(k);
-                count_next = count_next + 3'd1;
-            end
+            if (head[k]) head_seq  = head_seq | run_seq[k];
+            if (head[k]) head_time = head_time | run_time[k];
         end
     end
 
@@ -384,8 +429,8 @@ module scheduler #(
         end else begin
             res_valid    <= count_next != 3'd0;
             res_camera   <= queue_next[0];
-            res_seq      <= run_seq[queue_next[0]];
-            res_time     <= run_time[queue_next[0]];
+            res_seq      <= head_seq;
+            res_time     <= head_time;
             running      <= run || (|run_valid);
             engines_open <= &engine_open;
         end

@@ -557,8 +557,8 @@ module hcnn_top #(
         .clk_eng(clk_eng), .desc_addr(desc_addr), .desc_data(desc_data));
 
     logic [3:0]      sched_open, sched_idle, sched_startable, sched_start_ready, sched_start;
-    logic [3:0]      sched_conv1_done, sched_done, sched_done_abort;
-    logic [3:0][7:0] sched_done_tag;
+    logic [3:0]      sched_conv1_done, sched_done, sched_done_abort, sched_done_abort_next;
+    logic [3:0][7:0] sched_done_tag_next;
     logic [7:0]      sched_start_tag;
     logic [1:0]      sched_start_slot;
     logic [3:0]      eng_mem_port_open;
@@ -588,7 +588,8 @@ module hcnn_top #(
             .mem_open(sched_open[d]), .mem_idle(sched_idle[d]), .mem_startable(sched_startable[d]),
             .mem_start(sched_start[d]), .mem_start_tag(sched_start_tag), .mem_start_slot(sched_start_slot),
             .mem_start_ready(sched_start_ready[d]), .mem_conv1_done(sched_conv1_done[d]),
-            .mem_done(sched_done[d]), .mem_done_tag(sched_done_tag[d]), .mem_done_abort(sched_done_abort[d]),
+            .mem_done(sched_done[d]), .mem_done_abort(sched_done_abort[d]),
+            .mem_done_tag_next(sched_done_tag_next[d]), .mem_done_abort_next(sched_done_abort_next[d]),
             .eng_present(eng_present[d]), .eng_idle(eng_idle[d] && eng_loaded),
             .eng_start(eng_start[d]), .eng_start_tag(eng_start_tag[d]),
             .eng_start_slot(eng_start_slot[d]), .eng_conv1_done(eng_conv1_done[d]),
@@ -619,7 +620,8 @@ module hcnn_top #(
         .engine_start_ready(sched_start_ready), .engine_start(sched_start),
         .start_tag(sched_start_tag), .start_slot(sched_start_slot),
         .engine_conv1_done(sched_conv1_done), .engine_done(sched_done),
-        .engine_done_tag(sched_done_tag), .engine_done_abort(sched_done_abort),
+        .engine_done_abort(sched_done_abort), .engine_done_tag_next(sched_done_tag_next),
+        .engine_done_abort_next(sched_done_abort_next),
         .res_valid(res_valid), .res_ready(res_ready), .res_camera(res_camera), .res_seq(res_seq),
         .res_time(res_time), .res_free(res_free), .res_free_camera(res_free_camera),
         .res_lost(res_lost), .res_lost_camera(res_lost_camera),
