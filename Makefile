@@ -220,15 +220,17 @@ model:
 	model/murphi/run.sh
 
 # The scheduler and its engine crossings against their copies of commit
-# 4f57453, proved equal by k-induction. The planted copy delays one startable
-# level by a cycle and must fail, so that a proof that passes on anything is
-# caught. An undecided proof counts as a failure.
+# eb28529, proved equal by k-induction. The planted copies delay one startable
+# level or one done by a cycle and must fail, so that a proof that passes on
+# anything is caught. An undecided proof counts as a failure.
 formal:
 	mkdir -p $(BUILD)/formal
-	sby -f tests/formal/start_path.sby -d $(BUILD)/formal/prove prove
-	if sby -f tests/formal/start_path.sby -d $(BUILD)/formal/planted planted > $(BUILD)/formal/planted.log 2>&1; then \
-		echo "formal: the planted delay was proved equal"; exit 1; fi
-	grep -m1 "failed assertion" $(BUILD)/formal/planted.log
+	sby -f tests/formal/hub.sby -d $(BUILD)/formal/prove prove
+	for task in planted planted_done; do \
+		if sby -f tests/formal/hub.sby -d $(BUILD)/formal/$$task $$task > $(BUILD)/formal/$$task.log 2>&1; then \
+			echo "formal: $$task was proved equal"; exit 1; fi; \
+		grep -m1 "failed assertion" $(BUILD)/formal/$$task.log || exit 1; \
+	done
 
 # The shell alone, placed without region constraints and then packed into
 # its boxes; both variants' runs lock this placement.

@@ -1,4 +1,4 @@
-// Start path equivalence
+// Scheduler hub equivalence
 
 // scheduler and four engine interface crossings, wired as in hcnn_top
 `define HUB_PORTS \
@@ -49,7 +49,6 @@
     output logic [1:0]       start_slot, \
     output logic [3:0]       conv1_done, \
     output logic [3:0]       done, \
-    output logic [3:0][7:0]  done_tag, \
     output logic [3:0]       done_abort, \
     output logic [3:0]       eng_start, \
     output logic [3:0][7:0]  eng_start_tag, \
@@ -57,12 +56,13 @@
 
 module reference_hub (`HUB_PORTS);
 
-    logic [3:0] present;
+    logic [3:0]      startable;
+    logic [3:0][7:0] done_tag;
 
     for (genvar d = 0; d < 4; d++) begin : engine_cross
         eng_if_cdc_reference interface_cross (
             .clk_mem, .mem_reset_request, .clk_eng, .eng_reset_request,
-            .mem_open(open[d]), .mem_present(present[d]), .mem_idle(idle[d]),
+            .mem_open(open[d]), .mem_idle(idle[d]), .mem_startable(startable[d]),
             .mem_start(start[d]), .mem_start_tag(start_tag), .mem_start_slot(start_slot),
             .mem_start_ready(start_ready[d]), .mem_conv1_done(conv1_done[d]),
             .mem_done(done[d]), .mem_done_tag(done_tag[d]), .mem_done_abort(done_abort[d]),
@@ -75,7 +75,7 @@ module reference_hub (`HUB_PORTS);
     scheduler_reference sched (
         .clk(clk_mem), .rst_n, .time_rst_n, .config_loaded, .run_bit, .camera_enable, .wait_limit,
         .frame_done, .frame_slot, .frame_seq, .frame_timestamp, .link_up, .slot_lock, .time_us, .time_gray,
-        .engine_open(open), .engine_present(present), .engine_idle(idle), .engine_start_ready(start_ready),
+        .engine_open(open), .engine_idle(idle), .engine_startable(startable), .engine_start_ready(start_ready),
         .engine_start(start), .start_tag, .start_slot, .engine_conv1_done(conv1_done), .engine_done(done),
         .engine_done_tag(done_tag), .engine_done_abort(done_abort), .res_valid, .res_ready, .res_camera,
         .res_seq, .res_time, .res_free, .res_free_camera, .res_lost, .res_lost_camera, .dropped, .aborted,
@@ -85,7 +85,8 @@ endmodule
 
 module design_hub (`HUB_PORTS);
 
-    logic [3:0] startable, startable_to_scheduler;
+    logic [3:0]      startable, startable_to_scheduler, done_to_scheduler, done_abort_next;
+    logic [3:0][7:0] done_tag_next;
 
     for (genvar d = 0; d < 4; d++) begin : engine_cross
         eng_if_cdc interface_cross (
@@ -93,15 +94,16 @@ module design_hub (`HUB_PORTS);
             .mem_open(open[d]), .mem_idle(idle[d]), .mem_startable(startable[d]),
             .mem_start(start[d]), .mem_start_tag(start_tag), .mem_start_slot(start_slot),
             .mem_start_ready(start_ready[d]), .mem_conv1_done(conv1_done[d]),
-            .mem_done(done[d]), .mem_done_tag(done_tag[d]), .mem_done_abort(done_abort[d]),
+            .mem_done(done[d]), .mem_done_abort(done_abort[d]),
+            .mem_done_tag_next(done_tag_next[d]), .mem_done_abort_next(done_abort_next[d]),
             .eng_present(eng_present[d]), .eng_idle(eng_idle[d]),
             .eng_start(eng_start[d]), .eng_start_tag(eng_start_tag[d]), .eng_start_slot(eng_start_slot[d]),
             .eng_conv1_done(eng_conv1_done[d]), .eng_done(eng_done[d]), .eng_done_tag(eng_done_tag[d]),
             .eng_done_abort(eng_done_abort[d]));
     end
 
-    // Delay copy 0's startable level by one cycle in the planted run, which
-    // the proof must refute.
+    // Delay copy 0's startable level or its done by one cycle in the planted
+    // runs, which the proof must refute.
 `ifdef PLANT_DELAY
     logic startable_late;
 
@@ -112,19 +114,30 @@ module design_hub (`HUB_PORTS);
     assign startable_to_scheduler = startable;
 `endif
 
+`ifdef PLANT_DONE
+    logic done_late;
+
+    always_ff @(posedge clk_mem) done_late <= done[0];
+
+    assign done_to_scheduler = {done[3:1], done_late};
+`else
+    assign done_to_scheduler = done;
+`endif
+
     scheduler sched (
         .clk(clk_mem), .rst_n, .time_rst_n, .config_loaded, .run_bit, .camera_enable, .wait_limit,
         .frame_done, .frame_slot, .frame_seq, .frame_timestamp, .link_up, .slot_lock, .time_us, .time_gray,
         .engine_open(open), .engine_idle(idle), .engine_startable(startable_to_scheduler),
         .engine_start_ready(start_ready), .engine_start(start), .start_tag, .start_slot,
-        .engine_conv1_done(conv1_done), .engine_done(done), .engine_done_tag(done_tag),
-        .engine_done_abort(done_abort), .res_valid, .res_ready, .res_camera, .res_seq, .res_time, .res_free,
+        .engine_conv1_done(conv1_done), .engine_done(done_to_scheduler), .engine_done_abort(done_abort),
+        .engine_done_tag_next(done_tag_next), .engine_done_abort_next(done_abort_next),
+        .res_valid, .res_ready, .res_camera, .res_seq, .res_time, .res_free,
         .res_free_camera, .res_lost, .res_lost_camera, .dropped, .aborted, .stale, .outstanding, .running,
         .engines_open);
 
 endmodule
 
-module start_path_miter (
+module hub_miter (
     input logic             clk_mem,
     input logic             clk_eng,
     input logic             mem_reset_request,
@@ -154,7 +167,7 @@ module start_path_miter (
 );
 
     // outputs of both hubs, packed in one order
-    localparam int WIDTH = 12 + 32 + 32 + 1 + 2 + 16 + 32 + 4 * 4 + 1 + 1 + 4 * 4 + 8 + 2 + 4 * 2 + 32 + 4
+    localparam int WIDTH = 12 + 32 + 32 + 1 + 2 + 16 + 32 + 4 * 4 + 1 + 1 + 4 * 4 + 8 + 2 + 4 * 2 + 4
                            + 4 + 32 + 8;
 
     logic [WIDTH-1:0] reference_out, design_out;
@@ -171,10 +184,9 @@ module start_path_miter (
         .engines_open(reference_out[144]), .open(reference_out[148:145]), .idle(reference_out[152:149]),
         .start_ready(reference_out[156:153]), .start(reference_out[160:157]),
         .start_tag(reference_out[168:161]), .start_slot(reference_out[170:169]),
-        .conv1_done(reference_out[174:171]), .done(reference_out[178:175]),
-        .done_tag(reference_out[210:179]), .done_abort(reference_out[214:211]),
-        .eng_start(reference_out[218:215]), .eng_start_tag(reference_out[250:219]),
-        .eng_start_slot(reference_out[258:251]));
+        .conv1_done(reference_out[174:171]), .done(reference_out[178:175]), .done_abort(reference_out[182:179]),
+        .eng_start(reference_out[186:183]), .eng_start_tag(reference_out[218:187]),
+        .eng_start_slot(reference_out[226:219]));
 
     design_hub revised (
         .clk_mem, .clk_eng, .mem_reset_request, .eng_reset_request, .rst_n, .time_rst_n, .config_loaded,
@@ -188,10 +200,9 @@ module start_path_miter (
         .engines_open(design_out[144]), .open(design_out[148:145]), .idle(design_out[152:149]),
         .start_ready(design_out[156:153]), .start(design_out[160:157]),
         .start_tag(design_out[168:161]), .start_slot(design_out[170:169]),
-        .conv1_done(design_out[174:171]), .done(design_out[178:175]),
-        .done_tag(design_out[210:179]), .done_abort(design_out[214:211]),
-        .eng_start(design_out[218:215]), .eng_start_tag(design_out[250:219]),
-        .eng_start_slot(design_out[258:251]));
+        .conv1_done(design_out[174:171]), .done(design_out[178:175]), .done_abort(design_out[182:179]),
+        .eng_start(design_out[186:183]), .eng_start_tag(design_out[218:187]),
+        .eng_start_slot(design_out[226:219]));
 
     // Start both hubs in the same state with the scheduler in reset. The
     // crossings start in reset from their synchronizers' initial values.
@@ -229,6 +240,7 @@ module start_path_miter (
     `SAME(sched.result_busy)
     `SAME(sched.tag)
     `SAME(sched.queue_count)
+    `SAME(sched.frame_ready)
 
     for (genvar k = 0; k < 4; k++) begin : camera
         `SAME(sched.slot_seen[k])
@@ -252,6 +264,12 @@ module start_path_miter (
         assert (revised.sched.frame_ready == (revised.sched.wait_valid & ~revised.sched.wait_over
                                              & ~revised.sched.run_valid & ~revised.sched.result_busy));
 
+    // the done decisions from the tags compared a cycle ahead
+    always_comb begin
+        assert (revised.sched.done_match == reference.sched.done_match);
+        assert (revised.sched.push == reference.sched.push);
+    end
+
     for (genvar d = 0; d < 4; d++) begin : copy
         `SAME(engine_cross[d].interface_cross.eng_reset.chain)
         `SAME(engine_cross[d].interface_cross.eng_cross_reset.chain)
@@ -263,6 +281,7 @@ module start_path_miter (
         `SAME(engine_cross[d].interface_cross.mem_up_stage.stage[0])
         `SAME(engine_cross[d].interface_cross.mem_up_stage.stage[1])
         `SAME(engine_cross[d].interface_cross.settle)
+        `SAME(engine_cross[d].interface_cross.settled)
         `SAME(engine_cross[d].interface_cross.started)
         `SAME(engine_cross[d].interface_cross.pending_conv1)
         `SAME(engine_cross[d].interface_cross.pending_done)
@@ -296,6 +315,11 @@ module start_path_miter (
 
         // the count's zero flag
         always_comb assert (revised.engine_cross[d].interface_cross.settled == (revised.engine_cross[d].interface_cross.settle == 4'd0));
+
+        // the done flop against the arrived word
+        always_comb assert (revised.engine_cross[d].interface_cross.mem_done
+                            == (revised.engine_cross[d].interface_cross.report_crossing.dst_valid
+                                && revised.engine_cross[d].interface_cross.report_crossing.dst_data[9]));
 
         // Reset synchronizers fill with ones from the first flop, so a chain
         // never holds a one ahead of a zero.
