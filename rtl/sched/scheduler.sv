@@ -90,12 +90,12 @@ module scheduler #(
     // result queue of camera numbers
     logic [1:0]  queue [4];
     logic [2:0]  queue_count;
-    logic [1:0]  queue_next [4];
+    logic [1:0]  queue_next [4], queue_shifted [4], queue_written [4];
     logic [2:0]  count_next, count_taken;
     logic [3:0]  slot_rank [4], push_rank [4], slot_write [4];
-    logic [3:0]  head;
-    logic [15:0] head_seq;
-    logic [31:0] head_time;
+    logic [3:0]  push_reach, slot_kept;
+    logic [15:0] head_seq, kept_seq;
+    logic [31:0] head_time, kept_time;
 
     // done tag compared a cycle ahead
     logic [3:0]  done_for_run, done_for_start, keep_for_run, keep_for_start;
@@ -270,21 +270,32 @@ module scheduler #(
         for (int i = 0; i < 4; i++)
             for (int k = 0; k < 4; k++) slot_write[i][k] = push[k] && (slot_rank[i] & push_rank[k]) != 4'b0000;
 
+        // A slot keeps its entry when fewer pushes come than its distance.
+        // Take this from the push count, not from the write enables, which
+        // are a level deeper.
+        for (int m = 0; m < 4; m++) push_reach[m] = $countones(push) > m;
+        for (int i = 0; i < 4; i++) slot_kept[i] = (slot_rank[i] & push_reach) == 4'b0000;
+
         // shift on a take
-        for (int i = 0; i < 3; i++) queue_next[i] = res_taken ? queue[i + 1] : queue[i];
-        queue_next[3] = queue[3];
+        for (int i = 0; i < 3; i++) queue_shifted[i] = res_taken ? queue[i + 1] : queue[i];
+        queue_shifted[3] = queue[3];
 
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 4; i++) begin
+            queue_written[i] = '0;
             for (int k = 0; k < 4; k++)
-                if (slot_write[i][k]) queue_next[i] = 2'(k);
+                if (slot_write[i][k]) queue_written[i] = queue_written[i] | 2'(k);
+            queue_next[i] = slot_kept[i] ? queue_shifted[i] : queue_written[i];
+        end
 
-        // select the head's frame
-        for (int k = 0; k < 4; k++) head[k] = queue_next[0] == 2'(k);
-        head_seq  = '0;
-        head_time = '0;
+        // Select the head's frame as an OR of the written camera's and the
+        // kept head's, each gated by its own enable.
+        kept_seq  = res_taken ? run_seq[queue[1]] : run_seq[queue[0]];
+        kept_time = res_taken ? run_time[queue[1]] : run_time[queue[0]];
+        head_seq  = slot_kept[0] ? kept_seq : '0;
+        head_time = slot_kept[0] ? kept_time : '0;
         for (int k = 0; k < 4; k++) begin
-            if (head[k]) head_seq  = head_seq | run_seq[k];
-            if (head[k]) head_time = head_time | run_time[k];
+            if (slot_write[0][k]) head_seq  = head_seq | run_seq[k];
+            if (slot_write[0][k]) head_time = head_time | run_time[k];
         end
     end
 
