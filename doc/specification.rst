@@ -183,8 +183,12 @@ four crossings give the same ``clk_mem`` outputs in every cycle as before.
 
 A done report carries the tag and an abort bit. The engine interface crossing
 shows a copy idle only after the done of its last start has reached the
-scheduler, so a done always arrives before the idle that follows it. The
-scheduler acts on the reports of a copy as follows.
+scheduler, so a done always arrives before the idle that follows it. The done
+decision is taken from registers as well. The crossing registers the done bit
+from the word it loads on the next edge, and the scheduler compares that
+word's tag one cycle early with the running frame's tag and with the tag it
+issues in that cycle. Neither adds a cycle. The scheduler acts on the reports
+of a copy as follows.
 
 ================================  =============================================
 Event                             Outcome
@@ -1594,8 +1598,9 @@ same rule.
 launch edge. The request is taken by the first capture flop on a later edge,
 passes the second flop on the edge after, and the word is loaded on the third,
 at least two capture periods after the launch. The word's path must fit in
-2·T(capture). The request's own delay only adds to that time, and the check
-leaves it out.
+2·T(capture), and so must the path of a decode of the word that is loaded on
+the same edge (``engine_if.report_decode``). The request's own delay only adds
+to that time, and the check leaves it out.
 
 A word of a LUT-RAM FIFO (``storage``) is written on the write edge that also
 advances the write pointer. The read side sees the pointer through two flops
