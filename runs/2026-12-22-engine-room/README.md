@@ -165,6 +165,26 @@ synchronous `clk_mem` to `clk_cap` path 4.231 ns against 4.700 ns and hold
 slack 0.109 ns. The stand-in replaces the engines in this netlist, so the
 engines' own crossings were not checked.
 
+## Round r5: engine fanout copies
+
+A branch gave the engine copy's widest enables registered copies per
+depthwise channel and pointwise lane (kept from merging), so that no enable
+drives more than 195 flip-flops where the shift enable drove 1,666; the
+copy's reset (2,502 sinks) was left, because a registered reset tree failed
+the engine testbench's start in the first cycle after the reset. Out of
+context the F copy fell to 125.60, 112.64 and 117.38 MHz on seeds 1 to 3
+(129.20, 125.85 and 125.61 before) and S to 136.24 and 138.43 MHz. F seed 1
+was placed and routed with and without the branch, with the shell of commit
+65fb9f7 locked and F's engines kept out of the boxes:
+
+| Run | Placer estimate clk_eng | Arcs left near 1,290 s | Arcs left near 4,370 s |
+|---|---|---|---|
+| r5, engines of main | 58.31 MHz | 196,871 | 158,935 |
+| r5b, fanout copies | 51.71 MHz | 209,767 | 165,446 |
+
+The copies did not speed the router and cost the copy its timing, so the
+branch was not merged. Both runs were stopped.
+
 ## Not done
 
 No placement picture of a routed full device exists yet. The spill of F's

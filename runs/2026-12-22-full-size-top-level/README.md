@@ -220,6 +220,27 @@ same in every run of a variant and the same as in the first and second sets:
 The figures of this set were read from the run logs by a script that was not
 committed; the tables quote the logs' lines.
 
+## Fourth set, commit fcf97a7
+
+`make sim-top-full` ran again on commit fcf97a7, which adds the F copy's
+timing fix (each receive lane decides its own pop, and the engine port keeps
+a registered owed flag) to the sources of the third set. It ran in a worktree
+of its own at 27 to 32 µs/s while place-and-route runs shared the machine.
+
+| Run | Summary line | Simulated | Wall time | Largest latency |
+|---|---|---|---|---|
+| S spread | `summary: 15548 passed, 0 failed` | 318.307 ms | 12,169 s | 55.06 ms |
+| S aligned | `summary: 15548 passed, 0 failed` | 295.269 ms | 10,369 s | 57.07 ms |
+| F spread | `summary: 17578 passed, 0 failed` | 314.081 ms | 10,820 s | 59.48 ms |
+| F aligned | `summary: 17578 passed, 0 failed` | 298.900 ms | 9,603 s | 60.98 ms |
+
+Every camera again had `CAPTURED` 7 and `DROPPED`, `ABORTED` and `SKIPPED`
+0, the check counts and the largest latencies equal the third set's, and
+HyperRAM's steady load is again 77.2 MB/s per S device and 64.5 and
+85.2 MB/s per F device. The scheduler's registered start and done decisions
+(commits 2a14e9f and fa0b2ac) came after this set and are not in it; they are
+proven cycle for cycle equal to the set's scheduler by `make formal`.
+
 ## Not checked
 
 - The 30 ms wait of the specification's worst latency, which needs a camera to rejoin at a new phase, was not run at full size. The CI-size scenario `r7` covers it.
