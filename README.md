@@ -111,7 +111,8 @@ Nothing here has been run on hardware.
   77.2 MB/s per S device and 64.5 and 85.2 MB/s per F device (sources of
   commit 9b6fc47, `runs/2026-12-22-full-size-top-level`, third set, all four
   runs passed). The first two sets, on commits bed3c1b and b3059c0, passed all
-  four runs.
+  four runs, and a fourth set on commit fcf97a7 (with the F copy's timing fix)
+  passed all four with the same check counts and latencies.
 - Top-level testbench: every datagram byte-checked against the model. Of the
   31 scenario runs of both variants at commit 77e9d70, 30 passed and F `c1`
   failed one check on a HyperRAM transfer cut by a reset
@@ -252,9 +253,10 @@ across a copy and on the ground net. HyperRAM read capture does not close by
 calculation, the interface budgets take their routed figures from one run of
 an earlier netlist (F t2 seed 1, commit d13d6b8), and the release target has
 not been run. Figures in this README come from the commits and run records
-they name. The full-size runs and the netlist smoke test were made on the RTL
-of commit 9b6fc47; the RTL changed since in the engine receive lanes and port
-(proven equal register for register, commit ed9430c) and in the scheduler's
+they name. The newest full-size runs were made on commit fcf97a7 and the
+netlist smoke test on the RTL of commit 9b6fc47; the RTL changed since in the
+engine receive lanes and port (proven equal register for register, commit
+ed9430c, in the full-size runs) and in the scheduler's
 start decision, done decision and result queue (proven cycle for cycle equal
 by k-induction, commits 2a14e9f and fa0b2ac).
 
@@ -262,7 +264,7 @@ by k-induction, commits 2a14e9f and fa0b2ac).
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. No run of a later netlist has finished routing. In four rounds on commits d658a7a to fe3eec3 (`runs/2026-12-22-full-device-wide-boxes`, `runs/2026-12-22-bisection-packing`) router1 left 190,000 to 266,000 of about 300,000 arcs after 10 to 70 minutes and router2 did not converge. The boxes of that time left S's engines 109 % of the sites outside them, so thousands of engine cells sat in the boxes' spare slices 36 to 39 tiles from their copy. With the boxes of commit 02b00b3 and F's engines kept out of them (commit 3c88b6b), F still had 150,524 of 288,000 arcs left after 76 minutes and router2 stayed at about 35,000 overused wires; S's engines cannot be kept out (92 % of the sites outside the boxes) and S left 237,000 to 250,000 arcs after 26 to 30 minutes (`runs/2026-12-22-engine-room`). Router2's congestion maps put the overuse in the engines, on nets that reach across a copy (the copy's reset with 2,335 sinks, the depthwise shift enable with 1,666) and on the ground net (5,460 sinks), not at the boxes. The placer estimated 74.5 MHz on `clk_mem`, 59 to 60 MHz on `clk_eng` and 125.3 MHz on `clk_eth` for F. The shell alone in these boxes meets every clock, `clk_mem` at 101.58 MHz. Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. |
+| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. No run of a later netlist has finished routing. In four rounds on commits d658a7a to fe3eec3 (`runs/2026-12-22-full-device-wide-boxes`, `runs/2026-12-22-bisection-packing`) router1 left 190,000 to 266,000 of about 300,000 arcs after 10 to 70 minutes and router2 did not converge. The boxes of that time left S's engines 109 % of the sites outside them, so thousands of engine cells sat in the boxes' spare slices 36 to 39 tiles from their copy. With the boxes of commit 02b00b3 and F's engines kept out of them (commit 3c88b6b), F still had 150,524 of 288,000 arcs left after 76 minutes and router2 stayed at about 35,000 overused wires; S's engines cannot be kept out (92 % of the sites outside the boxes) and S left 237,000 to 250,000 arcs after 26 to 30 minutes (`runs/2026-12-22-engine-room`). Router2's congestion maps put the overuse in the engines, on nets that reach across a copy (the copy's reset with 2,335 sinks, the depthwise shift enable with 1,666) and on the ground net (5,460 sinks), not at the boxes. Registered copies of the engines' widest enables (at most 195 sinks each) did not speed the router (165,446 arcs left after 4,355 s against 158,935 without) and cost the F copy its out-of-context timing (112.64 MHz on seed 2), so they were not merged. The placer estimated 74.5 MHz on `clk_mem`, 59 to 60 MHz on `clk_eng` and 125.3 MHz on `clk_eth` for F. The shell alone in these boxes meets every clock, `clk_mem` at 101.58 MHz. Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. The row `engine_if.report_decode` (commit f7b09cb) has not yet been checked against a routed netlist. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, full device not routed | The placers stall when the boxes are region constraints (the annealing placer stopped at 40,500 of 51,664 cells in its initial placement), so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`). Every unit is packed by bisection, and every shell cell lies inside its box. The boxes of commit 02b00b3 are drawn near the device's own fill: camera boxes at 79 to 81 % of their LUTs, hub and network at about 70 % of their flip-flops (at 76 to 78 % the packer left 41 and 44 flip-flops without a site), control at 66 % (at 76 % the bisection left ten register bits outside). F's engine logic is kept out of the boxes; S's cannot be (`runs/2026-12-22-engine-room`). No full-device run with these boxes has routed, so no run has yet reported the share of each unit inside its box after routing. |
