@@ -22,7 +22,7 @@ Region    Boxes (x0, y0, x1, y1)      Contents
 control   (1, 1, 37, 10),             register bank, SPI slave, host window,
           (26, 11, 37, 22)            descriptor store, reset control, HyperRAM
                                       reset, the ``clk_ctl`` synchronizers
-hub       (38, 1, 69, 20)             scheduler, the ``clk_mem`` and
+hub       (38, 1, 69, 21)             scheduler, the ``clk_mem`` and
                                       ``clk_eng`` configuration copies
 network   (70, 1, 125, 11),           network unit and its ``clk_eth``
           (90, 12, 99, 22)            configuration copy
@@ -57,25 +57,27 @@ a clock, reset and enable, and at 78 and 76 % of their flip-flops the packer
 left 44 and 41 of them without a site, so both are drawn at about 70 %. The
 control unit's register bits are spread over many enables, and its box is
 drawn at 66 %, where the bisection seats every one of them (at 76 % it left
-ten outside). The figures are what the region check printed for the S
-netlist of commit 4f57453. The F and shell netlists are S's with another
+ten outside). The hub's box is one row taller than that, because the
+registered done decision of the scheduler added 426 LUTs and left 12 of the
+hub's flip-flops without a site. The figures are what the region check
+printed for the S netlist of commit 3ce46a2. The F and shell netlists are S's with another
 engine region, so their shell figures are the same.
 
 ========  ===========  ===========  ==============  ==============
 Region    DSP          EBR          LUT             FF
           need / have  need / have  need / have     need / have
 ========  ===========  ===========  ==============  ==============
-control   1 / 16       3 / 6        2,221 / 3,360   2,181 / 3,360
-hub       0 / 13       0 / 0        1,170 / 4,608   3,275 / 4,608
-network   0 / 23       2 / 4        3,276 / 4,760   3,327 / 4,760
+control   1 / 16       3 / 6        2,223 / 3,360   2,181 / 3,360
+hub       0 / 13       0 / 0        1,596 / 4,864   3,299 / 4,864
+network   0 / 23       2 / 4        3,275 / 4,760   3,327 / 4,760
 camera0   5 / 11       4 / 10       5,262 / 6,512   3,418 / 6,512
 camera1   5 / 8        4 / 16       5,271 / 6,688   3,450 / 6,688
 camera2   5 / 10       4 / 10       5,276 / 6,752   3,418 / 6,752
 camera3   5 / 10       4 / 14       5,276 / 6,688   3,450 / 6,688
 ========  ===========  ===========  ==============  ==============
 
-The shell takes 27,752 of the device's 83,640 LUTs and its boxes hold 39,368
-LUT sites, which leaves 44,272 outside them. The engines are not boxed. Their
+The shell takes 28,179 of the device's 83,640 LUTs and its boxes hold 39,624
+LUT sites, which leaves 44,016 outside them. The engines are not boxed. Their
 multipliers and block RAMs are bound near the middle of their quadrant (S) or
 half (F) before placement, and a copy short of sites there takes the free
 ones nearest outside. F's engines need 35,300 LUTs, 80 % of the sites outside
@@ -84,7 +86,7 @@ the boxes, and their logic is kept out of the boxes (``ENGINE_KEEP_OUT`` in
 engine cells into the slices that the shell leaves free, 36 to 39 tiles from
 the rest of their copy. S's engines need 40,646 LUTs, which is 92 % of the
 sites outside the boxes, so they must also take sites that the shell leaves
-free inside its boxes (the region check counts 55,888 sites open to them).
+free inside its boxes (the region check counts 55,461 sites open to them).
 
 How the shell is placed
 -----------------------

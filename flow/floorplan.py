@@ -22,7 +22,7 @@ SHELL = {
                      "ctl_eng_at_eng", "eng_reset_sync", "mem_reset_sync.", "time_reset_sync.", "engine_idle_eng",
                      "window_up", "memory_status_sync", "engine_status_sync"]
                     + [f"engine_cross[{k}].interface_cross." for k in range(4)],
-        "boxes": [(38, 1, 69, 20)],
+        "boxes": [(38, 1, 69, 21)],
     },
     "network": {
         "prefixes": ["network.", "eth_config.", "eth_reset_sync", "ctl_eth_at_eth", "network_up",
