@@ -102,3 +102,12 @@ reset misses C to G (`mutate: 17 faults caught, 2 proved equivalent, 1 listed
 misses (F17)`), and F19 and F20 each run a camera release scenario of about
 225 s. Four full-size simulations, a place-and-route run and two scenario
 runs shared the machine, so the figure is not the time of an idle machine.
+
+## Commits 321cdfe and 63487b7
+
+`.ci/run` from a clean clone with an empty HOME passed in 11 min 50 s at
+commit 321cdfe and in 9 min 59 s at commit 63487b7, each with
+`mutate: 17 faults caught, 2 proved equivalent, 1 listed misses (F17)`. Both
+include `make formal` (the scheduler proof and its planted faults, about a
+minute) and the tool check for `sby` and `yices-smt2`. Place-and-route runs
+and, for the first, the full-size simulations shared the machine.
