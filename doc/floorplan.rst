@@ -143,9 +143,10 @@ The first five trials placed and routed the shell alone from the same
 unconstrained placement of the shell netlist of commit d658a7a or bdb3ed0
 (router1, seed 1), in the boxes of the run records "Shell packing trials" and
 "Shell packing by bisection" of 2026-12-22: about 80 % full, or the wider
-boxes that followed at 60 to 68 %. The last three used the netlist of commit
+boxes that followed at 60 to 68 %. The next three used the netlist of commit
 4f57453 and the camera boxes of the table above, first with the control and
-hub boxes 3 columns narrower (run record "Engine room on the full device" of
+hub boxes 3 columns narrower, and the last the netlist of commit 3ce46a2 in
+the boxes of the table (run record "Engine room on the full device" of
 2026-12-22).
 
 ==========================  ============  ==================  =========  =========
@@ -159,6 +160,7 @@ bisection, commit bdb3ed0   60 to 68 %    966 s               100.8 MHz  116.7 M
 bisection, control by rank  control 76 %  stopped at 2,357 s
 bisection, 10 cells out     control 76 %  1,491 s             99.0 MHz   112.3 MHz
 bisection                   this table    752 s               101.6 MHz  112.7 MHz
+bisection, commit 3ce46a2   this table    744 s               103.8 MHz  111.8 MHz
 ==========================  ============  ==================  =========  =========
 
 The shell as the placer leaves it meets 100 MHz, but it lies across the whole
@@ -189,7 +191,7 @@ meets every clock with no hold violation, ``clk_mem`` at 101.6 MHz. Its worst
 ``clk_mem`` path runs from an engine crossing's done flag into the
 scheduler.
 
-The picture shows the committed packer's shell placement of commit 4f57453,
+The picture shows the committed packer's shell placement of commit 3ce46a2,
 drawn by ``flow/placement_png.py`` from the placement that
 ``make shell-place`` writes. The control unit is grey, the hub pink, the
 network cyan, cameras 0 to 3 orange, olive, light orange and light olive,

@@ -178,15 +178,16 @@ Nothing here has been run on hardware.
   `normal`, S 719 and F 313 checks, with every line of the run equal to the
   RTL run but the final summary lines, which carry the same text 1 ns earlier
   (netlists of commits 033f7b4 and 9b6fc47, `runs/2026-12-21-netlist-smoke`).
-- Shell alone in its boxes: with the boxes of commit 02b00b3 (camera boxes at
+- Shell alone in its boxes: with the boxes of commit e5501e0 (camera boxes at
   79 to 81 % of their LUTs, hub and network at about 70 % of their
   flip-flops, control at 66 %) and every unit packed by the bisection map,
   every shell cell lies inside its box and the shell netlist of commit
-  4f57453 routed alone in 752 s of router time with every clock met and no
-  hold violation: `clk_mem` 101.58 MHz, `clk_eng` (the shell's side)
-  112.69 MHz, `clk_eth` 146.43 MHz, `clk_cap` 301.20 MHz, `clk_ctl`
-  90.93 MHz (`runs/2026-12-22-engine-room`). Before, the control unit kept
-  the rank map and the shell of commit fe3eec3 reached only 86.85 MHz
+  3ce46a2 routed alone in 744 s of router time with every clock met and no
+  hold violation: `clk_mem` 103.81 MHz, `clk_eng` (the shell's side)
+  111.84 MHz, `clk_eth` 146.84 MHz, `clk_cap` 304.69 MHz, `clk_ctl`
+  93.56 MHz, and the crossing check passed on it
+  (`runs/2026-12-22-engine-room`). Before, the control unit kept the rank map
+  and the shell of commit fe3eec3 reached only 86.85 MHz
   (`runs/2026-12-22-bisection-packing`).
 - Scheduler start path: each engine crossing gives the scheduler one
   registered startable level and the scheduler keeps its own part of the
@@ -264,8 +265,8 @@ by k-induction, commits 2a14e9f and fa0b2ac).
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. No run of a later netlist has finished routing. In four rounds on commits d658a7a to fe3eec3 (`runs/2026-12-22-full-device-wide-boxes`, `runs/2026-12-22-bisection-packing`) router1 left 190,000 to 266,000 of about 300,000 arcs after 10 to 70 minutes and router2 did not converge. The boxes of that time left S's engines 109 % of the sites outside them, so thousands of engine cells sat in the boxes' spare slices 36 to 39 tiles from their copy. With the boxes of commit 02b00b3 and F's engines kept out of them (commit 3c88b6b), F still had 150,524 of 288,000 arcs left after 76 minutes and router2 stayed at about 35,000 overused wires; S's engines cannot be kept out (92 % of the sites outside the boxes) and S left 237,000 to 250,000 arcs after 26 to 30 minutes (`runs/2026-12-22-engine-room`). Router2's congestion maps put the overuse in the engines, on nets that reach across a copy (the copy's reset with 2,335 sinks, the depthwise shift enable with 1,666) and on the ground net (5,460 sinks), not at the boxes. Registered copies of the engines' widest enables (at most 195 sinks each) did not speed the router (165,446 arcs left after 4,355 s against 158,935 without) and cost the F copy its out-of-context timing (112.64 MHz on seed 2), so they were not merged. The placer estimated 74.5 MHz on `clk_mem`, 59 to 60 MHz on `clk_eng` and 125.3 MHz on `clk_eth` for F. The shell alone in these boxes meets every clock, `clk_mem` at 101.58 MHz. Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. |
-| Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. The row `engine_if.report_decode` (commit f7b09cb) has not yet been checked against a routed netlist. |
+| Full-device timing, both variants | missed | With the shell locked in its boxes (`runs/2026-12-22-full-device-shell-locked`), F seed 1 of commit d13d6b8 routed in 116 minutes at 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng`, with `clk_cap`, `clk_eth`, `clk_ctl`, `rgmii_rxc` and the camera clocks met and no hold violation. No run of a later netlist has finished routing. In four rounds on commits d658a7a to fe3eec3 (`runs/2026-12-22-full-device-wide-boxes`, `runs/2026-12-22-bisection-packing`) router1 left 190,000 to 266,000 of about 300,000 arcs after 10 to 70 minutes and router2 did not converge. The boxes of that time left S's engines 109 % of the sites outside them, so thousands of engine cells sat in the boxes' spare slices 36 to 39 tiles from their copy. With the boxes of commit 02b00b3 and F's engines kept out of them (commit 3c88b6b), F still had 150,524 of 288,000 arcs left after 76 minutes and router2 stayed at about 35,000 overused wires; S's engines cannot be kept out (92 % of the sites outside the boxes) and S left 237,000 to 250,000 arcs after 26 to 30 minutes (`runs/2026-12-22-engine-room`). Router2's congestion maps put the overuse in the engines, on nets that reach across a copy (the copy's reset with 2,335 sinks, the depthwise shift enable with 1,666) and on the ground net (5,460 sinks), not at the boxes. Registered copies of the engines' widest enables (at most 195 sinks each) did not speed the router (165,446 arcs left after 4,355 s against 158,935 without) and cost the F copy its out-of-context timing (112.64 MHz on seed 2), so they were not merged. The placer estimated 72.9 to 74.5 MHz on `clk_mem`, 58 to 60 MHz on `clk_eng` and 125.3 MHz on `clk_eth` for F. The shell alone in these boxes meets every clock, `clk_mem` at 103.81 MHz (commit 3ce46a2). Best before the boxes: 88.5 MHz in F (run 10 seed 2, commit 310f967) and 81.8 MHz in S (run 9 seed 2, commit f82e8fd), `runs/2026-12-21-full-device-timing`. |
+| Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, full device not routed | The placers stall when the boxes are region constraints (the annealing placer stopped at 40,500 of 51,664 cells in its initial placement), so `make shell-place` places the shell alone and packs every cell into its box, and `make pnr` locks that placement in both variants (`doc/floorplan.rst`). Every unit is packed by bisection, and every shell cell lies inside its box. The boxes of commit 02b00b3 are drawn near the device's own fill: camera boxes at 79 to 81 % of their LUTs, hub and network at about 70 % of their flip-flops (at 76 to 78 % the packer left 41 and 44 flip-flops without a site), control at 66 % (at 76 % the bisection left ten register bits outside). F's engine logic is kept out of the boxes; S's cannot be (`runs/2026-12-22-engine-room`). No full-device run with these boxes has routed, so no run has yet reported the share of each unit inside its box after routing. |
 | HyperRAM read capture | not closed | Oversampling on clk_cap: −0.40 ns early and −0.95 ns late with the PLL's duty, the HyperBus Specification's tDSS and tDSH of ±0.80 ns at 100 MHz and the 0.100 ns that routed run F t2 seed 1 gives the net through the RWDS delay (−0.05 and −0.60 ns at the ±0.45 ns assumed before). None of the designs that would replace it is built. A second design sampling every 1.25 ns closes by calculation (+0.09, +0.07 ns) but breaks its edge clock's minimum pulse width. A delay tracked to RWDS closes on neither side (−0.02 ns). The DQS block (+1.09, +1.20 ns) needs the DLL's lowest lock frequency, which no data sheet available to the project gives (`doc/timing.rst`, Capture designs considered). |

@@ -165,6 +165,27 @@ synchronous `clk_mem` to `clk_cap` path 4.231 ns against 4.700 ns and hold
 slack 0.109 ns. The stand-in replaces the engines in this netlist, so the
 engines' own crossings were not checked.
 
+## The shell alone after the done path change
+
+On commit 3ce46a2 (the scheduler's registered done decision merged) the
+hub grew by 426 LUTs and `make shell-place` left 12 of its flip-flops
+outside the box. With the hub's box one row taller, to row 21 (commit
+e5501e0), every shell cell is inside, and the shell alone routed in 744 s
+with every clock met and no hold violation:
+
+    timing_report: clk_mem        103.81 MHz against  100.00 MHz  met
+    timing_report: clk_eng        111.84 MHz against   90.00 MHz  met
+    timing_report: clk_eth        146.84 MHz against  125.00 MHz  met
+    timing_report: clk_cap        304.69 MHz against  200.00 MHz  met
+    timing_report: clk_ctl         93.56 MHz against   50.00 MHz  met
+
+The worst `clk_mem` path is now in engine crossing 0's read FIFO (its
+write-side pointer arithmetic), no longer in the scheduler. The crossing
+check passes on this routed shell, the new row `engine_if.report_decode`
+included (4.632 ns against 20 ns), worst synchronizer slack 4.390 ns and
+`clk_mem` to `clk_cap` hold slack 0.112 ns. `doc/shell_placement.png` is
+this placement.
+
 ## Round r5: engine fanout copies
 
 A branch gave the engine copy's widest enables registered copies per
