@@ -178,15 +178,16 @@ def main():
     # leaves, 36 to 39 tiles on average from the middle of their copy, and
     # their long nets crowd the router.
     if KEEP_OUT and engines:
+        box_bels = {bel for name in SHELL for bel in bels_of[name]}
         ctx.createRectangularRegion("engine_area", 0, 0, 0, 0)
         for bel in ctx.getBels():
-            location = ctx.getBelLocation(bel)
-            if not any(in_boxes(region["boxes"], location.x, location.y) for region in SHELL.values()):
+            if bel not in box_bels:
                 ctx.addBelToRegion("engine_area", bel)
         constrained = 0
         for name in engines:
             for cell_name in members[name]:
-                if not ctx.cells[cell_name].bel:
+                cell = ctx.cells[cell_name]
+                if not cell.bel and cell.type not in HARD_TYPES:
                     ctx.constrainCellToRegion(cell_name, "engine_area")
                     constrained += 1
         print(f"regions: {constrained} engine cells kept out of the shell's boxes")
