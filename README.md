@@ -287,4 +287,6 @@ by k-induction, commits 2a14e9f and fa0b2ac).
 | Resets of clk_mem | fixed | `TIME` restarted from zero (C) and a frame starting on the second PCLK edge after the release was not captured (D), both fixed since commits 326c986, 7200340 and dc34107. In F a reset whose write lands in a read's latency left every later result wrong (F), fixed since commit 8ea4825. S and F `edge_mem` pass since the testbench counts `LOST` across a held reset (commit 920af51). A first version of D's fix also kept a frame start seen during the reset, and S `lost` then captured a frame that began 0.4 µs before the release, whose results differed from the model; the start is now dropped while the FIFO's write side is in reset, and why that frame's results were wrong was not found (`runs/2026-12-22-reset-tests`). |
 | Engine memory crossing after an abort | assumed, not checked | Since the fix of miss G (commit 00d1f3c) the engine side ends an aborted read after the words its response counts. This relies on the controller never giving a read word and a response in the same cycle, which no assertion checks. After an aborted short read the words it never got stay counted as owed until the port is idle, which can only hold a read offer back. The engine monitor counts such words as still owed, so its stall figures after an abort run high; it checks nothing. F's flush end takes a lane as empty one cycle after its last word, and like the 32-cycle flush it assumes no word trails later (`runs/2026-12-22-reset-tests`). |
 | Camera port release | fixed | a frame starting on the second PCLK edge after a `cam_pclk[2]` release was not captured in F (E), because the FIFO refused its start while reopening; since commit 7200340 the start waits for the FIFO, and F `edge_cam` passes. |
+| Scheduler start path depth | missed | The start path from an engine crossing's open level to the wait registers has 8 LUT levels (7 in the unit synthesis) against the target of 5, because the mapper lets shorter paths of the unit grow toward its longest; the done path is at 6. The shell alone still meets `clk_mem` at 103.81 MHz (commit 3ce46a2, `runs/2026-12-22-start-path`, `runs/2026-12-23-result-path`, `runs/2026-12-22-engine-room`). `make formal` proves both changes cycle for cycle equal with the synchronizers taken as ideal; that an engine's idle level implies its open level with real synchronizers is argued in a comment, not proved. The reference copies of the proof are generated files committed with `tests/formal/reference.sh`, and the miter repeats its bit slices for the two hubs. |
+| Engine fanout | not fixed | The copy's reset (2,502 sinks in F) and the ground net (5,460 sinks, mostly carry-cell inputs, driven from one LUT) carry much of the full device's congestion. Copies of the widest enables did not speed routing and cost the F copy its timing, so they were not merged; a registered reset tree failed the engine testbench's start in the first cycle after the reset, which depends on Verilator's ordering at the edge (`runs/2026-12-22-engine-room`). |
 | Dense mode | not built | later work, after both variants close. |
