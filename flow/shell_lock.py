@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 sys.path.insert(0, "flow")
@@ -58,6 +59,20 @@ def signature(cell_name, cells, names, ends, depth=3):
             else:
                 parts.append(f"{port}=?")
     return cells[cell_name]["type"] + "{" + ",".join(parts) + "}"
+
+
+def half_of(site, kind):
+    # the FF or LUT site of the same slice half (K0 and FF0, K1 and FF1)
+    match = re.match(r"(X\d+/Y\d+/SLICE[A-D])\.(K|FF)([01])$", site)
+    if not match:
+        return None
+    return f"{match.group(1)}.{'FF' if kind == 'FF' else 'K'}{match.group(3)}"
+
+
+def control_set(cell):
+    nets = tuple(tuple(cell["connections"].get(port, ())) for port in ("CLK", "CE", "LSR"))
+    params = tuple(cell.get("parameters", {}).get(name) for name in ("CLKMUX", "CEMUX", "LSRMUX", "SRMODE", "GSR"))
+    return nets, params
 
 
 def shell_cells(cells):
@@ -133,6 +148,42 @@ def main():
             continue
         site = lock.pop(cell_name, None) or lock.pop(driver, None)
         near.append({"flop": cell_name, "lut": driver, "site": site})
+
+    # The packer pairs a LUT with the first flip-flop of its fanout that it
+    # meets, and the netlists list cells in different orders, so the shell
+    # placement may have paired the LUT with another flip-flop of the same
+    # control set. The flip-flop fed through DI then swaps sites with the one
+    # beside the LUT, which takes its data through M.
+    cell_at = {site: cell_name for cell_name, site in lock.items()}
+    swapped = 0
+    for cell_name, cell in packed.items():
+        if cell["type"] != "TRELLIS_FF" or cell_name not in lock:
+            continue
+        bits = cell["connections"].get("DI", [])
+        if not bits or not isinstance(bits[0], int) or drivers.get(bits[0]) not in lock:
+            continue
+        partner_site = half_of(lock[drivers[bits[0]]], "FF")
+        if partner_site == lock[cell_name]:
+            continue
+        partner = cell_at.get(partner_site)
+        if partner is None or "M" not in packed[partner]["connections"] \
+                or control_set(packed[partner]) != control_set(cell):
+            sys.exit(f"shell_lock: {cell_name} is fed through DI by {drivers[bits[0]]} on "
+                     f"{lock[drivers[bits[0]]]} and cannot take the site beside it")
+        lock[partner], lock[cell_name] = lock[cell_name], partner_site
+        cell_at[lock[partner]], cell_at[partner_site] = partner, cell_name
+        swapped += 1
+    print(f"shell_lock: {swapped} flip-flops swapped onto the slice half of the LUT that feeds them")
+
+    # check every locked data input that only its own slice half can feed
+    apart = [cell_name for cell_name, cell in packed.items()
+             if cell["type"] == "TRELLIS_FF" and cell_name in lock and cell["connections"].get("DI")
+             and drivers.get(cell["connections"]["DI"][0]) in lock
+             and half_of(lock[drivers[cell["connections"]["DI"][0]]], "FF") != lock[cell_name]]
+    for cell_name in apart[:10]:
+        print(f"shell_lock: {cell_name} is locked apart from the LUT on its DI")
+    if apart:
+        sys.exit(f"shell_lock: {len(apart)} flip-flops locked apart from the LUT on their DI")
 
     sites = list(lock.values())
     if len(set(sites)) != len(sites):
