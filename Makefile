@@ -15,7 +15,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
+.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
@@ -326,6 +326,18 @@ $(SHELL_PLACE): $(BUILD)/synth/shell/hcnn.json flow/floorplan.py flow/members.py
 	mv $@.part $@
 
 shell-place: $(SHELL_PLACE)
+
+# The shell of another checkout (SHELL_TREE, with its own build link) against
+# this one's, cell by cell and site by site, outside CI. Each tree builds its
+# own shell netlist and placement first.
+SHELL_TREE ?=
+
+shell-compare: $(SHELL_PLACE)
+	@test -n "$(SHELL_TREE)" || { echo "shell-compare: FAIL: SHELL_TREE names no checkout"; exit 1; }
+	$(MAKE) -C $(SHELL_TREE) shell-place
+	mkdir -p $(BUILD)/shell-compare
+	$(PYTHON) flow/shell_compare.py $(SHELL_TREE)/build/synth/shell/hcnn.json $(BUILD)/synth/shell/hcnn.json \
+		--placed $(SHELL_TREE)/build/pnr/shell/placed.json $(SHELL_PLACE) --list $(BUILD)/shell-compare/cells.tsv
 
 # full place and route, outside CI
 pnr: synth $(SHELL_PLACE)

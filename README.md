@@ -61,6 +61,7 @@ Outside CI:
 |---|---|
 | `make model` | checks the two Murphi protocol models with rumur (Debian package `rumur`) |
 | `make shell-place` | places the shell netlist alone and packs every shell cell into its region box (`doc/floorplan.rst`) |
+| `make shell-compare SHELL_TREE=DIR` | builds the shell netlist and placement in this checkout and in the checkout `DIR`, and compares every shell cell's type, parameters, connections and site (`flow/shell_compare.py`); any difference or missing input fails |
 | `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device with the shell locked where `make shell-place` put it, the engines' multipliers and block RAMs bound and F's engine logic kept out of the boxes, judges every clock, checks every clock crossing against the routed delays and fails if a shell cell lies outside its box |
 | `PNR_PLACE_ONLY=1 flow/pnr.sh F 2` | the same placement as `make pnr`, stopped before routing, with the legalisation's wire length before and after and the placer's clock estimates in `placement.txt` (`flow/placement_report.py`) |
 | `make release` | synthesis, the shell placement, four seeds of each variant (each stopped after `RELEASE_PNR_LIMIT`, 10,800 s) and the full-size runs, with a summary in `build/release/summary.md` |
