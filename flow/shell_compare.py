@@ -328,9 +328,19 @@ def load_sites(path):
     design = read_json(path)
     named, packed = {}, collections.defaultdict(list)
     if isinstance(design, dict) and isinstance(design.get("cells"), dict) and "modules" not in design:
+        # A lock names packer cells by the variant's own counter, so only
+        # the set of their sites is compared.
         for cell_name, site in design["cells"].items():
-            if not cell_name.startswith(ENGINE_PREFIX):
+            if cell_name.startswith(PACKER_PREFIXES):
+                packed["(the lock's packer cells)"].append(site)
+            elif not cell_name.startswith(ENGINE_PREFIX):
                 named[cell_name] = site
+        for entry in design.get("near", []):
+            for cell_name in (entry["flop"], entry["lut"]):
+                if not cell_name.startswith(PACKER_PREFIXES + (ENGINE_PREFIX,)):
+                    named[cell_name] = f"placed near {entry['site']}"
+        for cell_name in design.get("unmatched", []):
+            named[cell_name] = "unmatched"
     else:
         modules, top = top_module(design, path)
         cells = modules[top].get("cells", {})

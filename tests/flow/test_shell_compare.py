@@ -67,12 +67,16 @@ def test_a_moved_packer_cell_fails():
     assert "X41/Y5/SLICEA.K0 -> X42/Y5/SLICEA.K0" in result.stdout
 
 
-def test_a_moved_cell_in_a_lock_file_fails():
-    result = compare("netlist.json", "netlist.json", placed=("lock.json", "lock.json"))
+def test_lock_files():
+    result = compare("netlist.json", "netlist.json", placed=("lock.json", "lock_same.json"))
     assert result.returncode == 0
+    assert "placement: 6 shell cells compared, 0 differ" in result.stdout
     result = compare("netlist.json", "netlist.json", placed=("lock.json", "lock_moved.json"))
     assert result.returncode == 1
     assert "site: scheduler.start_LUT4_Z: X40/Y5/SLICEA.K0 -> X40/Y5/SLICEC.K0" in result.stdout
+    result = compare("netlist.json", "netlist.json", placed=("lock.json", "lock_near.json"))
+    assert result.returncode == 1
+    assert "site: scheduler.start_TRELLIS_FF_Q: X40/Y5/SLICEA.FF0 -> placed near X40/Y5/SLICEA.FF0" in result.stdout
 
 
 def test_a_missing_or_broken_input_fails():

@@ -93,13 +93,26 @@ def main():
     del unplaced["modules"]["top"]["cells"]["scheduler.start_LUT4_Z"]["attributes"]["NEXTPNR_BEL"]
     write(out, "placed_unplaced.json", unplaced, "placed.json")
 
-    # lock files of the named cells, as flow/placement_lock.py writes them
-    lock = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in placed["modules"]["top"]["cells"].items()
-            if not name.startswith("$nextpnr")}
-    write(out, "lock.json", {"cells": lock, "unmatched": []}, "placed.json")
-    lock["scheduler.start_LUT4_Z"] = "X40/Y5/SLICEC.K0"
-    write(out, "lock_moved.json", {"cells": lock, "unmatched": []}, "placed.json")
+    # Write lock files as flow/shell_lock.py does. The equal one numbers its
+    # packer cell differently.
+    cells = placed["modules"]["top"]["cells"]
+    lock = {name: cell["attributes"]["NEXTPNR_BEL"] for name, cell in cells.items()
+            if not name.startswith("variant.engine.")}
+    write(out, "lock.json", {"cells": lock, "unmatched": [], "near": []}, "placed.json")
+    same = dict(lock)
+    same["$nextpnr_CCU2C_12$CCU2_COMB0"] = same.pop("$nextpnr_CCU2C_7$CCU2_COMB0")
+    write(out, "lock_same.json", {"cells": same, "unmatched": [], "near": []}, "placed.json")
 
+    # leave one flip-flop to the placer beside its LUT
+    near = dict(lock)
+    del near["scheduler.start_TRELLIS_FF_Q"]
+    write(out, "lock_near.json", {"cells": near, "unmatched": [], "near": [
+        {"flop": "scheduler.start_TRELLIS_FF_Q", "lut": "$PACKER_GND", "site": "X40/Y5/SLICEA.FF0"}]}, "placed.json")
+
+    # move one locked cell
+    moved = dict(lock)
+    moved["scheduler.start_LUT4_Z"] = "X40/Y5/SLICEC.K0"
+    write(out, "lock_moved.json", {"cells": moved, "unmatched": [], "near": []}, "placed.json")
 
 if __name__ == "__main__":
     main()
