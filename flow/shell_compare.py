@@ -54,7 +54,7 @@ def top_module(design, path):
 
 
 class Nets:
-    # union of net bits across the hierarchy; a constant absorbs its net
+    # net bits joined across the hierarchy, where a constant takes over its net
 
     def __init__(self):
         self.parent = {}
@@ -142,7 +142,7 @@ def flatten(modules, top, path):
             else:
                 walk(cell["type"], prefix + cell_name + ".", connections)
 
-    # the top level's ports are driven from outside
+    # drive the top level's ports from outside
     top_ports = {}
     for port, info in modules[top].get("ports", {}).items():
         top_ports[port] = {"bits": [nets.new() if isinstance(bit, int) else bit for bit in info["bits"]]}
@@ -227,7 +227,7 @@ def describe(values):
 
 
 def compare_cells(first, second):
-    # differences of one cell as (kind, text)
+    # list one cell's differences as (kind, text)
     found = []
     if first["type"] != second["type"]:
         return [("type", f"{first['type']} -> {second['type']}")]
@@ -379,7 +379,7 @@ def compare_sites(first_path, second_path, examples):
     first_named, first_packed = load_sites(first_path)
     second_named, second_packed = load_sites(second_path)
 
-    # named cells by name
+    # match named cells by name
     differences = {}
     for cell_name in sorted(set(first_named) | set(second_named)):
         before, after = first_named.get(cell_name), second_named.get(cell_name)

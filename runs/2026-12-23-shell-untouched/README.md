@@ -109,10 +109,10 @@ sites in both.
 ## Yosys maps unchanged shell sources differently
 
 The pre-dense shell and the head's shell differ in 52,747 of 61,398 cell
-names (20,719 only in the first, 18,098 only in the second, 13,895 with
-another connection, 2,179 with another parameter and 4 of another type, the
-`DELAYF` cells of the read capture that became `DELAYG`). Most of this is the
-take-back of the read capture. Six units whose sources and parameters did
+names. 20,719 names are found only in the first and 18,098 only in the
+second. Of the cells in both, 13,895 have another connection, 2,179 another
+parameter and 4 another type (the read capture's `DELAYF` cells that became
+`DELAYG`). Most of this is the take-back of the read capture. Six units whose sources and parameters did
 not change were also mapped to other cell counts:
 
 | Unit | Cells, 3395842 | Cells, 83518f6 |
@@ -126,8 +126,7 @@ not change were also mapped to other cell counts:
 
 `eng_if_cdc` and `reset_ctl`, also unchanged, keep their counts but trade
 parameters between cells of one name stem (three `reset_ctl` LUTs exchange
-their INIT values).
-The cause inside Yosys was not traced, and the differently mapped units were
+their INIT values). The cause inside Yosys was not traced, and the differently mapped units were
 not proved equal. The dense change moved none of this. A later change of any
 shell source can remap units it does not touch, so the comparison has to be
 made on each change.
