@@ -127,8 +127,16 @@ module engine_port (
     assign wr_data = flush ? 16'd0 : write_word;
     assign wr_strb = 2'b11;
 
-    assign quiet   = outstanding == 0 && !owed_any && !cmd_valid;
-    assign aborted = !port_open || (resp_valid && resp_abort);
+    assign quiet = outstanding == 0 && !owed_any && !cmd_valid;
+
+    // The open level and the responses are registers of the crossing in the
+    // shell's box, so the copy takes its abort through a register of its own
+    // and sees it one cycle late. The port itself still stops taking commands
+    // and words in the cycle the port closes.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) aborted <= 1'b0;
+        else        aborted <= !port_open || (resp_valid && resp_abort);
+    end
 
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
