@@ -58,7 +58,7 @@ module engine_copy
     logic [31:0] words [8];
     logic [3:0]  requested, received;
     logic [4:0]  settle;
-    logic        frame_abort;
+    logic        frame_abort, frame_starting;
     logic        running, settled, units_idle;
     logic        conv1_reported;
 
@@ -68,8 +68,11 @@ module engine_copy
     logic [PORTS-1:0] port_quiet, port_aborted;
     logic [11:0]      rows_received;
 
+    // The ports' abort levels are registered, so in a frame's first cycle
+    // they still show the cycle of the start. Ignore them there, because
+    // nothing is in flight yet and a port that stays closed shows a cycle later.
     assign idle         = state == COPY_IDLE;
-    assign frame_abort  = state != COPY_IDLE && !flush && |port_aborted;
+    assign frame_abort  = state != COPY_IDLE && !flush && !frame_starting && |port_aborted;
     assign flush_next   = frame_abort || state == COPY_DRAIN || (state == COPY_SETTLE && settle != 5'd31);
     assign desc_request = state == COPY_FETCH && requested != 4'd8;
     assign desc_addr    = {layer_index, requested[2:0]};
@@ -140,6 +143,7 @@ module engine_copy
             done_abort     <= 1'b0;
             conv1_done     <= 1'b0;
             conv1_reported <= 1'b0;
+            frame_starting <= 1'b0;
             running        <= 1'b0;
             product        <= '0;
             multiplicand   <= '0;
@@ -152,8 +156,9 @@ module engine_copy
             blocks_counted <= 1'b0;
             band_counted   <= 1'b0;
         end else begin
-            done        <= 1'b0;
-            conv1_done  <= 1'b0;
+            done           <= 1'b0;
+            conv1_done     <= 1'b0;
+            frame_starting <= state == COPY_IDLE && start && layers != 0;
 
             // conv1 has all its input once every row of layer 0 has landed
             running <= state == COPY_RUN;
