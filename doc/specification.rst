@@ -760,6 +760,36 @@ lanes are empty, because they can hold more words than that. It then reports
 done with the abort bit and the start's tag, and waits for the next start. A
 start while a port is closed ends at once with an aborted done.
 
+Each port registers its abort before the copy's sequencer sees it, because
+``port_open`` and the responses are registers of the crossing in the shell's
+box, across the die from most of the copy. The sequencer therefore stops the
+layer, and the flush reaches the units and ports, one cycle later than the
+abort arrives. A closed port still refuses commands and write words in the
+cycle in which ``port_open`` falls. The extra cycle changes the copy's
+behaviour in the following cases, none of which loses a transfer or reports a
+wrong result.
+
+* A layer start issued in that cycle reaches the units, and the flush follows
+  it in the next cycle.
+* A port that is still open can take one more command in that cycle, after an
+  aborted response or, in F, after the other port closes. The abort waits for
+  its response like any other.
+* ``conv1_done`` can still be reported in that cycle when every input row of
+  conv1 has landed.
+* A port that closes in the cycle in which the copy finds its last layer
+  complete no longer aborts the frame. Every write of the frame has been
+  acknowledged by then, so the copy reports done without abort. A port closes
+  only for a reset of ``clk_eng`` or ``clk_mem``, and after a ``clk_mem``
+  reset the restarted scheduler counts this done as stale, as it would the
+  aborted one.
+
+In a frame's first cycle the registered abort still shows the cycle of the
+start, so the sequencer ignores it there. Nothing is in flight yet, and a port
+that is still closed shows in the next cycle. A start is therefore aborted
+when a port is closed in the cycle after it, as before the register was added.
+With ``LAYERS`` at 0 the frame has no fetch, and the port is judged in the
+cycle of the start.
+
 Measured results
 ~~~~~~~~~~~~~~~~
 
