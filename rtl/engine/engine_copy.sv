@@ -68,9 +68,9 @@ module engine_copy
     logic [PORTS-1:0] port_quiet, port_aborted;
     logic [11:0]      rows_received;
 
-    // The ports' abort levels are registered, so in a frame's first cycle
-    // they still show the cycle of the start. Ignore them there, because
-    // nothing is in flight yet and a port that stays closed shows a cycle later.
+    // Ignore the registered port aborts in a frame's first cycle, where they
+    // still show the cycle of the start. Nothing is in flight yet, and a port
+    // that stays closed shows one cycle later.
     assign idle         = state == COPY_IDLE;
     assign frame_abort  = state != COPY_IDLE && !flush && !frame_starting && |port_aborted;
     assign flush_next   = frame_abort || state == COPY_DRAIN || (state == COPY_SETTLE && settle != 5'd31);

@@ -129,10 +129,9 @@ module engine_port (
 
     assign quiet = outstanding == 0 && !owed_any && !cmd_valid;
 
-    // The open level and the responses are registers of the crossing in the
-    // shell's box, so the copy takes its abort through a register of its own
-    // and sees it one cycle late. The port itself still stops taking commands
-    // and words in the cycle the port closes.
+    // Register the abort, because the open level and the responses come from
+    // the crossing in the shell's box, across the die from the sequencer. The
+    // port itself still stops taking commands and words in the cycle it closes.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) aborted <= 1'b0;
         else        aborted <= !port_open || (resp_valid && resp_abort);
