@@ -127,8 +127,15 @@ module engine_port (
     assign wr_data = flush ? 16'd0 : write_word;
     assign wr_strb = 2'b11;
 
-    assign quiet   = outstanding == 0 && !owed_any && !cmd_valid;
-    assign aborted = !port_open || (resp_valid && resp_abort);
+    assign quiet = outstanding == 0 && !owed_any && !cmd_valid;
+
+    // Register the abort, because the open level and the responses come from
+    // the crossing in the shell's box, across the die from the sequencer. The
+    // port itself still stops taking commands and words in the cycle it closes.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) aborted <= 1'b0;
+        else        aborted <= !port_open || (resp_valid && resp_abort);
+    end
 
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
