@@ -15,7 +15,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
+.PHONY: test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
@@ -270,6 +270,25 @@ full-F-spread:
 
 full-F-aligned:
 	tb/run_top.sh -v F -c $(BUILD)/tb/cases/full_f -n normal -t $(FULL_LIMIT) -l aligned $(FULL_PLUSARGS) +cam_start_us=0,0,0,0
+
+# The full-size top level with the largest allowed dense set of each
+# variant and spread camera phases, outside CI. The generator refuses a set
+# that does not fit and writes the frame limit of its budget into the case,
+# and a lower WAIT_LIMIT when the set needs one. Two runs in parallel of 2 to
+# 3 hours each.
+DENSE_S := 1,2,3,4,6
+DENSE_F := 1,2,4
+
+sim-top-full-dense:
+	$(PYTHON) model/gen_cases.py --case full_s --dense $(DENSE_S) --out $(BUILD)/tb/cases/full_s_dense
+	$(PYTHON) model/gen_cases.py --case full_f --dense $(DENSE_F) --out $(BUILD)/tb/cases/full_f_dense
+	$(MAKE) -j2 -k full-S-dense full-F-dense
+
+full-S-dense:
+	tb/run_top.sh -v S -c $(BUILD)/tb/cases/full_s_dense -n normal -t $(FULL_LIMIT) -l spread $(FULL_PLUSARGS) +cam_start_us=0,8333,16667,25000
+
+full-F-dense:
+	tb/run_top.sh -v F -c $(BUILD)/tb/cases/full_f_dense -n normal -t $(FULL_LIMIT) -l spread $(FULL_PLUSARGS) +cam_start_us=0,0,16667,0
 
 # engine rates at full size, outside CI
 engine-rates:

@@ -26,10 +26,12 @@ TAP_BASE = 0x030
 TAP_LEN = 0x034
 FINAL_BASE = 0x038
 FINAL_LEN = 0x03C
+WAIT_LIMIT = 0x020
 CAMERA_BLOCK = 0x100
 PHY_CTRL = 0x224
 DESC_ADDR = 0x310
 DESC_DATA = 0x314
+WAIT_LIMIT_RESET_US = 30000
 
 CASES = {
     "ci_s": {
@@ -175,11 +177,28 @@ def generate(name, seed, folder, dense=()):
     if dense:
         progress(f"{name}: dense flag on layers {', '.join(str(number) for number in dense)}")
 
+    # judge a dense set of the full network as the host must
+    limits = None
+    if dense and case["network"] is None:
+        judged = budget.variant_budget(variant.name, dense)
+        if not judged["fits"]:
+            sys.exit(f"{name}: dense set {', '.join(map(str, dense))} does not fit: "
+                     + "; ".join(judged["misses"]))
+        limits = {"frame_us": round(judged["frame"] * 1e6), "frame_limit_us": int(judged["limit"] * 1e6),
+                  "wait_limit_us": int(judged["wait_limit"] * 1e6)}
+        progress(f"{name}: budgeted frame {limits['frame_us']} us, limit {limits['frame_limit_us']} us, "
+                 f"WAIT_LIMIT at most {limits['wait_limit_us']} us")
+
     # collect register writes
     step, camera_values = camera_registers(case)
     enable = sum(1 << camera for camera in case["cameras"])
     control = (enable << 4) | (2 if variant.striped else 0)
     registers = [(LAYERS, len(layers))]
+
+    # Lower WAIT_LIMIT only when the set needs it, so that a set that keeps
+    # the reset value writes the same host file as before.
+    if limits and limits["wait_limit_us"] < WAIT_LIMIT_RESET_US:
+        registers.append((WAIT_LIMIT, limits["wait_limit_us"]))
     for camera in case["cameras"]:
         block = CAMERA_BLOCK + 0x20 * camera
         registers += [(block + 4 * number, value) for number, value in enumerate(camera_values)]
@@ -246,6 +265,8 @@ def generate(name, seed, folder, dense=()):
                 "ip_src": f"{net.ip_src:08x}", "ip_dst": f"{net.ip_dst:08x}",
                 "udp_src": net.udp_src, "udp_dst": net.udp_dst},
     }
+    if limits:
+        description["dense_budget"] = limits
     with open(os.path.join(folder, "case.json"), "w") as handle:
         json.dump(description, handle, indent=1)
         handle.write("\n")

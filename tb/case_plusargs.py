@@ -20,8 +20,13 @@ def main():
         sys.exit(f"case_plusargs: cannot read {path}: {error}")
 
     camera = case["camera"]
-    print(f"+case={os.path.abspath(args.case)} +case_variant={case['variant']} "
-          f"+cam_h_blank={camera['h_blank']} +cam_v_blank={camera['v_blank']}")
+    plusargs = (f"+case={os.path.abspath(args.case)} +case_variant={case['variant']} "
+                f"+cam_h_blank={camera['h_blank']} +cam_v_blank={camera['v_blank']}")
+
+    # hold a dense set's frames to the frame limit of its budget
+    if "dense_budget" in case:
+        plusargs += f" +frame_limit_us={case['dense_budget']['frame_limit_us']}"
+    print(plusargs)
 
 
 if __name__ == "__main__":

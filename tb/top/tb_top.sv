@@ -199,6 +199,7 @@ module tb_top #(
     longint drain_quiet_ps;
     bit     engine_report;
     bit     budget_loaded;
+    longint frame_limit_cycles = 6000000;
 
     // host set-up from host.txt
     localparam int MAX_HOST = 65536;
@@ -535,6 +536,11 @@ module tb_top #(
         if (scale_limits) begin
             limit_wait_us = int'(0.9 * frame_ps / 1.0e6);
             limit_link_us = int'(1.5 * frame_ps / 1.0e6);
+
+            // keep a lower WAIT_LIMIT that the host set for its dense set
+            for (int i = 0; i < host_count; i++)
+                if (!host_window[i] && host_address[i][15:0] == WAIT_LIMIT && int'(host_value[i]) < limit_wait_us)
+                    limit_wait_us = int'(host_value[i]);
             write_register(WAIT_LIMIT, limit_wait_us);
             write_register(LINK_LIMIT, limit_link_us);
             `NOTE($sformatf("WAIT_LIMIT %0d us, LINK_LIMIT %0d us", limit_wait_us, limit_link_us));
@@ -893,8 +899,9 @@ module tb_top #(
                 `CHECK(engine_frames[c] > 0 && engine_layers_seen[c] == budget_layers,
                       $sformatf("copy %0d: %0d frames with %0d layers, budget of %0d layers",
                                 c, engine_frames[c], engine_layers_seen[c], budget_layers));
-                `CHECK(engine_frame_max[c] <= 6000000,
-                      $sformatf("copy %0d: longest frame %0.3f ms, period 66.667 ms", c, engine_frame_max[c] / 90.0e3));
+                `CHECK(engine_frame_max[c] <= frame_limit_cycles,
+                      $sformatf("copy %0d: longest frame %0.3f ms, limit %0.3f ms", c, engine_frame_max[c] / 90.0e3,
+                                frame_limit_cycles / 90.0e3));
             end
 `else
             `FAIL("engine report asked for, but the testbench was built without the engine monitor");
@@ -1014,6 +1021,10 @@ module tb_top #(
             drain_quiet_ps = value * US;
         if ($test$plusargs("engine_report"))
             engine_report = 1'b1;
+        if ($value$plusargs("frame_limit_us=%d", value)) begin
+            frame_limit_cycles = longint'(value) * 90;
+            `NOTE($sformatf("longest engine frame allowed %0.3f ms", frame_limit_cycles / 90.0e3));
+        end
         if ($test$plusargs("fail_fast"))
             fail_fast = 1'b1;
         if ($value$plusargs("cam_start_us=%s", text)) begin
