@@ -26,12 +26,10 @@ TAP_BASE = 0x030
 TAP_LEN = 0x034
 FINAL_BASE = 0x038
 FINAL_LEN = 0x03C
-WAIT_LIMIT = 0x020
 CAMERA_BLOCK = 0x100
 PHY_CTRL = 0x224
 DESC_ADDR = 0x310
 DESC_DATA = 0x314
-WAIT_LIMIT_RESET_US = 30000
 
 CASES = {
     "ci_s": {
@@ -177,7 +175,10 @@ def generate(name, seed, folder, dense=()):
     if dense:
         progress(f"{name}: dense flag on layers {', '.join(str(number) for number in dense)}")
 
-    # judge a dense set of the full network as the host must
+    # Judge a dense set of the full network as the host must. No set that
+    # fits needs WAIT_LIMIT below its reset value of 30 ms, because the
+    # budget's deadline limit already assumes the whole wait, so the host
+    # script leaves it alone.
     limits = None
     if dense and case["network"] is None:
         judged = budget.variant_budget(variant.name, dense)
@@ -194,11 +195,6 @@ def generate(name, seed, folder, dense=()):
     enable = sum(1 << camera for camera in case["cameras"])
     control = (enable << 4) | (2 if variant.striped else 0)
     registers = [(LAYERS, len(layers))]
-
-    # Lower WAIT_LIMIT only when the set needs it, so that a set that keeps
-    # the reset value writes the same host file as before.
-    if limits and limits["wait_limit_us"] < WAIT_LIMIT_RESET_US:
-        registers.append((WAIT_LIMIT, limits["wait_limit_us"]))
     for camera in case["cameras"]:
         block = CAMERA_BLOCK + 0x20 * camera
         registers += [(block + 4 * number, value) for number, value in enumerate(camera_values)]
