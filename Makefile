@@ -166,14 +166,17 @@ area-account: synth
 		--out $(BUILD)/area/$(VARIANT)
 
 # engine region against the model, small cases of both variants, the CI
-# cases with dense pairs, and a case with one wrong expected byte that the
-# bench must report
+# cases with dense pairs, the streamed dense pair of 512 input channels, and
+# two cases with one wrong expected byte that the bench must report
 sim-engine:
 	BUILD=$(BUILD) tb/engine/run.sh small S
 	BUILD=$(BUILD) tb/engine/run.sh small F
 	BUILD=$(BUILD) tb/engine/run.sh dense S
 	BUILD=$(BUILD) tb/engine/run.sh dense F
+	BUILD=$(BUILD) tb/engine/run.sh wide S
+	BUILD=$(BUILD) tb/engine/run.sh wide F
 	BUILD=$(BUILD) tb/engine/run.sh corrupt S
+	BUILD=$(BUILD) tb/engine/run.sh wide-corrupt F
 
 # Top level against the model: checker self-test, port slice, read-capture
 # sweep and the CI scenarios of both variants, one with its reset placed in a

@@ -473,6 +473,19 @@ full-F-spread      F        0 (camera 0) and 16.7 ms (camera 2)
 full-F-aligned     F        0 for both cameras
 =================  =======  ==============================================
 
+``make sim-top-full-dense`` runs the largest allowed dense set of each
+variant in the same way, with spread phases only (``full-S-dense`` with S
+pairs 1, 2, 3, 4 and 6, ``full-F-dense`` with F pairs 1, 2 and 4). It writes
+the cases with ``model/gen_cases.py --case full_s --dense 1,2,3,4,6`` (and
+``full_f``), which exits with an error when the set does not fit the dense
+budget and otherwise puts the set's frame limit with the reserve into
+``case.json`` (62.302 ms in S, 62.444 ms in F). ``tb/case_plusargs.py`` passes
+it on as ``+frame_limit_us``, and every copy's longest frame must stay within
+it. No allowed set needs a ``WAIT_LIMIT`` below the reset value of 30 ms,
+because the deadline limit of the budget already counts the whole wait, so
+these cases leave it alone. When a host script does write a lower
+``WAIT_LIMIT``, the testbench keeps it instead of its own scaled value.
+
 Aligned phases make every copy report done together, so the results of the
 last camera wait for those of every other copy at the MAC. This is the
 longest wait that fixed phases give (specification, section Budgets). Spread
@@ -511,7 +524,7 @@ The budget comes from ``model/budget.py`` through ``budget.txt``, which
 ``model/gen_cases.py`` writes into every case folder it makes. With
 ``+engine_report`` the run fails when the case has no budget, a copy
 finished no frame or fewer layers than the budget lists, a copy's longest
-frame exceeds 66.7 ms, or a camera has fewer processed frames than
+frame exceeds 66.7 ms (or ``+frame_limit_us``), or a camera has fewer processed frames than
 ``+frames`` asks for. The CI case ``ci_s`` has no ``budget.txt``, and a run of
 it with ``+engine_report`` fails with five failed checks.
 
@@ -728,8 +741,10 @@ falls outside the layer's output and no read outside its input and weights,
 the done tag, and that ``conv1_done`` comes after the last read of the frame
 slot. Each small run has five rounds: fast memory with random stalls, an
 injected abort and a closed port, HyperRAM-like memory, a ``clk_eng`` reset in
-mid-frame, and a restart in the first cycle after it. The ``corrupt`` case
-flips one expected byte, which the bench must report. The ``rate`` cases run
+mid-frame, and a restart in the first cycle after it. The HyperRAM-like round
+starts only once the port closed in the round before is open again, as the
+scheduler would start the copy. The ``corrupt`` and ``wide-corrupt`` cases
+flip one expected byte of pair 2, which the bench must report. The ``rate`` cases run
 the reference network at full size and print each layer's cycles against the
 budget, and a probe of copy 0 that gives, per layer, the share of cycles in
 which the row fetcher takes a word, waits for one, or cannot issue a read
@@ -744,7 +759,9 @@ slower device or engine.
 ===========================  ==================================================
 Target                       Runs
 ===========================  ==================================================
-``make sim-engine``          small cases of S and F and the corrupt case (CI)
+``make sim-engine``          small, dense and wide cases of S and F, the
+                             corrupt case of S and the wide-corrupt case of F
+                             (CI)
 ``make engine-rates``        full-size rates, one copy and every copy (outside
                              CI)
 ===========================  ==================================================
@@ -1031,7 +1048,18 @@ counted.
 ``dense``, pair k being layer k. You can write a case with dense pairs with
 ``python3 model/gen_cases.py --case ci_s --dense 1,3``, which goes to
 ``tests/cases/ci_s_dense_1_3`` unless ``--out`` is given. Naming layer 0 sets
-the flag in the first convolution's descriptor only. The sparse cases
+the flag in the first convolution's descriptor only.
+
+``python3 model/gen_cases.py --case ci_s_wide --dense 2`` (and ``ci_f_wide``)
+writes the case of a dense pair with 512 input channels into
+``tests/cases/ci_s_wide_dense_2``. Pair 1 widens 16 channels to 512 at
+stride 2, so pair 2 takes a map 8 pixels wide in S, the most that the row
+limit allows at 512 channels, and 11 pixels wide in F. Pair 2 has 20 output
+channels in two dense blocks of 128 groups. Its 512 records allow the cached
+flag, which is set, but the blocks need 2 × 258 = 516 slots, more than one
+half of the weight buffer, so the copy streams them once per band. The band
+of 4 rows is the most that an S bank half holds at 512 channels, and the
+second band has the last 2 rows. The sparse cases
 ``ci_s``, ``ci_f``, ``full_s`` and ``full_f`` were regenerated after the
 change and are byte for byte the same as before.
 
@@ -1106,8 +1134,17 @@ between frames                                                 clear are lost.
 The dense CI cases with camera         ``make sim-top``        ``FLAGS[6]``, ``DROPPED`` of
 frames of 120 µs (S) or 135 µs (F),    (``top-S-overrun``,     every camera at least 1, every
 shorter than the copy's frame          ``top-F-overrun``)      sent frame bit-exact.
+A dense pair of 512 input channels     ``make sim-engine``     Bit-exact, and the pair's weight
+(``ci_s_wide_dense_2``,                (``wide S``,            reads 1.61 times its image (the
+``ci_f_wide_dense_2``)                 ``wide F``)             depthwise section once, both
+                                                               blocks once per band).
 The largest allowed set of each        engine-rates-dense      Bit-exact, the frame within the
 variant at full size                   (make target)           budget and its reserve.
+The same sets at the top level at      sim-top-full-dense      Four processed frames per camera
+full size, spread phases               (make target)           bit-exact, none dropped, every
+                                                               copy's longest frame within the
+                                                               set's frame limit, every result
+                                                               within 100 ms.
 Every pair dense at full size, the     ``run.sh rate`` with    Bit-exact. The frame exceeds the
 odd and the even pairs in two runs     ``DENSE`` set to the    period, which the bench reports
                                        odd pairs, then to      as its only failure. The layer
@@ -1122,10 +1159,6 @@ Case                                Expected
 ==================================  ==========================================
 Pairs 1 and 13 dense at the top     Bit-exact. Pair 13 writes the final map
 level at full size                  from a streamed dense layer.
-A dense pair of 512 input channels  Bit-exact. A pair of 512 records (four
-                                    blocks of 64 groups) with the cached flag
-                                    set needs 520 slots, so the copy streams
-                                    the layer.
 Dense records with other indices    Bit-exact to the rule in the interface
                                     document.
 More dense pairs than fit at full    ``DROPPED`` and ``FLAGS[6]`` as the

@@ -52,6 +52,31 @@ CASES = {
         },
         "folder": os.path.join(ROOT, "tests", "cases", "ci_f"),
     },
+    # A 512-channel map feeds a dense pair of two blocks. Its 512 records
+    # allow the cached flag, but the blocks take 2 x 258 slots, so the pair
+    # must stream. The S map is 8 pixels wide, the most that the row limit
+    # allows, and the F map 11 of 16. The pair's band of 4 rows is the most
+    # that an S bank half holds, and its last band has 2.
+    "ci_s_wide": {
+        "variant": "S", "frame": (64, 48), "blank": (32, 4), "cameras": [0, 1, 2, 3],
+        "crop_origin": (4, 3), "crop_size": (58, 41), "out_size": (30, 22),
+        "network": {
+            "layers": [(2, 16, False, True), (2, 512, True, True), (1, 20, True, False),
+                       (1, 16, True, False)],
+            "tap": 2, "bands": [4, 3, 4, 3], "cached": [1, 1, 1, 1],
+        },
+        "folder": os.path.join(ROOT, "tests", "cases", "ci_s_wide"),
+    },
+    "ci_f_wide": {
+        "variant": "F", "frame": (64, 48), "blank": (32, 4), "cameras": [0, 2],
+        "crop_origin": (2, 4), "crop_size": (62, 40), "out_size": (44, 24),
+        "network": {
+            "layers": [(2, 16, False, True), (2, 512, True, True), (1, 20, True, False),
+                       (1, 16, True, False)],
+            "tap": 2, "bands": [4, 3, 4, 3], "cached": [1, 1, 1, 1],
+        },
+        "folder": os.path.join(ROOT, "tests", "cases", "ci_f_wide"),
+    },
     "full_s": {
         "variant": "S", "frame": (1280, 720), "blank": (2020, 30), "cameras": [0, 1, 2, 3],
         "crop_origin": (280, 0), "crop_size": (720, 720), "out_size": (224, 224),

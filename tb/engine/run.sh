@@ -4,7 +4,7 @@
 set -eu
 
 usage() {
-    echo "usage: tb/engine/run.sh small|dense|rate|rate-all|corrupt S|F [verilator|icarus]" >&2
+    echo "usage: tb/engine/run.sh small|dense|wide|rate|rate-all|corrupt|wide-corrupt S|F [verilator|icarus]" >&2
     exit 2
 }
 
@@ -13,7 +13,7 @@ target=$1
 variant=$2
 simulator=${3:-verilator}
 case $variant in S|F) ;; *) usage ;; esac
-case $target in small|dense|rate|rate-all|corrupt) ;; *) usage ;; esac
+case $target in small|dense|wide|rate|rate-all|corrupt|wide-corrupt) ;; *) usage ;; esac
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -41,9 +41,14 @@ case $target in
     small)    size=small; mode=small; extra="" ;;
     dense)    size=small; mode=small
               extra="--case tests/cases/ci_$(echo "$variant" | tr SF sf)_dense_0_1_2" ;;
+    wide)     size=small; mode=small
+              extra="--case tests/cases/ci_$(echo "$variant" | tr SF sf)_wide_dense_2" ;;
     rate)     size=full;  mode=rate;  extra="" ;;
     rate-all) size=full;  mode=rate;  extra="--copies $([ "$variant" = S ] && echo 0 1 2 3 || echo 0 1)" ;;
     corrupt)  size=small; mode=small; extra="--corrupt 2:5" ;;
+    wide-corrupt)
+              size=small; mode=small
+              extra="--case tests/cases/ci_$(echo "$variant" | tr SF sf)_wide_dense_2 --corrupt 2:5" ;;
 esac
 if [ -n "${DENSE:-}" ]; then
     extra="$extra --dense $DENSE"
@@ -53,13 +58,13 @@ echo "== preparing $folder"
 # shellcheck disable=SC2086
 $python tb/engine/prepare.py --variant "$variant" --size "$size" --out "$folder" $extra
 
-# build the simulator
+# build the simulator; TB_BUILD_JOBS sets Verilator's compile jobs
 objects=$build/obj_${simulator}_$variant${RTL_DIR:+_$(basename "$(dirname "$rtl_dir")")}
 started=$(date +%s)
 echo "== building $simulator for variant $variant"
 if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    verilator --binary --timing -j 2 -O3 -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    verilator --binary --timing -j "${TB_BUILD_JOBS:-2}" -O3 -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY \
         --top-module tb_engine -GVARIANT="\"$variant\"" \
         -Mdir "$objects" -o Vtb_engine $rtl $bench > "$build/build_${simulator}_$variant.log" 2>&1 \
         || { tail -n 40 "$build/build_${simulator}_$variant.log"; echo "FAIL: build"; exit 1; }
@@ -86,7 +91,7 @@ grep -E "^(round|interface .*: (start|done)|FAIL|ERROR|MISMATCH|[0-9]+ passed)" 
 echo "== ran in $((finished - built)) s, exit status $status"
 
 # judge; the corrupt case passes only when the flipped byte is reported and nothing else fails
-if [ "$target" = corrupt ]; then
+if [ "$target" = corrupt ] || [ "$target" = wide-corrupt ]; then
     if [ "$status" -ne 0 ] && grep -q "^MISMATCH: .* pair 2 row 0 column 0 channel 5: " "$log" \
             && ! grep "^FAIL" "$log" | grep -vq " pair 2: 1 of "; then
         echo "PASS: the testbench caught the flipped expected byte, variant $variant"

@@ -1105,6 +1105,13 @@ module tb_engine #(
                       expected_present, FAST_STALLS, 1, 4'(1 << abort_interface) | 4'(1 << close_interface),
                       close_interface, half_frame, abort_interface, half_commands);
 
+            // Wait for the closed port to open again before the next round. A copy
+            // that finishes its abort early reports done while the port is still
+            // closed, and the scheduler would not start it until the port opens.
+            while (!(&port_open))
+                @(posedge clk);
+            $display("ports open again at cycle %0d", cycle);
+
             run_round("HyperRAM-like memory after the aborts", expected_present, HYPERRAM, 2, '0, -1, 0, -1, 0);
 
             reset_round(expected_present, half_frame);
