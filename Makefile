@@ -277,7 +277,7 @@ full-F-aligned:
 # The full-size top level with the largest allowed dense set of each
 # variant and spread camera phases, outside CI. The generator refuses a set
 # that does not fit and writes the frame limit of its budget into the case.
-# Two runs in parallel of 2 to 3 hours each.
+# Two runs in parallel of about 3 hours each.
 DENSE_S := 1,2,3,4,6
 DENSE_F := 1,2,4
 

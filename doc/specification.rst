@@ -2337,8 +2337,10 @@ The largest allowed set of each variant was run in the full-size engine
 testbench on commit f79dcef, bit-exact. S with pairs 1, 2, 3, 4 and 6 dense
 took 5,529,656 cycles (61.44 ms) against a budget of 60.59 ms, and F with
 pairs 1, 2 and 4 dense took 5,557,678 cycles (61.75 ms) against 61.09 ms.
-Both are within the reserve of 2 %. The top level has not run a dense set at
-full size.
+Both are within the reserve of 2 %. At the top level at full size with
+spread camera phases (``make sim-top-full-dense``) the first two frames of
+every camera came out bit-exact, with every S copy frame at 61.06 ms and every
+F copy frame at 61.16 ms, but neither run has yet reached its end.
 
 Resources
 ---------
