@@ -139,3 +139,11 @@ S reset_cap in a write burst) were not run, nor were `make variants`,
 simulation or the full-size runs. `make test-flow` and `make synth-clocks`
 ran only as baseline checks of the planted faults. Neither placement was
 routed, so no routed timing exists for the change.
+
+## Picture
+
+`placement_F_seed5.png` is the F seed 5 placement after the change, drawn by
+`flow/placement_png.py` from the placement-only run. The control unit is
+grey, the hub pink, the network cyan, cameras 0 to 3 orange, olive, light
+orange and light olive, engine copy 0 red and copy 1 blue, and the boxes
+are outlined in black.
