@@ -347,4 +347,4 @@ that came with it change only the synthesized netlists.
 | Engine fanout | in the flow, no routing gain | Two netlist passes in `make synth` give every group of four or more routed constant inputs its own constant LUT, so that nextpnr's ground net falls from 5,460 to 1,052 sinks in F (718 of them on carry feed cells that nextpnr inserts itself), and copy the driver of every LUT or flip-flop net of 600 or more sinks inside an engine copy (the depthwise shift enable, the group-switch terms), so that none keeps more than 208. A net that reaches a flip-flop's LSR, the copy's reset, is left whole, because its copies cost the placer's legalisation 20 points of wire length (`runs/2026-12-23-legalisation`). Both passes are proved equal to their input. Router1 advanced no faster per iteration with them, 237,853 arcs left after 100,000 iterations of F seed 1 against 230,425 to 234,425 without, so these nets are not what holds the router back (`runs/2026-12-23-constant-nets`). Registered copies of the widest enables, tried before, did not speed routing either and cost the F copy its timing (`runs/2026-12-22-engine-room`). |
 | Engine legalisation | missed in S, near the aim in F | With the engine reset left whole (copies of it made each copy need tiles of its own LSR net) the static placer's last legalisation lengthened the wiring by 25.4 to 26.8 % on the boxes of commit 1aa00cf (`runs/2026-12-23-legalisation`), and on the netlists and shrunk boxes of commit 11eddde by 11.4 and 12.0 % in F and 17.7 and 18.4 % in S, against an aim of about 10 % (`runs/2026-12-23-hard-block-boxes`). The global placement ignores the keep-out rule and the flip-flops' control sets. The heap placer legalised F within 10.5 % but routed no faster and fails on S ("Unable to find legal placement for cell"). F seed 1, which stalled in its annealing refinement in the release, now places, because every free logic cell is kept out of the boxes when the engines are. |
 | Fanout pass rules | two listed misses | `flow/split_fanout.py` leaves a LUT or flip-flop net of 600 or more sinks whole when the net is also a port of the engine copy, and the copies of a driver that is itself a sink of another split net stay on that net's original driver, which then drives more than 200 sinks (up to 208 for the copy's reset in F's engine region of commit 16e9e53, which the pass now leaves whole). Neither changes the logic, and no port net of 600 sinks exists in F's engine region. `tests/flow/test_netlist_pass_rules.py` keeps both cases as expected failures, and they fail the run once the pass is mended. |
-| Dense mode | built in the engine, partly checked | Both copies run dense pairs from the descriptor's flag [4] (commit f79dcef). `make sim-engine` runs the CI networks of both variants with the flag on layers 0, 1 and 2 bit-exact (`tests/cases/ci_s_dense_0_1_2`, `ci_f_dense_0_1_2`), and the engine of commit 11eddde fails them. `make sim-top` runs the same cases at the top level and switches pair 2 to sparse between frames (`top-S-switch`, 1,214 checks, and `top-F-switch`, 476 checks, both passed), and runs them with camera frames shorter than a copy's frame, where every camera's frames are dropped and counted in `DROPPED` with `FLAGS[6]` set and every sent frame is bit-exact (`top-S-overrun`, 1,210 checks, `top-F-overrun`, 760 checks; the sparse F case fails the latter). At full size the largest allowed sets ran bit-exact in the engine testbench, S pairs 1, 2, 3, 4 and 6 in 61.44 ms and F pairs 1, 2 and 4 in 61.75 ms. The dense budget now takes the measured cost of F pairs 1 and 2 (0.90 and 0.31 ms) and S pair 2 (0.31 ms), so none of F's ten earlier sets and eight of S's still fit (`python3 model/budget.py --dense-sets`). A pair takes at most 512 input channels in either mode, and the interface document gives the `WAIT_LIMIT` to set with a dense set. A copy grows by 44 LUTs in S and 51 in F after synthesis, with the same EBRs and DSPs, and after packing S's engines fill 76.4 % of the LUT sites outside the boxes (75.9 % before, target 75 %) and F's 66.9 %. `make sim-engine` also runs a dense pair of 512 input channels whose two blocks stream although the cached flag is set (`tests/cases/ci_s_wide_dense_2`, `ci_f_wide_dense_2`, 187 and 91 checks, both passed), and a flipped expected byte of that pair is reported in both variants. `make sim-top-full-dense` runs the largest allowed sets at the top level at full size with spread phases. On commit e35daa1 both runs were still going after 2 h 10 min: frames 0 and 2 of every camera were bit-exact, every copy frame took 61.059 ms in S and 61.162 ms in F against frame limits of 62.302 and 62.444 ms, and the largest latency was 61.64 and 62.62 ms, but the four frames per camera, the drop counters and the summary were not reached, so neither run has passed (`runs/2026-12-23-dense-full-size`). Not done: too many dense pairs at full size with the lower `WAIT_LIMIT` and the 100 ms deadline, the end of the full-size top-level runs, placement and timing of the changed copies, a full `make mutants`, and `make ci` from a clean clone. The device refuses no set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |
+| Dense mode | built in the engine, partly checked | Both copies run dense pairs from the descriptor's flag [4] (commit f79dcef). `make sim-engine` runs the CI networks of both variants with the flag on layers 0, 1 and 2 bit-exact (`tests/cases/ci_s_dense_0_1_2`, `ci_f_dense_0_1_2`), and the engine of commit 11eddde fails them. `make sim-top` runs the same cases at the top level and switches pair 2 to sparse between frames (`top-S-switch`, 1,214 checks, and `top-F-switch`, 476 checks, both passed), and runs them with camera frames shorter than a copy's frame, where every camera's frames are dropped and counted in `DROPPED` with `FLAGS[6]` set and every sent frame is bit-exact (`top-S-overrun`, 1,210 checks, `top-F-overrun`, 760 checks; the sparse F case fails the latter). At full size the largest allowed sets ran bit-exact in the engine testbench, S pairs 1, 2, 3, 4 and 6 in 61.44 ms and F pairs 1, 2 and 4 in 61.75 ms. The dense budget now takes the measured cost of F pairs 1 and 2 (0.90 and 0.31 ms) and S pair 2 (0.31 ms), so none of F's ten earlier sets and eight of S's still fit (`python3 model/budget.py --dense-sets`). A pair takes at most 512 input channels in either mode, and the interface document gives the `WAIT_LIMIT` to set with a dense set. A copy grows by 44 LUTs in S and 51 in F after synthesis, with the same EBRs and DSPs, and after packing S's engines fill 76.4 % of the LUT sites outside the boxes (75.9 % before, target 75 %) and F's 66.9 %. `make sim-engine` also runs a dense pair of 512 input channels whose two blocks stream although the cached flag is set (`tests/cases/ci_s_wide_dense_2`, `ci_f_wide_dense_2`, 187 and 91 checks, both passed), and a flipped expected byte of that pair is reported in both variants. `make sim-top-full-dense` runs the largest allowed sets at the top level at full size with spread phases. On commit e35daa1 both runs were ended after 2 h 10 min, at about 200 ms simulated, before their end: frames 0 and 2 of every camera were bit-exact, every copy frame took 61.059 ms in S and 61.162 ms in F against frame limits of 62.302 and 62.444 ms, and the largest latency was 61.64 and 62.62 ms, but the four frames per camera, the drop counters and the summary were not reached, so neither run has passed (`runs/2026-12-23-dense-full-size`). Not done: too many dense pairs at full size with the lower `WAIT_LIMIT` and the 100 ms deadline, the end of the full-size top-level runs, placement and timing of the changed copies, a full `make mutants`, and `make ci` from a clean clone. The device refuses no set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |

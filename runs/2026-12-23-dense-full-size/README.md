@@ -58,15 +58,13 @@ Before the runs, the changed generator was checked at CI size:
 | `--case full_f --dense 3` | exit 1, "frame 62.51 ms, 63.76 ms with the reserve, and 2.97 ms of queued results exceed the 66.7 ms period" |
 | `--case full_s --dense 1,2,3,4,6,12` | exit 1, "latency 98.86 ms, 100.11 ms with the reserve, exceeds the 100 ms deadline" |
 
-The two runs were started at 22:07 on the shared machine and were still
-running when this record was written, 2 h 10 min later. They simulate at
-about 28 µs of simulated time per second, so each needs about 3 hours for its
-300 ms. At that point every checked result was bit-exact and no check had
-failed, but only two of the four processed frames per camera had been
-checked, so neither run has passed yet. Their logs are
-`build/tb/runs/verilator_S_full_s_dense_normal_spread.log` and
-`build/tb/runs/verilator_F_full_f_dense_normal_spread.log`, and the make
-output is in `build/dense_full/sim-top-full-dense.log`.
+The two runs were started at 22:07 on the shared machine. They simulated
+about 28 µs of simulated time a second, so each needed about 3 hours for its
+300 ms, and both were ended at about 200 ms (S) and 217 ms (F) simulated,
+after 2 h 10 min, when the job that started them stopped. Every checked
+result was bit-exact and no check had failed, but only two of the four
+processed frames per camera had been checked and no summary was written, so
+neither run has passed. The figures below are the last ones in their logs.
 
 | Figure at 200 ms (S) and 217 ms (F) simulated | S | F |
 |---|---|---|
