@@ -36,8 +36,8 @@ The last router lines of F seed 4 and S seed 1:
     Info:     501000 |   152258     344312 |  454   546 |     78979|      13.32    9792.17|
 
 Against the release of commit e337b04 (S 213,217 to 217,225 and F 146,853 to
-162,296 arcs left at the same limit, `runs/2026-12-23-release`) F routed 86
-to 88 % of its arcs instead of 44 to 49 %, and S 62 to 72 % instead of 29 to
+162,296 arcs left at the same limit, `runs/2026-12-23-release`) F routed 82
+to 86 % of its arcs instead of 44 to 49 %, and S 62 to 72 % instead of 29 to
 30 %. F's rate fell from about 45 arcs a second after one hour to about 12 a
 second after 2.5 hours, so the remaining 36,000 to 47,000 arcs would have
 taken longer than the hour left to the limit at that rate. The placer's
