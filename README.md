@@ -77,6 +77,7 @@ Outside CI:
 | `python3 model/budget.py` | the per-layer budget of both variants. `--dense-tables` prints the dense budget of the specification, `--dense 7,13` judges a set of dense pairs and fails when it does not fit, `--dense-sets` lists the allowed sets |
 | `python3 flow/capture_budget.py` | the read-capture budget of the trained delay at 45, 50 and 55 % duty and 20 to 30 ps steps; fails when a margin is negative (`--tdss`, `--tdsh` for another part) |
 | `python3 flow/io_budget.py build/pnr/F/seed1` | the pad, I/O-cell and clock-network delays of every external interface in a routed run, for the budgets in `doc/timing.rst`; fails when a pad, net or cell is missing |
+| `HCNN_ARCS=arcs.json nextpnr-ecp5 ... --json placed.json --no-pack --no-place --no-route --run flow/arc_dump.py`, then `python3 flow/estimate_paths.py arcs.json` | the longest `clk_eng` paths of a placement from nextpnr's per-arc estimates and assumed cell delays, grouped by start and end, to find the cause of a low placer estimate before routing (not a signoff timing) |
 | `python3 flow/unit_resources.py --top build/synth/S/stat.txt` | cells of every kept module, summed per module; `--region build/synth/region/F_stat.txt --title F` gives variant F |
 | `make area-account VARIANT=S` | LUT sites, flip-flops and control sets of every unit and engine sub-block after packing, against the Units table and the fill limits (`doc/floorplan.rst`, Fill accounting) |
 

@@ -62,7 +62,9 @@ over those arcs, with assumed cell delays (0.45 ns clock to output for a
 flip-flop, 3.2 ns for a block RAM, 0.3 ns per LUT, 0.06 ns per carry step and
 0.1 ns at the endpoint). This is a simple longest-path pass over the placer's estimates, not a signoff
 timing. It sees no routing, no clock skew and no setup time, and its figures
-are only good for comparing two placements. Neither script is committed.
+are only good for comparing two placements. The two scripts are now
+`flow/arc_dump.py` and `flow/estimate_paths.py`, which give the same worst
+path and the same 1,535 endpoints over 11.1 ns on the "before" arcs.
 The "before" arcs were written by the same scripts from the e5a5833
 placement.
 
