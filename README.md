@@ -297,27 +297,33 @@ Nothing here has been run on hardware.
 
 ### Open
 
-See the known issues. Timing is not closed on the full device: the release
-run of commit e337b04 routed neither variant on any of four seeds within its
-three hours, and no netlist after commit d13d6b8 has finished routing with the
-shell locked in its boxes (`runs/2026-12-23-release`). Since then the boxes
-leave the engines their hard blocks, the shell and engines are smaller, F's
-engines fill 66.6 % of the sites outside the boxes and the legalisation grows
-the wiring by 11 to 18 %, but no run of these netlists was given the time to
-route, and the placer's `clk_eng` estimates for F stay near 60 MHz
-(`runs/2026-12-23-hard-block-boxes`). The shell alone meets every clock in
+See the known issues. Timing is not closed on the full device, and no
+netlist after commit d13d6b8 has finished routing with the shell locked in
+its boxes. The release run of commit e5a5833, with the boxes that leave the
+engines their hard blocks, the smaller shell and engines and the mended
+shell lock, routed neither variant on any of four seeds within its three
+hours: F had 36,255 to 46,741 of about 265,000 arcs left and S 78,864 to
+105,919 of about 280,000, and the placer estimated `clk_eng` at 62.83 to
+70.46 MHz (`runs/2026-12-24-release`). Before that fix every full run since
+the lock carried two flip-flops locked out of reach of their LUT, which no
+router could have routed (`runs/2026-12-23-lock-pairing`). Since the release,
+each engine port's abort is registered, which raises F seed 5's placer
+estimate from 64.08 to 74.06 MHz; it has not been routed
+(`runs/2026-12-23-engine-abort-path`). The shell alone meets every clock in
 its boxes. HyperRAM read capture does not close by calculation in the built
 design, and the interface budgets take their routed figures from the shell alone, not
 from a full-device run. Figures in this README come from the commits and run
-records they name. The newest full-size runs and the release were made on
-commit e337b04, whose RTL equals that of commit 4272e74; the netlist passes
-that came with it change only the synthesized netlists.
+records they name. The newest full-size runs that passed were made on
+commit e337b04, whose RTL equals that of commit 4272e74. The RTL has changed
+since (the engine area cuts, the camera multiplier registers, the dense mode
+and the registered engine abort), and the full-size runs of the release of
+commit e5a5833 were stopped before their end.
 
 ## Known issues
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed after six attempts | No netlist after commit d13d6b8 has finished routing with the shell locked in its boxes. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). |
+| Full-device timing, both variants | missed after seven attempts | No netlist after commit d13d6b8 has finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). |
 | Fill limits | met in F, missed in S by about 400 LUTs | The engines may fill 75 % of the LUT sites outside the boxes and a box 80 % of its LUTs and flip-flops. On the netlists of commit 11eddde every box is within 80 % (camera 0 at 77.1 % of its LUTs, the network at 72.4 %), F's engines fill 31,477 of the 47,264 sites outside the boxes (66.6 %) and S's 35,856 (75.9 %), where at commit 1aa00cf they filled 80.5 and 92.7 % of 44,016 (`doc/floorplan.rst`, Sizes and Fill accounting; `runs/2026-12-23-fill-accounting`, `runs/2026-12-23-shell-area`, `runs/2026-12-23-engine-area`). S's remaining excess is mostly the lanes' accumulator adders and bias select, the activation index selects and one carry feed cell per carry chain. |
 | Shell size | reduced, still above the Units table | At commit fe4baf9 the shell needs 26,953 LUT sites and 21,258 flip-flops after packing (28,228 and 22,543 at commit 1aa00cf) against the Units table's 17,000 LUTs. The configuration copies no longer keep the word twice on the receiving side, each camera takes its own fields beside its port, and each engine crossing keeps its write FIFO in an EBR (`runs/2026-12-23-shell-area`). What remains above the table lies in the 36 port slices (2,388 `LUT4`, 756 `CCU2C` and 180 LUT RAMs, whose 16-word memories are specified behaviour), the engine crossings and the top level's copies beside each port, which the table does not count, and the camera ports (5,692 `LUT4` and 1,080 `CCU2C` for four, against 6,000 LUTs). The boxes were drawn again to the smaller shell at commit 11eddde. The crossing rows `config.word`, `config.camera` and `engine_port.write_storage` that changed with it have not been checked on a routed netlist. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
@@ -331,7 +337,7 @@ that came with it change only the synthesized netlists.
 | Full-size top-level runs | passed on the current sources | all four runs passed every check on the sources of commit 9b6fc47 (S spread and aligned 15,548 checks each, F spread and aligned 17,578 each). The simulations ran at about 25 µs/s on the shared machine, half the rate of the earlier sets, so a set took over three hours. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame (`runs/2026-12-22-full-size-top-level`). |
 | F frame time | met | with two words a `clk_eng` cycle in F's row fetcher and output writer, F's copy takes 58.025 ms a frame at the top level at full size against the budget of 58.05 ms, every layer within 2 % over, and pairs 1 and 2 5 to 8 % under (commit 9b6fc47, `runs/2026-12-22-full-size-top-level`); the engine testbench gave 58.8 ms (`runs/2026-12-22-f-word-paths`). The dense budget leaves 4.39 ms for dense pairs in F, because a copy's next frame also waits for its results to be read (specification, Dense mode). |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 9 min 59 s at commit 63487b7 and 11 min 50 s at commit 321cdfe, `make formal` included (`runs/2026-12-22-ci-time`); before, 12 min 50 s at commit 920af51 (20 planted faults, every CI scenario passing), while four full-size simulations, a place-and-route run and two scenario runs shared the machine; before, 8 min 7 s at commit eb402cc and 6 min 42 s at commit 6585512 (`runs/2026-12-22-ci-time`). |
-| Release | run once, fails | `make release` ran once from a clean clone of commit e337b04 (`runs/2026-12-23-release`). Synthesis, the shell placement and the full-size runs ran to their end; none of the eight place-and-route runs routed within the limit of 10,800 s, so the summary fails both variants and no bitstream was packed. That summary printed the stopped runs' placer estimates as clock figures and a hold count of 0; `flow/timing_report.py` now fails a run that did not finish routing and the summary marks its figures as estimates (commit 52ca2b2). |
+| Release | run twice, fails | `make release` ran from a clean clone of commit e5a5833: no place-and-route run routed within 10,800 s, the full-size runs were stopped at about 133 ms of simulated time because they would have reached their limit first on the loaded machine, and the summary, run by hand afterwards, fails both variants (`runs/2026-12-24-release`). The sources have changed since (registered engine abort, dense-mode tests), so no release has run on the final commit. Before, `make release` ran once from a clean clone of commit e337b04 (`runs/2026-12-23-release`). Synthesis, the shell placement and the full-size runs ran to their end; none of the eight place-and-route runs routed within the limit of 10,800 s, so the summary fails both variants and no bitstream was packed. That summary printed the stopped runs' placer estimates as clock figures and a hold count of 0; `flow/timing_report.py` now fails a run that did not finish routing and the summary marks its figures as estimates (commit 52ca2b2). |
 | Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle, which no check measures, and would take one while closing, which no scenario reaches. It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
 | Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost`, `edge_mem` and the reset scenarios of both variants; `STALE` counts a done report of every copy running at the reset, four in S `lost`, which the scenario checks since its race was mended (commit 920af51). Saturation is not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. In `eng_if_cdc`, a done report that has reached `clk_mem` but whose acknowledge has not returned when a `clk_mem` reset hits would be sent again and count in `STALE` for a frame that was not running, in a window of about 30 ns; no test reaches it. |
