@@ -9,20 +9,20 @@ NEXTPNR  ?= nextpnr-ecp5
 JOBS     ?= 4
 comma    := ,
 
-PRIMITIVES := EHXPLLL ODDRX1F IDDRX1F DELAYG DCCA OFS1P3BX BB MULT18X18D
+PRIMITIVES := EHXPLLL ODDRX1F IDDRX1F DELAYG DELAYF DCCA OFS1P3BX BB MULT18X18D
 BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean
+.PHONY: test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
 # printed whole when it ends.
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target variants sim-top mutants sim-engine \
-		pinplan-check test-model test-equiv test-flow synth-clocks lint formal
+		pinplan-check test-model test-equiv test-flow synth-clocks lint formal capture-pack
 
 # model and flow scripts
 test-model:
@@ -179,7 +179,7 @@ sim-engine:
 # sweep and the CI scenarios of both variants, one with its reset placed in a
 # write burst. Each run is a job of its own, listed longest first, and each
 # variant's simulator is built once ahead of its runs.
-TOP_RUNS_S := linkdrop errors reset_mem writes reset_cap-write_burst normal
+TOP_RUNS_S := linkdrop errors reset_mem writes reset_cap-write_burst marker normal
 TOP_RUNS_F := irq c3 normal
 
 sim-top: $(addprefix top-S-,$(TOP_RUNS_S)) $(addprefix top-F-,$(TOP_RUNS_F)) top-S-switch top-F-switch \
@@ -220,6 +220,11 @@ top-slice:
 top-mem:
 	tb/mem/run_mem.sh
 
+# the built HyperRAM unit and the read-capture cells, packed and routed on
+# the HyperRAM 0 pins
+capture-pack:
+	tests/cases/capture_pack/run.sh
+
 # every scenario of both variants, outside CI
 # Every run goes ahead when one fails, and the target fails at the end with
 # the list, so that one listed miss does not hide the others.
@@ -228,7 +233,7 @@ RESET_LANDED := reset_mem reset_cap c1
 sim-top-all:
 	failed=""; \
 	for v in S F; do for s in normal stalls drift linkdrop nosync shortframe reset_mem reset_cap reset_eng \
-		reset_eth reset_rxc reset_cam reset_ctl writes errors irq desc_limits c1 c6 r7 varlat \
+		reset_eth reset_rxc reset_cam reset_ctl writes errors irq desc_limits c1 c6 r7 varlat marker \
 		edge_mem edge_cap edge_eng edge_eth edge_rxc edge_cam edge_ctl lost; do \
 		tb/run_top.sh -v $$v -n $$s || failed="$$failed $$v:$$s"; done; \
 		for s in $(RESET_LANDED); do for land in read_latency write_burst; do \

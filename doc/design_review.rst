@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work began, and a second set of cases came
 from a later reading of the plan and the requirements. A third set reviews a
 read-capture design that was proposed and is not built, a fourth set
-reviews the trained read capture that replaced it, a fifth the region
-boxes redrawn in commit e79c65c, and a sixth the dense mode before it was
-built. Each row gives the
+reviews the trained read capture that replaced it, which is now built, a
+fifth the region boxes redrawn in commit e79c65c, and a sixth the dense mode
+before it was built. Each row gives the
 failing case, its severity, the fix and the test or run that covers it. The
 last column says whether that test or run exists and what it showed; a row is
 closed only when it has passed. The top-level scenarios named below ran on the
@@ -52,9 +52,10 @@ First review
        50 and 55 % duty. The written budget of the build is negative on both
        sides (−0.05 and −0.60 ns with the fitted part's assumed tDSS and tDSH
        of 0.45 ns and the routed net through the RWDS delay, −0.40 and
-       −0.95 ns at 0.80 ns), so the case stays open. A trained capture that
-       closes by calculation (0.176 ns at the slowest assumed delay step) is
-       specified and not built (interface timing, HyperRAM read capture).
+       −0.95 ns at 0.80 ns). It is replaced by the trained capture, which is
+       built and closes by calculation by 0.041 ns at the slowest assumed
+       delay step (interface timing, HyperRAM read capture). The case stays
+       open until that step is read from hardware.
    * - R3
      - Capture registers on ``clk_cap`` and output registers on ``clk_mem``
        share the DQ and RWDS cells, which have one clock.
@@ -163,8 +164,9 @@ Second reading
      - The budget of the build still closes on neither side with the CK fix
        alone (−0.05 and −0.60 ns with tDSS and tDSH of 0.45 ns, −0.40 and
        −0.95 ns at 0.80 ns). The trained capture that replaces it samples on
-       one ``clk_cap`` edge, 5 ns apart whatever the duty, and its budget
-       closes at 45, 50 and 55 % duty, but it is not built. Open (interface
+       one ``clk_cap`` edge, 5 ns apart whatever the duty, and is built. Its
+       budget closes at 45, 50 and 55 % duty, by 0.041 ns at 20 ps a step.
+       Open until the ``DELAYF`` step is read from hardware (interface
        timing, HyperRAM read capture).
    * - C5
      - The HyperRAM clock enable crossed from ``clk_mem`` into ``clk_mem90``
@@ -382,8 +384,8 @@ reviewed in the next section.
        crossings equally far from 64. Not written, because the design is not
        built.
 
-Trained read capture, not built
--------------------------------
+Trained read capture
+--------------------
 
 The capture through one ``DELAYF`` code and one ``clk_cap`` edge per device,
 found by training on a controller-written pattern, was worked through on the
@@ -468,8 +470,12 @@ against the 19.5 ns that row H8 reports for a changed model.
        below 0.041 ns. With 0.041 ns left at 20 ps, the design closes only
        if the ``DELAYF`` step is known to be above 20 ps, so that figure must
        be read from hardware or a data sheet before the design is taken up.
-     - ``flow/capture_budget.py`` with a training-time shift, worked in a
-       copy of its functions and not committed. The script has no such term.
+     - Fixed in the documents and the script. ``flow/capture_budget.py``
+       now sweeps with the round trip off by ±0.15 ns and gives 0.041 ns at
+       20 ps and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 and 0.329 ns at 25
+       and 30 ps, and −0.132 ns (fails) with tDSS and tDSH of 0.80 ns. Its
+       unit test checks 0.041 ns and a failure at a 0.25 ns shift. The step
+       must still be read from hardware (interface timing, Budget).
    * - T2
      - In F, devices 2p and 2p + 1 each run their own 100 ms timer, so
        "train together" holds only while ``frame_done`` arrives. At start-up
@@ -488,9 +494,10 @@ against the 19.5 ns that row H8 reports for a changed model.
        restarted whenever either device starts a training, and start both
        devices on it and on the pacing ``frame_done``. The interface timing
        document must then count 70 µs of hold per pacing event for the pair.
-     - Top-level scenario in F with one device's first start-up try failed,
-       camera 0 rejoining, and a timer training planted on a row, in which
-       the frame completes. Not written, because the design is not built.
+     - Fixed in the documents (interface timing, When training runs) and
+       built in the pacer. Test: top-level scenario in F with one device's
+       first start-up try failed, camera 0 rejoining and a timer training
+       planted on a row, in which the frame completes. Not written.
    * - T3
      - A sweep point takes longer than the 0.90 µs stated. The cells may
        move only after the window closes, at the end of slot 81 of the
@@ -505,9 +512,12 @@ against the 19.5 ns that row H8 reports for a changed model.
        the sweep 53.8 µs. Otherwise state 0.93 µs a point and 71 µs a
        training, and redo the row drain (71 + 47.6 = 118.6 µs against
        125 µs).
-     - Controller bench that times a full training with a failed fourth
-       verify and a restore against the stated limit. Not written, because
-       the design is not built.
+     - Fixed in the documents by the first choice. The moves go in slots 0
+       to 7 of the next pattern read, a point takes 0.84 µs, the sweep
+       53.8 µs and a training at most 64.8 µs (interface timing, Training).
+       Closed: the read-capture sweep times every training against the
+       70 µs limit, and the longest of its 184 passing trainings took
+       59.7 µs (trained capture run).
    * - T4
      - Every marker error is a capture fault, and the sweep's reads are not
        excluded. At 20 ps the two edges' sweeps cover 4.96 ns of the 5 ns
@@ -518,9 +528,11 @@ against the 19.5 ns that row H8 reports for a changed model.
      - low
      - State in both documents that only port reads count marker errors, and
        that a training's pattern reads count only as its own pass or fail.
-     - Controller bench training at 45, 50 and 55 % duty in which
-       ``CAPTURE_FAULTS[d]`` stays at 0. Not written, because the design is
-       not built.
+     - Fixed in the documents (interface timing, Failures and resets, and
+       the interface document's training section). Closed: the read-capture
+       sweep trained 184 times at 45, 50 and 55 % duty with no capture fault
+       reported, and every top-level run without a disturbance reads
+       ``CAPTURE_FAULTS`` as 0 and ``FLAGS[10]`` clear.
    * - T5
      - A marker error in an engine read ends with ``resp_abort``, and the
        engine copy then aborts its frame (``engine_port`` raises ``aborted``
@@ -533,9 +545,12 @@ against the 19.5 ns that row H8 reports for a changed model.
        error in an engine read aborts that copy's frame, counted in
        ``ABORTED[k]`` and ``FLAGS[7]``, and that the output reader reads the
        burst again. Widen the description of ``ABORTED[k]`` to match.
-     - Top-level scenario with one wrong RWDS level planted in an engine
-       read, checking ``ABORTED``, ``FLAGS[7]`` and ``CAPTURE_FAULTS``. Not
-       written, because the design is not built.
+     - Fixed in the documents (failure table, case table, ``ABORTED[k]``).
+       Closed: the top-level scenario ``marker`` (S, in CI) holds RWDS high
+       on byte 1 of an engine read in mid-frame. The copy aborted its frame,
+       ``ABORTED[0]`` read 1, ``CAPTURE_FAULTS[0]`` 1, ``FLAGS`` [7] and
+       [10] were set and the later frames were bit-exact (1151 checks
+       passed).
    * - T6
      - The planted 0.5 ns step has no defined outcome. RWDS is valid for the
        whole byte, and DQ only from tDSS after its edge to tDSH before the
@@ -547,9 +562,12 @@ against the 19.5 ns that row H8 reports for a changed model.
      - State that the marker check catches only shifts about tDSS beyond
        the DQ margin, and give the planted step's outcome at the worst and at
        a centred position.
-     - Read-capture bench with the 0.5 ns step planted at both positions,
-       checking wrong bytes without a marker error at the first and exact
-       reads at the second. Not written, because the design is not built.
+     - Fixed in the documents (interface timing, Cases to work through).
+       In part: the read-capture sweep steps the round trip after a
+       training by +0.5 ns (exact reads) and by as much as puts the sample
+       0.25 ns past the DQ window (448 of 512 bytes wrong, no read cut
+       short, no capture fault). The model's window is 4.1 ns wide, so the
+       budget's 0.49 ns position itself is not reproduced.
    * - T7
      - The register bank cannot take the new registers as it stands. It uses
        61 of the 64 slots of its 6-bit slot index, and the counter block's
@@ -559,9 +577,10 @@ against the 19.5 ns that row H8 reports for a changed model.
      - low
      - Widen the slot index to 7 bits, give the four counters slots 61 to
        64 with their own decode, and raise ``FLAG_COUNT`` to 11.
-     - Register testbench that writes and reads every register after the
-       change, with ``LAYERS`` unchanged by a write to ``CAPTURE_FAULTS[0]``.
-       Not written, because the design is not built.
+     - Fixed in the documents and built as given. In part: every top-level
+       run reads ``CAPTURE[d]`` and ``CAPTURE_FAULTS[d]``, clears
+       ``CAPTURE_FAULTS[0]`` and finds ``LAYERS`` unchanged. A register
+       testbench that writes and reads every register is not written.
 
 Redrawn region boxes
 --------------------

@@ -150,6 +150,7 @@ Address       Name                    Counts
 0x050 + 4k    ``DROPPED[k]``          selected frames of camera k dropped at
                                       the wait limit
 0x060 + 4k    ``ABORTED[k]``          frames of camera k aborted by a reset
+                                      or by an aborted engine read
 0x070         ``REFUSED``             refused descriptor and memory writes
 0x074         ``STALE``               done reports with a tag that was not
                                       issued
@@ -159,8 +160,8 @@ Address       Name                    Counts
 0x084 + 4k    ``SKIPPED[k]``          frames of camera k not written because
                                       no slot was free
 0x094         ``LOST``                results lost to a ``clk_mem`` reset
-0x0B0 + 4d    ``CAPTURE_FAULTS[d]``   failed trainings and marker errors of
-                                      HyperRAM d
+0x0B0 + 4d    ``CAPTURE_FAULTS[d]``   failed trainings of HyperRAM d and
+                                      marker errors in its port reads
 ============  ======================  ========================================
 
 ``LOST`` counts the engine copies whose current frame will not be sent
@@ -190,10 +191,6 @@ Read capture
 
 Device d has a read-only register ``CAPTURE[d]`` at 0x0A0 + 4d, which shows
 the setting that its last training chose (see HyperRAM read-capture training).
-The fields and ``CAPTURE_FAULTS[d]`` are defined now so that the register map
-can be frozen. They belong to the trained read capture, which is not yet
-built, and until then ``CAPTURE[d]``, ``CAPTURE_FAULTS[d]`` and ``FLAGS[10]``
-read as zero.
 
 =======  ==========  ==========================================================
 Bits     Reset       Field
@@ -212,9 +209,9 @@ Bits     Reset       Field
 [31:24]  0           trainings started, wrapping at 256
 =======  ==========  ==========================================================
 
-The fields follow the end of a training within 1 µs. A reset of ``clk_mem`` or
-``clk_cap`` clears bits [18:16] and leaves the others until the next
-training ends.
+The fields follow the end of a training within 1 µs. A reset of ``clk_mem``
+clears the register, and a reset of ``clk_cap`` clears bits [18:16] at its
+release and leaves the others until the next training ends.
 
 Cameras
 ~~~~~~~
@@ -625,11 +622,6 @@ and bank plan gives what the board must meet.
 HyperRAM read-capture training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This section applies once the trained read capture is built (interface
-timing, HyperRAM read capture). Until then the build captures without
-training, the training block is free and the registers of Read capture read
-as zero.
-
 Each controller trains its device after the power-up wait and after every
 reset of ``clk_mem`` or ``clk_cap``, before it takes a command, then once
 after each ``frame_done`` of the camera that paces the device, and at the
@@ -638,15 +630,19 @@ it is enabled, otherwise camera d xor 1 does when ``CONTROL.stripe`` is set and
 it is enabled. A training is seen on the bus as one 64-word write of the
 pattern to 0x7FFF80 followed by 64-word reads of it: 64 in the sweep, up to
 four to verify, and one more when a failed training restores the previous
-setting. The pattern's byte i is
+setting. When ``CONTROL.stripe`` is set, the two devices of a pair share one
+100 ms timer and start every training together. The pattern's byte i is
 0xFF or 0x00 for i < 32, 0xAA or 0x55 for i < 64 (the first value at even
 i), 1 << (i mod 8) for i < 96 and i for the rest. A training holds its device
 for at most 70 µs.
 
 From the host you see the result in ``CAPTURE[d]``, and a capture fault as
 ``FLAGS[10]`` and one more in ``CAPTURE_FAULTS[d]``. A capture fault is a
-training that fails, or a read whose RWDS level is wrong on one of its bytes,
-which then ends with ``resp_abort``. A training that fails in service leaves
+training that fails, or a port's read whose RWDS level is wrong on one of its
+bytes, which then ends with ``resp_abort``. The reads of a training never
+count as faults of their own. An aborted engine read aborts that copy's
+frame, which counts in ``ABORTED[k]`` and sets ``FLAGS[7]``, and an aborted
+output-reader read is read again. A training that fails in service leaves
 the previous setting in use when one pattern read still passes with it, and
 ``CAPTURE[d]`` bit 17 shows it. A device whose start-up training fails three
 times, or whose previous setting fails too, is down (bit 18). Every command to

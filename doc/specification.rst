@@ -1127,6 +1127,35 @@ The same specification (section 9.3.3, Table 9.4) limits CS# low to tCSM,
 transfer keeps CS# low for at most 795 ns (a 64-word read), so the controller
 meets the 1 µs limit, and a reset never lengthens a transfer.
 
+Read-capture training
+~~~~~~~~~~~~~~~~~~~~~
+
+Each controller trains its I/O block's delay after the CR0 write and then on
+every request from the pacer, following the steps of the interface timing
+document (HyperRAM read capture, Training). The training's transfers go
+through the same bus sequence as a port's, marked as the training's own, so
+that no port sees their words or responses and a port's write slice is never
+pulled. The pattern is made from the word index, not stored. Commands wait
+from the release of a reset until the first training has passed or the
+device is down, and no port is granted while a training runs or waits.
+
+The controller keeps the sweep's longest run as it goes, so it needs no
+pass map. Each sweep read's edge and code are taken at its hand-over, and its
+result (every word right, all words there, no marker error and no abort)
+extends or closes the run when the read ends. A run closes on a failing
+point or at code 124, and replaces the best run only when it is strictly
+longer, which gives the rising edge and then the lower run on a tie.
+
+A small pacer in ``clk_mem`` raises each device's request on a
+``frame_done`` of its pacing camera and when its 100 ms timer, counted on the
+``TIME`` microsecond, runs out. A training start restarts the timer, and with
+``CONTROL.stripe`` set a start on either device of a pair restarts both, and
+both get every request of the pair. The controller drops a request that
+meets a training. Its setting (the ``CAPTURE`` layout) crosses to
+``clk_ctl`` whole on a request-acknowledge bus whenever it changes, and each
+capture fault crosses as a pulse. A reset of ``clk_mem`` clears the setting,
+and the release of a ``clk_cap`` reset clears its bits [18:16].
+
 I/O block
 ~~~~~~~~~
 
@@ -1141,21 +1170,25 @@ the falling edge of ``clk_cap`` and keep a 50 % duty whatever the duty of
 test confirmed (each DQ and RWDS cell packs as ``IDDRX1_ODDRX1`` with its
 tristate register).
 
-Reads sample DQ and RWDS on both edges of ``clk_cap``. RWDS passes a
-``DELAYG`` of ``RWDS_DELAY_STEPS`` (50, 1.25 ns at 25 ps a step, assumed)
-before its sampling cell. The DQ sample taken together with the first RWDS
-sample after each RWDS toggle is kept. The window for RWDS toggles covers the
-samples taken from slot 9 until 20 ns after CS# rises. The first byte of a
-burst is the first rising RWDS in the window, so the fall of RWDS at the end
-of the command-address is never counted, and the bytes are paired into words
-even byte first. Each word is written into the eight-word buffer that the
-controller reads one ``clk_cap`` cycle after it is paired, so that the
-buffer's write enables come straight from registers. Toggles after the last
-word, for example when the device lets go of RWDS, are ignored. The interface
-timing document derives the margins, which are negative on both sides, and
-specifies the capture through a trained ``DELAYF`` on every DQ and RWDS input
-that is to replace this rule (HyperRAM read capture). That design is not yet
-built.
+Every DQ and RWDS input passes a ``DELAYF`` (``DEL_VALUE`` 0) before its
+``IDDRX1F``. The nine cells share one ``LOADN`` and one ``MOVE`` from
+registers of the I/O block, and ``DIRECTION`` is tied low, so they always
+hold the same code. The controller sends the load and the moves with the bus
+slots, so each lasts one slot (two ``clk_cap`` cycles), and it holds
+``sample_edge``, which selects the rising (``Q0``) or the falling (``Q1``)
+sample of every cell. The nine ``CFLAG`` outputs are combined into one
+registered flag that the controller reads.
+
+In every ``clk_cap`` cycle of the window (from slot 9 until 20 ns after CS#
+rises) the block looks at the selected DQ byte and RWDS bit. The first sample
+with RWDS high is byte 0, and from there one byte is taken each cycle until
+the read has twice the word count that the controller gives with the slots.
+Even bytes must come with RWDS high and odd bytes with RWDS low. A wrong
+level stops the read and adds one to a 4-bit marker count, which the
+controller compares at the end of the read. Bytes are paired into words even
+byte first, and each word is written into the eight-word buffer that the
+controller reads. The interface timing document gives the training that
+finds the code and the edge, and the budget (HyperRAM read capture).
 
 While the I/O block is in reset, CS# is held high and DQ and RWDS are
 released by the reset inputs of their cells. CK and CK# follow their

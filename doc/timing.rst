@@ -161,9 +161,9 @@ controller has written to a reserved block of the device, and picks the edge
 and the code. It runs after every reset of the I/O block and again after each
 frame of the camera that writes the device.
 
-This design is specified here and is not yet built. The build still captures
-by oversampling through a fixed delay, and that budget is negative (see
-Capture in the build).
+This design is built (``hram_io`` and ``hram_ctrl``). The oversampling
+through a fixed delay that it replaced had a negative budget (see Capture
+before training).
 
 Fitted part
 ~~~~~~~~~~~
@@ -205,9 +205,9 @@ The controller keeps writing CR0 = 0x8F1F. Six clocks at 100 MHz are 60 ns,
 more than the 36 ns of tACC.
 
 The budget below closes with tDSS and tDSH of 0.45 ns. With the 0.80 ns that
-the HyperBus Specification gives for 100 MHz parts it closes by 0.003 ns at the
-slowest assumed delay step, which leaves nothing for an error in any assumed
-figure. The pin and bank plan therefore requires parts whose data sheet gives
+the HyperBus Specification gives for 100 MHz parts it does not close at the
+slowest assumed delay step (−0.132 ns at 20 ps) and closes by 0.005 ns at
+25 ps. The pin and bank plan therefore requires parts whose data sheet gives
 tDSS and tDSH of at most 0.45 ns at the board's 100 MHz. A 166 MHz grade meets
 this when its data sheet states the skews as limits for every clock up to its
 rating, which you must confirm in the S27KS0641 tables. A 100 MHz grade does
@@ -235,8 +235,7 @@ same place in every byte. The duty of ``clk_cap`` only moves the rising
 samples against the falling ones, and training takes that up together with
 tCKD and the pad and board delays.
 
-The window for bytes is that of the build, from slot 9 until 20 ns after CS#
-rises. The controller gives the I/O block the word count N of each read. In
+The window for bytes runs from slot 9 until 20 ns after CS# rises. The controller gives the I/O block the word count N of each read. In
 every ``clk_cap`` cycle of the window the block takes the DQ byte and the RWDS
 bit of the selected edge:
 
@@ -245,9 +244,9 @@ bit of the selected edge:
    and pairs them into words with the even byte in bits [7:0].
 3. RWDS must be high with every even byte and low with every odd one. A byte
    with the wrong RWDS level is a marker error. The read then ends with
-   ``resp_abort``, and the error counts as a capture fault.
+   ``resp_abort``, and in a port's read the error counts as a capture fault.
 4. A read whose window closes before 2N bytes ends with ``resp_abort`` at
-   ``READ_TIMEOUT``, as in the build.
+   ``READ_TIMEOUT``.
 
 ``LOADN`` and ``MOVE`` change only while a training holds the bus and no
 window is open, so the code never changes under a port's burst.
@@ -299,26 +298,32 @@ never reaches the end of the range when the cells move as assumed. The
 function ``choose_setting`` of ``flow/capture_budget.py`` holds the rule of
 step 4, and a testbench can take its choice as the reference.
 
-A ``MOVE`` pulse is high for two ``clk_cap`` cycles and low for at least two,
-so a step takes 20 ns, and ``LOADN`` is low for two cycles. The next read
-starts no earlier than 20 ns after the last pulse. A 64-word pattern read
-takes 84 slots (840 ns) with the recovery before the next transfer, so a
-sweep point takes at most 0.90 µs.
+A ``MOVE`` pulse is high for one slot (two ``clk_cap`` cycles) and low for at
+least one, so a step takes 20 ns, and ``LOADN`` is low for one slot. The
+controller sends the pulses with the bus slots, so they reach the cells in
+step with CS#. The moves between two sweep points are made in slots 0 to 7 of
+the next pattern read, with ``MOVE`` high in slots 0, 2, 4 and 6, and the load
+at the start of each edge's sweep in slot 0. The last pulse ends 20 ns before
+the window opens in slot 9, and the window of the read before closed during
+the recovery, so no sample is kept while the code changes. A 64-word pattern
+read takes 84 slots (840 ns) with the recovery before the next transfer, and
+so does a sweep point.
 
 ==============================================  ==========
 Part of a training                              µs, at most
 ==============================================  ==========
 Transfer already on the bus                     0.84
 Pattern write                                   0.83
-Sweep, 64 points                                57.6
+Sweep, 64 points                                53.8
 Set the chosen code, 124 steps                  2.5
 Verify, 4 reads                                 3.4
 After a failed in-service training, restore     3.4
 the previous setting and read once
-Total                                           68.6
+Total                                           64.8
 ==============================================  ==========
 
-A training therefore holds its device for at most 70 µs.
+A training therefore holds its device for less than the 70 µs that the
+interface document gives as its limit.
 
 When training runs
 ~~~~~~~~~~~~~~~~~~
@@ -339,9 +344,14 @@ No training started for 100 ms (100,000     One training, at once
 The pacing camera of device d is camera d when its enable bit is set, and
 otherwise camera d xor 1 when ``CONTROL.stripe`` is set and that camera is
 enabled. Without one, the 100 ms limit alone starts trainings. In S every
-device follows its own camera. In F devices 2p and 2p + 1 both follow camera
-2p and train together. An event that comes while a training waits or runs is
-dropped, because that training serves it. At 30 frames/s a device trains every
+device follows its own camera and its own timer. When ``CONTROL.stripe`` is
+set, devices 2p and 2p + 1 share one 100 ms timer, which restarts whenever
+either of them starts a training, and both start on it and on the pacing
+``frame_done``. A pair whose start-up trainings ended at different times
+(one device needed a second try, for example) therefore trains together
+from its first event on, and holds the bus for 70 µs per event, not twice
+that. An event that comes while a training waits or runs is dropped,
+because that training serves it. At 30 frames/s a device trains every
 33.4 ms, so the slow drift that the budget carries is that of at most 100 ms.
 
 Training after ``frame_done`` keeps it clear of the camera's writes in normal
@@ -377,7 +387,13 @@ In-service training fails                 The previous edge and code are set
                                           trains again. If it fails, the
                                           device is down.
 Marker error in a port's read             The read ends with ``resp_abort``.
-                                          The next event trains as usual.
+                                          In an engine read the engine copy
+                                          aborts its frame, which counts in
+                                          ``ABORTED[k]`` and sets
+                                          ``FLAGS[7]``. The output reader
+                                          reads the burst again, and a
+                                          window read ends as aborted. The
+                                          next event trains as usual.
 Reset of ``clk_mem`` or ``clk_cap``       The transfer on the bus ends as in
 asked for during a training               the build, the reset asserts and
                                           the training is dropped. After the
@@ -388,8 +404,11 @@ and the first passing training            while a reset is asked for or the
                                           with ``resp_abort``.
 ========================================  ===================================
 
-Every failed training and every marker error is a capture fault. It adds one
-to ``CAPTURE_FAULTS[d]`` and sets ``FLAGS[10]``. A failed training in service
+Every failed training and every marker error in a port's read is a capture
+fault. It adds one to ``CAPTURE_FAULTS[d]`` and sets ``FLAGS[10]``. The
+pattern reads of a training count only toward its own pass or fail, because
+the sweep places some samples on the RWDS transition in nearly every
+training, and those reads see a wrong level. A failed training in service
 sets ``CAPTURE[d]`` bit 17 until the next training passes. The ``DELAYF`` cells
 have no reset and keep their code through a reset of the fabric, which does
 not matter because every training starts by loading code 0. The interface
@@ -433,44 +452,39 @@ below take the slowest assumed step, 20 ps, which gives the shortest range
 between trainings or from one byte to the next, so training does not see
 them.
 
-Early side, 20 ps a step:
+The fast change of the round trip (±0.15 ns, assumed) acts twice. The sweep
+can read the end of a run while the round trip is long, which puts the
+midpoint up to 0.15 ns off, and in service the round trip can be as much
+short, so the sample can move by 0.30 ns against the window. The script
+therefore sweeps with the window moved by up to 0.15 ns either way and
+measures the chosen sample against the window where it really is. Without
+that shift the worst distances would be 0.640, 0.680 and 0.640 ns.
+
+Early and late side, which are equal to within 1 ps, 20 ps a step:
 
 ======================================  =======  =======  =======
 Item                                    45 %     50 %     55 %
 ======================================  =======  =======  =======
-Worst distance from the trained sample  0.640    0.680    0.640
-to the early edge
-``DELAYF`` tolerance, 10 % of that      −0.064   −0.068   −0.064
+Worst distance from the trained sample  0.490    0.530    0.490
+to the nearer edge, round trip off by
+±0.15 during the sweep (assumed)
+``DELAYF`` tolerance, 10 % of that      −0.049   −0.053   −0.049
 distance (assumed)
 Slow drift within 100 ms (assumed)      −0.050   −0.050   −0.050
 Fast change of the round trip from the  −0.150   −0.150   −0.150
-CK cell to the sampling cell (assumed)
+CK cell to the sampling cell, in
+service (assumed)
 Jitter of the ``clk_cap`` edges that    −0.200   −0.200   −0.200
 launch CK and take the sample
 (assumed)
-Margin                                  0.176    0.212    0.176
+Margin                                  0.041    0.077    0.041
 ======================================  =======  =======  =======
 
-Late side, 20 ps a step:
-
-======================================  =======  =======  =======
-Item                                    45 %     50 %     55 %
-======================================  =======  =======  =======
-Worst distance from the trained sample  0.640    0.680    0.640
-to the late edge
-``DELAYF`` tolerance, 10 % of that      −0.064   −0.068   −0.064
-distance (assumed)
-Slow drift within 100 ms (assumed)      −0.050   −0.050   −0.050
-Fast change of the round trip from the  −0.150   −0.150   −0.150
-CK cell to the sampling cell (assumed)
-Jitter of the ``clk_cap`` edges that    −0.200   −0.200   −0.200
-launch CK and take the sample
-(assumed)
-Margin                                  0.176    0.212    0.176
-======================================  =======  =======  =======
-
-Both sides are positive at every duty. The worst distance (0.640 ns) is well
-below half the window (1.41 ns) because the range of the delay is shorter than
+Both sides are positive at every duty, by 0.041 ns at the slowest assumed
+step. That leaves almost nothing for an error in an assumed figure, so the
+``DELAYF`` step must be read from hardware or a data sheet before a release
+relies on this budget. Below 20 ps a step the design does not close. The
+worst distance is well below half the window (1.41 ns) because the range of the delay is shorter than
 the 2.75 ns between a falling and the next rising edge at 45 % duty. For some
 positions the window then runs past the end of the range on the edge that
 sees most of it, and the rule can only centre the sample on the 60 codes that
@@ -487,15 +501,17 @@ buffer and the delay. The clock network to both cells is common and cancels.
 ======================================  =======  =======
 Changed figure                          Early    Late
 ======================================  =======  =======
-Delay step 25 ps, worst duty            0.320    0.320
-Delay step 30 ps, worst duty            0.464    0.464
-tDSS and tDSH 0.80, 20 ps, worst duty   0.003    0.003
+Delay step 25 ps, worst duty            0.185    0.185
+Delay step 30 ps, worst duty            0.329    0.329
+tDSS and tDSH 0.80, 20 ps, worst duty   −0.103   −0.132
+tDSS and tDSH 0.80, 25 ps, worst duty   0.005    0.050
 ======================================  =======  =======
 
-These figures come from ``python3 flow/capture_budget.py`` at commit 1e5f2ce
-(``runs/2026-12-23-capture-budget``), which fails when a margin is negative or
-some window position gives no run of 40 codes. Give it ``--tdss`` and
-``--tdsh`` to try another part.
+These figures come from ``python3 flow/capture_budget.py``
+(``runs/2026-12-23-trained-capture``), which fails when a margin is negative
+or some window position gives no run of 40 codes. Give it ``--tdss`` and
+``--tdsh`` to try another part and ``--training-shift`` to try another
+change of the round trip during the sweep.
 
 Figures and behaviours assumed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,7 +576,14 @@ RWDS stuck low or high         No pattern read passes, the training fails.
                                of the design review, which this design does
                                not yet fix.
 Marker error in service        The read ends with ``resp_abort``, the fault
-                               counts and the next event trains.
+                               counts and the next event trains. In an
+                               engine read the copy's frame aborts and
+                               counts in ``ABORTED[k]``.
+Training at 45, 50 and 55 %    ``CAPTURE_FAULTS[d]`` stays at 0, although
+duty                           some sweep reads see a wrong RWDS level.
+F pair, one device's first     Both devices of the pair start their next
+start-up try failed            training in the same cycle, and a camera row
+                               made during it completes.
 Reset of ``clk_mem`` or        The transfer on the bus ends, the training is
 ``clk_cap`` in every step of   dropped, and the start-up training after the
 a training                     release passes before the first command is
@@ -576,20 +599,27 @@ Window write into the          Not refused. The next training writes the
 training block                 pattern again and passes.
 Drift of 0.05 ns between two   Reads stay exact at the trained setting.
 trainings, tCKD ramp
-Step of the round trip beyond  A byte may be wrong. A marker error, if one
-the budget between two         shows, aborts the read and counts. A wrong DQ
-trainings (planted 0.5 ns)     byte with right RWDS levels is not detected,
-                               because nothing checks the data.
+Step of the round trip beyond  RWDS is valid for the whole byte and DQ only
+the budget between two         from tDSS after its edge to tDSH before the
+trainings (planted 0.5 ns)     next, so the marker check catches a shift
+                               only about tDSS beyond the DQ margin. A step
+                               toward the nearer window edge from a sample
+                               0.49 ns inside it (the worst position at
+                               20 ps) gives wrong DQ bytes with every RWDS
+                               level right, so the reads return wrong data
+                               with no marker error and no capture fault.
+                               From a sample centred in the window it gives
+                               exact reads.
 Host window transfer during a  Waits, then runs as usual.
 training
 Camera disabled or link lost   Trainings follow the 100 ms limit.
 Four devices, different tCKD   Each device trains to its own edge and code.
 =============================  ==============================================
 
-Capture in the build
-~~~~~~~~~~~~~~~~~~~~
+Capture before training
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The build (``hram_io``) samples DQ and RWDS on both edges of ``clk_cap``.
+The earlier build sampled DQ and RWDS on both edges of ``clk_cap``.
 RWDS passes a ``DELAYG`` of 50 steps, 1.25 ns at the assumed step, and the DQ
 sample taken with the first RWDS sample after each toggle is kept. In the
 routed run every DQ and RWDS pad reaches its cell over 0.050 ns, and the net
@@ -618,10 +648,7 @@ Margin                                  −0.052   −0.602
 
 The margin is negative on both sides, and moving the delay cannot fix it,
 because the sum of both sides is fixed. With tDSS and tDSH of 0.80 ns the
-margins are −0.402 and −0.952 ns. The controller bench reads bit-exact over a
-sweep of tCKD from 1.0 to 7.0 ns in 0.1 ns steps at 45, 50 and 55 % duty, but
-its registers and delay are ideal, so that sweep tests the capture rule and
-not the margin.
+margins are −0.402 and −0.952 ns.
 
 Designs dropped
 ~~~~~~~~~~~~~~~
@@ -650,16 +677,15 @@ Three other capture designs were worked out and are not taken further.
 Pack test
 ~~~~~~~~~
 
-``tests/cases/capture_pack/run.sh`` places and routes the cells of the trained
-design (its case ``track``, a ``DELAYF`` and ``IDDRX1F`` on each of the nine
-inputs with one shared control, ``ODDRX1F`` and ``OFS1P3BX`` on each output)
-and two cases of the DQS block on the HyperRAM 0 pins with nextpnr 0.11.1, and
-packs each with ecppack. A fourth case combines ``IDDRX2F`` and ``ODDRX2F`` on
-one pin, and the script requires nextpnr's warning on it. In a run on the
-test files of commit 1aa00cf, which are unchanged since, all four passed in
-17 s. The trained design's cells route and pack
-without a warning, every register in its I/O cell (mode ``IDDRX1_ODDRX1``).
-The test shows nothing about timing or function.
+``tests/cases/capture_pack/run.sh`` places and routes the built ``hram_unit``
+on the HyperRAM 0 pins with nextpnr 0.11.1 and packs it with ecppack, together
+with the cells of the trained design alone (its case ``track``), two cases of
+the DQS block and a case that combines ``IDDRX2F`` and ``ODDRX2F`` on one pin,
+on which the script requires nextpnr's warning. In the run recorded with this
+design (``runs/2026-12-23-trained-capture``) all five passed in 35 s. The
+built unit's nine ``DELAYF`` and ``IDDRX1F`` cells were placed in the I/O
+cells of their pins and routed and packed without a warning. The test shows
+nothing about timing or function.
 
 RGMII transmit
 --------------
@@ -855,8 +881,9 @@ mismatch nor the lowest frequency at which ``DDRDLLA`` locks. The read-capture
 budget of the build is negative. The trained capture closes by calculation
 only, on those assumed figures. It is neither built nor simulated, its
 training pattern covers no long runs of one level on a bit, so data-dependent
-delay beyond the pattern's is not in its budget, and nobody has yet reviewed
-it.
+delay beyond the pattern's is not in its budget. Its review found seven
+faults, which these budgets and cases now carry (Design review, Trained read
+capture).
 The RGMII receive budget closes only with the PHY's RXC delay strapped off,
 because the design writes nothing over MDIO at start-up, and its hold margin
 of 0.13 ns rests on the assumed upper end of the network delay. MDC, MDIO,

@@ -281,6 +281,10 @@ irq          ``WAIT_LIMIT`` at 0, ``clk_eng``  see Errors and status
              until its link is lost, and
              after the drain a window read
              with ``clk_cap`` held in reset
+marker       the device model holds RWDS high  ``CAPTURE_FAULTS`` 1,
+             on byte 1 of the first camera's   ``ABORTED`` at least 1,
+             next engine read, a third of the  ``FLAGS`` [7] and [10] set,
+             way through a selected frame      later frames bit-exact
 desc_limits  band height 255 in every          results bit-exact
              descriptor, beyond the bank
              rule of the interface document
@@ -425,6 +429,13 @@ open
                                    by a write
 ``SKIPPED``                        zero in every run without a disturbance;
                                    a skipped frame is not reached
+``CAPTURE``                        every run: a passed training with a run
+                                   of at least 40 codes on each device
+``CAPTURE_FAULTS``                 zero in every run without a
+                                   disturbance. Every run clears
+                                   ``CAPTURE_FAULTS[0]`` and checks that
+                                   ``LAYERS`` is unchanged
+``FLAGS`` [10]                     clear in every run without a disturbance
 unknown SPI command                ``errors`` (MISO low, ``CONTROL`` kept)
 control reset command              ``reset_ctl``
 descriptor outside the engine's    ``desc_limits`` (band height only)
@@ -521,15 +532,45 @@ checks but ran at 17 µs of simulated time per second against 51 µs with one
 thread, so the full-size runs use one thread.
 
 Two smaller benches run without the top level. ``tb/mem/run_mem.sh`` drives
-the HyperRAM controller and its I/O block with the device model, writes four
-bursts with random byte enables, and reads four bursts at every tCKD from
-1.0 to 7.0 ns in 0.1 ns steps with a ``clk_cap`` duty of 45, 50 and 55 %,
-every byte compared with the device array. It also checks that the
-controller wrote CR0 (0x8F1F) exactly once, before its first burst, and stops
-at its first failed check with ``TB_FAIL_FAST=1``. The clocks are ideal, so
-the sweep shows that the capture rule works and not that it has margin.
-The device model leaves DQ uncertain for ±0.45 ns around each RWDS edge,
-the fitted part's assumed tDSS and tDSH.
+the HyperRAM controller and its I/O block (``make top-mem``, part of
+``sim-top``) with the device model and the ``DELAYF`` model. It waits for the
+start-up training and writes four bursts with random byte enables. Then, at
+every tCKD from 1.0 to 7.0 ns in 0.1 ns steps and a ``clk_cap`` duty of 45, 50
+and 55 %, with the DQ-to-RWDS skew of the model taking 0, +0.3 and −0.3 ns in
+turn, it asks for a training and reads four bursts, every byte compared with
+the device array. The device model leaves DQ uncertain for ±0.45 ns around
+each of its changes, the fitted part's assumed tDSS and tDSH. At each point
+the bench checks the following:
+
+* The training passed (``CAPTURE`` bits 16 to 18).
+* Its edge, code and run equal the training rule applied by the bench to the
+  64 pass bits that it saw, so a chosen code off the midpoint fails.
+* Every byte read after it is exact.
+* Every sample that became a byte was taken at least the ``IDDRX1F`` setup
+  (0.305 ns) after the last change of the nine delayed inputs and at least its
+  hold (0.197 ns) before the next, which puts the code inside the window at
+  the cells.
+
+Over the whole sweep no training may last more than 70 µs and no capture
+fault may be reported. After one more training at tCKD 3.0 ns, a step of
+the round trip by +0.5 ns must leave four reads exact, and a step that puts
+the kept sample 0.25 ns past the end of the DQ window, before RWDS changes,
+must give wrong bytes with no read cut short and no capture fault. The bench
+then plants a DQ skew of 3.7 ns, which leaves
+no run of 40 codes. A training in service must fail, its restore must fail,
+the device must go down with one capture fault and a read must abort. After a
+``clk_cap`` reset the start-up training must try three times (three pattern
+writes) and leave the device down with three more faults. Without the skew
+the next start-up training must pass and a read must be exact. The bench
+also checks that the controller wrote CR0 (0x8F1F) exactly once, before its
+first burst, and stops at its first failed check with ``TB_FAIL_FAST=1``.
+The ``DELAYF`` step is 25 ps unless ``+delayf_step_ps`` gives another, and
+``+tckd_step`` sets the sweep's step in ps. Before the sweep the script runs
+``tb/mem/tb_delayf.sv`` on the ``DELAYF`` model alone in Verilator and in
+Icarus. It checks the delay after a load and after 10 and 127 moves, the flag
+raised by a move past code 127 and by a move down at code 0, and the clear by
+a load. With the sense of ``DIRECTION`` turned round in the model it failed
+three of its six checks in Verilator.
 ``tb/selftest/run_selftest.sh`` replays datagrams built by the Python model
 into the checker, once clean and once with each of 14 planted faults, and
 passes only when the clean stream passes and each fault is caught by the
@@ -597,7 +638,10 @@ controller is reset or the port closes first, and each command that the
 engine crossing takes from an engine must get its response within 20 µs,
 unless the engine is reset. The longest wait behind the other three ports is
 about 3 µs, so a command still unanswered after 20 µs is lost and its engine
-would wait for ever. At the end of a run each controller, engine crossing and
+would wait for ever. Both rules leave out the time in which a controller
+trains its read capture (its own for a controller port, that of any
+controller for an engine), because a training holds the ports for up to
+70 µs by design. At the end of a run each controller, engine crossing and
 the scheduler print their state, which shows where a run that stalled
 stopped.
 
@@ -899,19 +943,19 @@ continuous assignments are not in the figure. The merged data is written to
 Read-capture pack test
 ----------------------
 
-``tests/cases/capture_pack/run.sh`` is run by hand and not in CI, because it
-checks cells of read-capture designs that are not built. It synthesizes three
-small designs, one with the cells of the trained delay and two with those of
-the DQS block (the RWDS mask leaving on ``DQSW`` and on ``DQSW270``), places
+``tests/cases/capture_pack/run.sh`` (``make capture-pack``, part of CI)
+synthesizes the built ``hram_unit`` from the project's sources, with its ports
+driven from a counter and its outputs folded into one pin, and three small
+designs, one with the cells of the trained delay and two with those of the
+DQS block (the RWDS mask leaving on ``DQSW`` and on ``DQSW270``). It places
 and routes each on the HyperRAM 0 pins of the project's constraints and packs
 it with ecppack. Each must route and pack with no nextpnr warning or error. A
-fourth design puts ``IDDRX2F`` and ``ODDRX2F`` on one pin, as ``hram_io2``
+fifth design puts ``IDDRX2F`` and ``ODDRX2F`` on one pin, as ``hram_io2``
 does, and nextpnr must warn that the combination is unofficial and
 unsupported, which shows that the script sees such a warning. The test shows
-that the ``DELAYF`` and DQS primitives pack into the I/O cells of these pins
-without that warning, and nothing about timing or function. It takes about
-16 s on one core and writes into ``build/capture_pack``. Its results are given
-in the interface timing document (HyperRAM read capture, Pack test).
+that the built unit's ``DELAYF`` and ``IDDRX1F`` cells pack into the I/O cells
+of these pins without that warning, and nothing about timing or function. It
+takes about 35 s on one core and writes into ``build/capture_pack``.
 
 Planted faults
 --------------
@@ -967,6 +1011,8 @@ camera-release     ``cam_capture.sv`` and              ``tb/run_top.sh -v F -n
                    ``cam_port.sv``, commit 7200340     edge_mem``
 camera-restart     ``cam_capture.sv``, commit 7200340  ``tb/run_top.sh -v F -n
                                                        edge_cam``
+read-capture       ``hram_io.sv`` and                  ``tb/mem/run_mem.sh``
+                   ``hram_ctrl.sv``, commit 4ed2cb0
 =================  ==================================  ========================
 
 A fault that is shown equivalent stays in the table, is listed with its
@@ -980,7 +1026,10 @@ equivalent fails the run like one that is not caught.
 A fault that its check does not catch stays in the table as a listed miss in
 ``tests/mutation/missed.tsv``, with the reason. It is run like every other
 fault and must still survive, so that a run in which it is caught fails until
-the list is corrected. Fault F17 is the only listed miss.
+the list is corrected. Faults F17 and F21 are the listed misses. F21 widens a
+count whose top bit is never set, so it cannot be caught, but the proof
+cannot take ``hram_ctrl``, whose port slices hold memories, so it is listed
+as a miss and F25 was drawn in its place.
 
 The top-level testbench also takes ``+plant=NAME[,NAME]``, which turns on
 faults in the testbench itself, to show that the checks of the link, error and

@@ -86,34 +86,38 @@ def wrap(offset):
     return offset - BYTE_TIME if offset > BYTE_TIME / 2 else offset
 
 
-def trained_distances(window, step, duty):
+def trained_distances(window, step, duty, training_shift=FAST_CHANGE):
     """Worst distance from the trained sample to each window edge over the
     position of the window against clk_cap.
 
     The window is an arc of the byte time centred at phase. A sample on the
     rising edge at code c lies at -c * step, one on the falling edge at
-    duty * BYTE_TIME - c * step, both relative to the data.
+    duty * BYTE_TIME - c * step, both relative to the data. The sweep sees
+    the window moved by up to training_shift either way, and the chosen
+    sample is measured against the window where it really is.
     """
     codes = sweep_codes()
     worst_early = worst_late = None
     shortest_run = None
     points = int(round(BYTE_TIME / PHASE_STEP))
+    shifts = (-training_shift, training_shift) if training_shift else (0.0,)
     for point in range(points):
         phase = point * PHASE_STEP
-        passes = []
-        for edge in (0, 1):
-            offset = edge * duty * BYTE_TIME
-            passes.append([abs(wrap(offset - code * step - phase)) <= window / 2 for code in codes])
-        setting = choose_setting(passes)
-        if setting is None:
-            return None, None, 0
-        edge, code, run = setting
-        position = wrap(edge * duty * BYTE_TIME - code * step - phase)
-        early = window / 2 + position
-        late = window / 2 - position
-        worst_early = early if worst_early is None else min(worst_early, early)
-        worst_late = late if worst_late is None else min(worst_late, late)
-        shortest_run = run if shortest_run is None else min(shortest_run, run)
+        for shift in shifts:
+            passes = []
+            for edge in (0, 1):
+                offset = edge * duty * BYTE_TIME
+                passes.append([abs(wrap(offset - code * step - phase - shift)) <= window / 2 for code in codes])
+            setting = choose_setting(passes)
+            if setting is None:
+                return None, None, 0
+            edge, code, run = setting
+            position = wrap(edge * duty * BYTE_TIME - code * step - phase)
+            early = window / 2 + position
+            late = window / 2 - position
+            worst_early = early if worst_early is None else min(worst_early, early)
+            worst_late = late if worst_late is None else min(worst_late, late)
+            shortest_run = run if shortest_run is None else min(shortest_run, run)
     return worst_early, worst_late, shortest_run
 
 
@@ -125,18 +129,21 @@ def main():
     parser = argparse.ArgumentParser(description="HyperRAM read-capture budget of the trained delay")
     parser.add_argument("--tdss", type=float, default=TDSS, help="RWDS to DQ valid, ns")
     parser.add_argument("--tdsh", type=float, default=TDSH, help="DQ invalid before RWDS, ns")
+    parser.add_argument("--training-shift", type=float, default=FAST_CHANGE,
+                        help="fast change of the round trip while the sweep runs, ns")
     args = parser.parse_args()
 
     early, late, mismatch = window_sides(args.tdss, args.tdsh)
     window = early + late
     log(f"tDSS {args.tdss:.3f}, tDSH {args.tdsh:.3f}, delay mismatch {mismatch:.3f} a side")
     log(f"window at the cells: early side {early:.3f}, late side {late:.3f}, width {window:.3f} ns")
+    log(f"round trip off by up to {args.training_shift:.3f} ns during the sweep")
 
     failures = []
     for step in STEPS:
         for duty in DUTIES:
             log(f"step {1000 * step:.0f} ps, duty {100 * duty:.0f} %: sweeping the window position")
-            distance_early, distance_late, run = trained_distances(window, step, duty)
+            distance_early, distance_late, run = trained_distances(window, step, duty, args.training_shift)
             if distance_early is None:
                 failures.append(f"step {1000 * step:.0f} ps, duty {100 * duty:.0f} %: "
                                 f"some window position gives no run of {MIN_RUN} codes")

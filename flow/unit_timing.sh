@@ -9,7 +9,7 @@ out=build/unit/$unit${UNIT_TAG:-}
 mkdir -p "$out"
 
 # synthesize the unit alone
-primitives="EHXPLLL ODDRX1F IDDRX1F DELAYG DCCA OFS1P3BX BB MULT18X18D"
+primitives="EHXPLLL ODDRX1F IDDRX1F DELAYG DELAYF DCCA OFS1P3BX BB MULT18X18D"
 blackboxes=""
 for primitive in $primitives; do blackboxes="$blackboxes --blackboxed-module $primitive"; done
 sources="rtl/ecp5/ecp5_stubs.sv $(sed -e 's/#.*//' rtl/files.f | tr '\n' ' ')"

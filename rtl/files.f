@@ -28,6 +28,7 @@ rtl/mem/hram_ctrl.sv
 rtl/mem/hram_io.sv
 rtl/mem/hram_reset.sv
 rtl/mem/hram_unit.sv
+rtl/mem/capture_pacer.sv
 rtl/mem/mem_port_cdc.sv
 rtl/eth/eth_crc.sv
 rtl/eth/payload_buffer.sv

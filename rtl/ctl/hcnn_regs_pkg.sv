@@ -32,6 +32,10 @@ package hcnn_regs_pkg;
     localparam logic [15:0] ADDR_SKIPPED    = 16'h084;
     localparam logic [15:0] ADDR_LOST       = 16'h094;
 
+    // read capture, four per device
+    localparam logic [15:0] ADDR_CAPTURE        = 16'h0A0;
+    localparam logic [15:0] ADDR_CAPTURE_FAULTS = 16'h0B0;
+
     // camera blocks at ADDR_CAMERA + k * CAMERA_STRIDE
     localparam logic [15:0] ADDR_CAMERA        = 16'h100;
     localparam logic [15:0] CAMERA_STRIDE      = 16'h020;
@@ -75,7 +79,8 @@ package hcnn_regs_pkg;
     localparam int FLAG_ABORTED        = 7;
     localparam int FLAG_STALE          = 8;
     localparam int FLAG_WINDOW_ERROR   = 9;
-    localparam int FLAG_COUNT          = 10;
+    localparam int FLAG_CAPTURE_FAULT  = 10;
+    localparam int FLAG_COUNT          = 11;
 
     // reset request index, as in the reset wiring table
     localparam int RESET_CTL   = 0;

@@ -38,6 +38,10 @@ module regbank
     input  logic        tx_frame_event,
     input  logic        rx_frame_event,
     input  logic        rx_error_event,
+    input  logic [3:0]  capture_fault_event,
+
+    // read-capture setting of each device, held in clk_ctl
+    input  logic [3:0][31:0] capture_state,
 
     // memory window
     output logic        window_start,
@@ -73,8 +77,9 @@ module regbank
     output logic [CFG_ETH_WIDTH-1:0] cfg_eth
 );
 
-    localparam int COUNTERS      = 22;
+    localparam int COUNTERS      = 26;
     localparam int COUNTER_SLOT  = 39;
+    localparam int COUNTER_CAPTURE_FAULTS = 22;
     localparam int SLOTS         = COUNTER_SLOT + COUNTERS;
     localparam int COUNTER_STALE = 13;
     localparam int COUNTER_LOST  = 21;
@@ -114,14 +119,14 @@ module regbank
 
     // address decode, registered
     logic [2:0]  decode_kind, kind;
-    logic [5:0]  decode_slot, slot;
+    logic [6:0]  decode_slot, slot;
     logic [3:0]  decode_class, mask_class;
     logic [3:0]  decode_live, live_index;
     logic [31:0] mask, reset_value;
     logic [SLOTS-1:0] written;
 
     // address fields
-    logic        address_valid, camera_block, counter_block;
+    logic        address_valid, camera_block, counter_block, fault_block;
     logic [1:0]  camera_index;
     logic [2:0]  camera_register;
     logic [4:0]  counter_index;
@@ -156,6 +161,7 @@ module regbank
     logic [3:0]  captured_seen, dropped_seen, aborted_seen, stale_seen, skipped_seen, link_lost_seen;
     logic        tx_frame_seen, rx_frame_seen, rx_error_seen, mdio_busy_seen;
     logic [15:0] mdio_read_seen;
+    logic [3:0]  capture_fault_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -171,6 +177,7 @@ module regbank
             rx_error_seen  <= 1'b0;
             mdio_busy_seen <= 1'b0;
             mdio_read_seen <= '0;
+            capture_fault_seen <= '0;
         end else begin
             info_seen      <= engine_info;
             captured_seen  <= captured_event;
@@ -184,6 +191,7 @@ module regbank
             rx_error_seen  <= rx_error_event;
             mdio_busy_seen <= mdio_busy;
             mdio_read_seen <= mdio_read_data;
+            capture_fault_seen <= capture_fault_event;
         end
     end
 
@@ -219,7 +227,9 @@ module regbank
     assign camera_index    = bus_addr[6:5];
     assign camera_register = bus_addr[4:2];
     assign counter_block   = (bus_addr[9:2] >= 8'h10) && (bus_addr[9:2] <= 8'h25);
-    assign counter_index   = 5'(bus_addr[7:2] - 6'h10);
+    assign fault_block     = bus_addr[9:4] == ADDR_CAPTURE_FAULTS[9:4];
+    assign counter_index   = fault_block ? 5'(COUNTER_CAPTURE_FAULTS) + 5'(bus_addr[3:2])
+                                         : 5'(bus_addr[7:2] - 6'h10);
 
     // Classify the address into a kind, a slot in the written flags, a mask
     // class and a live index. The result is registered, which is safe because
@@ -241,39 +251,42 @@ module regbank
             ADDR_WIN_CTRL[9:2]:    begin decode_kind = KIND_LIVE; decode_live = 4'd7; end
             ADDR_WIN_STATUS[9:2]:  begin decode_kind = KIND_LIVE; decode_live = 4'd8; end
             ADDR_DESC_ADDR[9:2]:   begin decode_kind = KIND_LIVE; decode_live = 4'd9; end
+            ADDR_CAPTURE[9:2], ADDR_CAPTURE[9:2] + 8'd1, ADDR_CAPTURE[9:2] + 8'd2, ADDR_CAPTURE[9:2] + 8'd3:
+                begin decode_kind = KIND_LIVE; decode_live = 4'd10 + 4'(register_word[1:0]); end
             ADDR_DESC_DATA[9:2]:   decode_kind = KIND_DESC;
-            ADDR_CONTROL[9:2]:     begin decode_kind = KIND_STORED; decode_slot = 6'd0;  decode_class = 4'd1;  end
-            ADDR_RESET[9:2]:       begin decode_kind = KIND_STORED; decode_slot = 6'd1;  decode_class = 4'd2;  end
-            ADDR_IRQ_EN[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 6'd2;  decode_class = 4'd3;  end
-            ADDR_LAYERS[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 6'd3;  decode_class = 4'd4;  end
-            ADDR_WAIT_LIMIT[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 6'd4;  decode_class = 4'd5;  end
-            ADDR_LINK_LIMIT[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 6'd5;  decode_class = 4'd6;  end
-            ADDR_TAP_BASE[9:2]:    begin decode_kind = KIND_STORED; decode_slot = 6'd6;  decode_class = 4'd7;  end
-            ADDR_TAP_LEN[9:2]:     begin decode_kind = KIND_STORED; decode_slot = 6'd7;  decode_class = 4'd8;  end
-            ADDR_FINAL_BASE[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 6'd8;  decode_class = 4'd9;  end
-            ADDR_FINAL_LEN[9:2]:   begin decode_kind = KIND_STORED; decode_slot = 6'd9;  decode_class = 4'd8;  end
-            ADDR_MAC_DST_HI[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 6'd10; decode_class = 4'd10; end
-            ADDR_MAC_DST_LO[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 6'd11; decode_class = 4'd0;  end
-            ADDR_MAC_SRC_HI[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 6'd12; decode_class = 4'd10; end
-            ADDR_MAC_SRC_LO[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 6'd13; decode_class = 4'd0;  end
-            ADDR_IP_SRC[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 6'd14; decode_class = 4'd0;  end
-            ADDR_IP_DST[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 6'd15; decode_class = 4'd0;  end
-            ADDR_UDP_PORTS[9:2]:   begin decode_kind = KIND_STORED; decode_slot = 6'd16; decode_class = 4'd0;  end
-            ADDR_PHY_CTRL[9:2]:    begin decode_kind = KIND_STORED; decode_slot = 6'd17; decode_class = 4'd11; end
-            ADDR_WIN_ADDR[9:2]:    begin decode_kind = KIND_STORED; decode_slot = 6'd18; decode_class = 4'd12; end
+            ADDR_CONTROL[9:2]:     begin decode_kind = KIND_STORED; decode_slot = 7'd0;  decode_class = 4'd1;  end
+            ADDR_RESET[9:2]:       begin decode_kind = KIND_STORED; decode_slot = 7'd1;  decode_class = 4'd2;  end
+            ADDR_IRQ_EN[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 7'd2;  decode_class = 4'd3;  end
+            ADDR_LAYERS[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 7'd3;  decode_class = 4'd4;  end
+            ADDR_WAIT_LIMIT[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 7'd4;  decode_class = 4'd5;  end
+            ADDR_LINK_LIMIT[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 7'd5;  decode_class = 4'd6;  end
+            ADDR_TAP_BASE[9:2]:    begin decode_kind = KIND_STORED; decode_slot = 7'd6;  decode_class = 4'd7;  end
+            ADDR_TAP_LEN[9:2]:     begin decode_kind = KIND_STORED; decode_slot = 7'd7;  decode_class = 4'd8;  end
+            ADDR_FINAL_BASE[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 7'd8;  decode_class = 4'd9;  end
+            ADDR_FINAL_LEN[9:2]:   begin decode_kind = KIND_STORED; decode_slot = 7'd9;  decode_class = 4'd8;  end
+            ADDR_MAC_DST_HI[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 7'd10; decode_class = 4'd10; end
+            ADDR_MAC_DST_LO[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 7'd11; decode_class = 4'd0;  end
+            ADDR_MAC_SRC_HI[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 7'd12; decode_class = 4'd10; end
+            ADDR_MAC_SRC_LO[9:2]:  begin decode_kind = KIND_STORED; decode_slot = 7'd13; decode_class = 4'd0;  end
+            ADDR_IP_SRC[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 7'd14; decode_class = 4'd0;  end
+            ADDR_IP_DST[9:2]:      begin decode_kind = KIND_STORED; decode_slot = 7'd15; decode_class = 4'd0;  end
+            ADDR_UDP_PORTS[9:2]:   begin decode_kind = KIND_STORED; decode_slot = 7'd16; decode_class = 4'd0;  end
+            ADDR_PHY_CTRL[9:2]:    begin decode_kind = KIND_STORED; decode_slot = 7'd17; decode_class = 4'd11; end
+            ADDR_WIN_ADDR[9:2]:    begin decode_kind = KIND_STORED; decode_slot = 7'd18; decode_class = 4'd12; end
             default: ;
         endcase
 
         // camera blocks, five registers each
         if (camera_block) begin
             decode_kind  = KIND_STORED;
-            decode_slot  = 6'd19 + 6'(camera_index) * 6'd5 + 6'(camera_register);
+            decode_slot  = 7'd19 + 7'(camera_index) * 7'd5 + 7'(camera_register);
             decode_class = (camera_register >= 3'd3) ? 4'd14 : 4'd13;
         end
 
-        if (counter_block) begin
+        // the capture-fault counters take slots 61 to 64
+        if (counter_block || fault_block) begin
             decode_kind  = KIND_COUNTER;
-            decode_slot  = 6'(COUNTER_SLOT) + 6'(counter_index);
+            decode_slot  = 7'(COUNTER_SLOT) + 7'(counter_index);
             decode_class = 4'd10;
         end
 
@@ -300,7 +313,7 @@ module regbank
         case (mask_class)
             4'd1:    mask = 32'h0000_00F3;
             4'd2:    mask = 32'h0000_0F1F;
-            4'd3:    mask = 32'h0000_03FF;
+            4'd3:    mask = 32'h0000_07FF;
             4'd4:    mask = 32'h0000_001F;
             4'd5:    begin mask = 32'h0000_FFFF; reset_value = 32'(WAIT_LIMIT_RESET); end
             4'd6:    begin mask = 32'h0001_FFFF; reset_value = 32'(LINK_LIMIT_RESET); end
@@ -341,6 +354,7 @@ module regbank
         flag_set[FLAG_ABORTED]        = |aborted_seen;
         flag_set[FLAG_STALE]          = |stale_seen;
         flag_set[FLAG_WINDOW_ERROR]   = window_error || (window_done && window_aborted) || window_collision;
+        flag_set[FLAG_CAPTURE_FAULT]  = |capture_fault_seen;
     end
 
     // register fields
@@ -506,6 +520,8 @@ module regbank
         increment[15] = {2'b00, rx_frame_seen};
         increment[16] = {2'b00, rx_error_seen};
         increment[COUNTER_LOST] = lost_count;
+        for (int d = 0; d < 4; d++)
+            increment[COUNTER_CAPTURE_FAULTS + d] = {2'b00, capture_fault_seen[d]};
     end
 
     // pick the lowest counter with events waiting
@@ -517,7 +533,7 @@ module regbank
         end
     end
 
-    assign clear_counter = 5'(slot - 6'(COUNTER_SLOT));
+    assign clear_counter = 5'(slot - 7'(COUNTER_SLOT));
     assign clear_now     = bus_write && kind == KIND_COUNTER;
 
     // Share one store port. A bus write goes first, then the write and the
@@ -534,11 +550,18 @@ module regbank
         store_write_data = {16'h0, update_sum};
         if (op_bus_write) store_write_data = (kind == KIND_COUNTER) ? '0
                                            : (kind == KIND_DESC)    ? bus_wdata : bus_wdata & mask;
-        if (op_update_write)     store_address = {2'b01, 8'h10 + 8'(update_counter)};
-        else if (op_update_read) store_address = {2'b01, 8'h10 + 8'(next_counter)};
+        if (op_update_write)     store_address = {2'b01, counter_word(update_counter)};
+        else if (op_update_read) store_address = {2'b01, counter_word(next_counter)};
         else if (kind == KIND_DESC) store_address = {2'b00, desc_pointer};
         else                     store_address = {2'b01, register_word};
     end
+
+    // store word of each counter, at its own register address
+    function automatic logic [7:0] counter_word(input logic [4:0] counter);
+        if (counter >= 5'(COUNTER_CAPTURE_FAULTS))
+            return ADDR_CAPTURE_FAULTS[9:2] + 8'(counter - 5'(COUNTER_CAPTURE_FAULTS));
+        return 8'h10 + 8'(counter);
+    endfunction
 
     // add the events of one counter, saturating at 0xFFFF
     assign update_total = {1'b0, written[COUNTER_SLOT + 32'(update_counter)] ? store_read_data[15:0] : 16'h0}
@@ -606,13 +629,17 @@ module regbank
             4'd1:    live_value = {15'h0, info_seen};
             4'd2:    live_value = {8'h0, crossing_open, 2'b00, plls_locked, window_busy_any,
                                    link_sync, idle_sync, 3'b000, running_sync};
-            4'd3:    live_value = {22'h0, flags};
+            4'd3:    live_value = {21'h0, flags};
             4'd4:    live_value = time_binary;
             4'd5:    live_value = {4'h0, 1'b0, mdio_read, mdio_phy_address, mdio_register, mdio_write_data};
             4'd6:    live_value = {15'h0, mdio_busy_seen, mdio_read_seen};
             4'd7:    live_value = {25'h0, window_length};
             4'd8:    live_value = {29'h0, window_aborted_last, window_refused, window_busy_any};
             4'd9:    live_value = {22'h0, desc_pointer, 2'b00};
+            4'd10:   live_value = capture_state[0];
+            4'd11:   live_value = capture_state[1];
+            4'd12:   live_value = capture_state[2];
+            4'd13:   live_value = capture_state[3];
             default: live_value = '0;
         endcase
     end

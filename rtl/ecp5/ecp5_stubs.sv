@@ -58,6 +58,12 @@ module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE
 );
 endmodule
 
+module DELAYF #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (
+    input A, LOADN, MOVE, DIRECTION,
+    output Z, CFLAG
+);
+endmodule
+
 module DCCA (
     input CLKI, CE,
     output CLKO

@@ -29,6 +29,12 @@ module hram_ctrl #(
     output logic [3:0]       resp_valid,
     output logic [3:0]       resp_abort,
 
+    // read-capture training
+    input  logic             train_request,
+    output logic             train_start,
+    output logic [31:0]      capture_state,
+    output logic             capture_fault,
+
     // bus slots to the I/O block, [0] first half, [1] second half
     output logic [1:0]       bus_cs,
     output logic             bus_ck,
@@ -37,11 +43,17 @@ module hram_ctrl #(
     output logic [1:0]       bus_rwds,
     output logic [1:0]       bus_rwds_oe,
     output logic             bus_capture,
+    output logic [6:0]       bus_words,
+    output logic             bus_delay_load,
+    output logic             bus_delay_move,
+    output logic             sample_edge,
 
     // read words and status from the I/O block
     input  logic             io_up,
     input  logic [7:0][15:0] capture_words,
-    input  logic [3:0]       capture_count
+    input  logic [3:0]       capture_count,
+    input  logic [3:0]       capture_marks,
+    input  logic             delay_flag
 );
 
     // slot numbers of a transfer, counted from the slot in which CS# falls
@@ -50,6 +62,26 @@ module hram_ctrl #(
     localparam int PREAMBLE     = 13;
     localparam int DATA_FIRST   = 15;
     localparam int CONFIG_DATA  = 4;
+
+    // training block, sweep and limits
+    localparam logic [22:0] TRAIN_ADDRESS = 23'h7FFF80;
+    localparam int SWEEP_SPACING = 4;
+    localparam int SWEEP_LAST    = 124;
+    localparam int MIN_RUN       = 40;
+    localparam int VERIFY_READS  = 4;
+    localparam int START_TRIES   = 3;
+
+    // Word k of the training block holds pattern bytes 2k and 2k + 1.
+    function automatic logic [15:0] pattern_word(input logic [5:0] k);
+        logic [7:0] even_byte, odd_byte;
+        case (k[5:4])
+            2'd0:    begin even_byte = 8'hFF; odd_byte = 8'h00; end
+            2'd1:    begin even_byte = 8'hAA; odd_byte = 8'h55; end
+            2'd2:    begin even_byte = 8'd1 << {k[1:0], 1'b0}; odd_byte = 8'd1 << {k[1:0], 1'b1}; end
+            default: begin even_byte = {1'b0, k, 1'b0}; odd_byte = {1'b0, k, 1'b1}; end
+        endcase
+        return {odd_byte, even_byte};
+    endfunction
 
     typedef enum logic [2:0] {
         IDLE,
@@ -136,6 +168,76 @@ module hram_ctrl #(
     logic [1:0]  next_rwds_oe;
     logic        next_capture;
 
+    // training
+    typedef enum logic [2:0] {
+        TRAIN_OFF,
+        TRAIN_WRITE,
+        TRAIN_SWEEP,
+        TRAIN_CHOOSE,
+        TRAIN_SET,
+        TRAIN_VERIFY,
+        TRAIN_RESTORE
+    } train_state_t;
+
+    train_state_t train_state;
+
+    logic        training;
+    logic        train_pending;
+    logic        train_issue;
+    logic        train_transfer;
+    logic        capture_up;
+    logic        capture_held;
+    logic        capture_down;
+    logic [1:0]  tries;
+    logic [7:0]  trainings;
+    logic        sweep_edge;
+    logic [6:0]  sweep_code;
+    logic        sweep_done;
+    logic [2:0]  verify_issued;
+    logic        train_failed;
+    logic        flag_seen;
+    logic        flag_latched;
+    logic        mover_load;
+    logic [7:0]  mover_slots;
+    logic        mover_busy;
+    logic        next_move;
+    logic        next_load;
+    logic        train_begin;
+    logic        train_wanted;
+    logic        io_open_last;
+    logic        restore_issued;
+    logic        run_open_next;
+    logic [6:0]  run_low_next;
+    logic [6:0]  run_high_next;
+    logic        run_close;
+    logic        set_edge;
+    logic [6:0]  set_code;
+    logic        results_in;
+    logic        result_edge;
+    logic [6:0]  result_code;
+    logic        check_edge;
+    logic [6:0]  check_code;
+    logic        run_open;
+    logic [6:0]  run_low;
+    logic [6:0]  run_high;
+    logic        best_valid;
+    logic        best_edge;
+    logic [6:0]  best_low;
+    logic [6:0]  best_high;
+    logic        used_edge;
+    logic [6:0]  used_code;
+    logic [6:0]  used_run;
+    logic        read_training;
+    logic        read_wrong;
+    logic        word_checked;
+    logic [5:0]  checked_index;
+    logic        word_wrong;
+    logic [3:0]  marks_seen;
+    logic [3:0]  read_marks;
+    logic        read_marked;
+    logic        result_valid;
+    logic        result_pass;
+
     // reset of the controller and of its link to the I/O block
     rst_sync controller_reset (.clk(clk_mem), .rst_req(mem_reset_request), .rst_n(rst_n));
     rst_sync link_reset (.clk(clk_mem), .rst_req(mem_reset_request | cap_reset_request), .rst_n(link_rst_n));
@@ -163,7 +265,8 @@ module hram_ctrl #(
     // and parked leaves out PLAN and BUS.
     always_ff @(posedge clk_mem or negedge rst_n) begin
         if (!rst_n) admit <= 1'b0;
-        else        admit <= device_seen && (io_open || io_seen) && configured && !(drain_seen && io_open);
+        else        admit <= device_seen && (io_open || io_seen) && configured && !(drain_seen && io_open)
+                             && (capture_up || capture_down) && !training && !train_pending;
     end
 
     // Report parked once the drain is seen and the bus has been quiet for
@@ -211,7 +314,7 @@ module hram_ctrl #(
     // stops the take in the cycle it is seen, a cycle ahead of admit, so that
     // no CS# falls later than 0.1 us after the RESET write.
     assign accept = state == IDLE && grant_valid && slice_cmd_valid[grant] && admit && !(drain_seen && io_open)
-                    && quiet >= 3'(RECOVERY_SLOTS - 2);
+                    && quiet >= 3'(RECOVERY_SLOTS - 2) && !training && !train_issue;
 
     // The CR0 write goes first after every reset, straight from IDLE.
     assign start_config = state == IDLE && !configured && device_seen && io_open && !drain_seen
@@ -225,7 +328,7 @@ module hram_ctrl #(
     // burst length in words, and whether it stays inside its 128-byte block
     assign crosses    = {1'b0, byte_addr[6:0]} + {1'b0, byte_len} > 8'd127;
     assign span_words = hram_pkg::span_words(byte_addr[6:0], byte_len);
-    assign refuse     = crosses || !port_open[port] || !io_open;
+    assign refuse     = crosses || !io_open || (!train_transfer && (!port_open[port] || capture_down));
     assign word_addr  = byte_addr[22:1];
 
     // command-address: read, memory or register space, linear burst, word address
@@ -262,6 +365,11 @@ module hram_ctrl #(
                         step      <= '0;
                         opened    <= 1'b0;
                         state     <= CONFIG;
+                    end else if (train_issue) begin
+                        write     <= train_state == TRAIN_WRITE;
+                        byte_addr <= TRAIN_ADDRESS;
+                        byte_len  <= 7'd127;
+                        state     <= PLAN;
                     end else if (accept) begin
                         last_port <= grant;
                         port      <= grant;
@@ -277,7 +385,7 @@ module hram_ctrl #(
                     taken   <= '0;
                     step    <= '0;
                     dropped <= 1'b0;
-                    opened  <= port_open[port];
+                    opened  <= port_open[port] && !train_transfer;
                     failed  <= refuse;
                     if (!refuse)    state <= BUS;
                     else if (write) state <= DRAIN;
@@ -352,7 +460,7 @@ module hram_ctrl #(
             pull_bus  <= 1'b0;
         end else begin
             pull_port       <= '0;
-            pull_port[port] <= pull_next;
+            pull_port[port] <= pull_next && !train_transfer;
             pull_bus        <= pull_bus_next;
         end
     end
@@ -407,8 +515,9 @@ module hram_ctrl #(
                 next_dq_oe   = {2{write}};
                 next_rwds_oe = {2{write}};
                 next_capture = !write;
-                next_dq      = slice_wr_data[port];
-                next_rwds    = dropped || !port_open[port] ? 2'b11 : ~slice_wr_strb[port];
+                next_dq      = train_transfer ? pattern_word(6'(step - 7'(DATA_FIRST))) : slice_wr_data[port];
+                if (train_transfer) next_rwds = 2'b00;
+                else next_rwds    = dropped || !port_open[port] ? 2'b11 : ~slice_wr_strb[port];
             end else if (!write) begin
                 // Hold CS# one more slot with CK low, so that the last byte is
                 // back before the device lets go of RWDS.
@@ -427,8 +536,14 @@ module hram_ctrl #(
             bus_rwds    <= '0;
             bus_rwds_oe <= '0;
             bus_capture <= 1'b0;
+            bus_words   <= '0;
+            bus_delay_load <= 1'b0;
+            bus_delay_move <= 1'b0;
             quiet       <= '0;
         end else begin
+            bus_words      <= words;
+            bus_delay_load <= next_load;
+            bus_delay_move <= next_move;
             bus_cs      <= next_cs;
             bus_ck      <= next_ck;
             bus_dq      <= next_dq;
@@ -443,12 +558,277 @@ module hram_ctrl #(
         end
     end
 
+    // Training sequencer
+
+    // start a training once the bus is idle
+    assign train_begin = state == IDLE && train_pending && !training && configured && io_open && !drain_seen
+                         && !start_config && !accept;
+
+    // issue its next transfer after the usual recovery
+    always_comb begin
+        case (train_state)
+            TRAIN_WRITE:   train_wanted = 1'b1;
+            TRAIN_SWEEP:   train_wanted = !sweep_done;
+            TRAIN_VERIFY:  train_wanted = verify_issued != 3'(VERIFY_READS) && !train_failed && !mover_busy;
+            TRAIN_RESTORE: train_wanted = !restore_issued && !mover_busy;
+            default:       train_wanted = 1'b0;
+        endcase
+    end
+
+    assign train_issue = state == IDLE && training && train_wanted && io_open && !drain_seen && !start_config
+                         && quiet >= 3'(RECOVERY_SLOTS - 2);
+    assign results_in  = state == IDLE && !reading && !train_issue;
+
+    // A move is high for one slot and low for at least one. A count of 2N
+    // gives N moves from the next slot on, 2N + 1 leaves a slot after a load.
+    assign mover_busy = mover_slots != 0 || mover_load;
+    assign next_move  = mover_slots != 0 && !mover_slots[0];
+    assign next_load  = mover_load;
+
+    // one result per training read
+    assign result_valid = read_done && read_training;
+
+    // Compare each training word with the pattern a cycle after it was
+    // taken, from rd_data, so that the compare stays off the clk_cap path.
+    assign word_wrong   = word_checked && rd_data != pattern_word(checked_index);
+    assign result_pass  = !read_failed && io_open && read_moved == read_words && !read_wrong && !word_wrong
+                          && !read_marked;
+
+    // extend the open run, and close it on a miss or at the last point
+    always_comb begin
+        run_open_next = run_open;
+        run_low_next  = run_low;
+        run_high_next = run_high;
+        if (result_pass) begin
+            if (!run_open) run_low_next = check_code;
+            run_high_next = check_code;
+            run_open_next = 1'b1;
+        end
+        run_close = run_open_next && (!result_pass || check_code == 7'(SWEEP_LAST));
+    end
+
+    always_ff @(posedge clk_mem or negedge rst_n) begin
+        if (!rst_n) begin
+            train_state    <= TRAIN_OFF;
+            training       <= 1'b0;
+            train_pending  <= 1'b1;
+            train_transfer <= 1'b0;
+            capture_up     <= 1'b0;
+            capture_held   <= 1'b0;
+            capture_down   <= 1'b0;
+            tries          <= '0;
+            trainings      <= '0;
+            sweep_edge     <= 1'b0;
+            sweep_code     <= '0;
+            sweep_done     <= 1'b0;
+            verify_issued  <= '0;
+            restore_issued <= 1'b0;
+            train_failed   <= 1'b0;
+            flag_latched   <= 1'b0;
+            mover_load     <= 1'b0;
+            mover_slots    <= '0;
+            sample_edge    <= 1'b0;
+            result_edge    <= 1'b0;
+            result_code    <= '0;
+            run_open       <= 1'b0;
+            run_low        <= '0;
+            run_high       <= '0;
+            best_valid     <= 1'b0;
+            best_edge      <= 1'b0;
+            best_low       <= '0;
+            best_high      <= '0;
+            set_edge       <= 1'b0;
+            set_code       <= '0;
+            used_edge      <= 1'b0;
+            used_code      <= '0;
+            used_run       <= '0;
+            io_open_last   <= 1'b0;
+            train_start    <= 1'b0;
+            capture_fault  <= 1'b0;
+        end else begin
+            train_start   <= train_begin;
+            capture_fault <= 1'b0;
+            io_open_last  <= io_open;
+
+            // run the moves
+            mover_load <= 1'b0;
+            if (mover_slots != 0) mover_slots <= mover_slots - 8'd1;
+
+            // mark the transfer that the bus takes next
+            if (train_issue)                 train_transfer <= 1'b1;
+            else if (accept || start_config) train_transfer <= 1'b0;
+
+            // take requests, dropping those that meet a training
+            if (train_begin)                                       train_pending <= 1'b0;
+            else if (train_request && !training && !capture_down) train_pending <= 1'b1;
+
+            if (training && flag_seen) flag_latched <= 1'b1;
+
+            // A sweep read loads code 0 in slot 0 at the start of each edge
+            // and otherwise moves four codes up in slots 0 to 7, and every
+            // read selects its edge, all before the window opens in slot 9.
+            if (state == PLAN && train_transfer && !write) begin
+                sample_edge <= train_state == TRAIN_SWEEP || train_state == TRAIN_CHOOSE ? result_edge : set_edge;
+                if (train_state == TRAIN_SWEEP || train_state == TRAIN_CHOOSE) begin
+                    if (result_code == 0) mover_load  <= 1'b1;
+                    else                  mover_slots <= 8'(2 * SWEEP_SPACING);
+                end
+            end
+
+            // sweep results, in the order of the reads
+            if (result_valid && (train_state == TRAIN_SWEEP || train_state == TRAIN_CHOOSE)) begin
+                if (run_close) begin
+                    run_open <= 1'b0;
+                    if (!best_valid || run_high_next - run_low_next > best_high - best_low) begin
+                        best_valid <= 1'b1;
+                        best_edge  <= check_edge;
+                        best_low   <= run_low_next;
+                        best_high  <= run_high_next;
+                    end
+                end else begin
+                    run_open <= run_open_next;
+                    run_low  <= run_low_next;
+                    run_high <= run_high_next;
+                end
+            end
+            if (result_valid && (train_state == TRAIN_VERIFY || train_state == TRAIN_RESTORE) && !result_pass)
+                train_failed <= 1'b1;
+
+            if (train_begin) begin
+                training     <= 1'b1;
+                trainings    <= trainings + 8'd1;
+                train_state  <= TRAIN_WRITE;
+                train_failed <= 1'b0;
+                flag_latched <= 1'b0;
+            end
+
+            case (train_state)
+                TRAIN_WRITE: if (train_issue) begin
+                    train_state <= TRAIN_SWEEP;
+                    sweep_edge  <= 1'b0;
+                    sweep_code  <= '0;
+                    sweep_done  <= 1'b0;
+                    run_open    <= 1'b0;
+                    best_valid  <= 1'b0;
+                end
+
+                TRAIN_SWEEP: if (train_issue) begin
+                    result_edge <= sweep_edge;
+                    result_code <= sweep_code;
+                    if (sweep_code != 7'(SWEEP_LAST)) begin
+                        sweep_code <= sweep_code + 7'(SWEEP_SPACING);
+                    end else if (!sweep_edge) begin
+                        sweep_edge <= 1'b1;
+                        sweep_code <= '0;
+                    end else begin
+                        sweep_done  <= 1'b1;
+                        train_state <= TRAIN_CHOOSE;
+                    end
+                end
+
+                // Take the longest run, the rising edge and the lower run
+                // on a tie, and load its midpoint.
+                TRAIN_CHOOSE: if (results_in && !result_valid) begin
+                    if (!best_valid || best_high - best_low < 7'(MIN_RUN) || flag_latched) begin
+                        train_failed <= 1'b1;
+                        train_state  <= TRAIN_VERIFY;
+                        verify_issued <= 3'(VERIFY_READS);
+                    end else begin
+                        set_edge      <= best_edge;
+                        set_code      <= 7'((8'(best_low) + 8'(best_high)) >> 1);
+                        mover_load    <= 1'b1;
+                        mover_slots   <= 8'((9'(best_low) + 9'(best_high)) | 9'd1);
+                        verify_issued <= '0;
+                        train_state   <= TRAIN_VERIFY;
+                    end
+                end
+
+                TRAIN_VERIFY: begin
+                    if (train_issue) verify_issued <= verify_issued + 3'd1;
+                    if (results_in && !result_valid && !mover_busy
+                        && (verify_issued == 3'(VERIFY_READS) || train_failed)) begin
+                        if (!train_failed && !flag_latched) begin
+                            used_edge    <= set_edge;
+                            used_code    <= set_code;
+                            used_run     <= best_high - best_low;
+                            capture_up   <= 1'b1;
+                            capture_held <= 1'b0;
+                            tries        <= '0;
+                            training     <= 1'b0;
+                            train_state  <= TRAIN_OFF;
+                        end else begin
+                            capture_fault <= 1'b1;
+                            if (capture_up) begin
+                                // put the previous setting back and read once
+                                set_edge       <= used_edge;
+                                set_code       <= used_code;
+                                mover_load     <= 1'b1;
+                                mover_slots    <= {used_code, 1'b1};
+                                restore_issued <= 1'b0;
+                                train_failed   <= 1'b0;
+                                train_state    <= TRAIN_RESTORE;
+                            end else if (tries == 2'(START_TRIES - 1)) begin
+                                capture_down <= 1'b1;
+                                training     <= 1'b0;
+                                train_state  <= TRAIN_OFF;
+                            end else begin
+                                tries        <= tries + 2'd1;
+                                train_failed <= 1'b0;
+                                flag_latched <= 1'b0;
+                                train_state  <= TRAIN_WRITE;
+                            end
+                        end
+                    end
+                end
+
+                TRAIN_RESTORE: begin
+                    if (train_issue) restore_issued <= 1'b1;
+                    if (results_in && !result_valid && restore_issued) begin
+                        if (train_failed) capture_down <= 1'b1;
+                        else              capture_held <= 1'b1;
+                        training    <= 1'b0;
+                        train_state <= TRAIN_OFF;
+                    end
+                end
+
+                default: ;
+            endcase
+
+            // A reset of clk_cap drops the training, and the release brings
+            // a start-up training, for which commands wait.
+            if (!io_open && training) begin
+                training    <= 1'b0;
+                train_state <= TRAIN_OFF;
+            end
+            if (io_open && !io_open_last && io_seen) begin
+                train_pending <= 1'b1;
+                capture_up    <= 1'b0;
+                capture_held  <= 1'b0;
+                capture_down  <= 1'b0;
+                tries         <= '0;
+            end
+
+            // a marker error in a port's read is a capture fault
+            if (read_done && !read_training && read_marked) capture_fault <= 1'b1;
+        end
+    end
+
+    assign capture_state = {trainings, 5'd0, capture_down, capture_held, capture_up, 1'b0, used_run,
+                            used_edge, used_code};
+
     // Register the I/O block's word count before using it, so that the
     // paths from clk_cap stay short. The words themselves are read straight
     // from its buffer, which holds eight.
     always_ff @(posedge clk_mem or negedge rst_n) begin
-        if (!rst_n) count_seen <= '0;
-        else        count_seen <= capture_count;
+        if (!rst_n) begin
+            count_seen <= '0;
+            marks_seen <= '0;
+            flag_seen  <= 1'b0;
+        end else begin
+            count_seen <= capture_count;
+            marks_seen <= capture_marks;
+            flag_seen  <= delay_flag;
+        end
     end
 
     // Collect read words until the read has them all. The next burst starts
@@ -484,10 +864,21 @@ module hram_ctrl #(
             read_opened  <= 1'b0;
             read_wait    <= '0;
             read_pointer <= '0;
+            read_training <= 1'b0;
+            check_edge    <= 1'b0;
+            check_code    <= '0;
+            read_wrong    <= 1'b0;
+            word_checked  <= 1'b0;
+            checked_index <= '0;
+            read_marks    <= '0;
+            read_marked   <= 1'b0;
             rd_valid_held <= '0;
             rd_data       <= '0;
         end else begin
             rd_valid_held <= '0;
+            word_checked  <= pop && read_training;
+            checked_index <= read_moved[5:0];
+            if (word_wrong) read_wrong <= 1'b1;
 
             if (hand_over) begin
                 // drop words left over from an earlier read
@@ -500,7 +891,17 @@ module hram_ctrl #(
                 read_opened  <= opened;
                 read_wait    <= '0;
                 read_pointer <= count_seen;
+                read_training <= train_transfer;
+                check_edge    <= result_edge;
+                check_code    <= result_code;
+                read_wrong    <= 1'b0;
+                read_marks    <= marks_seen;
+                read_marked   <= 1'b0;
             end else begin
+                if (reading && marks_seen != read_marks) begin
+                    read_marked <= 1'b1;
+                    read_failed <= 1'b1;
+                end
                 if (reading && read_opened && !port_open[read_port]) read_dropped <= 1'b1;
                 if (reading && !io_open) read_failed <= 1'b1;
                 if (read_ended) read_wait <= 4'd1;
@@ -511,7 +912,8 @@ module hram_ctrl #(
                     read_pointer        <= read_pointer + 4'd1;
                     read_moved          <= read_moved + 7'd1;
                     rd_data             <= capture_words[read_pointer[2:0]];
-                    rd_valid_held[read_port] <= !read_dropped && !(read_opened && !port_open[read_port]);
+                    rd_valid_held[read_port] <= !read_training && !read_dropped
+                                                && !(read_opened && !port_open[read_port]);
                 end
             end
         end
@@ -527,10 +929,10 @@ module hram_ctrl #(
             resp_valid_held <= '0;
             resp_abort      <= '0;
             if (state == REPLY) begin
-                resp_valid_held[port] <= !dropped && !(opened && !port_open[port]);
-                resp_abort[port] <= failed;
+                resp_valid_held[port] <= !train_transfer && !dropped && !(opened && !port_open[port]);
+                resp_abort[port] <= failed && !train_transfer;
             end
-            if (read_done) begin
+            if (read_done && !read_training) begin
                 resp_valid_held[read_port] <= !read_dropped && !(read_opened && !port_open[read_port]);
                 resp_abort[read_port] <= read_failed || !io_open || read_moved != read_words;
             end
@@ -543,7 +945,7 @@ module hram_ctrl #(
 
     always_comb begin
         pull_now = '0;
-        pull_now[port] = !dropped && (take_word || (state == DRAIN && step >= 7'(DATA_FIRST) && taken != words));
+        pull_now[port] = !train_transfer && !dropped && (take_word || (state == DRAIN && step >= 7'(DATA_FIRST) && taken != words));
     end
 
     /* verilator lint_off SYNCASYNCNET */

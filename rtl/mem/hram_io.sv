@@ -1,8 +1,6 @@
 // HyperRAM I/O block
 
-module hram_io #(
-    parameter int RWDS_DELAY_STEPS = 50
-) (
+module hram_io (
     input  logic             clk_mem,
     input  logic             clk_cap,
     input  logic             mem_reset_request,
@@ -16,11 +14,17 @@ module hram_io #(
     input  logic [1:0]       bus_rwds,
     input  logic [1:0]       bus_rwds_oe,
     input  logic             bus_capture,
+    input  logic [6:0]       bus_words,
+    input  logic             bus_delay_load,
+    input  logic             bus_delay_move,
+    input  logic             sample_edge,
 
     // read words to the controller
     output logic             io_up,
     output logic [7:0][15:0] capture_words,
     output logic [3:0]       capture_count,
+    output logic [3:0]       capture_marks,
+    output logic             delay_flag,
 
     // device pins
     output wire              hr_cs_n,
@@ -53,22 +57,25 @@ module hram_io #(
     logic       rwds_release;
     logic       window_out;
 
-    logic [7:0] dq_pad, dq_rise, dq_fall;
+    logic [7:0] dq_pad, dq_delayed, dq_rise, dq_fall;
     logic [7:0] dq_tristate;
+    logic [7:0] dq_flag;
     logic       rwds_pad, rwds_delayed, rwds_rise, rwds_fall;
     logic       rwds_tristate;
+    logic       rwds_flag;
+    logic       delay_loadn;
+    logic       delay_move;
 
-    logic [7:0] sample_dq_rise, sample_dq_fall;
-    logic       sample_rwds_rise, sample_rwds_fall;
+    logic [7:0] sample_dq;
+    logic       sample_rwds;
     logic [2:0] window_delay;
-    logic       rwds_last;
+    logic [6:0] window_words;
     logic       started;
-    logic       take_rise, take_fall;
-    logic       started_rise;
+    logic       stopped;
+    logic [7:0] byte_index;
+    logic       take_byte;
+    logic       marker_wrong;
 
-    logic [1:0] byte_count;
-    logic [7:0] byte_first, byte_second;
-    logic       half_valid;
     logic [7:0] half_byte;
     logic       word_valid;
     logic [15:0] word_data;
@@ -150,7 +157,22 @@ module hram_io #(
     ODDRX1F ck_cell (.SCLK(clk_cap), .RST(1'b0), .D0(ck_first), .D1(ck_second), .Q(hr_ck));
     ODDRX1F ck_n_cell (.SCLK(clk_cap), .RST(1'b0), .D0(ck_n_first), .D1(ck_n_second), .Q(hr_ck_n));
 
-    // DQ cells, single-rate out and both edges in
+    // Delay controls, one set for all nine cells. A slot's level lasts two
+    // clk_cap cycles, which makes each MOVE pulse and each load two cycles
+    // long. DIRECTION stays low, so every move lengthens the delay.
+    always_ff @(posedge clk_cap or posedge cap_rst) begin
+        if (cap_rst) begin
+            delay_loadn <= 1'b1;
+            delay_move  <= 1'b0;
+            delay_flag  <= 1'b0;
+        end else begin
+            delay_loadn <= !bus_delay_load;
+            delay_move  <= bus_delay_move;
+            delay_flag  <= |{dq_flag, rwds_flag};
+        end
+    end
+
+    // DQ cells, single-rate out, delayed and both edges in
     for (genvar i = 0; i < 8; i++) begin : dq_bit
         logic dq_driven;
 
@@ -158,93 +180,75 @@ module hram_io #(
         OFS1P3BX tristate_cell (
             .SCLK(clk_cap), .SP(1'b1), .PD(cap_reset), .D(dq_release), .Q(dq_tristate[i]));
         BB pad (.I(dq_driven), .T(dq_tristate[i]), .O(dq_pad[i]), .B(hr_dq[i]));
-        IDDRX1F in_cell (.SCLK(clk_cap), .RST(cap_reset), .D(dq_pad[i]), .Q0(dq_rise[i]), .Q1(dq_fall[i]));
+        DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
+            .A(dq_pad[i]), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(1'b0),
+            .Z(dq_delayed[i]), .CFLAG(dq_flag[i]));
+        IDDRX1F in_cell (.SCLK(clk_cap), .RST(cap_reset), .D(dq_delayed[i]), .Q0(dq_rise[i]), .Q1(dq_fall[i]));
     end
 
-    // RWDS cell, sampled through a fixed delay of half a sample period
+    // RWDS cell, delayed like DQ
     logic rwds_driven;
 
     ODDRX1F rwds_out_cell (.SCLK(clk_cap), .RST(cap_reset), .D0(rwds_out), .D1(rwds_out), .Q(rwds_driven));
     OFS1P3BX rwds_tristate_cell (
         .SCLK(clk_cap), .SP(1'b1), .PD(cap_reset), .D(rwds_release), .Q(rwds_tristate));
     BB rwds_pad_cell (.I(rwds_driven), .T(rwds_tristate), .O(rwds_pad), .B(hr_rwds));
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RWDS_DELAY_STEPS)) rwds_delay (
-        .A(rwds_pad), .Z(rwds_delayed));
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) rwds_delay (
+        .A(rwds_pad), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(1'b0),
+        .Z(rwds_delayed), .CFLAG(rwds_flag));
     IDDRX1F rwds_in_cell (.SCLK(clk_cap), .RST(cap_reset), .D(rwds_delayed), .Q0(rwds_rise), .Q1(rwds_fall));
 
-    // register the samples, and line the window up with them
+    // keep the trained edge's samples, and line the window up with them
     always_ff @(posedge clk_cap or posedge cap_rst) begin
         if (cap_rst) begin
-            sample_dq_rise   <= '0;
-            sample_dq_fall   <= '0;
-            sample_rwds_rise <= 1'b0;
-            sample_rwds_fall <= 1'b0;
-            window_delay     <= '0;
+            sample_dq    <= '0;
+            sample_rwds  <= 1'b0;
+            window_delay <= '0;
         end else begin
-            sample_dq_rise   <= dq_rise;
-            sample_dq_fall   <= dq_fall;
-            sample_rwds_rise <= rwds_rise;
-            sample_rwds_fall <= rwds_fall;
-            window_delay     <= {window_delay[1:0], window_out};
+            sample_dq    <= sample_edge ? dq_fall : dq_rise;
+            sample_rwds  <= sample_edge ? rwds_fall : rwds_rise;
+            window_delay <= {window_delay[1:0], window_out};
         end
     end
 
-    // Keep the DQ sample taken with the first RWDS sample after each toggle.
-    // The first byte of a burst is the first rising RWDS in the window, so
-    // the fall at the end of the command-address phase is never counted.
-    assign take_rise    = started ? sample_rwds_rise != rwds_last : sample_rwds_rise && !rwds_last;
-    assign started_rise = started || take_rise;
-    assign take_fall    = started_rise ? sample_rwds_fall != sample_rwds_rise
-                                       : sample_rwds_fall && !sample_rwds_rise;
+    // Byte 0 is the first sample in the window with RWDS high, and every
+    // cycle after it gives one byte until the read has 2N. RWDS must be high
+    // with the even bytes and low with the odd ones. A wrong level stops the
+    // read, so the controller ends it with an abort.
+    assign take_byte    = window_delay[2] && !stopped && (started || sample_rwds)
+                          && byte_index != {window_words, 1'b0};
+    assign marker_wrong = sample_rwds != !byte_index[0];
 
     always_ff @(posedge clk_cap or posedge cap_rst) begin
         if (cap_rst) begin
-            rwds_last   <= 1'b0;
-            started     <= 1'b0;
-            byte_count  <= '0;
-            byte_first  <= '0;
-            byte_second <= '0;
-        end else begin
-            rwds_last  <= sample_rwds_fall;
-            byte_count <= '0;
-            if (window_delay[2]) begin
-                started     <= started_rise || take_fall;
-                byte_count  <= 2'(take_rise) + 2'(take_fall);
-                byte_first  <= take_rise ? sample_dq_rise : sample_dq_fall;
-                byte_second <= sample_dq_fall;
-            end else begin
-                started <= 1'b0;
-            end
-        end
-    end
-
-    // pair bytes into words, even byte first
-    always_ff @(posedge clk_cap or posedge cap_rst) begin
-        if (cap_rst) begin
-            half_valid <= 1'b0;
-            half_byte  <= '0;
-            word_valid <= 1'b0;
-            word_data  <= '0;
+            window_words  <= '0;
+            started       <= 1'b0;
+            stopped       <= 1'b0;
+            byte_index    <= '0;
+            half_byte     <= '0;
+            word_valid    <= 1'b0;
+            word_data     <= '0;
+            capture_marks <= '0;
         end else begin
             word_valid <= 1'b0;
-            case (byte_count)
-                2'd1: begin
-                    if (half_valid) begin
-                        word_valid <= 1'b1;
-                        word_data  <= {byte_first, half_byte};
-                    end
-                    half_valid <= !half_valid;
-                    half_byte  <= byte_first;
-                end
-                2'd2: begin
+            if (!window_delay[2]) begin
+                window_words <= bus_words;
+                started      <= 1'b0;
+                stopped      <= 1'b0;
+                byte_index   <= '0;
+            end else if (take_byte) begin
+                started    <= 1'b1;
+                byte_index <= byte_index + 8'd1;
+                if (marker_wrong) begin
+                    stopped       <= 1'b1;
+                    capture_marks <= capture_marks + 4'd1;
+                end else if (byte_index[0]) begin
                     word_valid <= 1'b1;
-                    word_data  <= half_valid ? {byte_first, half_byte} : {byte_second, byte_first};
-                    half_byte  <= byte_second;
+                    word_data  <= {sample_dq, half_byte};
+                end else begin
+                    half_byte <= sample_dq;
                 end
-                default: begin
-                    if (!window_delay[2]) half_valid <= 1'b0;
-                end
-            endcase
+            end
         end
     end
 

@@ -188,6 +188,40 @@ module hcnn_top #(
             .dst_clk(clk_ctl), .dst_rst_n(ctl_mem_rst_n_ctl), .dst_pulse(link_lost_ctl[k]));
     end
 
+    // Read-capture faults and settings. A setting crosses whole, once each
+    // time it changes, so that a host read never sees half of one.
+    logic [3:0]       capture_fault_ctl;
+    logic [3:0][31:0] capture_state_ctl;
+    logic [3:0]       train_request, train_start, capture_fault;
+    logic [3:0][31:0] capture_state;
+
+    for (genvar d = 0; d < 4; d++) begin : capture_cross
+        logic [31:0] sent;
+        logic        send_ready;
+        logic        arrived;
+        logic [31:0] arrived_state;
+
+        cdc_pulse #(.REGISTERED(1'b1)) fault (
+            .src_clk(clk_mem), .src_rst_n(ctl_mem_rst_n_mem), .src_pulse(capture_fault[d]),
+            .dst_clk(clk_ctl), .dst_rst_n(ctl_mem_rst_n_ctl), .dst_pulse(capture_fault_ctl[d]));
+
+        always_ff @(posedge clk_mem or negedge ctl_mem_rst_n_mem) begin
+            if (!ctl_mem_rst_n_mem)                         sent <= '0;
+            else if (send_ready && capture_state[d] != sent) sent <= capture_state[d];
+        end
+
+        cdc_bus #(.WIDTH(32)) setting (
+            .src_clk(clk_mem), .src_rst_n(ctl_mem_rst_n_mem),
+            .src_valid(capture_state[d] != sent), .src_ready(send_ready), .src_data(capture_state[d]),
+            .dst_clk(clk_ctl), .dst_rst_n(ctl_mem_rst_n_ctl),
+            .dst_valid(arrived), .dst_data(arrived_state));
+
+        always_ff @(posedge clk_ctl or negedge ctl_mem_rst_n_ctl) begin
+            if (!ctl_mem_rst_n_ctl) capture_state_ctl[d] <= '0;
+            else if (arrived)       capture_state_ctl[d] <= arrived_state;
+        end
+    end
+
     // registers
     logic        window_start, window_start_write;
     logic [1:0]  window_device;
@@ -221,6 +255,7 @@ module hcnn_top #(
         .captured_event(captured_ctl), .dropped_event(dropped_ctl), .aborted_event(aborted_ctl),
         .stale_event(stale_ctl), .skipped_event(skipped_ctl), .link_lost_event(link_lost_ctl),
         .tx_frame_event(tx_frame_event), .rx_frame_event(rx_frame_event), .rx_error_event(rx_error_event),
+        .capture_fault_event(capture_fault_ctl), .capture_state(capture_state_ctl),
         .window_start(window_start), .window_start_write(window_start_write),
         .window_device(window_device), .window_address(window_address), .window_length(window_length),
         .window_busy(window_busy), .window_done(window_done), .window_aborted(window_aborted),
@@ -328,6 +363,8 @@ module hcnn_top #(
             .wr_data(wr_data[d]), .wr_strb(wr_strb[d]), .wr_ready(wr_ready[d]),
             .rd_valid(rd_valid[d]), .rd_data(rd_data[d]),
             .resp_valid(resp_valid[d]), .resp_abort(resp_abort[d]),
+            .train_request(train_request[d]), .train_start(train_start[d]),
+            .capture_state(capture_state[d]), .capture_fault(capture_fault[d]),
             .hr_cs_n(hr_cs_n[d]), .hr_ck(hr_ck[d]), .hr_ck_n(hr_ck_n[d]),
             .hr_rwds(hr_rwds[d]), .hr_dq(hr_dq[8*d +: 8]));
     end
@@ -339,6 +376,10 @@ module hcnn_top #(
     logic [3:0][15:0] frame_seq;
     logic [3:0][31:0] frame_timestamp;
     logic [3:0][2:0]  slot_lock;
+
+    capture_pacer pacer (
+        .clk(clk_mem), .rst_n(mem_rst_n), .time_bit(time_us[0]), .camera_enable(camera_enable), .stripe(stripe),
+        .frame_done(frame_done), .train_start(train_start), .train_request(train_request));
 
     // camera k's own half and its partner's striped half, per device
     logic [3:0][1:0]       merge_cmd_valid, merge_cmd_ready, merge_cmd_write;

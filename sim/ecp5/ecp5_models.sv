@@ -158,6 +158,56 @@ module DELAYG #(
 
 endmodule
 
+// Ports and attributes as the ECP5 and ECP5-5G High-Speed I/O Interface
+// technical note lists them for the input delay. The step, the sense of
+// DIRECTION and the end flag are assumed (interface timing, HyperRAM read
+// capture).
+module DELAYF #(
+    parameter DEL_MODE = "USER_DEFINED",
+    parameter integer DEL_VALUE = 0
+) (
+    input A, LOADN, MOVE, DIRECTION,
+    output logic Z,
+    output logic CFLAG
+);
+
+    localparam int LAST_CODE = 127;
+
+    int step_ps = 25;
+    int code = DEL_VALUE;
+
+    initial begin
+        void'($value$plusargs("delayf_step_ps=%d", step_ps));
+        Z = 1'b0;
+        CFLAG = 1'b0;
+    end
+
+    // Delay every edge by the current code, as a transport delay so that a
+    // change of code never swallows a pulse.
+    always @(A)
+        Z <= #(code * step_ps) A;
+
+    // load to DEL_VALUE while LOADN is low
+    always @(negedge LOADN) begin
+        code = DEL_VALUE;
+        CFLAG = 1'b0;
+    end
+
+    // One step a MOVE pulse. Raise CFLAG instead of passing either end.
+    always @(posedge MOVE) begin
+        if (LOADN) begin
+            if (!DIRECTION) begin
+                if (code == LAST_CODE) CFLAG = 1'b1;
+                else                   code = code + 1;
+            end else begin
+                if (code == 0) CFLAG = 1'b1;
+                else           code = code - 1;
+            end
+        end
+    end
+
+endmodule
+
 module DCCA (
     input CLKI, CE,
     output CLKO

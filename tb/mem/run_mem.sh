@@ -16,6 +16,23 @@ for file in $sources tb/models/tb_macros.svh; do
     [ -f "$file" ] || { echo "run_mem: $file not found"; exit 1; }
 done
 
+# the DELAYF model alone, in both simulators
+echo "run_mem: checking the DELAYF model"
+verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_delayf \
+    -Mdir "$build/delayf" -o tb_delayf sim/ecp5/ecp5_models.sv tb/mem/tb_delayf.sv > "$build/delayf.log" 2>&1 \
+    || { tail -20 "$build/delayf.log"; echo "run_mem: DELAYF bench build failed"; exit 1; }
+iverilog -g2012 -o "$build/tb_delayf.vvp" sim/ecp5/ecp5_models.sv tb/mem/tb_delayf.sv \
+    || { echo "run_mem: DELAYF bench build failed in Icarus"; exit 1; }
+for simulator in "$build/delayf/tb_delayf" "vvp -n $build/tb_delayf.vvp"; do
+    $simulator > "$build/delayf_run.log" 2>&1 || true
+    grep -E '^tb_delayf: FAIL' "$build/delayf_run.log" || true
+    if ! grep -qE '^summary: 0 failed$' "$build/delayf_run.log"; then
+        echo "run_mem: DELAYF model FAILED in ${simulator%% *}"
+        exit 1
+    fi
+done
+echo "run_mem: DELAYF model passed in Verilator and Icarus"
+
 echo "run_mem: building"
 verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique -Itb/models --top-module tb_mem \
@@ -28,7 +45,7 @@ fail_fast=""
 
 echo "run_mem: sweeping"
 set +e
-timeout 600 "$build/tb_mem" +verilator+rand+reset+2 $fail_fast "$@" 2>&1 | tee "$build/run.log"
+timeout "${TB_MEM_TIMEOUT:-600}" "$build/tb_mem" +verilator+rand+reset+2 $fail_fast "$@" 2>&1 | tee "$build/run.log"
 status=${PIPESTATUS[0]}
 set -e
 summary=$(grep -E '^summary: [0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -1 || true)

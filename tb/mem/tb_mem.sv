@@ -10,6 +10,10 @@ module tb_mem;
 
     localparam int PORT = 3;
 
+    // IDDRX1F setup and hold (Trellis, speed grade 8)
+    localparam int IDDR_SETUP_PS = 305;
+    localparam int IDDR_HOLD_PS  = 197;
+
     // clk_mem at 100 MHz and clk_cap at 200 MHz from one process, so that their common rising
     // edges fall in the same time step whatever the duty of clk_cap
     logic clk_mem;
@@ -50,6 +54,10 @@ module tb_mem;
     logic [15:0]      rd_data;
     logic [3:0]       resp_valid;
     logic [3:0]       resp_abort;
+    logic             train_request;
+    logic             train_start;
+    logic [31:0]      capture_state;
+    logic             capture_fault;
     wire              hr_cs_n;
     wire              hr_ck;
     wire              hr_ck_n;
@@ -78,6 +86,10 @@ module tb_mem;
         .rd_data          (rd_data),
         .resp_valid       (resp_valid),
         .resp_abort       (resp_abort),
+        .train_request    (train_request),
+        .train_start      (train_start),
+        .capture_state    (capture_state),
+        .capture_fault    (capture_fault),
         .hr_cs_n          (hr_cs_n),
         .hr_ck            (hr_ck),
         .hr_ck_n          (hr_ck_n),
@@ -94,6 +106,111 @@ module tb_mem;
         .reset_n(hr_reset_n)
     );
 
+    // Training monitor: the pass map of every sweep, the trainings' length
+    // and the capture faults
+    bit          pass_map [0:1][0:31];
+    int          sweep_results;
+    int          faults;
+    longint      train_began;
+    longint      train_longest;
+    int          trainings_seen;
+
+    always @(posedge clk_mem) begin
+        if (dut.controller.result_valid
+            && (dut.controller.train_state == dut.controller.TRAIN_SWEEP
+                || dut.controller.train_state == dut.controller.TRAIN_CHOOSE)) begin
+            pass_map[dut.controller.check_edge][dut.controller.check_code / 4] = dut.controller.result_pass;
+            sweep_results++;
+        end
+        if (capture_fault)
+            faults++;
+        if (train_start) begin
+            train_began = $time;
+            sweep_results = 0;
+            trainings_seen++;
+        end
+    end
+
+    always @(negedge dut.controller.training)
+        if ($time - train_began > train_longest)
+            train_longest = $time - train_began;
+
+    // Setup and hold of every sample that becomes a byte, at the sampling
+    // cells: time from the last change of the nine delayed inputs to the
+    // kept edge, and from that edge to the next change.
+    longint edge_time [0:15];
+    longint edge_setup [0:15];
+    longint edge_hold [0:15];
+    int     cycle;
+    longint last_change;
+    int     changed_since;
+    longint worst_setup;
+    longint worst_hold;
+    bit     measure;
+
+    always @(dut.io.dq_delayed or dut.io.rwds_delayed) begin
+        for (int k = changed_since; k != (cycle + 1) % 16; k = (k + 1) % 16)
+            if (edge_hold[k] < 0)
+                edge_hold[k] = $time - edge_time[k];
+        changed_since = (cycle + 1) % 16;
+        last_change = $time;
+    end
+
+    always @(posedge clk_cap) begin
+        cycle = (cycle + 1) % 16;
+        if (!dut.io.sample_edge)
+            record_edge();
+    end
+
+    always @(negedge clk_cap)
+        if (dut.io.sample_edge)
+            record_edge();
+
+    function automatic void record_edge();
+        edge_time[cycle] = $time;
+        edge_setup[cycle] = $time - last_change;
+        edge_hold[cycle] = -1;
+    endfunction
+
+    // the byte taken now was sampled two cycles ago
+    always @(posedge clk_cap) begin
+        if (measure && dut.io.take_byte) begin
+            int k;
+            k = (cycle + 14) % 16;
+            if (edge_setup[k] < worst_setup)
+                worst_setup = edge_setup[k];
+            if (edge_hold[k] >= 0 && edge_hold[k] < worst_hold)
+                worst_hold = edge_hold[k];
+        end
+    end
+
+    // the training rule, written again from the interface timing document
+    function automatic void reference_choice(output bit found, output bit edge_out, output int code, output int run);
+        int best_run;
+        found = 1'b0;
+        best_run = -1;
+        for (int e = 0; e < 2; e++) begin
+            int start;
+            start = -1;
+            for (int i = 0; i <= 32; i++) begin
+                bit ok;
+                ok = i < 32 ? pass_map[e][i] : 1'b0;
+                if (ok && start < 0)
+                    start = i;
+                else if (!ok && start >= 0) begin
+                    if (4 * (i - 1 - start) > best_run) begin
+                        best_run = 4 * (i - 1 - start);
+                        edge_out = e[0];
+                        code = 2 * (start + i - 1);
+                    end
+                    start = -1;
+                end
+            end
+        end
+        run = best_run;
+        found = best_run >= 40;
+    endfunction
+
     // burst data, as 16-bit words from the word holding the first byte
     logic [15:0] words [0:64];
     logic [1:0]  strobes [0:64];
@@ -102,6 +219,7 @@ module tb_mem;
     int          write_index;
     int          read_index;
     int          timeouts;
+    bit          read_cut;
 
     always_comb begin
         wr_data = '0;
@@ -192,13 +310,37 @@ module tb_mem;
         first = address & ~1;
         burst(1'b0, address, length, aborted);
         errors = 0;
-        if (aborted || read_index != word_count_of(address, length)) begin
+        read_cut = aborted || read_index != word_count_of(address, length);
+        if (read_cut) begin
             errors = length;
             return;
         end
         for (int i = address; i < address + length; i++)
             if (read_words[(i - first) >> 1][8 * ((i - first) & 1) +: 8] != hram_mem[0][i])
                 errors++;
+    endtask
+
+    // ask for a training and wait for its end, then apply the rule to its sweep
+    task automatic train(output bit found, output bit edge_out, output int code, output int run);
+        int cycles;
+        int count_before;
+
+        count_before = trainings_seen;
+        @(negedge clk_mem);
+        train_request = 1'b1;
+        @(negedge clk_mem);
+        train_request = 1'b0;
+        cycles = 0;
+        while ((trainings_seen == count_before || dut.controller.training) && cycles < 20000) begin
+            @(posedge clk_mem);
+            cycles++;
+        end
+        if (cycles >= 20000)
+            `FAIL("training did not end within 200 us");
+        if (sweep_results != 64)
+            `FAIL($sformatf("sweep gave %0d results, expected 64", sweep_results));
+        reference_choice(found, edge_out, code, run);
+        @(negedge clk_mem);
     endtask
 
     initial begin
@@ -209,20 +351,40 @@ module tb_mem;
         real duties [0:2];
         int tckd_from;
         int tckd_to;
+        int tckd_step;
+        int skews [0:2];
+        int faults_before;
+        int step_errors;
+        int step_cut;
+        int writes_before;
+        bit found;
+        bit edge_ref;
+        int code_ref;
+        int run_ref;
+        longint setup_min;
+        longint hold_min;
+        int shortest_run;
 
         duties[0] = 0.45;
         duties[1] = 0.50;
         duties[2] = 0.55;
         tckd_from = 1000;
         tckd_to = 7000;
+        tckd_step = 100;
+        skews[0] = 0;
+        skews[1] = 300;
+        skews[2] = -300;
+        setup_min = 1000000;
+        hold_min = 1000000;
+        shortest_run = 127;
+        void'($value$plusargs("tckd_step=%d", tckd_step));
         void'($value$plusargs("tckd_from=%d", tckd_from));
         void'($value$plusargs("tckd_to=%d", tckd_to));
-        if ($value$plusargs("skew_ps=%d", errors))
-            hram_skew_ps[0] = errors;
         if ($test$plusargs("fail_fast"))
             fail_fast = 1'b1;
 
         cmd_valid = '0;
+        train_request = 1'b0;
         cmd_write = '0;
         cmd_addr = '0;
         cmd_len = '0;
@@ -240,7 +402,12 @@ module tb_mem;
         cap_reset_request = 1'b0;
         #(1 * US);
         device_ready = 1'b1;
-        #(200 * NS);
+
+        // wait for the start-up training
+        for (int i = 0; i < 20000 && !capture_state[16]; i++)
+            @(posedge clk_mem);
+        `CHECK(capture_state[16] && !capture_state[18],
+               $sformatf("start-up training: CAPTURE 0x%08x after %0.1f us", capture_state, $time / 1.0e6));
 
         // writes at the nominal delay, whole blocks and partial ones
         `NOTE("write bursts");
@@ -249,14 +416,34 @@ module tb_mem;
         check_write(32'h000381, 126);
         check_write(32'h00047F, 1);
 
-        // reads over the whole clock-to-output range at each duty
+        // Train at every point of duty, tCKD and skew, then read. The skew
+        // between DQ and RWDS takes three values across the points.
         points = 0;
         failed_points = 0;
         for (int d = 0; d < 3; d++) begin
             duty = duties[d];
-            for (int tckd = tckd_from; tckd <= tckd_to; tckd += 100) begin
+            for (int tckd = tckd_from; tckd <= tckd_to; tckd += tckd_step) begin
+                int skew;
+
+                skew = skews[(tckd / tckd_step + d) % 3];
                 hram_tckd_ps[0] = tckd;
+                hram_skew_ps[0] = skew;
+                train(found, edge_ref, code_ref, run_ref);
                 point_errors = 0;
+                if (!(capture_state[16] && !capture_state[17] && !capture_state[18])) begin
+                    `FAIL($sformatf("duty %0.0f %%, tCKD %0.1f ns, skew %0d ps: training failed, CAPTURE 0x%08x",
+                                    duty * 100.0, tckd / 1000.0, skew, capture_state));
+                    point_errors++;
+                end else if (!found || capture_state[7] != edge_ref || capture_state[6:0] != 7'(code_ref)
+                             || capture_state[14:8] != 7'(run_ref)) begin
+                    `FAIL($sformatf("duty %0.0f %%, tCKD %0.1f ns: chose edge %0d code %0d run %0d, the rule gives edge %0d code %0d run %0d",
+                                    duty * 100.0, tckd / 1000.0, capture_state[7], capture_state[6:0], capture_state[14:8],
+                                    edge_ref, code_ref, run_ref));
+                    point_errors++;
+                end
+                worst_setup = 1000000;
+                worst_hold = 1000000;
+                measure = 1'b1;
                 check_read(32'h000100, 128, errors);
                 point_errors += errors;
                 check_read(32'h000203, 37, errors);
@@ -265,10 +452,22 @@ module tb_mem;
                 point_errors += errors;
                 check_read(32'h008000 + 128 * (tckd / 100 % 64), 128, errors);
                 point_errors += errors;
+                measure = 1'b0;
+                if (worst_setup < IDDR_SETUP_PS || worst_hold < IDDR_HOLD_PS) begin
+                    `FAIL($sformatf("duty %0.0f %%, tCKD %0.1f ns: kept samples %0d ps after and %0d ps before a change at the cells",
+                                    duty * 100.0, tckd / 1000.0, worst_setup, worst_hold));
+                    point_errors++;
+                end
+                if (worst_setup < setup_min)
+                    setup_min = worst_setup;
+                if (worst_hold < hold_min)
+                    hold_min = worst_hold;
+                if (capture_state[14:8] < shortest_run)
+                    shortest_run = capture_state[14:8];
                 points++;
                 if (point_errors != 0) begin
                     failed_points++;
-                    `FAIL($sformatf("duty %0.0f %%, tCKD %0.1f ns: %0d bytes wrong", duty * 100.0, tckd / 1000.0, point_errors));
+                    `FAIL($sformatf("duty %0.0f %%, tCKD %0.1f ns, skew %0d ps: %0d errors", duty * 100.0, tckd / 1000.0, skew, point_errors));
                 end else begin
                     checks_passed++;
                 end
@@ -276,6 +475,86 @@ module tb_mem;
             `NOTE($sformatf("duty %0.0f %% swept, tCKD %0.1f to %0.1f ns", duty * 100.0, tckd_from / 1000.0, tckd_to / 1000.0));
         end
 
+        `NOTE($sformatf("kept samples at least %0d ps after and %0d ps before a change, shortest run %0d codes, longest training %0.1f us",
+                        setup_min, hold_min, shortest_run, train_longest / 1.0e6));
+        `CHECK(train_longest <= 70 * US, $sformatf("longest training %0.1f us, limit 70 us", train_longest / 1.0e6));
+        `CHECK(faults == 0, $sformatf("%0d capture faults reported over %0d trainings", faults, trainings_seen));
+
+        // Step the round trip by 0.5 ns after a training. From the trained
+        // sample the reads stay exact. A step that puts the sample just past
+        // the end of the DQ window, but before RWDS changes, gives wrong bytes
+        // with every RWDS level right, so no read aborts and nothing counts.
+        `NOTE("round-trip steps after a training");
+        duty = 0.5;
+        hram_tckd_ps[0] = 3000;
+        hram_skew_ps[0] = 0;
+        train(found, edge_ref, code_ref, run_ref);
+        worst_setup = 1000000;
+        worst_hold = 1000000;
+        measure = 1'b1;
+        check_read(32'h000100, 128, errors);
+        measure = 1'b0;
+        step_errors = 0;
+        faults_before = faults;
+        hram_tckd_ps[0] = 3500;
+        for (int i = 0; i < 4; i++) begin
+            check_read(32'h000100 + 128 * i, 128, errors);
+            step_errors += errors;
+        end
+        `CHECK(step_errors == 0, $sformatf("0.5 ns step from the trained sample (%0d ps from the next change): %0d bytes wrong",
+                                           worst_hold, step_errors));
+        hram_tckd_ps[0] = 3000 - int'(worst_hold) - 250;
+        step_errors = 0;
+        step_cut = 0;
+        for (int i = 0; i < 4; i++) begin
+            check_read(32'h000100 + 128 * i, 128, errors);
+            step_errors += errors;
+            step_cut += read_cut;
+        end
+        `NOTE($sformatf("trained sample %0d ps from the next change, step of %0d ps past it: %0d bytes wrong, %0d reads cut short",
+                        worst_hold, int'(worst_hold) + 250, step_errors, step_cut));
+        `CHECK(step_errors > 0 && step_cut == 0 && faults == faults_before,
+               $sformatf("step of %0d ps past the DQ window: %0d bytes wrong, %0d reads cut short, %0d capture faults",
+                         int'(worst_hold) + 250, step_errors, step_cut, faults - faults_before));
+
+        // A DQ skew that leaves a run shorter than 40 codes fails the
+        // training. In service the old setting then fails its read as well
+        // and the device goes down.
+        `NOTE("training with a planted DQ skew of 3.7 ns");
+        duty = 0.5;
+        hram_tckd_ps[0] = 3000;
+        hram_skew_ps[0] = 3700;
+        faults_before = faults;
+        train(found, edge_ref, code_ref, run_ref);
+        `CHECK(capture_state[18] && faults == faults_before + 1,
+               $sformatf("in service: CAPTURE 0x%08x, %0d capture faults", capture_state, faults - faults_before));
+        check_read(32'h000100, 128, errors);
+        `CHECK(errors == 128, "a read from a device that is down ends with an abort");
+
+        // after a clk_cap reset the start-up training tries three times
+        writes_before = hram_writes[0];
+        cap_reset_request = 1'b1;
+        #(200 * NS);
+        cap_reset_request = 1'b0;
+        #(1 * US);
+        for (int i = 0; i < 50000 && !capture_state[18]; i++)
+            @(posedge clk_mem);
+        repeat (4) @(posedge clk_mem);
+        `CHECK(capture_state[18] && hram_writes[0] - writes_before == 3 && faults == faults_before + 4,
+               $sformatf("start-up: CAPTURE 0x%08x, %0d pattern writes, %0d capture faults",
+                         capture_state, hram_writes[0] - writes_before, faults - faults_before));
+
+        // without the skew the next start-up training passes
+        hram_skew_ps[0] = 0;
+        cap_reset_request = 1'b1;
+        #(200 * NS);
+        cap_reset_request = 1'b0;
+        #(1 * US);
+        for (int i = 0; i < 20000 && !capture_state[16]; i++)
+            @(posedge clk_mem);
+        check_read(32'h000100, 128, errors);
+        `CHECK(capture_state[16] && !capture_state[18] && errors == 0,
+               $sformatf("after the skew: CAPTURE 0x%08x, %0d bytes wrong", capture_state, errors));
         `NOTE($sformatf("%0d sweep points, %0d with wrong bytes, %0d bursts timed out", points, failed_points, timeouts));
         `NOTE(device.summary());
         `CHECK(hram_errors[0] == 0, $sformatf("%0d protocol errors in the device model", hram_errors[0]));

@@ -311,7 +311,15 @@ module hyperram_model #(
             address -= HRAM_BYTES;
 
         if (reading) begin
-            drive_read(hram_mem[INDEX][address], index[0] == 1'b0);
+            // A planted marker error keeps RWDS high on byte 1 of the next
+            // read below the result area, which is an engine read.
+            if (hram_flip_rwds[INDEX] && index == 1 && start_byte < 'h400000) begin
+                hram_flip_rwds[INDEX] = 1'b0;
+                hram_rwds_flips[INDEX]++;
+                drive_read(hram_mem[INDEX][address], 1'b0, 1'b1);
+            end else begin
+                drive_read(hram_mem[INDEX][address], index[0] == 1'b0, index[0] == 1'b0);
+            end
             bytes_read++;
             hram_read_bytes[INDEX]++;
         end else begin
@@ -377,7 +385,7 @@ module hyperram_model #(
     endtask
 
     // drive a read byte, RWDS toggling with it and DQ uncertain around the transition
-    task automatic drive_read(input byte unsigned value, input bit rising);
+    task automatic drive_read(input byte unsigned value, input bit rising, input bit level);
         int settle;
         int uncertain;
         int parity;
@@ -390,7 +398,7 @@ module hyperram_model #(
         slot_delay[parity][2] = hram_tckd_ps[INDEX];
         slot_value[parity][0] = uncertain > 0 ? value ^ 8'h5A ^ 8'($urandom) : value;
         slot_value[parity][1] = value;
-        slot_rising[parity] = rising;
+        slot_rising[parity] = level;
         if (rising)
             -> even_start;
         else

@@ -92,6 +92,8 @@ package tb_pkg;
     int     hram_tdss_ps   [0:3] = '{450, 450, 450, 450};
     longint hram_powerup_ps [0:3] = '{150 * US, 150 * US, 150 * US, 150 * US};
     bit     hram_variable  [0:3];
+    bit     hram_flip_rwds [0:3];
+    int     hram_rwds_flips [0:3];
     int     hram_errors    [0:3];
 
     logic [15:0] hram_cr0  [0:3];

@@ -44,8 +44,8 @@ package port_rules_pkg;
             CAMERA_PIXELS: return "camera pixel crossing";
             SPI_DECODE: return "SPI decode after a reset cut its transaction";
             RESULT_QUEUE: return "result queue to the output reader";
-            RESPONSE_OWED: return "every command taken at a controller port answered within 20 us";
-            ENGINE_RESPONSE_OWED: return "every command taken from an engine answered within 20 us";
+            RESPONSE_OWED: return "every command taken at a controller port answered within 20 us outside trainings";
+            ENGINE_RESPONSE_OWED: return "every command taken from an engine answered within 20 us outside trainings";
             default: return "unknown rule";
         endcase
     endfunction
@@ -125,6 +125,12 @@ package port_rules_pkg;
     longint res_taken_time;
     longint eth_rst_rise;
     longint ctl_rst_fall;
+
+    // Time in which a controller trained its read capture, summed apiece
+    // and for any of them. A training holds the ports for up to 70 us, so
+    // the answer rules leave that time out.
+    longint training_ps [0:3];
+    longint any_training_ps;
 
 endpackage
 
@@ -239,21 +245,27 @@ module rule_engine_port (
 
     // every command taken from the engine is answered, with an abort if need be
     longint taken_at [$];
+    longint taken_clock [$];
     bit     owed_reported;
 
     always @(posedge clk_eng) begin
         if (!eng_rst_n) begin
             taken_at.delete();
+            taken_clock.delete();
             owed_reported = 1'b0;
         end else begin
             if (eng_resp_valid && taken_at.size() > 0) begin
                 void'(taken_at.pop_front());
+                void'(taken_clock.pop_front());
                 owed_reported = 1'b0;
                 if (armed) accepts[ENGINE_RESPONSE_OWED]++;
             end
-            if (eng_cmd_valid && eng_cmd_ready)
+            if (eng_cmd_valid && eng_cmd_ready) begin
                 taken_at.push_back($time);
-            if (taken_at.size() > 0 && !owed_reported && $time - taken_at[0] > 20 * tb_pkg::US) begin
+                taken_clock.push_back($time - any_training_ps);
+            end
+            if (taken_at.size() > 0 && !owed_reported
+                && longint'($time) - any_training_ps - taken_clock[0] > 20 * tb_pkg::US) begin
                 owed_reported = 1'b1;
                 violation(ENGINE_RESPONSE_OWED, $realtime,
                           $sformatf("%m: the command taken at %0.3f us has no response", taken_at[0] / 1.0e6));
@@ -426,6 +438,7 @@ module rule_top (
     input logic [3:0]       cam_rst_n,
     input logic [3:0]       cam_fifo_open,
     input logic [3:0]       controller_rst_n,
+    input logic [3:0]       training,
     input logic [3:0]       io_reset,
     input logic [3:0]       io_open,
     input logic [3:0]       engine_side_rst_n,
@@ -492,19 +505,33 @@ module rule_top (
 
     int     expected_end [4][4][$];
     longint taken_at [4][4][$];
+    longint taken_clock [4][4][$];
     bit     owed_reported [4][4];
+    longint last_mem_edge;
+
+    // add up the time each controller trains
+    always @(posedge clk_mem) begin
+        for (int d = 0; d < 4; d++)
+            if (training[d])
+                training_ps[d] += $time - last_mem_edge;
+        if (|training)
+            any_training_ps += $time - last_mem_edge;
+        last_mem_edge = $time;
+    end
     bit     [3:0] io_returned;
     int     owed_cycles;
 
-    // A command still unanswered 20 us after it was taken is lost: the
-    // longest wait behind three other ports is about 3 us.
+    // A command still unanswered 20 us after it was taken, with the time of
+    // trainings left out, is lost: the longest wait behind three other ports
+    // is about 3 us.
     always @(posedge clk_mem) begin
         owed_cycles++;
         if (owed_cycles >= 100) begin
             owed_cycles = 0;
             for (int d = 0; d < 4; d++)
                 for (int p = 0; p < 4; p++)
-                    if (taken_at[d][p].size() > 0 && !owed_reported[d][p] && $time - taken_at[d][p][0] > 20 * US) begin
+                    if (taken_at[d][p].size() > 0 && !owed_reported[d][p]
+                        && longint'($time) - training_ps[d] - taken_clock[d][p][0] > 20 * US) begin
                         owed_reported[d][p] = 1'b1;
                         violation(RESPONSE_OWED, $realtime,
                                   $sformatf("HyperRAM %0d %s port: the command taken at %0.3f us has no response",
@@ -521,6 +548,7 @@ module rule_top (
                 if (!controller_rst_n[d] || !port_open[d][p]) begin
                     expected_end[d][p].delete();
                     taken_at[d][p].delete();
+                    taken_clock[d][p].delete();
                     owed_reported[d][p] = 1'b0;
                     continue;
                 end
@@ -529,6 +557,7 @@ module rule_top (
                     if (armed) accepts[IO_RESET_ABORT]++;
                     if (armed) accepts[RESPONSE_OWED]++;
                     void'(taken_at[d][p].pop_front());
+                    void'(taken_clock[d][p].pop_front());
                     owed_reported[d][p] = 1'b0;
                     expected = expected_end[d][p].pop_front();
                     if (expected == ABORT && !resp_abort[d][p])
@@ -542,6 +571,7 @@ module rule_top (
                 end
                 if (cmd_valid[d][p] && cmd_ready[d][p]) begin
                     taken_at[d][p].push_back($time);
+                    taken_clock[d][p].push_back($time - training_ps[d]);
                     if (io_reset[d]) begin
                         expected_end[d][p].push_back(ABORT);
                     end else if (io_returned[d] && io_open[d]) begin
@@ -710,6 +740,8 @@ bind hcnn_top rule_top rule (
                         camera[1].port.fifo_write_open, camera[0].port.fifo_write_open}),
     .controller_rst_n ({memory[3].unit.controller.rst_n, memory[2].unit.controller.rst_n,
                         memory[1].unit.controller.rst_n, memory[0].unit.controller.rst_n}),
+    .training         ({memory[3].unit.controller.training, memory[2].unit.controller.training,
+                        memory[1].unit.controller.training, memory[0].unit.controller.training}),
     .io_reset         ({memory[3].unit.io.cap_rst, memory[2].unit.io.cap_rst,
                         memory[1].unit.io.cap_rst, memory[0].unit.io.cap_rst}),
     .io_open          ({memory[3].unit.controller.io_open, memory[2].unit.controller.io_open,

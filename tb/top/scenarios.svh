@@ -305,6 +305,15 @@
         wait_frames(cameras, frames_wanted);
     endtask
 
+    // plant one wrong RWDS level in an engine read in mid-frame
+    task automatic scenario_marker();
+        wait_frames(cameras, 1);
+        wait_mid_engine(first_camera());
+        `NOTE($sformatf("HyperRAM %0d: RWDS held high on byte 1 of the next engine read", first_camera()));
+        hram_flip_rwds[first_camera()] = 1'b1;
+        wait_frames(cameras, frames_wanted);
+    endtask
+
     // reset one domain alone in mid-traffic
     task automatic scenario_reset(int bit_index);
         wait_frames(cameras, 1);
@@ -505,6 +514,8 @@
             scenario_stalls();
         else if (link_scenario(scenario))
             run_link_scenario();
+        else if (scenario == "marker")
+            scenario_marker();
         else if (scenario == "reset_mem")
             scenario_reset(RESET_MEM);
         else if (scenario == "reset_cap")
@@ -543,7 +554,16 @@
     task automatic after_scenario();
         logic [31:0] value;
 
-        if (scenario == "reset_eng") begin
+        if (scenario == "marker") begin
+            int faults;
+            logic [31:0] aborted;
+            faults = capture_faults_read[first_camera()];
+            read_register(ABORTED + 4 * first_camera(), aborted);
+            read_register(FLAGS, value);
+            `CHECK(hram_rwds_flips[first_camera()] == 1 && faults == 1 && aborted >= 1 && value[7] && value[10],
+                   $sformatf("marker error: %0d planted, CAPTURE_FAULTS %0d, ABORTED %0d, FLAGS 0x%08x",
+                             hram_rwds_flips[first_camera()], faults, aborted, value));
+        end else if (scenario == "reset_eng") begin
             read_register(ABORTED + 4 * first_camera(), value);
             `CHECK(value >= 1, $sformatf("camera %0d: ABORTED %0d after an engine reset in mid-frame",
                                          first_camera(), value));

@@ -31,6 +31,9 @@ module tb_top #(
     localparam logic [15:0] RX_ERRORS = 16'h080;
     localparam logic [15:0] SKIPPED = 16'h084;
     localparam logic [15:0] LOST = 16'h094;
+    localparam logic [15:0] LAYERS = 16'h01C;
+    localparam logic [15:0] CAPTURE = 16'h0A0;
+    localparam logic [15:0] CAPTURE_FAULTS = 16'h0B0;
     localparam logic [15:0] WIN_ADDR = 16'h300;
     localparam logic [15:0] WIN_CTRL = 16'h304;
     localparam logic [15:0] WIN_STATUS = 16'h308;
@@ -215,6 +218,9 @@ module tb_top #(
 
     // expected end-of-run values per scenario
     bit quiet_counters = 1'b1;
+
+    // read before the final checks clear CAPTURE_FAULTS[0]
+    int capture_faults_read [0:3];
     int refused_expected;
     int lost_expected;
     int rx_sent_good;
@@ -681,6 +687,32 @@ module tb_top #(
             counter_aborted[k] = aborted[k];
             counter_skipped[k] = skipped[k];
         end
+        // every device trained, and in a run without disturbance no capture
+        // fault; a clear of CAPTURE_FAULTS[0] leaves LAYERS as it was
+        for (int d = 0; d < 4; d++) begin
+            logic [31:0] setting;
+            logic [31:0] faults;
+            read_register(CAPTURE + 4 * d, setting);
+            read_register(CAPTURE_FAULTS + 4 * d, faults);
+            capture_faults_read[d] = faults;
+            `NOTE($sformatf("HyperRAM %0d: CAPTURE 0x%08x CAPTURE_FAULTS %0d", d, setting, faults));
+            `CHECK(setting[16] && !setting[18] && setting[31:24] != 0 && setting[14:8] >= 40,
+                   $sformatf("HyperRAM %0d: CAPTURE 0x%08x, a passed training expected", d, setting));
+            if (quiet_counters)
+                `CHECK(faults == 0, $sformatf("HyperRAM %0d: %0d capture faults in a run without disturbance", d, faults));
+        end
+        read_register(LAYERS, value);
+        begin
+            logic [31:0] layers_after;
+            write_register(CAPTURE_FAULTS, 32'h0);
+            read_register(LAYERS, layers_after);
+            `CHECK(layers_after == value, $sformatf("LAYERS 0x%08x after a write to CAPTURE_FAULTS[0], 0x%08x before",
+                                                    layers_after, value));
+        end
+        read_register(FLAGS, value);
+        if (quiet_counters)
+            `CHECK(!value[10], $sformatf("FLAGS 0x%08x: capture fault set in a run without disturbance", value));
+
         read_register(REFUSED, refused);
         read_register(STALE, stale);
         read_register(TX_FRAMES, tx_frames);

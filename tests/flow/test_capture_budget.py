@@ -60,3 +60,18 @@ def test_the_budget_fails_with_a_wide_strobe_skew():
     print(result.stdout)
     assert result.returncode == 1
     assert "FAIL" in result.stdout
+
+
+def test_the_training_time_shift_takes_the_margin_down_to_the_stated_figure():
+    early, late, _ = capture_budget.window_sides(capture_budget.TDSS, capture_budget.TDSH)
+    without = capture_budget.trained_distances(early + late, 0.020, 0.45, training_shift=0.0)
+    with_shift = capture_budget.trained_distances(early + late, 0.020, 0.45)
+    assert round(capture_budget.margin(min(without[:2])), 3) == 0.176
+    assert round(capture_budget.margin(min(with_shift[:2])), 3) == 0.041
+
+
+def test_the_budget_fails_when_the_sweep_sees_a_larger_shift():
+    result = run("--training-shift", "0.25")
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "negative margin" in result.stdout

@@ -25,9 +25,9 @@ lpf="$root/constraints/hamble_cnn.lpf"
 
 # build one design and print its nextpnr warnings and errors
 build() {
-    local name=$1 top=$2 source=$3 setting=$4
+    local name=$1 top=$2 setting=$3
     echo "capture_pack: $name"
-    yosys -q -l "$name.synth.log" -p "read_verilog -sv $here/$source; $setting synth_ecp5 -top $top -json $name.json"
+    yosys -q -l "$name.synth.log" -p "$setting synth_ecp5 -top $top -json $name.json"
     if ! nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 1 --json "$name.json" --lpf hram0.lpf \
             --textcfg "$name.config" --log "$name.pnr.log" > /dev/null 2>&1; then
         echo "capture_pack: $name: nextpnr failed"
@@ -37,11 +37,22 @@ build() {
 }
 
 verdict=0
-for name in track dqs_rwds_dqsw dqs_rwds_dqsw270; do
+# the built unit, from the project's own sources
+built=""
+for file in rtl/ecp5/ecp5_stubs.sv rtl/common/rst_sync.sv rtl/common/rst_sync_high.sv rtl/common/cdc_sync.sv \
+            rtl/mem/hram_pkg.sv rtl/mem/burst_slice.sv rtl/mem/hram_ctrl.sv rtl/mem/hram_io.sv rtl/mem/hram_unit.sv; do
+    built="$built $root/$file"
+done
+for cell in EHXPLLL ODDRX1F IDDRX1F DELAYF OFS1P3BX BB; do
+    built="$built --blackboxed-module $cell"
+done
+
+for name in built track dqs_rwds_dqsw dqs_rwds_dqsw270; do
     case $name in
-        track)            report=$(build $name track_pack track_pack.v "") ;;
-        dqs_rwds_dqsw)    report=$(build $name dqs_pack dqs_pack.v "chparam -set RWDS_AS_DQ 0 dqs_pack;") ;;
-        dqs_rwds_dqsw270) report=$(build $name dqs_pack dqs_pack.v "chparam -set RWDS_AS_DQ 1 dqs_pack;") ;;
+        built)            report=$(build $name built_pack "read_slang $built $here/built_pack.sv --top built_pack;") ;;
+        track)            report=$(build $name track_pack "read_verilog -sv $here/track_pack.v;") ;;
+        dqs_rwds_dqsw)    report=$(build $name dqs_pack "read_verilog -sv $here/dqs_pack.v; chparam -set RWDS_AS_DQ 0 dqs_pack;") ;;
+        dqs_rwds_dqsw270) report=$(build $name dqs_pack "read_verilog -sv $here/dqs_pack.v; chparam -set RWDS_AS_DQ 1 dqs_pack;") ;;
     esac
     echo "$report"
     if echo "$report" | grep -qE '^(Warning|ERROR)|failed' || [ ! -f "$name.bit" ]; then
@@ -54,7 +65,7 @@ done
 
 # The bad case puts input and output gearing cells on one pin and must be
 # reported.
-report=$(build mixed mixed_pack mixed_pack.v "")
+report=$(build mixed mixed_pack "read_verilog -sv $here/mixed_pack.v;")
 echo "$report"
 if echo "$report" | grep -q 'unofficial and unsupported'; then
     echo "capture_pack: mixed gearing reported, as it must be"
@@ -64,7 +75,7 @@ else
 fi
 
 if [ $verdict = 0 ]; then
-    echo "capture_pack: 4 passed, 0 failed"
+    echo "capture_pack: 5 passed, 0 failed"
 else
     echo "capture_pack: FAILED"
 fi

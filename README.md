@@ -42,9 +42,9 @@ its own hierarchy, and runs the two netlist passes (local constant drivers
 and driver copies, `doc/floorplan.rst`) and their equivalence test on a small
 case, followed by the PLL check, `nextpnr-ecp5 --pack-only` with
 the LPF and the region site check. It runs the engine testbench, the planted
-faults and the top-level testbench (checker self-test, the port slice's unit
-test, read-capture sweep and thirteen scenario runs, four of them with dense
-pairs), and `make formal`, the
+faults, the read-capture pack test and the top-level testbench (checker
+self-test, the port slice's unit test, read-capture sweep and fourteen
+scenario runs, four of them with dense pairs), and `make formal`, the
 k-induction proof that the scheduler and its engine crossings keep their
 outputs against a reference copy, with a planted delay that the proof must
 refute. All of these share one pool
@@ -73,7 +73,7 @@ Outside CI:
 | `make engine-rates-dense` | the same with the largest allowed dense set of each variant (S pairs 1, 2, 3, 4 and 6, F pairs 1, 2 and 4) |
 | `flow/unit_timing.sh UNIT [MHz]` | synthesizes one unit alone and places it out of context on seeds 1 and 2 (`UNIT_SEEDS`, `UNIT_PARAMS`) |
 | `python3 model/budget.py` | the per-layer budget of both variants. `--dense-tables` prints the dense budget of the specification, `--dense 7,13` judges a set of dense pairs and fails when it does not fit, `--dense-sets` lists the allowed sets |
-| `python3 flow/capture_budget.py` | the read-capture budget of the trained delay at 45, 50 and 55 % duty and 20 to 30 ps steps; fails when a margin is negative (`--tdss`, `--tdsh` for another part) |
+| `python3 flow/capture_budget.py` | the read-capture budget of the trained delay at 45, 50 and 55 % duty and 20 to 30 ps steps; fails when a margin is negative (`--tdss`, `--tdsh` for another part, `--training-shift` for another change of the round trip during the sweep) |
 | `python3 flow/io_budget.py build/pnr/F/seed1` | the pad, I/O-cell and clock-network delays of every external interface in a routed run, for the budgets in `doc/timing.rst`; fails when a pad, net or cell is missing |
 | `python3 flow/unit_resources.py --top build/synth/S/stat.txt` | cells of every kept module, summed per module; `--region build/synth/region/F_stat.txt --title F` gives variant F |
 | `make area-account VARIANT=S` | LUT sites, flip-flops and control sets of every unit and engine sub-block after packing, against the Units table and the fill limits (`doc/floorplan.rst`, Fill accounting) |
@@ -303,8 +303,8 @@ engines fill 66.6 % of the sites outside the boxes and the legalisation grows
 the wiring by 11 to 18 %, but no run of these netlists was given the time to
 route, and the placer's `clk_eng` estimates for F stay near 60 MHz
 (`runs/2026-12-23-hard-block-boxes`). The shell alone meets every clock in
-its boxes. HyperRAM read capture does not close by calculation in the built
-design, and the interface budgets take their routed figures from the shell alone, not
+its boxes. HyperRAM read capture closes by calculation by only 0.041 ns on assumed
+figures, and the interface budgets take their routed figures from the shell alone, not
 from a full-device run. Figures in this README come from the commits and run
 records they name. The newest full-size runs and the release were made on
 commit e337b04, whose RTL equals that of commit 4272e74; the netlist passes
@@ -320,7 +320,8 @@ that came with it change only the synthesized netlists.
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, full device not routed | The boxes skip the hard-block rows and hold exactly their unit's multipliers and block RAMs in one-row rectangles, so the engines keep 135 multipliers and 183 block RAMs outside them; cameras 1 and 3 take their multipliers from row 34, whose own input and output registers give the route there and back a cycle each. `make region-check` fails on a copy short of hard blocks outside the boxes, a box with more than one to spare, a box over 80 %, and on the old table kept as a case; after binding and after routing any engine hard block in a box, and in F any engine cell in one, fails the run (`flow/box_verdict.py`). The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box; with the boxes of commit 11eddde every shell cell lies inside its box. No full-device run with these boxes has routed, so no run has reported the boxes after routing. A reading of the redrawn boxes found five faults, of which four are mended and one, the far multipliers of cameras 1 and 3, is mended since (design review, Redrawn region boxes). |
-| HyperRAM read capture | not closed in the build, trained design specified | The build oversamples on clk_cap through a fixed delay: −0.05 ns early and −0.60 ns late with the fitted S27KS0641's assumed tDSS and tDSH of 0.45 ns, the PLL's duty and the 0.100 ns that the routed runs give the net through the RWDS delay (−0.40 and −0.95 ns at the 0.80 ns of 100 MHz parts). Its replacement, a `DELAYF` on every DQ and RWDS input with one code and one `clk_cap` edge found by training on a pattern at 0x7FFF80 after every reset and every frame of the pacing camera, closes by calculation with 0.176 ns a side at the slowest assumed step (20 ps) and 45 or 55 % duty, 0.212 ns at 50 % (`python3 flow/capture_budget.py`, `runs/2026-12-23-capture-budget`). It rests on assumed figures: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch (in no ECP5 document available), drift, supply noise and jitter. It has no RTL, no simulation and no review yet, and the board must fit a part with tDSS and tDSH of at most 0.45 ns at 100 MHz. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera. The design does not yet fix this. The 1.25 ns sampling, the tracked delay and the DQS block were dropped (`doc/timing.rst`, HyperRAM read capture). The trained design was then built with the review's rows mended (read-capture sweep at 45, 50 and 55 % duty passing, 0.041 ns a side at 20 ps once the round trip's change during training is counted), but it is not in this build: with it, the F `edge_mem` scenario no longer sends a frame that starts on the first cycle after a `clk_mem` release, because the training after the reset holds the device, so its merge was taken back before landing. |
+| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). |
+| Trained read capture, tests not written | open | The review row T2 (a striped F pair whose first start-up try failed, with a camera row during a timer training) has no test yet, T6 is tested only in the model's wider window, and T7 is covered only by the top-level read of `CAPTURE` and `CAPTURE_FAULTS` and a `LAYERS` check, not by a test of every register. The 100 ms timer and the pair rule of the pacer are not reached by any CI run. An in-service training that fails while the previous setting still passes (`CAPTURE` bit 17) and a reset of `clk_mem` or `clk_cap` in each step of a training were not run. The `DELAYF` model has one step for all nine cells with no tolerance or mismatch, and `IDDRX1F` is ideal. Planted fault F21 is equivalent by reading but stays a listed miss, because the equivalence proof cannot take `hram_ctrl`, whose port slices hold memories (`runs/2026-12-23-trained-capture`). |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns in run F t2 seed 1 and in the shell alone on the release netlist) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
 | HyperRAM transfer cut by a reset | fixed for soft resets | a `clk_mem` or `clk_cap` soft reset now waits until every controller has ended its transfer, up to 0.88 µs in the runs and 1.34 µs at most from the `RESET` write, and the device model fails any CS# that rises during a command, its latency or a word, with no exception; `reset_mem`, `reset_cap` and `c1` pass in both variants (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The pin reset and a loss of PLL A's lock still cut a transfer at once; the pin reset also resets the devices. The bound was not reached in simulation, and the 1.02 µs longest drain is calculated. |
