@@ -633,8 +633,14 @@ four to verify, and one more when a failed training restores the previous
 setting. When ``CONTROL.stripe`` is set, the two devices of a pair share one
 100 ms timer and start every training together. The pattern's byte i is
 0xFF or 0x00 for i < 32, 0xAA or 0x55 for i < 64 (the first value at even
-i), 1 << (i mod 8) for i < 96 and i for the rest. A training holds its device
-for at most 70 µs.
+i), 1 << (i mod 8) for i < 96 and i for the rest. A training in service
+holds its device for at most 70 µs.
+
+Until the first training after the power-up wait or a reset has passed, the
+controller takes the camera port's writes between the training's transfers,
+one burst after each, and no other command. A frame that starts at the
+release of a reset is therefore written whole. A start-up try then lasts at
+most 118 µs.
 
 From the host you see the result in ``CAPTURE[d]``, and a capture fault as
 ``FLAGS[10]`` and one more in ``CAPTURE_FAULTS[d]``. A capture fault is a
@@ -746,7 +752,9 @@ Port command during a training         Waits and is not aborted, for at most
 (trained capture)                      70 µs. A training starts once the
                                        transfer on the bus has ended, and
                                        the ports resume in round-robin order
-                                       after it.
+                                       after it. In a start-up training a
+                                       camera write is taken after the
+                                       training's next transfer.
 Window write to the training block     Not refused. The next training writes
 (trained capture)                      the pattern again before it reads. A
                                        window read of the block returns the
@@ -754,9 +762,10 @@ Window write to the training block     Not refused. The next training writes
 Reset of ``clk_mem`` or ``clk_cap``    The transfer on the bus ends, the
 during a training (trained capture)    training is dropped, and the device
                                        trains again after the release.
-                                       Commands offered after the release
-                                       wait for that training and are not
-                                       aborted.
+                                       Camera writes offered after the
+                                       release are taken between that
+                                       training's transfers. Other commands
+                                       wait for it and are not aborted.
 Descriptor write while a copy reads    Refused. A copy reads descriptors only
                                        between its start and its done, and
                                        ``STATUS.running`` is set over that

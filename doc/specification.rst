@@ -1135,9 +1135,16 @@ every request from the pacer, following the steps of the interface timing
 document (HyperRAM read capture, Training). The training's transfers go
 through the same bus sequence as a port's, marked as the training's own, so
 that no port sees their words or responses and a port's write slice is never
-pulled. The pattern is made from the word index, not stored. Commands wait
-from the release of a reset until the first training has passed or the
-device is down, and no port is granted while a training runs or waits.
+pulled. The pattern is made from the word index, not stored. No port is
+granted while a training in service runs or waits.
+
+From the release of a reset until the first training has passed or the
+device is down, the arbiter grants only the camera port, only for a write,
+and only once after each transfer of the training, so that a frame that
+starts at the release is not abandoned for a full frame buffer (interface
+timing, When training runs). Writes need no read capture, and no frame slot
+reaches the training block. A training read that is still collecting its
+words does not hold back the camera port. Commands of the other ports wait.
 
 The controller keeps the sweep's longest run as it goes, so it needs no
 pass map. Each sweep read's edge and code are taken at its hand-over, and its

@@ -248,8 +248,8 @@ bit of the selected edge:
 4. A read whose window closes before 2N bytes ends with ``resp_abort`` at
    ``READ_TIMEOUT``.
 
-``LOADN`` and ``MOVE`` change only while a training holds the bus and no
-window is open, so the code never changes under a port's burst.
+``LOADN`` and ``MOVE`` change only while a training runs and no window is
+open, so the code never changes under a port's read.
 
 Training
 ~~~~~~~~
@@ -276,7 +276,8 @@ window gives exactly 128 bytes, every RWDS level is right and every word
 equals the pattern. A training runs these steps:
 
 1. Wait for the transfer on the bus to end. From here to the end of the
-   training the controller takes no command, and the ports wait.
+   training the controller takes no command, and the ports wait. A
+   start-up training is the exception given under When training runs.
 2. Write the pattern with one 64-word write, no byte masked.
 3. Sweep. For the rising edge and then the falling edge, load code 0 and read
    the pattern at codes 0, 4, 8 and so on up to 124, moving the code up by
@@ -362,6 +363,19 @@ buffer, and after the training it drains in 14 × 3.4 = 47.6 µs even when the
 three other ports each take a burst between two of its bursts. It is gone
 70 + 47.6 = 117.6 µs after the row began, before the next row starts.
 
+A start-up training takes the camera port's writes between its transfers,
+one burst after each, and no other command, because a frame that starts at
+the release of a reset must be written whole. Without them an F camera
+would lose its frame in two cases. Three failed tries of 60.5 µs meet two
+output rows, 28 bursts against the 16 of the frame buffer, and with the CI
+camera timing a 44-pixel row comes every 2.2 µs and fills the buffer in
+about 25 µs. A start-up try has 69 transfers (pattern write, 64 sweep reads
+and 4 verify reads) and the set, 60.5 µs in all, and with a 0.83 µs camera
+burst after each transfer it lasts at most 60.5 + 69 × 0.83 = 117.8 µs. The
+other ports wait for it. Writes need no read capture, so they change nothing
+in the sweep, and the code moves only in the training's own reads or while
+the set runs.
+
 The engine copies and the output reader wait for at most 70 µs a training. A
 copy's frame of up to 58 ms meets two trainings of its device or pair, or
 three when a camera rejoins just after a training on the 100 ms limit. That
@@ -398,10 +412,12 @@ Reset of ``clk_mem`` or ``clk_cap``       The transfer on the bus ends as in
 asked for during a training               the build, the reset asserts and
                                           the training is dropped. After the
                                           release a start-up training runs.
-Commands between the release of a reset   Wait, and are not aborted. Only
-and the first passing training            while a reset is asked for or the
-                                          device is down do commands end
-                                          with ``resp_abort``.
+Commands between the release of a reset   Camera writes are taken between
+and the first passing training            the training's transfers. Other
+                                          commands wait, and are not
+                                          aborted. Only while a reset is
+                                          asked for or the device is down do
+                                          commands end with ``resp_abort``.
 ========================================  ===================================
 
 Every failed training and every marker error in a port's read is a capture
@@ -586,9 +602,10 @@ start-up try failed            training in the same cycle, and a camera row
                                made during it completes.
 Reset of ``clk_mem`` or        The transfer on the bus ends, the training is
 ``clk_cap`` in every step of   dropped, and the start-up training after the
-a training                     release passes before the first command is
-                               taken. A command offered at the release waits
-                               and is not aborted.
+a training                     release passes before the first command other
+                               than a camera write is taken. Such a command
+                               offered at the release waits and is not
+                               aborted.
 ``frame_done`` while a         The event is dropped, and the next training
 training runs                  follows the next ``frame_done``.
 Camera row made during a       The row waits in the frame buffer and the

@@ -102,6 +102,10 @@ module hram_ctrl #(
     logic        drain_seen;
     logic        device_seen;
     logic        admit;
+    logic        admit_camera;
+    logic        camera_turn;
+    logic        camera_first;
+    logic        take_ports;
     logic        start_config;
 
     logic [1:0]  last_port;
@@ -269,6 +273,23 @@ module hram_ctrl #(
                              && (capture_up || capture_down) && !training && !train_pending;
     end
 
+    // Take the camera port's writes between the transfers of a start-up
+    // training, one burst after each, because the pixel stream cannot wait
+    // for a whole training. Writes need no read capture, and no frame slot
+    // reaches the training block.
+    always_ff @(posedge clk_mem or negedge rst_n) begin
+        if (!rst_n) admit_camera <= 1'b0;
+        else        admit_camera <= device_seen && io_open && configured && !drain_seen
+                                    && !capture_up && !capture_down;
+    end
+
+    // one camera burst after each training transfer
+    always_ff @(posedge clk_mem or negedge rst_n) begin
+        if (!rst_n)           camera_turn <= 1'b1;
+        else if (train_issue) camera_turn <= 1'b1;
+        else if (accept)      camera_turn <= 1'b0;
+    end
+
     // Report parked once the drain is seen and the bus has been quiet for
     // three slots, so that the last slot has left the pins. A controller in
     // reset is parked too, so that the second of two resets is not held.
@@ -296,10 +317,12 @@ module hram_ctrl #(
 
     // Round-robin grant after the last port served. The slices hold every
     // request in a register beside the controller. A port whose read is
-    // still collecting waits, so that its responses stay in order.
+    // still collecting waits, so that its responses stay in order. Outside
+    // admit only a camera write can be taken.
     always_comb begin
         candidates = slice_cmd_valid;
-        if (reading) candidates[read_port] = 1'b0;
+        if (reading && !read_training) candidates[read_port] = 1'b0;
+        if (!admit)  candidates = candidates & {3'b000, slice_cmd_write[0]};
         grant       = last_port;
         grant_valid = 1'b0;
         for (int k = 4; k >= 1; k--) begin
@@ -313,8 +336,10 @@ module hram_ctrl #(
     // The slot after PLAN is the first one of the transfer. The drain also
     // stops the take in the cycle it is seen, a cycle ahead of admit, so that
     // no CS# falls later than 0.1 us after the RESET write.
-    assign accept = state == IDLE && grant_valid && slice_cmd_valid[grant] && admit && !(drain_seen && io_open)
-                    && quiet >= 3'(RECOVERY_SLOTS - 2) && !training && !train_issue;
+    assign take_ports   = (admit && !training) || (admit_camera && camera_turn);
+    assign camera_first = admit_camera && camera_turn && candidates[0];
+    assign accept       = state == IDLE && grant_valid && slice_cmd_valid[grant] && take_ports
+                          && !(drain_seen && io_open) && quiet >= 3'(RECOVERY_SLOTS - 2) && !train_issue;
 
     // The CR0 write goes first after every reset, straight from IDLE.
     assign start_config = state == IDLE && !configured && device_seen && io_open && !drain_seen
@@ -576,7 +601,7 @@ module hram_ctrl #(
     end
 
     assign train_issue = state == IDLE && training && train_wanted && io_open && !drain_seen && !start_config
-                         && quiet >= 3'(RECOVERY_SLOTS - 2);
+                         && quiet >= 3'(RECOVERY_SLOTS - 2) && !camera_first;
     assign results_in  = state == IDLE && !reading && !train_issue;
 
     // A move is high for one slot and low for at least one. A count of 2N
