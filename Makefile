@@ -52,9 +52,12 @@ lint:
 # netlist and put F's region or the engine stand-in in place of S's
 # (flow/compose_netlist.py). No variant parameter reaches the shell. The
 # slices keep their hierarchy as well, because a linked pair's two ends sit in
-# two boxes and the cells take their box from their names.
+# two boxes and the cells take their box from their names. The capture pacer
+# keeps its own too: flattened, its cells took their names from the camera
+# events they count and fell into the camera boxes.
 UNITS := cam_port* burst_merge* burst_slice* hram_unit* mem_port_cdc* eng_if_cdc* scheduler* mem_window* \
-	eth_unit* regbank* spi_slave* engine_copy* engine_region* desc_store* reset_ctl* cfg_copy* hram_reset*
+	eth_unit* regbank* spi_slave* engine_copy* engine_region* desc_store* reset_ctl* cfg_copy* hram_reset* \
+	capture_pacer*
 
 NETLIST_PASSES := flow/dead_carry.py flow/local_constants.py flow/split_fanout.py flow/netlist_json.py
 

@@ -27,15 +27,18 @@ Region    Logic (x0, y0, x1, y1)             Hard blocks                  Conten
 ========  =================================  ===========================  ==========================================
 control   (1, 1, 37, 9), (26, 11, 37, 21)    DSP (35, 10),                register bank, SPI slave, host window,
                                              EBR (31..35, 22)             descriptor store, reset control, HyperRAM
-                                                                          reset, the ``clk_ctl`` synchronizers
+                                                                          reset, the ``clk_ctl`` synchronizers, the
+                                                                          read-capture settings on ``clk_ctl``
 hub       (38, 1, 69, 9), (38, 11, 69, 16)                                scheduler, the ``clk_mem`` and
-                                                                          ``clk_eng`` configuration copies
+                                                                          ``clk_eng`` configuration copies, the
+                                                                          read-capture pacer
 network   (70, 1, 125, 9),                   EBR (91..93, 22)             network unit and its ``clk_eth``
           (70, 11, 125, 11),                                              configuration copy
           (90, 12, 99, 16)
 camera0   (1, 11, 23, 21),                   DSP (1..13, 10),             camera port 0, HyperRAM unit 0 with its
           (1, 23, 25, 33), (1, 35, 25, 45)   EBR (1..13, 22)              slices and burst merger, engine crossing
-                                                                          0, frame events of camera 0
+                                                                          0, frame events of camera 0, read-capture
+                                                                          crossings of HyperRAM 0
 camera1   (1, 47, 19, 93) less rows          DSP (1..13, 34),             the same for camera 1 and HyperRAM 1
           58, 70 and 82                      EBR (1..13, 70)
 camera2   (102, 12, 125, 21),                DSP (110..119, 10),          the same for camera 2 and HyperRAM 2
@@ -49,7 +52,11 @@ Each camera shares a side bank with its HyperRAM (see the pin plan), so the
 camera, its memory and the memory's side of the engine crossing share one
 band along that edge. The hub sits at the top middle because the scheduler
 talks to every camera, every engine crossing and the network, and the
-``clk_mem`` configuration copy feeds all four cameras. The control unit takes
+``clk_mem`` configuration copy feeds all four cameras. The read-capture pacer
+is there for the same reason, because it takes every camera's
+``frame_done`` and asks every HyperRAM unit for its trainings. It keeps its
+own hierarchy in synthesis, so that all its cells carry its name and none
+takes the name of a camera event. The control unit takes
 the top left corner beside the SPI pins, and the network the top right beside
 the RGMII pins.
 

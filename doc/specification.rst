@@ -1158,7 +1158,11 @@ A small pacer in ``clk_mem`` raises each device's request on a
 ``TIME`` microsecond, runs out. A training start restarts the timer, and with
 ``CONTROL.stripe`` set a start on either device of a pair restarts both, and
 both get every request of the pair. The controller drops a request that
-meets a training. Its setting (the ``CAPTURE`` layout) crosses to
+meets a training. The pacer serves all four devices and is placed in the
+hub's box. It registers each ``frame_done`` and training start as it
+arrives, and each controller registers its request, so that every net
+between the pacer and the camera boxes runs from a flip-flop to a
+flip-flop. A controller's setting (the ``CAPTURE`` layout) crosses to
 ``clk_ctl`` whole on a request-acknowledge bus whenever it changes, and each
 capture fault crosses as a pulse. A reset of ``clk_mem`` clears the setting,
 and the release of a ``clk_cap`` reset clears its bits [18:16].

@@ -20,13 +20,13 @@ SHELL = {
         "prefixes": ["registers.", "spi.", "window.", "descriptors.", "reset.", "memory_reset.",
                      "clocks.", "ctl_mem_at_ctl", "ctl_eng_at_ctl", "ctl_eth_at_ctl",
                      "ctl_reset_sync", "sched_running_ctl",
-                     "run_", "irq_n", "crossing_open_raw", "spi_miso$", "host_irq_n$"],
+                     "run_", "irq_n", "crossing_open_raw", "spi_miso$", "host_irq_n$", "capture_state_ctl"],
         "boxes": [(1, 1, 37, 9), (26, 11, 37, 21), (35, 10, 35, 10), (31, 22, 35, 22)],
     },
     "hub": {
         "prefixes": ["scheduler.", "mem_config.", "eng_config.", "ctl_mem_at_mem",
                      "ctl_eng_at_eng", "eng_reset_sync", "mem_reset_sync.", "time_reset_sync.", "engine_idle_eng",
-                     "window_up", "memory_status_sync", "engine_status_sync"]
+                     "window_up", "memory_status_sync", "engine_status_sync", "pacer."]
                     + [f"engine_cross[{k}].interface_cross." for k in range(4)],
         "boxes": [(38, 1, 69, 9), (38, 11, 69, 16)],
     },
@@ -46,7 +46,7 @@ CAMERA_BOXES = {
 for _k in range(4):
     SHELL[f"camera{_k}"] = {
         "prefixes": [f"camera[{_k}].", f"memory[{_k}].", f"engine_cross[{_k}].",
-                     f"event_cross[{_k}].", f"memory_request[{_k}]"],
+                     f"event_cross[{_k}].", f"capture_cross[{_k}].", f"memory_request[{_k}]"],
         "boxes": CAMERA_BOXES[_k],
     }
 

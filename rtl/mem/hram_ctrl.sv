@@ -101,6 +101,7 @@ module hram_ctrl #(
     logic        configured;
     logic        drain_seen;
     logic        device_seen;
+    logic        request_seen;
     logic        admit;
     logic        admit_camera;
     logic        camera_turn;
@@ -254,6 +255,12 @@ module hram_ctrl #(
     always_ff @(posedge clk_mem or negedge rst_n) begin
         if (!rst_n) device_seen <= 1'b0;
         else        device_seen <= device_ready;
+    end
+
+    // The pacer sits in the hub, so its request is registered here too.
+    always_ff @(posedge clk_mem or negedge rst_n) begin
+        if (!rst_n) request_seen <= 1'b0;
+        else        request_seen <= train_request;
     end
 
     // Until the I/O block has come up once after this reset a command waits.
@@ -685,7 +692,7 @@ module hram_ctrl #(
 
             // take requests, dropping those that meet a training
             if (train_begin)                                       train_pending <= 1'b0;
-            else if (train_request && !training && !capture_down) train_pending <= 1'b1;
+            else if (request_seen && !training && !capture_down) train_pending <= 1'b1;
 
             if (training && flag_seen) flag_latched <= 1'b1;
 
