@@ -35,17 +35,19 @@ hub       (38, 1, 69, 9), (38, 11, 69, 16)                                schedu
 network   (70, 1, 125, 9),                   EBR (91..93, 22)             network unit and its ``clk_eth``
           (70, 11, 125, 11),                                              configuration copy
           (90, 12, 99, 16)
-camera0   (1, 11, 23, 21),                   DSP (1..13, 10),             camera port 0, HyperRAM unit 0 with its
-          (1, 23, 25, 33), (1, 35, 25, 45)   EBR (1..13, 22)              slices and burst merger, engine crossing
+camera0   (1, 11, 25, 21),                   DSP (1..13, 10),             camera port 0, HyperRAM unit 0 with its
+          (1, 23, 26, 33), (1, 35, 25, 45)   EBR (1..13, 22)              slices and burst merger, engine crossing
                                                                           0, frame events of camera 0, read-capture
                                                                           crossings of HyperRAM 0
-camera1   (1, 47, 19, 93) less rows          DSP (1..13, 34),             the same for camera 1 and HyperRAM 1
-          58, 70 and 82                      EBR (1..13, 70)
+camera1   (1, 47, 20, 57),                   DSP (1..13, 34),             the same for camera 1 and HyperRAM 1
+          (1, 59, 19, 93) less rows          EBR (1..13, 70)
+          70 and 82
 camera2   (102, 12, 125, 21),                DSP (110..119, 10),          the same for camera 2 and HyperRAM 2
-          (100, 23, 125, 33),                EBR (111..120, 22)
-          (100, 35, 125, 45)
-camera3   (107, 47, 125, 93) less rows       DSP (110..119, 34),          the same for camera 3 and HyperRAM 3
-          58, 70 and 82                      EBR (111..120, 70)
+          (99, 23, 125, 33),                 EBR (111..120, 22)
+          (99, 35, 125, 45)
+camera3   (106, 47, 125, 57),                DSP (110..119, 34),          the same for camera 3 and HyperRAM 3
+          (107, 59, 125, 93) less rows       EBR (111..120, 70)
+          70 and 82
 ========  =================================  ===========================  ==========================================
 
 Each camera shares a side bank with its HyperRAM (see the pin plan), so the
@@ -86,35 +88,40 @@ and its LUTs and flip-flops fill no more than 80 % of its sites. The hub and
 the network hold mostly flip-flops, whose slices must share a clock, reset
 and enable, and at 78 and 76 % of their flip-flops the packer once left 44
 and 41 of them without a site, so both are drawn at about 61 and 72 %. The
-control unit's register bits are spread over many enables, and its box is
-drawn at 65 %, where the bisection seats every one of them. The boxes were
+control unit's register bits are spread over many enables, and its box was
+drawn at 65 %, where the bisection seats every one of them. It still does at
+the 69 % of its flip-flops that the read-capture registers bring. The boxes were
 drawn again after the shell lost 1,275 LUT sites and 1,285 flip-flops
 (specification, Resources) and the carry pass removed its unread carry
-cells, and each camera gained a block RAM for its write FIFO. The figures
-are what the region check printed for the netlists of commit 11eddde. The F
-and shell netlists are S's with another engine region, so their shell
-figures are the same.
+cells, and each camera gained a block RAM for its write FIFO. The trained
+read capture then added about 320 LUT sites to each camera region, which put
+the camera boxes at 79.9 to 82.5 % of their LUTs, so each camera box was
+widened by one or two columns on its engine side, 88 to 264 LUT sites. The
+figures are what the region check printed for the netlists of commit
+95c05c9. The F and shell netlists are S's with another engine region, so
+their shell figures are the same. ``make shell-place`` packed every shell
+cell of that netlist into these boxes.
 
 ========  ===========  ===========  ==============  ==============
 Region    DSP          EBR          LUT             FF
           need / have  need / have  need / have     need / have
 ========  ===========  ===========  ==============  ==============
-control   1 / 1        3 / 3        2,159 / 3,360   2,181 / 3,360
-hub       0 / 0        0 / 0        1,574 / 3,584   2,202 / 3,584
-network   0 / 0        2 / 2        3,157 / 4,360   3,135 / 4,360
-camera0   5 / 5        5 / 5        4,750 / 6,160   3,419 / 6,160
-camera1   5 / 5        5 / 5        4,749 / 6,336   3,451 / 6,336
-camera2   5 / 5        5 / 5        4,741 / 6,240   3,419 / 6,240
-camera3   5 / 5        5 / 5        4,743 / 6,336   3,451 / 6,336
+control   1 / 1        3 / 3        2,351 / 3,360   2,321 / 3,360
+hub       0 / 0        0 / 0        1,784 / 3,584   2,282 / 3,584
+network   0 / 0        2 / 2        3,165 / 4,360   3,135 / 4,360
+camera0   5 / 5        5 / 5        5,080 / 6,424   3,426 / 6,424
+camera1   5 / 5        5 / 5        5,065 / 6,424   3,456 / 6,424
+camera2   5 / 5        5 / 5        5,064 / 6,416   3,424 / 6,416
+camera3   5 / 5        5 / 5        5,072 / 6,424   3,456 / 6,424
 ========  ===========  ===========  ==============  ==============
 
-The boxes hold 36,376 LUT sites, which leaves 47,264 outside them. The
+The boxes hold 36,992 LUT sites, which leaves 46,648 outside them. The
 engines are not boxed. Each copy has an area, a quadrant in S and a half in
 F, whose multipliers and block RAMs outside the boxes are its own. S's
 quadrants meet at row 57 rather than at the middle of the die, because the
 shell's boxes take most of the top rows, and between columns 63 and 64, so
 that the upper right quadrant keeps the 42 block RAMs of a copy. The four
-quadrants hold 11,352 to 12,520 logic sites outside the boxes each. Before
+quadrants hold 11,352 to 12,256 logic sites outside the boxes each. Before
 placement every engine multiplier and block RAM is bound to the free site of
 its area nearest the middle of the area's logic, and never to a site in a
 box.
@@ -131,13 +138,15 @@ F         engine1     56 / 62                 75 / 88
 ========  ==========  ======================  ======================
 
 The engines' logic has a target of at most 75 % of the LUT sites outside
-the boxes, which the region check reports. On the netlists of commit 11eddde
-F's engines need 31,477 LUTs (66.6 %), within it, and S's 35,856 (75.9 %),
-about 400 LUTs over it. F's engine logic is kept out of the boxes
+the boxes, which the region check reports. On the netlists of commit 95c05c9
+F's engines need 31,619 LUTs (67.8 %), within it, and S's 36,091 (77.4 %),
+about 1,100 LUTs over it. Before the camera boxes were widened for the
+trained read capture, S's engines needed 35,856 of 47,264 (75.9 %) on the
+netlists of commit 11eddde. F's engine logic is kept out of the boxes
 (``ENGINE_KEEP_OUT`` in ``flow/floorplan.py``), because the placer otherwise
 scatters thousands of engine cells into the slices that the shell leaves
 free, 36 to 39 tiles from the rest of their copy. S's engines also take the
-sites that the shell leaves free inside its boxes (57,767 LUT sites open to
+sites that the shell leaves free inside its boxes (56,059 LUT sites open to
 them in all). The region check fails where a copy needs more hard blocks
 than its area has outside the boxes, where a box holds more than one hard
 block to spare, and, after binding, where any engine hard block lies in a
