@@ -1026,10 +1026,12 @@ equivalent fails the run like one that is not caught.
 A fault that its check does not catch stays in the table as a listed miss in
 ``tests/mutation/missed.tsv``, with the reason. It is run like every other
 fault and must still survive, so that a run in which it is caught fails until
-the list is corrected. Faults F17 and F21 are the listed misses. F21 widens a
-count whose top bit is never set, so it cannot be caught, but the proof
-cannot take ``hram_ctrl``, whose port slices hold memories, so it is listed
-as a miss and F25 was drawn in its place.
+the list is corrected. Faults F17, F21 and F27 are the listed misses. F21
+widens a count whose top bit is never set, so it cannot be caught, but the
+proof cannot take ``hram_ctrl``, whose port slices hold memories, so it is
+listed as a miss and F25 was drawn in its place. F27 writes one bit past the
+end of a vector, which changes no logic, but the proof cannot take
+``engine_pointwise`` either, whose buffers are memories.
 
 The top-level testbench also takes ``+plant=NAME[,NAME]``, which turns on
 faults in the testbench itself, to show that the checks of the link, error and

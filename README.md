@@ -176,13 +176,17 @@ Nothing here has been run on hardware.
   Three rows for the fixes of misses C to G bring it to 20: in a clean-clone
   `.ci/run` of commit 920af51, 17 caught, 2 proved equivalent and F17 the one
   listed miss (`runs/2026-12-22-reset-tests`). Five rows drawn from the
-  built trained read capture (F21 to F25) left the table with their logic
-  when that merge was taken back. Four rows drawn from the dense mode's
+  built trained read capture (F21 to F25) are back with their logic: F22 to
+  F25 are caught by the read-capture sweep, and F21, equivalent by reading,
+  is a listed miss (`runs/2026-12-23-trained-capture`). Four rows drawn from the dense mode's
   engine lines (F26 to F29): F26, F28 and F29 are caught by
   `make sim-engine`, and F27 writes a bit outside its vector, which changes
   no logic but which the Yosys proof cannot show for a module with memories,
-  so it is a listed miss (`runs/2026-12-23-dense-engine`). The clean-clone `.ci/run` of the
-  final commit is the first run of the whole table.
+  so it is a listed miss (`runs/2026-12-23-dense-engine`). `make mutants
+  JOBS=3` ran the whole table of 29 rows on the sources of commit a07cc19:
+  every check passed on the unchanged tree, F `edge_mem` among them, 24
+  faults were caught, 2 proved equivalent and F17, F21 and F27 survived as
+  listed misses, in 22 min 40 s (`runs/2026-12-23-capture-landing`).
 - Both variants synthesize and pack for the device in CI, with every DQ and
   RWDS register in its I/O cell.
 - Port register slice: its unit test checks one slice and a linked pair
@@ -195,7 +199,9 @@ Nothing here has been run on hardware.
   flip-flop and meets at most one LUT before the next, 0 of 317 nets over
   against 177 of 313 before (`make box-paths`,
   `runs/2026-12-22-box-interfaces`); 0 of 321 at commit 821584d with the fix of
-  miss B limited to ports that can close (`runs/2026-12-22-reset-tests`). `burst_slice` runs at 164.6 to 165.8 MHz
+  miss B limited to ports that can close (`runs/2026-12-22-reset-tests`); 0 of
+  352 with the read capture and its pacer in the hub at commit 95c05c9
+  (`runs/2026-12-23-capture-landing`). `burst_slice` runs at 164.6 to 165.8 MHz
   and the controller with its slices at 143.5 to 143.9 MHz alone on
   `clk_mem`. The controller's word pull and the engine crossing's command are
   registered at their cause since commits c80b440 and 6eb1774, so that the
@@ -315,13 +321,13 @@ that came with it change only the synthesized netlists.
 | Item | State | Best figure and cause |
 |---|---|---|
 | Full-device timing, both variants | missed after six attempts | No netlist after commit d13d6b8 has finished routing with the shell locked in its boxes. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). |
-| Fill limits | met in F, missed in S by about 400 LUTs | The engines may fill 75 % of the LUT sites outside the boxes and a box 80 % of its LUTs and flip-flops. On the netlists of commit 11eddde every box is within 80 % (camera 0 at 77.1 % of its LUTs, the network at 72.4 %), F's engines fill 31,477 of the 47,264 sites outside the boxes (66.6 %) and S's 35,856 (75.9 %), where at commit 1aa00cf they filled 80.5 and 92.7 % of 44,016 (`doc/floorplan.rst`, Sizes and Fill accounting; `runs/2026-12-23-fill-accounting`, `runs/2026-12-23-shell-area`, `runs/2026-12-23-engine-area`). S's remaining excess is mostly the lanes' accumulator adders and bias select, the activation index selects and one carry feed cell per carry chain. |
+| Fill limits | met in F, missed in S by about 1,100 LUTs | The engines may fill 75 % of the LUT sites outside the boxes and a box 80 % of its LUTs and flip-flops. With the trained read capture the camera boxes reached 79.9 to 82.5 % of their LUTs, so they were widened by one or two columns (commit a07cc19). On the netlists of commit 95c05c9 every box is within 80 % (camera 0 at 79.1 % of its LUTs, the network at 72.6 %), F's engines fill 31,619 of the 46,648 sites outside the boxes (67.8 %) and S's 36,091 (77.4 %) (`runs/2026-12-23-capture-landing`). On the netlists of commit 11eddde, without the capture, camera 0 was at 77.1 %, F's engines filled 31,477 of 47,264 sites (66.6 %) and S's 35,856 (75.9 %), and at commit 1aa00cf they filled 80.5 and 92.7 % of 44,016 (`doc/floorplan.rst`, Sizes and Fill accounting; `runs/2026-12-23-fill-accounting`, `runs/2026-12-23-shell-area`, `runs/2026-12-23-engine-area`). S's remaining excess is mostly the lanes' accumulator adders and bias select, the activation index selects and one carry feed cell per carry chain. |
 | Shell size | reduced, still above the Units table | At commit fe4baf9 the shell needs 26,953 LUT sites and 21,258 flip-flops after packing (28,228 and 22,543 at commit 1aa00cf) against the Units table's 17,000 LUTs. The configuration copies no longer keep the word twice on the receiving side, each camera takes its own fields beside its port, and each engine crossing keeps its write FIFO in an EBR (`runs/2026-12-23-shell-area`). What remains above the table lies in the 36 port slices (2,388 `LUT4`, 756 `CCU2C` and 180 LUT RAMs, whose 16-word memories are specified behaviour), the engine crossings and the top level's copies beside each port, which the table does not count, and the camera ports (5,692 `LUT4` and 1,080 `CCU2C` for four, against 6,000 LUTs). The boxes were drawn again to the smaller shell at commit 11eddde. The crossing rows `config.word`, `config.camera` and `engine_port.write_storage` that changed with it have not been checked on a routed netlist. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
-| Region boxes | shell placed in its boxes, full device not routed | The boxes skip the hard-block rows and hold exactly their unit's multipliers and block RAMs in one-row rectangles, so the engines keep 135 multipliers and 183 block RAMs outside them; cameras 1 and 3 take their multipliers from row 34, whose own input and output registers give the route there and back a cycle each. `make region-check` fails on a copy short of hard blocks outside the boxes, a box with more than one to spare, a box over 80 %, and on the old table kept as a case; after binding and after routing any engine hard block in a box, and in F any engine cell in one, fails the run (`flow/box_verdict.py`). The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box; with the boxes of commit 11eddde every shell cell lies inside its box. No full-device run with these boxes has routed, so no run has reported the boxes after routing. A reading of the redrawn boxes found five faults, of which four are mended and one, the far multipliers of cameras 1 and 3, is mended since (design review, Redrawn region boxes). |
-| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). |
-| Trained read capture, tests not written | open | The review row T2 (a striped F pair whose first start-up try failed, with a camera row during a timer training) has no test yet, T6 is tested only in the model's wider window, and T7 is covered only by the top-level read of `CAPTURE` and `CAPTURE_FAULTS` and a `LAYERS` check, not by a test of every register. The 100 ms timer and the pair rule of the pacer are not reached by any CI run. An in-service training that fails while the previous setting still passes (`CAPTURE` bit 17) and a reset of `clk_mem` or `clk_cap` in each step of a training were not run. The `DELAYF` model has one step for all nine cells with no tolerance or mismatch, and `IDDRX1F` is ideal. Planted fault F21 is equivalent by reading but stays a listed miss, because the equivalence proof cannot take `hram_ctrl`, whose port slices hold memories (`runs/2026-12-23-trained-capture`). |
+| Region boxes | shell placed in its boxes, full device not routed | The boxes skip the hard-block rows and hold exactly their unit's multipliers and block RAMs in one-row rectangles, so the engines keep 135 multipliers and 183 block RAMs outside them; cameras 1 and 3 take their multipliers from row 34, whose own input and output registers give the route there and back a cycle each. `make region-check` fails on a copy short of hard blocks outside the boxes, a box with more than one to spare, a box over 80 %, and on the old table kept as a case; after binding and after routing any engine hard block in a box, and in F any engine cell in one, fails the run (`flow/box_verdict.py`). The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box; with the boxes of commit 11eddde, and again with the camera boxes widened for the read capture (commit a07cc19, netlist of commit 95c05c9), every shell cell lies inside its box. No full-device run with these boxes has routed, so no run has reported the boxes after routing. A reading of the redrawn boxes found five faults, of which four are mended and one, the far multipliers of cameras 1 and 3, is mended since (design review, Redrawn region boxes). |
+| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). A start-up training, after the power-up wait or a reset, takes the camera port's writes between its transfers, so that a frame that starts on the first cycle after a release is written: F `edge_mem` had failed with the training holding the device for 59.3 µs and passes since commit d86e768, as do S `edge_mem` and `edge_cap` of both variants. The capture pacer is placed in the hub box, and the camera boxes were widened for the capture's logic (`runs/2026-12-23-capture-landing`). |
+| Trained read capture, tests not written | open | The review row T2 (a striped F pair whose first start-up try failed, with a camera row during a timer training) has no test yet, T6 is tested only in the model's wider window, and T7 is covered only by the top-level read of `CAPTURE` and `CAPTURE_FAULTS` and a `LAYERS` check, not by a test of every register. The 100 ms timer and the pair rule of the pacer are not reached by any CI run. An in-service training that fails while the previous setting still passes (`CAPTURE` bit 17) and a reset of `clk_mem` or `clk_cap` in each step of a training were not run. The `DELAYF` model has one step for all nine cells with no tolerance or mismatch, and `IDDRX1F` is ideal. Planted fault F21 is equivalent by reading but stays a listed miss, because the equivalence proof cannot take `hram_ctrl`, whose port slices hold memories (`runs/2026-12-23-trained-capture`). The rule that lets camera writes through a start-up training has had no design review, and no run has placed a reset in each step of a start-up training with a camera writing. |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns in run F t2 seed 1 and in the shell alone on the release netlist) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
 | HyperRAM transfer cut by a reset | fixed for soft resets | a `clk_mem` or `clk_cap` soft reset now waits until every controller has ended its transfer, up to 0.88 µs in the runs and 1.34 µs at most from the `RESET` write, and the device model fails any CS# that rises during a command, its latency or a word, with no exception; `reset_mem`, `reset_cap` and `c1` pass in both variants (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The pin reset and a loss of PLL A's lock still cut a transfer at once; the pin reset also resets the devices. The bound was not reached in simulation, and the 1.02 µs longest drain is calculated. |
@@ -336,7 +342,7 @@ that came with it change only the synthesized netlists.
 | Ports around a reset | fixed | the engine memory crossing took a command or write word on the edge after a `clk_mem` reset asserted (A); since commit da1bdad it stops taking them once the reset is asked for. A controller answered the engine port in the cycle after its `port_open` fell on a `clk_eng` reset (B); since commit 667f0a0 each controller's read word and response are held back by the port's open level, and S and F `reset_eng`, `c6`, `edge_eng` and F `irq` pass. A `clk_cap` reset in a read's latency lost an engine response, because the crossing held a padded read's response back while a second abort came in (G); since commit 00d1f3c every response crosses at once with its count of read words, and S and F `reset_cap` pass with both placements (`runs/2026-12-22-reset-tests`). |
 | CS# after a RESET write | fixed | a controller took a command in the cycle its `drain_seen` rose, because `admit` is a register of that level, and CS# fell 105 ns after the `RESET` write against the specification's 0.1 µs. Since commit 9bff2b3 the controller stops taking in the cycle the drain is seen; the latest CS# is 95 ns after the write, and S `reset_mem` and F `c3` pass (`runs/2026-12-22-shell-path-pipelining`). |
 | F engine copy timing after the fix of miss F | met | out of context at 120 MHz the F copy of commit 8ea4825 gave 115.47, 132.12 and 109.04 MHz on seeds 1 to 3. Seed 1's worst path ran from a receive lane's head flag through the port's shared pops and back to the lane's block RAM clock enable, and seed 3's from the engine port's owed count through the word pop and back into the count. Each lane now decides its own pop and the port's pop picks between two precomputed sums, with no change at the copy's ports, and F reaches 129.20, 125.85 and 125.61 MHz, S 144.15 and 145.54 MHz (commit ed9430c, `runs/2026-12-22-engine-copy-timing`). Hold was not reported. |
-| Engine logic fill, S | missed | The engine region of commit 658a0bb needs 37,172 LUT sites in S, 84 % of the 44,016 outside the current boxes and 77 % of the 48,416 that boxes at 80 % would leave, against 75 %. One copy takes 9,271 logic cells, about 215 more than the target allows. What is left is mostly the pointwise lanes' adders and bias selection (about 820 cells a copy), their 4:1 activation selections (480), the requantizer and the parser's shift register, and one carry feed cell that nextpnr adds to each of the copy's 187 carry chains. F meets the target at 74 % (`runs/2026-12-23-engine-area`). With the boxes of commit 11eddde and the dense mode of commit f79dcef the region check counts 36,112 sites for S's engines, 76.4 % of the 47,264 outside the boxes, against 35,856 (75.9 %) without the dense mode (`runs/2026-12-23-dense-engine`). |
+| Engine logic fill, S | missed | The engine region of commit 658a0bb needs 37,172 LUT sites in S, 84 % of the 44,016 outside the current boxes and 77 % of the 48,416 that boxes at 80 % would leave, against 75 %. One copy takes 9,271 logic cells, about 215 more than the target allows. What is left is mostly the pointwise lanes' adders and bias selection (about 820 cells a copy), their 4:1 activation selections (480), the requantizer and the parser's shift register, and one carry feed cell that nextpnr adds to each of the copy's 187 carry chains. F meets the target at 74 % (`runs/2026-12-23-engine-area`). With the boxes of commit 11eddde and the dense mode of commit f79dcef the region check counts 36,112 sites for S's engines, 76.4 % of the 47,264 outside the boxes, against 35,856 (75.9 %) without the dense mode (`runs/2026-12-23-dense-engine`). The camera boxes widened for the read capture leave 46,648 sites outside the boxes, and S's engines, at 36,091, fill 77.4 % of them (`runs/2026-12-23-capture-landing`). |
 | F engine copy timing after the area changes | missed | Out of context at 120 MHz the F copy of commit 658a0bb gives 123.95, 114.94 and 116.10 MHz on seeds 1 to 3, against 129.20, 125.85 and 125.61 MHz before. The worst paths lie in logic that the changes did not touch: the port's command take through the fetcher's tag push, the fetcher's pair take through its placement counters (seven LUT levels) and a line buffer block RAM through the column select. S gives 148.48 and 128.42 MHz. Hold was not reported (`runs/2026-12-23-engine-area`). |
 | Layer cycles after the area changes | missed by a few cycles | In the full-size engine testbench S takes 4 to 7 cycles more in eleven of its fourteen layers, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later, and pair 11 takes 74 more; the S frame takes 4,948,541 cycles instead of 4,948,435 (54.984 ms). F's frame takes 5,291,509 cycles instead of 5,292,096, but pairs 3, 7 and 10 take up to 88 cycles more. The full-size top level was not run (`runs/2026-12-23-engine-area`). |
 | Resets of clk_mem | fixed | `TIME` restarted from zero (C) and a frame starting on the second PCLK edge after the release was not captured (D), both fixed since commits 326c986, 7200340 and dc34107. In F a reset whose write lands in a read's latency left every later result wrong (F), fixed since commit 8ea4825. S and F `edge_mem` pass since the testbench counts `LOST` across a held reset (commit 920af51). A first version of D's fix also kept a frame start seen during the reset, and S `lost` then captured a frame that began 0.4 µs before the release, whose results differed from the model; the start is now dropped while the FIFO's write side is in reset, and why that frame's results were wrong was not found (`runs/2026-12-22-reset-tests`). |
