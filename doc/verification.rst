@@ -197,7 +197,10 @@ Z, so its runs skip this check and say so in the log.
 
 Each run ends with a line ``summary: N passed, M failed``, which counts
 checks. The run fails, and the simulator exits with a non-zero status, when
-any check failed or the time limit was reached. With ``TB_FAIL_FAST=1``
+any check failed or the time limit was reached. The time limit is 2 ms and
+40 frame periods, each with 70 µs more for the training that its
+``frame_done`` starts, because the training does not shrink with the CI
+frames. With ``TB_FAIL_FAST=1``
 (``+fail_fast``) a run stops at its first failed check, and also fails when
 no datagram has arrived for 16 frame periods, so that a stalled design ends
 there rather than at the time limit. The planted faults run this way, and

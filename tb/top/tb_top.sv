@@ -1092,8 +1092,11 @@ module tb_top #(
                 break;
             end
         `NOTE($sformatf("camera frame period %0.3f us", frame_ps / 1.0e6));
+        // Every frame_done starts a training of up to 70 us on its devices,
+        // which does not shrink with the short CI frames, so the limit gives
+        // each frame that much more.
         if (time_limit == 0)
-            time_limit = 2 * MS + 40 * frame_ps;
+            time_limit = 2 * MS + 40 * (frame_ps + 70 * US);
 
         u_checker.latency_limit = 100 * MS;
         configure_scenario();

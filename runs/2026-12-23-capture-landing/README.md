@@ -80,6 +80,22 @@ fail. `make shell-place` packed every shell cell inside its box
 (`shell_pack: camera0 8573 cells, 0 outside its box`), the control box at
 69 % of its flip-flops.
 
+## Overrun at the top level
+
+`make -j3 sim-top` passed every run but `top-S-overrun`, whose 120 µs camera
+frames end in a training of about 60 µs on every device, so the devices
+were busy 92 % of a steady window and the run was still reading its
+counters when it met the overall time limit of 2 ms and 40 frame periods:
+
+    [  6861.414 us] FAIL time limit of 6861.414 us reached in scenario overrun
+    run_top: FAILED, summary: 1185 passed, 1 failed
+
+Commit e13e3cf fails the same way at the same time, so neither fix above
+causes it. The limit was written before the capture, when nothing in a
+frame took a fixed time, and the testbench now gives each frame 70 µs more
+for its training. The run then passed all its checks at 7,017.9 µs
+(1,215 passed, 0 failed). No check of the scenario was changed.
+
 ## Planted faults
 
 `make mutants JOBS=3` on the sources of commit a07cc19 took 22 min 40 s:
