@@ -366,10 +366,10 @@ three other ports each take a burst between two of its bursts. It is gone
 A start-up training takes the camera port's writes between its transfers,
 one burst after each, and no other command, because a frame that starts at
 the release of a reset must be written whole. Without them an F camera
-would lose its frame in two cases. Three failed tries of 60.5 µs meet two
-output rows, 28 bursts against the 16 of the frame buffer, and with the CI
-camera timing a 44-pixel row comes every 2.2 µs and fills the buffer in
-about 25 µs. A start-up try has 69 transfers (pattern write, 64 sweep reads
+would lose its frame in two cases. A training that needs all three tries,
+3 × 60.5 = 181.5 µs, meets two output rows, 28 bursts against the 16 of the
+frame buffer, and with the CI camera timing a 44-pixel row comes every
+2.2 µs and fills the buffer in about 25 µs. A start-up try has 69 transfers (pattern write, 64 sweep reads
 and 4 verify reads) and the set, 60.5 µs in all, and with a 0.83 µs camera
 burst after each transfer it lasts at most 60.5 + 69 × 0.83 = 117.8 µs. The
 other ports wait for it. Writes need no read capture, so they change nothing

@@ -186,7 +186,9 @@ Nothing here has been run on hardware.
   JOBS=3` ran the whole table of 29 rows on the sources of commit a07cc19:
   every check passed on the unchanged tree, F `edge_mem` among them, 24
   faults were caught, 2 proved equivalent and F17, F21 and F27 survived as
-  listed misses, in 22 min 40 s (`runs/2026-12-23-capture-landing`).
+  listed misses, in 22 min 40 s, and `make ci JOBS=3` with an empty build
+  folder passed on commit 9e8250a in 3,223 s with the same result
+  (`runs/2026-12-23-capture-landing`).
 - Both variants synthesize and pack for the device in CI, with every DQ and
   RWDS register in its I/O cell.
 - Port register slice: its unit test checks one slice and a linked pair

@@ -108,6 +108,19 @@ All nine checks passed on the unchanged tree. F22 to F25 are caught by the
 read-capture sweep, F21 survives it as listed, and F07 and F12 were proved
 equivalent again.
 
+## CI
+
+`make ci JOBS=3` in the worktree, with an empty build folder, on commit
+9e8250a passed in 3,223 s. Both variants synthesized, packed and passed the
+region check, every one of the 14 top-level runs passed (`top-S-overrun`
+1,215 checks, F `irq` 1,265), the read-capture sweep 198 checks, the
+capture pack test 5 of 5, the engine testbench its four cases and the
+flipped byte, the model 193 tests with 22 mutants caught, the flow 87 tests
+with 2 expected failures, the equivalence tests 8, `make formal` its proof
+and both planted delays, and the planted faults gave the same 24 caught, 2
+equivalent and 3 listed misses. It ran with 3 jobs, not the 12 of
+`.ci/run`, and not from a clean clone.
+
 ## Not checked
 
 No full-device place and route was made with the widened boxes, and the S
