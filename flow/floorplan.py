@@ -20,13 +20,13 @@ SHELL = {
         "prefixes": ["registers.", "spi.", "window.", "descriptors.", "reset.", "memory_reset.",
                      "clocks.", "ctl_mem_at_ctl", "ctl_eng_at_ctl", "ctl_eth_at_ctl",
                      "ctl_reset_sync", "sched_running_ctl",
-                     "run_", "irq_n", "crossing_open_raw", "spi_miso$", "host_irq_n$"],
+                     "run_", "irq_n", "crossing_open_raw", "spi_miso$", "host_irq_n$", "capture_state_ctl"],
         "boxes": [(1, 1, 37, 9), (26, 11, 37, 21), (35, 10, 35, 10), (31, 22, 35, 22)],
     },
     "hub": {
         "prefixes": ["scheduler.", "mem_config.", "eng_config.", "ctl_mem_at_mem",
                      "ctl_eng_at_eng", "eng_reset_sync", "mem_reset_sync.", "time_reset_sync.", "engine_idle_eng",
-                     "window_up", "memory_status_sync", "engine_status_sync"]
+                     "window_up", "memory_status_sync", "engine_status_sync", "pacer."]
                     + [f"engine_cross[{k}].interface_cross." for k in range(4)],
         "boxes": [(38, 1, 69, 9), (38, 11, 69, 16)],
     },
@@ -37,16 +37,16 @@ SHELL = {
     },
 }
 CAMERA_BOXES = {
-    0: [(1, 23, 25, 33), (1, 11, 23, 21), (1, 35, 25, 45), (1, 10, 13, 10), (1, 22, 13, 22)],
-    1: [(1, 59, 19, 69), (1, 47, 19, 57), (1, 71, 19, 81), (1, 83, 19, 93), (1, 34, 13, 34), (1, 70, 13, 70)],
-    2: [(100, 23, 125, 33), (102, 12, 125, 21), (100, 35, 125, 45), (110, 10, 119, 10), (111, 22, 120, 22)],
-    3: [(107, 59, 125, 69), (107, 47, 125, 57), (107, 71, 125, 81), (107, 83, 125, 93), (110, 34, 119, 34),
+    0: [(1, 23, 26, 33), (1, 11, 25, 21), (1, 35, 25, 45), (1, 10, 13, 10), (1, 22, 13, 22)],
+    1: [(1, 59, 19, 69), (1, 47, 20, 57), (1, 71, 19, 81), (1, 83, 19, 93), (1, 34, 13, 34), (1, 70, 13, 70)],
+    2: [(99, 23, 125, 33), (102, 12, 125, 21), (99, 35, 125, 45), (110, 10, 119, 10), (111, 22, 120, 22)],
+    3: [(107, 59, 125, 69), (106, 47, 125, 57), (107, 71, 125, 81), (107, 83, 125, 93), (110, 34, 119, 34),
         (111, 70, 120, 70)],
 }
 for _k in range(4):
     SHELL[f"camera{_k}"] = {
         "prefixes": [f"camera[{_k}].", f"memory[{_k}].", f"engine_cross[{_k}].",
-                     f"event_cross[{_k}].", f"memory_request[{_k}]"],
+                     f"event_cross[{_k}].", f"capture_cross[{_k}].", f"memory_request[{_k}]"],
         "boxes": CAMERA_BOXES[_k],
     }
 
