@@ -5,8 +5,9 @@ The plan was reviewed before design work began, and a second set of cases came
 from a later reading of the plan and the requirements. A third set reviews a
 read-capture design that was proposed and is not built, a fourth set
 reviews the trained read capture that replaced it, which is now built, a
-fifth the region boxes redrawn in commit e79c65c, and a sixth the dense mode
-before it was built. Each row gives the
+fifth the region boxes redrawn in commit e79c65c, a sixth the dense mode
+before it was built, and a seventh the start-up camera writes and the
+registered engine abort. Each row gives the
 failing case, its severity, the fix and the test or run that covers it. The
 last column says whether that test or run exists and what it showed; a row is
 closed only when it has passed. The top-level scenarios named below ran on the
@@ -835,3 +836,174 @@ its timing at 90 MHz, the SPI time to write a dense set, a rejoin at a new
 phase with a dense set, and the top level with HyperRAM controllers and
 cameras. The full-size timings come from the engine testbench's memory
 model, with fixed latency and regular background bursts.
+
+Start-up camera writes and registered abort
+-------------------------------------------
+
+Two changes were worked through by hand on the sources of commit 94c0a18:
+the camera writes that a start-up training lets through
+(``rtl/mem/hram_ctrl.sv``, ``rtl/mem/capture_pacer.sv``,
+``rtl/cam/cam_writer.sv``, ``rtl/mem/burst_slice.sv``, and the rule in the
+specification, the interface document and the interface timing document),
+and the registered port abort of the engine copy (``rtl/engine/engine_port.sv``,
+``rtl/engine/engine_copy.sv``, the scheduler's done decision and the
+specification's Abort section). The widened time limit of ``tb/top/tb_top.sv``
+was read as well. No simulation was run for this review, and the rows below
+carry no test result of their own.
+
+These cases of the capture rule hold. With the full-size camera timing a line
+takes 44.4 µs, an F row of 14 bursts is made within 17 µs and the next row
+comes 124 µs later (142 µs in S). The writer has one burst in flight at a
+time and alternates devices in F. In a start-up training a burst waits at most
+for the training transfer on the bus (0.84 µs) and then takes 0.83 µs, so a
+burst drains every 1.7 µs. An F row therefore leaves at most 14 − 17 / 1.7 = 4
+bursts in the frame buffer when it ends, the set (2.5 µs) and the wait for the
+last sweep result add at most 2, and the row is gone 24 µs after it began. S
+leaves at most 3. The 16-burst buffer does not overflow at either size, with
+one try or three, because every row drains before the next. A camera burst on
+the bus when a training transfer is due delays it by at most 0.83 µs, and a
+training transfer on the bus delays the camera by at most 0.84 µs.
+``camera_turn`` and ``camera_first`` make them alternate when both wait, so
+neither starves, and a drain or a closed I/O block stops both. A read of the
+training that is still collecting does not hold back the camera port, and a
+write between two training reads never hands over a read, so the collector's
+assertion cannot fire. Camera addresses stay below 0x100000 (slot 2 ends at
+0xBFFFF), so a camera write cannot reach the training block at 0x7FFF80, and
+a write puts no word into the capture buffer. The delay cells sit on the
+input paths only, so a move during a camera write in the set changes nothing
+on the pins. A ``clk_mem`` reset also resets the camera port, so the frame in
+flight is lost and the one that starts at the release is written. A
+``clk_cap`` reset cuts a camera write on the bus, which ends with
+``resp_abort`` and abandons the frame, as the reset table says. After three
+failed tries the device is down, its camera writes end with ``resp_abort``
+and every frame of that camera (in F, of the pair's camera) is abandoned. The
+engine and window ports see every command aborted, and results queued before
+a ``clk_cap`` reset stall the output reader as in row H1. In service
+``admit_camera`` is low, so camera writes wait for the whole training. A row
+then waits in the buffer and drains in 117.6 µs as the interface timing
+document derives. Two trainings cannot both fall within one row's 125 µs,
+because the timer restarts with every training and a ``frame_done`` comes
+only after a frame's last row. The burst slices drop a waiting command when
+their port closes, so no command outlives its requester.
+
+The testbench's time limit of 2 ms and 40 frame periods, each 70 µs longer,
+cannot hide a hang. A run that stops sending is still failed by the 8 frame
+period and 2 ms watchdog of every frame wait, by the 16 frame period guard
+with ``+fail_fast``, and at the latest by the limit, only 2.8 ms later than
+before. What the limit can hide is a slower run, up to 2.8 ms over 40 frames.
+No top-level check times a training, and ``RESPONSE_OWED`` leaves training
+time out, so a training that ran past 70 µs would be caught only by the
+read-capture sweep (``tb/mem/run_mem.sh``), which has no camera writes.
+
+These cases of the registered abort hold. A port that closes while the copy
+is in ``COPY_START`` gives a layer start in the next cycle and the flush one
+cycle after it. The port takes no command in between, because it refuses on
+its own ``port_open``. A close in ``COPY_FETCH`` or in ``COPY_NEXT`` before
+the last layer lets ``desc_request`` stand for one more cycle, so one more
+descriptor read can be granted. Its word arrives while the copy drains and is
+not stored. During ``COPY_DRAIN`` and ``COPY_SETTLE`` the flush masks the
+abort. In F, when one port returns an aborted response, the other port can
+take commands in that cycle and the next, because ``flush_port`` reaches it
+two cycles later. That is one more take than before. The command loaded in
+the second cycle can be accepted in the third, and a write taken then sends
+zeros for the words the flushed writer no longer holds, into the aborted
+frame's own map. Every such command is counted in ``outstanding``, its
+response (aborted or not) arrives in ``COPY_DRAIN`` and is masked by the
+flush, and ``COPY_SETTLE`` restarts while any port is not quiet, so the done
+follows the last response. A closed port can reopen only after its crossing
+realigns, many cycles later, so a close and reopen within two cycles cannot
+occur. A port that is closed only in the start cycle has nothing in flight
+and its frame runs, and a port still closed in the cycle after the start
+aborts the frame a cycle later. A ``clk_eng`` reset asserts the copy's reset
+and closes its ports from the same request, so the copy never sees that
+close. Only a ``clk_mem`` reset gives the last-layer case. There the done,
+with or without abort, waits in the engine interface crossing. The restarted
+scheduler has no frame running, so ``done_match`` is false and the done
+counts in ``STALE``, and the frame counts in ``LOST`` from ``clk_ctl``'s copy
+of the scheduler state. The counts are the same as before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and status
+   * - C1
+     - A ``clk_cap`` reset asked for before the first training after a
+       reset has passed does not abort commands. A ``clk_mem`` reset is
+       released, CR0 is written and the start-up training runs with
+       ``capture_up`` and ``capture_down`` low. The host then sets the
+       ``clk_cap`` bit. ``io_open`` falls, the training is dropped and
+       ``train_pending`` stays low until the release. ``admit`` needs
+       ``capture_up`` or ``capture_down`` and ``admit_camera`` needs
+       ``io_open``, so no command is taken for as long as the bit is held.
+       A window read offered then keeps ``WIN_STATUS.busy`` set through the
+       whole hold and the start-up training after it. A camera frame loses no
+       write, but a hold longer than 16 bursts of pixels fills its buffer and
+       the frame is abandoned by overflow. The specification (Reset sequencing) says that commands end
+       with an abort while the I/O block is in reset, and the interface
+       timing document's failure table says the same.
+     - low
+     - Either take commands while ``io_open`` is low and
+       ``capture_up`` and ``capture_down`` are both low, so that ``PLAN``
+       refuses them with ``resp_abort``, or state in both documents that
+       commands wait during a ``clk_cap`` reset that comes before the first
+       passing training.
+     - Top-level scenario: ``clk_mem`` reset, then a ``clk_cap`` reset
+       during the start-up training held for 50 µs, with a window read
+       offered during the hold, which must end as the documents say. Not
+       written, not run. Open.
+   * - C2
+     - The documents bound a start-up try at 60.5 + 69 × 0.83 = 117.8 µs
+       (118 µs in the interface document), counting one camera burst after
+       each of the try's 69 transfers. ``camera_turn`` is reset to 1, and the
+       last transfer of a failed try sets it, so when a camera burst waits
+       at the first ``train_issue`` of a try, ``camera_first`` holds the
+       pattern write back and the burst goes first. After a ``clk_cap``
+       reset the camera has bursts waiting, so its first try can take 70
+       bursts, 60.5 + 70 × 0.83 = 118.6 µs. Three tries take at most
+       3 × 60.5 + 208 × 0.83 = 354.1 µs, a figure given nowhere.
+     - low
+     - Give 118.6 µs a try and 354 µs for three tries in the interface
+       timing document (When training runs) and round to 119 µs in the
+       interface document.
+     - Controller testbench case with a port 0 write waiting at the
+       release and three failed tries, counting the camera bursts before
+       each pattern write and timing each try. Not written, not run. Open.
+   * - C3
+     - The interface document's table of meeting requests says that a port
+       command during a training waits for at most 70 µs. At start-up the
+       engine, output-reader and window ports wait through every try, up to
+       354.1 µs after a ``clk_cap`` reset (row C2), and a testbench that
+       takes 70 µs from that row as its bound fails.
+     - low
+     - State the start-up bound in that row and keep 70 µs for trainings in
+       service.
+     - Read only. Open.
+   * - A1
+     - The specification's domain-reset table (``clk_mem`` row) says that
+       every engine copy aborts its frame and reports done with abort, and
+       the interface document's ``LOST`` paragraph says that the copy still
+       reports done with abort. With the registered abort, a ``clk_mem``
+       reset whose port close falls in the ``COPY_NEXT`` cycle of the last
+       layer gives ``done`` with ``done_abort`` clear, as the specification's
+       Abort section says. The counts do not change (``STALE`` and ``LOST``),
+       but a testbench that checks the abort bit of the stale done from those
+       two places fails in that one cycle.
+     - low
+     - Say in both places that the done carries the abort bit unless the
+       port closed in the cycle in which the last layer completed.
+     - Engine testbench case that closes a port in the ``COPY_NEXT`` cycle of
+       the last layer and expects ``done`` without abort. Not written, not
+       run. Open.
+
+Not worked: the case of the registered abort and the capture rule together
+(an engine frame running into a start-up training after a ``clk_cap`` reset),
+the exact cycle counts of the slices and the merger between the writer and
+the controller, which were taken as a few cycles a burst, and the CI camera
+timing, which makes a burst every 1.6 µs and drains only because the CI frames
+are short. Neither change's cases were simulated here, and none of the rows
+above has a test yet.
