@@ -337,7 +337,7 @@ commit e5a5833 were stopped before their end.
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, full device not routed | The boxes skip the hard-block rows and hold exactly their unit's multipliers and block RAMs in one-row rectangles, so the engines keep 135 multipliers and 183 block RAMs outside them; cameras 1 and 3 take their multipliers from row 34, whose own input and output registers give the route there and back a cycle each. `make region-check` fails on a copy short of hard blocks outside the boxes, a box with more than one to spare, a box over 80 %, and on the old table kept as a case; after binding and after routing any engine hard block in a box, and in F any engine cell in one, fails the run (`flow/box_verdict.py`). The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box; with the boxes of commit 11eddde, and again with the camera boxes widened for the read capture (commit a07cc19, netlist of commit 95c05c9), every shell cell lies inside its box. No full-device run with these boxes has routed, so no run has reported the boxes after routing. A reading of the redrawn boxes found five faults, of which four are mended and one, the far multipliers of cameras 1 and 3, is mended since (design review, Redrawn region boxes). |
-| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). A start-up training, after the power-up wait or a reset, takes the camera port's writes between its transfers, so that a frame that starts on the first cycle after a release is written: F `edge_mem` had failed with the training holding the device for 59.3 µs and passes since commit d86e768, as do S `edge_mem` and `edge_cap` of both variants. The capture pacer is placed in the hub box, and the camera boxes were widened for the capture's logic (`runs/2026-12-23-capture-landing`). |
+| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). A start-up training, after the power-up wait or a reset, takes the camera port's writes between its transfers, so that a frame that starts on the first cycle after a release is written: F `edge_mem` had failed with the training holding the device for 59.3 µs and passes since commit d86e768, as do S `edge_mem` and `edge_cap` of both variants. The capture pacer is placed in the hub box, and the camera boxes were widened for the capture's logic (`runs/2026-12-23-capture-landing`). A review of the start-up writes found three low-severity faults that are open (design review rows C1 to C3): a `clk_cap` reset asked for before the first training has passed holds every command instead of aborting it, a start-up try can take 118.6 µs and three 354.1 µs against the 117.8 µs that the documents give, and other ports then wait up to about 354 µs against the interface's 70 µs. No full-device run has placed or routed the capture. |
 | Trained read capture, tests not written | open | The review row T2 (a striped F pair whose first start-up try failed, with a camera row during a timer training) has no test yet, T6 is tested only in the model's wider window, and T7 is covered only by the top-level read of `CAPTURE` and `CAPTURE_FAULTS` and a `LAYERS` check, not by a test of every register. The 100 ms timer and the pair rule of the pacer are not reached by any CI run. An in-service training that fails while the previous setting still passes (`CAPTURE` bit 17) and a reset of `clk_mem` or `clk_cap` in each step of a training were not run. The `DELAYF` model has one step for all nine cells with no tolerance or mismatch, and `IDDRX1F` is ideal. Planted fault F21 is equivalent by reading but stays a listed miss, because the equivalence proof cannot take `hram_ctrl`, whose port slices hold memories (`runs/2026-12-23-trained-capture`). The rule that lets camera writes through a start-up training has had no design review, and no run has placed a reset in each step of a start-up training with a camera writing. |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns in run F t2 seed 1 and in the shell alone on the release netlist) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
