@@ -61,12 +61,10 @@ def signature(cell_name, cells, names, ends, depth=3):
     return cells[cell_name]["type"] + "{" + ",".join(parts) + "}"
 
 
-def half_of(site, kind):
-    # the FF or LUT site of the same slice half (K0 and FF0, K1 and FF1)
-    match = re.match(r"(X\d+/Y\d+/SLICE[A-D])\.(K|FF)([01])$", site)
-    if not match:
-        return None
-    return f"{match.group(1)}.{'FF' if kind == 'FF' else 'K'}{match.group(3)}"
+def flop_beside(lut_site):
+    # the flip-flop site of a LUT's slice half (K0 and FF0, K1 and FF1)
+    match = re.match(r"(X\d+/Y\d+/SLICE[A-D])\.K([01])$", lut_site)
+    return f"{match.group(1)}.FF{match.group(2)}" if match else None
 
 
 def control_set(cell):
@@ -136,14 +134,13 @@ def main():
     for cell_name, cell in packed.items():
         for bit in cell["connections"].get("F", []):
             drivers[bit] = cell_name
-    near = []
+    data_lut = {}
     for cell_name, cell in packed.items():
-        if cell["type"] != "TRELLIS_FF":
-            continue
         bits = cell["connections"].get("DI", [])
-        if not bits or not isinstance(bits[0], int) or bits[0] not in drivers:
-            continue
-        driver = drivers[bits[0]]
+        if cell["type"] == "TRELLIS_FF" and bits and isinstance(bits[0], int) and bits[0] in drivers:
+            data_lut[cell_name] = drivers[bits[0]]
+    near = []
+    for cell_name, driver in data_lut.items():
         if (cell_name in lock) == (driver in lock):
             continue
         site = lock.pop(cell_name, None) or lock.pop(driver, None)
@@ -156,30 +153,25 @@ def main():
     # beside the LUT, which takes its data through M.
     cell_at = {site: cell_name for cell_name, site in lock.items()}
     swapped = 0
-    for cell_name, cell in packed.items():
-        if cell["type"] != "TRELLIS_FF" or cell_name not in lock:
+    for cell_name, driver in data_lut.items():
+        if cell_name not in lock or driver not in lock:
             continue
-        bits = cell["connections"].get("DI", [])
-        if not bits or not isinstance(bits[0], int) or drivers.get(bits[0]) not in lock:
-            continue
-        partner_site = half_of(lock[drivers[bits[0]]], "FF")
+        partner_site = flop_beside(lock[driver])
         if partner_site == lock[cell_name]:
             continue
         partner = cell_at.get(partner_site)
         if partner is None or "M" not in packed[partner]["connections"] \
-                or control_set(packed[partner]) != control_set(cell):
-            sys.exit(f"shell_lock: {cell_name} is fed through DI by {drivers[bits[0]]} on "
-                     f"{lock[drivers[bits[0]]]} and cannot take the site beside it")
+                or control_set(packed[partner]) != control_set(packed[cell_name]):
+            sys.exit(f"shell_lock: {cell_name} is fed through DI by {driver} on "
+                     f"{lock[driver]} and cannot take the site beside it")
         lock[partner], lock[cell_name] = lock[cell_name], partner_site
         cell_at[lock[partner]], cell_at[partner_site] = partner, cell_name
         swapped += 1
     print(f"shell_lock: {swapped} flip-flops swapped onto the slice half of the LUT that feeds them")
 
     # check every locked data input that only its own slice half can feed
-    apart = [cell_name for cell_name, cell in packed.items()
-             if cell["type"] == "TRELLIS_FF" and cell_name in lock and cell["connections"].get("DI")
-             and drivers.get(cell["connections"]["DI"][0]) in lock
-             and half_of(lock[drivers[cell["connections"]["DI"][0]]], "FF") != lock[cell_name]]
+    apart = [cell_name for cell_name, driver in data_lut.items()
+             if cell_name in lock and driver in lock and flop_beside(lock[driver]) != lock[cell_name]]
     for cell_name in apart[:10]:
         print(f"shell_lock: {cell_name} is locked apart from the LUT on its DI")
     if apart:
