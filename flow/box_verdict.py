@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Verdict on a run's box report
-"""Fail unless every shell cell lies in its box and no engine cell lies where it must not."""
+"""Fail unless every shell cell lies on its locked site in its box and no engine cell lies where it must not."""
 
 import re
 import sys
@@ -10,11 +10,12 @@ UNIT = re.compile(r"^(\w+) (\d+) of (\d+) cells inside")
 UNOWNED = re.compile(r"^cells without a region: (\d+)$")
 HARD = re.compile(r"^engine hard blocks inside the boxes: (\d+)$")
 LOGIC = re.compile(r"^engine cells inside the boxes: (\d+) \((kept out|allowed)\)$")
+MOVED = re.compile(r"^shell cells off their locked site: (\d+)$")
 
 
 def problems(lines):
     found = []
-    units = unowned = hard = logic = 0
+    units = unowned = hard = logic = moved = 0
     for line in lines:
         if UNIT.match(line):
             name, inside, total = UNIT.match(line).groups()
@@ -29,13 +30,18 @@ def problems(lines):
             hard += 1
             if int(HARD.match(line).group(1)):
                 found.append(line)
+        elif MOVED.match(line):
+            moved += 1
+            if int(MOVED.match(line).group(1)):
+                found.append(line)
         elif LOGIC.match(line):
             logic += 1
             count, rule = LOGIC.match(line).groups()
             if rule == "kept out" and int(count):
                 found.append(line)
     for label, seen, wanted in (("unit lines", units, UNITS), ("unowned count", unowned, 1),
-                                ("engine hard block count", hard, 1), ("engine cell count", logic, 1)):
+                                ("engine hard block count", hard, 1), ("engine cell count", logic, 1),
+                                ("locked site count", moved, 1)):
         if seen != wanted:
             found.append(f"report has {seen} {label}, expected {wanted}")
     return found

@@ -79,8 +79,9 @@ ENGINE = {
     },
 }
 
-# cells of no unit: global buffers and constant drivers
-GLOBAL_PREFIXES = ("$gbuf$", "$PACKER_")
+# cells of no unit: global buffers, constant drivers and placement fillers
+FILLER_PREFIX = "$filler$"
+GLOBAL_PREFIXES = ("$gbuf$", "$PACKER_", FILLER_PREFIX)
 
 
 def in_boxes(boxes, x, y):

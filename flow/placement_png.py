@@ -10,7 +10,7 @@ import zlib
 
 sys.path.insert(0, "flow")
 
-from floorplan import SHELL, region_of_cell  # noqa: E402
+from floorplan import FILLER_PREFIX, SHELL, region_of_cell  # noqa: E402
 
 SCALE = 4
 WIDTH, HEIGHT = 128, 96
@@ -63,7 +63,7 @@ def main():
     for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if not match:
+        if not match or name.startswith(FILLER_PREFIX):
             continue
         x, y = int(match.group(1)), int(match.group(2))
         colour = next((c for prefix, c in ENGINES if name.startswith(prefix)), None)

@@ -30,6 +30,31 @@ nextpnr-ecp5 "${device[@]}" --json "$netlist" --pack-only --write "$out/packed.j
 python3 flow/shell_lock.py "$shell" "$out/packed.json" "$out/lock.json"
 rm -f "$out/packed.json"
 
+# Fill the free LUT sites of the boxes and whole rows of each copy's area
+# with unconnected LUTs, so that the placer spreads the engines evenly over
+# what is left (doc/floorplan.rst, Fillers). The fillers have no nets, so
+# the netlist with them must pack and lock exactly as the one without.
+if [ "${PNR_FILLERS:-1}" = 1 ]; then
+    echo "pnr: planning fillers"
+    rm -f "$out/fillers.json"
+    HCNN_VARIANT=$variant HCNN_SHELL_LOCK=$out/lock.json HCNN_REGION_BIND=1 HCNN_FILLER_PLAN=$out/fillers.json \
+        nextpnr-ecp5 "${device[@]}" --json "$netlist" --pre-place flow/regions.py --no-route \
+        --log "$out/fillers.log" > "$out/fillers.txt" || true
+    [ -f "$out/fillers.json" ] || { echo "pnr: no filler plan; see $out/fillers.log"; exit 1; }
+    grep "regions: .* fillers leave" "$out/fillers.txt"
+    python3 flow/fillers.py "$netlist" "$out/fillers.json" "$out/netlist.json"
+    netlist=$out/netlist.json
+    export HCNN_FILLERS=1
+
+    echo "pnr: locking the shell again with the fillers"
+    mv "$out/lock.json" "$out/lock_plain.json"
+    nextpnr-ecp5 "${device[@]}" --json "$netlist" --pack-only --write "$out/packed.json" --log "$out/pack.log" > /dev/null
+    python3 flow/shell_lock.py "$shell" "$out/packed.json" "$out/lock.json"
+    rm -f "$out/packed.json"
+    cmp -s "$out/lock.json" "$out/lock_plain.json" \
+        || { echo "pnr: the fillers changed the shell lock"; exit 1; }
+fi
+
 # A release run stops nextpnr after PNR_TIME_LIMIT seconds, so that a route
 # that does not converge ends as a failed run with its arcs left on record.
 limit=()

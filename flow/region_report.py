@@ -3,6 +3,7 @@
 # Writes one line per shell region into the file that HCNN_REGION_REPORT
 # names; flow/pnr.sh judges it after nextpnr has written its outputs.
 
+import json
 import os
 import sys
 
@@ -13,6 +14,7 @@ from members import assign_regions  # noqa: E402
 
 VARIANT = os.environ.get("HCNN_VARIANT", "S")
 REPORT = os.environ["HCNN_REGION_REPORT"]
+LOCK = os.environ.get("HCNN_SHELL_LOCK", "")
 
 
 def main():
@@ -45,8 +47,21 @@ def main():
             continue
         found = engine_hard if cell.type in ("MULT18X18D", "DP16KD") else engine_logic
         found.append(f"{cell_name} at X{location.x}/Y{location.y} in {box}")
+    # The placer's legalisation may rip up a bound cell, so every locked
+    # shell cell is checked against its site in the lock file.
+    moved = []
+    if LOCK:
+        with open(LOCK) as handle:
+            for cell_name, site in json.load(handle)["cells"].items():
+                bel = ctx.cells[cell_name].bel if cell_name in ctx.cells else None
+                if bel != site:
+                    moved.append(f"{cell_name} on {bel} instead of {site}")
     with open(REPORT, "w") as out:
         out.write(f"cells without a region: {len(unowned)}\n")
+        if LOCK:
+            out.write(f"shell cells off their locked site: {len(moved)}\n")
+            for line in moved[:10]:
+                out.write(f"moved: {line}\n")
         out.write(f"engine hard blocks inside the boxes: {len(engine_hard)}\n")
         out.write(f"engine cells inside the boxes: {len(engine_logic)} "
                   f"({'kept out' if keep_out else 'allowed'})\n")

@@ -20,6 +20,12 @@
 #                           default is the variant's in flow/floorplan.py)
 #   HCNN_BOX_TABLE          a JSON file of boxes that replaces the table,
 #                           to show that the site check fails on it
+#   HCNN_FILLER_PLAN        writes the LUT sites that fillers take to this
+#                           file and ends nextpnr (flow/fillers.py adds them)
+#   HCNN_FILLERS            1 binds the netlist's fillers to the sites that the
+#                           plan would take
+#   HCNN_ENGINE_PACK        share of the LUT sites that the fillers leave in a
+#                           copy's area which its logic may fill (default 0.9)
 # and, for the trials of the shell placement record: HCNN_BOX_OVERRIDE
 # (name=x0,y0,x1,y1;...) redraws boxes, HCNN_REGION_ONLY and
 # HCNN_REGION_TYPES limit HCNN_REGION_APPLY to named regions and cell types,
@@ -38,7 +44,8 @@ import sys
 
 sys.path.insert(0, "flow")
 
-from floorplan import ENGINE, ENGINE_KEEP_OUT, SHELL, in_boxes, overlaps, region_of_cell  # noqa: E402
+from floorplan import (ENGINE, ENGINE_KEEP_OUT, FILLER_PREFIX, SHELL, in_boxes, overlaps,  # noqa: E402
+                       region_of_cell, shell_region_at)
 from members import assign_regions  # noqa: E402
 from nextpnrpy_ecp5 import STRENGTH_USER  # noqa: E402
 
@@ -48,6 +55,10 @@ APPLY = os.environ.get("HCNN_REGION_APPLY", "0")
 CHECK_ONLY = os.environ.get("HCNN_REGION_CHECK_ONLY", "0") == "1"
 BIND = os.environ.get("HCNN_REGION_BIND", "0") == "1"
 LOCK = os.environ.get("HCNN_SHELL_LOCK", "")
+FILLER_PLAN = os.environ.get("HCNN_FILLER_PLAN", "")
+FILLERS = os.environ.get("HCNN_FILLERS", "0") == "1"
+ENGINE_PACK = float(os.environ.get("HCNN_ENGINE_PACK", "0.9"))
+FILLER_SPARE = 32
 KEEP_OUT = os.environ.get("HCNN_ENGINE_KEEP_OUT", "1" if ENGINE_KEEP_OUT.get(VARIANT) else "0") == "1"
 HARD_TYPES = {"MULT18X18D", "ALU54B", "DP16KD"}
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
@@ -231,6 +242,15 @@ def main():
             print(f"regions: engine hard block {line}")
         fail(f"{len(inside)} engine hard blocks lie inside the shell's boxes")
 
+    if FILLER_PLAN:
+        if not (KEEP_OUT and engines):
+            fail("fillers need the engines kept out of the boxes")
+        write_filler_plan(FILLER_PLAN, engines, needs)
+        sys.stdout.flush()
+        os._exit(0)
+    if FILLERS:
+        bind_fillers(engines, needs)
+
     # Keep the engines' logic out of the shell's boxes; their hard blocks are
     # bound already, outside every box. Left free, the placer
     # scatters thousands of engine cells into the slices that the shell
@@ -341,6 +361,68 @@ def lock_shell(path):
         else:
             fail(f"lock: no free slice half for {entry['flop']}")
     print(f"regions: lock bound {bound} shell cells, {len(lock['unmatched'])} left to the placer")
+
+
+def filler_sites(engines, needs):
+    # The static placer counts every free LUT site as room, those of the
+    # boxes too, and packs the engines to full tiles wherever they go. Fill
+    # each free LUT site of a box, and in each copy's area fill whole rows of
+    # tiles, evenly spaced, until its logic has ENGINE_PACK of the sites that
+    # remain. Whole rows, because a carry chain runs through all four slices
+    # of each tile along a row, and a tile with one filler would break it.
+    tiles = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "TRELLIS_COMB" or not ctx.checkBelAvail(bel):
+            continue
+        location = ctx.getBelLocation(bel)
+        tiles.setdefault((location.x, location.y), []).append(bel)
+
+    sites = []
+    areas = {}
+    boxed = [bel for tile, bels in sorted(tiles.items()) if shell_region_at(*tile) for bel in sorted(bels)]
+    sites += boxed
+    areas["boxes"] = {"sites": len(boxed), "need": 0, "fillers": len(boxed)}
+    for name in engines:
+        rows = {}
+        for tile, bels in tiles.items():
+            if not shell_region_at(*tile) and in_boxes(ENGINE[VARIANT][name]["areas"], *tile):
+                rows.setdefault(tile[1], []).extend(bels)
+        have = sum(len(bels) for bels in rows.values())
+        need = needs[name]["lut"]
+        share = max(0.0, have - need / ENGINE_PACK) / have
+        taken = 0
+        for index, row in enumerate(sorted(rows)):
+            if int((index + 1) * share) > int(index * share):
+                sites += sorted(rows[row])
+                taken += len(rows[row])
+        areas[name] = {"sites": have, "need": need, "fillers": taken}
+        print(f"regions: {name:8s} {taken} fillers leave {have - taken} of {have} LUT sites for {need} LUTs "
+              f"({need / max(1, have - taken):.1%})")
+    return sites, areas
+
+
+def write_filler_plan(path, engines, needs):
+    # The netlist gets FILLER_SPARE fillers fewer than the plan's sites,
+    # because the variant's own lock may place a few more LUTs in the boxes.
+    sites, areas = filler_sites(engines, needs)
+    count = max(0, len(sites) - FILLER_SPARE)
+    with open(path, "w") as handle:
+        json.dump({"variant": VARIANT, "engine_pack": ENGINE_PACK, "areas": areas, "count": count}, handle)
+    print(f"regions: filler plan of {count} fillers for {len(sites)} sites written to {path}")
+
+
+def bind_fillers(engines, needs):
+    # Take the sites again after this run's own lock, in the plan's order,
+    # so that the last few sites of the last rows stay free.
+    count = 0
+    for cell_name, _ in ctx.cells:
+        count += cell_name.startswith(FILLER_PREFIX)
+    sites, _ = filler_sites(engines, needs)
+    if count > len(sites):
+        fail(f"fillers: the netlist has {count} fillers for {len(sites)} free sites")
+    for index, bel in enumerate(sites[:count]):
+        ctx.bindBel(bel, ctx.cells[f"{FILLER_PREFIX}{index}"], STRENGTH_USER)
+    print(f"regions: {count} fillers bound, {len(sites) - count} filler sites left free")
 
 
 def bind_hard_blocks(engines, members, hard_sites, logic_spots):

@@ -12,11 +12,13 @@ HOLD = re.compile(r"^timing_report: hold violations (\d+)$")
 BOX = re.compile(r"^(\w+) (\d+) of (\d+) cells inside")
 ENGINE_HARD = re.compile(r"^engine hard blocks inside the boxes: (\d+)$")
 ENGINE_LOGIC = re.compile(r"^engine cells inside the boxes: (\d+) \((kept out|allowed)\)$")
+MOVED = re.compile(r"^shell cells off their locked site: (\d+)$")
 
 
 def read_run(folder):
     # one routed run: every clock, hold, the crossing verdict and the boxes
-    result = {"clocks": {}, "hold": None, "crossings": None, "boxes": None, "engines_inside": None, "problems": [],
+    result = {"clocks": {}, "hold": None, "crossings": None, "boxes": None, "engines_inside": None, "moved": None,
+              "problems": [],
               "route": None, "bitstream": (folder / "hcnn.bit").is_file(), "estimates": False}
     status = folder / "route_status.txt"
     if status.is_file() and status.read_text().strip():
@@ -57,6 +59,8 @@ def read_run(folder):
         for line in regions.read_text().splitlines():
             if ENGINE_HARD.match(line):
                 hard = int(ENGINE_HARD.match(line).group(1))
+            if MOVED.match(line):
+                result["moved"] = int(MOVED.match(line).group(1))
             if ENGINE_LOGIC.match(line):
                 match = ENGINE_LOGIC.match(line)
                 logic = int(match.group(1)) if match.group(2) == "kept out" else 0
@@ -66,6 +70,10 @@ def read_run(folder):
         result["problems"].append("no box report")
     if result["engines_inside"] is None:
         result["problems"].append("no count of engine cells in the boxes")
+    if result["moved"] is None:
+        result["problems"].append("no count of shell cells off their locked site")
+    elif result["moved"]:
+        result["problems"].append(f"{result['moved']} shell cells off their locked site")
     return result
 
 
@@ -107,9 +115,11 @@ def main():
         lines.append("| bitstream | " + " | ".join("packed" if r["bitstream"] else "none" for r in runs.values()) + " |")
         lines.append("| hold violations | " + " | ".join(
             "not checked" if r["hold"] is None else str(r["hold"]) for r in runs.values()) + " |")
-        lines.append("| crossings | " + " | ".join(str(r["crossings"]) for r in runs.values()) + " |")
+        lines.append("| crossings | " + " | ".join(r["crossings"] or "no verdict" for r in runs.values()) + " |")
         lines.append("| shell cells outside their boxes | " + " | ".join(
             str(sum(t - i for _, i, t in r["boxes"])) if r["boxes"] else "–" for r in runs.values()) + " |")
+        lines.append("| shell cells off their locked site | " + " | ".join(
+            "–" if r["moved"] is None else str(r["moved"]) for r in runs.values()) + " |")
         lines.append("| engine cells in the boxes where not allowed | " + " | ".join(
             "–" if r["engines_inside"] is None else str(r["engines_inside"]) for r in runs.values()) + " |")
         lines.append("| run passes | " + " | ".join("yes" if passed(r) else "no" for r in runs.values()) + " |")

@@ -152,22 +152,37 @@ def main():
     # control set. The flip-flop fed through DI then swaps sites with the one
     # beside the LUT, which takes its data through M.
     cell_at = {site: cell_name for cell_name, site in lock.items()}
-    swapped = 0
-    for cell_name, driver in data_lut.items():
+    swapped = moved = 0
+    for cell_name, driver in list(data_lut.items()):
         if cell_name not in lock or driver not in lock:
             continue
         partner_site = flop_beside(lock[driver])
         if partner_site == lock[cell_name]:
             continue
         partner = cell_at.get(partner_site)
-        if partner is None or "M" not in packed[partner]["connections"] \
+        if partner is None:
+            del cell_at[lock[cell_name]]
+            lock[cell_name] = partner_site
+            cell_at[partner_site] = cell_name
+            moved += 1
+            continue
+        if "M" not in packed[partner]["connections"] \
                 or control_set(packed[partner]) != control_set(packed[cell_name]):
-            sys.exit(f"shell_lock: {cell_name} is fed through DI by {driver} on "
-                     f"{lock[driver]} and cannot take the site beside it")
+            if packed[driver].get("parameters", {}).get("MODE") == "CCU2":
+                sys.exit(f"shell_lock: {cell_name} is fed through DI by the carry cell {driver} on "
+                         f"{lock[driver]} and cannot take the site beside it")
+            # neither can move, so the pair is placed together near the LUT
+            print(f"shell_lock: {cell_name} is fed through DI by {driver} on {lock[driver]} "
+                  f"and cannot take the site beside it, so both are placed near it")
+            site = lock.pop(driver)
+            del cell_at[lock.pop(cell_name)], cell_at[site]
+            near.append({"flop": cell_name, "lut": driver, "site": site})
+            continue
         lock[partner], lock[cell_name] = lock[cell_name], partner_site
         cell_at[lock[partner]], cell_at[partner_site] = partner, cell_name
         swapped += 1
-    print(f"shell_lock: {swapped} flip-flops swapped onto the slice half of the LUT that feeds them")
+    print(f"shell_lock: {swapped} flip-flops swapped onto the slice half of the LUT that feeds them, "
+          f"{moved} moved to the free one")
 
     # check every locked data input that only its own slice half can feed
     apart = [cell_name for cell_name, driver in data_lut.items()

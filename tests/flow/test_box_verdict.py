@@ -8,9 +8,11 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 UNITS = ("control", "hub", "network", "camera0", "camera1", "camera2", "camera3")
 
 
-def report(unit_lines=None, hard="0", logic="0 (kept out)"):
+def report(unit_lines=None, hard="0", logic="0 (kept out)", moved="0"):
     lines = ["cells without a region: 0", f"engine hard blocks inside the boxes: {hard}",
              f"engine cells inside the boxes: {logic}"]
+    if moved is not None:
+        lines.append(f"shell cells off their locked site: {moved}")
     lines += unit_lines if unit_lines is not None else [f"{name} 10 of 10 cells inside (100.00 %)" for name in UNITS]
     return "\n".join(lines) + "\n"
 
@@ -56,3 +58,11 @@ def test_missing_report_fails(tmp_path):
     result = subprocess.run([sys.executable, "flow/box_verdict.py", str(tmp_path / "none.txt")], cwd=ROOT,
                             capture_output=True, text=True)
     assert result.returncode == 1
+
+
+def test_moved_shell_cell_fails(tmp_path):
+    assert verdict(tmp_path, report(moved="3")) == 1
+
+
+def test_missing_lock_count_fails(tmp_path):
+    assert verdict(tmp_path, report(moved=None)) == 1

@@ -65,14 +65,27 @@ def test_same_pairing_is_left_alone(tmp_path):
     assert lock["cells"]["hub.first"] == "X10/Y10/SLICEA.FF0"
 
 
-def test_other_control_set_fails(tmp_path):
+def test_other_control_set_places_the_pair_near(tmp_path):
     packed = {"hub.const": lut(1), "hub.first": flop("M", 1, lsr=21), "hub.second": flop("DI", 1)}
-    status, _ = run_lock(tmp_path, PLACED, packed)
-    assert status != 0
+    status, lock = run_lock(tmp_path, PLACED, packed)
+    assert status == 0
+    assert "hub.second" not in lock["cells"] and "hub.const" not in lock["cells"]
+    assert {"flop": "hub.second", "lut": "hub.const", "site": "X10/Y10/SLICEA.K0"} in lock["near"]
+    assert lock["cells"]["hub.first"] == "X10/Y10/SLICEA.FF0"
 
 
-def test_partner_fed_through_di_fails(tmp_path):
+def test_partner_fed_through_di_moves_beside_its_own_lut(tmp_path):
     placed = dict(PLACED, **{"hub.other": lut(2, "X10/Y10/SLICEA.K1")})
     packed = {"hub.const": lut(1), "hub.other": lut(2), "hub.first": flop("DI", 2), "hub.second": flop("DI", 1)}
-    status, _ = run_lock(tmp_path, placed, packed)
-    assert status != 0
+    status, lock = run_lock(tmp_path, placed, packed)
+    assert status == 0
+    assert lock["cells"]["hub.first"] == "X10/Y10/SLICEA.FF1"
+    assert lock["cells"]["hub.second"] == "X10/Y10/SLICEA.FF0"
+
+
+def test_free_site_beside_the_lut_is_taken(tmp_path):
+    placed = {"hub.const": lut(1, "X10/Y10/SLICEA.K0"), "hub.second": flop("M", 1, site="X12/Y14/SLICEB.FF1")}
+    packed = {"hub.const": lut(1), "hub.second": flop("DI", 1)}
+    status, lock = run_lock(tmp_path, placed, packed)
+    assert status == 0
+    assert lock["cells"]["hub.second"] == "X10/Y10/SLICEA.FF0"
