@@ -42,6 +42,8 @@ module tb_mem;
     logic             mem_reset_request;
     logic             cap_reset_request;
     logic             device_ready;
+    logic             drain_request;
+    logic             parked;
     logic [3:0]       cmd_valid;
     logic [3:0]       cmd_ready;
     logic [3:0]       cmd_write;
@@ -71,8 +73,8 @@ module tb_mem;
         .mem_reset_request(mem_reset_request),
         .cap_reset_request(cap_reset_request),
         .device_ready     (device_ready),
-        .drain_request    (1'b0),
-        .parked           (),
+        .drain_request    (drain_request),
+        .parked           (parked),
         .port_open        (4'hF),
         .cmd_valid        (cmd_valid),
         .cmd_ready        (cmd_ready),
@@ -224,6 +226,8 @@ module tb_mem;
     always_comb begin
         wr_data = '0;
         wr_strb = '0;
+        wr_data[0] = 16'hCA3E;
+        wr_strb[0] = 2'b11;
         wr_data[PORT] = words[write_index];
         wr_strb[PORT] = strobes[write_index];
     end
@@ -234,6 +238,67 @@ module tb_mem;
         if (rd_valid[PORT]) begin
             read_words[read_index] <= rd_data;
             read_index <= read_index + 1;
+        end
+    end
+
+    // Camera-like writes on port 0, with the next one always waiting
+    bit          camera_stream;
+    logic [22:0] camera_address = 23'h020000;
+
+    always @(negedge clk_mem) begin
+        cmd_valid[0] = camera_stream;
+        cmd_write[0] = 1'b1;
+        cmd_addr[0] = camera_address;
+        cmd_len[0] = 7'd127;
+    end
+
+    always @(posedge clk_mem)
+        if (cmd_valid[0] && cmd_ready[0])
+            camera_address <= camera_address == 23'h03FF80 ? 23'h020000 : camera_address + 23'd128;
+
+    // Spoil the last pattern byte in the device as the fourth verify read of
+    // a try is issued, so that every try fails at its longest. The next
+    // pattern write puts the byte back.
+    bit verify_fault;
+    int planted_faults;
+
+    always @(posedge clk_mem)
+        if (verify_fault && dut.controller.train_issue && dut.controller.train_state == dut.controller.TRAIN_VERIFY
+            && dut.controller.verify_issued == 3'd3) begin
+            hram_mem[0][23'h7FFFFF] = ~hram_mem[0][23'h7FFFFF];
+            planted_faults++;
+        end
+
+    // Start-up tries after a release: its time, each pattern write and each
+    // failed try's end, with the camera bursts counted up to each of them
+    bit     tries_armed;
+    bit     release_seen;
+    longint release_time;
+    int     camera_bursts;
+    int     pattern_writes;
+    int     tries_ended;
+    int     bursts_at_write [0:3];
+    int     bursts_at_end [0:3];
+    longint try_end [0:3];
+
+    always @(posedge clk_mem) begin
+        if (tries_armed) begin
+            if (!release_seen && dut.controller.io_open) begin
+                release_seen = 1'b1;
+                release_time = $time;
+            end
+            if (dut.controller.accept && dut.controller.grant == 2'd0 && !dut.controller.capture_down)
+                camera_bursts++;
+            if (dut.controller.train_issue && dut.controller.train_state == dut.controller.TRAIN_WRITE
+                && pattern_writes < 4) begin
+                bursts_at_write[pattern_writes] = camera_bursts;
+                pattern_writes++;
+            end
+            if (capture_fault && tries_ended < 4) begin
+                bursts_at_end[tries_ended] = camera_bursts;
+                try_end[tries_ended] = $time;
+                tries_ended++;
+            end
         end
     end
 
@@ -384,6 +449,7 @@ module tb_mem;
             fail_fast = 1'b1;
 
         cmd_valid = '0;
+        drain_request = 1'b0;
         train_request = 1'b0;
         cmd_write = '0;
         cmd_addr = '0;
@@ -555,6 +621,81 @@ module tb_mem;
         check_read(32'h000100, 128, errors);
         `CHECK(capture_state[16] && !capture_state[18] && errors == 0,
                $sformatf("after the skew: CAPTURE 0x%08x, %0d bytes wrong", capture_state, errors));
+        // Reset clk_cap again during the start-up training that follows a
+        // release, after a drain as the reset controller does it. Until a
+        // training passes, a camera write offered during the hold waits, and
+        // at the release it may go ahead of the pattern write. Three tries
+        // that fail at their last verify read then take the most camera
+        // bursts and the longest time.
+        `NOTE("clk_cap reset during a start-up training, camera write waiting, three failed tries");
+        cap_reset_request = 1'b1;
+        #(200 * NS);
+        cap_reset_request = 1'b0;
+        for (int i = 0; i < 20000 && !(dut.controller.training && dut.controller.train_state == dut.controller.TRAIN_SWEEP); i++)
+            @(posedge clk_mem);
+        #(10 * US);
+        drain_request = 1'b1;
+        for (int i = 0; i < 200 && !parked; i++)
+            @(posedge clk_mem);
+        cap_reset_request = 1'b1;
+        #(1 * US);
+        `CHECK(parked && !capture_state[16] && !capture_state[18],
+               $sformatf("clk_cap reset during the start-up training: parked %0d, CAPTURE 0x%08x", parked, capture_state));
+        faults_before = faults;
+        writes_before = hram_writes[0];
+        camera_stream = 1'b1;
+        verify_fault = 1'b1;
+        tries_armed = 1'b1;
+        #(5 * US);
+        `CHECK(camera_bursts == 0 && dut.controller.slice_cmd_valid[0],
+               $sformatf("camera write during the hold: %0d taken, waiting %0d", camera_bursts,
+                         dut.controller.slice_cmd_valid[0]));
+        cap_reset_request = 1'b0;
+        drain_request = 1'b0;
+        for (int i = 0; i < 60000 && !capture_state[18]; i++)
+            @(posedge clk_mem);
+        camera_stream = 1'b0;
+        verify_fault = 1'b0;
+        repeat (4) @(posedge clk_mem);
+        tries_armed = 1'b0;
+        `CHECK(capture_state[18] && tries_ended == 3 && pattern_writes == 3 && planted_faults == 3
+               && faults == faults_before + 3,
+               $sformatf("three failed tries: CAPTURE 0x%08x, %0d tries ended, %0d pattern writes, %0d planted, %0d capture faults",
+                         capture_state, tries_ended, pattern_writes, planted_faults, faults - faults_before));
+        for (int t = 0; t < 3 && t < tries_ended; t++) begin
+            longint began;
+            int before_write;
+            int in_try;
+
+            began = t == 0 ? release_time : try_end[t - 1];
+            before_write = bursts_at_write[t] - (t == 0 ? 0 : bursts_at_end[t - 1]);
+            in_try = bursts_at_end[t] - (t == 0 ? 0 : bursts_at_end[t - 1]);
+            `NOTE($sformatf("try %0d: %0.2f us, %0d camera bursts before its pattern write, %0d in all",
+                            t + 1, (try_end[t] - began) / 1.0e6, before_write, in_try));
+            `CHECK(try_end[t] - began <= 118600 * NS,
+                   $sformatf("try %0d took %0.2f us, limit 118.6 us", t + 1, (try_end[t] - began) / 1.0e6));
+            `CHECK(in_try == (t == 0 ? 70 : 69) && before_write == (t == 0 ? 1 : 0),
+                   $sformatf("try %0d: %0d camera bursts before its pattern write and %0d in all, expected %0d and %0d",
+                             t + 1, before_write, in_try, t == 0 ? 1 : 0, t == 0 ? 70 : 69));
+        end
+        if (tries_ended == 3) begin
+            `NOTE($sformatf("three tries: %0.2f us from the release, %0d camera bursts",
+                            (try_end[2] - release_time) / 1.0e6, bursts_at_end[2]));
+            `CHECK(try_end[2] - release_time <= 354100 * NS,
+                   $sformatf("three tries took %0.2f us, limit 354.1 us", (try_end[2] - release_time) / 1.0e6));
+        end
+
+        // the next start-up training passes again
+        cap_reset_request = 1'b1;
+        #(200 * NS);
+        cap_reset_request = 1'b0;
+        #(1 * US);
+        for (int i = 0; i < 20000 && !capture_state[16]; i++)
+            @(posedge clk_mem);
+        check_read(32'h000100, 128, errors);
+        `CHECK(capture_state[16] && !capture_state[18] && errors == 0,
+               $sformatf("after the failed tries: CAPTURE 0x%08x, %0d bytes wrong", capture_state, errors));
+
         `NOTE($sformatf("%0d sweep points, %0d with wrong bytes, %0d bursts timed out", points, failed_points, timeouts));
         `NOTE(device.summary());
         `CHECK(hram_errors[0] == 0, $sformatf("%0d protocol errors in the device model", hram_errors[0]));
