@@ -170,7 +170,8 @@ area-account: synth
 
 # engine region against the model, small cases of both variants, the CI
 # cases with dense pairs, the streamed dense pair of 512 input channels, and
-# two cases with one wrong expected byte that the bench must report
+# two cases with one wrong expected byte that the bench must report. Every
+# case but the rate runs also closes a port at the end of the last layer.
 sim-engine:
 	BUILD=$(BUILD) tb/engine/run.sh small S
 	BUILD=$(BUILD) tb/engine/run.sh small F
@@ -240,7 +241,7 @@ sim-top-all:
 	failed=""; \
 	for v in S F; do for s in normal stalls drift linkdrop nosync shortframe reset_mem reset_cap reset_eng \
 		reset_eth reset_rxc reset_cam reset_ctl writes errors irq desc_limits c1 c6 r7 varlat marker \
-		edge_mem edge_cap edge_eng edge_eth edge_rxc edge_cam edge_ctl lost; do \
+		edge_mem edge_cap edge_eng edge_eth edge_rxc edge_cam edge_ctl lost startup_cap; do \
 		tb/run_top.sh -v $$v -n $$s || failed="$$failed $$v:$$s"; done; \
 		for s in $(RESET_LANDED); do for land in read_latency write_burst; do \
 		tb/run_top.sh -v $$v -n $$s +reset_land=$$land || failed="$$failed $$v:$$s:$$land"; done; done; done; \

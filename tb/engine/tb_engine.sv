@@ -79,32 +79,38 @@ module tb_engine #(
         );
     end
 
-    // Device memories
+    // Device memories. A port is closed by its memory, or for part of a
+    // cycle by close_mask, which takes effect at the next clock edge.
+
+    logic [3:0] memory_open;
+    logic [3:0] close_mask = '0;
+
+    assign port_open = memory_open & ~close_mask;
 
     burst_memory #(.DEVICE(0)) memory_0 (
         .clk, .rst_n, .cmd_valid(cmd_valid[0]), .cmd_ready(cmd_ready[0]),
         .cmd_write(cmd_write[0]), .cmd_addr(cmd_addr[0]), .cmd_len(cmd_len[0]),
         .wr_data(wr_data[0]), .wr_strb(wr_strb[0]), .wr_ready(wr_ready[0]),
         .rd_valid(rd_valid[0]), .rd_data(rd_data[0]), .resp_valid(resp_valid[0]),
-        .resp_abort(resp_abort[0]), .port_open(port_open[0]));
+        .resp_abort(resp_abort[0]), .port_open(memory_open[0]));
     burst_memory #(.DEVICE(1)) memory_1 (
         .clk, .rst_n, .cmd_valid(cmd_valid[1]), .cmd_ready(cmd_ready[1]),
         .cmd_write(cmd_write[1]), .cmd_addr(cmd_addr[1]), .cmd_len(cmd_len[1]),
         .wr_data(wr_data[1]), .wr_strb(wr_strb[1]), .wr_ready(wr_ready[1]),
         .rd_valid(rd_valid[1]), .rd_data(rd_data[1]), .resp_valid(resp_valid[1]),
-        .resp_abort(resp_abort[1]), .port_open(port_open[1]));
+        .resp_abort(resp_abort[1]), .port_open(memory_open[1]));
     burst_memory #(.DEVICE(2)) memory_2 (
         .clk, .rst_n, .cmd_valid(cmd_valid[2]), .cmd_ready(cmd_ready[2]),
         .cmd_write(cmd_write[2]), .cmd_addr(cmd_addr[2]), .cmd_len(cmd_len[2]),
         .wr_data(wr_data[2]), .wr_strb(wr_strb[2]), .wr_ready(wr_ready[2]),
         .rd_valid(rd_valid[2]), .rd_data(rd_data[2]), .resp_valid(resp_valid[2]),
-        .resp_abort(resp_abort[2]), .port_open(port_open[2]));
+        .resp_abort(resp_abort[2]), .port_open(memory_open[2]));
     burst_memory #(.DEVICE(3)) memory_3 (
         .clk, .rst_n, .cmd_valid(cmd_valid[3]), .cmd_ready(cmd_ready[3]),
         .cmd_write(cmd_write[3]), .cmd_addr(cmd_addr[3]), .cmd_len(cmd_len[3]),
         .wr_data(wr_data[3]), .wr_strb(wr_strb[3]), .wr_ready(wr_ready[3]),
         .rd_valid(rd_valid[3]), .rd_data(rd_data[3]), .resp_valid(resp_valid[3]),
-        .resp_abort(resp_abort[3]), .port_open(port_open[3]));
+        .resp_abort(resp_abort[3]), .port_open(memory_open[3]));
 
     function automatic bit [7:0] peek(int port, int address);
         case (port)
@@ -795,6 +801,63 @@ module tb_engine #(
         $display("");
     endtask
 
+    // Close the last port of interface 0 while its last layer ends, either in
+    // the COPY_NEXT cycle or in the COPY_RUN cycle before it, from the copy's
+    // own state at the falling edge. The memory keeps the port closed from the
+    // next edge on.
+
+    // engine_copy's state codes, in the order it declares them
+    localparam logic [3:0] COPY_RUN = 4'd6;
+    localparam logic [3:0] COPY_NEXT = 4'd7;
+
+    int     last_close = -1;
+    longint last_close_cycle;
+    longint last_next_cycle;
+    bit     last_close_offered;
+
+`define LAST_CLOSE(path) \
+    always @(negedge clk) begin \
+        if (rst_n && path.layer_index + 5'd1 >= layers) begin \
+            if (path.state == COPY_NEXT && last_next_cycle < 0) \
+                last_next_cycle = cycle; \
+            if ((last_close == 0 && path.state == COPY_NEXT) \
+                || (last_close == 1 && path.state == COPY_RUN && path.settled && path.units_idle)) begin \
+                close_mask[PORTS_PER_COPY - 1] = 1'b1; \
+                close_port(PORTS_PER_COPY - 1, memory_cycle() + 1, 300); \
+                last_close_cycle = cycle; \
+                last_close_offered = cmd_valid[PORTS_PER_COPY - 1]; \
+                last_close = -1; \
+            end \
+        end \
+        for (int port = 0; port < 4; port++) \
+            if (close_mask[port] && !memory_open[port]) \
+                close_mask[port] = 1'b0; \
+    end
+
+    if (STRIPED) begin : last_close_f
+        `LAST_CLOSE(variant_f.dut.g_copy[0].copy)
+    end else begin : last_close_s
+        `LAST_CLOSE(variant_s.dut.g_copy[0].copy)
+    end
+
+`undef LAST_CLOSE
+
+    // run interface 0 alone with its port closed at the end of the last layer
+    task automatic last_close_round(string title, int when);
+        last_close_cycle = -1;
+        last_next_cycle = -1;
+        last_close = when;
+        run_round(title, 4'b0001, FAST_STALLS, 5 + when, 4'(when), -1, 0, -1, 0);
+        $display("interface 0: port %0d closed in cycle %0d, last layer in COPY_NEXT in cycle %0d",
+                 PORTS_PER_COPY - 1, last_close_cycle, last_next_cycle);
+        check(last_close_cycle >= 0 && last_next_cycle - last_close_cycle == when,
+              $sformatf("interface 0: port closed in cycle %0d, last layer in COPY_NEXT in cycle %0d, %0d apart expected",
+                        last_close_cycle, last_next_cycle, when));
+        check(!last_close_offered, "interface 0: a command was offered when the port closed");
+        while (!(&port_open))
+            @(posedge clk);
+    endtask
+
     // Reports
 
     task automatic print_table(int engine);
@@ -1113,6 +1176,11 @@ module tb_engine #(
             $display("ports open again at cycle %0d", cycle);
 
             run_round("HyperRAM-like memory after the aborts", expected_present, HYPERRAM, 2, '0, -1, 0, -1, 0);
+
+            // A port that closes in the cycle in which the last layer completes
+            // leaves the done without abort. One cycle earlier the frame aborts.
+            last_close_round("port closed in the COPY_NEXT cycle of the last layer", 0);
+            last_close_round("port closed one cycle before the COPY_NEXT cycle of the last layer", 1);
 
             reset_round(expected_present, half_frame);
         end
