@@ -36,7 +36,7 @@ package port_rules_pkg;
             BUS_DELIVERY: return "cdc_bus delivery";
             SLICE_INPUT: return "burst_slice requester side";
             CONTROLLER_PORT: return "controller port (both partners)";
-            IO_RESET_ABORT: return "command taken while the I/O block is in reset ends with an abort";
+            IO_RESET_ABORT: return "command taken while the I/O block is in reset ends with an abort, or waits before a passing training";
             ENGINE_PORT: return "engine memory port, engine side";
             ENGINE_DELIVERY: return "engine memory port, words and responses to the engine";
             INTERFACE_START: return "engine interface start";
@@ -44,8 +44,8 @@ package port_rules_pkg;
             CAMERA_PIXELS: return "camera pixel crossing";
             SPI_DECODE: return "SPI decode after a reset cut its transaction";
             RESULT_QUEUE: return "result queue to the output reader";
-            RESPONSE_OWED: return "every command taken at a controller port answered within 20 us outside trainings";
-            ENGINE_RESPONSE_OWED: return "every command taken from an engine answered within 20 us outside trainings";
+            RESPONSE_OWED: return "every command taken at a controller port answered within 20 us outside trainings and start-up holds";
+            ENGINE_RESPONSE_OWED: return "every command taken from an engine answered within 20 us outside trainings and start-up holds";
             default: return "unknown rule";
         endcase
     endfunction
@@ -105,6 +105,13 @@ package port_rules_pkg;
     logic [3:0][6:0] burst_words;
     logic [3:0]  burst_write;
     logic [3:0]  running_at_reset;
+    logic [3:0]  training_now;
+    logic [3:0]  capture_up;
+    logic [3:0]  capture_down;
+    logic [3:0]  window_waiting;
+    longint      capture_up_rise [0:3];
+    longint      window_taken_time [0:3];
+    int          overflows [0:3];
 
     // set by a scenario: the first command each controller takes once its I/O block is up
     // again must end without an abort
@@ -126,9 +133,9 @@ package port_rules_pkg;
     longint eth_rst_rise;
     longint ctl_rst_fall;
 
-    // Time in which a controller trained its read capture, summed apiece
-    // and for any of them. A training holds the ports for up to 70 us, so
-    // the answer rules leave that time out.
+    // Time in which a controller trained its read capture, or had its I/O
+    // block closed before a training had passed, summed apiece and for any
+    // of them. Both hold the ports, so the answer rules leave that time out.
     longint training_ps [0:3];
     longint any_training_ps;
 
@@ -463,7 +470,11 @@ module rule_top (
     input logic [3:0]       outstanding,
     input logic [3:0]       run_valid,
     input logic [3:0][6:0]  burst_words,
-    input logic [3:0]       burst_write
+    input logic [3:0]       burst_write,
+    input logic [3:0][31:0] capture_state,
+    input logic [3:0]       window_held,
+    input logic [3:0]       window_accept,
+    input logic [3:0]       camera_overflow
 );
     import tb_pkg::*;
     import port_rules_pkg::*;
@@ -502,6 +513,7 @@ module rule_top (
     localparam int ANY_END  = 0;
     localparam int ABORT    = 1;
     localparam int NO_ABORT = 2;
+    localparam int UNLESS_DOWN = 3;
 
     int     expected_end [4][4][$];
     longint taken_at [4][4][$];
@@ -509,12 +521,16 @@ module rule_top (
     bit     owed_reported [4][4];
     longint last_mem_edge;
 
-    // add up the time each controller trains
+    // add up the time each controller trains or holds its commands
+    logic [3:0] holding;
+
     always @(posedge clk_mem) begin
-        for (int d = 0; d < 4; d++)
-            if (training[d])
+        for (int d = 0; d < 4; d++) begin
+            holding[d] = training[d] || (!io_open[d] && !capture_state[d][16] && !capture_state[d][18]);
+            if (holding[d])
                 training_ps[d] += $time - last_mem_edge;
-        if (|training)
+        end
+        if (|holding)
             any_training_ps += $time - last_mem_edge;
         last_mem_edge = $time;
     end
@@ -568,11 +584,17 @@ module rule_top (
                         violation(IO_RESET_ABORT, $realtime,
                                   $sformatf("HyperRAM %0d %s port: the first command taken after the I/O block came up ended with an abort",
                                             d, PORT_NAMES[p]));
+                    if (expected == UNLESS_DOWN && resp_abort[d][p] && !capture_state[d][18])
+                        violation(IO_RESET_ABORT, $realtime,
+                                  $sformatf("HyperRAM %0d %s port: a command taken while the I/O block was in reset, before a training had passed, ended with an abort",
+                                            d, PORT_NAMES[p]));
                 end
                 if (cmd_valid[d][p] && cmd_ready[d][p]) begin
                     taken_at[d][p].push_back($time);
                     taken_clock[d][p].push_back($time - training_ps[d]);
-                    if (io_reset[d]) begin
+                    if (io_reset[d] && !capture_state[d][16] && !capture_state[d][18]) begin
+                        expected_end[d][p].push_back(UNLESS_DOWN);
+                    end else if (io_reset[d]) begin
                         expected_end[d][p].push_back(ABORT);
                     end else if (io_returned[d] && io_open[d]) begin
                         expected_end[d][p].push_back(NO_ABORT);
@@ -606,7 +628,29 @@ module rule_top (
         port_rules_pkg::running_copies   = run_valid;
         port_rules_pkg::burst_words      = burst_words;
         port_rules_pkg::burst_write      = burst_write;
+        port_rules_pkg::training_now     = training;
+        for (int d = 0; d < 4; d++) begin
+            port_rules_pkg::capture_up[d]     = capture_state[d][16];
+            port_rules_pkg::capture_down[d]   = capture_state[d][18];
+
+        end
     end
+
+    // when each device's training last passed, when its window port last
+    // took a command, and the frames that found a camera's buffer full
+    logic [3:0] capture_up_last;
+
+    always @(posedge clk_mem)
+        for (int d = 0; d < 4; d++) begin
+            if (capture_state[d][16] && !capture_up_last[d])
+                capture_up_rise[d] = $time;
+            capture_up_last[d] = capture_state[d][16];
+            if (window_accept[d])
+                window_taken_time[d] = $time;
+            port_rules_pkg::window_waiting[d] = window_held[d];
+            if (camera_overflow[d])
+                overflows[d]++;
+        end
 
     // keep the running copies of the last cycle out of reset, for the moment the reset hits
     logic [3:0] run_valid_last;
@@ -771,7 +815,14 @@ bind hcnn_top rule_top rule (
     .burst_words      ({memory[3].unit.controller.words, memory[2].unit.controller.words,
                         memory[1].unit.controller.words, memory[0].unit.controller.words}),
     .burst_write      ({memory[3].unit.controller.write, memory[2].unit.controller.write,
-                        memory[1].unit.controller.write, memory[0].unit.controller.write})
+                        memory[1].unit.controller.write, memory[0].unit.controller.write}),
+    .capture_state    (capture_state),
+    .window_held      ({memory[3].unit.controller.slice_cmd_valid[3], memory[2].unit.controller.slice_cmd_valid[3],
+                        memory[1].unit.controller.slice_cmd_valid[3], memory[0].unit.controller.slice_cmd_valid[3]}),
+    .window_accept    ({memory[3].unit.controller.slice_cmd_ready[3], memory[2].unit.controller.slice_cmd_ready[3],
+                        memory[1].unit.controller.slice_cmd_ready[3], memory[0].unit.controller.slice_cmd_ready[3]}),
+    .camera_overflow  ({camera[3].port.overflow, camera[2].port.overflow,
+                        camera[1].port.overflow, camera[0].port.overflow})
 );
 
 `endif

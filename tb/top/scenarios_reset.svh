@@ -431,6 +431,123 @@
         wait_frames(cameras, frames_wanted);
     endtask
 
+    // clk_cap held during the start-up training after a clk_mem reset: no command is
+    // taken while the I/O blocks are in reset, so a window read offered then waits through
+    // the hold and the training after it and ends without an abort, and a camera frame
+    // that started at the clk_mem release overflows its buffer and is abandoned
+    task automatic scenario_startup_cap();
+        logic [31:0] value;
+        logic [31:0] lost_before;
+        logic [31:0] lost_after;
+        bit          running_before [0:3];
+        int          frames_before [0:3];
+        int          overflows_before [0:3];
+        int          lost_least;
+        int          polls;
+        int          busy_polls;
+        int          errors;
+        longint      mem_cleared;
+        longint      cap_asserted;
+        longint      hold;
+
+        if (!need_probes())
+            return;
+        hold = 50 * US;
+        wait_frames(cameras, 1);
+        hold_in_blanking(cameras);
+        start_after_mem = cameras;
+        read_register(LOST, lost_before);
+        for (int c = 0; c < 4; c++) begin
+            running_before[c] = engine_running[c];
+            frames_before[c] = engine_frames[c];
+        end
+
+        // reset clk_mem and wait for the start-up trainings
+        start_reset(RESET_MEM);
+        #(5 * US);
+        end_reset(RESET_MEM);
+        mem_cleared = cleared_at;
+        wait (port_rules_pkg::training_now == 4'hF || finished);
+        `NOTE("every device is in its start-up training");
+
+        // reset clk_cap before any of them has passed
+        for (int k = 0; k < 4; k++)
+            overflows_before[k] = port_rules_pkg::overflows[k];
+        start_reset(RESET_CAP);
+        wait (port_rules_pkg::unit_cap_request[0] || finished);
+        cap_asserted = $time;
+        `CHECK(port_rules_pkg::capture_up == 4'h0 && port_rules_pkg::capture_down == 4'h0,
+               $sformatf("clk_cap reset asserted with trainings passed 0x%0x and devices down 0x%0x, none expected",
+                         port_rules_pkg::capture_up, port_rules_pkg::capture_down));
+        `NOTE($sformatf("clk_cap reset asserted %0.3f us after the clk_mem release, before any training passed",
+                        (cap_asserted - mem_cleared) / 1.0e6));
+
+        // offer a window read during the hold; it must stay busy
+        write_register(FLAGS, 32'h200);
+        write_register(WIN_ADDR, {6'd0, 2'd1, 1'b0, 23'h100000});
+        write_register(WIN_CTRL, 32'h200 | 127);
+        busy_polls = 0;
+        polls = 0;
+        while ($time - cap_asserted < hold - 8 * US) begin
+            read_register(WIN_STATUS, value);
+            polls++;
+            if (value[0] && value[2:1] == 2'b00)
+                busy_polls++;
+        end
+        `CHECK(polls > 0 && busy_polls == polls && port_rules_pkg::window_waiting[1],
+               $sformatf("window read during the hold: busy in %0d of %0d polls, waiting at the controller %0d",
+                         busy_polls, polls, port_rules_pkg::window_waiting[1]));
+        `NOTE($sformatf("window read offered during the hold, busy in all %0d polls", polls));
+        if ($time - cap_asserted < hold)
+            #(hold - ($time - cap_asserted));
+        for (int k = 0; k < 4; k++)
+            if (cameras[k]) begin
+                `CHECK(port_rules_pkg::overflows[k] > overflows_before[k],
+                       $sformatf("camera %0d: no frame buffer overflow in a hold of %0.1f us", k, hold / 1.0e6));
+                `NOTE($sformatf("camera %0d: frame buffer overflowed %0d times during the hold", k,
+                                port_rules_pkg::overflows[k] - overflows_before[k]));
+            end
+        end_reset(RESET_CAP);
+
+        // the read runs once device 1 has passed its training, without an abort
+        polls = 0;
+        do begin
+            read_register(WIN_STATUS, value);
+            polls++;
+        end while (value[0] && polls < 1000);
+        `CHECK(!value[0] && value[2:1] == 2'b00,
+               $sformatf("window read offered during the hold: WIN_STATUS 0x%0x after the release", value));
+        read_register(FLAGS, value);
+        `CHECK(!value[9], $sformatf("window read offered during the hold: FLAGS 0x%08x with the window error", value));
+        `CHECK(port_rules_pkg::capture_up_rise[1] > cleared_at
+               && port_rules_pkg::window_taken_time[1] > port_rules_pkg::capture_up_rise[1],
+               $sformatf("window read taken %0.3f us after the clk_cap release, training of device 1 passed %0.3f us after it",
+                         (port_rules_pkg::window_taken_time[1] - cleared_at) / 1.0e6,
+                         (port_rules_pkg::capture_up_rise[1] - cleared_at) / 1.0e6));
+        u_spi.read_window(0, 128);
+        errors = 0;
+        for (int i = 0; i < 128; i++)
+            if (u_spi.rx[3 + i] != hram_mem[1][32'h100000 + i])
+                errors++;
+        `CHECK(errors == 0, $sformatf("window read offered during the hold: %0d of 128 bytes differ", errors));
+        `NOTE($sformatf("window read taken %0.3f us after the clk_cap release, %0.3f us after device 1 passed its training",
+                        (port_rules_pkg::window_taken_time[1] - cleared_at) / 1.0e6,
+                        (port_rules_pkg::window_taken_time[1] - port_rules_pkg::capture_up_rise[1]) / 1.0e6));
+
+        // the frames lost to the reset of clk_mem count in LOST
+        calibrate_time(mem_cleared);
+        read_register(LOST, lost_after);
+        check_lost_rise(lost_before, lost_after, running_before, frames_before, "clk_mem reset", lost_least);
+        lost_expected = lost_after;
+        wait_crossings_open();
+        for (int k = 0; k < 4; k++)
+            if (cameras[k]) begin
+                cam_hold[k] = 1'b0;
+                cam_hold_fine[k] = 1'b0;
+            end
+        wait_frames(cameras, frames_wanted);
+    endtask
+
     // set and clear a RESET bit in two steps, for scenarios that act while it is held
     task automatic start_reset(int bit_index);
         read_register(STATUS, status_open);
@@ -531,7 +648,8 @@
     // run one of these scenarios; returns 0 for a name that is not one of them
     function automatic bit reset_scenario_known(string name);
         return name == "edge_mem" || name == "edge_cap" || name == "edge_eng" || name == "edge_eth"
-            || name == "edge_rxc" || name == "edge_cam" || name == "edge_ctl" || name == "lost";
+            || name == "edge_rxc" || name == "edge_cam" || name == "edge_ctl" || name == "lost"
+            || name == "startup_cap";
     endfunction
 
     task automatic run_reset_scenario();
@@ -551,6 +669,8 @@
             scenario_edge_ctl();
         else if (scenario == "lost")
             scenario_lost();
+        else if (scenario == "startup_cap")
+            scenario_startup_cap();
     endtask
 
     // counters after the drain, and the host's weights and biases still in every device
