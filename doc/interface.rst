@@ -183,8 +183,10 @@ nothing. A ``clk_mem`` reset from the pin reset or from a loss of PLL A's lock
 is not counted, because it also resets ``clk_ctl``.
 
 A frame that runs at the reset is counted in ``LOST`` and never in
-``ABORTED``. Its engine copy still reports done with abort, and that report
-reaches the restarted scheduler and counts in ``STALE``.
+``ABORTED``. Its engine copy still reports done, and that report reaches the
+restarted scheduler and counts in ``STALE``. The done carries the abort bit
+unless the copy's port closed in the cycle in which its last layer completed
+(specification, Abort).
 
 Read capture
 ~~~~~~~~~~~~
@@ -281,7 +283,9 @@ is not idle. A refused
 write changes nothing, sets the flag and counts in ``REFUSED``. Window reads
 are always allowed. A window transfer whose device is in reset, or whose
 ``clk_mem`` or ``clk_cap`` is reset during the transfer, ends with the aborted
-bit and the window error flag.
+bit and the window error flag. A ``clk_cap`` reset before the device's
+start-up training has passed holds the transfer instead (see Resets and
+transfers in flight).
 
 HyperRAM memory map
 -------------------
@@ -640,7 +644,7 @@ Until the first training after the power-up wait or a reset has passed, the
 controller takes the camera port's writes between the training's transfers,
 one burst after each, and no other command. A frame that starts at the
 release of a reset is therefore written whole. A start-up try then lasts at
-most 118 µs.
+most 119 µs.
 
 From the host you see the result in ``CAPTURE[d]``, and a capture fault as
 ``FLAGS[10]`` and one more in ``CAPTURE_FAULTS[d]``. A capture fault is a
@@ -697,7 +701,9 @@ HyperRAM transfer                      and no new burst starts. The reset
                                        write. Commands offered meanwhile wait
                                        and are lost with a ``clk_mem`` reset,
                                        or end with an abort while ``clk_cap``
-                                       is held.
+                                       is held, unless the start-up training
+                                       has not yet passed (see Resets and
+                                       transfers in flight).
 Done with a stale tag                  Ignored and counted in ``STALE``.
 Descriptor or window write at run      Refused, flagged and counted, as given
                                        under When writes are refused.
@@ -748,13 +754,19 @@ SPI window write while busy            The bytes are dropped and the window
 SPI window read during a read          Returns the buffer as it is, partly
                                        filled, with no flag. Read it after
                                        ``WIN_STATUS.busy`` clears.
-Port command during a training         Waits and is not aborted, for at most
-(trained capture)                      70 µs. A training starts once the
-                                       transfer on the bus has ended, and
-                                       the ports resume in round-robin order
-                                       after it. In a start-up training a
-                                       camera write is taken after the
-                                       training's next transfer.
+Port command during a training         Waits and is not aborted. A training
+(trained capture)                      in service holds it for at most
+                                       70 µs. A start-up training holds it
+                                       through every try, at most 355 µs
+                                       from the release, and a ``clk_cap``
+                                       reset asked for before that training
+                                       passes adds its hold. A training
+                                       starts once the transfer on the bus
+                                       has ended, and the ports resume in
+                                       round-robin order after it. In a
+                                       start-up training a camera write is
+                                       taken after each of the training's
+                                       transfers.
 Window write to the training block     Not refused. The next training writes
 (trained capture)                      the pattern again before it reads. A
                                        window read of the block returns the
@@ -861,6 +873,15 @@ Pin reset        Everything        Every transfer is cut, ``hr_reset_n`` and
                                    counter and flag returns to its reset
                                    value.
 ===============  ================  ===========================================
+
+A ``clk_cap`` reset that is asked for before a device's start-up training
+has passed (after the power-up wait or a reset of ``clk_mem`` or ``clk_cap``)
+changes the ``clk_cap`` rows for that device. Its controller takes no command
+while the I/O block is in reset, so no transfer ends with an abort. Engine,
+output-reader and window commands wait through the hold and the start-up
+training after it, and ``WIN_STATUS.busy`` stays set meanwhile. Camera writes
+wait as well, and a frame whose pixels fill the camera's 16-burst frame
+buffer during the hold is abandoned without a count.
 
 After a reset ends, an access behaves as in normal operation once the crossing
 it uses has reopened. An SPI transaction that starts at least 1 µs after the

@@ -1887,12 +1887,24 @@ the drain was seen, and none falls later until the release.
 A command that a requester offers during the drain waits in its slice. After
 a ``clk_mem`` reset the commands that waited are lost with their requesters.
 After a ``clk_cap`` reset asserts, the controllers take commands again, and
-they end with an abort while the I/O block is in reset. While both bits are
-set, the second reset to be asserted finds the controllers parked (held in
-reset or with their I/O block closed) and follows within about 0.1 µs. The
-bit that is cleared releases its domain at once. Setting a bit again within
-0.1 µs of clearing one is not supported, because the parked levels that the
-reset controller sees may still be those of the controllers in reset.
+they end with an abort while the I/O block is in reset.
+
+A controller whose start-up training (after the power-up wait or a reset of
+``clk_mem`` or ``clk_cap``) has neither passed nor given up is the exception.
+When a ``clk_cap`` reset comes before that training passes, the controller
+takes no command while its I/O block is in reset, so every command waits
+through the hold and the start-up training after it, and none ends with an
+abort. A camera frame keeps its pixels in its 16-burst frame buffer
+meanwhile, and a hold longer than that buffer abandons the frame by overflow,
+without a count. A window transfer keeps ``WIN_STATUS.busy`` set until it
+has run after the training, and an engine frame waits at its next burst.
+
+While both bits are set, the second reset to be asserted finds the controllers
+parked (held in reset or with their I/O block closed) and follows within about
+0.1 µs. The bit that is cleared releases its domain at once. Setting a bit
+again within 0.1 µs of clearing one is not supported, because the parked
+levels that the reset controller sees may still be those of the controllers in
+reset.
 
 Configuration registers are held through every soft reset. When a domain
 leaves reset, it reloads its copy of the configuration from the registers
@@ -1918,7 +1930,9 @@ clk_mem        Resets the controllers, arbiters, camera ports after their
                once every burst in progress has ended normally (see Reset
                sequencing). The controllers then write CR0 again.
                Every engine copy sees its ports close, aborts its frame and
-               reports done with abort. The report waits in the engine
+               reports done with abort. The done carries no abort when the
+               ports closed in the cycle in which the copy's last layer
+               completed (see Abort). The report waits in the engine
                interface crossing and reaches the restarted scheduler, which
                counts it as stale. Every lock is released, the result queue is
                emptied and results not yet sent are lost and counted in
@@ -1929,7 +1943,9 @@ clk_cap        Closes the four controllers' I/O once every burst in progress
                has ended normally (see Reset sequencing). Commands taken while
                the I/O block is in reset end with an abort on their port,
                which aborts the engine frames and window transfers that issue
-               them. Camera frames that lose a write are abandoned.
+               them. Camera frames that lose a write are abandoned. Before a
+               start-up training has passed, commands wait instead (see Reset
+               sequencing).
 clk_eng        Resets every engine copy and the descriptor read side. The
                scheduler sees the copies' interfaces close, counts each running
                frame as aborted, and releases each lock 1 ms after the close,

@@ -369,18 +369,26 @@ the release of a reset must be written whole. Without them an F camera
 would lose its frame in two cases. A training that needs all three tries,
 3 × 60.5 = 181.5 µs, meets two output rows, 28 bursts against the 16 of the
 frame buffer, and with the CI camera timing a 44-pixel row comes every
-2.2 µs and fills the buffer in about 25 µs. A start-up try has 69 transfers (pattern write, 64 sweep reads
-and 4 verify reads) and the set, 60.5 µs in all, and with a 0.83 µs camera
-burst after each transfer it lasts at most 60.5 + 69 × 0.83 = 117.8 µs. The
-other ports wait for it. Writes need no read capture, so they change nothing
-in the sweep, and the code moves only in the training's own reads or while
-the set runs.
+2.2 µs and fills the buffer in about 25 µs.
 
-The engine copies and the output reader wait for at most 70 µs a training. A
-copy's frame of up to 58 ms meets two trainings of its device or pair, or
-three when a camera rejoins just after a training on the 100 ms limit. That
-adds at most 0.21 ms to the frame time (F has 8.6 ms of headroom) and to the
-latency of its results.
+A start-up try has 69 transfers (pattern write, 64 sweep reads and 4 verify
+reads) and the set, 60.5 µs in all, and it takes a 0.83 µs camera burst after
+each transfer. The camera can also have a turn at the release, because a reset
+of ``clk_mem`` gives it the first turn and a reset of ``clk_cap`` keeps the
+turn as it was, which a training transfer may have just given. A burst that
+waits at the release then goes ahead of the pattern write, so the first try
+takes up to 70 bursts and each later try 69. A try lasts at most
+60.5 + 70 × 0.83 = 118.6 µs, and the three tries of a device that fails take
+at most 3 × 60.5 + 208 × 0.83 = 354.1 µs from the release. The other ports
+wait for every try. Writes need no read capture, so they change nothing in the
+sweep, and the code moves only in the training's own reads or while the set
+runs.
+
+The engine copies and the output reader wait for at most 70 µs a training in
+service. A copy's frame of up to 58 ms meets two trainings of its device or
+pair, or three when a camera rejoins just after a training on the 100 ms
+limit. That adds at most 0.21 ms to the frame time (F has 8.6 ms of headroom)
+and to the latency of its results.
 
 Failures and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -412,12 +420,26 @@ Reset of ``clk_mem`` or ``clk_cap``       The transfer on the bus ends as in
 asked for during a training               the build, the reset asserts and
                                           the training is dropped. After the
                                           release a start-up training runs.
+Reset of ``clk_cap`` asked for before     No command is taken while the I/O
+the first passing training after the      block is in reset, so none is
+power-up wait or a reset                  aborted. Commands wait through the
+                                          hold and the start-up training
+                                          after it. A camera frame keeps its
+                                          pixels in its 16-burst frame
+                                          buffer meanwhile, and a pixel that
+                                          finds the buffer full abandons the
+                                          frame without a count. A window
+                                          transfer keeps ``WIN_STATUS.busy``
+                                          set until it has run.
 Commands between the release of a reset   Camera writes are taken between
 and the first passing training            the training's transfers. Other
                                           commands wait, and are not
-                                          aborted. Only while a reset is
-                                          asked for or the device is down do
-                                          commands end with ``resp_abort``.
+                                          aborted.
+Commands while the I/O block is in        Taken and ended with
+reset                                     ``resp_abort`` when a training has
+                                          passed since the last release or
+                                          the device is down. Otherwise they
+                                          wait, as in the rows above.
 ========================================  ===================================
 
 Every failed training and every marker error in a port's read is a capture
