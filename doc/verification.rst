@@ -577,7 +577,16 @@ no run of 40 codes. A training in service must fail, its restore must fail,
 the device must go down with one capture fault and a read must abort. After a
 ``clk_cap`` reset the start-up training must try three times (three pattern
 writes) and leave the device down with three more faults. Without the skew
-the next start-up training must pass and a read must be exact. The bench
+the next start-up training must pass and a read must be exact. The bench then
+resets ``clk_cap`` during the start-up training that follows a release, after
+a drain, and offers camera writes on port 0 without a gap from the hold on. A
+byte of the training block is spoiled in the device as each try issues its
+fourth verify read, so all three tries fail at their longest. The writes must
+wait through the hold. The first try must take 70 camera bursts, one of them
+before its pattern write, and each later try 69, every try must end within
+118.6 µs of the release or of the try before, and the three within 354.1 µs.
+A controller that waited one slot more before every transfer failed both
+time checks. The next start-up training must pass again. The bench
 also checks that the controller wrote CR0 (0x8F1F) exactly once, before its
 first burst, and stops at its first failed check with ``TB_FAIL_FAST=1``.
 The ``DELAYF`` step is 25 ps unless ``+delayf_step_ps`` gives another, and
@@ -644,8 +653,11 @@ side                        taken, a read word or       with no ``clk_mem`` or
                                                         during one
 ``eth_unit``                a result taken from the     the output reader and the
                             result queue                framer
-I/O block                   a command taken while       ends with ``resp_abort``
-                            the I/O block is in reset
+I/O block                   a command taken while       ends with ``resp_abort``, or
+                            the I/O block is in reset   without one unless the
+                                                        device is down when no
+                                                        training had passed since
+                                                        the last release
 ==========================  ==========================  ============================
 
 Two more rules follow every command to its end. Each command that a
@@ -655,9 +667,9 @@ engine crossing takes from an engine must get its response within 20 µs,
 unless the engine is reset. The longest wait behind the other three ports is
 about 3 µs, so a command still unanswered after 20 µs is lost and its engine
 would wait for ever. Both rules leave out the time in which a controller
-trains its read capture (its own for a controller port, that of any
-controller for an engine), because a training holds the ports for up to
-70 µs by design. At the end of a run each controller, engine crossing and
+trains its read capture, or has its I/O block closed before a training has
+passed (its own for a controller port, that of any controller for an
+engine), because both hold the ports by design. At the end of a run each controller, engine crossing and
 the scheduler print their state, which shows where a run that stalled
 stopped.
 
@@ -741,6 +753,14 @@ edge_ctl     control reset in mid-traffic,    the write is discarded, ``ID``
              a write of ``CONTROL``; a        transaction and 1 µs after the
              second control reset followed    second command, the registers
              by a read 1 µs after it          are kept
+startup_cap  ``clk_mem`` reset with the       the ``clk_cap`` reset asserts
+             cameras in blanking, then        before any training has passed,
+             ``clk_cap`` held 50 µs during    the read is busy through the
+             the start-up trainings; a        hold, is taken only after
+             window read is offered during    device 1 passes its training
+             the hold                         and ends exact without an
+                                              abort, and every camera's frame
+                                              buffer overflows in the hold
 lost         ``clk_mem`` reset a third of     ``LOST`` adds the copies that
              the way through the engine,      had a frame running or results
              ``RESET`` written twice; then a  held in the 100 ns before the
@@ -767,9 +787,10 @@ Domain            Reset alone in mid-traffic          Access at the release
                   placed in a read's latency and in   window read), lost
                   a write burst), c1, c3, edge_mem,
                   lost
-``clk_cap``       reset_cap (also placed), edge_cap   edge_cap (first command after
-                                                      the I/O block is up, window
-                                                      read)
+``clk_cap``       reset_cap (also placed), edge_cap,  edge_cap (first command after
+                  startup_cap                         the I/O block is up, window
+                                                      read), startup_cap (window
+                                                      read held by the reset)
 ``clk_eng``       reset_eng, c6, edge_eng             edge_eng (start of a waiting
                                                       frame)
 ``clk_eth``       reset_eth, edge_eth                 edge_eth (queued result)
@@ -786,11 +807,16 @@ the burst-port rules, built from the model by ``tb/engine/prepare.py``. It
 checks every layer's output map of every copy byte for byte, that no write
 falls outside the layer's output and no read outside its input and weights,
 the done tag, and that ``conv1_done`` comes after the last read of the frame
-slot. Each small run has five rounds: fast memory with random stalls, an
-injected abort and a closed port, HyperRAM-like memory, a ``clk_eng`` reset in
-mid-frame, and a restart in the first cycle after it. The HyperRAM-like round
-starts only once the port closed in the round before is open again, as the
-scheduler would start the copy. The ``corrupt`` and ``wide-corrupt`` cases
+slot. Each small run has seven rounds: fast memory with random stalls, an
+injected abort and a closed port, HyperRAM-like memory, two rounds of
+interface 0 alone with its last port closed at the end of the last layer, a
+``clk_eng`` reset in mid-frame, and a restart in the first cycle after it. The
+HyperRAM-like round starts only once the port closed in the round before is
+open again, as the scheduler would start the copy. The port of the two
+closing rounds closes from the copy's own state, in the ``COPY_NEXT`` cycle of
+the last layer, where the done must carry no abort and every output byte is
+checked, and in the ``COPY_RUN`` cycle before it, where the done must carry
+the abort. Each round also checks that the close fell in the cycle meant. The ``corrupt`` and ``wide-corrupt`` cases
 flip one expected byte of pair 2, which the bench must report. The ``rate`` cases run
 the reference network at full size and print each layer's cycles against the
 budget, and a probe of copy 0 that gives, per layer, the share of cycles in
