@@ -848,8 +848,9 @@ specification, the interface document and the interface timing document),
 and the registered port abort of the engine copy (``rtl/engine/engine_port.sv``,
 ``rtl/engine/engine_copy.sv``, the scheduler's done decision and the
 specification's Abort section). The widened time limit of ``tb/top/tb_top.sv``
-was read as well. No simulation was run for this review, and the rows below
-carry no test result of their own.
+was read as well. No simulation was run for this review. The tests in the
+last column of the rows below were written afterwards and ran on the RTL of
+commit 183bbc7.
 
 These cases of the capture rule hold. With the full-size camera timing a line
 takes 44.4 µs, an F row of 14 bursts is made within 17 µs and the next row
@@ -951,11 +952,24 @@ of the scheduler state. The counts are the same as before the change.
        ``capture_up`` and ``capture_down`` are both low, so that ``PLAN``
        refuses them with ``resp_abort``, or state in both documents that
        commands wait during a ``clk_cap`` reset that comes before the first
-       passing training.
-     - Top-level scenario: ``clk_mem`` reset, then a ``clk_cap`` reset
-       during the start-up training held for 50 µs, with a window read
-       offered during the hold, which must end as the documents say. Not
-       written, not run. Open.
+       passing training. The RTL is kept, and the specification (Reset
+       sequencing, domain-reset table) and the interface timing document's
+       failure table now say that commands wait, with the outcome for a
+       camera frame and for ``WIN_STATUS.busy``. The interface document
+       (Resets and transfers in flight) says the same.
+     - Top-level scenario ``startup_cap`` (``make sim-top-all``): a
+       ``clk_mem`` reset, then a ``clk_cap`` reset that asserts 12.9 µs after
+       the release while every device trains and none has passed, held for
+       50 µs with a window read of device 1 offered during the hold. The read
+       was busy in all four polls of the hold, was taken 60.2 µs after the
+       ``clk_cap`` release and 0.01 µs after device 1 passed its training,
+       and ended without abort and exact, and every camera's frame buffer
+       overflowed during the hold. It passed in S (984 checks) and F (632).
+       The port rules now expect a command taken while the I/O block is in
+       reset before a passing training to wait, and leave that time out of
+       the 20 µs answer limit. On a copy of the controller that takes such
+       commands and refuses them, the scenario failed on the aborted read,
+       the port rule and the missing overflows. Fixed.
    * - C2
      - The documents bound a start-up try at 60.5 + 69 × 0.83 = 117.8 µs
        (118 µs in the interface document), counting one camera burst after
@@ -969,10 +983,26 @@ of the scheduler state. The counts are the same as before the change.
      - low
      - Give 118.6 µs a try and 354 µs for three tries in the interface
        timing document (When training runs) and round to 119 µs in the
-       interface document.
-     - Controller testbench case with a port 0 write waiting at the
-       release and three failed tries, counting the camera bursts before
-       each pattern write and timing each try. Not written, not run. Open.
+       interface document. Done, with 354.1 µs for three tries. Counted in
+       slots of ``rtl/mem/hram_ctrl.sv`` (a 64-word write 83, a 64-word read
+       84, the set at most 250 at code 124) and with the testbench's three
+       slots from the release to the first burst and one between tries, a
+       first try with 70 bursts takes 11,858 slots (118.58 µs) and three
+       tries 35,404 (354.04 µs), so both figures hold. A passing run spans at
+       least 40 codes, so the set takes at most 210 slots and no try comes
+       that close.
+     - Controller testbench (``make top-mem``): a ``clk_cap`` reset during
+       the start-up training that follows a ``clk_cap`` release, a port 0
+       write waiting through the hold, and every try failed at its fourth
+       verify read by a byte spoiled in the device. The tries took 117.34,
+       116.49 and 116.49 µs with 70, 69 and 69 camera bursts (one before the
+       first pattern write, none before the others), 350.32 µs and 208
+       bursts in all, and the case passed. The burst that waits at the
+       release is taken in the cycle after it, before the training begins,
+       rather than through ``camera_first``, which gives the same count. A
+       copy of the controller that
+       waits one slot more before every transfer gave 118.70 and 354.40 µs,
+       and both time checks failed. Fixed.
    * - C3
      - The interface document's table of meeting requests says that a port
        command during a training waits for at most 70 µs. At start-up the
@@ -982,7 +1012,13 @@ of the scheduler state. The counts are the same as before the change.
      - low
      - State the start-up bound in that row and keep 70 µs for trainings in
        service.
-     - Read only. Open.
+     - Fixed in the interface document (Where requests meet): 70 µs for a
+       training in service, and for a start-up training every try, at most
+       355 µs from the release, with the hold of a ``clk_cap`` reset asked
+       for before it passes on top. The controller testbench case of row C2
+       measures the three tries at 350.32 µs. The top-level port rules leave
+       trainings and start-up holds out of their 20 µs answer limit, and the
+       scenario ``startup_cap`` passes with them. Fixed.
    * - A1
      - The specification's domain-reset table (``clk_mem`` row) says that
        every engine copy aborts its frame and reports done with abort, and
@@ -995,15 +1031,21 @@ of the scheduler state. The counts are the same as before the change.
        two places fails in that one cycle.
      - low
      - Say in both places that the done carries the abort bit unless the
-       port closed in the cycle in which the last layer completed.
-     - Engine testbench case that closes a port in the ``COPY_NEXT`` cycle of
-       the last layer and expects ``done`` without abort. Not written, not
-       run. Open.
+       port closed in the cycle in which the last layer completed. Done.
+     - Engine testbench (``make sim-engine``, every case but the rate
+       runs): interface 0 alone, its last port closed in the ``COPY_NEXT``
+       cycle of the last layer, gives ``done`` without abort with every
+       output byte checked, and closed one cycle earlier, in the
+       ``COPY_RUN`` cycle that leads to it, gives ``done`` with abort. Every
+       case of ``make sim-engine`` passed with both rounds (the small cases
+       with 227 checks in S and 120 in F). Run with the earlier close and no
+       abort expected, the check failed. Fixed.
 
 Not worked: the case of the registered abort and the capture rule together
 (an engine frame running into a start-up training after a ``clk_cap`` reset),
 the exact cycle counts of the slices and the merger between the writer and
 the controller, which were taken as a few cycles a burst, and the CI camera
 timing, which makes a burst every 1.6 µs and drains only because the CI frames
-are short. Neither change's cases were simulated here, and none of the rows
-above has a test yet.
+are short. Neither change's cases were simulated for the review. The tests of
+rows C1, C2, C3 and A1 cover only the cases those rows name, and the
+scenario ``startup_cap`` runs in ``make sim-top-all``, not in CI.
