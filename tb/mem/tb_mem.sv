@@ -621,6 +621,7 @@ module tb_mem;
         check_read(32'h000100, 128, errors);
         `CHECK(capture_state[16] && !capture_state[18] && errors == 0,
                $sformatf("after the skew: CAPTURE 0x%08x, %0d bytes wrong", capture_state, errors));
+
         // Reset clk_cap again during the start-up training that follows a
         // release, after a drain as the reset controller does it. Until a
         // training passes, a camera write offered during the hold waits, and
@@ -642,7 +643,6 @@ module tb_mem;
         `CHECK(parked && !capture_state[16] && !capture_state[18],
                $sformatf("clk_cap reset during the start-up training: parked %0d, CAPTURE 0x%08x", parked, capture_state));
         faults_before = faults;
-        writes_before = hram_writes[0];
         camera_stream = 1'b1;
         verify_fault = 1'b1;
         tries_armed = 1'b1;
