@@ -1040,6 +1040,23 @@ of the scheduler state. The counts are the same as before the change.
        case of ``make sim-engine`` passed with both rounds (the small cases
        with 227 checks in S and 120 in F). Run with the earlier close and no
        abort expected, the check failed. Fixed.
+   * - C4
+     - The interface timing document's case of a ``clk_mem`` or ``clk_cap``
+       reset in every step of a training says that a command arriving then
+       waits for the training. In the controller testbench, reads offered 10
+       to 20 ns after a ``clk_cap`` reset request fell were taken at 45 ns,
+       before the start-up training began at 895 ns. They ended exact without
+       abort, because the device model's delay had not changed, and reads
+       offered 30 ns or later waited for the training.
+     - low
+     - Either hold commands from the release of the I/O block until the
+       start-up training has passed, or state in the interface timing
+       document that a command taken in that window is served with the
+       capture delay of the last passing training.
+     - Controller testbench case that offers a read in each of the first
+       cycles after a ``clk_cap`` release, seen in a scratch run only. Not
+       measured at the top level, where the drain release may close the
+       window. Open.
 
 Not worked: the case of the registered abort and the capture rule together
 (an engine frame running into a start-up training after a ``clk_cap`` reset),
