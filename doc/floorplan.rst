@@ -142,12 +142,12 @@ the boxes, which the region check reports. On the netlists of commit 95c05c9
 F's engines need 31,619 LUTs (67.8 %), within it, and S's 36,091 (77.4 %),
 about 1,100 LUTs over it. Before the camera boxes were widened for the
 trained read capture, S's engines needed 35,856 of 47,264 (75.9 %) on the
-netlists of commit 11eddde. F's engine logic is kept out of the boxes
+netlists of commit 11eddde. The engines' logic is kept out of the boxes
 (``ENGINE_KEEP_OUT`` in ``flow/floorplan.py``), because the placer otherwise
 scatters thousands of engine cells into the slices that the shell leaves
-free, 36 to 39 tiles from the rest of their copy. S's engines also take the
-sites that the shell leaves free inside its boxes (56,059 LUT sites open to
-them in all). The region check fails where a copy needs more hard blocks
+free, 36 to 39 tiles from the rest of their copy, and the full-device run
+fills those slices (see Fillers below). S's engines took the free sites of
+the boxes too until the fillers came in. The region check fails where a copy needs more hard blocks
 than its area has outside the boxes, where a box holds more than one hard
 block to spare, and, after binding, where any engine hard block lies in a
 box. Before this table the boxes covered whole stretches of the hard-block
@@ -417,6 +417,42 @@ lock is not a cause: without it the strict legalisation of all 73,692 free
 cells had not finished after 17 minutes. The placer's density target (70 %)
 lies below the fill, so it adds no filler cells, and neither the target nor
 the 10 % overlap limit is a setting of nextpnr-ecp5 0.11.1.
+
+Fillers
+~~~~~~~
+
+The global placement counts the free LUT sites of the boxes as room, so a
+full-device run fills each of them before placement with a filler, a LUT4
+without nets that ``flow/fillers.py`` adds to the netlist and
+``flow/regions.py`` binds (``HCNN_FILLERS``). A filler needs no routing and
+changes no logic. Because it has no net, no other cell or net of the
+netlist is renamed, and the netlist packs and locks exactly as it does
+without the fillers, which ``flow/pnr.sh`` checks by comparing the two
+locks. The fillers count in nextpnr's utilisation, and the bitstream holds
+them as LUTs of constant output that drive nothing. The plan run before
+placement counts the free sites (``HCNN_FILLER_PLAN``), and the netlist gets
+32 fillers fewer than that count, so that a lock that seats a few more LUTs
+in the boxes still leaves every filler a site.
+
+On the netlists of the sources of commit 183bbc7, seed 1, the fillers cut
+the growth of the wiring at the legalisation as follows (run record
+"Placement fillers" of 2026-12-24):
+
+=======  ========  ===================  ===================  ====================
+Variant  Fillers   Growth without       Growth with          ``clk_eng`` estimate
+                                                             without, with (MHz)
+=======  ========  ===================  ===================  ====================
+F        9,377     10.0 %               4.7 %                70.19, 84.65
+S        9,378     17.8 %               7.5 %                74.90, 57.81
+=======  ========  ===================  ===================  ====================
+
+Fillers can also take whole rows of tiles in each copy's area, evenly
+spaced, until the copy's logic fills ``HCNN_ENGINE_PACK`` of the LUT sites
+left (off by default). With 0.9 they raised the growth to 12.5 % in F and
+14.5 % in S, so they are not used. The rows are whole, because a carry chain
+runs through all four slices of each tile along a row. Fillers on slice D of
+every tile broke every longer chain, and the legalisation had not finished
+after 35 minutes.
 
 The heap placer (``PNR_PLACER=heap``) legalises in every iteration and knows
 the flip-flops' control sets. On F seed 2 its last legalisation lengthened

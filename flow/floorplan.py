@@ -52,10 +52,9 @@ for _k in range(4):
 
 ENGINE_PREFIX = "variant.engine."
 
-# F's engines are kept out of the shell's boxes. S's need 92 % of the LUT
-# sites outside them, which the placers cannot legalise, so they also take
-# the sites that the shell leaves free inside its boxes.
-ENGINE_KEEP_OUT = {"S": False, "F": True}
+# The engines of both variants are kept out of the shell's boxes, whose free
+# LUT sites the full-device run fills (flow/fillers.py).
+ENGINE_KEEP_OUT = {"S": True, "F": True}
 
 # Engine regions: a rectangle less the shell's boxes. S's copies split the
 # die at row 57, where the four quadrants hold about as many logic sites

@@ -24,8 +24,9 @@
 #                           file and ends nextpnr (flow/fillers.py adds them)
 #   HCNN_FILLERS            1 binds the netlist's fillers to the sites that the
 #                           plan would take
-#   HCNN_ENGINE_PACK        share of the LUT sites that the fillers leave in a
-#                           copy's area which its logic may fill (default 0.9)
+#   HCNN_ENGINE_PACK        share of the LUT sites that fillers on whole rows
+#                           leave in a copy's area which its logic may fill
+#                           (default 0, no rows filled)
 # and, for the trials of the shell placement record: HCNN_BOX_OVERRIDE
 # (name=x0,y0,x1,y1;...) redraws boxes, HCNN_REGION_ONLY and
 # HCNN_REGION_TYPES limit HCNN_REGION_APPLY to named regions and cell types,
@@ -57,7 +58,7 @@ BIND = os.environ.get("HCNN_REGION_BIND", "0") == "1"
 LOCK = os.environ.get("HCNN_SHELL_LOCK", "")
 FILLER_PLAN = os.environ.get("HCNN_FILLER_PLAN", "")
 FILLERS = os.environ.get("HCNN_FILLERS", "0") == "1"
-ENGINE_PACK = float(os.environ.get("HCNN_ENGINE_PACK", "0.9"))
+ENGINE_PACK = float(os.environ.get("HCNN_ENGINE_PACK", "0"))
 FILLER_SPARE = 32
 KEEP_OUT = os.environ.get("HCNN_ENGINE_KEEP_OUT", "1" if ENGINE_KEEP_OUT.get(VARIANT) else "0") == "1"
 HARD_TYPES = {"MULT18X18D", "ALU54B", "DP16KD"}
@@ -389,7 +390,7 @@ def filler_sites(engines, needs):
                 rows.setdefault(tile[1], []).extend(bels)
         have = sum(len(bels) for bels in rows.values())
         need = needs[name]["lut"]
-        share = max(0.0, have - need / ENGINE_PACK) / have
+        share = max(0.0, have - need / ENGINE_PACK) / have if ENGINE_PACK > 0 else 0.0
         taken = 0
         for index, row in enumerate(sorted(rows)):
             if int((index + 1) * share) > int(index * share):
