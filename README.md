@@ -62,7 +62,7 @@ Outside CI:
 | `make model` | checks the two Murphi protocol models with rumur (Debian package `rumur`) |
 | `make shell-place` | places the shell netlist alone and packs every shell cell into its region box (`doc/floorplan.rst`) |
 | `make shell-compare SHELL_TREE=DIR` | builds the shell netlist and placement in this checkout and in the checkout `DIR`, and compares every shell cell's type, parameters, connections and site (`flow/shell_compare.py`); any difference or missing input fails |
-| `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device with the shell locked where `make shell-place` put it, the engines' multipliers and block RAMs bound and F's engine logic kept out of the boxes, judges every clock, checks every clock crossing against the routed delays and fails if a shell cell lies outside its box |
+| `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device with the shell locked where `make shell-place` put it, the engines' multipliers and block RAMs bound, the engines' logic kept out of the boxes and every LUT site that the shell leaves free in them taken by a filler (`doc/floorplan.rst`, Fillers), judges every clock, checks every clock crossing against the routed delays and fails if a shell cell lies outside its box or off its locked site |
 | `PNR_PLACE_ONLY=1 flow/pnr.sh F 2` | the same placement as `make pnr`, stopped before routing, with the legalisation's wire length before and after and the placer's clock estimates in `placement.txt` (`flow/placement_report.py`) |
 | `make release` | synthesis, the shell placement, four seeds of each variant (each stopped after `RELEASE_PNR_LIMIT`, 10,800 s) and the full-size runs, with a summary in `build/release/summary.md` |
 | `make equiv-passes` | proves both netlist passes equal to their input on F's first engine copy (about 40 minutes and 12 GB a pass) |
@@ -334,13 +334,13 @@ commit e5a5833 were stopped before their end.
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed after seven attempts | No netlist after commit d13d6b8 has finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort, which two older sentences of the specification and the interface document do not allow for and no test covers (design review row A1, open). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
+| Full-device timing, both variants | missed after seven attempts | No netlist after commit d13d6b8 has finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort; the specification and the interface document say so, and the engine testbench closes a port in that cycle and one cycle earlier in every small-mode run (design review row A1, fixed). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
 | Fill limits | met in F, missed in S by about 1,100 LUTs | The engines may fill 75 % of the LUT sites outside the boxes and a box 80 % of its LUTs and flip-flops. With the trained read capture the camera boxes reached 79.9 to 82.5 % of their LUTs, so they were widened by one or two columns (commit a07cc19). On the netlists of commit 95c05c9 every box is within 80 % (camera 0 at 79.1 % of its LUTs, the network at 72.6 %), F's engines fill 31,619 of the 46,648 sites outside the boxes (67.8 %) and S's 36,091 (77.4 %) (`runs/2026-12-23-capture-landing`). On the netlists of commit 11eddde, without the capture, camera 0 was at 77.1 %, F's engines filled 31,477 of 47,264 sites (66.6 %) and S's 35,856 (75.9 %), and at commit 1aa00cf they filled 80.5 and 92.7 % of 44,016 (`doc/floorplan.rst`, Sizes and Fill accounting; `runs/2026-12-23-fill-accounting`, `runs/2026-12-23-shell-area`, `runs/2026-12-23-engine-area`). S's remaining excess is mostly the lanes' accumulator adders and bias select, the activation index selects and one carry feed cell per carry chain. |
 | Shell size | reduced, still above the Units table | At commit fe4baf9 the shell needs 26,953 LUT sites and 21,258 flip-flops after packing (28,228 and 22,543 at commit 1aa00cf) against the Units table's 17,000 LUTs. The configuration copies no longer keep the word twice on the receiving side, each camera takes its own fields beside its port, and each engine crossing keeps its write FIFO in an EBR (`runs/2026-12-23-shell-area`). What remains above the table lies in the 36 port slices (2,388 `LUT4`, 756 `CCU2C` and 180 LUT RAMs, whose 16-word memories are specified behaviour), the engine crossings and the top level's copies beside each port, which the table does not count, and the camera ports (5,692 `LUT4` and 1,080 `CCU2C` for four, against 6,000 LUTs). The boxes were drawn again to the smaller shell at commit 11eddde. The crossing rows `config.word`, `config.camera` and `engine_port.write_storage` that changed with it have not been checked on a routed netlist. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
 | Synchronizers fed through logic | fixed, not yet routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four now take it from a register (`runs/2026-12-22-box-interfaces`); no routed run has been made with it. |
 | Region boxes | shell placed in its boxes, full device not routed | The boxes skip the hard-block rows and hold exactly their unit's multipliers and block RAMs in one-row rectangles, so the engines keep 135 multipliers and 183 block RAMs outside them; cameras 1 and 3 take their multipliers from row 34, whose own input and output registers give the route there and back a cycle each. `make region-check` fails on a copy short of hard blocks outside the boxes, a box with more than one to spare, a box over 80 %, and on the old table kept as a case; after binding and after routing any engine hard block in a box, and in F any engine cell in one, fails the run (`flow/box_verdict.py`). The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box; with the boxes of commit 11eddde, and again with the camera boxes widened for the read capture (commit a07cc19, netlist of commit 95c05c9), every shell cell lies inside its box. No full-device run with these boxes has routed, so no run has reported the boxes after routing. A reading of the redrawn boxes found five faults, of which four are mended and one, the far multipliers of cameras 1 and 3, is mended since (design review, Redrawn region boxes). |
-| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). A start-up training, after the power-up wait or a reset, takes the camera port's writes between its transfers, so that a frame that starts on the first cycle after a release is written: F `edge_mem` had failed with the training holding the device for 59.3 µs and passes since commit d86e768, as do S `edge_mem` and `edge_cap` of both variants. The capture pacer is placed in the hub box, and the camera boxes were widened for the capture's logic (`runs/2026-12-23-capture-landing`). A review of the start-up writes found three low-severity faults that are open (design review rows C1 to C3): a `clk_cap` reset asked for before the first training has passed holds every command instead of aborting it, a start-up try can take 118.6 µs and three 354.1 µs against the 117.8 µs that the documents give, and other ports then wait up to about 354 µs against the interface's 70 µs. No full-device run has placed or routed the capture. |
+| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). A start-up training, after the power-up wait or a reset, takes the camera port's writes between its transfers, so that a frame that starts on the first cycle after a release is written: F `edge_mem` had failed with the training holding the device for 59.3 µs and passes since commit d86e768, as do S `edge_mem` and `edge_cap` of both variants. The capture pacer is placed in the hub box, and the camera boxes were widened for the capture's logic (`runs/2026-12-23-capture-landing`). A review of the start-up writes found three low-severity faults (design review rows C1 to C3), now fixed in the documents with a test each: commands wait rather than abort during a `clk_cap` reset asked for before the first training has passed (top-level scenario `startup_cap` in `make sim-top-all`, S 984 and F 632 checks passed), a start-up try takes at most 118.6 µs and three 354.1 µs (controller testbench, 117.34 µs and 350.32 µs measured with 70 and 208 camera bursts), and a port command waits up to 355 µs at start-up against 70 µs in service. Row C4 is open: in the controller testbench a read offered 10 to 20 ns after a `clk_cap` release was taken before the start-up training, where the interface timing document says it waits. No full-device run has placed or routed the capture. |
 | Trained read capture, tests not written | open | The review row T2 (a striped F pair whose first start-up try failed, with a camera row during a timer training) has no test yet, T6 is tested only in the model's wider window, and T7 is covered only by the top-level read of `CAPTURE` and `CAPTURE_FAULTS` and a `LAYERS` check, not by a test of every register. The 100 ms timer and the pair rule of the pacer are not reached by any CI run. An in-service training that fails while the previous setting still passes (`CAPTURE` bit 17) and a reset of `clk_mem` or `clk_cap` in each step of a training were not run. The `DELAYF` model has one step for all nine cells with no tolerance or mismatch, and `IDDRX1F` is ideal. Planted fault F21 is equivalent by reading but stays a listed miss, because the equivalence proof cannot take `hram_ctrl`, whose port slices hold memories (`runs/2026-12-23-trained-capture`). The rule that lets camera writes through a start-up training has had no design review, and no run has placed a reset in each step of a start-up training with a camera writing. |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns in run F t2 seed 1 and in the shell alone on the release netlist) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
