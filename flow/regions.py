@@ -24,6 +24,7 @@
 #                           file and ends nextpnr (flow/fillers.py adds them)
 #   HCNN_FILLERS            1 binds the netlist's fillers to the sites that the
 #                           plan would take
+#   HCNN_ENGINE_AREAS       1 holds each engine copy's logic to its own area
 #   HCNN_ENGINE_PACK        share of the LUT sites that fillers on whole rows
 #                           leave in a copy's area which its logic may fill
 #                           (default 0, no rows filled)
@@ -60,6 +61,7 @@ FILLER_PLAN = os.environ.get("HCNN_FILLER_PLAN", "")
 FILLERS = os.environ.get("HCNN_FILLERS", "0") == "1"
 ENGINE_PACK = float(os.environ.get("HCNN_ENGINE_PACK", "0"))
 FILLER_SPARE = 32
+COPY_AREAS = os.environ.get("HCNN_ENGINE_AREAS", "0") == "1"
 KEEP_OUT = os.environ.get("HCNN_ENGINE_KEEP_OUT", "1" if ENGINE_KEEP_OUT.get(VARIANT) else "0") == "1"
 HARD_TYPES = {"MULT18X18D", "ALU54B", "DP16KD"}
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
@@ -263,14 +265,26 @@ def main():
         for bel in ctx.getBels():
             if bel not in box_bels:
                 ctx.addBelToRegion("engine_area", bel)
+        # With HCNN_ENGINE_AREAS each copy's logic is also held to its own
+        # area, so that no copy spreads into its neighbour's.
+        region_of_copy = {name: "engine_area" for name in engines}
+        if COPY_AREAS:
+            for name in engines:
+                region_of_copy[name] = f"area_{name}"
+                ctx.createRectangularRegion(region_of_copy[name], 0, 0, 0, 0)
+                for bel in ctx.getBels():
+                    location = ctx.getBelLocation(bel)
+                    if bel not in box_bels and in_boxes(ENGINE[VARIANT][name]["areas"], location.x, location.y):
+                        ctx.addBelToRegion(region_of_copy[name], bel)
         constrained = 0
         for name in engines:
             for cell_name in members[name]:
                 cell = ctx.cells[cell_name]
                 if not cell.bel and cell.type not in HARD_TYPES:
-                    ctx.constrainCellToRegion(cell_name, "engine_area")
+                    ctx.constrainCellToRegion(cell_name, region_of_copy[name])
                     constrained += 1
-        print(f"regions: {constrained} engine cells kept out of the shell's boxes")
+        print(f"regions: {constrained} engine cells kept out of the shell's boxes"
+              + (", each copy in its own area" if COPY_AREAS else ""))
 
         # Constrain every other free logic cell too (the engine's shared
         # logic outside the copies). The annealing refinement swaps two cells
