@@ -69,7 +69,8 @@ module hram_io (
     logic [7:0] sample_dq;
     logic       sample_rwds;
     logic [2:0] window_delay;
-    logic [6:0] window_words;
+    logic [7:0] last_index;
+    logic       more_bytes;
     logic       started;
     logic       stopped;
     logic [7:0] byte_index;
@@ -214,14 +215,16 @@ module hram_io (
     // Byte 0 is the first sample in the window with RWDS high, and every
     // cycle after it gives one byte until the read has 2N. RWDS must be high
     // with the even bytes and low with the odd ones. A wrong level stops the
-    // read, so the controller ends it with an abort.
-    assign take_byte    = window_delay[2] && !stopped && (started || sample_rwds)
-                          && byte_index != {window_words, 1'b0};
+    // read, so the controller ends it with an abort. Whether a byte is still
+    // owed is kept in a register, so that the compare with 2N stays off the
+    // path to the word register's enable.
+    assign take_byte    = window_delay[2] && !stopped && (started || sample_rwds) && more_bytes;
     assign marker_wrong = sample_rwds != !byte_index[0];
 
     always_ff @(posedge clk_cap or posedge cap_rst) begin
         if (cap_rst) begin
-            window_words  <= '0;
+            last_index    <= '0;
+            more_bytes    <= 1'b0;
             started       <= 1'b0;
             stopped       <= 1'b0;
             byte_index    <= '0;
@@ -232,13 +235,15 @@ module hram_io (
         end else begin
             word_valid <= 1'b0;
             if (!window_delay[2]) begin
-                window_words <= bus_words;
+                last_index   <= {bus_words, 1'b0} - 8'd1;
+                more_bytes   <= bus_words != '0;
                 started      <= 1'b0;
                 stopped      <= 1'b0;
                 byte_index   <= '0;
             end else if (take_byte) begin
                 started    <= 1'b1;
                 byte_index <= byte_index + 8'd1;
+                more_bytes <= byte_index != last_index;
                 if (marker_wrong) begin
                     stopped       <= 1'b1;
                     capture_marks <= capture_marks + 4'd1;
