@@ -3,7 +3,7 @@
 With the boxes' free LUT sites taken by fillers (run record "Placement
 fillers" of the same day), both variants route on the full device with the
 shell locked in its boxes, for the first time since commit d13d6b8. Every
-clock but `clk_mem` closes on four of the five filler runs, with no hold
+clock but `clk_mem` closes on five of the six filler runs, with no hold
 violation, every crossing within its bound and every shell cell on its
 locked site. `clk_mem` misses at 78.87 to 80.85 MHz in every run, and the
 shell routed alone on the same netlist misses it the same way, so the miss
