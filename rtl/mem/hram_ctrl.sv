@@ -242,6 +242,11 @@ module hram_ctrl #(
     logic        read_marked;
     logic        result_valid;
     logic        result_pass;
+    logic        outcome_valid;
+    logic        outcome_pass;
+    logic        outcome_edge;
+    logic [6:0]  outcome_code;
+    logic [6:0]  best_width;
 
     // reset of the controller and of its link to the I/O block
     rst_sync controller_reset (.clk(clk_mem), .rst_req(mem_reset_request), .rst_n(rst_n));
@@ -596,12 +601,15 @@ module hram_ctrl #(
     assign train_begin = state == IDLE && train_pending && !training && configured && io_open && !drain_seen
                          && !start_config && !accept;
 
-    // issue its next transfer after the usual recovery
+    // Issue its next transfer after the usual recovery. A failed verify
+    // result stops the next verify read in the cycle before train_failed
+    // rises, as it did when the result was taken straight from the read.
     always_comb begin
         case (train_state)
             TRAIN_WRITE:   train_wanted = 1'b1;
             TRAIN_SWEEP:   train_wanted = !sweep_done;
-            TRAIN_VERIFY:  train_wanted = verify_issued != 3'(VERIFY_READS) && !train_failed && !mover_busy;
+            TRAIN_VERIFY:  train_wanted = verify_issued != 3'(VERIFY_READS) && !train_failed && !mover_busy
+                                          && !(outcome_valid && !outcome_pass);
             TRAIN_RESTORE: train_wanted = !restore_issued && !mover_busy;
             default:       train_wanted = 1'b0;
         endcase
@@ -626,17 +634,35 @@ module hram_ctrl #(
     assign result_pass  = !read_failed && io_open && read_moved == read_words && !read_wrong && !word_wrong
                           && !read_marked;
 
+    // Register each result before the sequencer uses it, because the word
+    // compare and the run update together are too long for one clk_mem
+    // cycle. The edge and code are held with it, as the next read can be
+    // handed over in the cycle of this result.
+    always_ff @(posedge clk_mem or negedge rst_n) begin
+        if (!rst_n) begin
+            outcome_valid <= 1'b0;
+            outcome_pass  <= 1'b0;
+            outcome_edge  <= 1'b0;
+            outcome_code  <= '0;
+        end else begin
+            outcome_valid <= result_valid;
+            outcome_pass  <= result_pass;
+            outcome_edge  <= check_edge;
+            outcome_code  <= check_code;
+        end
+    end
+
     // extend the open run, and close it on a miss or at the last point
     always_comb begin
         run_open_next = run_open;
         run_low_next  = run_low;
         run_high_next = run_high;
-        if (result_pass) begin
-            if (!run_open) run_low_next = check_code;
-            run_high_next = check_code;
+        if (outcome_pass) begin
+            if (!run_open) run_low_next = outcome_code;
+            run_high_next = outcome_code;
             run_open_next = 1'b1;
         end
-        run_close = run_open_next && (!result_pass || check_code == 7'(SWEEP_LAST));
+        run_close = run_open_next && (!outcome_pass || outcome_code == 7'(SWEEP_LAST));
     end
 
     always_ff @(posedge clk_mem or negedge rst_n) begin
@@ -669,6 +695,7 @@ module hram_ctrl #(
             best_edge      <= 1'b0;
             best_low       <= '0;
             best_high      <= '0;
+            best_width     <= '0;
             set_edge       <= 1'b0;
             set_code       <= '0;
             used_edge      <= 1'b0;
@@ -708,14 +735,15 @@ module hram_ctrl #(
             end
 
             // sweep results, in the order of the reads
-            if (result_valid && (train_state == TRAIN_SWEEP || train_state == TRAIN_CHOOSE)) begin
+            if (outcome_valid && (train_state == TRAIN_SWEEP || train_state == TRAIN_CHOOSE)) begin
                 if (run_close) begin
                     run_open <= 1'b0;
-                    if (!best_valid || run_high_next - run_low_next > best_high - best_low) begin
+                    if (!best_valid || run_high_next - run_low_next > best_width) begin
                         best_valid <= 1'b1;
-                        best_edge  <= check_edge;
+                        best_edge  <= outcome_edge;
                         best_low   <= run_low_next;
                         best_high  <= run_high_next;
+                        best_width <= run_high_next - run_low_next;
                     end
                 end else begin
                     run_open <= run_open_next;
@@ -723,7 +751,7 @@ module hram_ctrl #(
                     run_high <= run_high_next;
                 end
             end
-            if (result_valid && (train_state == TRAIN_VERIFY || train_state == TRAIN_RESTORE) && !result_pass)
+            if (outcome_valid && (train_state == TRAIN_VERIFY || train_state == TRAIN_RESTORE) && !outcome_pass)
                 train_failed <= 1'b1;
 
             if (train_begin) begin
@@ -760,8 +788,8 @@ module hram_ctrl #(
 
                 // Take the longest run, the rising edge and the lower run
                 // on a tie, and load its midpoint.
-                TRAIN_CHOOSE: if (results_in && !result_valid) begin
-                    if (!best_valid || best_high - best_low < 7'(MIN_RUN) || flag_latched) begin
+                TRAIN_CHOOSE: if (results_in && !outcome_valid) begin
+                    if (!best_valid || best_width < 7'(MIN_RUN) || flag_latched) begin
                         train_failed <= 1'b1;
                         train_state  <= TRAIN_VERIFY;
                         verify_issued <= 3'(VERIFY_READS);
@@ -777,12 +805,12 @@ module hram_ctrl #(
 
                 TRAIN_VERIFY: begin
                     if (train_issue) verify_issued <= verify_issued + 3'd1;
-                    if (results_in && !result_valid && !mover_busy
+                    if (results_in && !outcome_valid && !mover_busy
                         && (verify_issued == 3'(VERIFY_READS) || train_failed)) begin
                         if (!train_failed && !flag_latched) begin
                             used_edge    <= set_edge;
                             used_code    <= set_code;
-                            used_run     <= best_high - best_low;
+                            used_run     <= best_width;
                             capture_up   <= 1'b1;
                             capture_held <= 1'b0;
                             tries        <= '0;
@@ -815,7 +843,7 @@ module hram_ctrl #(
 
                 TRAIN_RESTORE: begin
                     if (train_issue) restore_issued <= 1'b1;
-                    if (results_in && !result_valid && restore_issued) begin
+                    if (results_in && !outcome_valid && restore_issued) begin
                         if (train_failed) capture_down <= 1'b1;
                         else              capture_held <= 1'b1;
                         training    <= 1'b0;
