@@ -1178,10 +1178,20 @@ words does not hold back the camera port. Commands of the other ports wait.
 
 The controller keeps the sweep's longest run as it goes, so it needs no
 pass map. Each sweep read's edge and code are taken at its hand-over, and its
-result (every word right, all words there, no marker error and no abort)
-extends or closes the run when the read ends. A run closes on a failing
+result (every word right, all words there, no marker error and no abort) is
+registered with them when the read ends. The registered result extends or
+closes the run in the next ``clk_mem`` cycle, because the check of the last
+word and the run update do not fit in one cycle. A run closes on a failing
 point or at code 124, and replaces the best run only when it is strictly
-longer, which gives the rising edge and then the lower run on a tie.
+longer, which gives the rising edge and then the lower run on a tie. The best
+run's width is kept in a register for that compare.
+
+The choose step, the end of the verify reads and the end of the restore read
+each wait for the registered result of the last read, and a failed verify
+result holds back the next verify read in that cycle. Each of these three
+steps therefore takes one more cycle after its last read. That adds at most
+30 ns to a training, which stays inside the rounding of the figures in the
+interface timing document (HyperRAM read capture, Training).
 
 A small pacer in ``clk_mem`` raises each device's request on a
 ``frame_done`` of its pacing camera and when its 100 ms timer, counted on the
