@@ -7,7 +7,8 @@ read-capture design that was proposed and is not built, a fourth set
 reviews the trained read capture that replaced it, which is now built, a
 fifth the region boxes redrawn in commit e79c65c, a sixth the dense mode
 before it was built, and a seventh the start-up camera writes and the
-registered engine abort. Each row gives the
+registered engine abort, and an eighth the placement fillers and the
+registered read-capture training result. Each row gives the
 failing case, its severity, the fix and the test or run that covers it. The
 last column says whether that test or run exists and what it showed; a row is
 closed only when it has passed. The top-level scenarios named below ran on the
@@ -1066,3 +1067,104 @@ timing, which makes a burst every 1.6 µs and drains only because the CI frames
 are short. Neither change's cases were simulated for the review. The tests of
 rows C1, C2, C3 and A1 cover only the cases those rows name, and the
 scenario ``startup_cap`` runs in ``make sim-top-all``, not in CI.
+
+Placement fillers and registered training result
+------------------------------------------------
+
+Two changes were worked through on the sources of commit ae105f8: the
+placement fillers of the full-device flow (``flow/fillers.py``, the filler
+plan and binding in ``flow/regions.py``, the lock comparison in
+``flow/pnr.sh``, the new branches of ``flow/shell_lock.py`` and the check of
+shell cells off their locked site), and the registered training result of
+``rtl/mem/hram_ctrl.sv`` with the byte count of ``rtl/mem/hram_io.sv``.
+
+These cases of the fillers hold. The plan run and the run with fillers bind
+the same lock, because ``flow/pnr.sh`` stops when the two locks differ, and
+both runs bind the lock and its near pairs before the fillers are counted,
+so a near pair never takes a filler site and the netlist's fillers always
+find a site. The 32 spare sites are therefore never used by a filler and stay
+free in the last box tiles of the plan. With its engines kept out, S's
+engines need 36,112 of the 47,264 LUT sites outside the boxes (76.4 %, run
+record "Dense engine"), inside the 85 % limit of the region check, and the
+box verdict now fails S on any engine cell in a box. The area account reads
+the synthesized netlist, which has no fillers, and the full-device record
+gives the utilisation with and without them (59,237 and 68,614 LUT cells in
+F), so no figure counts a filler as logic. nextpnr 0.11.1's static placer
+(``legalise_placement_strict``) rips up a bound cell outside a cluster
+without testing its strength, so a filler or a locked shell cell can be
+moved. Only a cell whose region admits the site can do it, and with the
+engines and the engine's shared cells kept out of the boxes and no shell
+cell unmatched, no cell can reach a box site. The new check would report a
+moved locked cell. It would not report a moved near pair or filler, which
+the lock file does not list.
+
+These cases of the training hold. Two training results in consecutive
+cycles occur only when ``io_open`` falls, and the second one is then
+ignored because the training is dropped. The last sweep read's result is
+registered while the sequencer is in ``TRAIN_CHOOSE``, which still takes
+sweep outcomes, and the choose step waits one cycle for the registered
+outcome and then reads ``best_width``. A read handed over in the cycle of a
+result does not change the registered edge and code, because
+``check_edge`` and ``check_code`` change only after that edge. A failed
+verify result stops the next verify read from the cycle after the result,
+as before the change, and a read issued in the cycle of the result is
+waited for before the verify step ends. A ``clk_cap`` reset between a result
+and its registered outcome drops the training in that cycle, and a
+``clk_mem`` reset clears both. ``best_width`` is written with ``best_low``
+and ``best_high``, is read only while ``best_valid`` is set, and is compared
+with the 40-code minimum as the difference was before. In
+``rtl/mem/hram_io.sv`` a read of 0 words takes no byte, a read of 1 word
+takes two bytes and a read of 64 words takes 128 bytes with
+``last_index`` at 127, exactly as the compare with 2N did, and a window that
+starts after ``window_delay[2]`` has been low for a cycle reloads
+``more_bytes``. A window that followed the last byte with no low cycle would
+take no byte, as before.
+
+``python3 -m pytest -q`` of ``tests/flow/test_fillers.py``,
+``test_shell_lock.py``, ``test_box_verdict.py`` and ``test_documents.py``
+passed (18 tests), and ``make top-mem`` passed (209 checks, start-up tries
+of 117.34, 116.49 and 116.49 µs, 350.32 µs for three tries). Not worked: any
+place and route (no full-device run was started), whether a filler may sit
+in slice C of a tile whose slices A and B hold distributed RAM, the carry
+case below inside nextpnr (only ``flow/shell_lock.py`` was run on it), and
+the training cases in simulation beyond ``make top-mem``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and status
+   * - L1
+     - A shell flip-flop fed through DI by a carry cell is unmatched while
+       the carry cell is matched. ``flow/shell_lock.py`` then takes the carry
+       cell out of the lock and writes it as the LUT of a near pair, with
+       exit status 0, although its other branch stops on exactly this carry
+       case. ``flow/regions.py`` binds the pair on the nearest free slice
+       half that is valid, so when the flip-flop's control set does not fit
+       the carry's own slice, the carry cell is bound apart from its chain.
+     - low
+     - Stop in ``flow/shell_lock.py`` when the LUT of a near pair is a
+       ``CCU2`` cell, as the swapping branch does.
+     - Scratch run of ``flow/shell_lock.py`` on a placed carry cell
+       (``MODE`` ``CCU2``) at ``X10/Y10/SLICEA.K0``, its DI flip-flop
+       absent from the shell placement and 120 other LUTs: exit 0, near
+       entry with the carry cell as LUT, carry cell not locked. Open.
+   * - L2
+     - The specification (Read-capture training) says that the registered
+       result adds at most 30 ns to a training. The choose step and the end
+       of the verify reads each wait one more cycle in every try, so a
+       start-up training of three tries takes up to 6 cycles (60 ns) more.
+       The worst-case counts of row C2 become 11,860 slots (118.60 µs) for a
+       try and 35,410 slots (354.10 µs) for three, equal to the figures in
+       the interface timing document, with no margin left.
+     - low
+     - State 30 ns for a training in service and 20 ns a try for the
+       start-up training, and note that the figures of row C2 are met
+       exactly.
+     - ``make top-mem``: the start-up tries measure 117.34, 116.49 and
+       116.49 µs as before the change, so the extra cycles fall inside
+       camera bursts there. No run reaches the worst case. Open.
