@@ -1190,8 +1190,10 @@ The choose step, the end of the verify reads and the end of the restore read
 each wait for the registered result of the last read, and a failed verify
 result holds back the next verify read in that cycle. Each of these three
 steps therefore takes one more cycle after its last read. That adds at most
-30 ns to a training, which stays inside the rounding of the figures in the
-interface timing document (HyperRAM read capture, Training).
+30 ns to a training in service and 20 ns to each start-up try, which has no
+restore read. A start-up try then takes at most 118.60 µs and three tries
+354.10 µs, exactly the figures of the interface timing document (HyperRAM
+read capture, Training), with nothing to spare.
 
 A small pacer in ``clk_mem`` raises each device's request on a
 ``frame_done`` of its pacing camera and when its 100 ms timer, counted on the

@@ -143,6 +143,9 @@ def main():
     for cell_name, driver in data_lut.items():
         if (cell_name in lock) == (driver in lock):
             continue
+        if driver in lock and packed[driver].get("parameters", {}).get("MODE") == "CCU2":
+            sys.exit(f"shell_lock: {cell_name} is fed through DI by the carry cell {driver}, "
+                     f"which cannot leave its chain to be placed beside it")
         site = lock.pop(cell_name, None) or lock.pop(driver, None)
         near.append({"flop": cell_name, "lut": driver, "site": site})
 

@@ -89,3 +89,26 @@ def test_free_site_beside_the_lut_is_taken(tmp_path):
     status, lock = run_lock(tmp_path, placed, packed)
     assert status == 0
     assert lock["cells"]["hub.second"] == "X10/Y10/SLICEA.FF0"
+
+
+def carry(out_net, site=None):
+    cell = lut(out_net, site)
+    cell["parameters"] = {"MODE": "CCU2"}
+    return cell
+
+
+def test_unplaced_flop_of_a_carry_cell_fails(tmp_path):
+    others = {f"hub.other{k}": lut(200 + k, f"X{20 + k // 8}/Y30/SLICE{'ABCD'[k % 4]}.K{(k // 4) % 2}")
+              for k in range(120)}
+    placed = dict(others, **{"hub.count": carry(1, "X10/Y10/SLICEA.K0")})
+    packed = dict({name: lut(200 + k) for k, name in enumerate(others)},
+                  **{"hub.count": carry(1), "hub.count_q": flop("DI", 1)})
+    status, _ = run_lock(tmp_path, placed, packed)
+    assert status != 0
+
+
+def test_carry_cell_beside_another_control_set_fails(tmp_path):
+    placed = dict(PLACED, **{"hub.const": carry(1, "X10/Y10/SLICEA.K0")})
+    packed = {"hub.const": carry(1), "hub.first": flop("M", 1, lsr=21), "hub.second": flop("DI", 1)}
+    status, _ = run_lock(tmp_path, placed, packed)
+    assert status != 0
