@@ -149,7 +149,11 @@ Nothing here has been run on hardware.
   On the merged sources (RTL of commit 9b6fc47, testbench of commit 920af51)
   all 71 runs of `make sim-top-all`'s list passed, 35 of S and 36 of F
   (`runs/2026-12-22-reset-tests`).
-- Line coverage of the RTL by the top-level testbench: 95.8 % in Verilator
+- Line coverage of the RTL by the top-level testbench: 95.3 % (4,289 of
+  4,502 lines) in Verilator over the nine scenario runs of `make coverage`,
+  on the RTL of commit 183bbc7 with the testbench of commit de69c8a, which
+  holds the dense mode, the registered abort and the trained capture. Before,
+  95.8 % in Verilator
   over nine scenario runs of both variants, against 90 % (RTL of commit
   9b6fc47, `runs/2026-12-22-coverage`); 95.4 % at commit b3059c0; 95.2 % at commit 075fbcf, when the Icarus
   four-state run of S `normal` passed its 713 checks in 1,026 s
@@ -212,8 +216,10 @@ Nothing here has been run on hardware.
   registered at their cause since commits c80b440 and 6eb1774, so that the
   controller reaches 150 to 157 MHz and the crossing's `clk_eng` side 131.5 to
   141.6 MHz alone (`runs/2026-12-22-shell-path-pipelining`).
-- Netlist smoke test: the `synth_ecp5` netlists of both variants pass scenario
-  `normal`, S 719 and F 313 checks, with every line of the run equal to the
+- Netlist smoke test: the `synth_ecp5` netlists of the sources of commit
+  183bbc7 pass scenario `normal`, S 729 and F 465 checks (run by hand with
+  `tb/netlist/run_netlist.sh`, as `make sim-netlist` does). Before, the
+  netlists of both variants passed it, S 719 and F 313 checks, with every line of the run equal to the
   RTL run but the final summary lines, which carry the same text 1 ns earlier
   (netlists of commits 033f7b4 and 9b6fc47, `runs/2026-12-21-netlist-smoke`).
   The netlists of commit e337b04, with the local constants and driver copies
@@ -305,36 +311,32 @@ Nothing here has been run on hardware.
 
 ### Open
 
-See the known issues. Timing is not closed on the full device, and no
-netlist after commit d13d6b8 has finished routing with the shell locked in
-its boxes. The release run of commit e5a5833, with the boxes that leave the
-engines their hard blocks, the smaller shell and engines and the mended
-shell lock, routed neither variant on any of four seeds within its three
-hours: F had 36,255 to 46,741 of about 265,000 arcs left and S 78,864 to
-105,919 of about 280,000, and the placer estimated `clk_eng` at 62.83 to
-70.46 MHz (`runs/2026-12-24-release`). Before that fix every full run since
-the lock carried two flip-flops locked out of reach of their LUT, which no
-router could have routed (`runs/2026-12-23-lock-pairing`). Since the release,
-each engine port's abort is registered, which raises F seed 5's placer
-estimate from 64.08 to 74.06 MHz; it has not been routed
-(`runs/2026-12-23-engine-abort-path`). The same F netlist placed and routed
-with nothing locked routed in 2,774 s with `clk_eng` at 93.39 MHz and
-`clk_mem` at 71.29 MHz, so the locked boxes, not the engines' fill, are what
-holds the router back (`runs/2026-12-24-unlocked-placement`). The shell alone
-meets every clock in its boxes. HyperRAM read capture, built as the trained design since the
-release run, closes by calculation by only 0.041 ns on assumed figures, and the interface budgets take their routed figures from the shell alone, not
-from a full-device run. Figures in this README come from the commits and run
-records they name. The newest full-size runs that passed were made on
-commit e337b04, whose RTL equals that of commit 4272e74. The RTL has changed
-since (the engine area cuts, the camera multiplier registers, the dense mode
-and the registered engine abort), and the full-size runs of the release of
-commit e5a5833 were stopped before their end.
+See the known issues. Timing is not closed on the full device: `clk_mem`
+misses. Since the boxes' free LUT sites are filled before placement
+(`doc/floorplan.rst`, Fillers), both variants route with the shell locked in
+its boxes, for the first time since commit d13d6b8. On the sources of commit
+183bbc7, F seeds 1 to 3 and S seeds 1 to 3 routed in 4,200 to 6,679 s of
+router time with no hold violation, every crossing within its bound and
+every shell cell on its locked site. `clk_eng` reached 98.89 to 99.70 MHz in
+F and 91.27 to 97.69 MHz in S seeds 2 and 3 (86.30 MHz in S seed 1), and
+every clock but `clk_mem` closed on five of the six runs, while `clk_mem`
+reached only 78.87 to 80.85 MHz (`runs/2026-12-24-full-device-routed`). The
+shell routed alone on the same netlist misses `clk_mem` the same way
+(79.81 MHz), through the read-capture training's result path in the
+HyperRAM controller, which came with the trained capture after the last
+shell-alone run that met it. That path is registered since merge ae105f8, and the
+capture's byte count compare, which `clk_cap` missed by 0.08 ns in two runs,
+since commit 9968d46; no full-device run has placed either yet. Seed 4 was not run, and no release has
+run on these sources. HyperRAM read capture closes by calculation by only
+0.041 ns on assumed figures, and the interface budgets take their routed
+figures from the shell alone, not from a release run. Figures in this README
+come from the commits and run records they name.
 
 ## Known issues
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | missed after seven attempts | No netlist after commit d13d6b8 has finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort; the specification and the interface document say so, and the engine testbench closes a port in that cycle and one cycle earlier in every small-mode run (design review row A1, fixed). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
+| Full-device timing, both variants | `clk_mem` missed; routed since the eighth attempt | With fillers on every LUT site that the shell leaves free in its boxes (commit fa5f8df) the static placer no longer packs engine cells into the boxes and then onto the box edges, the legalisation's growth falls from 10.0 to 4.7 % in F and from 17.8 to 7.5 % in S (`runs/2026-12-24-placement-fillers`), and both variants route with the shell locked: F seeds 1 to 3 in 5,710 to 6,679 s and S seeds 1 to 3 in 4,200 to 5,204 s of router time, where F seed 1 without fillers took 12,470 s. Every clock but `clk_mem` closes on five of the six runs (`clk_eng` 98.89 to 99.70 MHz in F, 91.27 and 97.69 MHz in S seeds 2 and 3), with no hold violation, every crossing within its bound and no shell cell off its locked site; S seed 1 misses `clk_eng` at 86.30 MHz, through copy 2's cells that the placer put in copy 3's quadrant, and `clk_cap` at 196.73 MHz. `clk_mem` reaches 78.87 to 80.85 MHz in every run and 79.81 MHz in the shell alone, through the read-capture training's compare and run update in HyperRAM controller 1 (12 LUT levels and a carry chain, 9.72 ns of routing), and `clk_cap` misses in the shell alone at 199.72 MHz through the byte-count compare of the capture (`runs/2026-12-24-full-device-routed`). Both paths are registered since (commit 9968d46 and merge ae105f8): the HyperRAM controller alone reaches 139.1 and 142.1 MHz at 133 MHz out of context instead of 98.9 and 95.9 MHz, and the read-capture sweep, every CI scenario and the capture's planted faults pass; no full-device run has placed them. Before the fillers: no netlist after commit d13d6b8 had finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort; the specification and the interface document say so, and the engine testbench closes a port in that cycle and one cycle earlier in every small-mode run (design review row A1, fixed). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
 | Fill limits | met in F, missed in S by about 1,100 LUTs | The engines may fill 75 % of the LUT sites outside the boxes and a box 80 % of its LUTs and flip-flops. With the trained read capture the camera boxes reached 79.9 to 82.5 % of their LUTs, so they were widened by one or two columns (commit a07cc19). On the netlists of commit 95c05c9 every box is within 80 % (camera 0 at 79.1 % of its LUTs, the network at 72.6 %), F's engines fill 31,619 of the 46,648 sites outside the boxes (67.8 %) and S's 36,091 (77.4 %) (`runs/2026-12-23-capture-landing`). On the netlists of commit 11eddde, without the capture, camera 0 was at 77.1 %, F's engines filled 31,477 of 47,264 sites (66.6 %) and S's 35,856 (75.9 %), and at commit 1aa00cf they filled 80.5 and 92.7 % of 44,016 (`doc/floorplan.rst`, Sizes and Fill accounting; `runs/2026-12-23-fill-accounting`, `runs/2026-12-23-shell-area`, `runs/2026-12-23-engine-area`). S's remaining excess is mostly the lanes' accumulator adders and bias select, the activation index selects and one carry feed cell per carry chain. |
 | Shell size | reduced, still above the Units table | At commit fe4baf9 the shell needs 26,953 LUT sites and 21,258 flip-flops after packing (28,228 and 22,543 at commit 1aa00cf) against the Units table's 17,000 LUTs. The configuration copies no longer keep the word twice on the receiving side, each camera takes its own fields beside its port, and each engine crossing keeps its write FIFO in an EBR (`runs/2026-12-23-shell-area`). What remains above the table lies in the 36 port slices (2,388 `LUT4`, 756 `CCU2C` and 180 LUT RAMs, whose 16-word memories are specified behaviour), the engine crossings and the top level's copies beside each port, which the table does not count, and the camera ports (5,692 `LUT4` and 1,080 `CCU2C` for four, against 6,000 LUTs). The boxes were drawn again to the smaller shell at commit 11eddde. The crossing rows `config.word`, `config.camera` and `engine_port.write_storage` that changed with it have not been checked on a routed netlist. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
@@ -364,6 +366,6 @@ commit e5a5833 were stopped before their end.
 | Camera port release | fixed | a frame starting on the second PCLK edge after a `cam_pclk[2]` release was not captured in F (E), because the FIFO refused its start while reopening; since commit 7200340 the start waits for the FIFO, and F `edge_cam` passes. |
 | Scheduler start path depth | missed | The start path from an engine crossing's open level to the wait registers has 8 LUT levels (7 in the unit synthesis) against the target of 5, because the mapper lets shorter paths of the unit grow toward its longest; the done path is at 6. The shell alone still meets `clk_mem` at 103.81 MHz (commit 3ce46a2, `runs/2026-12-22-start-path`, `runs/2026-12-23-result-path`, `runs/2026-12-22-engine-room`). `make formal` proves both changes cycle for cycle equal with the synchronizers taken as ideal; that an engine's idle level implies its open level with real synchronizers is argued in a comment, not proved. The reference copies of the proof are generated files committed with `tests/formal/reference.sh`, and the miter repeats its bit slices for the two hubs. |
 | Engine fanout | in the flow, no routing gain | Two netlist passes in `make synth` give every group of four or more routed constant inputs its own constant LUT, so that nextpnr's ground net falls from 5,460 to 1,052 sinks in F (718 of them on carry feed cells that nextpnr inserts itself), and copy the driver of every LUT or flip-flop net of 600 or more sinks inside an engine copy (the depthwise shift enable, the group-switch terms), so that none keeps more than 208. A net that reaches a flip-flop's LSR, the copy's reset, is left whole, because its copies cost the placer's legalisation 20 points of wire length (`runs/2026-12-23-legalisation`). Both passes are proved equal to their input. Router1 advanced no faster per iteration with them, 237,853 arcs left after 100,000 iterations of F seed 1 against 230,425 to 234,425 without, so these nets are not what holds the router back (`runs/2026-12-23-constant-nets`). Registered copies of the widest enables, tried before, did not speed routing either and cost the F copy its timing (`runs/2026-12-22-engine-room`). |
-| Engine legalisation | missed in S, near the aim in F | With the engine reset left whole (copies of it made each copy need tiles of its own LSR net) the static placer's last legalisation lengthened the wiring by 25.4 to 26.8 % on the boxes of commit 1aa00cf (`runs/2026-12-23-legalisation`), and on the netlists and shrunk boxes of commit 11eddde by 11.4 and 12.0 % in F and 17.7 and 18.4 % in S, against an aim of about 10 % (`runs/2026-12-23-hard-block-boxes`). The global placement ignores the keep-out rule and the flip-flops' control sets. The heap placer legalised F within 10.5 % but routed no faster and fails on S ("Unable to find legal placement for cell"). F seed 1, which stalled in its annealing refinement in the release, now places, because every free logic cell is kept out of the boxes when the engines are. |
+| Engine legalisation | within the aim in F, near it in S | With fillers on the boxes' free LUT sites (commit fa5f8df) the last legalisation lengthened the wiring by 4.7 % in F and 7.5 % in S on seed 1, against 10.0 and 17.8 % without them on the same netlists (`runs/2026-12-24-placement-fillers`). Before: With the engine reset left whole (copies of it made each copy need tiles of its own LSR net) the static placer's last legalisation lengthened the wiring by 25.4 to 26.8 % on the boxes of commit 1aa00cf (`runs/2026-12-23-legalisation`), and on the netlists and shrunk boxes of commit 11eddde by 11.4 and 12.0 % in F and 17.7 and 18.4 % in S, against an aim of about 10 % (`runs/2026-12-23-hard-block-boxes`). The global placement ignores the keep-out rule and the flip-flops' control sets. The heap placer legalised F within 10.5 % but routed no faster and fails on S ("Unable to find legal placement for cell"). F seed 1, which stalled in its annealing refinement in the release, now places, because every free logic cell is kept out of the boxes when the engines are. |
 | Fanout pass rules | two listed misses | `flow/split_fanout.py` leaves a LUT or flip-flop net of 600 or more sinks whole when the net is also a port of the engine copy, and the copies of a driver that is itself a sink of another split net stay on that net's original driver, which then drives more than 200 sinks (up to 208 for the copy's reset in F's engine region of commit 16e9e53, which the pass now leaves whole). Neither changes the logic, and no port net of 600 sinks exists in F's engine region. `tests/flow/test_netlist_pass_rules.py` keeps both cases as expected failures, and they fail the run once the pass is mended. |
-| Dense mode | built in the engine, partly checked | Both copies run dense pairs from the descriptor's flag [4] (commit f79dcef). `make sim-engine` runs the CI networks of both variants with the flag on layers 0, 1 and 2 bit-exact (`tests/cases/ci_s_dense_0_1_2`, `ci_f_dense_0_1_2`), and the engine of commit 11eddde fails them. `make sim-top` runs the same cases at the top level and switches pair 2 to sparse between frames (`top-S-switch`, 1,214 checks, and `top-F-switch`, 476 checks, both passed), and runs them with camera frames shorter than a copy's frame, where every camera's frames are dropped and counted in `DROPPED` with `FLAGS[6]` set and every sent frame is bit-exact (`top-S-overrun`, 1,210 checks, `top-F-overrun`, 760 checks; the sparse F case fails the latter). At full size the largest allowed sets ran bit-exact in the engine testbench, S pairs 1, 2, 3, 4 and 6 in 61.44 ms and F pairs 1, 2 and 4 in 61.75 ms. The dense budget now takes the measured cost of F pairs 1 and 2 (0.90 and 0.31 ms) and S pair 2 (0.31 ms), so none of F's ten earlier sets and eight of S's still fit (`python3 model/budget.py --dense-sets`). A pair takes at most 512 input channels in either mode, and the interface document gives the `WAIT_LIMIT` to set with a dense set. A copy grows by 44 LUTs in S and 51 in F after synthesis, with the same EBRs and DSPs, and after packing S's engines fill 76.4 % of the LUT sites outside the boxes (75.9 % before, target 75 %) and F's 66.9 %. `make sim-engine` also runs a dense pair of 512 input channels whose two blocks stream although the cached flag is set (`tests/cases/ci_s_wide_dense_2`, `ci_f_wide_dense_2`, 187 and 91 checks, both passed), and a flipped expected byte of that pair is reported in both variants. `make sim-top-full-dense` runs the largest allowed sets at the top level at full size with spread phases. On commit e35daa1 both runs were ended after 2 h 10 min, at about 200 ms simulated, before their end: frames 0 and 2 of every camera were bit-exact, every copy frame took 61.059 ms in S and 61.162 ms in F against frame limits of 62.302 and 62.444 ms, and the largest latency was 61.64 and 62.62 ms, but the four frames per camera, the drop counters and the summary were not reached, so neither run has passed (`runs/2026-12-23-dense-full-size`). Not done: too many dense pairs at full size with the lower `WAIT_LIMIT` and the 100 ms deadline, the end of the full-size top-level runs, placement and timing of the changed copies, a full `make mutants`, and `make ci` from a clean clone. The device refuses no set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |
+| Dense mode | built and checked at full size, not closed on the device | Both copies run dense pairs from the descriptor's flag [4] (commit f79dcef). `make sim-engine` runs the CI networks of both variants with the flag on layers 0, 1 and 2 bit-exact (`tests/cases/ci_s_dense_0_1_2`, `ci_f_dense_0_1_2`), and the engine of commit 11eddde fails them. `make sim-top` runs the same cases at the top level and switches pair 2 to sparse between frames (`top-S-switch`, 1,214 checks, and `top-F-switch`, 476 checks, both passed), and runs them with camera frames shorter than a copy's frame, where every camera's frames are dropped and counted in `DROPPED` with `FLAGS[6]` set and every sent frame is bit-exact (`top-S-overrun`, 1,210 checks, `top-F-overrun`, 760 checks; the sparse F case fails the latter). At full size the largest allowed sets ran bit-exact in the engine testbench, S pairs 1, 2, 3, 4 and 6 in 61.44 ms and F pairs 1, 2 and 4 in 61.75 ms. The dense budget now takes the measured cost of F pairs 1 and 2 (0.90 and 0.31 ms) and S pair 2 (0.31 ms), so none of F's ten earlier sets and eight of S's still fit (`python3 model/budget.py --dense-sets`). A pair takes at most 512 input channels in either mode, and the interface document gives the `WAIT_LIMIT` to set with a dense set. A copy grows by 44 LUTs in S and 51 in F after synthesis, with the same EBRs and DSPs, and after packing S's engines fill 76.4 % of the LUT sites outside the boxes (75.9 % before, target 75 %) and F's 66.9 %. `make sim-engine` also runs a dense pair of 512 input channels whose two blocks stream although the cached flag is set (`tests/cases/ci_s_wide_dense_2`, `ci_f_wide_dense_2`, 187 and 91 checks, both passed), and a flipped expected byte of that pair is reported in both variants. `make sim-top-full-dense` runs the largest allowed sets at the top level at full size with spread phases. On commit e35daa1 both runs were ended after 2 h 10 min, at about 200 ms simulated, before their end: frames 0 and 2 of every camera were bit-exact, every copy frame took 61.059 ms in S and 61.162 ms in F against frame limits of 62.302 and 62.444 ms, and the largest latency was 61.64 and 62.62 ms, but the four frames per camera, the drop counters and the summary were not reached, so neither run has passed (`runs/2026-12-23-dense-full-size`). On the sources of commit 183bbc7 both runs passed to their end: four processed frames per camera bit-exact, none dropped, S 15,558 and F 17,588 checks, every copy frame 60.861 to 61.130 ms in S and 60.736 to 61.257 ms in F against the limits of 62.302 and 62.444 ms, and the largest latency 61.709 and 62.715 ms (`runs/2026-12-24-dense-full-size`). Both variants with the dense mode route on the full device with `clk_eng` met on five of six seeds (`runs/2026-12-24-full-device-routed`), but `clk_mem` is not closed, so the closure with the dense mode is not done. Not done: too many dense pairs at full size with the lower `WAIT_LIMIT` and the 100 ms deadline. The device refuses no set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |
