@@ -95,3 +95,27 @@ Router2 on S seed 4 with fillers fell to 7,345 overused wires at iteration
 variant was not run with router1, so four seeds per variant are not
 reported. No run was a release run, so the interface budgets still come from
 the shell alone. The `clk_mem` fix is not in these runs.
+
+## The shell alone after the two fixes
+
+The shell netlist with the capture's registered byte count (commit 9968d46)
+and the registered training result (merge ae105f8), placed by
+`make shell-place` and routed alone (`PNR_FILLERS=0
+PNR_NETLIST=build/synth/shell/hcnn.json PNR_ALLOW_FAIL=1 flow/pnr.sh shell
+1`, router 1,840 s):
+
+| Clock (MHz) | Required | Shell alone before | Shell alone after |
+|---|---|---|---|
+| `clk_mem` | 100 | 79.81 | 99.25, missed |
+| `clk_cap` | 200 | 199.72 | 236.97 |
+| `clk_eng` | 90 | 116.58 | 121.32 |
+| `clk_eth` | 125 | 143.31 | 140.21 |
+| `clk_ctl` | 50 | 82.67 | 85.93 |
+
+Hold violations: 0. The worst `clk_mem` path is now the host window's
+`open_seen` register to the address of the window buffer's block RAM
+(`window.buffer`, 2.21 ns logic and 7.87 ns routing, 10.08 ns), no longer
+the training. The crossing check did not run on this run. S seeds 1 and 3
+with the fixed shell were started on the full device; they had not finished
+routing when this record was written, so no full-device figure with the
+fixes exists.
