@@ -326,7 +326,10 @@ shell routed alone on the same netlist misses `clk_mem` the same way
 HyperRAM controller, which came with the trained capture after the last
 shell-alone run that met it. That path is registered since merge ae105f8, and the
 capture's byte count compare, which `clk_cap` missed by 0.08 ns in two runs,
-since commit 9968d46; no full-device run has placed either yet. Seed 4 was not run, and no release has
+since commit 9968d46. With both, the shell alone reaches 99.25 MHz on
+`clk_mem` (now limited by the host window's buffer address) and 236.97 MHz
+on `clk_cap` (`runs/2026-12-24-full-device-routed`); no full-device run has
+placed them yet. Seed 4 was not run, and no release has
 run on these sources. HyperRAM read capture closes by calculation by only
 0.041 ns on assumed figures, and the interface budgets take their routed
 figures from the shell alone, not from a release run. Figures in this README
@@ -336,7 +339,7 @@ come from the commits and run records they name.
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | `clk_mem` missed; routed since the eighth attempt | With fillers on every LUT site that the shell leaves free in its boxes (commit fa5f8df) the static placer no longer packs engine cells into the boxes and then onto the box edges, the legalisation's growth falls from 10.0 to 4.7 % in F and from 17.8 to 7.5 % in S (`runs/2026-12-24-placement-fillers`), and both variants route with the shell locked: F seeds 1 to 3 in 5,710 to 6,679 s and S seeds 1 to 3 in 4,200 to 5,204 s of router time, where F seed 1 without fillers took 12,470 s. Every clock but `clk_mem` closes on five of the six runs (`clk_eng` 98.89 to 99.70 MHz in F, 91.27 and 97.69 MHz in S seeds 2 and 3), with no hold violation, every crossing within its bound and no shell cell off its locked site; S seed 1 misses `clk_eng` at 86.30 MHz, through copy 2's cells that the placer put in copy 3's quadrant, and `clk_cap` at 196.73 MHz. `clk_mem` reaches 78.87 to 80.85 MHz in every run and 79.81 MHz in the shell alone, through the read-capture training's compare and run update in HyperRAM controller 1 (12 LUT levels and a carry chain, 9.72 ns of routing), and `clk_cap` misses in the shell alone at 199.72 MHz through the byte-count compare of the capture (`runs/2026-12-24-full-device-routed`). Both paths are registered since (commit 9968d46 and merge ae105f8): the HyperRAM controller alone reaches 139.1 and 142.1 MHz at 133 MHz out of context instead of 98.9 and 95.9 MHz, and the read-capture sweep, every CI scenario and the capture's planted faults pass; no full-device run has placed them. Before the fillers: no netlist after commit d13d6b8 had finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort; the specification and the interface document say so, and the engine testbench closes a port in that cycle and one cycle earlier in every small-mode run (design review row A1, fixed). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
+| Full-device timing, both variants | `clk_mem` missed; routed since the eighth attempt | With fillers on every LUT site that the shell leaves free in its boxes (commit fa5f8df) the static placer no longer packs engine cells into the boxes and then onto the box edges, the legalisation's growth falls from 10.0 to 4.7 % in F and from 17.8 to 7.5 % in S (`runs/2026-12-24-placement-fillers`), and both variants route with the shell locked: F seeds 1 to 3 in 5,710 to 6,679 s and S seeds 1 to 3 in 4,200 to 5,204 s of router time, where F seed 1 without fillers took 12,470 s. Every clock but `clk_mem` closes on five of the six runs (`clk_eng` 98.89 to 99.70 MHz in F, 91.27 and 97.69 MHz in S seeds 2 and 3), with no hold violation, every crossing within its bound and no shell cell off its locked site; S seed 1 misses `clk_eng` at 86.30 MHz, through copy 2's cells that the placer put in copy 3's quadrant, and `clk_cap` at 196.73 MHz. `clk_mem` reaches 78.87 to 80.85 MHz in every run and 79.81 MHz in the shell alone, through the read-capture training's compare and run update in HyperRAM controller 1 (12 LUT levels and a carry chain, 9.72 ns of routing), and `clk_cap` misses in the shell alone at 199.72 MHz through the byte-count compare of the capture (`runs/2026-12-24-full-device-routed`). Both paths are registered since (commit 9968d46 and merge ae105f8): the HyperRAM controller alone reaches 139.1 and 142.1 MHz at 133 MHz out of context instead of 98.9 and 95.9 MHz, and the read-capture sweep, every CI scenario and the capture's planted faults pass. The shell alone then reaches 99.25 MHz on `clk_mem`, 0.75 % short, with the host window's `open_seen` register to its buffer's block RAM address as the worst path, and 236.97 MHz on `clk_cap`; no full-device run has placed them. Before the fillers: no netlist after commit d13d6b8 had finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort; the specification and the interface document say so, and the engine testbench closes a port in that cycle and one cycle earlier in every small-mode run (design review row A1, fixed). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
 | Fill limits | met in F, missed in S by about 1,100 LUTs | The engines may fill 75 % of the LUT sites outside the boxes and a box 80 % of its LUTs and flip-flops. With the trained read capture the camera boxes reached 79.9 to 82.5 % of their LUTs, so they were widened by one or two columns (commit a07cc19). On the netlists of commit 95c05c9 every box is within 80 % (camera 0 at 79.1 % of its LUTs, the network at 72.6 %), F's engines fill 31,619 of the 46,648 sites outside the boxes (67.8 %) and S's 36,091 (77.4 %) (`runs/2026-12-23-capture-landing`). On the netlists of commit 11eddde, without the capture, camera 0 was at 77.1 %, F's engines filled 31,477 of 47,264 sites (66.6 %) and S's 35,856 (75.9 %), and at commit 1aa00cf they filled 80.5 and 92.7 % of 44,016 (`doc/floorplan.rst`, Sizes and Fill accounting; `runs/2026-12-23-fill-accounting`, `runs/2026-12-23-shell-area`, `runs/2026-12-23-engine-area`). S's remaining excess is mostly the lanes' accumulator adders and bias select, the activation index selects and one carry feed cell per carry chain. |
 | Shell size | reduced, still above the Units table | At commit fe4baf9 the shell needs 26,953 LUT sites and 21,258 flip-flops after packing (28,228 and 22,543 at commit 1aa00cf) against the Units table's 17,000 LUTs. The configuration copies no longer keep the word twice on the receiving side, each camera takes its own fields beside its port, and each engine crossing keeps its write FIFO in an EBR (`runs/2026-12-23-shell-area`). What remains above the table lies in the 36 port slices (2,388 `LUT4`, 756 `CCU2C` and 180 LUT RAMs, whose 16-word memories are specified behaviour), the engine crossings and the top level's copies beside each port, which the table does not count, and the camera ports (5,692 `LUT4` and 1,080 `CCU2C` for four, against 6,000 LUTs). The boxes were drawn again to the smaller shell at commit 11eddde. The crossing rows `config.word`, `config.camera` and `engine_port.write_storage` that changed with it have not been checked on a routed netlist. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |
@@ -350,7 +353,7 @@ come from the commits and run records they name.
 | Variable-latency HyperRAM | handled by the CR0 write | each controller writes CR0 = 0x8F1F (fixed double latency, 6 clocks) after the power-up wait and after every `clk_mem` reset, so a device that starts with variable latency is set to fixed; the controller itself still runs fixed latency only. `varlat` passes in both variants and is in `make sim-top-all` (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The CR0 address and drive-strength code come from the HyperBus Specification and a sister device's data sheet, not from the fitted part's, and are marked assumed. |
 | Full-size top-level runs | passed on the current sources | all four runs passed every check on the sources of commit 9b6fc47 (S spread and aligned 15,548 checks each, F spread and aligned 17,578 each). The simulations ran at about 25 µs/s on the shared machine, half the rate of the earlier sets, so a set took over three hours. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame (`runs/2026-12-22-full-size-top-level`). |
 | F frame time | met | with two words a `clk_eng` cycle in F's row fetcher and output writer, F's copy takes 58.025 ms a frame at the top level at full size against the budget of 58.05 ms, every layer within 2 % over, and pairs 1 and 2 5 to 8 % under (commit 9b6fc47, `runs/2026-12-22-full-size-top-level`); the engine testbench gave 58.8 ms (`runs/2026-12-22-f-word-paths`). The dense budget leaves 4.39 ms for dense pairs in F, because a copy's next frame also waits for its results to be read (specification, Dense mode). |
-| CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 14 min 25 s at commit 5ae1e78 and in 16 min 8 s at commit 94c0a18, with the trained read capture, the registered abort and the wide dense cases, while three place-and-route runs shared the machine, and in 14 min 29 s at commit eeb103b. Before, it passed in 9 min 59 s at commit 63487b7 and 11 min 50 s at commit 321cdfe, `make formal` included (`runs/2026-12-22-ci-time`); before, 12 min 50 s at commit 920af51 (20 planted faults, every CI scenario passing), while four full-size simulations, a place-and-route run and two scenario runs shared the machine; before, 8 min 7 s at commit eb402cc and 6 min 42 s at commit 6585512 (`runs/2026-12-22-ci-time`). |
+| CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 14 min 3 s at commit 8103d1e (25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), while three place-and-route runs shared the machine. Before, it passed in 14 min 25 s at commit 5ae1e78 and in 16 min 8 s at commit 94c0a18, with the trained read capture, the registered abort and the wide dense cases, while three place-and-route runs shared the machine, and in 14 min 29 s at commit eeb103b. Before, it passed in 9 min 59 s at commit 63487b7 and 11 min 50 s at commit 321cdfe, `make formal` included (`runs/2026-12-22-ci-time`); before, 12 min 50 s at commit 920af51 (20 planted faults, every CI scenario passing), while four full-size simulations, a place-and-route run and two scenario runs shared the machine; before, 8 min 7 s at commit eb402cc and 6 min 42 s at commit 6585512 (`runs/2026-12-22-ci-time`). |
 | Release | run twice, fails | `make release` ran from a clean clone of commit e5a5833: no place-and-route run routed within 10,800 s, the full-size runs were stopped at about 133 ms of simulated time because they would have reached their limit first on the loaded machine, and the summary, run by hand afterwards, fails both variants (`runs/2026-12-24-release`). The sources have changed since (registered engine abort, dense-mode tests), so no release has run on the final commit. Before, `make release` ran once from a clean clone of commit e337b04 (`runs/2026-12-23-release`). Synthesis, the shell placement and the full-size runs ran to their end; none of the eight place-and-route runs routed within the limit of 10,800 s, so the summary fails both variants and no bitstream was packed. That summary printed the stopped runs' placer estimates as clock figures and a hold count of 0; `flow/timing_report.py` now fails a run that did not finish routing and the summary marks its figures as estimates (commit 52ca2b2). |
 | Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle, which no check measures, and would take one while closing, which no scenario reaches. It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
 | Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
