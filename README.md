@@ -339,7 +339,7 @@ come from the commits and run records they name.
 
 | Item | State | Best figure and cause |
 |---|---|---|
-| Full-device timing, both variants | `clk_mem` missed; routed since the eighth attempt | With fillers on every LUT site that the shell leaves free in its boxes (commit fa5f8df) the static placer no longer packs engine cells into the boxes and then onto the box edges, the legalisation's growth falls from 10.0 to 4.7 % in F and from 17.8 to 7.5 % in S (`runs/2026-12-24-placement-fillers`), and both variants route with the shell locked: F seeds 1 to 3 in 5,710 to 6,679 s and S seeds 1 to 3 in 4,200 to 5,204 s of router time, where F seed 1 without fillers took 12,470 s. Every clock but `clk_mem` closes on five of the six runs (`clk_eng` 98.89 to 99.70 MHz in F, 91.27 and 97.69 MHz in S seeds 2 and 3), with no hold violation, every crossing within its bound and no shell cell off its locked site; S seed 1 misses `clk_eng` at 86.30 MHz, through copy 2's cells that the placer put in copy 3's quadrant, and `clk_cap` at 196.73 MHz. `clk_mem` reaches 78.87 to 80.85 MHz in every run and 79.81 MHz in the shell alone, through the read-capture training's compare and run update in HyperRAM controller 1 (12 LUT levels and a carry chain, 9.72 ns of routing), and `clk_cap` misses in the shell alone at 199.72 MHz through the byte-count compare of the capture (`runs/2026-12-24-full-device-routed`). Both paths are registered since (commit 9968d46 and merge ae105f8): the HyperRAM controller alone reaches 139.1 and 142.1 MHz at 133 MHz out of context instead of 98.9 and 95.9 MHz, and the read-capture sweep, every CI scenario and the capture's planted faults pass. The shell alone then reaches 99.25 MHz on `clk_mem`, 0.75 % short, with the host window's `open_seen` register to its buffer's block RAM address as the worst path, and 236.97 MHz on `clk_cap`; no full-device run has placed them. Before the fillers: no netlist after commit d13d6b8 had finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort; the specification and the interface document say so, and the engine testbench closes a port in that cycle and one cycle earlier in every small-mode run (design review row A1, fixed). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
+| Full-device timing, both variants | `clk_mem` missed; routed since the eighth attempt | With fillers on every LUT site that the shell leaves free in its boxes (commit fa5f8df) the static placer no longer packs engine cells into the boxes and then onto the box edges, the legalisation's growth falls from 10.0 to 4.7 % in F and from 17.8 to 7.5 % in S (`runs/2026-12-24-placement-fillers`), and both variants route with the shell locked: F seeds 1 to 3 in 5,710 to 6,679 s and S seeds 1 to 3 in 4,200 to 5,204 s of router time, where F seed 1 without fillers took 12,470 s. Every clock but `clk_mem` closes on five of the six runs (`clk_eng` 98.89 to 99.70 MHz in F, 91.27 and 97.69 MHz in S seeds 2 and 3), with no hold violation, every crossing within its bound and no shell cell off its locked site; S seed 1 misses `clk_eng` at 86.30 MHz, through copy 2's cells that the placer put in copy 3's quadrant, and `clk_cap` at 196.73 MHz; with each copy held to its own area (`HCNN_ENGINE_AREAS=1`, off by default) S seed 1 reaches 103.51 MHz on `clk_eng` and 205.04 MHz on `clk_cap`. `clk_mem` reaches 78.87 to 80.85 MHz in every run and 79.81 MHz in the shell alone, through the read-capture training's compare and run update in HyperRAM controller 1 (12 LUT levels and a carry chain, 9.72 ns of routing), and `clk_cap` misses in the shell alone at 199.72 MHz through the byte-count compare of the capture (`runs/2026-12-24-full-device-routed`). Both paths are registered since (commit 9968d46 and merge ae105f8): the HyperRAM controller alone reaches 139.1 and 142.1 MHz at 133 MHz out of context instead of 98.9 and 95.9 MHz, and the read-capture sweep, every CI scenario and the capture's planted faults pass. The shell alone then reaches 99.25 MHz on `clk_mem`, 0.75 % short, with the host window's `open_seen` register to its buffer's block RAM address as the worst path, and 236.97 MHz on `clk_cap`; no full-device run has placed them. Before the fillers: no netlist after commit d13d6b8 had finished routing with the shell locked in its boxes. Every run since that commit also carried two flip-flops per variant that the lock put apart from the LUT on their `DI` input, which no router can route; router2 showed it at once, and the shell lock swaps them since commit e5a5833 (`runs/2026-12-23-lock-pairing`). The release run of commit e5a5833 stopped all eight runs at 10,800 s with F at 36,255 to 46,741 of about 265,000 arcs left and S at 78,864 to 105,919 of about 280,000, F's router slowing from about 45 to 12 arcs a second, and `clk_eng` estimated at 62.83 to 65.38 MHz in F and 68.66 to 70.46 MHz in S (`runs/2026-12-24-release`); router2 on F seed 5 of that commit fell to 13,460 overused wires by iteration 11 and then rose. The release run of commit e337b04 stopped all eight runs at its limit of 10,800 s: S had 213,217 to 217,225 of about 305,800 arcs left and F 146,853 to 162,296 of about 289,700 (`runs/2026-12-23-release`). Three attempts before it changed routing knobs with the fill unchanged: boxes at the device's own fill with F's engine logic kept out (`runs/2026-12-22-engine-room`), registered copies of the widest engine enables (same record), and local constants with driver copies (`runs/2026-12-23-constant-nets`). Three more worked at the cause (`runs/2026-12-23-hard-block-boxes`): boxes that hold exactly the shell's own 21 multipliers and 21 block RAMs and leave the engines the rest (router1's progress per iteration unchanged), the carry pass that removes 2,384 unread carry cells in S (unchanged), and the shell and engine area cuts with the engine reset left whole and boxes shrunk to the smaller shell (commit 11eddde: legalisation growth 11 to 18 % instead of 34 to 38 %, `clk_eng` estimated at 70.77 and 74.36 MHz in S and 60.03 and 62.54 MHz in F, router1 about 0.5 arcs an iteration against 0.41 to 0.49; F had 101,556 of 265,387 arcs left after 4,154 s and S 180,905 of 279,898 after 4,213 s on a loaded machine when the runs were stopped, unrouted). The F estimates stay short of 90 MHz even with the 20 to 33 % by which estimates fell short of the routed shell. The best routed figures with the shell locked remain F seed 1 of commit d13d6b8, 62.2 MHz on `clk_mem` and 52.6 MHz on `clk_eng` (`runs/2026-12-22-full-device-shell-locked`), and before the boxes 88.5 MHz in F and 81.8 MHz in S (`runs/2026-12-21-full-device-timing`). The shell alone in its boxes meets every clock, `clk_mem` at 102.30 MHz with the registered camera multipliers (`runs/2026-12-23-camera-multiplier-registers`). With each engine port's abort registered (commit 3f16bdd) F seed 5's placement estimates `clk_eng` at 74.06 MHz instead of 64.08 MHz, and the engine crossings' open levels no longer start its long `clk_eng` paths; it was not routed (`runs/2026-12-23-engine-abort-path`). A port that closes in the cycle the last layer completes now ends the frame with done without abort; the specification and the interface document say so, and the engine testbench closes a port in that cycle and one cycle earlier in every small-mode run (design review row A1, fixed). Without the shell lock the F netlist of commit e5a5833 routed in 2,774 s with `clk_eng` at 93.39 MHz and `clk_mem` at 71.29 MHz (the shell spread without its boxes), a diagnostic run outside the committed flow (`runs/2026-12-24-unlocked-placement`). |
 | Fill limits | met in F, missed in S by about 1,100 LUTs | The engines may fill 75 % of the LUT sites outside the boxes and a box 80 % of its LUTs and flip-flops. With the trained read capture the camera boxes reached 79.9 to 82.5 % of their LUTs, so they were widened by one or two columns (commit a07cc19). On the netlists of commit 95c05c9 every box is within 80 % (camera 0 at 79.1 % of its LUTs, the network at 72.6 %), F's engines fill 31,619 of the 46,648 sites outside the boxes (67.8 %) and S's 36,091 (77.4 %) (`runs/2026-12-23-capture-landing`). On the netlists of commit 11eddde, without the capture, camera 0 was at 77.1 %, F's engines filled 31,477 of 47,264 sites (66.6 %) and S's 35,856 (75.9 %), and at commit 1aa00cf they filled 80.5 and 92.7 % of 44,016 (`doc/floorplan.rst`, Sizes and Fill accounting; `runs/2026-12-23-fill-accounting`, `runs/2026-12-23-shell-area`, `runs/2026-12-23-engine-area`). S's remaining excess is mostly the lanes' accumulator adders and bias select, the activation index selects and one carry feed cell per carry chain. |
 | Shell size | reduced, still above the Units table | At commit fe4baf9 the shell needs 26,953 LUT sites and 21,258 flip-flops after packing (28,228 and 22,543 at commit 1aa00cf) against the Units table's 17,000 LUTs. The configuration copies no longer keep the word twice on the receiving side, each camera takes its own fields beside its port, and each engine crossing keeps its write FIFO in an EBR (`runs/2026-12-23-shell-area`). What remains above the table lies in the 36 port slices (2,388 `LUT4`, 756 `CCU2C` and 180 LUT RAMs, whose 16-word memories are specified behaviour), the engine crossings and the top level's copies beside each port, which the table does not count, and the camera ports (5,692 `LUT4` and 1,080 `CCU2C` for four, against 6,000 LUTs). The boxes were drawn again to the smaller shell at commit 11eddde. The crossing rows `config.word`, `config.camera` and `engine_port.write_storage` that changed with it have not been checked on a routed netlist. |
 | Crossing check | met on runs 7 to 10, not yet run inside `make pnr` | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). The ten routed runs from run 7 on pass, worst slack 3.41 ns for synchronizer inputs, 4.88 ns for Gray skew and 30.99 ns for reset requests against their 40 ns. The earlier runs fail against the current list, because their RTL had crossings since removed. The check ran on netlists loaded again, since no full route has been made since `pnr.sh` calls it. Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. On the routed shell alone of commit 3ce46a2 the check passes, the row `engine_if.report_decode` (commit f7b09cb) included, after it found four `engine_idle_eng` bits missing from the row `status.engine` (`runs/2026-12-22-engine-room`); the engines' own crossings were not in that netlist. |

@@ -119,3 +119,13 @@ the training. The crossing check did not run on this run. S seeds 1 and 3
 with the fixed shell were started on the full device; they had not finished
 routing when this record was written, so no full-device figure with the
 fixes exists.
+
+## S seed 1 with each copy in its own area
+
+S seed 1 on the same netlist (old shell) with `HCNN_ENGINE_AREAS=1` and the
+committed flow otherwise (`PNR_TIME_LIMIT=10800`) routed in 4,936 s of
+router time: `clk_eng` 103.51 MHz against 86.30 MHz without the option,
+`clk_cap` 205.04, `clk_eth` 143.49, `clk_ctl` 84.69, `clk_mem` 79.07 MHz
+(missed, the shell's path above), no hold violation, the crossing check
+passed and no shell cell off its locked site. The option is still off by
+default; the other seeds were not run with it.
