@@ -272,9 +272,8 @@ def main():
             for name in engines:
                 region_of_copy[name] = f"area_{name}"
                 ctx.createRectangularRegion(region_of_copy[name], 0, 0, 0, 0)
-                for bel in ctx.getBels():
-                    location = ctx.getBelLocation(bel)
-                    if bel not in box_bels and in_boxes(ENGINE[VARIANT][name]["areas"], location.x, location.y):
+                for bel in bels_of[name]:
+                    if bel not in box_bels:
                         ctx.addBelToRegion(region_of_copy[name], bel)
         constrained = 0
         for name in engines:

@@ -82,6 +82,10 @@ def shell_cells(cells):
         yield cell_name, cell
 
 
+def is_carry(cell):
+    return cell.get("parameters", {}).get("MODE") == "CCU2"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed", help="the shell placement, nextpnr --write JSON")
@@ -143,7 +147,7 @@ def main():
     for cell_name, driver in data_lut.items():
         if (cell_name in lock) == (driver in lock):
             continue
-        if driver in lock and packed[driver].get("parameters", {}).get("MODE") == "CCU2":
+        if driver in lock and is_carry(packed[driver]):
             sys.exit(f"shell_lock: {cell_name} is fed through DI by the carry cell {driver}, "
                      f"which cannot leave its chain to be placed beside it")
         site = lock.pop(cell_name, None) or lock.pop(driver, None)
@@ -171,7 +175,7 @@ def main():
             continue
         if "M" not in packed[partner]["connections"] \
                 or control_set(packed[partner]) != control_set(packed[cell_name]):
-            if packed[driver].get("parameters", {}).get("MODE") == "CCU2":
+            if is_carry(packed[driver]):
                 sys.exit(f"shell_lock: {cell_name} is fed through DI by the carry cell {driver} on "
                          f"{lock[driver]} and cannot take the site beside it")
             # neither can move, so the pair is placed together near the LUT
