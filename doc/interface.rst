@@ -150,7 +150,9 @@ Address       Name                    Counts
 0x050 + 4k    ``DROPPED[k]``          selected frames of camera k dropped at
                                       the wait limit
 0x060 + 4k    ``ABORTED[k]``          frames of camera k aborted by a reset
-                                      or by an aborted engine read
+                                      or by an aborted engine read, and
+                                      results of camera k lost to a
+                                      ``clk_eth`` reset or to a down device
 0x070         ``REFUSED``             refused descriptor and memory writes
 0x074         ``STALE``               done reports with a tag that was not
                                       issued
@@ -158,10 +160,13 @@ Address       Name                    Counts
 0x07C         ``RX_FRAMES``           Ethernet frames received
 0x080         ``RX_ERRORS``           received frames with a bad FCS
 0x084 + 4k    ``SKIPPED[k]``          frames of camera k not written because
-                                      no slot was free
+                                      no slot was free or a device that the
+                                      frame writes was down
 0x094         ``LOST``                results lost to a ``clk_mem`` reset
-0x0B0 + 4d    ``CAPTURE_FAULTS[d]``   failed trainings of HyperRAM d and
-                                      marker errors in its port reads
+0x0B0 + 4d    ``CAPTURE_FAULTS[d]``   failed training tries of HyperRAM d
+                                      while it is not down, marker errors in
+                                      its port reads, and the eighth failed
+                                      port read in a row
 ============  ======================  ========================================
 
 ``LOST`` counts the engine copies whose current frame will not be sent
@@ -207,7 +212,8 @@ Bits     Reset       Field
 [17]     0           the last training failed and the previous setting is in
                      use, cleared when a training passes
 [18]     0           down, no setting passed, every command to the device ends
-                     with ``resp_abort``
+                     with ``resp_abort``, cleared when a training passes (see
+                     HyperRAM device down)
 [31:24]  0           trainings started, wrapping at 256
 =======  ==========  ==========================================================
 
@@ -633,12 +639,14 @@ latest 100 ms after the previous training began. Camera d paces device d when
 it is enabled, otherwise camera d xor 1 does when ``CONTROL.stripe`` is set and
 it is enabled. A training is seen on the bus as one 64-word write of the
 pattern to 0x7FFF80 followed by 64-word reads of it: 64 in the sweep, up to
-four to verify, and one more when a failed training restores the previous
-setting. When ``CONTROL.stripe`` is set, the two devices of a pair share one
-100 ms timer and start every training together. The pattern's byte i is
+four to verify, and one more when a failed try restores the previous
+setting. A training of a down device begins with a CR0 write. When
+``CONTROL.stripe`` is set, the two devices of a pair share one 100 ms timer
+and start every training together. The pattern's byte i is
 0xFF or 0x00 for i < 32, 0xAA or 0x55 for i < 64 (the first value at even
 i), 1 << (i mod 8) for i < 96 and i for the rest. A training in service
-holds its device for at most 70 µs.
+holds its device for at most 70 µs, or 513 µs when it needs all eight of
+its tries (see HyperRAM device down).
 
 Until the first training after the power-up wait or a reset has passed, the
 controller takes the camera port's writes between the training's transfers,
@@ -646,17 +654,84 @@ one burst after each, and no other command. A frame that starts at the
 release of a reset is therefore written whole. A start-up try then lasts at
 most 119 µs.
 
+A port read that ends with a marker error, or with words missing while the
+I/O block is up, asks for a training at once.
+
 From the host you see the result in ``CAPTURE[d]``, and a capture fault as
 ``FLAGS[10]`` and one more in ``CAPTURE_FAULTS[d]``. A capture fault is a
-training that fails, or a port's read whose RWDS level is wrong on one of its
-bytes, which then ends with ``resp_abort``. The reads of a training never
-count as faults of their own. An aborted engine read aborts that copy's
-frame, which counts in ``ABORTED[k]`` and sets ``FLAGS[7]``, and an aborted
-output-reader read is read again. A training that fails in service leaves
-the previous setting in use when one pattern read still passes with it, and
-``CAPTURE[d]`` bit 17 shows it. A device whose start-up training fails three
-times, or whose previous setting fails too, is down (bit 18). Every command to
-it then ends with ``resp_abort`` until you reset ``clk_mem`` or ``clk_cap``.
+training try that fails while the device is not down, or a port's read whose
+RWDS level is wrong on one of its bytes, which then ends with ``resp_abort``.
+The reads of a training never count as faults of their own. An aborted engine
+read aborts that copy's frame, which counts in ``ABORTED[k]`` and sets
+``FLAGS[7]``, and an aborted output-reader read is read again while the
+device is not down. A training that fails in service leaves the previous
+setting in use when one pattern read still passes with it, and ``CAPTURE[d]``
+bit 17 shows it.
+
+HyperRAM device down
+~~~~~~~~~~~~~~~~~~~~
+
+A device is down while no read-capture setting passes on it, and
+``CAPTURE[d]`` bit 18 shows it. It goes down when one of these happens:
+
+* the three tries of its start-up training fail;
+* a training in service fails eight tries in a row, and the previous
+  setting fails its check read after each of them;
+* eight of its port reads in a row end with a marker error, or with words
+  missing while its I/O block is up.
+
+A down device costs only the camera that needs it, as a lost camera link
+does. Camera k needs device k, and device k xor 1 as well when
+``CONTROL.stripe`` is set. In S a device serves one camera, and in F either
+device of pair p serves camera 2p. Every other camera's datagrams keep
+coming, bit-exact and delayed by at most 0.6 ms when the device goes down.
+
+=============  ========================================  ======================
+Requester      A command to a down device                Counted in
+=============  ========================================  ======================
+Camera port    Every frame that starts while a device    ``SKIPPED[k]`` for
+               it needs is down is skipped, and nothing  each skipped frame.
+               is written. A frame being written when    The abandoned frame
+               the device goes down is abandoned at its  is not counted.
+               next write.
+Engine copy    Ends with an abort, and the copy aborts   ``ABORTED[k]`` and
+               its frame.                                ``FLAGS[7]``
+Output reader  The camera's result is given up before    ``ABORTED[k]`` and
+               its next burst, or after a burst that     ``FLAGS[7]``
+               ended with an abort. Payloads already
+               handed to the MAC are sent, and the
+               result's last datagram never comes. The
+               reader goes on with the next result.
+Host window    Ends with ``WIN_STATUS[2]`` and the       ``FLAGS[9]``
+               window error flag.
+=============  ========================================  ======================
+
+A command offered while a down device trains waits for the training, at most
+62 µs, and runs as usual when the training passes.
+
+You see bit 18 within 34 ms after the device fails, when a camera that needs
+it is enabled, which is within two frame times. The first training after the
+failure comes with the first failed port read, the pacing camera's next
+``frame_done`` (at most 33.4 ms) or the 100 ms limit, its tries take at most
+513 µs, and ``CAPTURE[d]`` follows within 1 µs. Each failed try before the
+device is down also sets ``FLAGS[10]``.
+
+While the device is down it is trained again on every request of its pacer,
+one try each. Its pacing camera completes no frame meanwhile, so a try comes
+every 100 ms. A failed try leaves the device down and counts only in
+``CAPTURE[d]`` bits [31:24]. When a try passes, bit 18 clears, bits [14:0]
+show the new setting and the device takes commands again. Its camera writes
+from its next frame start. The scheduler keeps the alternation of its
+selection through the outage, so the first or the second complete frame after
+that start is processed. No reset is needed, and a reset of ``clk_mem`` or
+``clk_cap`` brings the device back through a start-up training as well.
+
+A device that went down for its read capture alone keeps its contents. The
+controller writes CR0 again before every try of a down device, so a device
+that lost its supply can rejoin, but its contents are then lost, and the FPGA
+cannot tell. If the outage may have come from the supply, clear
+``CONTROL.run``, wait until ``STATUS.running`` clears, write the device's
+weights again through the window and set ``CONTROL.run``.
 
 Where requests meet
 -------------------
@@ -756,7 +831,8 @@ SPI window read during a read          Returns the buffer as it is, partly
                                        ``WIN_STATUS.busy`` clears.
 Port command during a training         Waits and is not aborted. A training
 (trained capture)                      in service holds it for at most
-                                       70 µs. A start-up training holds it
+                                       70 µs, or 513 µs when all its tries
+                                       fail. A start-up training holds it
                                        through every try, at most 355 µs
                                        from the release, and a ``clk_cap``
                                        reset asked for before that training
@@ -767,6 +843,9 @@ Port command during a training         Waits and is not aborted. A training
                                        start-up training a camera write is
                                        taken after each of the training's
                                        transfers.
+Port command to a down device          Ends with an abort and no transfer,
+                                       after a training that runs when it is
+                                       offered. See HyperRAM device down.
 Window write to the training block     Not refused. The next training writes
 (trained capture)                      the pattern again before it reads. A
                                        window read of the block returns the

@@ -398,8 +398,9 @@ At a frame start the port begins a frame when ``config_loaded`` and the
 camera's enable bit are set and the configuration passes the check above. It
 takes the next slot in ring order after the last slot it took that is neither
 locked in ``slot_lock`` nor held by a frame still being written. After a
-``clk_mem`` reset the first slot is 0. When no slot is free, or two frames are
-already in flight, the frame is skipped and nothing is written.
+``clk_mem`` reset the first slot is 0. When no slot is free, two frames are
+already in flight or a device that the frame writes is down (see Device
+down), the frame is skipped and nothing is written.
 
 Two frames can be in flight, one whose last writes are still outstanding and
 the next one being resampled. The later frame's bursts wait in the frame buffer
@@ -500,7 +501,8 @@ When the link is lost the port abandons a frame that still needs input. A frame
 whose rows are all made finishes its writes normally. The link rejoins at the
 next frame start without a reset, and selection restarts with that frame. Every
 other camera keeps running, because ports share nothing but the scheduler, and
-the scheduler treats cameras independently.
+the scheduler treats cameras independently. A HyperRAM device that goes down
+is handled in the same terms (see Device down).
 
 Engine copy
 -----------
@@ -1200,7 +1202,8 @@ A small pacer in ``clk_mem`` raises each device's request on a
 ``TIME`` microsecond, runs out. A training start restarts the timer, and with
 ``CONTROL.stripe`` set a start on either device of a pair restarts both, and
 both get every request of the pair. The controller drops a request that
-meets a training. The pacer serves all four devices and is placed in the
+meets a training, and it keeps the requests of a down device, which trains
+on each of them (see Device down). The pacer serves all four devices and is placed in the
 hub's box. It registers each ``frame_done`` and training start as it
 arrives, and each controller registers its request, so that every net
 between the pacer and the camera boxes runs from a flip-flop to a
@@ -1208,6 +1211,112 @@ flip-flop. A controller's setting (the ``CAPTURE`` layout) crosses to
 ``clk_ctl`` whole on a request-acknowledge bus whenever it changes, and each
 capture fault crosses as a pulse. A reset of ``clk_mem`` clears the setting,
 and the release of a ``clk_cap`` reset clears its bits [18:16].
+
+Device down
+~~~~~~~~~~~
+
+A device is down (``CAPTURE[d]`` bit 18) when no read-capture setting passes
+on it. The interface document gives what the host sees (HyperRAM device
+down), and the interface timing document gives the tries and when they run
+(HyperRAM read capture, Failures and resets). A down device is handled as the
+link monitor handles a lost camera link. Only the camera that needs the
+device loses its results, each loss is counted, every other camera runs on,
+and the device rejoins without a reset once a training passes. Camera k needs
+device k, and device k xor 1 as well when ``CONTROL.stripe`` is set. In S a
+device therefore serves one camera, and in F either device of pair p serves
+camera 2p.
+
+The controller refuses every port command while the device is down, in PLAN,
+as it refuses a command to a closed port, so each one ends with
+``resp_abort`` and puts nothing on the bus. Its trainings still run, and a
+command offered during one waits for it. The controller drives
+``device_down`` from a register to the camera ports of cameras d and d xor 1
+and to the output reader. Both sit in other boxes, so each takes the level
+into a register on entry and decides from registers only.
+
+=================  ============================================================
+Requester          Behaviour
+=================  ============================================================
+Camera port        A register beside the port holds ``memory_down``, the level
+                   of device k or, with ``CONTROL.stripe``, of device k or
+                   k xor 1. A frame start with ``memory_down`` set is skipped
+                   like one that finds no free slot, and it pulses
+                   ``frame_skipped``. The level reaches the frame start two
+                   cycles after the controller's register. A frame being
+                   written when the device goes down is abandoned at its next
+                   write, which ends with ``resp_abort``.
+Engine copy        Unchanged. Every command ends with ``resp_abort``, and the
+                   copy aborts its frame (see Abort).
+Output reader      A register holds ``result_down``, the level of device k
+                   or, for a striped result, of device 2p or 2p + 1. It is
+                   formed two cycles after the controller's register. The
+                   reader gives the result up when ``result_down`` is set as
+                   it plans a burst (state SPAN) or after a burst that ended
+                   with ``resp_abort`` (state RETRY). It pulses ``res_free``
+                   and ``res_lost`` with the camera, as for a framer reset,
+                   and takes the next queue entry. Otherwise an aborted burst
+                   is read again as before.
+Host window        Unchanged. The transfer ends as aborted.
+Scheduler          Unchanged. It receives no down level.
+=================  ============================================================
+
+A command that a requester offers before the level reaches it is refused like
+any other. The camera abandons its frame and the copy aborts. The controller
+takes no port command in the cycle in which its down register is set, because
+the device goes down at the end of a training or of a port read. A refused
+command's answer therefore reaches the reader at least four cycles after the
+register is set, and ``result_down`` two cycles after it, so the reader never
+offers a burst of a down device a second time. When the device goes down
+through the eighth failed port read, below, the answer of that read can reach
+RETRY first, and the reader gives the result up at the next SPAN.
+
+While the device is down the controller keeps every request of its pacer
+(see Read-capture training) and runs one training try on each, without a
+restore read. Its pacing camera completes no frame while the device is down,
+so the 100 ms limit paces these tries. Before each of them the controller
+writes CR0 again, because a device that lost its supply comes back with its
+power-up configuration and no training could pass on it. A try that fails
+leaves the device down and is not a capture fault. A try that passes sets the
+new setting, clears ``capture_down`` and ends the refusals. The camera port
+begins a frame at the first frame start after ``memory_down`` has cleared.
+
+Every port read that ends with a marker error, or with words missing while the
+I/O block is up, asks for a training at once and counts toward a limit of
+eight in a row. A port read that passes clears the count, and so does a
+passing training of a down device. The eighth goes straight to down without
+a training and counts as a capture fault. Without the request, a device that
+stops answering would keep the reader retrying its burst until the next
+paced training, up to 33.4 ms, and every camera's datagrams would wait
+behind it. Without the limit, a device that passes its trainings and fails
+its port reads would hold them for ever. The outcome of a port read is
+registered before the count and the request use it, which adds one cycle.
+
+The design departs from the link rule in four places.
+
+* Selection is not restarted at the rejoin. The scheduler keeps its
+  alternation through the outage, because no frame of the camera completes,
+  so the first or the second complete frame after the rejoin is processed.
+  This keeps the scheduler, its start logic and its proof unchanged, and it
+  costs at most one frame time per outage.
+* The frame that is being written when the device goes down is abandoned
+  without a count, as every frame whose write aborts is. The frames skipped
+  after it are counted.
+* A result given up partway has already handed some payloads to the
+  framer, and those datagrams are sent. Its last datagram never comes.
+* Failed tries of a down device are not counted as capture faults, because
+  the device is already reported down, and counting them would set
+  ``FLAGS[10]`` every 100 ms. The training count in ``CAPTURE[d]``
+  bits [31:24] shows them.
+
+The other cameras share only the output reader and the scheduler with the
+camera that needs a down device. The reader spends one refused burst on a
+result that it gives up, and a burst offered while the failing device trains
+waits for it, at most 513 µs for the tries that take the device down and
+62 µs for a training while it is down. The datagrams of the other cameras are
+delayed by no more than that, and they stay bit-exact because their results
+lie on their own devices. Nothing in this path depends on the variant. The
+camera port takes its two device levels and ``CONTROL.stripe``, and the
+reader takes the four levels and its latched copy of ``CONTROL.stripe``.
 
 I/O block
 ~~~~~~~~~
@@ -1445,7 +1554,9 @@ offers it only while the port's ``port_open`` is high. Once offered, a burst
 is held until the port takes it. Read words go straight into the payload
 buffer, so the reader never stalls a burst. A burst that ends with
 ``resp_abort`` is read again from its start once the port is open, so a
-``clk_cap`` reset delays the datagrams and changes none.
+``clk_cap`` reset delays the datagrams and changes none. The exception is a
+result that needs a device which is down. The reader gives it up before its
+next burst or after the aborted one (see Device down).
 
 As the words arrive the reader adds them to a 26-bit sum of 16-bit words, the
 byte at an even payload offset taken as the high byte. The framer adds the
@@ -2689,8 +2800,9 @@ On ``clk_mem``, from camera port k to the scheduler and the counters:
 ``frame_start`` with ``start_slot`` [1:0]; ``frame_done`` with ``done_slot``
 [1:0], ``seq`` [15:0] and ``timestamp`` [31:0]; ``frame_abandon``;
 ``frame_skipped``; ``link_up``; ``link_lost``. From the scheduler:
-``slot_lock`` [2:0]. A start and a done can fall in the same cycle, which is
-why each carries its own slot. Every one of these signals leaves its sender
+``slot_lock`` [2:0]. From the controllers of devices k and k xor 1:
+``device_down`` (see Device down). A start and a done can fall in the same
+cycle, which is why each carries its own slot. Every one of these signals leaves its sender
 from a register, and the scheduler registers the port's signals on entry and
 acts on them one cycle late.
 
@@ -2701,8 +2813,9 @@ On ``clk_mem``, from the scheduler to the output reader: ``res_valid``,
 ``res_ready``, ``res_camera`` [1:0], ``res_seq`` [15:0], ``res_time`` [31:0].
 From the output reader: ``res_free`` with ``res_free_camera`` [1:0], a pulse
 when both tensors of that camera have been read, and ``res_lost`` with
-``res_lost_camera`` [1:0], a pulse for a result lost to a ``clk_eth`` reset,
-which the scheduler counts as an aborted frame.
+``res_lost_camera`` [1:0], a pulse for a result lost to a ``clk_eth`` reset
+or given up because a device it needs is down, which the scheduler counts as
+an aborted frame.
 
 Every one of these signals is a register of its sender, because the scheduler
 and the output reader sit in different boxes. An entry is taken in a cycle

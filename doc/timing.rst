@@ -325,7 +325,13 @@ Total                                           64.8
 ==============================================  ==========
 
 A training therefore holds its device for less than the 70 µs that the
-interface document gives as its limit.
+interface document gives as its limit. When a training in service fails and
+the previous setting fails its check read as well, the training is tried
+again from the pattern write, eight tries in all. A later try has no
+transfer to wait for and takes at most 63.96 µs, so the eight take at most
+0.84 + 8 × 63.96 = 512.5 µs (513 µs in the interface document). A try of a
+down device writes CR0 first (0.1 µs with its recovery) and has no restore
+read, so it takes at most 0.84 + 0.1 + 60.53 = 61.5 µs (62 µs).
 
 When training runs
 ~~~~~~~~~~~~~~~~~~
@@ -341,6 +347,10 @@ reset of ``clk_mem`` or ``clk_cap``         first command, after the CR0
 camera
 No training started for 100 ms (100,000     One training, at once
 ``TIME`` ticks)
+Port read that ends with a marker error,    One training, at once
+or with words missing while the I/O block
+is up
+Any of the above while the device is down   One try, after a CR0 write
 ==========================================  =================================
 
 The pacing camera of device d is camera d when its enable bit is set, and
@@ -363,6 +373,9 @@ apart (specification, Frame write). The row waits in the 16-burst frame
 buffer, and after the training it drains in 14 × 3.4 = 47.6 µs even when the
 three other ports each take a burst between two of its bursts. It is gone
 70 + 47.6 = 117.6 µs after the row began, before the next row starts.
+A training in service that needs a second try holds the device longer than
+the frame buffer covers, so the camera's frame in progress can be abandoned,
+without a count, even when a later try passes.
 
 A start-up training takes the camera port's writes between its transfers,
 one burst after each, and no other command, because a frame that starts at
@@ -386,9 +399,9 @@ sweep, and the code moves only in the training's own reads or while the set
 runs.
 
 The engine copies and the output reader wait for at most 70 µs a training in
-service. A copy's frame of up to 58 ms meets two trainings of its device or
-pair, or three when a camera rejoins just after a training on the 100 ms
-limit. That adds at most 0.21 ms to the frame time (F has 8.6 ms of headroom)
+service, or 513 µs for one that needs all its tries. A copy's frame of up to
+58 ms meets two trainings of its device or pair, or three when a camera
+rejoins just after a training on the 100 ms limit. That adds at most 0.21 ms to the frame time (F has 8.6 ms of headroom)
 and to the latency of its results.
 
 Failures and resets
@@ -400,15 +413,33 @@ Case                                      Outcome
 Start-up training fails                   It is tried again from the pattern
                                           write, three tries in all. After
                                           the third failure the device is
-                                          down. Every command to it ends with
-                                          ``resp_abort`` until a reset of
-                                          ``clk_mem`` or ``clk_cap``.
+                                          down.
 In-service training fails                 The previous edge and code are set
                                           again and one pattern read checks
                                           them. If it passes, the device runs
                                           on with them and the next event
                                           trains again. If it fails, the
-                                          device is down.
+                                          training is tried again from the
+                                          pattern write, with the same check
+                                          after a failure, eight tries in
+                                          all. After the eighth failure the
+                                          device is down. ``CAPTURE[d]``
+                                          keeps the previous setting
+                                          meanwhile.
+Port reads fail eight times in a row      A marker error, or words missing
+                                          while the I/O block is up, ends
+                                          each. The first seven start a
+                                          training each, and the eighth
+                                          puts the device down. A port read
+                                          that passes starts the count again.
+Device down                               Every command to it ends with
+                                          ``resp_abort`` without a transfer.
+                                          It is trained on every request of
+                                          its pacer, one try each, which
+                                          writes CR0 first and has no
+                                          restore read. A passing try brings
+                                          it back, and so does a reset of
+                                          ``clk_mem`` or ``clk_cap``.
 Marker error in a port's read             The read ends with ``resp_abort``.
                                           In an engine read the engine copy
                                           aborts its frame, which counts in
@@ -443,8 +474,10 @@ reset                                     ``resp_abort`` when a training has
                                           wait, as in the rows above.
 ========================================  ===================================
 
-Every failed training and every marker error in a port's read is a capture
-fault. It adds one to ``CAPTURE_FAULTS[d]`` and sets ``FLAGS[10]``. The
+Every failed try of a device that is not down, every marker error in a port's
+read and the eighth failed port read in a row is a capture fault. It adds one
+to ``CAPTURE_FAULTS[d]`` and sets ``FLAGS[10]``. A failed try of a down device
+is not one, because the device is already reported down. The
 pattern reads of a training count only toward its own pass or fail, because
 the sweep places some samples on the RWDS transition in nearly every
 training, and those reads see a wrong level. A failed training in service
@@ -608,12 +641,17 @@ Run of fewer than 40 codes     The training fails. At start-up it is tried
 ``DIRECTION`` of the wrong     ``CFLAG`` rises during the sweep and the
 sense                          training fails.
 RWDS stuck low or high         No pattern read passes, the training fails.
-                               In service the old setting fails its read and
-                               the device goes down. The output reader then
-                               repeats an aborted read for ever and the
-                               datagrams of every camera stop, as in row H1
-                               of the design review, which this design does
-                               not yet fix.
+                               In service the old setting fails its read
+                               after each of eight tries and the device goes
+                               down within 513 µs of the first failed port
+                               read. The output reader gives up the result
+                               that needs it, and the other cameras'
+                               datagrams keep coming.
+Device down, then good again   The next 100 ms request trains it, the try
+                               passes and the camera writes from its next
+                               frame start.
+Device passes its trainings    The eighth failed port read in a row puts it
+and fails its port reads       down.
 Marker error in service        The read ends with ``resp_abort``, the fault
                                counts and the next event trains. In an
                                engine read the copy's frame aborts and
