@@ -7,8 +7,9 @@ read-capture design that was proposed and is not built, a fourth set
 reviews the trained read capture that replaced it, which is now built, a
 fifth the region boxes redrawn in commit e79c65c, a sixth the dense mode
 before it was built, and a seventh the start-up camera writes and the
-registered engine abort, and an eighth the placement fillers and the
-registered read-capture training result. Each row gives the
+registered engine abort, an eighth the placement fillers and the
+registered read-capture training result, and a ninth the specification of a
+HyperRAM device that goes down, before its RTL. Each row gives the
 failing case, its severity, the fix and the test or run that covers it. The
 last column says whether that test or run exists and what it showed; a row is
 closed only when it has passed. The top-level scenarios named below ran on the
@@ -1174,3 +1175,175 @@ the training cases in simulation beyond ``make top-mem``.
        now gives 30 ns a training in service and 20 ns a start-up try, and
        says that 118.60 and 354.10 µs are met with nothing to spare. Fixed in
        the document; the worst case is still not simulated.
+
+HyperRAM device down
+--------------------
+
+The specification of a device that goes down and rejoins was worked through
+on the sources of commit 3b01da7, before its RTL: the specification (Device
+down, Frame events, Reading a result, Result queue), the interface document
+(HyperRAM device down, Counters, Read capture) and the interface timing
+document (HyperRAM read capture, Training, When training runs, Failures and
+resets). Every case was worked by hand against that text and against the
+build's ``hram_ctrl``, ``out_reader``, ``scheduler``, ``cam_writer``,
+``mem_port_cdc`` and ``mem_window``. Nothing was simulated, and no budget
+script was run.
+
+These cases hold. A camera write that is refused after the device goes down
+abandons the frame from a register one cycle later, and every later frame
+start sees ``memory_down`` and counts in ``SKIPPED[k]``. An abandoned or
+skipped frame never completes, so the alternation selects the next complete
+frame and no selected frame is lost without a count. In S no other camera
+writes device k, and in F camera 0's half on device 1 is its own. An engine
+read in conv1 or in a later layer is refused in PLAN and never reaches the
+bus, so the copy aborts with the issued tag, the frame counts once in
+``ABORTED[k]`` and its lock is released with no read outstanding. In F a
+refusal on either device of the pair aborts the copy, including a weight
+read from the odd device. The reader gives a result up at SPAN or at RETRY.
+A refused answer reaches RETRY at least four cycles after the down register
+is set and ``result_down`` is formed two cycles after it, so the burst is
+never offered twice. Payloads already handed to the framer are sent, and a
+part-filled buffer that was never handed is reused by the next result. Two
+give-ups through the reader's ABANDON state are at least nine cycles apart
+(ABANDON, IDLE, ready, take, then five states to the next SPAN), so the
+single abandon entry of the lost report and its spacing of eight cycles lose
+no report, also with a
+``clk_eth`` reset pending. A given-up result has no buffer that holds its
+last payload, so a ``clk_eth`` reset at the same time does not count it a
+second time. A window read or write to a down device ends with
+``WIN_STATUS[2]`` and ``FLAGS[9]``, and one offered during a try waits at
+most 62 µs, which no window timeout can trip. In F both ``memory_down`` and
+``result_down`` take both devices of the pair, and because the pacer gives
+both devices every request, the down device is tried every 100 ms while
+camera 0 skips its frames. A device that fails again at its rejoin starts
+with a cleared count and goes down again through eight tries or eight
+reads, which costs only its own camera's frames. A ``clk_mem``
+reset while down restarts the controller, the camera's register and the
+count, runs the start-up training with the camera's writes between its
+transfers, and a device that is still bad goes down again within 354 µs and
+abandons only that frame. During a ``clk_cap`` reset the device stays down,
+so its commands end with an abort and the reader gives its result up, and
+the release clears bit 18 and brings the start-up training. A frame that was
+selected before the device went down is started and aborted at its first
+read, counted in ``ABORTED[k]``, or dropped at ``WAIT_LIMIT``, counted in
+``DROPPED[k]``, or run as usual when the device has rejoined by its start,
+and never counted twice. The start rule keeps a running frame and a
+held result of one camera apart, so a done with abort and a ``res_lost`` of
+one camera never fall in one cycle, where the one-bit ``aborted[k]`` would
+count them once. Nothing in the text lets a variant parameter into the
+shell. The camera port takes two device levels and ``CONTROL.stripe``, and
+the reader four levels and its latched copy of ``CONTROL.stripe``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and status
+   * - M1
+     - The reader's time on one result is bounded only by eight failed
+       reads in a row. In S device 1 begins to fail every second port read
+       with a marker error just after camera 1's result is queued, and its
+       trainings pass. Camera 1's copy is idle and its camera only writes,
+       so every read is the reader's. Each failed burst asks for a training
+       of about 61.4 µs (the interface timing document's parts without the
+       restore) and is read again, no eight failures come in a row, and the
+       device never goes down. The 588 bursts of the result take at least
+       588 × 61.4 µs = 36 ms, and the results of cameras 0, 2 and 3 queued
+       behind it reach the wire up to 36 ms late, against a worst latency
+       of 90.4 ms without it. Even when the device goes down, seven
+       trainings that each pass only on their eighth try hold the reader
+       7 × 512.5 µs = 3.6 ms before the eighth failed read, not the 0.6 ms
+       that the interface document gives. Neither delay is in the latency
+       budget, and with a dense set at the ``WAIT_LIMIT`` that the interface
+       document prescribes the worst latency is already 100 ms.
+     - medium
+     - Bound the reader's time on one result, for example by giving the
+       result up, counted in ``ABORTED[k]``, after its second aborted burst
+       while the device's I/O block is up, so that a ``clk_cap`` reset still
+       only delays the datagrams. State the bound and carry it in Budgets
+       and in the dense ``WAIT_LIMIT``.
+     - Top-level scenario in which device 1's model fails every second port
+       read from the reader's first burst of camera 1, checking that the
+       other cameras' datagrams stay within the latency bound, and the
+       bound in Budgets. Open.
+   * - M2
+     - A device that lost its supply rejoins with its contents gone. In S
+       device 2 loses its supply for 50 ms. The next 100 ms try writes CR0,
+       writes the pattern and passes, bit 18 clears, camera 2 writes its
+       next frame and copy 2 runs it on whatever the weight area now holds.
+       Its results go out as valid datagrams, not bit-exact, with no count
+       or flag, and the host cannot tell this outage from one of the read
+       capture alone. The recovery that the interface document gives
+       clears ``CONTROL.run``, because a window write is refused on every
+       device while anything runs, so all four cameras stop for the whole
+       rewrite. At the 10 MHz SPI limit every 128 bytes take at least
+       104 µs, so pair 13's image alone (176,672 bytes in the weight format)
+       takes at least 144 ms, and cameras 0, 1 and 3 lose frames.
+     - medium
+     - Do not let a camera use a rejoined device until the host has
+       released it (for example a rejoin that waits for the camera's enable
+       bit to be written again), and refuse a window write per device, only
+       while a copy that uses the device is not idle or a camera that needs
+       it is enabled. The host can then rewrite one device while the other
+       cameras run.
+     - Top-level scenario in which device 2's model loses its contents
+       during an outage, checking that no datagram of camera 2 leaves before
+       the host's rewrite and release, and that cameras 0, 1 and 3 run on
+       bit-exact through the rewrite. Open.
+   * - M3
+     - The rules for the count of failed port reads leave three cases open.
+       A refused read puts nothing on the bus and ends with every word
+       missing while the I/O block is up, so it reads as a failed port read.
+       Taken that way, every refused engine, reader or window read of a
+       down device asks for a try, so the tries follow the refused reads
+       instead of the 100 ms limit, and a read refused in PLAN because the
+       engine's port closed (a ``clk_eng`` reset) counts toward the eight.
+       The eighth failed read with a marker error is both a marker error
+       and the eighth failed read, and the text does not say whether it adds
+       one capture fault or two. Which resets clear the count is not stated,
+       and a passing training of a device that is up leaves it, so after a
+       ``clk_cap`` reset whose start-up training passes, a count of seven
+       puts the device down at its first failed read.
+     - low
+     - State that only a read that went on the bus counts, that the eighth
+       failed read adds one capture fault, and which resets and trainings
+       clear the count.
+     - Controller bench in ``tb/mem`` with refused reads to a down device
+       (no try until the pacer's request), an eighth failed read with a
+       marker error (one fault) and a ``clk_cap`` reset at a count of seven.
+       Open.
+   * - M4
+     - The specification says that the controller takes no port command in
+       the cycle in which its down register is set, because the device goes
+       down at the end of a training or of a port read. On the port-read
+       path this does not hold. A read with words missing ends 8 cycles
+       after its transfer, and the arbiter takes and plans another port's
+       command while the read still collects its words (Arbitration and
+       ordering). When that read is the eighth failure, a camera write or
+       an engine read planned before the down register is set runs on the
+       bus after it and is answered normally. A read that passes there
+       clears the count of a device that is already down. The reader is not
+       affected, because it has one burst outstanding.
+     - low
+     - State that a command planned before the down register is set runs
+       on the bus, and only later commands are refused, and say what a read
+       that passes after the down does to the count.
+     - Controller bench assertion that no port transfer starts on the bus
+       more than the stated number of cycles after the down register is
+       set. Open.
+   * - M5
+     - Three passages still describe the earlier behaviour. The interface
+       timing document's row for a marker error in a port's read, and its
+       case for a marker error in service, say that the next event trains,
+       where the new text trains at once. The interface document's
+       ``clk_cap`` datagram row says that the reader reads the aborted burst
+       again until it succeeds, and so does the reader's reset table in the
+       specification, although a device that is down during the hold makes
+       the reader give the result up.
+     - low
+     - Bring these rows in line with Device down.
+     - Reading of the three documents. Open.
