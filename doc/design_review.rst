@@ -1265,11 +1265,19 @@ the reader four levels and its latched copy of ``CONTROL.stripe``.
        result up, counted in ``ABORTED[k]``, after its second aborted burst
        while the device's I/O block is up, so that a ``clk_cap`` reset still
        only delays the datagrams. State the bound and carry it in Budgets
-       and in the dense ``WAIT_LIMIT``.
+       and in the dense ``WAIT_LIMIT``. Taken instead in the controller,
+       which needs no I/O-block level at the reader: the count of eight in a
+       row is replaced by a strike. The first failed port read since a reset
+       or a rejoin asks for a training, and any later one puts the device
+       down without a training. The reader then waits for at most two
+       trainings of eight tries and three reads, 1.1 ms, which the
+       specification derives (Device down) and carries in Budgets, and the
+       interface document takes it off the dense ``WAIT_LIMIT``.
      - Top-level scenario in which device 1's model fails every second port
        read from the reader's first burst of camera 1, checking that the
        other cameras' datagrams stay within the latency bound, and the
-       bound in Budgets. Open.
+       bound in Budgets. Fixed in the documents. The scenario is not
+       written.
    * - M2
      - A device that lost its supply rejoins with its contents gone. In S
        device 2 loses its supply for 50 ms. The next 100 ms try writes CR0,
@@ -1289,11 +1297,23 @@ the reader four levels and its latched copy of ``CONTROL.stripe``.
        bit to be written again), and refuse a window write per device, only
        while a copy that uses the device is not idle or a camera that needs
        it is enabled. The host can then rewrite one device while the other
-       cameras run.
+       cameras run. Taken in part: a try of a down device no longer writes
+       the pattern or CR0, and it sweeps the pattern that the block held
+       before the outage, so a device that lost its contents stays down and
+       sends nothing, while one that lost only its read capture still
+       rejoins by itself. A short loss of supply that keeps the pattern and
+       changes other cells is not detected, which the documents state. The
+       per-device window refusal is not taken, because a waiting selected
+       frame of a disabled camera can still start, so it would need the
+       scheduler's start rule and the window's proof to change. Restoring a
+       device that stays down needs ``CONTROL.run`` clear and a ``clk_cap``
+       reset at a time the host chooses, and the other cameras run until
+       then.
      - Top-level scenario in which device 2's model loses its contents
        during an outage, checking that no datagram of camera 2 leaves before
        the host's rewrite and release, and that cameras 0, 1 and 3 run on
-       bit-exact through the rewrite. Open.
+       bit-exact through the rewrite. Fixed in the documents as far as
+       taken. The scenario is not written.
    * - M3
      - The rules for the count of failed port reads leave three cases open.
        A refused read puts nothing on the bus and ends with every word
@@ -1311,11 +1331,14 @@ the reader four levels and its latched copy of ``CONTROL.stripe``.
      - low
      - State that only a read that went on the bus counts, that the eighth
        failed read adds one capture fault, and which resets and trainings
-       clear the count.
+       clear the count. Done with the strike of row M1: only a read that
+       went on the bus counts, every failed port read is one capture fault
+       and no more, and only a reset of ``clk_mem`` or ``clk_cap`` or a
+       rejoin clears the strike.
      - Controller bench in ``tb/mem`` with refused reads to a down device
        (no try until the pacer's request), an eighth failed read with a
        marker error (one fault) and a ``clk_cap`` reset at a count of seven.
-       Open.
+       Fixed in the documents. The bench cases are not written.
    * - M4
      - The specification says that the controller takes no port command in
        the cycle in which its down register is set, because the device goes
@@ -1331,10 +1354,13 @@ the reader four levels and its latched copy of ``CONTROL.stripe``.
      - low
      - State that a command planned before the down register is set runs
        on the bus, and only later commands are refused, and say what a read
-       that passes after the down does to the count.
+       that passes after the down does to the count. Done in the
+       specification (Device down). The reader's claim is kept, with the
+       reason that it has one burst outstanding, and no passing read
+       clears the strike.
      - Controller bench assertion that no port transfer starts on the bus
        more than the stated number of cycles after the down register is
-       set. Open.
+       set. Fixed in the document. The assertion is not written.
    * - M5
      - Three passages still describe the earlier behaviour. The interface
        timing document's row for a marker error in a port's read, and its
@@ -1345,5 +1371,6 @@ the reader four levels and its latched copy of ``CONTROL.stripe``.
        specification, although a device that is down during the hold makes
        the reader give the result up.
      - low
-     - Bring these rows in line with Device down.
-     - Reading of the three documents. Open.
+     - Bring these rows in line with Device down. Done in the three
+       documents.
+     - Reading of the three documents. Fixed.

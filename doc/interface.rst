@@ -164,9 +164,8 @@ Address       Name                    Counts
                                       frame writes was down
 0x094         ``LOST``                results lost to a ``clk_mem`` reset
 0x0B0 + 4d    ``CAPTURE_FAULTS[d]``   failed training tries of HyperRAM d
-                                      while it is not down, marker errors in
-                                      its port reads, and the eighth failed
-                                      port read in a row
+                                      while it is not down, and its failed
+                                      port reads
 ============  ======================  ========================================
 
 ``LOST`` counts the engine copies whose current frame will not be sent
@@ -461,11 +460,13 @@ with the specification's dense budget (Dense mode). The device does not count
 dense pairs and refuses none of them.
 
 While a set of dense pairs runs, you must set ``WAIT_LIMIT`` to at most
-100 ms less the set's budgeted frame with its reserve and less the queued
-results of every copy (6.45 ms in S, 3.69 ms in F). A frame that would
-otherwise reach the wire after the deadline is then dropped and counted
-instead. ``python3 model/budget.py --dense`` prints this limit for a set. For
-example, F with pairs 3, 5 and 7 dense needs a ``WAIT_LIMIT`` of about 24 ms.
+100 ms less the set's budgeted frame with its reserve, less the queued
+results of every copy (6.45 ms in S, 3.69 ms in F) and less 1.1 ms for a
+HyperRAM device that goes down (see HyperRAM device down). A frame that
+would otherwise reach the wire after the deadline is then dropped and counted
+instead. ``python3 model/budget.py --dense`` prints this limit for a set
+without the 1.1 ms. For example, F with pairs 3, 5 and 7 dense needs a
+``WAIT_LIMIT`` of about 23 ms.
 
 =====================================  =======================================
 Case                                   Outcome
@@ -640,7 +641,7 @@ it is enabled, otherwise camera d xor 1 does when ``CONTROL.stripe`` is set and
 it is enabled. A training is seen on the bus as one 64-word write of the
 pattern to 0x7FFF80 followed by 64-word reads of it: 64 in the sweep, up to
 four to verify, and one more when a failed try restores the previous
-setting. A training of a down device begins with a CR0 write. When
+setting. A try of a down device has no pattern write. When
 ``CONTROL.stripe`` is set, the two devices of a pair share one 100 ms timer
 and start every training together. The pattern's byte i is
 0xFF or 0x00 for i < 32, 0xAA or 0x55 for i < 64 (the first value at even
@@ -654,13 +655,16 @@ one burst after each, and no other command. A frame that starts at the
 release of a reset is therefore written whole. A start-up try then lasts at
 most 119 µs.
 
-A port read that ends with a marker error, or with words missing while the
-I/O block is up, asks for a training at once.
+A port read fails when it went on the bus and ends with a marker error (an
+RWDS level wrong on one of its bytes) or with words missing while the I/O
+block is up. It then ends with ``resp_abort``. The first failed port read
+after a reset of ``clk_mem`` or ``clk_cap``, or after a rejoin, asks for a
+training at once.
 
 From the host you see the result in ``CAPTURE[d]``, and a capture fault as
 ``FLAGS[10]`` and one more in ``CAPTURE_FAULTS[d]``. A capture fault is a
-training try that fails while the device is not down, or a port's read whose
-RWDS level is wrong on one of its bytes, which then ends with ``resp_abort``.
+training try that fails while the device is not down, or a failed port
+read.
 The reads of a training never count as faults of their own. An aborted engine
 read aborts that copy's frame, which counts in ``ABORTED[k]`` and sets
 ``FLAGS[7]``, and an aborted output-reader read is read again while the
@@ -677,14 +681,14 @@ A device is down while no read-capture setting passes on it, and
 * the three tries of its start-up training fail;
 * a training in service fails eight tries in a row, and the previous
   setting fails its check read after each of them;
-* eight of its port reads in a row end with a marker error, or with words
-  missing while its I/O block is up.
+* a port read fails after an earlier failed port read, with no reset of
+  ``clk_mem`` or ``clk_cap`` and no rejoin between them.
 
 A down device costs only the camera that needs it, as a lost camera link
 does. Camera k needs device k, and device k xor 1 as well when
 ``CONTROL.stripe`` is set. In S a device serves one camera, and in F either
 device of pair p serves camera 2p. Every other camera's datagrams keep
-coming, bit-exact and delayed by at most 0.6 ms when the device goes down.
+coming, bit-exact and delayed by at most 1.1 ms when the device goes down.
 
 =============  ========================================  ======================
 Requester      A command to a down device                Counted in
@@ -706,19 +710,21 @@ Host window    Ends with ``WIN_STATUS[2]`` and the       ``FLAGS[9]``
                window error flag.
 =============  ========================================  ======================
 
+A command that the controller took before the device went down runs as usual.
 A command offered while a down device trains waits for the training, at most
-62 µs, and runs as usual when the training passes.
+61 µs, and runs as usual when the training passes.
 
 You see bit 18 within 34 ms after the device fails, when a camera that needs
 it is enabled, which is within two frame times. The first training after the
 failure comes with the first failed port read, the pacing camera's next
 ``frame_done`` (at most 33.4 ms) or the 100 ms limit, its tries take at most
-513 µs, and ``CAPTURE[d]`` follows within 1 µs. Each failed try before the
-device is down also sets ``FLAGS[10]``.
+513 µs, and ``CAPTURE[d]`` follows within 1 µs. Each failed try and each
+failed port read before the device is down also sets ``FLAGS[10]``.
 
 While the device is down it is trained again on every request of its pacer,
-one try each. Its pacing camera completes no frame meanwhile, so a try comes
-every 100 ms. A failed try leaves the device down and counts only in
+one try each, on the pattern that the training block held before the outage,
+without writing it. Its pacing camera completes no frame meanwhile, so a try
+comes every 100 ms. A failed try leaves the device down and counts only in
 ``CAPTURE[d]`` bits [31:24]. When a try passes, bit 18 clears, bits [14:0]
 show the new setting and the device takes commands again. Its camera writes
 from its next frame start. The scheduler keeps the alternation of its
@@ -726,12 +732,17 @@ selection through the outage, so the first or the second complete frame after
 that start is processed. No reset is needed, and a reset of ``clk_mem`` or
 ``clk_cap`` brings the device back through a start-up training as well.
 
-A device that went down for its read capture alone keeps its contents. The
-controller writes CR0 again before every try of a down device, so a device
-that lost its supply can rejoin, but its contents are then lost, and the FPGA
-cannot tell. If the outage may have come from the supply, clear
-``CONTROL.run``, wait until ``STATUS.running`` clears, write the device's
-weights again through the window and set ``CONTROL.run``.
+A device that went down for its read capture alone keeps its contents and
+rejoins. A device that lost its contents has lost the pattern too, so it
+stays down, its camera stays out and the other cameras run on. A short loss
+of supply that keeps the pattern and changes other cells is not detected. A
+window write into the training block while the device is down keeps it down
+as well. To bring a device back that stays down, choose a time at which the
+other cameras may stop, clear ``CONTROL.run``, wait until ``STATUS.running``
+clears, reset ``clk_cap`` (``RESET`` bit 1), whose start-up training writes
+the pattern again, write the device's weights through the window and set
+``CONTROL.run`` again. The reset aborts the frames that run on the other
+devices, which count in ``ABORTED``.
 
 Where requests meet
 -------------------
@@ -920,7 +931,9 @@ Reset            In flight         Outcome
                                    without a count.
 ``clk_cap``      Datagram          The reader reads the aborted burst again
                                    until it succeeds, so the datagrams come
-                                   later and unchanged.
+                                   later and unchanged. A result that needs a
+                                   device that is down is given up instead
+                                   (see HyperRAM device down).
 ``clk_cap``      SPI transaction   Works.
 ``clk_eng``      Engine burst      The copy's port closes. A burst that the
                                    controller has taken runs to its end on the

@@ -1260,36 +1260,64 @@ Host window        Unchanged. The transfer ends as aborted.
 Scheduler          Unchanged. It receives no down level.
 =================  ============================================================
 
-A command that a requester offers before the level reaches it is refused like
-any other. The camera abandons its frame and the copy aborts. The controller
-takes no port command in the cycle in which its down register is set, because
-the device goes down at the end of a training or of a port read. A refused
-command's answer therefore reaches the reader at least four cycles after the
-register is set, and ``result_down`` two cycles after it, so the reader never
-offers a burst of a down device a second time. When the device goes down
-through the eighth failed port read, below, the answer of that read can reach
-RETRY first, and the reader gives the result up at the next SPAN.
+A command that the controller planned before its down register was set runs
+on the bus and is answered as usual, and only the commands that it plans
+later are refused. When the device goes down at the end of a training no port
+command is planned, because the ports wait for the training. When it goes
+down at a failed port read, the arbiter may already have planned another
+port's command while that read collected its words, and this command runs.
+A refused command ends with ``resp_abort``, so the camera abandons its frame
+and the copy aborts. The reader keeps one burst outstanding, so it has no
+command in the controller when a training or its own failed read puts the
+device down. Its next command is planned at least one cycle after the down
+register is set, and the answer reaches the reader four cycles after that,
+while ``result_down`` is set two cycles after the register. The reader
+therefore never offers a burst of a down device twice. When its own read was
+the failed read that put the device down, the answer of that read can reach
+RETRY before ``result_down`` is set, and the reader gives the result up at
+the next SPAN.
 
 While the device is down the controller keeps every request of its pacer
-(see Read-capture training) and runs one training try on each, without a
-restore read. Its pacing camera completes no frame while the device is down,
-so the 100 ms limit paces these tries. Before each of them the controller
-writes CR0 again, because a device that lost its supply comes back with its
-power-up configuration and no training could pass on it. A try that fails
-leaves the device down and is not a capture fault. A try that passes sets the
-new setting, clears ``capture_down`` and ends the refusals. The camera port
-begins a frame at the first frame start after ``memory_down`` has cleared.
+(see Read-capture training) and runs one training try on each. A try of a
+down device leaves out the pattern write and the restore read. It sweeps,
+chooses, sets and verifies on the pattern that the training block still holds
+from the last training before the outage. A device that kept its contents
+therefore rejoins once its read capture works again, and one that lost them
+(through a loss of supply, or a device that never answered since the pin
+reset) cannot pass and stays down, so it never sends results from weights
+that are gone. Its pacing camera completes no frame while the device is down,
+so the 100 ms limit paces the tries. A try that fails leaves the device down
+and is not a capture fault. A try that passes sets the new setting, clears
+``capture_down`` and ends the refusals. The camera port begins a frame at the
+first frame start after ``memory_down`` has cleared. A device that stays down
+comes back only through a reset of ``clk_mem`` or ``clk_cap``, whose start-up
+training writes the pattern again, and its weights must then be written
+again (interface document, HyperRAM device down).
 
-Every port read that ends with a marker error, or with words missing while the
-I/O block is up, asks for a training at once and counts toward a limit of
-eight in a row. A port read that passes clears the count, and so does a
-passing training of a down device. The eighth goes straight to down without
-a training and counts as a capture fault. Without the request, a device that
-stops answering would keep the reader retrying its burst until the next
-paced training, up to 33.4 ms, and every camera's datagrams would wait
-behind it. Without the limit, a device that passes its trainings and fails
-its port reads would hold them for ever. The outcome of a port read is
-registered before the count and the request use it, which adds one cycle.
+A port read fails when it ends with a marker error, or with words missing
+while the I/O block is up. Only a read that went on the bus counts, so a read
+refused in PLAN (to a down device or a closed port) and a read cut by a
+``clk_cap`` reset never count. Every failed port read is one capture fault.
+The first failed port read asks for a training at once and sets a strike. A
+failed port read while the strike is set puts the device down without a
+training. Only a reset of ``clk_mem`` or ``clk_cap`` and a rejoin clear the
+strike, so a port read or a training that passes leaves it. A failed read
+that was planned before the device went down changes nothing once it is
+down. The outcome of every port read is registered before the strike and
+the request use it, which adds one cycle.
+
+Without the request, a device that stops answering would keep the reader
+retrying its burst until the next paced training, up to 33.4 ms, and every
+camera's datagrams would wait behind it. Without the strike, a device that
+passes its trainings and fails every second port read would ask for a
+training at each failure, and the reader would spend about 61 µs on every
+second burst. With both, a failing device holds the output reader for at
+most two trainings of up to eight tries each, the one that its first failed
+read asks for and one paced training, 2 × 512.5 µs, and three reads of about
+1 µs. That is at most 1.1 ms, after which the device is down or its next
+failed port read puts it down. The budgeted capture never fails a port read
+(interface timing, HyperRAM read capture, Budget), so a device that fails two
+is taken out and tried again rather than trusted.
 
 The design departs from the link rule in four places.
 
@@ -1307,14 +1335,17 @@ The design departs from the link rule in four places.
   the device is already reported down, and counting them would set
   ``FLAGS[10]`` every 100 ms. The training count in ``CAPTURE[d]``
   bits [31:24] shows them.
+* A device that lost its contents does not rejoin by itself. The FPGA can
+  tell only from the training block that they are gone, and a device whose
+  weights are gone must not send results. A short loss of supply that leaves
+  the pattern whole but changes other cells is not detected.
 
 The other cameras share only the output reader and the scheduler with the
-camera that needs a down device. The reader spends one refused burst on a
-result that it gives up, and a burst offered while the failing device trains
-waits for it, at most 513 µs for the tries that take the device down and
-62 µs for a training while it is down. The datagrams of the other cameras are
-delayed by no more than that, and they stay bit-exact because their results
-lie on their own devices. Nothing in this path depends on the variant. The
+camera that needs a down device. The reader spends at most 1.1 ms on the
+failing device, as derived above, and gives a result of a down device up
+without a burst. The datagrams of the other cameras are delayed by no more
+than that (see Budgets), and they stay bit-exact because their results lie on
+their own devices. Nothing in this path depends on the variant. The
 camera port takes its two device levels and ``CONTROL.stripe``, and the
 reader takes the four levels and its latched copy of ``CONTROL.stripe``.
 
@@ -1666,7 +1697,8 @@ clk_mem        The reader restarts together with the scheduler. The framer
                already holds. The rest of the result that was being read is
                lost and is not reported, because the reader's state is gone.
 clk_cap        The port closes and the burst in progress is aborted and read
-               again, as above.
+               again, as above, unless a device that the result needs is down,
+               in which case the result is given up (see Device down).
 clk_ctl        An MDIO frame in progress is lost, as are counter events in
                the crossing. The PHY reset pin keeps its level.
 rgmii_rxc      The receive side restarts at the next frame.
@@ -2364,7 +2396,8 @@ as the output reader gets its bursts. On a device that the engine and camera
 keep busy, round-robin arbitration gives the reader one burst in three, about
 47 MB/s per device, and the last two rows of the summary give the latency in
 that case. Both stay within the 100 ms deadline, with about 8 ms to spare in
-F.
+F. A HyperRAM device that fails can hold the output reader once for at most
+1.1 ms before it is down (see Device down), which leaves 7.2 ms in F.
 
 A frame can wait for its copy only after its camera rejoins at a new phase.
 With the camera phases fixed, a copy is idle again well before the next

@@ -330,8 +330,8 @@ the previous setting fails its check read as well, the training is tried
 again from the pattern write, eight tries in all. A later try has no
 transfer to wait for and takes at most 63.96 µs, so the eight take at most
 0.84 + 8 × 63.96 = 512.5 µs (513 µs in the interface document). A try of a
-down device writes CR0 first (0.1 µs with its recovery) and has no restore
-read, so it takes at most 0.84 + 0.1 + 60.53 = 61.5 µs (62 µs).
+down device has no pattern write and no restore read, so it takes at most
+0.84 + 53.8 + 2.5 + 3.4 + 0.02 = 60.56 µs (61 µs).
 
 When training runs
 ~~~~~~~~~~~~~~~~~~
@@ -347,10 +347,11 @@ reset of ``clk_mem`` or ``clk_cap``         first command, after the CR0
 camera
 No training started for 100 ms (100,000     One training, at once
 ``TIME`` ticks)
-Port read that ends with a marker error,    One training, at once
-or with words missing while the I/O block
-is up
-Any of the above while the device is down   One try, after a CR0 write
+First failed port read since a reset of     One training, at once
+``clk_mem`` or ``clk_cap``, or since a
+rejoin
+Any of the above while the device is down   One try on the stored pattern,
+                                            without the pattern write
 ==========================================  =================================
 
 The pacing camera of device d is camera d when its enable bit is set, and
@@ -426,28 +427,29 @@ In-service training fails                 The previous edge and code are set
                                           device is down. ``CAPTURE[d]``
                                           keeps the previous setting
                                           meanwhile.
-Port reads fail eight times in a row      A marker error, or words missing
-                                          while the I/O block is up, ends
-                                          each. The first seven start a
-                                          training each, and the eighth
-                                          puts the device down. A port read
-                                          that passes starts the count again.
-Device down                               Every command to it ends with
-                                          ``resp_abort`` without a transfer.
-                                          It is trained on every request of
-                                          its pacer, one try each, which
-                                          writes CR0 first and has no
-                                          restore read. A passing try brings
-                                          it back, and so does a reset of
-                                          ``clk_mem`` or ``clk_cap``.
-Marker error in a port's read             The read ends with ``resp_abort``.
-                                          In an engine read the engine copy
-                                          aborts its frame, which counts in
+Failed port read (a marker error, or      The read ends with ``resp_abort``.
+words missing while the I/O block is      The first since a reset of
+up)                                       ``clk_mem`` or ``clk_cap`` or a
+                                          rejoin starts a training at once.
+                                          A later one puts the device down
+                                          without a training. In an engine
+                                          read the engine copy aborts its
+                                          frame, which counts in
                                           ``ABORTED[k]`` and sets
                                           ``FLAGS[7]``. The output reader
-                                          reads the burst again, and a
-                                          window read ends as aborted. The
-                                          next event trains as usual.
+                                          reads the burst again unless the
+                                          device is down, and a window read
+                                          ends as aborted.
+Device down                               Every command planned after it
+                                          ends with ``resp_abort`` without a
+                                          transfer. It is trained on every
+                                          request of its pacer, one try
+                                          each, on the pattern that the
+                                          block already holds, with no
+                                          pattern write and no restore
+                                          read. A passing try brings it
+                                          back, and so does a reset of
+                                          ``clk_mem`` or ``clk_cap``.
 Reset of ``clk_mem`` or ``clk_cap``       The transfer on the bus ends as in
 asked for during a training               the build, the reset asserts and
                                           the training is dropped. After the
@@ -474,8 +476,8 @@ reset                                     ``resp_abort`` when a training has
                                           wait, as in the rows above.
 ========================================  ===================================
 
-Every failed try of a device that is not down, every marker error in a port's
-read and the eighth failed port read in a row is a capture fault. It adds one
+Every failed try of a device that is not down and every failed port read is a
+capture fault. It adds one
 to ``CAPTURE_FAULTS[d]`` and sets ``FLAGS[10]``. A failed try of a down device
 is not one, because the device is already reported down. The
 pattern reads of a training count only toward its own pass or fail, because
@@ -650,10 +652,10 @@ RWDS stuck low or high         No pattern read passes, the training fails.
 Device down, then good again   The next 100 ms request trains it, the try
                                passes and the camera writes from its next
                                frame start.
-Device passes its trainings    The eighth failed port read in a row puts it
-and fails its port reads       down.
+Device passes its trainings    The second failed port read puts it down.
+and fails its port reads
 Marker error in service        The read ends with ``resp_abort``, the fault
-                               counts and the next event trains. In an
+                               counts and a training follows at once. In an
                                engine read the copy's frame aborts and
                                counts in ``ABORTED[k]``.
 Training at 45, 50 and 55 %    ``CAPTURE_FAULTS[d]`` stays at 0, although
