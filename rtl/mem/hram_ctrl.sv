@@ -70,6 +70,7 @@ module hram_ctrl #(
     localparam int MIN_RUN       = 40;
     localparam int VERIFY_READS  = 4;
     localparam int START_TRIES   = 3;
+    localparam int SERVICE_TRIES = 8;
 
     // Word k of the training block holds pattern bytes 2k and 2k + 1.
     function automatic logic [15:0] pattern_word(input logic [5:0] k);
@@ -193,7 +194,9 @@ module hram_ctrl #(
     logic        capture_up;
     logic        capture_held;
     logic        capture_down;
-    logic [1:0]  tries;
+    logic [2:0]  tries;
+    logic        port_read_failed;
+    logic        strike;
     logic [7:0]  trainings;
     logic        sweep_edge;
     logic [6:0]  sweep_code;
@@ -675,6 +678,7 @@ module hram_ctrl #(
             capture_held   <= 1'b0;
             capture_down   <= 1'b0;
             tries          <= '0;
+            strike         <= 1'b0;
             trainings      <= '0;
             sweep_edge     <= 1'b0;
             sweep_code     <= '0;
@@ -717,9 +721,12 @@ module hram_ctrl #(
             if (train_issue)                 train_transfer <= 1'b1;
             else if (accept || start_config) train_transfer <= 1'b0;
 
-            // take requests, dropping those that meet a training
-            if (train_begin)                                       train_pending <= 1'b0;
-            else if (request_seen && !training && !capture_down) train_pending <= 1'b1;
+            // Take requests, dropping those that meet a training. A down
+            // device keeps its requests and tries once on each, and the first
+            // failed port read asks for a training.
+            if (train_begin) train_pending <= 1'b0;
+            else if ((request_seen || (port_read_failed && !strike && !capture_down)) && !training)
+                train_pending <= 1'b1;
 
             if (training && flag_seen) flag_latched <= 1'b1;
 
@@ -754,12 +761,19 @@ module hram_ctrl #(
             if (outcome_valid && (train_state == TRAIN_VERIFY || train_state == TRAIN_RESTORE) && !outcome_pass)
                 train_failed <= 1'b1;
 
+            // A down device sweeps the pattern it held before the outage, so
+            // that one whose contents are gone never passes.
             if (train_begin) begin
                 training     <= 1'b1;
                 trainings    <= trainings + 8'd1;
-                train_state  <= TRAIN_WRITE;
+                train_state  <= capture_down ? TRAIN_SWEEP : TRAIN_WRITE;
                 train_failed <= 1'b0;
                 flag_latched <= 1'b0;
+                sweep_edge   <= 1'b0;
+                sweep_code   <= '0;
+                sweep_done   <= 1'b0;
+                run_open     <= 1'b0;
+                best_valid   <= 1'b0;
             end
 
             case (train_state)
@@ -813,12 +827,18 @@ module hram_ctrl #(
                             used_run     <= best_width;
                             capture_up   <= 1'b1;
                             capture_held <= 1'b0;
+                            capture_down <= 1'b0;
                             tries        <= '0;
+                            if (capture_down) strike <= 1'b0;
                             training     <= 1'b0;
                             train_state  <= TRAIN_OFF;
                         end else begin
-                            capture_fault <= 1'b1;
-                            if (capture_up) begin
+                            capture_fault <= !capture_down;
+                            if (capture_down) begin
+                                // one try a request while down
+                                training    <= 1'b0;
+                                train_state <= TRAIN_OFF;
+                            end else if (capture_up) begin
                                 // put the previous setting back and read once
                                 set_edge       <= used_edge;
                                 set_code       <= used_code;
@@ -827,12 +847,12 @@ module hram_ctrl #(
                                 restore_issued <= 1'b0;
                                 train_failed   <= 1'b0;
                                 train_state    <= TRAIN_RESTORE;
-                            end else if (tries == 2'(START_TRIES - 1)) begin
+                            end else if (tries == 3'(START_TRIES - 1)) begin
                                 capture_down <= 1'b1;
                                 training     <= 1'b0;
                                 train_state  <= TRAIN_OFF;
                             end else begin
-                                tries        <= tries + 2'd1;
+                                tries        <= tries + 3'd1;
                                 train_failed <= 1'b0;
                                 flag_latched <= 1'b0;
                                 train_state  <= TRAIN_WRITE;
@@ -841,18 +861,40 @@ module hram_ctrl #(
                     end
                 end
 
+                // Keep a restored setting that passes its read. Otherwise try
+                // the whole training again, and go down after the last try.
                 TRAIN_RESTORE: begin
                     if (train_issue) restore_issued <= 1'b1;
                     if (results_in && !outcome_valid && restore_issued) begin
-                        if (train_failed) capture_down <= 1'b1;
-                        else              capture_held <= 1'b1;
-                        training    <= 1'b0;
-                        train_state <= TRAIN_OFF;
+                        if (!train_failed) begin
+                            capture_held <= 1'b1;
+                            tries        <= '0;
+                            training     <= 1'b0;
+                            train_state  <= TRAIN_OFF;
+                        end else if (tries == 3'(SERVICE_TRIES - 1)) begin
+                            capture_down <= 1'b1;
+                            tries        <= '0;
+                            training     <= 1'b0;
+                            train_state  <= TRAIN_OFF;
+                        end else begin
+                            tries        <= tries + 3'd1;
+                            train_failed <= 1'b0;
+                            flag_latched <= 1'b0;
+                            train_state  <= TRAIN_WRITE;
+                        end
                     end
                 end
 
                 default: ;
             endcase
+
+            // Every failed port read is a capture fault. The first sets the
+            // strike and the next one puts the device down.
+            if (port_read_failed && !capture_down) begin
+                capture_fault <= 1'b1;
+                strike        <= 1'b1;
+                if (strike) capture_down <= 1'b1;
+            end
 
             // A reset of clk_cap drops the training, and the release brings
             // a start-up training, for which commands wait.
@@ -866,11 +908,17 @@ module hram_ctrl #(
                 capture_held  <= 1'b0;
                 capture_down  <= 1'b0;
                 tries         <= '0;
+                strike        <= 1'b0;
             end
-
-            // a marker error in a port's read is a capture fault
-            if (read_done && !read_training && read_marked) capture_fault <= 1'b1;
         end
+    end
+
+    // Register each port read's failure before the strike and the training
+    // request use it. A read cut by a clk_cap reset does not count.
+    always_ff @(posedge clk_mem or negedge rst_n) begin
+        if (!rst_n) port_read_failed <= 1'b0;
+        else        port_read_failed <= read_done && !read_training && io_open
+                                        && (read_marked || (!read_failed && read_moved != read_words));
     end
 
     assign capture_state = {trainings, 5'd0, capture_down, capture_held, capture_up, 1'b0, used_run,

@@ -408,6 +408,29 @@ module tb_mem;
         @(negedge clk_mem);
     endtask
 
+    // ask for a training and wait until the controller is done with it
+    task automatic request_training(output longint took);
+        longint began;
+        int cycles;
+        int count_before;
+
+        count_before = trainings_seen;
+        began = $time;
+        @(negedge clk_mem);
+        train_request = 1'b1;
+        @(negedge clk_mem);
+        train_request = 1'b0;
+        cycles = 0;
+        while ((trainings_seen == count_before || dut.controller.training) && cycles < 60000) begin
+            @(posedge clk_mem);
+            cycles++;
+        end
+        took = $time - began;
+        if (cycles >= 60000)
+            `FAIL("training did not end within 600 us");
+        repeat (4) @(posedge clk_mem);
+    endtask
+
     initial begin
         int errors;
         int point_errors;
@@ -422,6 +445,8 @@ module tb_mem;
         int step_errors;
         int step_cut;
         int writes_before;
+        longint took;
+        logic [7:0] trainings_before;
         bit found;
         bit edge_ref;
         int code_ref;
@@ -583,19 +608,59 @@ module tb_mem;
                $sformatf("step of %0d ps past the DQ window: %0d bytes wrong, %0d reads cut short, %0d capture faults",
                          int'(worst_hold) + 250, step_errors, step_cut, faults - faults_before));
 
-        // A DQ skew that leaves a run shorter than 40 codes fails the
-        // training. In service the old setting then fails its read as well
-        // and the device goes down.
+        // A DQ skew that leaves a run shorter than 40 codes fails every
+        // try. In service the old setting fails its read after each of
+        // eight tries, and the device goes down.
         `NOTE("training with a planted DQ skew of 3.7 ns");
         duty = 0.5;
         hram_tckd_ps[0] = 3000;
         hram_skew_ps[0] = 3700;
         faults_before = faults;
-        train(found, edge_ref, code_ref, run_ref);
-        `CHECK(capture_state[18] && faults == faults_before + 1,
-               $sformatf("in service: CAPTURE 0x%08x, %0d capture faults", capture_state, faults - faults_before));
+        writes_before = hram_writes[0];
+        request_training(took);
+        `NOTE($sformatf("eight failed tries in service took %0.2f us", took / 1.0e6));
+        `CHECK(capture_state[18] && faults == faults_before + 8 && hram_writes[0] - writes_before == 8
+               && took <= 513 * US,
+               $sformatf("in service: CAPTURE 0x%08x, %0d capture faults, %0d pattern writes, %0.2f us",
+                         capture_state, faults - faults_before, hram_writes[0] - writes_before, took / 1.0e6));
         check_read(32'h000100, 128, errors);
         `CHECK(errors == 128, "a read from a device that is down ends with an abort");
+
+        // A down device tries once on each request, on the pattern it still
+        // holds, and a failed try is not counted again.
+        `NOTE("requests while the device is down");
+        faults_before = faults;
+        writes_before = hram_writes[0];
+        trainings_before = capture_state[31:24];
+        request_training(took);
+        `CHECK(capture_state[18] && faults == faults_before && hram_writes[0] == writes_before
+               && capture_state[31:24] == trainings_before + 8'd1 && took <= 61 * US,
+               $sformatf("failed try while down: CAPTURE 0x%08x, %0d capture faults, %0d writes, %0.2f us",
+                         capture_state, faults - faults_before, hram_writes[0] - writes_before, took / 1.0e6));
+
+        // without the skew the next try passes on the stored pattern
+        hram_skew_ps[0] = 0;
+        request_training(took);
+        check_read(32'h000100, 128, errors);
+        `CHECK(!capture_state[18] && capture_state[16] && faults == faults_before
+               && hram_writes[0] == writes_before && errors == 0,
+               $sformatf("rejoin: CAPTURE 0x%08x, %0d capture faults, %0d writes, %0d bytes wrong",
+                         capture_state, faults - faults_before, hram_writes[0] - writes_before, errors));
+
+        // A device whose pattern is gone stays down: spoil one stored byte,
+        // take the device down and try again without the skew.
+        `NOTE("down device whose pattern is gone");
+        hram_skew_ps[0] = 3700;
+        request_training(took);
+        hram_skew_ps[0] = 0;
+        hram_mem[0][23'h7FFFC0] = ~hram_mem[0][23'h7FFFC0];
+        faults_before = faults;
+        request_training(took);
+        `CHECK(capture_state[18] && faults == faults_before,
+               $sformatf("pattern gone: CAPTURE 0x%08x, %0d capture faults", capture_state, faults - faults_before));
+        hram_mem[0][23'h7FFFC0] = ~hram_mem[0][23'h7FFFC0];
+        hram_skew_ps[0] = 3700;
+        faults_before = faults;
 
         // after a clk_cap reset the start-up training tries three times
         writes_before = hram_writes[0];
@@ -606,7 +671,7 @@ module tb_mem;
         for (int i = 0; i < 50000 && !capture_state[18]; i++)
             @(posedge clk_mem);
         repeat (4) @(posedge clk_mem);
-        `CHECK(capture_state[18] && hram_writes[0] - writes_before == 3 && faults == faults_before + 4,
+        `CHECK(capture_state[18] && hram_writes[0] - writes_before == 3 && faults == faults_before + 3,
                $sformatf("start-up: CAPTURE 0x%08x, %0d pattern writes, %0d capture faults",
                          capture_state, hram_writes[0] - writes_before, faults - faults_before));
 
