@@ -40,6 +40,10 @@ module cam_port #(
     output logic        link_lost,
     input  logic [2:0]  slot_lock,
 
+    // down levels of the devices behind ports A and B
+    input  logic        own_device_down,
+    input  logic        partner_device_down,
+
     // burst port A, own device
     output logic        a_cmd_valid,
     input  logic        a_cmd_ready,
@@ -280,7 +284,15 @@ module cam_port #(
         end
     end
 
-    assign frame_begin = start_entry && config_ok && room && slot_found;
+    // Skip frames while a device that the frame would write is down.
+    logic memory_down;
+
+    always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+        if (!mem_rst_n) memory_down <= 1'b0;
+        else            memory_down <= own_device_down || (stripe && partner_device_down);
+    end
+
+    assign frame_begin = start_entry && config_ok && room && slot_found && !memory_down;
 
     // report starts, skips and abandons, one abandon pulse per frame
     logic [2:0] abandons_pending, abandons_total;

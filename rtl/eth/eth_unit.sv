@@ -52,6 +52,7 @@ module eth_unit (
     input  logic [3:0]       resp_valid,
     input  logic [3:0]       resp_abort,
     input  logic [3:0]       port_open,
+    input  logic [3:0]       device_down,
 
     // MDIO registers on clk_ctl
     input  logic             mdio_start,
@@ -138,7 +139,7 @@ module eth_unit (
     logic             loaded_here, stripe_here;
     logic [22:0]      tap_base_here, final_base_here;
     logic [23:0]      tap_length_here, final_length_here;
-    logic [3:0]       rd_valid_here, resp_valid_here, resp_abort_here;
+    logic [3:0]       rd_valid_here, resp_valid_here, resp_abort_here, down_here;
     logic [3:0][15:0] rd_data_here;
 
     always_ff @(posedge clk_mem or negedge mem_rst_n) begin
@@ -147,11 +148,13 @@ module eth_unit (
             rd_valid_here   <= '0;
             resp_valid_here <= '0;
             resp_abort_here <= '0;
+            down_here       <= '0;
         end else begin
             loaded_here     <= mem_config_loaded;
             rd_valid_here   <= rd_valid;
             resp_valid_here <= resp_valid;
             resp_abort_here <= resp_abort;
+            down_here       <= device_down;
         end
     end
 
@@ -181,6 +184,7 @@ module eth_unit (
         .cmd_addr(reader_cmd_addr), .cmd_len(reader_cmd_len), .wr_data(reader_wr_data),
         .wr_strb(reader_wr_strb), .rd_valid(rd_valid_here), .rd_data(rd_data_here),
         .resp_valid(resp_valid_here), .resp_abort(resp_abort_here), .port_open,
+        .device_down(down_here),
         .even_write, .even_write_address, .even_write_data,
         .odd_write, .odd_write_address, .odd_write_data,
         .payload_valid, .payload_ready, .payload_buffer, .payload_camera, .payload_tensor,

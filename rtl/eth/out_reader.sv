@@ -37,6 +37,7 @@ module out_reader (
     input  logic [3:0]       resp_valid,
     input  logic [3:0]       resp_abort,
     input  logic [3:0]       port_open,
+    input  logic [3:0]       device_down,
 
     // payload buffer write side
     output logic             even_write,
@@ -173,6 +174,7 @@ module out_reader (
     logic [9:0]  word_offset;
     logic        word_buffer;
 
+    logic        result_down;
     logic        handing_off;
     logic        lost_event;
     logic [1:0]  lost_event_camera;
@@ -201,6 +203,14 @@ module out_reader (
     assign payload_offset = chunk_offset;
     assign payload_length = chunk_size;
     assign payload_sum    = sum;
+
+    // A result is given up when a device it needs is down: device k, or
+    // either device of the pair for a striped result.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)       result_down <= 1'b0;
+        else if (striped) result_down <= device_down[{camera[1], 1'b0}] || device_down[{camera[1], 1'b1}];
+        else              result_down <= device_down[camera];
+    end
 
     // command to the selected device
     always_comb begin
@@ -337,7 +347,7 @@ module out_reader (
                     word_address <= address[6:1];
                     last_word    <= span_end[6:1];
                     last_high_ok <= span_end[0];
-                    state        <= OFFER;
+                    state        <= result_down ? ABANDON : OFFER;
                 end
 
                 // hold the offer until taken, unless the port has closed
@@ -370,11 +380,12 @@ module out_reader (
                 end
 
                 // An aborted burst is read again once its port reopens, so the
-                // sum goes back to its value before the burst.
+                // sum goes back to its value before the burst. A device that is
+                // down would refuse it for ever.
                 RETRY: begin
                     if (!word_valid) begin
                         sum   <= saved_sum;
-                        state <= PLAN;
+                        state <= result_down ? ABANDON : PLAN;
                     end
                 end
 
@@ -489,8 +500,8 @@ module out_reader (
         end
     end
 
-    // Results lost to a framer reset are reported one at a time, eight cycles
-    // apart, so that a toggle crossing into clk_ctl can carry each of them.
+    // Results lost to a framer reset or to a down device are reported one at
+    // a time, eight cycles apart, so that a toggle crossing into clk_ctl can carry each of them.
     logic [2:0]      lost_pending;
     logic [2:0][1:0] lost_camera;
     logic [2:0]      lost_spacing;

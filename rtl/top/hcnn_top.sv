@@ -194,6 +194,7 @@ module hcnn_top #(
     logic [3:0][31:0] capture_state_ctl;
     logic [3:0]       train_request, train_start, capture_fault;
     logic [3:0][31:0] capture_state;
+    logic [3:0]       device_down;
 
     for (genvar d = 0; d < 4; d++) begin : capture_cross
         logic [31:0] sent;
@@ -220,6 +221,12 @@ module hcnn_top #(
             if (!ctl_mem_rst_n_ctl) capture_state_ctl[d] <= '0;
             else if (arrived)       capture_state_ctl[d] <= arrived_state;
         end
+    end
+
+    // Bit 18 of a setting is the controller's down register. The cameras and
+    // the output reader take it into registers of their own.
+    for (genvar d = 0; d < 4; d++) begin : down_level
+        assign device_down[d] = capture_state[d][18];
     end
 
     // registers
@@ -415,6 +422,7 @@ module hcnn_top #(
         logic [16:0] link_limit_here;
         logic [31:0] time_here;
         logic [2:0]  lock_here;
+        logic        own_down_here, partner_down_here;
         logic        camera_up;
 
         // Copy the configuration, the time and the slot locks beside the
@@ -431,6 +439,8 @@ module hcnn_top #(
             link_limit_here <= link_limit;
             time_here       <= time_us;
             lock_here       <= slot_lock[k];
+            own_down_here     <= device_down[k];
+            partner_down_here <= device_down[PARTNER];
         end
 
         // Take the camera's own fields from the held word of the clk_mem
@@ -482,6 +492,7 @@ module hcnn_top #(
             .timestamp(frame_timestamp[k]), .frame_abandon(frame_abandon[k]),
             .frame_skipped(skipped_mem[k]), .link_up(link_up[k]), .link_lost(link_lost_mem[k]),
             .slot_lock(lock_here),
+            .own_device_down(own_down_here), .partner_device_down(partner_down_here),
             .a_cmd_valid(own_cmd_valid[0]), .a_cmd_ready(own_cmd_ready[0]),
             .a_cmd_write(own_cmd_write[0]), .a_cmd_addr(own_cmd_addr[0]),
             .a_cmd_len(own_cmd_len[0]), .a_wr_data(own_wr_data[0]),
@@ -744,6 +755,7 @@ module hcnn_top #(
         .cmd_addr(network_cmd_addr), .cmd_len(network_cmd_len), .wr_data(network_wr_data),
         .wr_strb(network_wr_strb), .rd_valid(network_rd_valid), .rd_data(rd_data),
         .resp_valid(network_resp_valid), .resp_abort(network_resp_abort), .port_open(network_port_open),
+        .device_down(device_down),
         .mdio_start(mdio_start), .mdio_read(mdio_read), .mdio_phy_address(mdio_phy_address),
         .mdio_register(mdio_register), .mdio_write_data(mdio_write_data), .mdio_busy(mdio_busy),
         .mdio_read_data(mdio_read_data), .phy_reset(phy_reset),
