@@ -253,7 +253,21 @@ reviewed in the next section.
        in-service training, which must retrain and stay locked. Top-level
        scenario with device 1's RWDS stuck from mid-frame, in which the other
        cameras' datagrams keep coming, camera 1's result is reported lost and
-       ``STATUS[25]`` falls. Not written, because the design is not built.
+       ``STATUS[25]`` falls. Built for the trained capture as the
+       specification gives it (Device down, rows M1 to M5): an in-service
+       training is tried up to eight times, each time with the previous
+       setting checked, before the device is down; the second failed port
+       read since a reset or a rejoin also puts it down; a down device is
+       tried once on each pacer request on the stored pattern and rejoins
+       when a try passes; its camera skips frames (``SKIPPED``) and the
+       output reader gives up the camera's result (``ABORTED``) instead of
+       reading it again. The controller bench (``make top-mem``, 212 checks)
+       covers the eight tries (454.5 µs), an uncounted try while down, the
+       rejoin and a device whose pattern is gone, and S ``normal``,
+       ``reset_mem``, ``errors`` and ``marker`` and F ``normal`` and ``c3``
+       pass on the change. The bench with a wrong word in one verify read
+       and the top-level scenario with a device down (``memdown``) were not
+       run here. Open until that scenario passes.
    * - H2
      - The DELAYF model of Lattice's ECP5 simulation library differs from
        the design in two ways. It applies ``DIRECTION`` at the move after the
