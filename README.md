@@ -357,7 +357,7 @@ Figures in this README come from the commits and run records they name.
 | Crossing check | met in the release of commit e58f079 | Every path between clocks is held to its own row of the crossing list (`runs/2026-12-22-crossing-check`). `flow/pnr.sh` runs the check on every routed run, and it passes on all eight runs of the release of commit e58f079, the engines' own crossings included: worst slack 4.36 ns for synchronizer inputs, 8.08 ns for Gray skew, 13.05 ns for bus crossings, 3.24 ns for crossing storage, 33.09 ns for reset requests against their 40 ns, 0.84 ns for synchronous crossings and 0.10 ns for hold (`runs/2026-12-24-release-e58f079`). Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. For the shell alone `pnr.sh` passed the variant `shell` to the check, which refused it, so the shell-alone run of commit e58f079 ended with exit status 1; `pnr.sh` now checks the shell alone against S's rows, and the check's lines of the script, run on that routed shell, pass (`runs/2026-12-24-window-address`). No shell-alone route has run the whole script since. |
 | Synchronizers fed through logic | fixed, routed | `engine_status_sync`, `memory_status_sync`, `reset.open_stage` and `mem_active_stage` took their input through two or three LUT levels of the launch domain, so a glitch could be sampled as a one-cycle change. All four take it from a register (`runs/2026-12-22-box-interfaces`), and the crossing check passes on the eight routed runs of the release of commit e58f079 (`runs/2026-12-24-release-e58f079`). |
 | Region boxes | met in the release of commit e58f079 | The boxes skip the hard-block rows and hold exactly their unit's multipliers and block RAMs in one-row rectangles, so the engines keep 135 multipliers and 183 block RAMs outside them; cameras 1 and 3 take their multipliers from row 34, whose own input and output registers give the route there and back a cycle each. `make region-check` fails on a copy short of hard blocks outside the boxes, a box with more than one to spare, a box over 80 %, and on the old table kept as a case; after binding and after routing any engine hard block in a box, and in F any engine cell in one, fails the run (`flow/box_verdict.py`). The placers stall when the boxes are region constraints, so `make shell-place` places the shell alone and packs every cell into its box; with the boxes of commit 11eddde, and again with the camera boxes widened for the read capture (commit a07cc19, netlist of commit 95c05c9), every shell cell lies inside its box. After routing, the region check of all eight runs of the release of commit e58f079 counts every shell cell inside its box and on its locked site and no engine cell or hard block in a box (`runs/2026-12-24-release-e58f079`). A reading of the redrawn boxes found five faults, of which four are mended and one, the far multipliers of cameras 1 and 3, is mended since (design review, Redrawn region boxes). |
-| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down in service (its training and its previous setting both fail) ends every command with an abort, and the output reader, which repeats an aborted read, then stops the datagrams of every camera (design review row H1). A start-up training, after the power-up wait or a reset, takes the camera port's writes between its transfers, so that a frame that starts on the first cycle after a release is written: F `edge_mem` had failed with the training holding the device for 59.3 µs and passes since commit d86e768, as do S `edge_mem` and `edge_cap` of both variants. The capture pacer is placed in the hub box, and the camera boxes were widened for the capture's logic (`runs/2026-12-23-capture-landing`). A review of the start-up writes found three low-severity faults (design review rows C1 to C3), now fixed in the documents with a test each: commands wait rather than abort during a `clk_cap` reset asked for before the first training has passed (top-level scenario `startup_cap` in `make sim-top-all`, S 984 and F 632 checks passed), a start-up try takes at most 118.6 µs and three 354.1 µs (controller testbench, 117.34 µs and 350.32 µs measured with 70 and 208 camera bursts), and a port command waits up to 355 µs at start-up against 70 µs in service. Row C4 is open: in the controller testbench a read offered 10 to 20 ns after a `clk_cap` release was taken before the start-up training, where the interface timing document says it waits. The capture is placed and routed in the eight runs of the release of commit e58f079, `clk_cap` at 231.86 to 245.58 MHz against 200 MHz (`runs/2026-12-24-release-e58f079`). |
+| HyperRAM read capture | built, closes by calculation by 0.041 ns at the slowest assumed step | Every DQ and RWDS input passes a `DELAYF` and one `clk_cap` edge is kept, the code and the edge found by training on a pattern at 0x7FFF80 after every reset, every frame of the pacing camera and at the latest every 100 ms (interface timing, HyperRAM read capture). With the change of the round trip during the sweep counted (design review row T1), the budget keeps 0.041 ns a side at 20 ps a step and 45 or 55 % duty, 0.077 ns at 50 %, 0.185 ns at 25 ps and 0.329 ns at 30 ps (`python3 flow/capture_budget.py`, `runs/2026-12-23-trained-capture`). At 18 ps a step it does not close (−0.016 ns), and with tDSS and tDSH of 0.80 ns it gives −0.132 ns at 20 ps, so the board must fit a part with at most 0.45 ns at 100 MHz and the `DELAYF` step must be read from hardware before a release relies on the budget. Every figure behind it is assumed: the part's tDSS, tDSH and CR0 codes (its data sheet's tables were not read), the `DELAYF` step, tolerance and mismatch, drift, supply noise and jitter. The read-capture sweep trains and reads exact at 183 points (tCKD 1.0 to 7.0 ns, 45, 50 and 55 % duty, skew 0 and ±0.3 ns) with 20, 25 and 30 ps steps, but its `DELAYF` and `IDDRX1F` models are ideal. A device that goes down (three start-up tries, eight in-service tries with the previous setting failing after each, or a second failed port read) costs only the camera that needs it: that camera skips its frames (`SKIPPED`), its running frame and its result are counted in `ABORTED`, the other cameras run on, and the device is tried every 100 ms on its stored pattern and rejoins without a reset (specification, Device down). The controller bench checks the tries, the rejoin and a device whose pattern is gone; the top-level `memdown` scenario is not yet in the tree, so design review rows H1 and M1 to M5 stay open, and `make mutants` fails on planted fault F31 until that scenario exists. A start-up training, after the power-up wait or a reset, takes the camera port's writes between its transfers, so that a frame that starts on the first cycle after a release is written: F `edge_mem` had failed with the training holding the device for 59.3 µs and passes since commit d86e768, as do S `edge_mem` and `edge_cap` of both variants. The capture pacer is placed in the hub box, and the camera boxes were widened for the capture's logic (`runs/2026-12-23-capture-landing`). A review of the start-up writes found three low-severity faults (design review rows C1 to C3), now fixed in the documents with a test each: commands wait rather than abort during a `clk_cap` reset asked for before the first training has passed (top-level scenario `startup_cap` in `make sim-top-all`, S 984 and F 632 checks passed), a start-up try takes at most 118.6 µs and three 354.1 µs (controller testbench, 117.34 µs and 350.32 µs measured with 70 and 208 camera bursts), and a port command waits up to 355 µs at start-up against 70 µs in service. Row C4 is open: in the controller testbench a read offered 10 to 20 ns after a `clk_cap` release was taken before the start-up training, where the interface timing document says it waits. The capture is placed and routed in the eight runs of the release of commit e58f079, `clk_cap` at 231.86 to 245.58 MHz against 200 MHz (`runs/2026-12-24-release-e58f079`). |
 | Trained read capture, tests not written | open | The review row T2 (a striped F pair whose first start-up try failed, with a camera row during a timer training) has no test yet, T6 is tested only in the model's wider window, and T7 is covered only by the top-level read of `CAPTURE` and `CAPTURE_FAULTS` and a `LAYERS` check, not by a test of every register. The 100 ms timer and the pair rule of the pacer are not reached by any CI run. An in-service training that fails while the previous setting still passes (`CAPTURE` bit 17) and a reset of `clk_mem` or `clk_cap` in each step of a training were not run. The `DELAYF` model has one step for all nine cells with no tolerance or mismatch, and `IDDRX1F` is ideal. Planted fault F21 is equivalent by reading but stays a listed miss, because the equivalence proof cannot take `hram_ctrl`, whose port slices hold memories (`runs/2026-12-23-trained-capture`). The rule that lets camera writes through a start-up training has had no design review, and no run has placed a reset in each step of a start-up training with a camera writing. |
 | clk_mem to clk_cap crossing | within bound since run 3, thin hold margin | Worst path 3.56 to 4.03 ns in run 10 and 6.81 ns in run 1 against 4.70 ns, which is 5 ns less 0.30 ns of skew and jitter between the PLL outputs, assumed because nextpnr reports none. The shortest paths keep 0.10 to 0.31 ns over the capture hold plus the same 0.30 ns. nextpnr treats the two clocks as unrelated and checks neither limit (`runs/2026-12-22-crossing-check`). |
 | RGMII receive | closed by calculation only with the PHY's RXC delay strapped off | With the routed net from the RXC pad to its global buffer (0.55 to 0.57 ns in run F t2 seed 1 and in the shell alone on the release netlist) and 1.5 to 2.5 ns assumed for the global network, setup and hold keep 1.04 and 0.13 ns with the delay off and hold fails by 2.17 ns with it on. The design writes nothing over MDIO at start-up, so the strap is a board requirement (`doc/pins.rst`, `doc/timing.rst`, `runs/2026-12-22-interface-budgets`). |
