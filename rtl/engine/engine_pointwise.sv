@@ -377,7 +377,9 @@ module engine_pointwise
     end
 
     always_ff @(posedge clk) begin
-        bank_word <= piece_q;
+        // Copy word by word, because Icarus refuses a whole unpacked array
+        // in a nonblocking assignment.
+        for (int i = 0; i < PIECES; i++) bank_word[i] <= piece_q[i];
         record_1  <= record_q;
         record_2  <= record_1;
         for (int l = 0; l < LANES; l++) begin

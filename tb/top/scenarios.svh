@@ -86,9 +86,10 @@
     longint cleared_at;
 
     // check LOST's rise across a clk_mem reset against the copies that the
-    // engine monitor saw running from before it to after it
-    task automatic check_lost_rise(logic [31:0] lost_before, logic [31:0] lost_after, bit running_before [0:3],
-                                   int frames_before [0:3], string reset_name, output int lost_least);
+    // engine monitor saw running from before it to after it; the copies'
+    // states are packed, because Icarus takes no unpacked array argument
+    task automatic check_lost_rise(logic [31:0] lost_before, logic [31:0] lost_after, bit [0:3] running_before,
+                                   logic [0:3][31:0] frames_before, string reset_name, output int lost_least);
         int lost_most;
 
         lost_least = 0;
@@ -104,8 +105,8 @@
     task automatic reset_domain(int bit_index, longint hold);
         logic [31:0] value;
         logic [31:0] lost_before;
-        bit          running_before [0:3];
-        int          frames_before [0:3];
+        bit [0:3]    running_before;
+        logic [0:3][31:0] frames_before;
         int          lost_least;
 
         // read the crossings open and LOST before the reset

@@ -439,8 +439,8 @@
         logic [31:0] value;
         logic [31:0] lost_before;
         logic [31:0] lost_after;
-        bit          running_before [0:3];
-        int          frames_before [0:3];
+        bit [0:3]    running_before;
+        logic [0:3][31:0] frames_before;
         int          overflows_before [0:3];
         int          lost_least;
         int          polls;
@@ -608,8 +608,8 @@
         logic [31:0] value;
         logic [31:0] lost_before;
         logic [31:0] lost_after;
-        bit          running_before [0:3];
-        int          frames_before [0:3];
+        bit [0:3]    running_before;
+        logic [0:3][31:0] frames_before;
         int          lost_least;
         longint held;
 
