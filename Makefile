@@ -266,10 +266,12 @@ coverage:
 FULL_LIMIT    ?= 16200
 FULL_PLUSARGS := +frames=4 +stop_frames=7 +drain_quiet_us=5000 +engine_report
 
-sim-top-full:
+sim-top-full: full-cases
+	$(MAKE) -j4 -k full-S-spread full-S-aligned full-F-spread full-F-aligned
+
+full-cases:
 	$(PYTHON) model/gen_cases.py --case full_s --out $(BUILD)/tb/cases/full_s
 	$(PYTHON) model/gen_cases.py --case full_f --out $(BUILD)/tb/cases/full_f
-	$(MAKE) -j4 -k full-S-spread full-S-aligned full-F-spread full-F-aligned
 
 full-S-spread:
 	tb/run_top.sh -v S -c $(BUILD)/tb/cases/full_s -n normal -t $(FULL_LIMIT) -l spread $(FULL_PLUSARGS) +cam_start_us=0,8333,16667,25000
@@ -290,10 +292,12 @@ full-F-aligned:
 DENSE_S := 1,2,3,4,6
 DENSE_F := 1,2,4
 
-sim-top-full-dense:
+sim-top-full-dense: full-dense-cases
+	$(MAKE) -j2 -k full-S-dense full-F-dense
+
+full-dense-cases:
 	$(PYTHON) model/gen_cases.py --case full_s --dense $(DENSE_S) --out $(BUILD)/tb/cases/full_s_dense
 	$(PYTHON) model/gen_cases.py --case full_f --dense $(DENSE_F) --out $(BUILD)/tb/cases/full_f_dense
-	$(MAKE) -j2 -k full-S-dense full-F-dense
 
 full-S-dense:
 	tb/run_top.sh -v S -c $(BUILD)/tb/cases/full_s_dense -n normal -t $(FULL_LIMIT) -l spread $(FULL_PLUSARGS) +cam_start_us=0,8333,16667,25000
@@ -379,27 +383,89 @@ shell-compare: $(SHELL_PLACE)
 pnr: synth $(SHELL_PLACE)
 	flow/pnr.sh $(VARIANT) $(SEED)
 
-# The release, from a clean checkout: the full-size runs of both variants,
-# synthesis, the shell placement, four seeds of each variant with their
-# timing, crossing and box checks and bitstreams, and the summary that the
-# README quotes. Seed 1 is the committed seed.
+# The release, from a clean checkout, runs every check whose figure the
+# README's status quotes. Each check is a job of flow/release_job.sh, which
+# stops it at its limit and leaves its log and end record in
+# $(BUILD)/release, and the summary then fails on any job that is missing,
+# failed, stopped or not understood. Seed 1 is the committed seed.
+#
+# The jobs are placed by cores (15) and memory (48 GB) in three phases.
+#
+# | Phase | Jobs | Cores | Memory | Time, from the run records |
+# |---|---|---|---|---|
+# | whole release | six full-size simulations (four sparse, two dense) | 6 | 0.1 GB each | 2.9 to 3.75 h sparse, 3.7 to 4.1 h dense |
+# | first | synthesis, then the shell placement | 2, then 1 | under 6 GB | about 5 and 4 min |
+# | second | eight place-and-route runs | 8 | up to 5 GB each | 1.5 to 2.3 h |
+# | second, beside them | Icarus S and F, then coverage (nine Verilator runs) | 1 | 0.1 to 0.5 GB | 26, about 18 and 37 min |
+# | third | netlist pass proofs, one pass at a time | 1 | up to 12 GB | about 40 min a pass |
+# | third, beside them | netlist smoke test of S, then of F | 6 while building, then 1 | about 5 GB while building | 26 to 40 min each |
+#
+# The proofs and the netlist builds would not fit in memory beside eight
+# nextpnr runs, so they wait for place and route to end. With three passes
+# to prove, the device side ends after about 0.2 + 2.3 + 2.0 = 4.5 h and the
+# slowest simulation after about 4.2 h, so the release takes about 4.5 h.
+# A hung job ends at its limit below, so it costs time but cannot stall the
+# release. The thinnest limit is FULL_LIMIT (4.5 h) for the dense S run,
+# which took 4.1 h in its last run.
+RELEASE            := $(BUILD)/release
+RELEASE_JOB        := flow/release_job.sh $(RELEASE)
 RELEASE_SEEDS      := 1 2 3 4
 RELEASE_PNR_LIMIT  ?= 10800
+RELEASE_PNR_JOB    ?= 12600
+RELEASE_FULL_JOB   ?= 18000
+RELEASE_SYNTH_JOB  ?= 3600
+RELEASE_PLACE_JOB  ?= 3600
+RELEASE_ICARUS     ?= 3600
+RELEASE_ICARUS_JOB ?= 4500
+RELEASE_COVER_JOB  ?= 7200
+RELEASE_NETLIST_JOB ?= 7200
+RELEASE_EQUIV_JOB  ?= 9000
+RELEASE_FULL_RUNS  := full-S-spread full-S-aligned full-F-spread full-F-aligned full-S-dense full-F-dense
 
-release-pnr-%:
-	PNR_TIME_LIMIT=$(RELEASE_PNR_LIMIT) flow/pnr.sh $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*)) \
-		> $(BUILD)/release/pnr-$*.log 2>&1 || true
+.PHONY: full-cases full-dense-cases release-simulations release-device release-beside-pnr \
+	release-netlists release-equiv
 
-# The full-size runs go first, so that their four simulations start beside
-# the eight place-and-route runs.
 release:
-	mkdir -p $(BUILD)/release
-	$(MAKE) -j2 $(BUILD)/synth/S/hcnn.json $(BUILD)/synth/region/F.json $(BUILD)/synth/region/standin.json
-	$(MAKE) synth VARIANT=F
-	$(MAKE) shell-place
-	$(MAKE) -j9 sim-top-full $(foreach v,S F,$(foreach s,$(RELEASE_SEEDS),release-pnr-$(v)-$(s)))
-	$(PYTHON) flow/release_summary.py --build $(BUILD) --seeds $(subst $(eval) ,$(comma),$(RELEASE_SEEDS)) \
-		--full-size $$(ls $(BUILD)/tb/runs/*full*.log 2>/dev/null) --out $(BUILD)/release/summary.md
+	rm -rf $(RELEASE) $(BUILD)/equiv/release/summary.tsv
+	mkdir -p $(RELEASE)
+	$(MAKE) -j2 release-simulations release-device
+	$(PYTHON) flow/release_summary.py --build $(BUILD) --release $(RELEASE) \
+		--seeds $(subst $(eval) ,$(comma),$(RELEASE_SEEDS)) --out $(RELEASE)/summary.md
+
+# six full-size simulations side by side for the whole release
+release-simulations:
+	$(RELEASE_JOB) cases 1800 $(MAKE) full-cases full-dense-cases
+	$(MAKE) -j6 $(addprefix release-,$(RELEASE_FULL_RUNS))
+
+$(addprefix release-,$(RELEASE_FULL_RUNS)): release-%:
+	$(RELEASE_JOB) $* $(RELEASE_FULL_JOB) $(MAKE) $*
+
+# synthesis, shell placement, place and route, then the proofs and netlists
+release-device:
+	$(RELEASE_JOB) synth $(RELEASE_SYNTH_JOB) $(MAKE) -j2 $(BUILD)/synth/S/hcnn.json $(BUILD)/synth/region/F.json \
+		$(BUILD)/synth/region/standin.json $(BUILD)/synth/F/hcnn.json
+	$(RELEASE_JOB) shell-place $(RELEASE_PLACE_JOB) $(MAKE) shell-place
+	$(MAKE) -j9 $(foreach v,S F,$(foreach s,$(RELEASE_SEEDS),release-pnr-$(v)-$(s))) release-beside-pnr
+	$(MAKE) -j2 release-equiv release-netlists
+
+# nextpnr alone stops at RELEASE_PNR_LIMIT and leaves its arcs on record;
+# the job limit also covers packing, fillers, checks and the bitstream
+release-pnr-%:
+	$(RELEASE_JOB) pnr-$* $(RELEASE_PNR_JOB) env PNR_TIME_LIMIT=$(RELEASE_PNR_LIMIT) \
+		flow/pnr.sh $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*))
+
+release-beside-pnr:
+	$(RELEASE_JOB) icarus-S $(RELEASE_ICARUS_JOB) tb/run_top.sh -s icarus -v S -n normal -t $(RELEASE_ICARUS)
+	$(RELEASE_JOB) icarus-F $(RELEASE_ICARUS_JOB) tb/run_top.sh -s icarus -v F -n normal -t $(RELEASE_ICARUS)
+	$(RELEASE_JOB) coverage $(RELEASE_COVER_JOB) $(MAKE) coverage
+
+# equiv-release writes equiv/release/summary.tsv, one line a proof or "none"
+release-equiv:
+	$(RELEASE_JOB) equiv $(RELEASE_EQUIV_JOB) $(MAKE) equiv-release
+
+release-netlists:
+	$(RELEASE_JOB) netlist-S $(RELEASE_NETLIST_JOB) $(MAKE) sim-netlist VARIANT=S
+	$(RELEASE_JOB) netlist-F $(RELEASE_NETLIST_JOB) $(MAKE) sim-netlist VARIANT=F
 
 # Crossing check of a run routed before pnr.sh wrote delays, outside CI. The
 # routed netlist is loaded again to write them, which takes a minute and 3 GB.
