@@ -77,7 +77,7 @@ def test_whole_release_passes(tmp_path, monkeypatch, capsys):
     assert code == 0, text
     assert text.rstrip().endswith("Release passes")
     assert "| full-S-dense | 15558 passed, 0 failed, copy frame 54.230 to 54.574 ms, limit 62.302 ms" in text
-    assert "| icarus-F | 714 passed, 0 failed, 1491618 output changes checked, 0 unknown | passes |" in text
+    assert "| icarus-F | 730 passed, 0 failed, 2044395 output changes checked, 0 unknown | passes |" in text
     assert "| coverage | 95.3 % (4314 of 4527 lines) over 9 scenario runs | passes |" in text
     assert "- clk_eng: 101.66 MHz over the seeds" in text
     assert "- camera pad to register: 0.506 to 2.323 ns over both variants" in text
@@ -317,7 +317,7 @@ def test_missing_section_fails(tmp_path, monkeypatch, capsys, path, marker, prob
 
 def test_two_state_run_fails_as_four_state_run(tmp_path, monkeypatch, capsys):
     release = good_release(tmp_path)
-    edit(release / "icarus-S.log", "unknown-value check: 1491618 output changes checked, 0 unknown",
+    edit(release / "icarus-S.log", "unknown-value check: 2044395 output changes checked, 0 unknown",
          "unknown-value check of the outputs not run, the simulator has two states")
     code, text = summarize(tmp_path, monkeypatch, capsys)
     assert code == 1 and "two-state run, outputs not checked for unknown values" in text

@@ -64,7 +64,7 @@ Outside CI:
 | `make shell-compare SHELL_TREE=DIR` | builds the shell netlist and placement in this checkout and in the checkout `DIR`, and compares every shell cell's type, parameters, connections and site (`flow/shell_compare.py`); any difference or missing input fails |
 | `make pnr VARIANT=S SEED=1` | places and routes a variant on the full device with the shell locked where `make shell-place` put it, the engines' multipliers and block RAMs bound, the engines' logic kept out of the boxes and every LUT site that the shell leaves free in them taken by a filler (`doc/floorplan.rst`, Fillers), judges every clock, checks every clock crossing against the routed delays and fails if a shell cell lies outside its box or off its locked site |
 | `PNR_PLACE_ONLY=1 flow/pnr.sh F 2` | the same placement as `make pnr`, stopped before routing, with the legalisation's wire length before and after and the placer's clock estimates in `placement.txt` (`flow/placement_report.py`) |
-| `make release` | synthesis, the shell placement, four seeds of each variant (each stopped after `RELEASE_PNR_LIMIT`, 10,800 s) and the full-size runs, with a summary in `build/release/summary.md` |
+| `make release` | every check that the status below quotes, each under a time limit: synthesis, the netlist pass proofs (`make equiv-release`), the shell placement, four seeds of each variant (nextpnr stopped after `RELEASE_PNR_LIMIT`, 10,800 s), the four full-size and two full-size dense runs, the netlist smoke tests, the Icarus four-state runs and coverage, scheduled by cores and memory as the Makefile says; the summary in `build/release/summary.md` fails on any missing, failed, stopped or unread result |
 | `make equiv-passes` | proves both netlist passes equal to their input on F's first engine copy (about 40 minutes and 12 GB a pass) |
 | `make crossings VARIANT=S RUN=build/pnr/S/seed1` | checks the crossings of a run routed before the delays were written, by loading its routed netlist again |
 | `make sim-netlist VARIANT=S` | runs the synthesized netlist under the top-level testbench, scenario `normal` (about 40 minutes) |
@@ -270,7 +270,10 @@ Nothing here has been run on hardware.
   checks pass, no unknown value (`runs/2026-12-22-link-error-tests`, commit
   9384455); again 720 and 314 checks at commit 10a858d, after the HyperRAM
   model was changed so that Icarus builds it (the port rules are Verilator
-  only).
+  only). The dense mode and the `LOST` check had stopped the Icarus build;
+  since commit bbe95b4 it builds again, and S `normal` passes 730 checks
+  with 2,044,395 output changes checked and no unknown value
+  (`runs/2026-12-24-release-flow`).
 - Full device, both variants, every clock and hold, in the release of commit
   e58f079 on seeds 1 to 4: `clk_mem` 105.03 to 108.67 MHz, `clk_eng` 92.28
   to 101.66 MHz, `clk_cap` 231.86 to 245.58 MHz, `clk_eth` 143.74 to
@@ -341,7 +344,10 @@ the routed device, and the four full-size simulations pass. What stays open:
   on the release's; too many dense pairs at full size were not run.
 - The release's own summary printed "Release fails" through a fault in its
   full-size check, since mended and run again by hand on the same build
-  folder; `make release` has not run on the commits after e58f079.
+  folder; `make release` has not run on the commits after e58f079. It now
+  also runs the dense full-size runs, the netlist smoke tests, the Icarus
+  runs, coverage and the netlist pass proofs, but `make equiv-release`,
+  which it calls for the proofs, is not defined yet, so that job fails.
 - F's slowest copy frame, 58.098 ms, is 0.05 ms over the model's budget of
   58.05 ms (inside the 66.7 ms period); its cause was not looked for.
 
@@ -366,7 +372,7 @@ Figures in this README come from the commits and run records they name.
 | Full-size top-level runs | passed on the release sources | in the release of commit e58f079 all four runs passed every check (S 15,558 and F 17,588 checks each), four processed frames per camera bit-exact and none dropped, every copy frame 54.230 to 54.577 ms in S and 57.494 to 58.098 ms in F, largest latency 57.16 ms (S, aligned) and 61.05 ms (F, aligned) (`runs/2026-12-24-release-e58f079`). Before, all four runs passed every check on the sources of commit 9b6fc47 (S spread and aligned 15,548 checks each, F spread and aligned 17,578 each). The simulations ran at about 25 µs/s on the shared machine, half the rate of the earlier sets, so a set took over three hours. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame (`runs/2026-12-22-full-size-top-level`). |
 | F frame time | within the period, 0.05 ms over the model's budget | In the release of commit e58f079 F's slowest copy frame at full size took 58.098 ms (5,228,378 cycles) against the model's budget of 58.05 ms, 0.08 % over, and 57.494 ms at the least, well inside the 66.7 ms period, with the largest latency 61.05 ms against 100 ms (`runs/2026-12-24-release-e58f079`); the cause of the 73 µs since commit 9b6fc47 was not looked for. S took 54.230 to 54.577 ms against the model's 53.9 ms. Before: with two words a `clk_eng` cycle in F's row fetcher and output writer, F's copy takes 58.025 ms a frame at the top level at full size against the budget of 58.05 ms, every layer within 2 % over, and pairs 1 and 2 5 to 8 % under (commit 9b6fc47, `runs/2026-12-22-full-size-top-level`); the engine testbench gave 58.8 ms (`runs/2026-12-22-f-word-paths`). The dense budget leaves 4.39 ms for dense pairs in F, because a copy's next frame also waits for its results to be read (specification, Dense mode). |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 15 min 43 s at commit e940f91 on an idle machine (25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), and in 15 min 36 s at commit dd67bf0 (the sources of the release, commit e58f079, with `make formal`'s window proof; 25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), while one full-size simulation shared the machine. Before, it passed in 14 min 3 s at commit 8103d1e with the same planted-fault figures, while three place-and-route runs shared the machine, and in 14 min 25 s at commit 5ae1e78 and in 16 min 8 s at commit 94c0a18, with the trained read capture, the registered abort and the wide dense cases, while three place-and-route runs shared the machine, and in 14 min 29 s at commit eeb103b. Before, it passed in 9 min 59 s at commit 63487b7 and 11 min 50 s at commit 321cdfe, `make formal` included (`runs/2026-12-22-ci-time`); before, 12 min 50 s at commit 920af51 (20 planted faults, every CI scenario passing), while four full-size simulations, a place-and-route run and two scenario runs shared the machine; before, 8 min 7 s at commit eb402cc and 6 min 42 s at commit 6585512 (`runs/2026-12-22-ci-time`). |
-| Release | run from a clean clone of commit e58f079; passes with the summary's fault mended | `make release` ran once from a clean clone of commit e58f079 in 3 h 57 min: synthesis, the shell placement, the eight place-and-route runs (S and F, seeds 1 to 4) and the four full-size simulations ran to their end. Every place-and-route run routed and met every clock with no hold violation, the crossing and region checks passed, and a bitstream was packed for each; the four full-size runs passed. The release summary still printed "Release fails", because it failed any full-size run whose summary line holds the word "fail", as "0 failed" does; it now parses the line's counts, with tests, and run again by hand on the same build folder it prints "Release passes" (`runs/2026-12-24-release-e58f079`). The release of commit e5a5833 (`runs/2026-12-24-release`) and of commit e337b04 (`runs/2026-12-23-release`) routed none of their runs within 10,800 s. Commits after e58f079 change `flow/release_summary.py` and its tests, the shell-alone crossing variant in `flow/pnr.sh`, run records, `doc/timing.rst`, `doc/floorplan.rst` and this README; `make release` has not run on them. |
+| Release | run from a clean clone of commit e58f079; passes with the summary's fault mended | `make release` ran once from a clean clone of commit e58f079 in 3 h 57 min: synthesis, the shell placement, the eight place-and-route runs (S and F, seeds 1 to 4) and the four full-size simulations ran to their end. Every place-and-route run routed and met every clock with no hold violation, the crossing and region checks passed, and a bitstream was packed for each; the four full-size runs passed. The release summary still printed "Release fails", because it failed any full-size run whose summary line holds the word "fail", as "0 failed" does; it now parses the line's counts, with tests, and run again by hand on the same build folder it prints "Release passes" (`runs/2026-12-24-release-e58f079`). The release of commit e5a5833 (`runs/2026-12-24-release`) and of commit e337b04 (`runs/2026-12-23-release`) routed none of their runs within 10,800 s. Commits after e58f079 change `flow/release_summary.py` and its tests, the shell-alone crossing variant in `flow/pnr.sh`, run records, `doc/timing.rst`, `doc/floorplan.rst` and this README; `make release` has not run on them. Since then `make release` runs every check that the status quotes as a job under a time limit, and its summary judges each from its log and fails on a missing log or record, a time-out, a failed or unread line and a missing report section, each seen once in `tests/flow/test_release_summary.py` (`runs/2026-12-24-release-flow`). The new release has not run: its wall time of about 4.5 h is estimated from the run records, the dense S run took 4.1 h of its 4.5 h limit in its last run, and the proof job fails until `make equiv-release` is defined. |
 | Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle, which no check measures, and would take one while closing, which no scenario reaches. It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
 | Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost`, `edge_mem` and the reset scenarios of both variants; `STALE` counts a done report of every copy running at the reset, four in S `lost`, which the scenario checks since its race was mended (commit 920af51). Saturation is not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. In `eng_if_cdc`, a done report that has reached `clk_mem` but whose acknowledge has not returned when a `clk_mem` reset hits would be sent again and count in `STALE` for a frame that was not running, in a window of about 30 ns; no test reaches it. |
