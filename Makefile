@@ -394,9 +394,9 @@ pnr: synth $(SHELL_PLACE)
 # | Phase | Jobs | Cores | Memory | Time, from the run records |
 # |---|---|---|---|---|
 # | whole release | six full-size simulations (four sparse, two dense) | 6 | 0.1 GB each | 2.9 to 3.75 h sparse, 3.7 to 4.1 h dense |
-# | first | synthesis, then the shell placement | 2, then 1 | under 6 GB | about 5 and 4 min |
+# | first | synthesis, then the shell placement | 2, then 1 | not measured, ample beside the simulations | about 5 and 4 min |
 # | second | eight place-and-route runs | 8 | up to 5 GB each | 1.5 to 2.3 h |
-# | second, beside them | Icarus S and F, then coverage (nine Verilator runs) | 1 | 0.1 to 0.5 GB | 26, about 18 and 37 min |
+# | second, beside them | Icarus S and F, then coverage (nine Verilator runs) | 1 | 0.1 to 0.5 GB | 26, 24 and about 37 min |
 # | third | netlist pass proofs, one pass at a time | 1 | up to 12 GB | about 40 min a pass |
 # | third, beside them | netlist smoke test of S, then of F | 6 while building, then 1 | about 5 GB while building | 26 to 40 min each |
 #

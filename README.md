@@ -271,9 +271,9 @@ Nothing here has been run on hardware.
   9384455); again 720 and 314 checks at commit 10a858d, after the HyperRAM
   model was changed so that Icarus builds it (the port rules are Verilator
   only). The dense mode and the `LOST` check had stopped the Icarus build;
-  since commit bbe95b4 it builds again, and S `normal` passes 730 checks
-  with 2,044,395 output changes checked and no unknown value
-  (`runs/2026-12-24-release-flow`).
+  since commit bbe95b4 it builds again, and S and F `normal` pass 730 and
+  466 checks with 2,044,395 and 1,632,627 output changes checked and no
+  unknown value (`runs/2026-12-24-release-flow`).
 - Full device, both variants, every clock and hold, in the release of commit
   e58f079 on seeds 1 to 4: `clk_mem` 105.03 to 108.67 MHz, `clk_eng` 92.28
   to 101.66 MHz, `clk_cap` 231.86 to 245.58 MHz, `clk_eth` 143.74 to
