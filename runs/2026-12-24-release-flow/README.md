@@ -33,8 +33,11 @@ Icarus 13 takes no unpacked array as a task argument or whole in a
 nonblocking assignment. The check now passes the copies' states as packed
 arrays and the engine copies its bank word word by word (commit bbe95b4).
 Verilator lint and S `reset_mem` (973 checks, as before) pass on the change.
-The engine change was not proved equal by a tool and was not synthesized
-here.
+The engine change was not synthesized here. Yosys `equiv_simple` on
+`engine_pointwise` before and after the change (S width, memories mapped,
+`engine_fifo` a blackbox) showed 114,167 of its 472,974 equivalence cells
+equal and none different before it was stopped after 15 minutes, so the
+change is not proved equal.
 
 | Run | Checks | Output changes checked | Unknown | Simulated | Wall |
 |---|---|---|---|---|---|
