@@ -123,3 +123,27 @@ time. Three full-size simulations of the release run shared the machine
 during the first. Earlier, at
 commit e337b04, the same script with four jobs instead of twelve passed in
 32 min 12 s while the release's eight place-and-route runs were running.
+
+## Further clean-clone runs
+
+`.ci/run` from a clean clone with an empty HOME, with `JOBS=12` throughout.
+Every run below passed. A blank cell was not noted at the time.
+
+| Commit | Time | Planted faults | Beside it on the machine |
+|---|---|---|---|
+| 6585512 | 6 min 42 s | | |
+| eb402cc | 8 min 7 s | 17 planted faults | four full-device runs, two syntheses, two netlist builds |
+| eeb103b | 14 min 29 s | | |
+| 94c0a18 | 16 min 8 s | 24 caught, 2 equivalent, F17, F21 and F27 listed misses | three place-and-route runs |
+| 5ae1e78 | 14 min 25 s | 24 caught, 2 equivalent, F17, F21 and F27 listed misses | |
+| 8103d1e | 14 min 3 s | 25 caught, 2 equivalent, F17, F21 and F27 listed misses | three place-and-route runs |
+| dd67bf0 | 15 min 36 s | 25 caught, 2 equivalent, F17, F21 and F27 listed misses | one full-size simulation |
+| e940f91 | 15 min 43 s | 25 caught, 2 equivalent, F17, F21 and F27 listed misses | nothing |
+
+Commit 94c0a18 brought the trained read capture, the registered abort and the
+wide dense cases, and commit dd67bf0 holds the sources of the release of
+commit e58f079 with the window proof in `make formal`. The last lines of the
+run at commit e940f91:
+
+    mutate: 25 faults caught, 2 proved equivalent, 3 listed misses (F17, F21, F27)
+    real	15m42.792s

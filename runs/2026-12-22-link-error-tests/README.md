@@ -85,6 +85,13 @@ The one check above the Verilator count is the unknown-value check itself.
 Icarus starts every signal unknown, so the runs also show that no output is
 left unknown by a register without reset once the pin reset has ended.
 
+The same two runs were made again at commit 10a858d, after the HyperRAM model
+had been changed so that Icarus builds it (it had selected bits of a
+function's result, which Icarus 13 refuses). S passed 720 checks and F 314,
+with no unknown output. The port rules of the testbench run in Verilator only,
+so they were not part of these runs. No four-state run of the top level is
+recorded on later sources.
+
 ## Netlist smoke test
 
 `make sim-netlist` first failed on the current netlists:

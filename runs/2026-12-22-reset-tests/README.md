@@ -258,6 +258,14 @@ hold a read offer back. The `clk_mem` side loses its padding counter and the
 compare on the head's length, and the engine side gains one 7-bit compare
 beside the one it had in `read_pop`.
 
+The engine side ends an aborted read after the words that its response
+counts. That holds only if the controller never gives a read word and a
+response in the same cycle, which no assertion checks. The engine monitor
+counts the words an aborted read never got as still owed, so its stall
+figures after an abort run high, and it checks nothing with them. F's flush
+end takes a lane as empty one cycle after its last word and, like the
+32-cycle flush, assumes that no word trails later.
+
 The two fixes were run together, Verilator, seed 1, S on the sources of
 commit 00d1f3c, F on those of the first fix of F (commit 54317a4) and again
 on the committed one (commit 8ea4825). Neither fix of F changes S's logic.

@@ -89,6 +89,12 @@ With the current boxes, 44,016 LUT sites lie outside them. S's engines fill
 80 % of the shell's 28,179 LUTs, 48,416 would be left and S would fill 77 %,
 so S misses the 75 % target by about 860 LUTs. F meets it.
 
+One S copy now takes 9,271 logic cells, about 215 more than the target
+allows. What is left is mostly the pointwise lanes' adders and bias selection
+(about 820 cells a copy), their 4:1 activation selections (480), the
+requantizer and the parser's shift register, and the carry feed cell that
+nextpnr adds to each of the copy's 187 carry chains.
+
 ## Rates
 
 `tb/engine/run.sh rate S` and `rate F` (one copy, full size, bit-exact, 26
