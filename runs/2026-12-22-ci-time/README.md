@@ -147,3 +147,16 @@ run at commit e940f91:
 
     mutate: 25 faults caught, 2 proved equivalent, 3 listed misses (F17, F21, F27)
     real	15m42.792s
+
+The pin plan check of the same run:
+
+    pinplan: 148 pins, per bank 0: 7, 1: 16, 2: 31, 3: 31, 6: 31, 7: 32
+    pinplan: committed files match
+
+Its region site check, S and then F, gives the fill of these sources. S's
+engines stay over the 75 % target, and the fullest box is camera 3 at 79.7 %
+of its LUTs:
+
+    regions: camera3  cells   8671  DSP   5/  5  EBR   5/  5  LUT   5120/  6424  FF   3474/  6424
+    regions: engines fill 77.4% of the 46648 LUT sites outside the boxes, over the 75% target
+    regions: engines fill 67.8% of the 46648 LUT sites outside the boxes, within the 75% target
