@@ -65,14 +65,14 @@ These commands run outside CI:
 
 | Command | What it does |
 |---|---|
-| `make model` | checks the two Murphi protocol models with rumur |
+| `make model` | checks the two Murphi protocol models with rumur (Debian package `rumur`) |
 | `make shell-place` | places the shell alone and packs every shell cell into its region box |
 | `make shell-compare SHELL_TREE=DIR` | compares every shell cell and site of this checkout with those of checkout `DIR` |
 | `make pnr VARIANT=S SEED=1` | places and routes one variant on the full device with the shell locked, then judges timing, crossings and boxes |
 | `PNR_PLACE_ONLY=1 flow/pnr.sh F 2` | the same placement, stopped before routing, with the placer's estimates in `placement.txt` |
 | `make crossings VARIANT=S RUN=DIR` | checks the crossings of a routed run again from its routed netlist |
 | `make sim-top-all` | every top-level scenario of both variants |
-| `make sim-top-full` | both variants at full size, four processed frames per camera, spread and aligned camera phases (2 to 3 hours) |
+| `make sim-top-full` | both variants at full size, four processed frames per camera, spread and aligned camera phases (3 to 4 hours) |
 | `make sim-top-full-dense` | both variants at full size with the largest allowed dense set (about 3 hours) |
 | `make sim-netlist VARIANT=S` | the netlist smoke test, scenario `normal` on the synthesized netlist (about 40 minutes) |
 | `tb/run_top.sh -s icarus -v S -n normal` | the four-state run, which checks every output for unknown values after the pin reset |
@@ -84,6 +84,8 @@ These commands run outside CI:
 | `python3 model/budget.py` | the per-layer budget of both variants (`--dense-sets` lists the allowed dense sets) |
 | `python3 flow/capture_budget.py` | the read-capture budget, failing on a negative margin |
 | `python3 flow/io_budget.py RUN` | the pad, I/O-cell and clock-network delays of every external interface in a routed run |
+| `python3 flow/unit_resources.py --top build/synth/S/stat.txt` | cells of every kept module of a synthesis run |
+| `HCNN_ARCS=arcs.json nextpnr-ecp5 ... --run flow/arc_dump.py`, then `python3 flow/estimate_paths.py arcs.json` | the longest `clk_eng` paths of a placement from the placer's arc estimates (not a signoff timing) |
 
 ### Release
 
