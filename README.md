@@ -89,30 +89,39 @@ These commands run outside CI:
 
 ### Release
 
-`make release` must be run from a clean checkout. It runs:
+`make release` must be run from a clean checkout. Every check runs as a job
+of `flow/release_job.sh` under its own time limit:
 
+- the four full-size runs and the two full-size dense runs, for the whole
+  release,
 - synthesis of both variants and the shell placement,
-- place and route of S and F on seeds 1 to 4 (seed 1 is committed), each
-  stopped after `RELEASE_PNR_LIMIT` (10,800 s), with the timing, crossing and
-  box checks and a bitstream,
-- the four full-size top-level runs of `make sim-top-full`.
+- place and route of S and F on seeds 1 to 4 (seed 1 is committed), nextpnr
+  stopped after `RELEASE_PNR_LIMIT` (10,800 s), with the timing, crossing,
+  box and interface checks and a bitstream,
+- the Icarus four-state runs of S and F and line coverage, beside place and
+  route,
+- the netlist-pass proofs (`make equiv-release`) and the netlist smoke tests
+  of S and F.
 
-Its summary is written to `build/release/summary.md`. The release passes when
-each variant closes every clock, hold included, on seed 1 and at least one
-other seed and every full-size run passes. The full-size dense runs, the
-netlist smoke test, the four-state run, line coverage and the netlist-pass
-proofs are run by hand today.
+The summary is written to `build/release/summary.md`. It fails on any job
+that is missing, failed, stopped or not understood. Every one of the eight
+routed runs must close every clock, hold included, which is stricter than
+the committed seed and one other that the requirements ask for. The Makefile gives the schedule by cores and memory, which comes
+to about 4.5 h.
 
 ## Status of the release
 
 The latest release run is that of commit e58f079
-(`runs/2026-12-24-release-e58f079`). Later commits change the release
-summary script, the shell-alone crossing check in `flow/pnr.sh`, the
-documents and the run records, and `make release` has not yet run on the
-final commit. Each figure below names its run record and the commit of its
-sources, and "release" stands for the release run of commit e58f079.
-Where a figure does not come from the release run, it will be refreshed when
-the release runs on the final commit. Nothing has been run on hardware.
+(`runs/2026-12-24-release-e58f079`). It ran the target as it then was:
+synthesis, the shell placement, the eight place-and-route runs and the four
+full-size runs. Later commits change the RTL (the HyperRAM controller, camera
+port and output reader for a device that goes down, and the engine's bank
+word copy), the testbench, the release flow, the documents and the run
+records, and `make release` has not yet run on the final commit. Each figure
+below names its run record and the commit of its sources, and "release"
+stands for the release run of commit e58f079. Where a figure does not come
+from the release run, it will be refreshed when the release runs on the
+final commit. Nothing has been run on hardware.
 
 | Requirement | Figure | Run record, commit |
 |---|---|---|
@@ -139,8 +148,8 @@ the release runs on the final commit. Nothing has been run on hardware.
 | HyperRAM read capture budgeted by calculation | 0.041 ns a side at the slowest assumed `DELAYF` step | `runs/2026-12-23-trained-capture` |
 | Testbench covers 90 % of the RTL's lines | 95.3 % (4,314 of 4,527 lines) | `runs/2026-12-24-final-checks`, e58f079 |
 | Smoke test passes on the synthesized netlist | S 729 and F 465 checks pass | `runs/2026-12-24-final-checks`, e58f079 |
-| Four-state run shows no unknown output after reset | S 720 and F 314 checks pass, no unknown output | `runs/2026-12-22-link-error-tests`, 10a858d |
-| CI catches planted bugs, one in the flow | 30 rows, 25 caught, 2 proved equivalent, 3 listed misses, rows F03, F04 and F11 in PLL settings, pin plan and crossing check | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
+| Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-24-release-flow`, bbe95b4 |
+| CI catches planted bugs, one in the flow | 30 rows, 25 caught, 2 proved equivalent, 3 listed misses, rows F03, F04 and F11 in PLL settings, pin plan and crossing check (F31 added since) | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
 | CI within about 20 minutes | 15 min 43 s from a clean clone | `runs/2026-12-22-ci-time`, e940f91 |
 | Protocols model-checked before their RTL | arbiter 1,916,564 states and bank handshake 1,362 states pass, 18 broken copies fail | `runs/2026-12-21-protocol-models`, b89a85d |
 | Engines fill at most 75 % of the LUT sites outside the boxes | S 77.4 % (missed), F 67.8 % | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
@@ -151,10 +160,10 @@ the release runs on the final commit. Nothing has been run on hardware.
 
 | Point | Best figure, cause and what would close it |
 |---|---|
-| Release on the final commit | The release ran on commit e58f079, and its summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. `make release` on the final commit closes it. |
-| Release target | Today's target leaves out the full-size dense runs, the netlist smoke test, the four-state runs, coverage and the netlist-pass proofs. Adding them to `make release` is not yet on main. |
+| Release on the final commit | The release ran on commit e58f079, and its summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target has not run, its proof job fails until `make equiv-release` is defined, and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
+| CI on the final commit | `make ci` last passed at commit e940f91. By reading, it now fails, because `make mutants` needs planted fault F31's check, the top-level scenario `memdown`, to pass on the unchanged tree, and that scenario is not yet on main. |
 | Full-size dense runs | They last passed on the sources of commit 183bbc7, whose shell predates the capture's byte count, the registered training result and the window's send pointer. Too many dense pairs at full size has not been run. |
-| Four-state run | It last ran at commit 10a858d, before the trained read capture and the dense mode. Running it on the final commit closes this. |
+| Engine bank word copy | The word-by-word copy that lets Icarus build the engine (commit bbe95b4) was not synthesized, and a Yosys equivalence check stopped after 15 minutes without a proof (`runs/2026-12-24-release-flow`). |
 | S engine fill | S's engines fill 77.4 % of the LUT sites outside the boxes against 75 %, about 1,100 LUTs over. The rest lies mostly in the pointwise lanes' adders and bias selection, their activation selections and one carry feed cell per carry chain (`runs/2026-12-23-engine-area`). |
 | Shell size | The shell needs 26,953 LUT sites after packing against 17,000 LUTs in the Units table, mostly in the 36 port slices, the engine crossings and the camera ports (`runs/2026-12-23-shell-area`, fe4baf9). The boxes are drawn to this size and every one stays within 80 %. |
 | `clk_eng` margins | S seed 4 reaches 92.28 MHz through copy 3's flush flag into its descriptor address enables, and F 98.10 to 99.34 MHz through a path between two block RAMs with 4.62 ns in the cells (release, e58f079). A register on either path would widen the margin. |
@@ -163,7 +172,7 @@ the release runs on the final commit. Nothing has been run on hardware.
 | Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). The full-size runs since stay inside the frame period. |
 | Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5, because the mapper lets the unit's shorter paths grow toward its longest (`runs/2026-12-22-start-path`). The shell still meets `clk_mem` with it. `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
 | HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
-| Failed-device containment | A device whose training and previous setting both fail aborts every command, and the output reader then stops the datagrams of every camera (design review, row H1). The containment is being built and is not yet on main. |
+| Failed-device containment | A device that goes down now costs only the camera that needs it and rejoins without a reset (specification, Device down), and the controller bench checks its tries and rejoin. The top-level scenario `memdown` is not yet on main, so design review rows H1 and M1 to M5 stay open. |
 | Command before start-up training | A read offered 10 to 20 ns after a `clk_cap` release is taken before the start-up training, where the Interface timing document says it waits (design review, row C4). The fix is not yet on main. |
 | Read-capture tests | Review row T2 has no test, T6 and T7 are covered only in part, and the 100 ms timer, the pacer's pair rule, an in-service training that fails and a reset in each training step are not run, and the `DELAYF` and `IDDRX1F` models are ideal. These tests are not yet on main. |
 | Planted-fault misses | F17 (the engine crossing's held command), F21 and F27 (equivalent by reading, beyond the Yosys proof) survive as listed misses. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). A check that measures the crossing's take rate would catch F17. |

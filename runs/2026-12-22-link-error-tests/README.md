@@ -89,8 +89,9 @@ The same two runs were made again at commit 10a858d, after the HyperRAM model
 had been changed so that Icarus builds it (it had selected bits of a
 function's result, which Icarus 13 refuses). S passed 720 checks and F 314,
 with no unknown output. The port rules of the testbench run in Verilator only,
-so they were not part of these runs. No four-state run of the top level is
-recorded on later sources.
+so they were not part of these runs. The next four-state runs, after the
+Icarus build had stopped again, are in the run record "Release flow with
+every quoted check" of 2026-12-24.
 
 ## Netlist smoke test
 
