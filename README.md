@@ -174,7 +174,7 @@ final commit. Nothing has been run on hardware.
 | HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
 | Failed-device containment | A device that goes down now costs only the camera that needs it and rejoins without a reset (specification, Device down), and the controller bench checks its tries and rejoin. The top-level scenario `memdown` is not yet on main, so design review rows H1 and M1 to M5 stay open. |
 | Command before start-up training | A read offered 10 to 20 ns after a `clk_cap` release is taken before the start-up training, where the Interface timing document says it waits (design review, row C4). The fix is not yet on main. |
-| Read-capture tests | Review row T2 has no test, T6 and T7 are covered only in part, and the 100 ms timer, the pacer's pair rule, an in-service training that fails and a reset in each training step are not run, and the `DELAYF` and `IDDRX1F` models are ideal. These tests are not yet on main. |
+| Read-capture tests | Review row T2 has no test, T6 and T7 are covered only in part, and the 100 ms timer, the pacer's pair rule, an in-service training that fails and a reset in each training step are not run. The `DELAYF` and `IDDRX1F` models are ideal, and these tests are not yet on main. |
 | Planted-fault misses | F17 (the engine crossing's held command), F21 and F27 (equivalent by reading, beyond the Yosys proof) survive as listed misses. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). A check that measures the crossing's take rate would catch F17. |
 | Fanout pass rules | `flow/split_fanout.py` leaves a net of 600 or more sinks whole when it is also a port of the engine copy, and a driver copy whose driver is itself split stays on the original driver (up to 208 sinks). `tests/flow/test_netlist_pass_rules.py` keeps both as expected failures. |
 | Netlist-pass proofs | The carry pass and the fanout pass that leaves the reset whole are proved on the small CI case only, and `make equiv-carry` and `make equiv-fanout` have not run on them (`runs/2026-12-23-netlist-pass-equivalence`). |
@@ -185,7 +185,7 @@ final commit. Nothing has been run on hardware.
 | Hard resets of HyperRAM | The pin reset and a loss of PLL A's lock still cut a transfer at once. The 1.02 µs longest soft-reset drain is calculated and was not reached in simulation (`runs/2026-12-22-hyperram-reset-and-config`). |
 | Error and status cases | `STATUS[12]` (window busy), a skipped frame, counter saturation and a descriptor beyond the row limit have no test, for the reasons in Verification, section Errors and status. |
 | Reset scenarios | The whole of `make sim-top-all` last ran on RTL 9b6fc47, and later changes ran the scenarios they touch (`runs/2026-12-23-engine-abort-path`, `runs/2026-12-23-result-path`). Running it on the final commit closes this. |
-| Full-size cases | The 30 ms wait after a rejoin at a new phase and camera traffic beside the last processed frame are run at CI size only. |
+| Full-size cases | The 30 ms wait after a rejoin at a new phase runs at CI size only (`r7`), and camera traffic beside the last processed frame is not run, because the full-size cameras stop after their seventh frame (`runs/2026-12-22-full-size-top-level`). |
 | Dense mode limits | The device refuses no dense set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |
 
 ## Board requirements
