@@ -2143,6 +2143,17 @@ device in F. The bands G and the cached flags are those of the reference
 descriptors (the largest band that fits a bank half, cached when the layer has
 512 records or fewer).
 
+A frame also waits for the read-capture trainings of its copy's devices.
+Those devices are paced by the copy's own camera (interface timing, When
+training runs), so the ``frame_done`` that starts a frame starts a training
+as well, and the copy's first reads wait until it ends. The next training
+comes one camera period (33.3 ms) later. A frame whose layers take T
+therefore meets ⌊T / 33.3 ms⌋ + 1 trainings, two in both variants, and the
+budget charges each of them the 70 µs for which a training may hold its
+device, 0.14 ms a frame. A camera that rejoins just after a training on the
+100 ms limit can put a third training into one frame, and the reserve under
+Dense budget covers it.
+
 The tables below are printed by ``model/budget.py``. Times are in ms per
 frame of one copy, and the bound column names the longest stage in S and F.
 
@@ -2169,26 +2180,28 @@ S pairs 1 and 3 are bound by the depthwise unit, and the stride-2 pairs 2 and
 4 by memory, as are F pairs 1, 2 and 4. Every later layer is bound by the
 pointwise array.
 
-=========================================  =======  =======
-Budget                                     S        F
-=========================================  =======  =======
-Depthwise unit alone                       25.1 ms  14.3 ms
-Pointwise array alone                      42.8 ms  48.9 ms
-Memory alone (busier device or copy path)  35.7 ms  39.5 ms
-Frame, per layer as above                  53.9 ms  58.0 ms
-Share of the 66.7 ms frame period          81 %     87 %
-Multipliers, all copies                    96       112
-Multipliers busy in aggregate              60 %     59 %
-Pointwise array busy                       64 %     73 %
-One frame's results on the wire            0.65 ms  1.49 ms
-Every copy's results queued                2.60 ms  2.97 ms
-Worst latency                              86.5 ms  91.0 ms
-Results queued, reads one burst in three   6.45 ms  3.69 ms
-Worst latency, reads one burst in three    90.4 ms  91.7 ms
-=========================================  =======  =======
+=========================================  ==========  ==========
+Budget                                     S           F
+=========================================  ==========  ==========
+Depthwise unit alone                       25.1 ms     14.3 ms
+Pointwise array alone                      42.8 ms     48.9 ms
+Memory alone (busier device or copy path)  35.7 ms     39.5 ms
+Layers as above                            53.95 ms    58.05 ms
+Read-capture trainings, 70 µs each         2, 0.14 ms  2, 0.14 ms
+Frame                                      54.09 ms    58.19 ms
+Share of the 66.7 ms frame period          81 %        87 %
+Multipliers, all copies                    96          112
+Multipliers busy in aggregate              60 %        59 %
+Pointwise array busy                       64 %        73 %
+One frame's results on the wire            0.65 ms     1.49 ms
+Every copy's results queued                2.60 ms     2.97 ms
+Worst latency                              86.7 ms     91.2 ms
+Results queued, reads one burst in three   6.45 ms     3.69 ms
+Worst latency, reads one burst in three    90.5 ms     91.9 ms
+=========================================  ==========  ==========
 
-Both variants fit the 66.7 ms period of a camera at 15 frames/s, with 12.7 ms
-left in S and 8.7 ms in F. The 100 ms deadline in S, and in F the wait for
+Both variants fit the 66.7 ms period of a camera at 15 frames/s, with 12.6 ms
+left in S and 8.5 ms in F. The 100 ms deadline in S, and in F the wait for
 each copy's results to be read, leave less room than that, and Dense mode
 below derives what the dense pairs may add. The customer's figure of at most two-thirds busy
 holds for the engine multipliers in aggregate only. A fixed split between
@@ -2201,10 +2214,20 @@ conv1 is bound by the pointwise array.
 The full-size engine runs measure one S copy at 55.0 ms per frame and one F
 copy at 58.8 ms, every layer bit-exact (engine rate runs, F word paths). No
 layer of either variant takes more than 4 % longer than the table above, and
-the frames take 1.9 % (S) and 1.3 % (F) longer. With the HyperRAM controllers
-and the cameras, the top level took 54.5 ms and 60.6 ms (full-size top-level
-runs), the F figure with the word paths of one word a cycle. The top level
-has not been run at full size since.
+the frames take 1.9 % (S) and 1.3 % (F) longer. The engine testbench's
+memory does not train, so these runs compare with the layers' sum.
+
+With the HyperRAM controllers and the cameras, the top level took 54.48 ms
+(S) and 58.03 ms (F) a frame before the read-capture training was added
+(full-size top-level runs, third set). With it, the release of commit
+e58f079 took 54.58 ms and 58.10 ms, 0.9 % over the budget above in S and
+0.2 % under it in F (release run of commit e58f079). The difference is the
+two trainings (Read-capture trainings in a copy frame). The first
+holds conv1 for 5,276 to 5,291 ``clk_eng`` cycles (58.8 µs) in every frame
+of both variants. The second, 33.3 ms later, lengthens F's pair 7 by about
+2,750 cycles and S's pair 8 by about 2,860 (31 and 32 µs), because the copy
+works on the rows and weights it already holds while it waits. The last
+frame of a run, after the cameras have stopped, meets only the first.
 
 An earlier form of this budget took the fill of every layer as one band of
 the faster compute stage. That holds only where the depthwise unit is slower
@@ -2394,17 +2417,18 @@ deadline therefore limits S, and the period limits F. A set of dense pairs is
 allowed when its budgeted frame, raised by a reserve of 2 %, meets both limits
 and its weight images fit the weight area. The reserve covers the most by
 which the full-size engine runs of the sparse network exceeded the budget
-(1.9 % in S and 1.3 % in F, see Budgets).
+(1.9 % in S and 1.3 % in F, see Budgets). The trainings are part of the
+budgeted frame, not of the reserve.
 
 ==================================  ==============================  ==============================
 Dense budget                        S                               F
 ==================================  ==============================  ==============================
-Frame of the sparse network         53.95 ms                        58.05 ms
+Frame of the sparse network         54.09 ms                        58.19 ms
 Frame limit from the period         62.81 ms                        62.44 ms
 Frame limit from the deadline       62.30 ms                        65.01 ms
-Time left for dense pairs           8.36 ms                         4.39 ms
+Time left for dense pairs           8.22 ms                         4.25 ms
 Most dense pairs in one set         5                               3
-Sets that no pair can join          75                              13
+Sets that no pair can join          61                              13
 Heaviest device load in such a set  85.8 MB/s (61 %)                91.3 MB/s (65 %)
 Largest weight area in such a set   824,832 B                       718,976 B
 Streamed block closest to a stall   pair 13, 4,363 of 5,376 cycles  pair 13, 4,397 of 7,168 cycles
@@ -2416,7 +2440,11 @@ allowed sets have five pairs, for example 1, 2, 3, 4 and 6. F takes pairs 1
 and 2 with one of the stride-2 pairs 4, 6 and 12, pair 2 with pair 4 and one
 of pairs 6 and 12, pairs 6 and 12 together, or one large pair other than pair
 3 alone. No F set with pairs 1 and 2 and a large pair fits. Pair 3 adds
-4.46 ms against the 4.39 ms left in F, and it would fit without the reserve.
+4.46 ms against the 4.25 ms left in F, and it would fit without the reserve.
+The trainings of Budgets took fourteen S sets away, those of pair 3 with
+another large pair and pair 6 or 12 (3, 5 and 6, for example), which had
+fitted by 0.04 to 0.05 ms. No F set and no largest set of either variant
+changed.
 The earlier budget, which gave pairs 1 and 2 the overlap of Budgets, allowed
 sets that no longer fit: in S the six pairs 1, 2, 3, 4, 6 and 12 and the
 seven sets of pairs 1 to 4 with a large pair, and in F every one of its ten
@@ -2437,8 +2465,9 @@ and the interface document gives what you see when a set does not fit
 
 The largest allowed set of each variant was run in the full-size engine
 testbench on commit f79dcef, bit-exact. S with pairs 1, 2, 3, 4 and 6 dense
-took 5,529,656 cycles (61.44 ms) against a budget of 60.59 ms, and F with
-pairs 1, 2 and 4 dense took 5,557,678 cycles (61.75 ms) against 61.09 ms.
+took 5,529,656 cycles (61.44 ms) against a layers' sum of 60.59 ms, and F
+with pairs 1, 2 and 4 dense took 5,557,678 cycles (61.75 ms) against
+61.09 ms.
 Both are within the reserve of 2 %. At the top level at full size with
 spread camera phases (``make sim-top-full-dense``) the first two frames of
 every camera came out bit-exact, with every S copy frame at 61.06 ms and every

@@ -388,8 +388,9 @@ runs.
 The engine copies and the output reader wait for at most 70 µs a training in
 service. A copy's frame of up to 58 ms meets two trainings of its device or
 pair, or three when a camera rejoins just after a training on the 100 ms
-limit. That adds at most 0.21 ms to the frame time (F has 8.6 ms of headroom)
-and to the latency of its results.
+limit. That adds at most 0.21 ms to the frame time and to the latency of its
+results. The specification's budget (Budgets) charges the two trainings of
+every frame, and its reserve covers the third.
 
 Failures and resets
 ~~~~~~~~~~~~~~~~~~~

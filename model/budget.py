@@ -24,6 +24,7 @@ WIRE_BITS_PER_S = 1e9
 WAIT_LIMIT = 30e-3
 DEADLINE = 100e-3
 READER_SHARE = 3
+TRAINING_HOLD = 70e-6
 COPY_WORD_RATE = {"S": 2 * ENGINE_HZ, "F": 4 * ENGINE_HZ}
 BLOCK = 10
 WEIGHT_HALF = 512
@@ -212,8 +213,16 @@ def variant_budget(name, dense=()):
     dense = check_dense(name, dense)
     rows = [base["dense"][number] if number in dense else row for number, row in enumerate(base["sparse"])]
 
+    # The copy's own camera paces its devices' read-capture trainings, and the
+    # frame_done that starts a frame starts one of them, so a frame meets one
+    # training at its start and one more per camera period. Each is charged
+    # its whole hold, because conv1 waits out the first one entirely.
+    layer_time = sum(row["time"] for row in rows)
+    trainings = math.floor(layer_time * CAMERA_RATE) + 1
+    training = trainings * TRAINING_HOLD
+
     # frame totals
-    frame = sum(row["time"] for row in rows)
+    frame = layer_time + training
     dw_cycles = sum(row["dw_cycles"] for row in rows)
     pw_cycles = sum(row["pw_cycles"] for row in rows)
     multipliers = variant.dw_multipliers + variant.pw_multipliers
@@ -255,6 +264,7 @@ def variant_budget(name, dense=()):
             misses.append(f"{device} load {load / 1e6:.1f} MB/s exceeds {DEVICE_BANDWIDTH / 1e6:.0f} MB/s")
     return {
         "variant": variant, "layers": layers, "rows": rows, "dense": dense, "frame": frame,
+        "layer_time": layer_time, "trainings": trainings, "training": training,
         "dw": dw_cycles / ENGINE_HZ, "pw": pw_cycles / ENGINE_HZ,
         "memory": sum(row["memory"] for row in rows),
         "busy": busy, "multipliers": multipliers * variant.copies,
@@ -328,7 +338,10 @@ def summary_table(budgets):
         each("Depthwise unit alone", "dw"),
         each("Pointwise array alone", "pw"),
         each("Memory alone (busier device or copy path)", "memory"),
-        each("Frame, per layer as above", "frame"),
+        each("Layers as above", "layer_time", form="{:.2f} ms"),
+        ["Read-capture trainings, 70 µs each"] + [
+            f"{budget['trainings']}, {budget['training'] * 1e3:.2f} ms" for budget in budgets],
+        each("Frame", "frame", form="{:.2f} ms"),
         ["Share of the 66.7 ms frame period"] + [f"{budget['frame'] / FRAME_PERIOD * 100:.0f} %" for budget in budgets],
         ["Multipliers, all copies"] + [str(budget["multipliers"]) for budget in budgets],
         ["Multipliers busy in aggregate"] + [f"{budget['busy'] * 100:.0f} %" for budget in budgets],

@@ -119,6 +119,14 @@ PATCHES = {
         "budget.py",
         "\"wait_limit\": max(0.0, min(WAIT_LIMIT, DEADLINE - judged - base[\"output_busy\"])),",
         "\"wait_limit\": max(0.0, min(WAIT_LIMIT, DEADLINE - frame - base[\"output_busy\"])),"),
+    "training-left-out": (
+        "budget.py",
+        "frame = layer_time + training",
+        "frame = layer_time"),
+    "training-once-a-frame": (
+        "budget.py",
+        "trainings = math.floor(layer_time * CAMERA_RATE) + 1",
+        "trainings = 1"),
     "dense-cached-as-flagged": (
         "budget.py",
         "return layer.weights_cached and slots <= WEIGHT_HALF",

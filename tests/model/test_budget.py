@@ -16,10 +16,27 @@ def test_budget_beside_model():
     assert Path(budget.__file__).resolve().parent == Path(hcnn.__file__).resolve().parent.parent
 
 
-@pytest.mark.parametrize("name, frame", [("S", 53.95), ("F", 58.05)])
-def test_sparse_frame_unchanged(name, frame):
+@pytest.mark.parametrize("name, layers, frame", [("S", 53.95, 54.09), ("F", 58.05, 58.19)])
+def test_sparse_frame(name, layers, frame):
+    assert budget.variant_budget(name)["layer_time"] * 1e3 == pytest.approx(layers, abs=0.005)
     assert budget.variant_budget(name)["frame"] * 1e3 == pytest.approx(frame, abs=0.005)
     assert budget.variant_budget(name, ())["frame"] == budget.variant_budget(name)["frame"]
+
+
+@pytest.mark.parametrize("name", ["S", "F"])
+def test_two_trainings_in_a_frame(name):
+    # one at the frame's start and one a camera period later, 70 us each
+    result = budget.variant_budget(name)
+    assert result["trainings"] == 2
+    assert result["frame"] - result["layer_time"] == pytest.approx(140e-6, rel=1e-9)
+
+
+def test_third_training_past_two_periods():
+    # F with pairs 2, 4, 7 and 13 dense runs its layers for more than 66.7 ms
+    result = budget.variant_budget("F", (2, 4, 7, 13))
+    assert result["layer_time"] > 2 / budget.CAMERA_RATE
+    assert result["trainings"] == 3
+    assert result["frame"] - result["layer_time"] == pytest.approx(210e-6, rel=1e-9)
 
 
 @pytest.mark.parametrize("name", ["S", "F"])
@@ -54,10 +71,10 @@ def test_dense_cache_rule():
 @pytest.mark.parametrize("name", ["S", "F"])
 def test_frame_adds_per_layer(name):
     base = budget.reference(name)
-    sparse = budget.variant_budget(name)["frame"]
+    sparse = budget.variant_budget(name)["layer_time"]
     chosen = (2, 4, 7, 13)
     added = sum(base["dense"][n]["time"] - base["sparse"][n]["time"] for n in chosen)
-    assert budget.variant_budget(name, chosen)["frame"] == pytest.approx(sparse + added, rel=1e-12)
+    assert budget.variant_budget(name, chosen)["layer_time"] == pytest.approx(sparse + added, rel=1e-12)
 
 
 def test_two_large_pairs():
@@ -71,7 +88,7 @@ def test_two_large_pairs():
 
 
 def test_deadline_binds_in_s():
-    result = budget.dense_budget("S", (4, 6, 7, 12))
+    result = budget.dense_budget("S", (3, 6, 7))
     assert result["frame"] * (1 + budget.RESERVE) + budget.variant_budget("S")["output"] < budget.FRAME_PERIOD
     assert len(result["misses"]) == 1 and "deadline" in result["misses"][0]
 
@@ -105,7 +122,7 @@ def test_wait_limit():
     assert budget.variant_budget("S")["wait_limit"] == budget.WAIT_LIMIT
 
 
-@pytest.mark.parametrize("name, largest, count", [("S", (1, 2, 3, 4, 6), 75), ("F", (1, 2, 4), 13)])
+@pytest.mark.parametrize("name, largest, count", [("S", (1, 2, 3, 4, 6), 61), ("F", (1, 2, 4), 13)])
 def test_largest_sets(name, largest, count):
     sets = budget.largest_dense_sets(name)
     assert sets[0] == largest
@@ -161,7 +178,7 @@ def test_command_line():
 
     result = run_budget("--dense", "7,13")
     assert result.returncode == 1
-    assert "FAIL: variant F: frame 66.35 ms" in result.stderr
+    assert "FAIL: variant F: frame 66.49 ms" in result.stderr
     assert "FAIL: variant S" not in result.stderr
 
     result = run_budget("--variant", "S", "--dense", "0")
