@@ -512,14 +512,18 @@ layer runs from the end of the layer before it (from the start for conv1) to
 the cycle in which the sequencer moves on. A stall cycle is a ``clk_eng``
 cycle in which a port of the copy offers a command that is not taken, or is
 owed read or write words, and no word moves on any port of the copy. Busy is
-the share of time that CS# of the copy's busier device is low. The run prints
-these lines.
+the share of time that CS# of the copy's busier device is low, and training
+counts the ``clk_eng`` cycles in which a device of the copy trains its read
+capture. The run prints these lines.
 
 =============================  ==============================================
 Line                           Contents
 =============================  ==============================================
 ``engine copy k: frame done``  each frame's clk_eng cycles, then one line per
-                               layer with cycles, stall cycles and busy
+                               layer with cycles, stall cycles, busy and
+                               training cycles
+``HyperRAM d: training``       start and length of each read-capture
+                               training, with ``+engine_report`` only
 ``hyperram d steady window``   bytes read and written from the end of the
                                device's camera frame 2 to the end of its
                                frame 6 (133.3 ms), in MB/s and against
@@ -535,12 +539,19 @@ Line                           Contents
 =============================  ==============================================
 
 The budget comes from ``model/budget.py`` through ``budget.txt``, which
-``model/gen_cases.py`` writes into every case folder it makes. With
+``model/gen_cases.py`` writes into every case folder it makes. It holds the
+layers only, so the frame budget that the report prints is their sum and
+leaves out the 0.14 ms of trainings that the specification's frame budget
+adds (Budgets). With
 ``+engine_report`` the run fails when the case has no budget, a copy
 finished no frame or fewer layers than the budget lists, a copy's longest
 frame exceeds 66.7 ms (or ``+frame_limit_us``), or a camera has fewer processed frames than
 ``+frames`` asks for. The CI case ``ci_s`` has no ``budget.txt``, and a run of
 it with ``+engine_report`` fails with five failed checks.
+
+``+no_service_training`` forces the pacer's training requests low, so that
+only the start-up trainings run. It exists to measure what the trainings in
+service cost a frame, and no target uses it.
 
 ``TB_THREADS=2 tb/run_top.sh`` builds the testbench with two Verilator
 threads into a folder of its own. On the CI case of S it gave the same 713

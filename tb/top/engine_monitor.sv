@@ -24,7 +24,8 @@ module engine_monitor #(
     input logic [PORTS-1:0][6:0]  cmd_len,
     input logic [PORTS-1:0]       wr_ready,
     input logic [PORTS-1:0]       rd_valid,
-    input logic [PORTS-1:0]       resp_valid
+    input logic [PORTS-1:0]       resp_valid,
+    input logic [PORTS-1:0]       training
 );
 
     import tb_pkg::*;
@@ -38,10 +39,12 @@ module engine_monitor #(
     longint frame_start_time;
     longint layer_start;
     longint layer_stalls;
+    longint layer_training;
     longint layer_busy_mark [0:PORTS-1];
     longint frame_layer_cycles [0:MAX_LAYERS-1];
     longint frame_layer_stalls [0:MAX_LAYERS-1];
     longint frame_layer_busy [0:MAX_LAYERS-1];
+    longint frame_layer_training [0:MAX_LAYERS-1];
     int     frame_layers;
     int     read_owed [0:PORTS-1];
     int     write_owed [0:PORTS-1];
@@ -90,6 +93,10 @@ module engine_monitor #(
             if (running && waiting && !moved)
                 layer_stalls++;
 
+            // count the cycles in which a device of the copy trains its read capture
+            if (running && |training)
+                layer_training++;
+
             // follow the words owed on each port
             for (int p = 0; p < PORTS; p++) begin
                 if (cmd_valid[p] && cmd_ready[p]) begin
@@ -112,6 +119,7 @@ module engine_monitor #(
                 frame_start_time = $time;
                 layer_start = cycle;
                 layer_stalls = 0;
+                layer_training = 0;
                 frame_layers = 0;
                 mark_devices();
             end
@@ -121,9 +129,11 @@ module engine_monitor #(
                 frame_layer_cycles[frame_layers] = cycle - layer_start;
                 frame_layer_stalls[frame_layers] = layer_stalls;
                 frame_layer_busy[frame_layers] = busiest_device();
+                frame_layer_training[frame_layers] = layer_training;
                 frame_layers++;
                 layer_start = cycle;
                 layer_stalls = 0;
+                layer_training = 0;
                 mark_devices();
             end
 
@@ -155,10 +165,11 @@ module engine_monitor #(
 
                     // print the frame's layers, so that a run cut short keeps them
                     for (int layer = 0; layer < frame_layers; layer++)
-                        $display("engine copy %0d frame %0d layer %0d: %0d cycles, %0d stall cycles, busier device busy %0.1f %%",
+                        $display("engine copy %0d frame %0d layer %0d: %0d cycles, %0d stall cycles, busier device busy %0.1f %%, training %0d cycles",
                                  COPY, engine_frames[COPY] - 1, layer, frame_layer_cycles[layer],
                                  frame_layer_stalls[layer],
-                                 100.0 * frame_layer_busy[layer] / (frame_layer_cycles[layer] * 1.0e6 / 90.0));
+                                 100.0 * frame_layer_busy[layer] / (frame_layer_cycles[layer] * 1.0e6 / 90.0),
+                                 frame_layer_training[layer]);
                 end
             end
         end

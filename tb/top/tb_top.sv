@@ -121,16 +121,38 @@ module tb_top #(
     .cmd_addr(path.cmd_addr), .cmd_len(path.cmd_len), .wr_ready(path.wr_ready), \
     .rd_valid(path.rd_valid), .resp_valid(path.resp_valid)
 
+    logic [3:0] device_training;
+
     if (VARIANT == "F") begin : g_monitor
+        assign device_training = {g_f.dut.memory[3].unit.controller.training, g_f.dut.memory[2].unit.controller.training,
+                                  g_f.dut.memory[1].unit.controller.training, g_f.dut.memory[0].unit.controller.training};
         for (genvar c = 0; c < 2; c++) begin : g_copy
             engine_monitor #(.COPY(c), .PORTS(2), .FIRST_DEVICE(2 * c)) monitor (
-                `ENGINE_MONITOR_PORTS(g_f.dut.variant.engine.g_copy[c].copy));
+                `ENGINE_MONITOR_PORTS(g_f.dut.variant.engine.g_copy[c].copy),
+                .training(device_training[2 * c +: 2]));
         end
+
+        // Hold off the pacer's requests, so that only the start-up trainings
+        // run. This measures what the trainings in service cost a frame.
+        initial
+            if ($test$plusargs("no_service_training")) begin
+                `NOTE("trainings in service held off, the pacer's requests forced low");
+                force g_f.dut.pacer.train_request = 4'b0;
+            end
     end else begin : g_monitor
+        assign device_training = {g_s.dut.memory[3].unit.controller.training, g_s.dut.memory[2].unit.controller.training,
+                                  g_s.dut.memory[1].unit.controller.training, g_s.dut.memory[0].unit.controller.training};
         for (genvar c = 0; c < 4; c++) begin : g_copy
             engine_monitor #(.COPY(c), .PORTS(1), .FIRST_DEVICE(c)) monitor (
-                `ENGINE_MONITOR_PORTS(g_s.dut.variant.engine.g_copy[c].copy));
+                `ENGINE_MONITOR_PORTS(g_s.dut.variant.engine.g_copy[c].copy),
+                .training(device_training[c]));
         end
+
+        initial
+            if ($test$plusargs("no_service_training")) begin
+                `NOTE("trainings in service held off, the pacer's requests forced low");
+                force g_s.dut.pacer.train_request = 4'b0;
+            end
     end
 
 `undef ENGINE_MONITOR_PORTS
@@ -203,6 +225,24 @@ module tb_top #(
     bit     engine_report;
     bit     budget_loaded;
     longint frame_limit_cycles = 6000000;
+
+`ifdef TB_ENGINE_MONITOR
+    // Print each training of the full-size runs with its length. The random
+    // start value can pulse at time 0, which is left out.
+    longint training_began [0:3];
+    logic [3:0] training_before = '0;
+
+    always @(device_training) begin
+        for (int d = 0; d < 4; d++) begin
+            if (device_training[d] && !training_before[d])
+                training_began[d] = $time;
+            if (!device_training[d] && training_before[d] && $time > training_began[d] && engine_report)
+                `NOTE($sformatf("HyperRAM %0d: training from %0.3f us, %0.3f us long",
+                                d, training_began[d] / 1.0e6, ($time - training_began[d]) / 1.0e6));
+        end
+        training_before = device_training;
+    end
+`endif
 
     // host set-up from host.txt
     localparam int MAX_HOST = 65536;
