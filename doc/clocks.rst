@@ -63,17 +63,19 @@ Clock            Frequency  Balls             Source
 Clock network
 ~~~~~~~~~~~~~
 
-The nextpnr logs of the full-device runs show eleven nets on the global
-network: the six PLL outputs in use, ``rgmii_rxc`` and the four pixel clocks.
-In every one of those runs nextpnr placed PLL C in the upper-left corner beside
-the reference pin, PLL A in the upper-right corner and PLL B in the lower-left
-corner. It did not put ``clk_ref`` on a global net, so the reference reaches
-PLL A and PLL B, at the other corners, through general routing. In run F t2
-seed 1 the camera clocks took their pins' dedicated inputs to their global
-buffers, while ``rgmii_rxc`` reached its buffer at the top edge through
-general wiring from the pad (0.55 to 0.57 ns). nextpnr gives every global
-buffer and global net no delay, so the interface timing document assumes the
-network's delay.
+In the eight runs of the release of commit e58f079, nextpnr put eleven nets on
+the global network: the six PLL outputs in use, ``rgmii_rxc`` and the four
+pixel clocks. It placed PLL C in the upper-left corner beside the reference
+pin, PLL A in the upper-right corner and PLL B in the lower-left corner, and
+it did not put ``clk_ref`` on a global net, so the reference reaches PLL A and
+PLL B through general routing. The buffers of ``clk_eng`` and the pixel
+clocks sit at the left and right edges (``LDCC``, ``RDCC``), and those of the
+other PLL outputs and ``rgmii_rxc`` at the top edge (``TDCC``). Each pixel
+clock reaches its buffer over its pin's dedicated clock input. ``rgmii_rxc``
+reaches its buffer through general wiring from the pad, which took 0.550 to
+0.574 ns in seven of the runs and 0.784 to 0.946 ns in S seed 4. nextpnr
+gives every global buffer and global net no delay, so the interface timing
+document assumes the network's delay.
 
 Domains
 -------
@@ -118,8 +120,7 @@ Source                      Requests asserted
 PLL A unlocked              all ten, at once
 PLL B unlocked              ``clk_eng``
 PLL C unlocked              ``clk_eth``
-``RESET`` bit set           that bit's domain, one ``clk_ctl`` cycle after the
-                            register write, for as long as the bit is set
+``RESET`` bit set           that bit's domain, for as long as the bit is set
 SPI command 0xC5 0x3A       ``clk_ctl``, for 16 ``clk_ctl`` cycles
 ==========================  ===================================================
 
@@ -193,7 +194,12 @@ Soft resets
 
 A ``RESET`` bit asserts its domain's request one ``clk_ctl`` cycle after the
 register write, and the request falls one cycle after the write that clears
-the bit. The control reset takes effect when the last bit of 0x3A has been
+the bit. Bits 0 and 1 (``clk_mem`` and ``clk_cap``) are the exception. Their
+write first asks every HyperRAM controller to end its transfer
+(``memory_drain``), and the request asserts once all four report themselves
+parked, or after 64 ``clk_ctl`` cycles if one does not, at most 1.34 µs after
+the write. This keeps CS# from being cut in the middle of a transfer
+(specification, Reset sequencing). The control reset takes effect when the last bit of 0x3A has been
 received, holds the request for 16 cycles, and the ``clk_ctl`` logic leaves
 reset about 25 cycles (500 ns) after that bit. Keep CS# high for at least
 1 µs after the command before you start the next transaction. After a soft
