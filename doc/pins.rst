@@ -33,8 +33,8 @@ Bank    Side          VCCIO  Standard  Contents                                P
 Bank 4 is not bonded in this package. A camera takes 19 pins (PCLK, HSYNC,
 VSYNC and D[15:0]) and a HyperRAM 12 (CS#, CK, CK#, RWDS and DQ[7:0]), so a
 camera with its memory needs 31 pins at 1.8 V. Only the four side banks hold
-that many pins, and only they have DQS groups, which the HyperRAM needs for
-RWDS. Camera k therefore shares a side bank with HyperRAM k, which also puts
+that many pins, and only they have DQS groups, one of which each HyperRAM
+takes. Camera k therefore shares a side bank with HyperRAM k, which also puts
 the camera port and the controller of one device at one edge of the die. The
 shared HyperRAM reset takes the last pin of bank 7. The 2.5 V PHY interface
 and the 3.3 V host interface each fit a top bank, and bank 0 holds the PLL
@@ -57,10 +57,11 @@ HyperRAM
 ~~~~~~~~
 
 Each device's 12 pins lie in one DQS group of its bank, with RWDS on the
-group's DQS pin, so that the DQS block of the group remains available for read
-capture. Every DQ and RWDS pin has its output, output enable and input
-registers in its I/O cell on ``clk_cap``, and CK and CK# come from output DDR
-cells, as the specification describes under I/O block. ``hr_reset_n`` (F5) is
+group's DQS pin. Every DQ and RWDS pin has its output and output enable
+registers in its I/O cell on ``clk_cap``, and its input passes a delay cell
+(``DELAYF``) into an input DDR cell on ``clk_cap``. CK and CK# come from
+output DDR cells on ``clk_cap``, as the specification describes under I/O
+block. ``hr_reset_n`` (F5) is
 one pin for all four devices.
 
 ======  ======  =========  ========  ==============================
@@ -104,8 +105,10 @@ Signal           Ball  Bank  Function       Frequency  Use
 ``rgmii_rxc``    D11   1     PCLKT1_1       125 MHz    receive clock, global clock network
 ===============  ====  ====  =============  =========  ==================================
 
-The four RWDS pins are the only DQS pins used as strobes. The design samples
-RWDS as data on ``clk_cap`` and does not use the DQS block behind the pin.
+The read capture samples RWDS like a DQ bit, through the same delay and input
+cells on ``clk_cap``, and does not use the DQS block behind the pin. RWDS sits
+on the DQS pin all the same, which keeps that block within reach of a later
+capture design without a change of pins.
 
 Several data pins sit on balls with a clock, PLL or reference function that the
 design does not use. These are ``hr_dq[1:0]`` and ``hr_dq[17:16]`` on the GPLL0
@@ -154,32 +157,31 @@ What the board must provide
   time of at most 60 ns, a tCSM of at least 0.8 µs and the configuration
   register 0 layout that the controller writes (specification, Configuration
   register). The S27KS0641 is rated for 166 MHz at 1.8 V. A 100 MHz grade,
-  whose skews the HyperBus Specification gives as 0.80 ns, leaves the
-  read-capture budget of the interface timing document without margin.
+  whose skews the HyperBus Specification gives as 0.80 ns, does not close
+  the read-capture budget of the interface timing document at the slowest
+  assumed delay step.
 * ``hr_reset_n`` routed to all four HyperRAMs.
 * PHY straps for RGMII at 1000 Mb/s with the PHY's receive clock delay off and
   its transmit clock delay off. The FPGA centres TXC itself (2 ns after the
-  data), and the receive budget closes only with the RXC delay off, as worked
-  out below.
+  data), and the receive budget holds only with the RXC delay off.
 
 The design writes nothing over MDIO at start-up. It holds ``phy_reset_n`` low
 from configuration until the host clears ``PHY_CTRL[0]``, so the PHY latches
 its straps when the host releases it and runs with the clock delays that they
 set. The receive budget of the interface timing document (section RGMII
-receive) needs the RXC delay strapped off. The ``IDDRX1F`` cells sample RXD
-and RX_CTL 2.00 to 3.02 ns after each RXC edge at the pins: 0.55 to 0.57 ns
-from the RXC pad to its global buffer in the routed run, 1.5 to 2.5 ns
-assumed from the buffer to the cells, less the 0.05 ns from each data pad to
-its cell. With the delay off the data is valid from 0.5 to 3.5 ns after the
-edge (assumed), which leaves 2.00 − 0.5 = 1.50 ns before the sample and
-3.5 − 3.02 = 0.48 ns after it. Less 0.10 ns of board skew, 0.05 ns of pin
-mismatch and the cell's setup and hold of 0.31 and 0.20 ns, the margins are
-1.04 ns of setup and 0.13 ns of hold. With the delay on the data is valid only
-to 1.2 ns after the edge, and hold fails by 1.2 − 3.02 − 0.35 = −2.17 ns. A
-board that leaves the RXC delay on, or a host that turns it on over MDIO, is
-outside the budget. The PHY's MDIO address is the board's, and the host gives
-it in every ``MDIO_CMD``. The design does not read ``phy_int_n``, and no
-register shows it.
+receive) needs the RXC delay strapped off, because the ``IDDRX1F`` cells
+already sample RXD and RX_CTL 2 to 3.4 ns after each RXC edge at the pins,
+through the global network. With the delay on, the data is valid only to
+1.2 ns after the edge, and hold fails by more than 2 ns. A board that leaves
+the RXC delay on, or a host that turns it on over MDIO, is outside the
+budget. Even with the delay off the hold side is thin. It rests on the
+assumed upper end of the network delay and on the route that nextpnr takes
+from the RXC pad to its global buffer through general wiring, which the
+release's S seed 4 routed about 0.37 ns longer than the other seven runs,
+enough to take the hold margin below zero.
+The PHY's MDIO address is the board's, and the host gives it in every
+``MDIO_CMD``. The design does not read ``phy_int_n``, and no register shows
+it.
 
 ``hr_reset_n`` is low during the pin reset and for 320 ns after it, and the
 controllers wait a further 150 µs before the first command. The camera
