@@ -4,9 +4,7 @@ Floorplan
 The shell sits in seven region boxes along the top and side edges of the die,
 next to its pins, and the engine copies take the middle. The boxes are the
 same in both variants, and so is the shell's placement inside them, because
-both variants' runs lock one shell placement. This document gives the boxes,
-how their sizes follow from what they hold, and how you rebuild the
-placement.
+both variants' runs lock one shell placement.
 
 Boxes
 -----
@@ -86,33 +84,29 @@ Sizes
 A box holds its unit's multipliers and block RAMs with at most one to spare,
 and its LUTs and flip-flops fill no more than 80 % of its sites. The hub and
 the network hold mostly flip-flops, whose slices must share a clock, reset
-and enable, and at 78 and 76 % of their flip-flops the packer once left 44
-and 41 of them without a site, so both are drawn at about 61 and 72 %. The
-control unit's register bits are spread over many enables, and its box was
-drawn at 65 %, where the bisection seats every one of them. It still does at
-the 69 % of its flip-flops that the read-capture registers bring. The boxes were
-drawn again after the shell lost 1,275 LUT sites and 1,285 flip-flops
-(specification, Resources) and the carry pass removed its unread carry
-cells, and each camera gained a block RAM for its write FIFO. The trained
-read capture then added about 320 LUT sites to each camera region, which put
-the camera boxes at 79.9 to 82.5 % of their LUTs, so each camera box was
-widened by one or two columns on its engine side, 88 to 264 LUT sites. The
-figures are what the region check printed for the netlists of commit
-95c05c9. The F and shell netlists are S's with another engine region, so
-their shell figures are the same. ``make shell-place`` packed every shell
-cell of that netlist into these boxes.
+and enable, so their boxes are drawn at about 64 and 72 % of their
+flip-flops, where the packer seats every one of them. The control unit's
+register bits are spread over many enables, and the bisection seats every
+one of them at the 69 % of its box that they fill. The camera boxes are the
+fullest, at 79.4 to 79.7 % of their LUTs, which leaves them room for 19 to
+39 more LUT sites before the region check fails.
+
+The table gives what the region check printed in every run of the release of
+commit e58f079. The F and shell netlists are S's with another engine region,
+so their shell figures are the same, and ``make shell-place`` packed every
+shell cell of that netlist into these boxes.
 
 ========  ===========  ===========  ==============  ==============
 Region    DSP          EBR          LUT             FF
           need / have  need / have  need / have     need / have
 ========  ===========  ===========  ==============  ==============
-control   1 / 1        3 / 3        2,351 / 3,360   2,321 / 3,360
+control   1 / 1        3 / 3        2,366 / 3,360   2,328 / 3,360
 hub       0 / 0        0 / 0        1,784 / 3,584   2,282 / 3,584
 network   0 / 0        2 / 2        3,165 / 4,360   3,135 / 4,360
-camera0   5 / 5        5 / 5        5,080 / 6,424   3,426 / 6,424
-camera1   5 / 5        5 / 5        5,065 / 6,424   3,456 / 6,424
-camera2   5 / 5        5 / 5        5,064 / 6,416   3,424 / 6,416
-camera3   5 / 5        5 / 5        5,072 / 6,424   3,456 / 6,424
+camera0   5 / 5        5 / 5        5,100 / 6,424   3,444 / 6,424
+camera1   5 / 5        5 / 5        5,113 / 6,424   3,474 / 6,424
+camera2   5 / 5        5 / 5        5,112 / 6,416   3,442 / 6,416
+camera3   5 / 5        5 / 5        5,120 / 6,424   3,474 / 6,424
 ========  ===========  ===========  ==============  ==============
 
 The boxes hold 36,992 LUT sites, which leaves 46,648 outside them. The
@@ -138,22 +132,19 @@ F         engine1     56 / 62                 75 / 88
 ========  ==========  ======================  ======================
 
 The engines' logic has a target of at most 75 % of the LUT sites outside
-the boxes, which the region check reports. On the netlists of commit 95c05c9
-F's engines need 31,619 LUTs (67.8 %), within it, and S's 36,091 (77.4 %),
-about 1,100 LUTs over it. Before the camera boxes were widened for the
-trained read capture, S's engines needed 35,856 of 47,264 (75.9 %) on the
-netlists of commit 11eddde. The engines' logic is kept out of the boxes
-(``ENGINE_KEEP_OUT`` in ``flow/floorplan.py``), because the placer otherwise
-scatters thousands of engine cells into the slices that the shell leaves
-free, 36 to 39 tiles from the rest of their copy, and the full-device run
-fills those slices (see Fillers below). S's engines took the free sites of
-the boxes too until the fillers came in. The region check fails where a copy needs more hard blocks
-than its area has outside the boxes, where a box holds more than one hard
-block to spare, and, after binding, where any engine hard block lies in a
-box. Before this table the boxes covered whole stretches of the hard-block
-rows and held 91 multipliers and 60 block RAMs for a shell that needs 21 of
-each. That table is kept as a test case, and ``make region-check`` must fail
-on it.
+the boxes, which the region check reports. In the release of commit e58f079
+F's engines need 31,641 LUTs (67.8 %), within it, and S's 36,100 (77.4 %),
+about 1,100 LUTs over it, which stands in the known issues. The engines'
+logic is kept out of the boxes (``ENGINE_KEEP_OUT`` in ``flow/floorplan.py``),
+because the placer otherwise scatters thousands of engine cells into the
+slices that the shell leaves free, far from the rest of their copy, and the
+full-device run fills those slices (see Fillers below). The region check
+fails where a copy needs more hard blocks than its area has outside the
+boxes, where a box holds more than one hard block to spare, and, after
+binding, where any engine hard block lies in a box. ``make region-check``
+must fail on camera0's box drawn one multiplier column short and on the box
+table of ``tests/cases/floorplan/boxes_over_hard_block_rows.json``, whose
+boxes cover whole stretches of the hard-block rows.
 
 Fill accounting
 ---------------
@@ -191,100 +182,11 @@ RAM, RAMW       four RAM LUTs and two write-port LUTs per ``TRELLIS_DPR16X4``
 nextpnr also adds one ground and one supply LUT for the whole device. It
 adds no pass-through LUT in these netlists.
 
-The table below is from the netlists of commit 1aa00cf (RTL of commit
-fa0b2ac), S synthesized whole and F composed from it, with the boxes of the
-region table above. The figure is the Units table's, in LUTs, for the units
-that a region holds (a camera region holds a camera port and a HyperRAM
-controller). The run record "Fill accounting" of 2026-12-23 has the full
-reports.
-
-=======  ======  =====  ========  ====  =====  ======  ======  =======  ======  =====
-Region   Logic   Carry  Feed-in,  Dead  RAM,   LUT     FF      Control  Figure  Ratio
-                        feed-out  feed  RAMW   sites           sets
-=======  ======  =====  ========  ====  =====  ======  ======  =======  ======  =====
-control  1,630   310    88        76    120    2,224   2,181   119      1,200   1.85
-hub      1,200   304    70        22    0      1,596   3,299   108      800     2.00
-network  2,255   656    134       110   120    3,275   3,327   104      3,000   1.09
-camera0  3,054   1,110  252       216   642    5,274   3,418   162      3,000   1.76
-camera1  3,063   1,110  252       216   642    5,283   3,450   162      3,000   1.76
-camera2  3,068   1,110  252       216   642    5,288   3,418   162      3,000   1.76
-camera3  3,068   1,110  252       216   642    5,288   3,450   162      3,000   1.76
-S copy   6,083   2,732  438       328   618    10,199  8,127   228      8,500   1.20
-F copy   11,543  4,014  590       464   1,122  17,733  15,357  295      17,000  1.04
-=======  ======  =====  ========  ====  =====  ======  ======  =======  ======  =====
-
-The copy rows are copy 0, and the other copies differ by at most 37 LUT sites.
-The engines may fill at most 75 % of the LUT sites outside the boxes, and a
-box at most 80 % of its LUTs and of its flip-flops. The engines of S need
-40,798 of the 44,016 LUT sites outside the boxes (92.7 %) and those of F
-35,429 (80.5 %), so S must lose 7,786 sites and F 2,417. The camera0 box is
-at 81.0 % of its LUTs, and every other box is within its limits.
-
-The shell takes 28,228 LUT sites against 17,000 in the Units table. Most of
-the difference is logic that the table does not list: the 36 burst slices
-(5,868 sites), the four engine crossings (4,204 sites on ``clk_mem`` and 168 in
-the hub) and the carry cells that nextpnr adds (2,372). The camera ports take
-about 2,225 sites each against 1,500, and the scheduler 1,409 against 800,
-while the HyperRAM units with their burst mergers take about 866 each against
-1,500.
-
-In an engine copy the sites fall on the sub-blocks as follows.
-
-==================================  ======  ======  ===  ===
-Sub-block                           S       F       S    F
-                                    sites   sites   EBR  EBR
-==================================  ======  ======  ===  ===
-``pointwise``                       3,262   5,536   28   44
-``pointwise.result_fifo``           692     2,019   0    0
-``depthwise``                       1,462   4,469   13   23
-``reader`` with its FIFOs           2,083   2,922   0    4
-``writer`` with its FIFOs           1,372   1,380   1    4
-copy sequencer and ports            1,328   1,407   0    0
-==================================  ======  ======  ===  ===
-
-Where the sites go
-~~~~~~~~~~~~~~~~~~
-
-The candidates below save LUT sites without removing or narrowing anything.
-Each figure is an estimate from the counts above. None has been built.
-
-1. Dead feed-outs. nextpnr gives a chain whose last ``COUT`` drives a net a
-   feed-out ``CCU2C`` even when that net has no load, and 1,192 of the 1,361
-   feed-outs in S have none. A netlist pass like ``flow/local_constants.py``
-   that disconnects such a ``COUT`` would save 328 sites per S copy, 464 per F
-   copy and 1,072 in the shell (216 in each camera region, which brings
-   camera0 to 77.7 %). ``flow/dead_carry.py`` is that pass (see How the
-   shell is placed).
-2. The pointwise result FIFO (``engine_pointwise``, ``result_fifo``) keeps
-   four results of 32 bits per lane and pixel in LUT RAM that is 16 deep, so
-   three quarters of its 480 (S) or 960 (F) RAM sites hold nothing. The
-   writer reads lane pairs of 64 bits, so a FIFO written and read by lane
-   pair would need 32 of the 80 RAM blocks in S (about 290 sites less per
-   copy) and about 96 of the 160 in F (about 380 less). It must then take a
-   pixel's lane pairs in fewer cycles than the shortest pixel time of the
-   array, which has not been checked. F's FIFO also has 1,059 logic LUTs under its name, whose
-   source was not traced.
-3. The engine crossing's write FIFO (``mem_port_cdc``, ``write_fifo``) holds
-   240 RAM and RAMW sites and 108 LUTs in each camera region. In one
-   ``DP16KD`` it would free about 240 sites per camera box, if the box keeps
-   a free EBR site.
-4. Configuration copies. ``cfg_copy`` keeps three registers for every
-   configuration bit: the held source word, the transfer's destination word
-   and the copy. The hub holds 1,867 of its 3,299 flip-flops in them, the
-   network 584. Loading the copy from the held source word would remove the
-   middle register (about 620 flip-flops in the hub and 195 in the network).
-   This saves no LUT site, but the hub and network boxes are sized by their
-   flip-flops, so their boxes could shrink and return the tiles to the
-   engines.
-5. Carry feed-ins. Every chain with a constant or fabric carry-in costs a
-   feed-in, 382 sites per S copy, 526 per F copy and 1,186 in the shell. Only
-   fewer chains would reduce it, and no single structure dominates (an S
-   copy has 191 chains, most of 3 to 9 ``CCU2C``).
-
-Together the first two come to about 2,500 sites in S's engines and 1,700
-in F's, against 7,786 and 2,417 needed. The rest of S's excess is in the pointwise
-array, the reader and the copy sequencer, which the sub-block reports of the
-run record break down further.
+The accounting was last run on the netlists of commit 1aa00cf, before the
+dead-carry pass, the smaller shell and the present boxes, and its figures are
+in the run record "Fill accounting" of 2026-12-23. It was not run on the
+release's netlists, so the fill of each region is given here only by the
+region check (section Sizes).
 
 Block RAMs
 ~~~~~~~~~~
@@ -393,30 +295,35 @@ legalisation then gives every free cell or cluster a site, the largest
 clusters first, each at a legal site that a random search finds near its
 global position. Last, an annealing refinement at zero temperature keeps
 only moves that shorten the wiring, within one to three tiles. The
-legalisation handles every free cell or cluster (41,681 in F and 43,296 in
-S), so its count in the log says nothing about how far the cells move. The
-figure to watch is the wire length that the placer prints before and after
-it.
+legalisation handles every free cell or cluster (40,750 in F and 42,505 in
+S in the release of commit e58f079), so its count in the log says nothing
+about how far the cells move. The figure to watch is the wire length that
+the placer prints before and after it.
 
 Two causes in this flow lengthen the wiring at the legalisation, and neither
 depends on the box table:
 
 * Every flip-flop of a logic tile shares one LSR net, and the global
-  placement does not know it. When the netlist pass split each copy's reset
-  into eleven nets of about 200 flip-flops, the legaliser had to give each
-  net tiles of its own. With the reset left whole the growth fell from
-  47.3 % to 26.8 % in S and from 36.9 % to 25.4 % in F (seeds 1 and 2), and
-  the placer's estimate of ``clk_eng`` rose from 56.2 to 70.5 MHz in S.
-* The global placement ignores region constraints, so F's engine cells that
-  it puts in the free slices of the boxes are all moved out at the end.
-  Keeping F's engines out of the boxes adds about 11 points of growth (26.3 %
-  without the rule, 36.9 % with it, F seed 2 with the reset copies).
+  placement does not know it. A reset split into many nets would need tiles
+  of its own for each, so the netlist pass leaves each copy's reset whole.
+* The global placement ignores region constraints, so the engine cells that
+  it puts in the free slices of the boxes are all moved out at the end. The
+  fillers below take those slices first.
 
-The shell's locked cells count as occupied in the placer's density, and the
-lock is not a cause: without it the strict legalisation of all 73,692 free
-cells had not finished after 17 minutes. The placer's density target (70 %)
-lies below the fill, so it adds no filler cells, and neither the target nor
-the 10 % overlap limit is a setting of nextpnr-ecp5 0.11.1.
+The shell's locked cells count as occupied in the placer's density. The
+placer's density target (70 %) lies below the fill, so it adds no filler
+cells of its own, and neither the target nor the 10 % overlap limit is a
+setting of nextpnr-ecp5 0.11.1. The run record "Legalisation of the engines"
+of 2026-12-23 has the measurements behind both causes.
+
+The refinement swaps two cells without testing the second cell's region,
+and its search for a site of a region-constrained cell never ends when no
+site of the cell's region lies within its few tiles. A free cell left in a
+box could therefore trade sites with a kept-out engine cell and stall the
+placer. ``flow/regions.py`` keeps every free logic cell out of the boxes
+when the engines are kept out, which covers the engine's shared cells
+outside the copies (the descriptor arbitration and the reset gate). In the
+release this kept 79 such cells out in S and 28 in F.
 
 Fillers
 ~~~~~~~
@@ -434,46 +341,24 @@ placement counts the free sites (``HCNN_FILLER_PLAN``), and the netlist gets
 32 fillers fewer than that count, so that a lock that seats a few more LUTs
 in the boxes still leaves every filler a site.
 
-On the netlists of the sources of commit 183bbc7, seed 1, the fillers cut
-the growth of the wiring at the legalisation as follows (run record
-"Placement fillers" of 2026-12-24):
+In the release of commit e58f079 the fillers and the growth of the wiring at
+the legalisation were as follows.
 
-=======  ========  ===================  ===================  ====================
-Variant  Fillers   Growth without       Growth with          ``clk_eng`` estimate
-                                                             without, with (MHz)
-=======  ========  ===================  ===================  ====================
-F        9,377     10.0 %               4.7 %                70.19, 84.65
-S        9,378     17.8 %               7.5 %                74.90, 57.81
-=======  ========  ===================  ===================  ====================
+=======  ========  =====================  ===================
+Variant  Fillers   Cells legalised        Growth, seeds 1 to 4
+=======  ========  =====================  ===================
+S        9,199     42,505                 9.3 to 9.9 %
+F        9,198     40,750                 4.4 to 4.6 %
+=======  ========  =====================  ===================
 
-Fillers can also take whole rows of tiles in each copy's area, evenly
-spaced, until the copy's logic fills ``HCNN_ENGINE_PACK`` of the LUT sites
-left (off by default). With 0.9 they raised the growth to 12.5 % in F and
-14.5 % in S, so they are not used. The rows are whole, because a carry chain
-runs through all four slices of each tile along a row. Fillers on slice D of
-every tile broke every longer chain, and the legalisation had not finished
-after 35 minutes.
-
-The heap placer (``PNR_PLACER=heap``) legalises in every iteration and knows
-the flip-flops' control sets. On F seed 2 its last legalisation lengthened
-the wiring by 13.2 % with the reset copies and 10.5 % without, and its
-refined placement was shorter than the static placer's. Its placement of F
-seed 2 did not route faster, though (206,026 arcs left after 30 minutes of
-router1, against 189,164 for the static placer's with the reset whole), and
-on S it failed with "Unable to find legal placement for cell" after its
-first iteration, so the flow keeps the static placer. The figures are in the
-run record "Legalisation of the engines" of 2026-12-23.
-
-F seed 1 stopped at the first iteration of its annealing refinement in every
-release run. The stalled process loops in the refinement's search for a site
-of a region-constrained cell, which never ends when no site of the cell's
-region lies within its few tiles, so a kept-out engine cell had come to lie
-inside a box. The refinement swaps two cells without testing the second
-cell's region, and the engine's 28 shared cells outside the copies (the
-descriptor arbitration and the reset gate) were free and unconstrained, so
-one of them in a box could trade sites with a kept-out cell. F seed 2 left 5
-of them in the hub's box. ``flow/regions.py`` now keeps every free logic
-cell out of the boxes when the engines are kept out, and F seed 1 places.
+``HCNN_ENGINE_PACK`` (off by default) lets fillers also take whole rows of
+tiles in each copy's area, evenly spaced, until the copy's logic fills that
+share of the LUT sites left. The rows are whole, because a carry chain runs
+through all four slices of each tile along a row. It raised the growth in
+both variants, so it is not used (run record "Placement fillers" of
+2026-12-24). The heap placer (``PNR_PLACER=heap``) can be chosen instead of
+the static one, but its placement of F did not route faster and on S it
+failed to find a legal placement, so the flow keeps the static placer.
 
 To judge a placement without routing it, run::
 
@@ -496,85 +381,31 @@ CLOCK  F MHz estimate against R MHz   the placer's estimate, not a routed figure
 The report fails when the log lacks any of these, for example when the
 refinement did not end.
 
-Placement trials
-----------------
+Packer settings
+---------------
 
-The packer has settings that the trials below compared. They are off by
-default. ``HCNN_PACK_AREAS=1`` gives each kept module its own part of the
-box, cut in proportion to its LUTs or flip-flops. ``HCNN_PACK_MAP=rank`` or
-``linear`` maps each coordinate by its rank or linearly instead of by
-bisection, and ``HCNN_PACK_RANK_UNITS`` names units that keep the rank map.
-``HCNN_PACK_CAP=N`` fills a tile with at most N LUTs and N flip-flops while
-the box has room.
+The shell packer has settings that are off by default and that the shell's
+placement does not use. ``HCNN_PACK_AREAS=1`` gives each kept module its own
+part of the box, cut in proportion to its LUTs or flip-flops.
+``HCNN_PACK_MAP=rank`` or ``linear`` maps each coordinate by its rank or
+linearly instead of by bisection, and ``HCNN_PACK_RANK_UNITS`` names units
+that keep the rank map. ``HCNN_PACK_CAP=N`` fills a tile with at most N LUTs
+and N flip-flops while the box has room. Each of them placed or routed the
+shell worse than the bisection in the trials of the run records "Shell
+packing trials" and "Shell packing by bisection" of 2026-12-22. The rank map
+fills every tile that it uses and can send a cell across the gap between
+two rectangles of one box, while the bisection keeps every target inside its
+box and spreads each unit evenly.
 
-The first five trials placed and routed the shell alone from the same
-unconstrained placement of the shell netlist of commit d658a7a or bdb3ed0
-(router1, seed 1), in the boxes of the run records "Shell packing trials" and
-"Shell packing by bisection" of 2026-12-22: about 80 % full, or the wider
-boxes that followed at 60 to 68 %. The next three used the netlist of commit
-4f57453 and the camera boxes of commit 3ce46a2, which covered whole stretches
-of the hard-block rows, first with the control and hub boxes 3 columns
-narrower, and the last the netlist of commit 3ce46a2 in the boxes of that
-commit (run record "Engine room on the full device" of 2026-12-22). None of
-these trials used the boxes of the table above.
-
-==========================  ============  ==================  =========  =========
-Trial                       Boxes         Router time         clk_mem    clk_eng
-==========================  ============  ==================  =========  =========
-no packing (outside)        none          178 s               101.7 MHz  110.1 MHz
-rank map                    80 % fill     2,689 s             71.6 MHz   74.2 MHz
-rank map                    60 to 68 %    2,078 s             92.0 MHz   97.8 MHz
-rank map, commit bdb3ed0    60 to 68 %    2,967 s             77.7 MHz   110.0 MHz
-bisection, commit bdb3ed0   60 to 68 %    966 s               100.8 MHz  116.7 MHz
-bisection, control by rank  control 76 %  stopped at 2,357 s
-bisection, 10 cells out     control 76 %  1,491 s             99.0 MHz   112.3 MHz
-bisection                   of 3ce46a2    752 s               101.6 MHz  112.7 MHz
-bisection, commit 3ce46a2   of 3ce46a2    744 s               103.8 MHz  111.8 MHz
-==========================  ============  ==================  =========  =========
-
-The shell as the placer leaves it meets 100 MHz, but it lies across the whole
-die. Packed into the boxes of the first table above it routed 15 times
-slower and lost 30 MHz. The rank map fills the tiles that it uses: 68 % of
-the used tiles held eight LUTs against 26 % in the unconstrained placement,
-so the router met full tiles everywhere in the boxes. Boxes filled to 60 to
-68 % brought ``clk_mem`` back to 92 MHz. Its worst path is then inside
-HyperRAM unit 0, from the controller's word count through the slices' ready
-and pop logic (nine LUT and carry levels), a logic depth that the next RTL
-change must cut. ``clk_eng`` here is only the shell's side, because the
-stand-in replaces the engines. Module areas, the linear map and a tile cap
-routed more slowly or estimated lower in their first 15 minutes; none of
-them finished routing.
-
-On the netlist of commit bdb3ed0 the rank map fell to 77.7 MHz, its worst
-path bouncing between the two rectangles of the network's box, because the
-map sends each coordinate to the box's bounding rectangle and then to the
-nearest tile inside. The bisection keeps every target inside the box and
-spreads each unit evenly. It routed in a third of the time and met every
-clock of the shell, ``clk_mem`` at 100.8 MHz with the scheduler's own logic
-as its worst path. In the control box of that time (76 %) it left a few
-register bits without a site, so the control unit kept the rank map for a
-while, and the shell then reached only 86.85 MHz, its worst path spread over
-the control box's two rectangles. With the control box three columns wider
-every unit is bisected, every cell is inside its box, and the shell alone
-meets every clock with no hold violation, ``clk_mem`` at 101.6 MHz. Its worst
-``clk_mem`` path runs from an engine crossing's done flag into the
-scheduler.
-
-The picture shows the committed packer's shell placement of commit 3ce46a2,
+The picture shows the shell placement of the release of commit e58f079,
 drawn by ``flow/placement_png.py`` from the placement that
-``make shell-place`` writes. The control unit is grey, the hub pink, the
-network cyan, cameras 0 to 3 orange, olive, light orange and light olive,
-the engine stand-in brown, and the boxes are outlined in black.
+``make shell-place`` writes (``build/pnr/shell/placed.json``). The control
+unit is grey, the hub pink, the network cyan, cameras 0 to 3 orange, olive,
+light orange and light olive, the engine stand-in brown, and the boxes are
+outlined in black.
 
 .. image:: shell_placement.png
 
-With the engines around it, the full device did not route with the shell
-locked from commit d13d6b8 until the fillers (section Fillers). With these
-boxes and F's engines kept out, the router still had about 160,000 of 288,000
-arcs left after an hour; its congestion lay in the engines, on a few nets
-that reach across a whole copy (the copy's reset with 2,335 sinks, the
-depthwise shift enable with 1,666) and on the constant nets, and not at the
-boxes (run record "Engine room on the full device" of 2026-12-22). With the
-fillers both variants route, and in the release of commit e58f079 all eight
-runs (S and F, seeds 1 to 4) meet every clock with every shell cell on its
-locked site (run record "Release run of commit e58f079").
+With the fillers and these boxes, all eight runs of the release of commit
+e58f079 (S and F, seeds 1 to 4) route and meet every clock with every shell
+cell on its locked site (run record "Release run of commit e58f079").

@@ -56,8 +56,7 @@ Against the fill limits:
 | of which feed-outs with no load | 2,384 | 2,000 |
 | EBR per engine copy (specification 42 / 75, requirements 24 / 46) | 42 | 75 |
 
-The doc's floorplan section "Fill accounting" carries the tables and the
-ranked savings. The largest finding is that nextpnr adds a feed-out `CCU2C`
+The sub-block split and the ranked savings are below. The largest finding is that nextpnr adds a feed-out `CCU2C`
 after every chain whose last `COUT` has a net, even a net with no load. 1,192
 of the 1,361 feed-outs of S drive nothing. They cost 2 LUT sites each, so
 2,384 sites in S and 2,000 in F. The next is the pointwise result FIFO, which
@@ -73,3 +72,35 @@ traced. The rates with a smaller weight buffer were not computed. The boxes
 used are the ones of commit 1aa00cf, and the box fills change with the
 boxes being redrawn. The F netlist was copied from the build of that commit,
 not synthesized here, so `make area-account VARIANT=F` itself was not run.
+
+## Sub-blocks and ranked savings
+
+These were kept in the floorplan document until the release of commit
+e58f079 and moved here, because the boxes, the shell and the engines have
+changed since. Sites per engine copy 0, commit 1aa00cf:
+
+| Sub-block | S sites | F sites | S EBR | F EBR |
+|---|---|---|---|---|
+| `pointwise` | 3,262 | 5,536 | 28 | 44 |
+| `pointwise.result_fifo` | 692 | 2,019 | 0 | 0 |
+| `depthwise` | 1,462 | 4,469 | 13 | 23 |
+| `reader` with its FIFOs | 2,083 | 2,922 | 0 | 4 |
+| `writer` with its FIFOs | 1,372 | 1,380 | 1 | 4 |
+| copy sequencer and ports | 1,328 | 1,407 | 0 | 0 |
+
+The shell's 28,228 sites lay mostly in logic that the Units table does not
+list: the 36 burst slices (5,868), the four engine crossings (4,204 on
+`clk_mem` and 168 in the hub) and nextpnr's carry cells (2,372). The camera
+ports took about 2,225 sites each against 1,500, the scheduler 1,409 against
+800, and each HyperRAM unit with its burst merger about 866 against 1,500.
+
+The savings were ranked as follows, each a count of the cells that a change
+would remove: the dead feed-outs (328 sites per S copy, 464 per F copy and
+1,072 in the shell), the pointwise result FIFO read and written by lane pair
+(about 290 sites per S copy and 380 per F copy), the engine crossing's write
+FIFO in one `DP16KD` (about 240 sites per camera box), the middle register
+of `cfg_copy` (about 620 flip-flops in the hub and 195 in the network) and
+the carry feed-ins (382 per S copy, 526 per F copy, 1,186 in the shell, with
+no single structure dominating). The dead-carry pass, the EBR write FIFO and
+the single-register configuration copy were built later (run records
+"Full device with hard-block boxes" and "Shell area" of 2026-12-23).
