@@ -126,13 +126,16 @@ every pin, and ``SLEWRATE=FAST`` is set on every output and bidirectional pin
 of banks 1, 2, 3, 6 and 7. The two outputs of bank 0 (``spi_miso`` and
 ``host_irq_n``) keep the default slow slew.
 
-nextpnr 0.11.1 turns input hysteresis on for every input-only pin and writes
-each bank's VCCIO into the bitstream. It writes no drive strength, pull mode,
-termination or open-drain setting, because the LPF sets none. Those pins keep
-the device defaults, which for the pull mode is pull-down in the Trellis
-database. A small test bitstream packed the same way decoded as 8 mA drive on a
-3.3 V output. The drive of the 1.8 V and 2.5 V outputs was not decoded. No pin
-has on-die termination, so any series or parallel termination is on the board.
+In the bitstreams of the release of commit e58f079, nextpnr 0.11.1 turned
+input hysteresis on for every input and bidirectional pin (125 pins) and
+wrote each bank's VCCIO. On the 36 HyperRAM DQ and RWDS pins it also set the
+pull mode to none. It wrote no drive strength, termination or open-drain
+setting and no other pull mode, because the LPF sets none, so every other pin
+keeps the device default, which for the pull mode is pull-down in the
+Trellis database. A small test bitstream packed the same way decoded as 8 mA
+drive on a 3.3 V output. The drive of the 1.8 V and 2.5 V outputs was not
+decoded. No pin has on-die termination, so any series or parallel
+termination is on the board.
 
 ``host_irq_n`` and ``spi_miso`` are tristate outputs built in the fabric.
 ``host_irq_n`` is driven low while an enabled flag is set and released
@@ -151,7 +154,7 @@ What the board must provide
   while the host leaves CS# floating, and a pull-up to 3.3 V on
   ``host_irq_n``, which the FPGA only pulls low. Both must overcome the pad's
   pull-down.
-* A pull-up to 2.5 V on ``mdio``.
+* A pull-up to 2.5 V on ``mdio`` that overcomes the pad's pull-down.
 * Four S27KS0641 HyperRAMs (1.8 V, 64 Mbit), or parts whose data sheet gives
   at a 100 MHz clock a tDSS and tDSH of at most 0.45 ns, an initial access
   time of at most 60 ns, a tCSM of at least 0.8 µs and the configuration
