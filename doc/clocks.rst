@@ -185,8 +185,11 @@ Counted from the later of ``rst_n`` rising and PLL A locking:
    crossing, and the units that use it wait until it is loaded. Each crossing
    opens once both of its sides are up.
 5. ``hr_reset_n`` rises 32 ``clk_mem`` cycles (320 ns) after the pin reset is
-   released in ``clk_mem``, and the controllers take their first command
-   15,000 cycles (150 µs) later.
+   released in ``clk_mem``, and the power-up wait ends 15,000 cycles
+   (150 µs) later. Each controller then writes configuration register 0 and
+   trains its read capture before it takes a port command, apart from the
+   camera writes that it takes between the training's transfers (interface
+   timing document, When training runs).
 6. ``phy_reset_n`` stays low until the host clears ``PHY_CTRL[0]``.
 
 Soft resets
@@ -199,7 +202,9 @@ write first asks every HyperRAM controller to end its transfer
 (``memory_drain``), and the request asserts once all four report themselves
 parked, or after 64 ``clk_ctl`` cycles if one does not, at most 1.34 µs after
 the write. This keeps CS# from being cut in the middle of a transfer
-(specification, Reset sequencing). The control reset takes effect when the last bit of 0x3A has been
+(specification, Reset sequencing).
+
+The control reset takes effect when the last bit of 0x3A has been
 received, holds the request for 16 cycles, and the ``clk_ctl`` logic leaves
 reset about 25 cycles (500 ns) after that bit. Keep CS# high for at least
 1 µs after the command before you start the next transaction. After a soft
@@ -248,7 +253,9 @@ Reset              Cleared                                 Kept
                    queue), output reader, window memory    time base and ``TIME``
                    side
 ``clk_cap``        I/O blocks and the controllers' links   controller state, HyperRAM contents
-                   to them
+                   to them, ``CAPTURE[d]`` bits [18:16]
+                   (the capture is trained again after
+                   the release)
 ``clk_eng``        engine copies, descriptor read port,    descriptor store, weights in HyperRAM
                    reports waiting in the engine
                    interface crossing
