@@ -302,6 +302,23 @@ module tb_mem;
         end
     end
 
+    // The engine crossing ends a read after the words that its response
+    // counts, so no port may get a read word in the cycle of its response.
+    int responses_seen;
+    int word_with_response;
+
+    always @(posedge clk_mem) begin
+        for (int p = 0; p < 4; p++)
+            if (resp_valid[p]) begin
+                responses_seen++;
+                if (rd_valid[p]) begin
+                    word_with_response++;
+                    if (word_with_response <= 4)
+                        `FAIL($sformatf("port %0d: a read word and a response in one cycle", p));
+                end
+            end
+    end
+
     // run one burst through port 3, returning the abort bit
     task automatic burst(input bit write, input int address, input int length, output bit aborted);
         int cycles;
@@ -698,6 +715,9 @@ module tb_mem;
 
         `NOTE($sformatf("%0d sweep points, %0d with wrong bytes, %0d bursts timed out", points, failed_points, timeouts));
         `NOTE(device.summary());
+        `CHECK(word_with_response == 0, $sformatf("%0d of %0d responses came with a read word",
+                                                  word_with_response, responses_seen));
+        `NOTE($sformatf("%0d responses checked for a read word in their cycle", responses_seen));
         `CHECK(hram_errors[0] == 0, $sformatf("%0d protocol errors in the device model", hram_errors[0]));
         `CHECK(hram_config_writes[0] == 1 && hram_before_cr0[0] == 0 && hram_cr0[0] == 16'h8F1F,
                $sformatf("%0d register writes, %0d bursts before the first, CR0 0x%04x",

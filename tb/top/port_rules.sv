@@ -25,6 +25,8 @@ package port_rules_pkg;
         RESULT_QUEUE,
         RESPONSE_OWED,
         ENGINE_RESPONSE_OWED,
+        ENGINE_WORD_RESPONSE,
+        ENGINE_COMMAND_RATE,
         RULE_COUNT
     } rule_t;
 
@@ -46,6 +48,8 @@ package port_rules_pkg;
             RESULT_QUEUE: return "result queue to the output reader";
             RESPONSE_OWED: return "every command taken at a controller port answered within 20 us outside trainings and start-up holds";
             ENGINE_RESPONSE_OWED: return "every command taken from an engine answered within 20 us outside trainings and start-up holds";
+            ENGINE_WORD_RESPONSE: return "engine memory port, clk_mem side: no read word in the cycle of a response";
+            ENGINE_COMMAND_RATE: return "engine memory port takes a command in the cycle after a take while two places are free";
             default: return "unknown rule";
         endcase
     endfunction
@@ -433,6 +437,95 @@ module rule_network (
 endmodule
 
 // hcnn_top: the controller ports against the resets of both partners, and the probes
+// The engine side ends a read after the words that its response counts, so a
+// word that came with its response would be delivered after the read ended.
+module rule_engine_words (
+    input logic clk_mem,
+    input logic mem_rst_n,
+    input logic mem_rd_valid,
+    input logic mem_resp_valid
+);
+    import port_rules_pkg::*;
+
+    always @(posedge clk_mem) begin
+        if (mem_rst_n && mem_resp_valid) begin
+            if (armed) accepts[ENGINE_WORD_RESPONSE]++;
+            if (mem_rd_valid)
+                violation(ENGINE_WORD_RESPONSE, $realtime, $sformatf("%m: a read word and a response in one cycle"));
+        end
+    end
+endmodule
+
+// The crossing's ready counts the command taken in its cycle, so an offer in
+// the cycle after a take is taken while at most six commands are outstanding,
+// the crossing is open and no reset is asked for. The count here sees each
+// response a cycle after the crossing does, so it never lets a refusal pass.
+module rule_engine_rate (
+    input logic clk_eng,
+    input logic eng_rst_n,
+    input logic eng_closing,
+    input logic eng_port_open,
+    input logic eng_cmd_valid,
+    input logic eng_cmd_ready,
+    input logic eng_resp_valid
+);
+    import port_rules_pkg::*;
+
+    localparam int LIMIT = 8;
+
+    int  outstanding;
+    bit  taken_last;
+    bit  room_last;
+    longint takes;
+    longint offers_after_take;
+    longint back_to_back;
+    int  most_outstanding;
+    int  histogram [0:8];
+
+    always @(posedge clk_eng) begin
+        if (!eng_rst_n) begin
+            outstanding = 0;
+            taken_last = 1'b0;
+            room_last = 1'b0;
+        end else begin
+            // count and judge an offer that follows a take
+            if (taken_last && eng_cmd_valid) begin
+                offers_after_take++;
+                histogram[outstanding > 8 ? 8 : outstanding]++;
+            end
+            if (taken_last && room_last && eng_cmd_valid && eng_port_open) begin
+                if (armed) accepts[ENGINE_COMMAND_RATE]++;
+                if (eng_cmd_ready)
+                    back_to_back++;
+                else
+                    violation(ENGINE_COMMAND_RATE, $realtime,
+                              $sformatf("%m refused a command after a take with %0d outstanding", outstanding));
+            end
+
+            // count the commands without a response
+            if (eng_resp_valid && outstanding > 0)
+                outstanding--;
+            taken_last = eng_cmd_valid && eng_cmd_ready;
+            if (taken_last) begin
+                outstanding++;
+                takes++;
+            end
+            if (outstanding > most_outstanding)
+                most_outstanding = outstanding;
+            room_last = outstanding <= LIMIT - 2 && eng_port_open && !eng_closing;
+        end
+    end
+
+    // print the measured rate, with the offers after a take counted by the commands outstanding
+    always @(posedge report_state) begin
+        tb_pkg::note_at($realtime, $sformatf("%m: %0d commands taken, %0d offered in the cycle after a take, %0d of these with room and taken, at most %0d outstanding",
+                                             takes, offers_after_take, back_to_back, most_outstanding));
+        tb_pkg::note_at($realtime, $sformatf("%m: offers after a take with 0 to 8 outstanding: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                                             histogram[0], histogram[1], histogram[2], histogram[3], histogram[4],
+                                             histogram[5], histogram[6], histogram[7], histogram[8]));
+    end
+endmodule
+
 module rule_top (
     input logic             pin_rst_n,
     input logic             clk_mem,
@@ -764,6 +857,8 @@ bind eng_if_cdc rule_interface rule (.*);
 bind cam_port rule_camera rule (.*);
 bind spi_slave rule_spi rule (.*);
 bind eth_unit rule_network rule (.*);
+bind mem_port_cdc rule_engine_words words_rule (.*);
+bind mem_port_cdc rule_engine_rate rate_rule (.*);
 bind mem_port_cdc rule_engine_state state_rule (.eng_port_open(eng_port_open), .mem_port_open(mem_port_open),
     .eng_count(4'(eng_count)), .mem_count(4'(mem_count)), .closing(closing));
 bind hram_ctrl rule_controller rule (.rst_n(rst_n), .state(state), .reading(reading), .admit(admit),
