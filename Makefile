@@ -15,7 +15,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
+.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem top-port mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
@@ -193,6 +193,16 @@ sim-top: $(addprefix top-S-,$(TOP_RUNS_S)) $(addprefix top-F-,$(TOP_RUNS_F)) top
 	top-S-overrun top-F-overrun top-slice top-mem top-selftest
 
 $(addprefix top-S-,$(TOP_RUNS_S)) top-S-switch top-S-overrun: top-build-S
+
+# error and status scenarios in CI; saturate presets counters through the
+# simulation-only hook that +counter_preset turns on
+ERROR_RUNS_S := skipped saturate window_busy
+
+sim-top: $(addprefix top-S-,$(ERROR_RUNS_S)) top-port
+$(addprefix top-S-,$(ERROR_RUNS_S)): top-build-S
+
+top-S-saturate:
+	tb/run_top.sh -v S -n saturate +counter_preset
 $(addprefix top-F-,$(TOP_RUNS_F)) top-F-switch top-F-overrun: top-build-F
 
 # dense pairs 1 and 2, then pair 2 sparse from a switch between frames
@@ -227,6 +237,9 @@ top-slice:
 top-mem:
 	tb/mem/run_mem.sh
 
+top-port:
+	tb/mem/run_port.sh
+
 # the built HyperRAM unit and the read-capture cells, packed and routed on
 # the HyperRAM 0 pins
 capture-pack:
@@ -236,6 +249,7 @@ capture-pack:
 # Every run goes ahead when one fails, and the target fails at the end with
 # the list, so that one listed miss does not hide the others.
 RESET_LANDED := reset_mem reset_cap c1
+ERROR_SCENARIOS := window_busy skipped row_limit
 
 sim-top-all:
 	failed=""; \
@@ -246,6 +260,9 @@ sim-top-all:
 		for s in $(RESET_LANDED); do for land in read_latency write_burst; do \
 		tb/run_top.sh -v $$v -n $$s +reset_land=$$land || failed="$$failed $$v:$$s:$$land"; done; done; done; \
 	tb/run_top.sh -v F -n c3 || failed="$$failed F:c3"; \
+	for v in S F; do for s in $(ERROR_SCENARIOS); do \
+		tb/run_top.sh -v $$v -n $$s || failed="$$failed $$v:$$s"; done; \
+		tb/run_top.sh -v $$v -n saturate +counter_preset || failed="$$failed $$v:saturate"; done; \
 	if [ -n "$$failed" ]; then echo "sim-top-all: failed:$$failed"; exit 1; fi
 
 # the synthesized netlist under the top-level testbench, scenario normal,

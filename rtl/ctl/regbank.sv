@@ -536,6 +536,14 @@ module regbank
     assign clear_counter = 5'(slot - 7'(COUNTER_SLOT));
     assign clear_now     = bus_write && kind == KIND_COUNTER;
 
+`ifndef SYNTHESIS
+    // With +counter_preset a counter write stores its value instead of
+    // clearing the counter, so that a testbench can reach the saturation.
+    bit counter_preset;
+
+    initial counter_preset = $test$plusargs("counter_preset");
+`endif
+
     // Share one store port. A bus write goes first, then the write and the
     // read of a counter update, and the readback of the addressed register
     // takes the cycles that are left.
@@ -550,6 +558,9 @@ module regbank
         store_write_data = {16'h0, update_sum};
         if (op_bus_write) store_write_data = (kind == KIND_COUNTER) ? '0
                                            : (kind == KIND_DESC)    ? bus_wdata : bus_wdata & mask;
+`ifndef SYNTHESIS
+        if (op_bus_write && kind == KIND_COUNTER && counter_preset) store_write_data = {16'h0, bus_wdata[15:0]};
+`endif
         if (op_update_write)     store_address = {2'b01, counter_word(update_counter)};
         else if (op_update_read) store_address = {2'b01, counter_word(next_counter)};
         else if (kind == KIND_DESC) store_address = {2'b00, desc_pointer};

@@ -54,6 +54,12 @@ module rgmii_checker (
     longint      open_last      [0:3];
     int          sequence_base  [0:3];
     bit          sequence_known [0:3];
+
+    // a scenario that runs descriptors the model cannot follow only counts the payloads that differ
+    bit          skip_bytes     [0:3];
+    int          payloads_unchecked;
+    int          payloads_differing;
+
     logic [31:0] last_timestamp [0:3];
     int          last_epoch     [0:3];
     bit          have_timestamp [0:3];
@@ -407,7 +413,11 @@ module rgmii_checker (
                 mismatches++;
             end
         end
-        if (mismatches == 0) begin
+        if (skip_bytes[camera]) begin
+            payloads_unchecked++;
+            if (mismatches > 0)
+                payloads_differing++;
+        end else if (mismatches == 0) begin
             checks_passed++;
         end else begin
             `FAIL($sformatf("camera %0d frame %0d image %0d tensor %0d offset %0d: %0d bytes differ, first at %0d (0x%02x, model 0x%02x)",

@@ -96,6 +96,8 @@
             if (running_before[c] && engine_frames[c] == frames_before[c])
                 lost_least++;
         lost_most = VARIANT == "F" ? 2 : 4;
+        if (lost_before + lost_least > 32'hFFFF)
+            lost_least = 32'hFFFF - lost_before;
         `CHECK(lost_after - lost_before >= lost_least && lost_after - lost_before <= lost_most,
                $sformatf("LOST rose by %0d at the %s, expected %0d to %0d",
                          lost_after - lost_before, reset_name, lost_least, lost_most));
@@ -219,6 +221,7 @@
                          || scenario == "varlat" || scenario == "linkdrop" || scenario == "writes"
                          || scenario == "switch";
         configure_link_scenario();
+        configure_error_scenario();
     endtask
 
     // run undisturbed
@@ -544,6 +547,8 @@
             scenario_c6();
         else if (scenario == "r7")
             scenario_r7();
+        else if (error_scenario(scenario))
+            run_error_scenario();
         else if (reset_scenario_known(scenario))
             run_reset_scenario();
         else
@@ -584,6 +589,7 @@
         end
         after_link_scenario();
         after_reset_scenario();
+        after_error_scenario();
     endtask
 
     `include "scenarios_reset.svh"
