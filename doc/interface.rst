@@ -381,6 +381,12 @@ and must be zero. The band height must satisfy G · output width · ⌈C_dw / 32
 C_dw is the depthwise channel count, or 56 for the first convolution. The
 engine's row limit is input width × input channels ≤ 4096 bytes per pixel lane
 group (8192 in F), and the first convolution's input width ≤ 1024 (2048 in F).
+The copy checks none of these limits, so you must keep to them. A pair whose
+input row is longer than the row limit is not refused. Its row wraps inside
+the copy's line buffer, and the results of that frame are not those of the
+model, but the frame runs to its end, its results are sent at the lengths in
+``TAP_LEN`` and ``FINAL_LEN``, and no flag or counter shows it. Frames that
+start after you write descriptors within the limits are exact.
 
 Weight and bias format
 ----------------------

@@ -238,7 +238,8 @@ simulates 3 to 5.5 ms in 1 to 3 minutes with Verilator (about 40 µs of
 simulated time per second in S and 60 µs in F), after a build of about one
 minute per variant. CI (``make sim-top``) runs ``normal`` of both variants,
 ``reset_mem``, ``writes``, ``linkdrop`` and ``errors`` of S, ``reset_cap`` of
-S with its reset placed in a write burst, and ``c3`` and ``irq`` of F, each
+S with its reset placed in a write burst, ``skipped``, ``saturate`` and
+``window_busy`` of S, and ``c3`` and ``irq`` of F, each
 run as a make job of its own. ``make sim-top-all`` runs every scenario of
 both variants.
 
@@ -291,6 +292,22 @@ marker       the device model holds RWDS high  ``CAPTURE_FAULTS`` 1,
 desc_limits  band height 255 in every          results bit-exact
              descriptor, beyond the bank
              rule of the interface document
+row_limit    run cleared, pair 1's input row   frames with the wide row finish
+             widened to 260 pixels (520 in     without an abort or a flag and
+             F) of 16 channels with band       are sent at full length, with
+             height 1, run set; then the       their bytes counted but not
+             descriptor written back           judged, frames after the
+                                               write-back bit-exact
+window_busy  a window read started in the      see Errors and status
+             first microseconds of a training
+             in service of the first
+             camera's device
+skipped      ``clk_eng`` reset twice in        see Errors and status
+             conv1 of the first camera's
+             selected frames, then held until
+             the camera skips a frame
+saturate     counters preset near 0xFFFF       see Errors and status
+             (``+counter_preset``)
 reset_mem,   one ``RESET`` bit held for 5 µs   no CS# falls while ``clk_mem``
 reset_cap,   while the first camera's next     or ``clk_cap`` is held, no
 reset_eng,   selected frame is a third of the  transmit while ``clk_eth`` is,
@@ -407,7 +424,7 @@ refused                            interrupt, ``WIN_STATUS`` [1])
                                    run is cleared)
 ``STATUS`` [11:8], link up         ``linkdrop``, ``nosync``, ``shortframe``,
                                    ``irq``
-``STATUS`` [12], window busy       not reached, see below
+``STATUS`` [12], window busy       ``window_busy``
 ``STATUS`` [13], PLLs locked       every scenario, during the set-up
 ``STATUS`` [23:16], crossings      every ``reset_`` scenario, ``c1``, ``irq``
 open
@@ -430,8 +447,11 @@ open
                                    sends a frame with RX_ER and a burst
                                    without a start delimiter, and clears both
                                    by a write
-``SKIPPED``                        zero in every run without a disturbance;
-                                   a skipped frame is not reached
+``SKIPPED``                        zero in every run without a disturbance,
+                                   ``skipped``
+counters at 0xFFFF                 ``saturate`` (``CAPTURED``,
+                                   ``RX_FRAMES``, ``RX_ERRORS``,
+                                   ``TX_FRAMES`` and ``LOST``)
 ``CAPTURE``                        every run: a passed training with a run
                                    of at least 40 codes on each device
 ``CAPTURE_FAULTS``                 zero in every run without a
@@ -441,27 +461,57 @@ open
 ``FLAGS`` [10]                     clear in every run without a disturbance
 unknown SPI command                ``errors`` (MISO low, ``CONTROL`` kept)
 control reset command              ``reset_ctl``
-descriptor outside the engine's    ``desc_limits`` (band height only)
-limits
+descriptor outside the engine's    ``desc_limits`` (band height),
+limits                             ``row_limit`` (row limit of a pair)
 done with a stale tag              ``irq``
 =================================  ===========================================
 
-Three cases are not reached:
+A 128-byte window transfer ends within about 2 µs between engine bursts,
+sooner than an SPI read can sample ``STATUS``. ``window_busy`` therefore
+starts a window read just after the first camera's device begins a training
+in service, which holds the read for up to 70 µs. ``STATUS`` [12] must be set
+in the first read after the ``WIN_CTRL`` write. A second start while the read
+waits must leave ``WIN_STATUS`` at busy and set ``FLAGS`` [9]. ``STATUS``
+[12] must clear within 80 µs of the training's start (the hold, the burst and
+one SPI read), and then ``WIN_STATUS`` [2:0] must be clear and every byte of
+the read must equal the device.
 
-* ``STATUS`` [12]: a window transfer of 128 bytes ends within about 2 µs
-  even between engine bursts, and the first SPI read after the ``WIN_CTRL``
-  write samples ``STATUS`` 3.5 µs after it, so ``errors`` only reports
-  whether the bit was seen.
-* ``SKIPPED`` above zero: a frame is skipped when all three slots are locked
-  or two frames are in flight. In the CI timing a camera holds at most two
-  locks when a frame starts, and its writes never fall a whole frame behind.
-* A descriptor beyond the engine's row limit (input width × channels above
-  4096 bytes per lane group) or the first convolution's width limit: the CI
-  shapes cannot reach them, and the specification gives no outcome for them.
-  In the CI shapes every layer also fits the bank in one band, so
-  ``desc_limits`` shows that a band height beyond the rule gives bit-exact
-  results, but cannot tell the largest band that fits from the whole layer.
-  Counter saturation at 0xFFFF is not reached either.
+A camera skips a frame only when each of its three slots is locked or still
+being written. ``skipped`` resets ``clk_eng`` 5.7 µs after the first
+camera's copy starts a selected frame, inside conv1, so that the frame's slot
+stays locked for 1 ms. It does so for two selected frames in a row and holds
+the second reset, so that the next selected frame waits in the third slot and
+the frame after it finds none free. The first camera must show ``SKIPPED`` 1
+while the reset is held, ``ABORTED`` 2 and ``SKIPPED`` 1 at the end, and
+every camera ``CAPTURED`` plus ``SKIPPED`` equal to the frames it sent, with
+at most one skip. A skipped frame is never complete, so the testbench
+restarts the alternation at the release and learns the sequence numbers again
+after the first frame sent from before the skip.
+
+``saturate`` runs with ``+counter_preset``, which turns on a hook in
+``regbank`` that synthesis does not see, because it lies under
+```ifndef SYNTHESIS``. With it a counter write stores its value instead of clearing the
+counter. The scenario presets ``CAPTURED`` of the first camera to 0xFFFE and
+reads it after one frame and after two more, presets ``RX_FRAMES`` to 0xFFFC
+and ``RX_ERRORS`` to 0xFFFE and sends two good and three bad frames, presets
+``TX_FRAMES`` to 0xFFFD and waits for six Ethernet frames, and presets
+``LOST`` to 0xFFFD before a ``clk_mem`` reset in mid-frame, whose copies are
+added in one update. Each must then read 0xFFFF, and a write of zero must
+clear a saturated counter. Without the plusarg the first preset reads back 0
+and the run fails.
+
+``row_limit`` stops the run, widens pair 1's input row past the row limit
+(260 pixels of 16 channels, 4160 bytes, in S and 520 pixels, 8320 bytes, in
+F, with a band height of 1 so that the bank rule still holds) and runs again.
+The interface document gives the outcome. Every copy must finish a frame
+without an abort, ``ABORTED`` and ``FLAGS`` [1:0] and [10:7] must stay clear,
+and every datagram must come at its length and in its order. The checker
+counts the payloads whose bytes differ from the model instead of failing on
+them. After the descriptor is written back the frames must be bit-exact.
+
+The first convolution's width limit is not reached, because a wider conv1
+would read past the CI frame slots, and only the five counters above are
+driven to 0xFFFF, although every counter goes through the same update.
 
 Full-size runs
 ~~~~~~~~~~~~~~
@@ -588,7 +638,8 @@ before its pattern write, and each later try 69, every try must end within
 A controller that waited one slot more before every transfer failed both
 time checks. The next start-up training must pass again. The bench
 also checks that the controller wrote CR0 (0x8F1F) exactly once, before its
-first burst, and stops at its first failed check with ``TB_FAIL_FAST=1``.
+first burst, and that no port got a read word in the cycle of its response,
+and stops at its first failed check with ``TB_FAIL_FAST=1``.
 The ``DELAYF`` step is 25 ps unless ``+delayf_step_ps`` gives another, and
 ``+tckd_step`` sets the sweep's step in ps. Before the sweep the script runs
 ``tb/mem/tb_delayf.sv`` on the ``DELAYF`` model alone in Verilator and in
@@ -672,6 +723,22 @@ passed (its own for a controller port, that of any controller for an
 engine), because both hold the ports by design. At the end of a run each controller, engine crossing and
 the scheduler print their state, which shows where a run that stalled
 stopped.
+
+Two rules watch the engine crossing's own handshakes. Its ``clk_mem`` side
+ends an aborted read after the words that the response counts, so it relies
+on the controller never giving a read word in the cycle of a response, and a
+rule fails the run when one does. The second measures the command rate. The
+crossing's ``cmd_ready`` counts the command taken in its own cycle, so an
+offer in the cycle after a take must be taken while at most six commands are
+outstanding after that take, the port is open and no ``clk_mem`` reset is
+asked for. The rule counts outstanding commands from the takes and the
+responses that the engine sees, a cycle after the crossing does, so it never
+passes a refusal that the crossing should not make. At the end each crossing
+prints its takes, the offers that followed a take and how many commands were
+outstanding at each. The engine makes such an offer only when the crossing is
+full (F ``c3`` gives 858 of them, each with eight outstanding), so the rule
+judges none in the scenarios, and the crossing's own bench below measures the
+rate.
 
 The rules start when the pin reset is released, because the pin reset resets
 every partner at once and the design holds random values until its first
@@ -894,6 +961,20 @@ slice's own ``$error``:
 The plain slice already holds the words at the take + 2, so the early drain
 has no negative run on the plain bench.
 
+``tb/mem/run_port.sh`` (``make top-port``, part of ``make sim-top``) runs
+``mem_port_cdc`` alone with ``clk_eng`` at 90 MHz and ``clk_mem`` at
+100 MHz. A requester offers one-word reads and offers the next in the cycle of
+each take, as the copy's port does, and a controller model takes every
+command at once and answers each after a delay, its word a cycle before its
+response. The bench applies the command-rate rule of the port rules above to
+every offer. From an idle crossing at least five of the first eight commands
+must be taken in the cycle after the one before. It runs 400 commands at
+controller delays of 4 and 40 ``clk_mem`` cycles and prints the rate, and
+then asks for a ``clk_mem`` reset's drain while offering, after which no
+command may be taken from the fourth ``clk_eng`` cycle on. The planted fault
+F17, which keeps the ready low after every take, fails the bench, although
+the long runs take as many cycles with it as without it.
+
 ``make sim-netlist VARIANT=S`` (outside CI) runs scenario ``normal`` on the
 ``synth_ecp5`` netlist of the variant, written out as Verilog, with Yosys's
 ECP5 cell models, the model of ``DP16KD`` in ``tb/netlist`` and the primitive
@@ -1072,7 +1153,11 @@ equivalent fails the run like one that is not caught.
 A fault that its check does not catch stays in the table as a listed miss in
 ``tests/mutation/missed.tsv``, with the reason. It is run like every other
 fault and must still survive, so that a run in which it is caught fails until
-the list is corrected. Faults F17, F21 and F27 are the listed misses. F21
+the list is corrected. Faults F17, F21 and F27 are the listed misses. F17
+keeps the engine crossing's ready low in the cycle after a take, which
+matters only when the copy offers a command in that cycle with two places
+free, and the copy never does (see Port rules). ``make top-port`` fails on it,
+but its row names F ``c3``, which it survives. F21
 widens a count whose top bit is never set, so it cannot be caught, but the
 proof cannot take ``hram_ctrl``, whose port slices hold memories, so it is
 listed as a miss and F25 was drawn in its place. F27 writes one bit past the
@@ -1103,6 +1188,8 @@ mdio_late          errors       MDIO read data (PHY output delay 390 ns)
 irq_mask           irq          ``host_irq_n`` low with the flag enabled
                                 (``IRQ_EN`` set for the next flag)
 window_no_reset    irq          ``WIN_STATUS`` aborted (``clk_cap`` not reset)
+row_kept           row_limit    frames after the write-back bit-exact (the
+                                widened descriptor written again instead)
 =================  ===========  ==============================================
 
 Dense mode

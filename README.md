@@ -43,8 +43,9 @@ and driver copies, `doc/floorplan.rst`) and their equivalence test on a small
 case, followed by the PLL check, `nextpnr-ecp5 --pack-only` with
 the LPF and the region site check. It runs the engine testbench, the planted
 faults, the read-capture pack test and the top-level testbench (checker
-self-test, the port slice's unit test, read-capture sweep and fourteen
-scenario runs, four of them with dense pairs), and `make formal`, the
+self-test, the unit tests of the port slice and of the engine crossing's
+command rate, read-capture sweep and seventeen scenario runs, four of them
+with dense pairs), and `make formal`, the
 k-induction proof that the scheduler and its engine crossings keep their
 outputs against a reference copy, with a planted delay that the proof must
 refute. All of these share one pool
@@ -367,8 +368,8 @@ Figures in this README come from the commits and run records they name.
 | F frame time | within the period, 0.05 ms over the model's budget | In the release of commit e58f079 F's slowest copy frame at full size took 58.098 ms (5,228,378 cycles) against the model's budget of 58.05 ms, 0.08 % over, and 57.494 ms at the least, well inside the 66.7 ms period, with the largest latency 61.05 ms against 100 ms (`runs/2026-12-24-release-e58f079`); the cause of the 73 µs since commit 9b6fc47 was not looked for. S took 54.230 to 54.577 ms against the model's 53.9 ms. Before: with two words a `clk_eng` cycle in F's row fetcher and output writer, F's copy takes 58.025 ms a frame at the top level at full size against the budget of 58.05 ms, every layer within 2 % over, and pairs 1 and 2 5 to 8 % under (commit 9b6fc47, `runs/2026-12-22-full-size-top-level`); the engine testbench gave 58.8 ms (`runs/2026-12-22-f-word-paths`). The dense budget leaves 4.39 ms for dense pairs in F, because a copy's next frame also waits for its results to be read (specification, Dense mode). |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 15 min 43 s at commit e940f91 on an idle machine (25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), and in 15 min 36 s at commit dd67bf0 (the sources of the release, commit e58f079, with `make formal`'s window proof; 25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), while one full-size simulation shared the machine. Before, it passed in 14 min 3 s at commit 8103d1e with the same planted-fault figures, while three place-and-route runs shared the machine, and in 14 min 25 s at commit 5ae1e78 and in 16 min 8 s at commit 94c0a18, with the trained read capture, the registered abort and the wide dense cases, while three place-and-route runs shared the machine, and in 14 min 29 s at commit eeb103b. Before, it passed in 9 min 59 s at commit 63487b7 and 11 min 50 s at commit 321cdfe, `make formal` included (`runs/2026-12-22-ci-time`); before, 12 min 50 s at commit 920af51 (20 planted faults, every CI scenario passing), while four full-size simulations, a place-and-route run and two scenario runs shared the machine; before, 8 min 7 s at commit eb402cc and 6 min 42 s at commit 6585512 (`runs/2026-12-22-ci-time`). |
 | Release | run from a clean clone of commit e58f079; passes with the summary's fault mended | `make release` ran once from a clean clone of commit e58f079 in 3 h 57 min: synthesis, the shell placement, the eight place-and-route runs (S and F, seeds 1 to 4) and the four full-size simulations ran to their end. Every place-and-route run routed and met every clock with no hold violation, the crossing and region checks passed, and a bitstream was packed for each; the four full-size runs passed. The release summary still printed "Release fails", because it failed any full-size run whose summary line holds the word "fail", as "0 failed" does; it now parses the line's counts, with tests, and run again by hand on the same build folder it prints "Release passes" (`runs/2026-12-24-release-e58f079`). The release of commit e5a5833 (`runs/2026-12-24-release`) and of commit e337b04 (`runs/2026-12-23-release`) routed none of their runs within 10,800 s. Commits after e58f079 change `flow/release_summary.py` and its tests, the shell-alone crossing variant in `flow/pnr.sh`, run records, `doc/timing.rst`, `doc/floorplan.rst` and this README; `make release` has not run on them. |
-| Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle, which no check measures, and would take one while closing, which no scenario reaches. It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
-| Error and status cases without a test | not reached | `STATUS` [12] (window busy), a skipped frame, counter saturation and a descriptor beyond the engine's row limit; the verification document gives the reasons under Errors and status (`runs/2026-12-22-link-error-tests`). |
+| Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle and would take one while closing, both only when the copy offers a command in the cycle after a take with two places free, which the copy never does (the port rule on the command rate counted 858 such offers in F `c3`, each with eight outstanding). The crossing's own bench, `make top-port`, fails on it (`runs/2026-12-24-error-status-tests`). It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
+| Error and status cases | tested | `window_busy`, `skipped`, `saturate` and `row_limit` reach `STATUS` [12], a skipped frame, counters at 0xFFFF and a pair row past the row limit, whose outcome the interface document now gives (the copy does not check it, runs the frame to its end and sends it unflagged). The first three run in CI in S. The first convolution's width limit is not reached, and only five counters are driven to 0xFFFF (`runs/2026-12-24-error-status-tests`). |
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost`, `edge_mem` and the reset scenarios of both variants; `STALE` counts a done report of every copy running at the reset, four in S `lost`, which the scenario checks since its race was mended (commit 920af51). Saturation is not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. In `eng_if_cdc`, a done report that has reached `clk_mem` but whose acknowledge has not returned when a `clk_mem` reset hits would be sent again and count in `STALE` for a frame that was not running, in a window of about 30 ns; no test reaches it. |
 | Ports around a reset | fixed | the engine memory crossing took a command or write word on the edge after a `clk_mem` reset asserted (A); since commit da1bdad it stops taking them once the reset is asked for. A controller answered the engine port in the cycle after its `port_open` fell on a `clk_eng` reset (B); since commit 667f0a0 each controller's read word and response are held back by the port's open level, and S and F `reset_eng`, `c6`, `edge_eng` and F `irq` pass. A `clk_cap` reset in a read's latency lost an engine response, because the crossing held a padded read's response back while a second abort came in (G); since commit 00d1f3c every response crosses at once with its count of read words, and S and F `reset_cap` pass with both placements (`runs/2026-12-22-reset-tests`). |
 | CS# after a RESET write | fixed | a controller took a command in the cycle its `drain_seen` rose, because `admit` is a register of that level, and CS# fell 105 ns after the `RESET` write against the specification's 0.1 µs. Since commit 9bff2b3 the controller stops taking in the cycle the drain is seen; the latest CS# is 95 ns after the write, and S `reset_mem` and F `c3` pass (`runs/2026-12-22-shell-path-pipelining`). |
@@ -377,7 +378,7 @@ Figures in this README come from the commits and run records they name.
 | F engine copy timing after the area changes | missed | Out of context at 120 MHz the F copy of commit 658a0bb gives 123.95, 114.94 and 116.10 MHz on seeds 1 to 3, against 129.20, 125.85 and 125.61 MHz before. The worst paths lie in logic that the changes did not touch: the port's command take through the fetcher's tag push, the fetcher's pair take through its placement counters (seven LUT levels) and a line buffer block RAM through the column select. S gives 148.48 and 128.42 MHz. Hold was not reported (`runs/2026-12-23-engine-area`). |
 | Layer cycles after the area changes | missed by a few cycles | In the full-size engine testbench S takes 4 to 7 cycles more in eleven of its fourteen layers, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later, and pair 11 takes 74 more; the S frame takes 4,948,541 cycles instead of 4,948,435 (54.984 ms). F's frame takes 5,291,509 cycles instead of 5,292,096, but pairs 3, 7 and 10 take up to 88 cycles more. The full-size top level was not run (`runs/2026-12-23-engine-area`). |
 | Resets of clk_mem | fixed | `TIME` restarted from zero (C) and a frame starting on the second PCLK edge after the release was not captured (D), both fixed since commits 326c986, 7200340 and dc34107. In F a reset whose write lands in a read's latency left every later result wrong (F), fixed since commit 8ea4825. S and F `edge_mem` pass since the testbench counts `LOST` across a held reset (commit 920af51). A first version of D's fix also kept a frame start seen during the reset, and S `lost` then captured a frame that began 0.4 µs before the release, whose results differed from the model; the start is now dropped while the FIFO's write side is in reset, and why that frame's results were wrong was not found (`runs/2026-12-22-reset-tests`). |
-| Engine memory crossing after an abort | assumed, not checked | Since the fix of miss G (commit 00d1f3c) the engine side ends an aborted read after the words its response counts. This relies on the controller never giving a read word and a response in the same cycle, which no assertion checks. After an aborted short read the words it never got stay counted as owed until the port is idle, which can only hold a read offer back. The engine monitor counts such words as still owed, so its stall figures after an abort run high; it checks nothing. F's flush end takes a lane as empty one cycle after its last word, and like the 32-cycle flush it assumes no word trails later (`runs/2026-12-22-reset-tests`). |
+| Engine memory crossing after an abort | partly checked | Since the fix of miss G (commit 00d1f3c) the engine side ends an aborted read after the words its response counts. This relies on the controller never giving a read word and a response in the same cycle, which a port rule of the top-level testbench and an assertion of the controller bench now check; both fired on a controller planted to respond with its words (`runs/2026-12-24-error-status-tests`). After an aborted short read the words it never got stay counted as owed until the port is idle, which can only hold a read offer back. The engine monitor counts such words as still owed, so its stall figures after an abort run high; it checks nothing. F's flush end takes a lane as empty one cycle after its last word, and like the 32-cycle flush it assumes no word trails later (`runs/2026-12-22-reset-tests`). |
 | Camera port release | fixed | a frame starting on the second PCLK edge after a `cam_pclk[2]` release was not captured in F (E), because the FIFO refused its start while reopening; since commit 7200340 the start waits for the FIFO, and F `edge_cam` passes. |
 | Scheduler start path depth | missed | The start path from an engine crossing's open level to the wait registers has 8 LUT levels (7 in the unit synthesis) against the target of 5, because the mapper lets shorter paths of the unit grow toward its longest; the done path is at 6. The shell alone still meets `clk_mem` at 103.81 MHz (commit 3ce46a2, `runs/2026-12-22-start-path`, `runs/2026-12-23-result-path`, `runs/2026-12-22-engine-room`). `make formal` proves both changes cycle for cycle equal with the synchronizers taken as ideal; that an engine's idle level implies its open level with real synchronizers is argued in a comment, not proved. The reference copies of the proof are generated files committed with `tests/formal/reference.sh`, and the miter repeats its bit slices for the two hubs. |
 | Engine fanout | in the flow, no routing gain | Two netlist passes in `make synth` give every group of four or more routed constant inputs its own constant LUT, so that nextpnr's ground net falls from 5,460 to 1,052 sinks in F (718 of them on carry feed cells that nextpnr inserts itself), and copy the driver of every LUT or flip-flop net of 600 or more sinks inside an engine copy (the depthwise shift enable, the group-switch terms), so that none keeps more than 208. A net that reaches a flip-flop's LSR, the copy's reset, is left whole, because its copies cost the placer's legalisation 20 points of wire length (`runs/2026-12-23-legalisation`). Both passes are proved equal to their input. Router1 advanced no faster per iteration with them, 237,853 arcs left after 100,000 iterations of F seed 1 against 230,425 to 234,425 without, so these nets are not what holds the router back (`runs/2026-12-23-constant-nets`). Registered copies of the widest enables, tried before, did not speed routing either and cost the F copy its timing (`runs/2026-12-22-engine-room`). |
