@@ -194,8 +194,8 @@ sim-top: $(addprefix top-S-,$(TOP_RUNS_S)) $(addprefix top-F-,$(TOP_RUNS_F)) top
 
 $(addprefix top-S-,$(TOP_RUNS_S)) top-S-switch top-S-overrun: top-build-S
 
-# error and status scenarios in CI; saturate presets counters through the
-# simulation-only hook that +counter_preset turns on
+# Error and status scenarios in CI. saturate presets counters through the
+# simulation-only hook that +counter_preset turns on.
 ERROR_RUNS_S := skipped saturate window_busy
 
 sim-top: $(addprefix top-S-,$(ERROR_RUNS_S)) top-port
@@ -203,6 +203,7 @@ $(addprefix top-S-,$(ERROR_RUNS_S)): top-build-S
 
 top-S-saturate:
 	tb/run_top.sh -v S -n saturate +counter_preset
+
 $(addprefix top-F-,$(TOP_RUNS_F)) top-F-switch top-F-overrun: top-build-F
 
 # dense pairs 1 and 2, then pair 2 sparse from a switch between frames

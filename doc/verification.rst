@@ -474,7 +474,8 @@ in the first read after the ``WIN_CTRL`` write. A second start while the read
 waits must leave ``WIN_STATUS`` at busy and set ``FLAGS`` [9]. ``STATUS``
 [12] must clear within 80 µs of the training's start (the hold, the burst and
 one SPI read), and then ``WIN_STATUS`` [2:0] must be clear and every byte of
-the read must equal the device.
+the read must equal the device. This scenario and ``skipped`` time their
+steps from the bound probes, so they run in Verilator only.
 
 A camera skips a frame only when each of its three slots is locked or still
 being written. ``skipped`` resets ``clk_eng`` 5.7 µs after the first

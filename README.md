@@ -378,6 +378,7 @@ Figures in this README come from the commits and run records they name.
 | F engine copy timing after the area changes | missed | Out of context at 120 MHz the F copy of commit 658a0bb gives 123.95, 114.94 and 116.10 MHz on seeds 1 to 3, against 129.20, 125.85 and 125.61 MHz before. The worst paths lie in logic that the changes did not touch: the port's command take through the fetcher's tag push, the fetcher's pair take through its placement counters (seven LUT levels) and a line buffer block RAM through the column select. S gives 148.48 and 128.42 MHz. Hold was not reported (`runs/2026-12-23-engine-area`). |
 | Layer cycles after the area changes | missed by a few cycles | In the full-size engine testbench S takes 4 to 7 cycles more in eleven of its fourteen layers, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later, and pair 11 takes 74 more; the S frame takes 4,948,541 cycles instead of 4,948,435 (54.984 ms). F's frame takes 5,291,509 cycles instead of 5,292,096, but pairs 3, 7 and 10 take up to 88 cycles more. The full-size top level was not run (`runs/2026-12-23-engine-area`). |
 | Resets of clk_mem | fixed | `TIME` restarted from zero (C) and a frame starting on the second PCLK edge after the release was not captured (D), both fixed since commits 326c986, 7200340 and dc34107. In F a reset whose write lands in a read's latency left every later result wrong (F), fixed since commit 8ea4825. S and F `edge_mem` pass since the testbench counts `LOST` across a held reset (commit 920af51). A first version of D's fix also kept a frame start seen during the reset, and S `lost` then captured a frame that began 0.4 µs before the release, whose results differed from the model; the start is now dropped while the FIFO's write side is in reset, and why that frame's results were wrong was not found (`runs/2026-12-22-reset-tests`). |
+| Icarus build of the top-level testbench | fails | `tb/run_top.sh -s icarus -b -v S` stops in elaboration with Icarus 13.0 on the sources of commit a37bcad ("This assignment requires an explicit cast" in `hram_ctrl.sv` line 769 and `out_reader.sv` lines 350 and 388, and a type mismatch of `piece_q` in `engine_pointwise.sv`), so the four-state runs last passed at commit 10a858d; the cause was not worked on (`runs/2026-12-24-error-status-tests`). |
 | Engine memory crossing after an abort | partly checked | Since the fix of miss G (commit 00d1f3c) the engine side ends an aborted read after the words its response counts. This relies on the controller never giving a read word and a response in the same cycle, which a port rule of the top-level testbench and an assertion of the controller bench now check; both fired on a controller planted to respond with its words (`runs/2026-12-24-error-status-tests`). After an aborted short read the words it never got stay counted as owed until the port is idle, which can only hold a read offer back. The engine monitor counts such words as still owed, so its stall figures after an abort run high; it checks nothing. F's flush end takes a lane as empty one cycle after its last word, and like the 32-cycle flush it assumes no word trails later (`runs/2026-12-22-reset-tests`). |
 | Camera port release | fixed | a frame starting on the second PCLK edge after a `cam_pclk[2]` release was not captured in F (E), because the FIFO refused its start while reopening; since commit 7200340 the start waits for the FIFO, and F `edge_cam` passes. |
 | Scheduler start path depth | missed | The start path from an engine crossing's open level to the wait registers has 8 LUT levels (7 in the unit synthesis) against the target of 5, because the mapper lets shorter paths of the unit grow toward its longest; the done path is at 6. The shell alone still meets `clk_mem` at 103.81 MHz (commit 3ce46a2, `runs/2026-12-22-start-path`, `runs/2026-12-23-result-path`, `runs/2026-12-22-engine-room`). `make formal` proves both changes cycle for cycle equal with the synchronizers taken as ideal; that an engine's idle level implies its open level with real synchronizers is argued in a comment, not proved. The reference copies of the proof are generated files committed with `tests/formal/reference.sh`, and the miter repeats its bit slices for the two hubs. |
