@@ -736,10 +736,10 @@ asked for. The rule counts outstanding commands from the takes and the
 responses that the engine sees, a cycle after the crossing does, so it never
 passes a refusal that the crossing should not make. At the end each crossing
 prints its takes, the offers that followed a take and how many commands were
-outstanding at each. The engine makes such an offer only when the crossing is
-full (F ``c3`` gives 858 of them, each with eight outstanding), so the rule
-judges none in the scenarios, and the crossing's own bench below measures the
-rate.
+outstanding at each. The engine makes such an offer almost only when the crossing
+is full (F ``c3`` gives 858 of them, each with eight outstanding), so the rule
+judges none in the CI scenarios and two in S ``row_limit``, and the
+crossing's own bench below measures the rate.
 
 The rules start when the pin reset is released, because the pin reset resets
 every partner at once and the design holds random values until its first
@@ -1157,8 +1157,8 @@ fault and must still survive, so that a run in which it is caught fails until
 the list is corrected. Faults F17, F21 and F27 are the listed misses. F17
 keeps the engine crossing's ready low in the cycle after a take, which
 matters only when the copy offers a command in that cycle with two places
-free, and the copy never does (see Port rules). ``make top-port`` fails on it,
-but its row names F ``c3``, which it survives. F21
+free, and the copy does not do so in F ``c3`` (see Port rules). ``make
+top-port`` fails on it, but its row names F ``c3``, which it survives. F21
 widens a count whose top bit is never set, so it cannot be caught, but the
 proof cannot take ``hram_ctrl``, whose port slices hold memories, so it is
 listed as a miss and F25 was drawn in its place. F27 writes one bit past the

@@ -73,8 +73,11 @@ while at most six commands are outstanding. In F `c3` it judged none:
     engine_cross[0].port.rate_rule: offers after a take with 0 to 8 outstanding: 0 0 0 0 0 0 0 0 278
     engine_cross[1].port.rate_rule: 1383 commands taken, 580 offered in the cycle after a take, ...
 
-The copy offers a command in the cycle after a take only when the crossing
-is full, so F17 cannot change what the copy sees. `python3 flow/mutate.py
+The copy offers a command in the cycle after a take almost only when the
+crossing is full, so F17 changes nothing that F `c3` sees. Of the runs in
+the table above the rule judged offers only in S `row_limit`, two, both
+taken, in the layer with the widened row. F17 was not run against that
+scenario. `python3 flow/mutate.py
 --run F17 --jobs 2` gave "'tb/run_top.sh -v F -n c3' passes on the unchanged
 tree in 293 s" and "F17 ... survived, a listed miss", with the same counts as
 above. F17 stays in `tests/mutation/missed.tsv` with this reason. The
