@@ -1158,7 +1158,8 @@ the list is corrected. Faults F17, F21 and F27 are the listed misses. F17
 keeps the engine crossing's ready low in the cycle after a take, which
 matters only when the copy offers a command in that cycle with two places
 free, and the copy does not do so in F ``c3`` (see Port rules). ``make
-top-port`` fails on it, but its row names F ``c3``, which it survives. F21
+top-port`` and S ``row_limit`` fail on it, but its row names F ``c3``, which
+it survives. F21
 widens a count whose top bit is never set, so it cannot be caught, but the
 proof cannot take ``hram_ctrl``, whose port slices hold memories, so it is
 listed as a miss and F25 was drawn in its place. F27 writes one bit past the

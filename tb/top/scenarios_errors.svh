@@ -73,9 +73,6 @@
         wait_frames(cameras, frames_wanted);
     endtask
 
-    // Abort two selected frames of every copy in conv1, so that each slot
-    // stays locked for 1 ms, then hold the engines until the next selected
-    // frame waits in the third slot. The frame after it finds no slot.
     // learn the sequence numbers again after the first frame sent from before the release
     bit [3:0] relearn;
     int       relearn_from [0:3];
@@ -90,6 +87,9 @@
         end
     end
 
+    // Abort two selected frames of the first camera in conv1, so that each
+    // slot stays locked for 1 ms, then hold the engines until the next
+    // selected frame waits in the third slot. The frame after it finds no slot.
     task automatic scenario_skipped();
         logic [31:0] value;
         longint      started;

@@ -368,7 +368,7 @@ Figures in this README come from the commits and run records they name.
 | F frame time | within the period, 0.05 ms over the model's budget | In the release of commit e58f079 F's slowest copy frame at full size took 58.098 ms (5,228,378 cycles) against the model's budget of 58.05 ms, 0.08 % over, and 57.494 ms at the least, well inside the 66.7 ms period, with the largest latency 61.05 ms against 100 ms (`runs/2026-12-24-release-e58f079`); the cause of the 73 µs since commit 9b6fc47 was not looked for. S took 54.230 to 54.577 ms against the model's 53.9 ms. Before: with two words a `clk_eng` cycle in F's row fetcher and output writer, F's copy takes 58.025 ms a frame at the top level at full size against the budget of 58.05 ms, every layer within 2 % over, and pairs 1 and 2 5 to 8 % under (commit 9b6fc47, `runs/2026-12-22-full-size-top-level`); the engine testbench gave 58.8 ms (`runs/2026-12-22-f-word-paths`). The dense budget leaves 4.39 ms for dense pairs in F, because a copy's next frame also waits for its results to be read (specification, Dense mode). |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 15 min 43 s at commit e940f91 on an idle machine (25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), and in 15 min 36 s at commit dd67bf0 (the sources of the release, commit e58f079, with `make formal`'s window proof; 25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), while one full-size simulation shared the machine. Before, it passed in 14 min 3 s at commit 8103d1e with the same planted-fault figures, while three place-and-route runs shared the machine, and in 14 min 25 s at commit 5ae1e78 and in 16 min 8 s at commit 94c0a18, with the trained read capture, the registered abort and the wide dense cases, while three place-and-route runs shared the machine, and in 14 min 29 s at commit eeb103b. Before, it passed in 9 min 59 s at commit 63487b7 and 11 min 50 s at commit 321cdfe, `make formal` included (`runs/2026-12-22-ci-time`); before, 12 min 50 s at commit 920af51 (20 planted faults, every CI scenario passing), while four full-size simulations, a place-and-route run and two scenario runs shared the machine; before, 8 min 7 s at commit eb402cc and 6 min 42 s at commit 6585512 (`runs/2026-12-22-ci-time`). |
 | Release | run from a clean clone of commit e58f079; passes with the summary's fault mended | `make release` ran once from a clean clone of commit e58f079 in 3 h 57 min: synthesis, the shell placement, the eight place-and-route runs (S and F, seeds 1 to 4) and the four full-size simulations ran to their end. Every place-and-route run routed and met every clock with no hold violation, the crossing and region checks passed, and a bitstream was packed for each; the four full-size runs passed. The release summary still printed "Release fails", because it failed any full-size run whose summary line holds the word "fail", as "0 failed" does; it now parses the line's counts, with tests, and run again by hand on the same build folder it prints "Release passes" (`runs/2026-12-24-release-e58f079`). The release of commit e5a5833 (`runs/2026-12-24-release`) and of commit e337b04 (`runs/2026-12-23-release`) routed none of their runs within 10,800 s. Commits after e58f079 change `flow/release_summary.py` and its tests, the shell-alone crossing variant in `flow/pnr.sh`, run records, `doc/timing.rst`, `doc/floorplan.rst` and this README; `make release` has not run on them. |
-| Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle and would take one while closing, both only when the copy offers a command in the cycle after a take with two places free, which the copy does not do in F `c3` (the port rule on the command rate counted 858 offers after a take there, each with eight outstanding). The crossing's own bench, `make top-port`, fails on it (`runs/2026-12-24-error-status-tests`). It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
+| Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle and would take one while closing, both only when the copy offers a command in the cycle after a take with two places free, which the copy does not do in F `c3` (the port rule on the command rate counted 858 offers after a take there, each with eight outstanding). The crossing's own bench, `make top-port`, and S `row_limit`, whose widened layer makes two such offers, fail on it (`runs/2026-12-24-error-status-tests`). It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
 | Error and status cases | tested | `window_busy`, `skipped`, `saturate` and `row_limit` reach `STATUS` [12], a skipped frame, counters at 0xFFFF and a pair row past the row limit, whose outcome the interface document now gives (the copy does not check it, runs the frame to its end and sends it unflagged). The first three run in CI in S. The first convolution's width limit is not reached, and only five counters are driven to 0xFFFF (`runs/2026-12-24-error-status-tests`). |
 | Counter of results lost to a clk_mem reset | built, partly checked | `LOST` counts the copies with a frame running or results held, checked in `lost`, `edge_mem` and the reset scenarios of both variants; `STALE` counts a done report of every copy running at the reset, four in S `lost`, which the scenario checks since its race was mended (commit 920af51). Saturation is not driven, and the interface document's 100 ns figure predates the drained reset, which moves the count up to 1.02 µs after the write. In `eng_if_cdc`, a done report that has reached `clk_mem` but whose acknowledge has not returned when a `clk_mem` reset hits would be sent again and count in `STALE` for a frame that was not running, in a window of about 30 ns; no test reaches it. |
 | Ports around a reset | fixed | the engine memory crossing took a command or write word on the edge after a `clk_mem` reset asserted (A); since commit da1bdad it stops taking them once the reset is asked for. A controller answered the engine port in the cycle after its `port_open` fell on a `clk_eng` reset (B); since commit 667f0a0 each controller's read word and response are held back by the port's open level, and S and F `reset_eng`, `c6`, `edge_eng` and F `irq` pass. A `clk_cap` reset in a read's latency lost an engine response, because the crossing held a padded read's response back while a second abort came in (G); since commit 00d1f3c every response crosses at once with its count of read words, and S and F `reset_cap` pass with both placements (`runs/2026-12-22-reset-tests`). |

@@ -76,8 +76,13 @@ while at most six commands are outstanding. In F `c3` it judged none:
 The copy offers a command in the cycle after a take almost only when the
 crossing is full, so F17 changes nothing that F `c3` sees. Of the runs in
 the table above the rule judged offers only in S `row_limit`, two, both
-taken, in the layer with the widened row. F17 was not run against that
-scenario. `python3 flow/mutate.py
+taken, in the layer with the widened row. With F17 in a copy of the tree,
+S `row_limit` (`TB_FAIL_FAST=1`) failed there after 157 s:
+
+    FAIL port rule, engine memory port takes a command in the cycle after a take while two places are free: tb_top.g_s.dut.engine_cross[2].port.rate_rule refused a command after a take with 6 outstanding
+
+So F17 is caught by a top-level run, but not by F `c3`, the check that its
+row names. `python3 flow/mutate.py
 --run F17 --jobs 2` gave "'tb/run_top.sh -v F -n c3' passes on the unchanged
 tree in 293 s" and "F17 ... survived, a listed miss", with the same counts as
 above. F17 stays in `tests/mutation/missed.tsv` with this reason. The
@@ -110,6 +115,7 @@ copies of the tree under `/tmp`, and each run used `TB_FAIL_FAST=1`.
 | read response with every word (`hram_ctrl`) | `tb/mem/run_mem.sh` | port 3: a read word and a response in one cycle |
 | the same on port 1 only | S `normal` | port rule, engine memory port, clk_mem side: ... engine_cross[0].port.words_rule: a read word and a response in one cycle |
 | F17 | `tb/mem/run_port.sh` | command refused in the cycle after a take with 1 outstanding |
+| F17 | S `row_limit` | engine_cross[2].port.rate_rule refused a command after a take with 6 outstanding |
 | `+plant=row_kept` | S `row_limit` | camera 0 frame 24 image 0 tensor 0 offset 0: 686 bytes differ, first at 2 (0x0c, model 0x00) |
 | no `+counter_preset` | S `saturate` | CAPTURED reads 0x0000 after a preset of 0xfffe; is +counter_preset set? |
 
