@@ -478,9 +478,9 @@ the read must equal the device. This scenario and ``skipped`` time their
 steps from the bound probes, so they run in Verilator only.
 
 A camera skips a frame only when each of its three slots is locked or still
-being written. ``skipped`` resets ``clk_eng`` 5.7 µs after the first
-camera's copy starts a selected frame, inside conv1, so that the frame's slot
-stays locked for 1 ms. It does so for two selected frames in a row and holds
+being written. ``skipped`` writes a ``clk_eng`` reset when the first
+camera's copy starts a selected frame. The write ends 5.7 µs later, inside
+conv1, so that the frame's slot stays locked for 1 ms. It does so for two selected frames in a row and holds
 the second reset, so that the next selected frame waits in the third slot and
 the frame after it finds none free. The first camera must show ``SKIPPED`` 1
 while the reset is held, ``ABORTED`` 2 and ``SKIPPED`` 1 at the end, and

@@ -30,7 +30,12 @@ not check.
 | `tb/mem/run_mem.sh` with the word and response check | 210 | 43 s with builds | 12.3 ms | passed |
 | `tb/mem/run_port.sh` | 4 | 6 s with its build | 42 µs | passed |
 
-The top-level builds took 112 to 136 s per variant. `make lint` passes.
+The top-level builds took 112 to 136 s per variant. `make lint` passes, and
+`make top-mem` passes in 21 s with its builds cached. On the final
+testbench `make top-S-saturate`, `top-S-window_busy` and `top-S-skipped`
+passed again with the same check counts, and the CI runs `top-F-irq` (1,267
+checks, 349 s), `top-S-errors` (1,766), `top-S-reset_cap-write_burst` (980)
+and `top-S-linkdrop` (2,859) passed with the new port rules.
 
 In `window_busy` the read was started 5.7 µs into a training in service of
 device 0. `STATUS` [12] was set in 4 of 5 polls and clear 65.2 µs after the
