@@ -107,6 +107,7 @@ module hram_ctrl #(
     logic        camera_turn;
     logic        camera_first;
     logic        take_ports;
+    logic        io_opening;
     logic        start_config;
 
     logic [1:0]  last_port;
@@ -282,8 +283,14 @@ module hram_ctrl #(
     always_ff @(posedge clk_mem or negedge rst_n) begin
         if (!rst_n) admit <= 1'b0;
         else        admit <= device_seen && (io_open || io_seen) && configured && !(drain_seen && io_open)
-                             && (capture_up || capture_down) && !training && !train_pending;
+                             && (capture_up || capture_down) && !training && !train_pending && !io_opening;
     end
+
+    // The release of the I/O block clears capture_up a cycle late and admit
+    // follows it a cycle later still. Take no command in the cycle of the
+    // release, and refuse one taken just before it, so that no command runs
+    // with the setting of an earlier training.
+    assign io_opening = io_open && !io_open_last && io_seen;
 
     // Take the camera port's writes between the transfers of a start-up
     // training, one burst after each, because the pixel stream cannot wait
@@ -348,7 +355,7 @@ module hram_ctrl #(
     // The slot after PLAN is the first one of the transfer. The drain also
     // stops the take in the cycle it is seen, a cycle ahead of admit, so that
     // no CS# falls later than 0.1 us after the RESET write.
-    assign take_ports   = (admit && !training) || (admit_camera && camera_turn);
+    assign take_ports   = ((admit && !training) || (admit_camera && camera_turn)) && !io_opening;
     assign camera_first = admit_camera && camera_turn && candidates[0];
     assign accept       = state == IDLE && grant_valid && slice_cmd_valid[grant] && take_ports
                           && !(drain_seen && io_open) && quiet >= 3'(RECOVERY_SLOTS - 2) && !train_issue;
@@ -365,7 +372,7 @@ module hram_ctrl #(
     // burst length in words, and whether it stays inside its 128-byte block
     assign crosses    = {1'b0, byte_addr[6:0]} + {1'b0, byte_len} > 8'd127;
     assign span_words = hram_pkg::span_words(byte_addr[6:0], byte_len);
-    assign refuse     = crosses || !io_open || (!train_transfer && (!port_open[port] || capture_down));
+    assign refuse     = crosses || !io_open || io_opening || (!train_transfer && (!port_open[port] || capture_down));
     assign word_addr  = byte_addr[22:1];
 
     // command-address: read, memory or register space, linear burst, word address

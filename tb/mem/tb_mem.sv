@@ -302,7 +302,34 @@ module tb_mem;
         end
     end
 
+    // Port reads around a clk_cap release: when each was taken, and whether
+    // one reached the bus before a training had passed
+    longint io_open_rise;
+    longint capture_up_rise;
+    longint port_taken_time;
+    bit     port_taken_open;
+    int     early_reads;
+
+    always @(posedge clk_mem) begin
+        if (dut.controller.io_open && !dut.controller.io_open_last)
+            io_open_rise = $time;
+        if (dut.controller.accept && dut.controller.grant == 2'(PORT)) begin
+            port_taken_time = $time;
+            port_taken_open = dut.controller.io_open;
+        end
+        if (dut.controller.state == dut.controller.PLAN && !dut.controller.train_transfer && !dut.controller.write
+            && !dut.controller.refuse && !dut.controller.capture_up && !dut.controller.capture_down) begin
+            early_reads++;
+            `FAIL($sformatf("port %0d read sent to the bus before a training passed", dut.controller.port));
+        end
+    end
+
+    always @(posedge capture_state[16])
+        capture_up_rise = $time;
+
     // run one burst through port 3, returning the abort bit
+    int response_limit = 2000;
+
     task automatic burst(input bit write, input int address, input int length, output bit aborted);
         int cycles;
 
@@ -318,12 +345,12 @@ module tb_mem;
         @(negedge clk_mem);
         cmd_valid[PORT] = 1'b0;
         cycles = 0;
-        while (!resp_valid[PORT] && cycles < 2000) begin
+        while (!resp_valid[PORT] && cycles < response_limit) begin
             @(posedge clk_mem);
             cycles++;
         end
         aborted = resp_abort[PORT];
-        if (cycles >= 2000) begin
+        if (cycles >= response_limit) begin
             timeouts++;
             aborted = 1'b1;
         end
@@ -695,6 +722,57 @@ module tb_mem;
         check_read(32'h000100, 128, errors);
         `CHECK(capture_state[16] && !capture_state[18] && errors == 0,
                $sformatf("after the failed tries: CAPTURE 0x%08x, %0d bytes wrong", capture_state, errors));
+
+        // Offer a read in each of the first cycles after a clk_cap release
+        // that follows a passing training. It is either taken while the I/O
+        // block is still in reset and aborted, or waits for the start-up
+        // training and reads exactly.
+        `NOTE("reads offered in the cycles after a clk_cap release");
+        response_limit = 20000;
+        for (int offset = -4; offset < 12; offset++) begin
+            longint released;
+            longint offered;
+            bit aborted;
+
+            @(negedge clk_mem);
+            cap_reset_request = 1'b1;
+            #(300 * NS);
+            @(negedge clk_mem);
+            port_taken_time = 0;
+            fork
+                begin
+                    repeat (offset < 0 ? -offset : 0) @(negedge clk_mem);
+                    cap_reset_request = 1'b0;
+                    released = $time;
+                end
+                begin
+                    repeat (offset > 0 ? offset : 0) @(negedge clk_mem);
+                    offered = $time + 10 * NS;
+                    burst(1'b0, 32'h000100, 128, aborted);
+                end
+            join
+            for (int i = 0; i < 20000 && capture_up_rise < released; i++)
+                @(posedge clk_mem);
+            errors = 0;
+            if (!aborted)
+                for (int i = 0; i < 128; i++)
+                    if (read_words[i >> 1][8 * (i & 1) +: 8] != hram_mem[0][32'h000100 + i])
+                        errors++;
+            `NOTE($sformatf("read offered %0d ns from the release and %0d ns from the I/O block's opening: taken at %0d ns, %s",
+                            (offered - released) / NS, (offered - io_open_rise) / NS, (port_taken_time - released) / NS,
+                            aborted ? "aborted" : $sformatf("%0d bytes wrong", errors)));
+            if (aborted)
+                `CHECK(!port_taken_open && port_taken_time < io_open_rise && capture_up_rise > released,
+                       $sformatf("read offered %0d ns from the release: aborted, taken %0d ns from the I/O block's opening",
+                                 (offered - released) / NS, (port_taken_time - io_open_rise) / NS));
+            else
+                `CHECK(errors == 0 && port_taken_time > capture_up_rise && capture_up_rise > io_open_rise
+                       && io_open_rise > released,
+                       $sformatf("read offered %0d ns from the release: %0d bytes wrong, taken %0d ns after the training passed",
+                                 (offered - released) / NS, errors, (port_taken_time - capture_up_rise) / NS));
+        end
+        response_limit = 2000;
+        `CHECK(early_reads == 0, $sformatf("%0d port reads sent to the bus before a training passed", early_reads));
 
         `NOTE($sformatf("%0d sweep points, %0d with wrong bytes, %0d bursts timed out", points, failed_points, timeouts));
         `NOTE(device.summary());
