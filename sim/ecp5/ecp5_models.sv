@@ -173,11 +173,35 @@ module DELAYF #(
 
     localparam int LAST_CODE = 127;
 
+    // Step, tolerance and mismatch are assumed, as in the read-capture
+    // budget. Each cell scales the nominal step by its own mismatch, and each
+    // of its steps varies by the tolerance, both drawn once at random.
     int step_ps = 25;
+    int tolerance_percent = 10;
+    int mismatch_percent = 5;
     int code = DEL_VALUE;
+    real cell_step;
+    int delay_ps [0:LAST_CODE];
+
+    function automatic real spread();
+        int draw;
+        draw = $urandom_range(2000);
+        return (draw - 1000) / 1000.0;
+    endfunction
 
     initial begin
+        real total;
+
         void'($value$plusargs("delayf_step_ps=%d", step_ps));
+        void'($value$plusargs("delayf_tolerance_percent=%d", tolerance_percent));
+        void'($value$plusargs("delayf_mismatch_percent=%d", mismatch_percent));
+        cell_step = step_ps * (1.0 + mismatch_percent * spread() / 100.0);
+        total = 0.0;
+        delay_ps[0] = 0;
+        for (int c = 1; c <= LAST_CODE; c++) begin
+            total += cell_step * (1.0 + tolerance_percent * spread() / 100.0);
+            delay_ps[c] = int'(total);
+        end
         Z = 1'b0;
         CFLAG = 1'b0;
     end
@@ -185,7 +209,7 @@ module DELAYF #(
     // Delay every edge by the current code, as a transport delay so that a
     // change of code never swallows a pulse.
     always @(A)
-        Z <= #(code * step_ps) A;
+        Z <= #(delay_ps[code]) A;
 
     // load to DEL_VALUE while LOADN is low
     always @(negedge LOADN) begin

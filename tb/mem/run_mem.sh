@@ -16,7 +16,7 @@ for file in $sources tb/models/tb_macros.svh; do
     [ -f "$file" ] || { echo "run_mem: $file not found"; exit 1; }
 done
 
-# the DELAYF model alone, in both simulators
+# the DELAYF model alone, in both simulators, exact and with its spread
 echo "run_mem: checking the DELAYF model"
 verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_delayf \
     -Mdir "$build/delayf" -o tb_delayf sim/ecp5/ecp5_models.sv tb/mem/tb_delayf.sv > "$build/delayf.log" 2>&1 \
@@ -24,14 +24,28 @@ verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style 
 iverilog -g2012 -o "$build/tb_delayf.vvp" sim/ecp5/ecp5_models.sv tb/mem/tb_delayf.sv \
     || { echo "run_mem: DELAYF bench build failed in Icarus"; exit 1; }
 for simulator in "$build/delayf/tb_delayf" "vvp -n $build/tb_delayf.vvp"; do
-    $simulator > "$build/delayf_run.log" 2>&1 || true
-    grep -E '^tb_delayf: FAIL' "$build/delayf_run.log" || true
-    if ! grep -qE '^summary: 0 failed$' "$build/delayf_run.log"; then
-        echo "run_mem: DELAYF model FAILED in ${simulator%% *}"
-        exit 1
-    fi
+    for spread in "+delayf_tolerance_percent=0 +delayf_mismatch_percent=0" ""; do
+        $simulator $spread > "$build/delayf_run.log" 2>&1 || true
+        grep -E '^tb_delayf: FAIL' "$build/delayf_run.log" || true
+        if ! grep -qE '^summary: 0 failed$' "$build/delayf_run.log"; then
+            echo "run_mem: DELAYF model FAILED in ${simulator%% *} ${spread:-with its default spread}"
+            exit 1
+        fi
+    done
 done
-echo "run_mem: DELAYF model passed in Verilator and Icarus"
+echo "run_mem: DELAYF model passed in Verilator and Icarus, exact and with its default spread"
+
+# Run the sweep at the budget's slowest step with its tolerance and
+# mismatch, taken from the budget script itself.
+delay_figures=$(python3 -c "
+import sys
+sys.path.insert(0, 'flow')
+import capture_budget as budget
+print(f'+delayf_step_ps={round(1000 * min(budget.STEPS))} '
+      f'+delayf_tolerance_percent={round(100 * budget.DELAY_TOLERANCE)} '
+      f'+delayf_mismatch_percent={round(100 * budget.DELAY_MISMATCH_SHARE)}')") \
+    || { echo "run_mem: cannot read the delay figures of flow/capture_budget.py"; exit 1; }
+echo "run_mem: DELAYF figures $delay_figures"
 
 echo "run_mem: building"
 verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -45,7 +59,7 @@ fail_fast=""
 
 echo "run_mem: sweeping"
 set +e
-timeout "${TB_MEM_TIMEOUT:-600}" "$build/tb_mem" +verilator+rand+reset+2 $fail_fast "$@" 2>&1 | tee "$build/run.log"
+timeout "${TB_MEM_TIMEOUT:-600}" "$build/tb_mem" +verilator+rand+reset+2 $fail_fast "$@" $delay_figures 2>&1 | tee "$build/run.log"
 status=${PIPESTATUS[0]}
 set -e
 summary=$(grep -E '^summary: [0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -1 || true)

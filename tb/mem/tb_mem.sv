@@ -435,6 +435,145 @@ module tb_mem;
         @(negedge clk_mem);
     endtask
 
+    // ask for a training and wait for its end, however many tries it takes
+    task automatic request_training();
+        int cycles;
+        int count_before;
+
+        count_before = trainings_seen;
+        @(negedge clk_mem);
+        train_request = 1'b1;
+        @(negedge clk_mem);
+        train_request = 1'b0;
+        cycles = 0;
+        while ((trainings_seen == count_before || dut.controller.training) && cycles < 100000) begin
+            @(posedge clk_mem);
+            cycles++;
+        end
+        if (cycles >= 100000)
+            `FAIL("training did not end within 1 ms");
+        @(negedge clk_mem);
+    endtask
+
+    // step of the training in progress, -1 outside a training
+    localparam string STEP_NAMES [6] = '{"pattern write", "sweep", "choose", "set", "verify", "restore"};
+
+    function automatic int training_step();
+        if (!dut.controller.training)
+            return -1;
+        if (dut.controller.train_state == dut.controller.TRAIN_WRITE)
+            return 0;
+        if (dut.controller.train_state == dut.controller.TRAIN_SWEEP)
+            return 1;
+        if (dut.controller.train_state == dut.controller.TRAIN_CHOOSE)
+            return 2;
+        if (dut.controller.train_state == dut.controller.TRAIN_VERIFY)
+            return dut.controller.mover_busy ? 3 : 4;
+        if (dut.controller.train_state == dut.controller.TRAIN_RESTORE)
+            return 5;
+        return -1;
+    endfunction
+
+    // camera bursts taken, for the resets during a training
+    int camera_taken;
+
+    always @(posedge clk_mem)
+        if (dut.controller.accept && dut.controller.grant == 2'd0)
+            camera_taken++;
+
+    int mem_resets;
+
+    // Reset clk_mem or clk_cap once a training has reached a step, through a
+    // drain as the reset controller does it, with the camera writing. The
+    // start-up training after the release must pass, with the camera's
+    // writes taken between its transfers and a read offered at the release
+    // waiting for it.
+    task automatic reset_in_step(input bit in_service, input bit clock_mem, input int step);
+        string  what;
+        int     reached;
+        int     asserted_in;
+        bit     drained;
+        int     errors_before;
+        int     camera_before;
+        int     errors;
+        longint released;
+        bit     aborted;
+
+        what = $sformatf("%s reset in the %s of %s training", clock_mem ? "clk_mem" : "clk_cap", STEP_NAMES[step],
+                         in_service ? "an in-service" : "a start-up");
+        errors_before = hram_errors[0];
+        camera_stream = 1'b1;
+        if (step == 5)
+            hram_tdss_ps[0] = 2200;
+        if (in_service) begin
+            @(negedge clk_mem);
+            train_request = 1'b1;
+            @(negedge clk_mem);
+            train_request = 1'b0;
+        end else begin
+            cap_reset_request = 1'b1;
+            #(200 * NS);
+            cap_reset_request = 1'b0;
+        end
+        reached = 0;
+        for (int i = 0; i < 40000 && !reached; i++) begin
+            @(posedge clk_mem);
+            reached = training_step() == step;
+        end
+        if (!reached) begin
+            `FAIL($sformatf("%s: the step was not reached", what));
+            camera_stream = 1'b0;
+            return;
+        end
+
+        // drain, reset, release
+        @(negedge clk_mem);
+        drain_request = 1'b1;
+        for (int i = 0; i < 400 && !parked; i++)
+            @(posedge clk_mem);
+        asserted_in = training_step();
+        drained = parked;
+        @(negedge clk_mem);
+        if (clock_mem) begin
+            mem_reset_request = 1'b1;
+            mem_resets++;
+        end else begin
+            cap_reset_request = 1'b1;
+        end
+        #(1 * US);
+        hram_tdss_ps[0] = 450;
+        drain_request = 1'b0;
+        @(negedge clk_mem);
+        mem_reset_request = 1'b0;
+        cap_reset_request = 1'b0;
+        released = $time;
+        camera_before = camera_taken;
+
+        // a read offered at the release waits for the start-up training
+        burst(1'b0, 32'h000100, 128, aborted);
+        errors = 0;
+        if (!aborted)
+            for (int i = 0; i < 128; i++)
+                if (read_words[i >> 1][8 * (i & 1) +: 8] != hram_mem[0][32'h000100 + i])
+                    errors++;
+        `NOTE($sformatf("%s: drain asked in the %s, reset asserted in the %s, training after the release passed in %0.2f us with %0d camera bursts, read at the release taken %0.2f us after it",
+                        what, STEP_NAMES[step], asserted_in < 0 ? "pause before the next step" : STEP_NAMES[asserted_in],
+                        (capture_up_rise - released) / 1.0e6, camera_taken - camera_before,
+                        (port_taken_time - capture_up_rise) / 1.0e6));
+        `CHECK(drained && capture_state[16] && !capture_state[18] && capture_up_rise > released
+               && capture_up_rise - released <= 118600 * NS,
+               $sformatf("%s: parked %0d, CAPTURE 0x%08x, training passed %0.2f us after the release", what, drained,
+                         capture_state, (capture_up_rise - released) / 1.0e6));
+        `CHECK(!aborted && errors == 0 && port_taken_time > capture_up_rise,
+               $sformatf("%s: read offered at the release aborted %0d, %0d bytes wrong, taken %0.2f us after the training passed",
+                         what, aborted, errors, (port_taken_time - capture_up_rise) / 1.0e6));
+        `CHECK(camera_taken - camera_before >= 60 && hram_errors[0] == errors_before,
+               $sformatf("%s: %0d camera bursts after the release, %0d protocol errors", what,
+                         camera_taken - camera_before, hram_errors[0] - errors_before));
+        camera_stream = 1'b0;
+        repeat (200) @(posedge clk_mem);
+    endtask
+
     initial begin
         int errors;
         int point_errors;
@@ -456,6 +595,7 @@ module tb_mem;
         longint setup_min;
         longint hold_min;
         int shortest_run;
+        logic [7:0] held_setting;
 
         duties[0] = 0.45;
         duties[1] = 0.50;
@@ -774,12 +914,80 @@ module tb_mem;
         response_limit = 2000;
         `CHECK(early_reads == 0, $sformatf("%0d port reads sent to the bus before a training passed", early_reads));
 
+        // An in-service training that fails while the previous setting still
+        // reads. The cells' CFLAG is held high, so every try fails however
+        // often the training is tried, and the restored setting still reads.
+        `NOTE("in-service trainings that fail while the previous setting reads, CFLAG held high");
+        duty = 0.5;
+        hram_tckd_ps[0] = 3000;
+        hram_skew_ps[0] = 0;
+        request_training();
+        held_setting = capture_state[7:0];
+        force dut.io.delay_flag = 1'b1;
+        for (int t = 0; t < 2; t++) begin
+            faults_before = faults;
+            request_training();
+            check_read(32'h000100, 128, errors);
+            `CHECK(capture_state[16] && capture_state[17] && !capture_state[18] && capture_state[7:0] == held_setting
+                   && errors == 0 && faults > faults_before,
+                   $sformatf("failed training %0d in service: CAPTURE 0x%08x, setting 0x%02x before, %0d bytes wrong, %0d capture faults",
+                             t + 1, capture_state, held_setting, errors, faults - faults_before));
+        end
+        release dut.io.delay_flag;
+        request_training();
+        `CHECK(capture_state[16] && !capture_state[17] && !capture_state[18],
+               $sformatf("next training with CFLAG released: CAPTURE 0x%08x", capture_state));
+
+        // Put the trained sample 0.49 ns before the next change at the cells,
+        // the budget's worst distance at 20 ps, and step the round trip by
+        // 0.5 ns toward it. DQ goes wrong with RWDS still right, so the reads
+        // return wrong bytes without a marker error or a capture fault.
+        `NOTE("0.5 ns step from a sample 0.49 ns inside the window");
+        worst_setup = 1000000;
+        worst_hold = 1000000;
+        measure = 1'b1;
+        check_read(32'h000100, 128, errors);
+        measure = 1'b0;
+        hram_tckd_ps[0] = 3000 - (int'(worst_hold) - 490);
+        worst_setup = 1000000;
+        worst_hold = 1000000;
+        measure = 1'b1;
+        check_read(32'h000100, 128, errors);
+        measure = 1'b0;
+        `CHECK(errors == 0 && worst_hold >= 480 && worst_hold <= 500,
+               $sformatf("sample %0d ps before the next change: %0d bytes wrong", worst_hold, errors));
+        faults_before = faults;
+        hram_tckd_ps[0] -= 500;
+        step_errors = 0;
+        step_cut = 0;
+        for (int i = 0; i < 4; i++) begin
+            check_read(32'h000100 + 128 * i, 128, errors);
+            step_errors += errors;
+            step_cut += read_cut;
+        end
+        `NOTE($sformatf("0.5 ns step from %0d ps: %0d of 512 bytes wrong, %0d reads cut short, %0d capture faults",
+                        worst_hold, step_errors, step_cut, faults - faults_before));
+        `CHECK(step_errors > 0 && step_cut == 0 && faults == faults_before,
+               $sformatf("0.5 ns step from %0d ps: %0d bytes wrong, %0d reads cut short, %0d capture faults",
+                         worst_hold, step_errors, step_cut, faults - faults_before));
+        hram_tckd_ps[0] = 3000;
+        request_training();
+
+        // resets in every step of a start-up and of an in-service training
+        `NOTE("resets of clk_mem and clk_cap in every step of a training, camera writing");
+        response_limit = 40000;
+        for (int in_service = 0; in_service < 2; in_service++)
+            for (int step = 0; step < (in_service ? 6 : 5); step++)
+                for (int clock_mem = 0; clock_mem < 2; clock_mem++)
+                    reset_in_step(in_service[0], clock_mem[0], step);
+        response_limit = 2000;
+
         `NOTE($sformatf("%0d sweep points, %0d with wrong bytes, %0d bursts timed out", points, failed_points, timeouts));
         `NOTE(device.summary());
         `CHECK(hram_errors[0] == 0, $sformatf("%0d protocol errors in the device model", hram_errors[0]));
-        `CHECK(hram_config_writes[0] == 1 && hram_before_cr0[0] == 0 && hram_cr0[0] == 16'h8F1F,
-               $sformatf("%0d register writes, %0d bursts before the first, CR0 0x%04x",
-                         hram_config_writes[0], hram_before_cr0[0], hram_cr0[0]));
+        `CHECK(hram_config_writes[0] == 1 + mem_resets && hram_before_cr0[0] == 0 && hram_cr0[0] == 16'h8F1F,
+               $sformatf("%0d register writes after %0d clk_mem resets, %0d bursts before the first, CR0 0x%04x",
+                         hram_config_writes[0], mem_resets, hram_before_cr0[0], hram_cr0[0]));
         $display("summary: %0d passed, %0d failed", checks_passed, checks_failed);
         if (checks_failed > 0)
             $fatal(1, "tb_mem: %0d checks failed", checks_failed);

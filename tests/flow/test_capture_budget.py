@@ -1,6 +1,7 @@
 # Read-capture budget and training rule
 
 import os
+import re
 import subprocess
 import sys
 
@@ -75,3 +76,18 @@ def test_the_budget_fails_when_the_sweep_sees_a_larger_shift():
     print(result.stdout)
     assert result.returncode == 1
     assert "negative margin" in result.stdout
+
+
+def model_default(name):
+    text = open(os.path.join(ROOT, "sim", "ecp5", "ecp5_models.sv")).read()
+    body = text[text.index("module DELAYF"):]
+    body = body[:body.index("endmodule")]
+    match = re.search(rf"\bint {name} = (\d+);", body)
+    assert match, f"DELAYF model has no default {name}"
+    return int(match.group(1))
+
+
+def test_the_delay_model_defaults_are_the_budget_figures():
+    assert model_default("tolerance_percent") == round(100 * capture_budget.DELAY_TOLERANCE)
+    assert model_default("mismatch_percent") == round(100 * capture_budget.DELAY_MISMATCH_SHARE)
+    assert min(capture_budget.STEPS) <= model_default("step_ps") / 1000 <= max(capture_budget.STEPS)
