@@ -862,10 +862,13 @@ module hram_ctrl #(
             endcase
 
             // A reset of clk_cap drops the training, and the release brings
-            // a start-up training, for which commands wait.
+            // a start-up training, for which commands wait. The set's moves
+            // stop with it, because any left would land in the next sweep.
             if (!io_open && training) begin
                 training    <= 1'b0;
                 train_state <= TRAIN_OFF;
+                mover_load  <= 1'b0;
+                mover_slots <= '0;
             end
             if (io_open && !io_open_last && io_seen) begin
                 train_pending <= 1'b1;
