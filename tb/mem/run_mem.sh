@@ -12,7 +12,7 @@ sources="sim/ecp5/ecp5_models.sv rtl/common/rst_sync.sv rtl/common/rst_sync_high
          rtl/mem/burst_slice.sv rtl/mem/hram_ctrl.sv
          rtl/mem/hram_io.sv rtl/mem/hram_unit.sv tb/models/tb_pkg.sv tb/models/hyperram_model.sv
          tb/mem/tb_mem.sv"
-for file in $sources tb/models/tb_macros.svh; do
+for file in $sources tb/models/tb_macros.svh rtl/mem/capture_pacer.sv tb/mem/tb_pacer.sv tb/mem/tb_delayf.sv; do
     [ -f "$file" ] || { echo "run_mem: $file not found"; exit 1; }
 done
 
@@ -34,6 +34,19 @@ for simulator in "$build/delayf/tb_delayf" "vvp -n $build/tb_delayf.vvp"; do
     done
 done
 echo "run_mem: DELAYF model passed in Verilator and Icarus, exact and with its default spread"
+
+# the capture pacer alone, at its full 100 ms limit
+echo "run_mem: checking the capture pacer"
+verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_pacer \
+    -Mdir "$build/pacer" -o tb_pacer rtl/mem/capture_pacer.sv tb/mem/tb_pacer.sv > "$build/pacer.log" 2>&1 \
+    || { tail -20 "$build/pacer.log"; echo "run_mem: pacer bench build failed"; exit 1; }
+"$build/pacer/tb_pacer" > "$build/pacer_run.log" 2>&1 || true
+grep -E '^tb_pacer: ' "$build/pacer_run.log" || true
+if ! grep -qE '^summary: [0-9]+ passed, 0 failed$' "$build/pacer_run.log"; then
+    echo "run_mem: capture pacer FAILED"
+    exit 1
+fi
+echo "run_mem: capture pacer passed"
 
 # Run the sweep at the budget's slowest step with its tolerance and
 # mismatch, taken from the budget script itself.
