@@ -15,14 +15,14 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
+.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem regbank mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
 # printed whole when it ends.
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target variants sim-top mutants sim-engine \
-		pinplan-check test-model test-equiv test-flow synth-clocks lint formal capture-pack
+		pinplan-check test-model test-equiv test-flow synth-clocks lint formal capture-pack regbank
 
 # model and flow scripts
 test-model:
@@ -226,6 +226,10 @@ top-slice:
 
 top-mem:
 	tb/mem/run_mem.sh
+
+# every register written and read back, and a planted bank that must fail
+regbank:
+	tb/ctl/run_regbank.sh
 
 # the built HyperRAM unit and the read-capture cells, packed and routed on
 # the HyperRAM 0 pins

@@ -35,6 +35,22 @@ for simulator in "$build/delayf/tb_delayf" "vvp -n $build/tb_delayf.vvp"; do
 done
 echo "run_mem: DELAYF model passed in Verilator and Icarus, exact and with its default spread"
 
+# a model whose cells all take the nominal step must fail the bench
+sed 's/cell_step = step_ps \* (1.0 + mismatch_percent \* spread() \/ 100.0);/cell_step = step_ps;/' \
+    sim/ecp5/ecp5_models.sv > "$build/planted_models.sv"
+if cmp -s sim/ecp5/ecp5_models.sv "$build/planted_models.sv"; then
+    echo "run_mem: FAILED, the planted DELAYF model equals the real one"
+    exit 1
+fi
+iverilog -g2012 -o "$build/tb_delayf_planted.vvp" "$build/planted_models.sv" tb/mem/tb_delayf.sv \
+    || { echo "run_mem: planted DELAYF bench build failed"; exit 1; }
+vvp -n "$build/tb_delayf_planted.vvp" > "$build/delayf_planted.log" 2>&1 || true
+if ! grep -q '^tb_delayf: FAIL, cell steps' "$build/delayf_planted.log"; then
+    echo "run_mem: FAILED, the DELAYF bench passed a model without cell mismatch"
+    exit 1
+fi
+echo "run_mem: a DELAYF model without cell mismatch failed as it must"
+
 # the capture pacer alone, at its full 100 ms limit
 echo "run_mem: checking the capture pacer"
 verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_pacer \
