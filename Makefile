@@ -245,11 +245,12 @@ sim-top-all:
 	failed=""; \
 	for v in S F; do for s in normal stalls drift linkdrop nosync shortframe reset_mem reset_cap reset_eng \
 		reset_eth reset_rxc reset_cam reset_ctl writes errors irq desc_limits c1 c6 r7 varlat marker \
-		edge_mem edge_cap edge_eng edge_eth edge_rxc edge_cam edge_ctl lost startup_cap; do \
+		edge_mem edge_cap edge_eng edge_eth edge_rxc edge_cam edge_ctl lost startup_cap release_cap; do \
 		tb/run_top.sh -v $$v -n $$s || failed="$$failed $$v:$$s"; done; \
 		for s in $(RESET_LANDED); do for land in read_latency write_burst; do \
 		tb/run_top.sh -v $$v -n $$s +reset_land=$$land || failed="$$failed $$v:$$s:$$land"; done; done; done; \
 	tb/run_top.sh -v F -n c3 || failed="$$failed F:c3"; \
+	tb/run_top.sh -v F -n pair_train || failed="$$failed F:pair_train"; \
 	if [ -n "$$failed" ]; then echo "sim-top-all: failed:$$failed"; exit 1; fi
 
 # the synthesized netlist under the top-level testbench, scenario normal,

@@ -570,13 +570,17 @@ module rule_top (
                 end
                 if (resp_valid[d][p] && expected_end[d][p].size() > 0) begin
                     int expected;
+                    longint taken;
                     if (armed) accepts[IO_RESET_ABORT]++;
                     if (armed) accepts[RESPONSE_OWED]++;
-                    void'(taken_at[d][p].pop_front());
+                    taken = taken_at[d][p].pop_front();
                     void'(taken_clock[d][p].pop_front());
                     owed_reported[d][p] = 1'b0;
                     expected = expected_end[d][p].pop_front();
-                    if (expected == ABORT && !resp_abort[d][p])
+                    // A command that the slice took in the last cycles of
+                    // the I/O block's reset reaches the controller after the
+                    // opening, and then waits for the start-up training.
+                    if (expected == ABORT && !resp_abort[d][p] && capture_up_rise[d] < taken)
                         violation(IO_RESET_ABORT, $realtime,
                                   $sformatf("HyperRAM %0d %s port: a command taken while the I/O block was in reset ended without an abort",
                                             d, PORT_NAMES[p]));

@@ -989,6 +989,7 @@ module tb_top #(
     end
 
     `include "scenarios.svh"
+    `include "scenarios_capture.svh"
     `include "unknown_outputs.svh"
 
     // stop at the overall time limit
@@ -1114,7 +1115,10 @@ module tb_top #(
         setup();
         start_cameras();
         send_rx_frames(3, 2);
-        run_scenario();
+        if (capture_scenario_known(scenario))
+            run_capture_scenario();
+        else
+            run_scenario();
         drain();
         final_checks();
         after_scenario();
