@@ -499,7 +499,18 @@ against the 19.5 ns that row H8 reports for a changed model.
      - Fixed in the documents (interface timing, When training runs) and
        built in the pacer. Test: top-level scenario in F with one device's
        first start-up try failed, camera 0 rejoining and a timer training
-       planted on a row, in which the frame completes. Not written.
+       planted on a row, in which the frame completes. Written as the
+       top-level scenario ``pair_train`` (F, ``make sim-top-all``): camera
+       0's link drops, a ``clk_cap`` reset follows with a pattern byte of
+       device 0 spoiled at the fourth verify read of its first try, so that
+       device 0 passes 59.3 µs after device 1 with one capture fault. Camera
+       0 rejoins, its rows are spaced 125 µs apart from row 40 of its next
+       frame, and the pair's timer is made to run out at the start of a row.
+       Both devices started their training 981 ns later, in the same cycle,
+       the frame buffer did not overflow and ``CAPTURED[0]`` rose by one
+       (849 checks passed). The pacer bench (``make top-mem``) counts the full 100,000 ticks of
+       the timer, alone and for a striped pair, and fails on planted fault
+       F33, a pair restarted only when both devices start. Closed.
    * - T3
      - A sweep point takes longer than the 0.90 µs stated. The cells may
        move only after the window closes, at the end of slot 81 of the
@@ -565,11 +576,15 @@ against the 19.5 ns that row H8 reports for a changed model.
        the DQ margin, and give the planted step's outcome at the worst and at
        a centred position.
      - Fixed in the documents (interface timing, Cases to work through).
-       In part: the read-capture sweep steps the round trip after a
-       training by +0.5 ns (exact reads) and by as much as puts the sample
-       0.25 ns past the DQ window (448 of 512 bytes wrong, no read cut
-       short, no capture fault). The model's window is 4.1 ns wide, so the
-       budget's 0.49 ns position itself is not reproduced.
+       The read-capture sweep steps the round trip after a training by
+       +0.5 ns (exact reads). It then moves the round trip until the kept
+       sample lies 490 ps before the next change at the cells, where four
+       reads are exact, and steps it by 0.5 ns toward that change: 210 of
+       512 bytes were wrong, no read was cut short and no capture fault was
+       counted (``make top-mem``). The model's ``IDDRX1F`` takes its sample
+       without setup or hold, so the 0.49 ns is measured to the change
+       itself and not to the budget's window edge, which lies the cell's
+       hold (0.197 ns) earlier. Closed.
    * - T7
      - The register bank cannot take the new registers as it stands. It uses
        61 of the 64 slots of its 6-bit slot index, and the counter block's
@@ -579,10 +594,35 @@ against the 19.5 ns that row H8 reports for a changed model.
      - low
      - Widen the slot index to 7 bits, give the four counters slots 61 to
        64 with their own decode, and raise ``FLAG_COUNT`` to 11.
-     - Fixed in the documents and built as given. In part: every top-level
-       run reads ``CAPTURE[d]`` and ``CAPTURE_FAULTS[d]``, clears
-       ``CAPTURE_FAULTS[0]`` and finds ``LAYERS`` unchanged. A register
-       testbench that writes and reads every register is not written.
+     - Fixed in the documents and built as given. Every top-level run
+       reads ``CAPTURE[d]`` and ``CAPTURE_FAULTS[d]``, clears
+       ``CAPTURE_FAULTS[0]`` and finds ``LAYERS`` unchanged. The register
+       bank bench (``make regbank``, in CI) checks the reset value of every
+       held register, writes each with ones and with a pattern of its own,
+       reads the whole map back after each round, counts a distinct number
+       of events into each of the 26 counters, ``CAPTURE_FAULTS[0]`` to
+       ``[3]`` at 0x0B0 to 0x0BC included, clears each by a write, and
+       checks ``CAPTURE[d]``, ``FLAGS`` bit 10 and its interrupt (20
+       checks). A bank whose flags stop at bit 9 fails it, and the runner
+       requires that failure in every run. Closed.
+   * - T8
+     - A ``clk_cap`` reset that asserts as the choose step hands over to
+       the set drops the training but leaves the set's moves counting, up
+       to 2.5 µs of them. The I/O block ignores them while it is in reset,
+       and the rest reach the cells after the release, past the load of the
+       first sweep read. The rising-edge sweep of the start-up training
+       then runs offset, its verify fails and the training needs a second
+       try.
+     - low
+     - Stop the moves when the training is dropped.
+     - Found by the controller testbench case that resets ``clk_mem`` and
+       ``clk_cap`` in every step of a start-up and of an in-service training
+       with the camera writing (``make top-mem``): with the reset in the
+       choose step the start-up training passed only after 225.9 µs, on its
+       second try. The drop now clears the moves, and all 22 cases pass,
+       each start-up training in 115.8 to 117.4 µs on its first try, with
+       69 to 71 camera bursts and a read offered at the release taken after
+       the training and exact. Fixed.
 
 Redrawn region boxes
 --------------------
@@ -1054,10 +1094,25 @@ of the scheduler state. The counts are the same as before the change.
        start-up training has passed, or state in the interface timing
        document that a command taken in that window is served with the
        capture delay of the last passing training.
-     - Controller testbench case that offers a read in each of the first
-       cycles after a ``clk_cap`` release, seen in a scratch run only. Not
-       measured at the top level, where the drain release may close the
-       window. Open.
+     - Fixed by the first choice. The controller takes no command in the
+       cycle in which its I/O block opens and refuses one taken in the
+       cycle before, as a command taken in the reset, so that commands wait
+       from the opening until the start-up training has passed. Controller
+       testbench (``make top-mem``): after a passing training, a read
+       offered in each 10 ns step from 30 ns before to 120 ns after a
+       ``clk_cap`` release. The five offered up to 10 ns after the release
+       were taken while the I/O block was closed and ended aborted, and the
+       eleven later ones were taken 59.4 µs after the release, once the
+       start-up training had passed, and read exactly. On the controller
+       before the change the reads offered 10 and 20 ns after the release
+       were taken at 45 ns, reached the bus before a training had passed,
+       and the case failed 5 checks. Planted fault F31 in the new lines is
+       caught. Top level: scenario ``release_cap`` (``make sim-top-all``)
+       resets ``clk_cap`` six times while the output reader reads results
+       and fails any read sent to the bus before a training has passed and
+       any command taken in an opening cycle. It passed in S (3331 checks),
+       with a read of the output reader waiting in cycles 0 to 3 of 2, 2, 3
+       and 3 of the 24 openings. It has not run in F. Closed.
 
 Not worked: the case of the registered abort and the capture rule together
 (an engine frame running into a start-up training after a ``clk_cap`` reset),

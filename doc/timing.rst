@@ -419,7 +419,8 @@ Marker error in a port's read             The read ends with ``resp_abort``.
                                           next event trains as usual.
 Reset of ``clk_mem`` or ``clk_cap``       The transfer on the bus ends as in
 asked for during a training               the build, the reset asserts and
-                                          the training is dropped. After the
+                                          the training is dropped with the
+                                          moves of its set. After the
                                           release a start-up training runs.
 Reset of ``clk_cap`` asked for before     No command is taken while the I/O
 the first passing training after the      block is in reset, so none is
@@ -435,7 +436,12 @@ power-up wait or a reset                  aborted. Commands wait through the
 Commands between the release of a reset   Camera writes are taken between
 and the first passing training            the training's transfers. Other
                                           commands wait, and are not
-                                          aborted.
+                                          aborted. No command is taken in
+                                          the cycle in which the I/O block
+                                          opens, and one taken in the cycle
+                                          before is ended with
+                                          ``resp_abort``, as in the next
+                                          row.
 Commands while the I/O block is in        Taken and ended with
 reset                                     ``resp_abort`` when a training has
                                           passed since the last release or
@@ -585,6 +591,19 @@ Input mismatch between the pins         ±0.05         assumed
 Slow drift of the round trip in 100 ms  ±0.05         assumed
 Fast change of the round trip           ±0.15         assumed
 ======================================  ============  ====================
+
+The ``DELAYF`` simulation model takes the same assumed figures. Each cell
+draws its own step within ±5 % of the nominal one, and each of its 127 steps
+within ±10 % of that, once at the start of a run. The controller testbench
+runs its sweep with the budget's slowest step (20 ps), tolerance and mismatch,
+which ``tb/mem/run_mem.sh`` reads from ``flow/capture_budget.py``, and a flow
+test fails when the model's defaults leave the budget's figures. At 45, 50 and
+55 % duty and tCKD from 1.0 to 7.0 ns all 183 trainings passed, every read was
+exact, the shortest chosen run was 92 codes and every kept sample lay at least
+0.967 ns after and 0.882 ns before a change at the cells. These figures are as
+assumed as the model's, and the draws are random within the bounds, so the
+sweep does not meet the budget's worst combination of step, tolerance and
+mismatch. The model's ``IDDRX1F`` has no setup or hold.
 
 Cases to work through
 ~~~~~~~~~~~~~~~~~~~~~

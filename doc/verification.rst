@@ -586,16 +586,62 @@ wait through the hold. The first try must take 70 camera bursts, one of them
 before its pattern write, and each later try 69, every try must end within
 118.6 µs of the release or of the try before, and the three within 354.1 µs.
 A controller that waited one slot more before every transfer failed both
-time checks. The next start-up training must pass again. The bench
-also checks that the controller wrote CR0 (0x8F1F) exactly once, before its
-first burst, and stops at its first failed check with ``TB_FAIL_FAST=1``.
-The ``DELAYF`` step is 25 ps unless ``+delayf_step_ps`` gives another, and
-``+tckd_step`` sets the sweep's step in ps. Before the sweep the script runs
-``tb/mem/tb_delayf.sv`` on the ``DELAYF`` model alone in Verilator and in
-Icarus. It checks the delay after a load and after 10 and 127 moves, the flag
-raised by a move past code 127 and by a move down at code 0, and the clear by
-a load. With the sense of ``DIRECTION`` turned round in the model it failed
-three of its six checks in Verilator.
+time checks. The next start-up training must pass again.
+
+The bench then offers a read in each 10 ns step from 30 ns before to 120 ns
+after a ``clk_cap`` release that follows a passing training. Each read must
+either be taken while the I/O block is closed and end aborted, or be taken
+after the start-up training has passed and read exactly, and no port read may
+reach the bus before a training has passed. Two in-service trainings with the
+cells' ``CFLAG`` held high must each fail, count a capture fault, restore the
+previous edge and code and set ``CAPTURE`` bit 17, and a read at that setting
+must be exact. The next training without the flag must pass and clear the
+bit. The fault stays through every try, so the case holds however many tries
+a training makes. The round trip is then moved until the kept sample lies
+490 ps before the next change at the cells, where reads must be exact, and
+stepped by 0.5 ns toward it, which must give wrong bytes with no read cut
+short and no capture fault. Last, with the camera writing on port 0, a
+``clk_mem`` reset and a ``clk_cap`` reset are asked for, through a drain, in
+each step of a start-up training (pattern write, sweep, choose, set, verify)
+and of an in-service training (the same and the restore of a failed one).
+After each release the start-up training must pass within 118.6 µs with at
+least 60 camera bursts between its transfers, a read offered at the release
+must wait for it and read exactly, and the device model may report no
+protocol error. The bench also checks that the controller wrote CR0
+(0x8F1F) once after the power-up wait and once after every ``clk_mem`` reset,
+before its first burst, and stops at its first failed check with
+``TB_FAIL_FAST=1``.
+
+The script runs the sweep with the ``DELAYF`` figures of
+``flow/capture_budget.py``: a 20 ps step, a tolerance of 10 % on each step and
+a mismatch of 5 % between cells. ``+delayf_step_ps``,
+``+delayf_tolerance_percent`` and ``+delayf_mismatch_percent`` given on its
+command line take their place, and ``+tckd_step`` sets the sweep's step in
+ps. Before the sweep it runs ``tb/mem/tb_delayf.sv`` on the ``DELAYF`` model
+alone in Verilator and in Icarus, once without tolerance and mismatch and once
+with the model's defaults. Nine cells share their controls, as in an I/O
+block. The bench checks every cell's delay after a load and after 10 and 127
+moves against its own table and against the bounds of the step, tolerance and
+mismatch, that the cells differ and their steps are uneven when a spread is
+given, the flag raised by a move past code 127 and by a move down at code 0,
+and the clear by a load. The script then runs it on a copy of the model whose
+cells all take the nominal step and requires it to fail. It also runs
+``tb/mem/tb_pacer.sv`` on the capture pacer at its full limit of 100,000
+``TIME`` ticks, with the ticks four cycles apart: each device asks exactly at
+the limit after its last start and until it starts again, a striped pair's one
+timer restarts when either device starts and both ask in the same cycle, and
+each enabled camera's ``frame_done`` asks for its own device or for both of
+its pair. The whole of ``make top-mem`` takes about 70 s.
+
+``tb/ctl/run_regbank.sh`` (``make regbank``, in CI, about 12 s) drives the
+register bank and the descriptor store on their bus. It checks the reset value
+of every held register of the interface document, writes each with ones and
+with a pattern of its own, and reads the whole map back after each round, so
+that two registers that share a slot show. It counts a distinct number of
+events into each of the 26 counters, clears each by a write and reads the map
+back again, and checks ``ID``, ``ENGINE``, ``CAPTURE[d]``, ``FLAGS`` bit 10
+with its interrupt and four descriptor words. The runner then builds a bank
+whose flags stop at bit 9 and requires the bench to fail on it.
 ``tb/selftest/run_selftest.sh`` replays datagrams built by the Python model
 into the checker, once clean and once with each of 14 planted faults, and
 passes only when the clean stream passes and each fault is caught by the
@@ -761,6 +807,20 @@ startup_cap  ``clk_mem`` reset with the       the ``clk_cap`` reset asserts
              the hold                         and ends exact without an
                                               abort, and every camera's frame
                                               buffer overflows in the hold
+release_cap  ``clk_cap`` reset six times at   no port read reaches the bus
+             shifted phases while the output  before a training has passed,
+             reader reads results, so that    no command is taken in the
+             its repeated reads wait at the   cycle an I/O block opens, and
+             releases                         a read waited in each of the
+                                              first four cycles of some
+                                              opening
+pair_train   F only: camera 0's link down,    device 0 passes one try later
+             ``clk_cap`` reset with device    than device 1, both devices
+             0's first start-up try failed,   start their next training
+             camera 0 rejoins with rows       within 1 µs of each other and
+             125 µs apart, and the pair's     2 µs of the timer, and the
+             timer runs out at a row start    frame is written with no
+                                              overflow
 lost         ``clk_mem`` reset a third of     ``LOST`` adds the copies that
              the way through the engine,      had a frame running or results
              ``RESET`` written twice; then a  held in the 100 ns before the
@@ -1059,6 +1119,9 @@ camera-restart     ``cam_capture.sv``, commit 7200340  ``tb/run_top.sh -v F -n
                                                        edge_cam``
 read-capture       ``hram_io.sv`` and                  ``tb/mem/run_mem.sh``
                    ``hram_ctrl.sv``, commit 4ed2cb0
+capture-hold       ``hram_ctrl.sv``, commit 00c7b6b    ``tb/mem/run_mem.sh``
+capture-pacer      ``capture_pacer.sv``, commits       ``tb/mem/run_mem.sh``
+                   95c05c9 and e13e3cf
 =================  ==================================  ========================
 
 A fault that is shown equivalent stays in the table, is listed with its
