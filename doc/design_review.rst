@@ -594,7 +594,7 @@ against the 19.5 ns that row H8 reports for a changed model.
        The read-capture sweep steps the round trip after a training by
        +0.5 ns (exact reads). It then moves the round trip until the kept
        sample lies 490 ps before the next change at the cells, where four
-       reads are exact, and steps it by 0.5 ns toward that change: 210 of
+       reads are exact, and steps it by 0.5 ns toward that change: 219 of
        512 bytes were wrong, no read was cut short and no capture fault was
        counted (``make top-mem``). The model's ``IDDRX1F`` takes its sample
        without setup or hold, so the 0.49 ns is measured to the change

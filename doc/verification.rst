@@ -631,7 +631,7 @@ cells all take the nominal step and requires it to fail. It also runs
 the limit after its last start and until it starts again, a striped pair's one
 timer restarts when either device starts and both ask in the same cycle, and
 each enabled camera's ``frame_done`` asks for its own device or for both of
-its pair. The whole of ``make top-mem`` takes about 70 s.
+its pair. The whole of ``make top-mem`` takes about 60 s.
 
 ``tb/ctl/run_regbank.sh`` (``make regbank``, in CI, about 12 s) drives the
 register bank and the descriptor store on their bus. It checks the reset value
