@@ -523,7 +523,9 @@ against the 19.5 ns that row H8 reports for a changed model.
        frame, and the pair's timer is made to run out at the start of a row.
        Both devices started their training 981 ns later, in the same cycle,
        the frame buffer did not overflow and ``CAPTURED[0]`` rose by one
-       (849 checks passed). The pacer bench (``make top-mem``) counts the full 100,000 ticks of
+       (849 checks passed). With a pacer that gives each device of a pair
+       its own timer the scenario failed, device 1 starting its training
+       245.7 µs after device 0. The pacer bench (``make top-mem``) counts the full 100,000 ticks of
        the timer, alone and for a striped pair, and fails on planted fault
        F34, a pair restarted only when both devices start. Closed.
    * - T3
@@ -1127,7 +1129,10 @@ of the scheduler state. The counts are the same as before the change.
        and fails any read sent to the bus before a training has passed and
        any command taken in an opening cycle. It passed in S (3331 checks),
        with a read of the output reader waiting in cycles 0 to 3 of 2, 2, 3
-       and 3 of the 24 openings. It has not run in F. Closed.
+       and 3 of the 24 openings. On the controller before the change it
+       failed at the first reset (1983.1 µs), where HyperRAM 0 took a
+       command in the cycle its I/O block opened and sent that read to the
+       bus before a training had passed. It has not run in F. Closed.
 
 Not worked: the case of the registered abort and the capture rule together
 (an engine frame running into a start-up training after a ``clk_cap`` reset),
