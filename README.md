@@ -168,7 +168,7 @@ final commit. Nothing has been run on hardware.
 | Shell size | The shell needs 26,953 LUT sites after packing against 17,000 LUTs in the Units table, mostly in the 36 port slices, the engine crossings and the camera ports (`runs/2026-12-23-shell-area`, fe4baf9). The boxes are drawn to this size and every one stays within 80 %. |
 | `clk_eng` margins | S seed 4 reaches 92.28 MHz through copy 3's flush flag into its descriptor address enables, and F 98.10 to 99.34 MHz through a path between two block RAMs with 4.62 ns in the cells (release, e58f079). A register on either path would widen the margin. |
 | F engine copy out of context | F reaches 123.95, 114.94 and 116.10 MHz on seeds 1 to 3 against the 120 MHz aim, with the worst paths in the fetcher and the line buffer's column select (`runs/2026-12-23-engine-area`, 658a0bb). |
-| F frame time | F's slowest copy frame takes 58.098 ms, 0.05 ms over the model's budget of 58.05 ms and well inside 66.7 ms (release, e58f079). The cause is being looked for and is not yet on main. |
+| Frame time against the model's budget | F's slowest copy frame, 58.098 ms, is 0.2 % under the budget of 58.19 ms, and S's, 54.577 ms, is 0.9 % over its 54.09 ms, as it was before the read capture (release, e58f079). The budget charges the two in-service trainings that every frame meets (`runs/2026-12-24-f-frame-time`); S's excess lies in its layers and was not looked into further. |
 | Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). The full-size runs since stay inside the frame period. |
 | Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5, because the mapper lets the unit's shorter paths grow toward its longest (`runs/2026-12-22-start-path`). The shell still meets `clk_mem` with it. `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
 | HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
