@@ -1132,7 +1132,9 @@ of the scheduler state. The counts are the same as before the change.
        and 3 of the 24 openings. On the controller before the change it
        failed at the first reset (1983.1 µs), where HyperRAM 0 took a
        command in the cycle its I/O block opened and sent that read to the
-       bus before a training had passed. It has not run in F. Closed.
+       bus before a training had passed. In F it passed with 2556 checks,
+       a read waiting in cycles 0 to 3 of 1, 1, 2 and 3 of the 24 openings.
+       Closed.
 
 Not worked: the case of the registered abort and the capture rule together
 (an engine frame running into a start-up training after a ``clk_cap`` reset),
