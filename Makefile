@@ -15,14 +15,14 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem top-port mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
+.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem top-port mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack regbank
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
 # printed whole when it ends.
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target variants sim-top mutants sim-engine \
-		pinplan-check test-model test-equiv test-flow synth-clocks lint formal capture-pack
+		pinplan-check test-model test-equiv test-flow synth-clocks lint formal capture-pack regbank
 
 # model and flow scripts
 test-model:
@@ -240,6 +240,9 @@ top-mem:
 
 top-port:
 	tb/mem/run_port.sh
+# every register written and read back, and a planted bank that must fail
+regbank:
+	tb/ctl/run_regbank.sh
 
 # the built HyperRAM unit and the read-capture cells, packed and routed on
 # the HyperRAM 0 pins
@@ -256,7 +259,7 @@ sim-top-all:
 	failed=""; \
 	for v in S F; do for s in normal stalls drift linkdrop nosync shortframe reset_mem reset_cap reset_eng \
 		reset_eth reset_rxc reset_cam reset_ctl writes errors irq desc_limits c1 c6 r7 varlat marker \
-		edge_mem edge_cap edge_eng edge_eth edge_rxc edge_cam edge_ctl lost startup_cap; do \
+		edge_mem edge_cap edge_eng edge_eth edge_rxc edge_cam edge_ctl lost startup_cap release_cap; do \
 		tb/run_top.sh -v $$v -n $$s || failed="$$failed $$v:$$s"; done; \
 		for s in $(RESET_LANDED); do for land in read_latency write_burst; do \
 		tb/run_top.sh -v $$v -n $$s +reset_land=$$land || failed="$$failed $$v:$$s:$$land"; done; done; done; \
@@ -264,6 +267,7 @@ sim-top-all:
 	for v in S F; do for s in $(ERROR_SCENARIOS); do \
 		tb/run_top.sh -v $$v -n $$s || failed="$$failed $$v:$$s"; done; \
 		tb/run_top.sh -v $$v -n saturate +counter_preset || failed="$$failed $$v:saturate"; done; \
+	tb/run_top.sh -v F -n pair_train || failed="$$failed F:pair_train"; \
 	if [ -n "$$failed" ]; then echo "sim-top-all: failed:$$failed"; exit 1; fi
 
 # the synthesized netlist under the top-level testbench, scenario normal,

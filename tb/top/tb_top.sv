@@ -1030,6 +1030,7 @@ module tb_top #(
 
     `include "scenarios.svh"
     `include "scenarios_errors.svh"
+    `include "scenarios_capture.svh"
     `include "unknown_outputs.svh"
 
     // stop at the overall time limit
@@ -1155,7 +1156,10 @@ module tb_top #(
         setup();
         start_cameras();
         send_rx_frames(3, 2);
-        run_scenario();
+        if (capture_scenario_known(scenario))
+            run_capture_scenario();
+        else
+            run_scenario();
         drain();
         final_checks();
         after_scenario();
