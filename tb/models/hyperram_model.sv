@@ -41,8 +41,14 @@ module hyperram_model #(
     logic       rwds_out;
     logic       rwds_enable;
 
-    assign dq = dq_enable ? dq_out : 8'hzz;
-    assign rwds = rwds_enable ? rwds_out : 1'bz;
+    // A failed device, set by a scenario at run time: -1 leaves its drivers alone, otherwise
+    // RWDS or DQ holds this level whenever the device drives it. Commands and writes still
+    // reach the array, so a device that fails this way keeps its contents.
+    int stuck_rwds = -1;
+    int stuck_dq = -1;
+
+    assign dq = dq_enable ? (stuck_dq < 0 ? dq_out : 8'(stuck_dq)) : 8'hzz;
+    assign rwds = rwds_enable ? (stuck_rwds < 0 ? rwds_out : stuck_rwds[0]) : 1'bz;
 
     // transfer state
     bit          active;
