@@ -59,7 +59,8 @@ done
 models="tb/models/tb_pkg.sv tb/models/cam_model.sv tb/models/hyperram_model.sv tb/models/spi_host.sv
         tb/models/rgmii_checker.sv tb/top/engine_monitor.sv"
 sources="$simulation_models $rtl $models tb/top/port_rules.sv tb/top/tb_top.sv"
-includes="tb/top/scenarios.svh tb/top/scenarios_link.svh tb/top/scenarios_reset.svh tb/top/unknown_outputs.svh tb/models/tb_macros.svh"
+includes="tb/top/scenarios.svh tb/top/scenarios_link.svh tb/top/scenarios_reset.svh tb/top/scenarios_memdown.svh
+          tb/top/unknown_outputs.svh tb/models/tb_macros.svh"
 for file in $sources $includes; do
     [ -f "$file" ] || { echo "run_top: $file not found"; exit 1; }
 done

@@ -219,6 +219,7 @@
                          || scenario == "varlat" || scenario == "linkdrop" || scenario == "writes"
                          || scenario == "switch";
         configure_link_scenario();
+        configure_memdown_scenario();
     endtask
 
     // run undisturbed
@@ -544,6 +545,8 @@
             scenario_c6();
         else if (scenario == "r7")
             scenario_r7();
+        else if (scenario == "memdown")
+            scenario_memdown();
         else if (reset_scenario_known(scenario))
             run_reset_scenario();
         else
@@ -584,6 +587,7 @@
         end
         after_link_scenario();
         after_reset_scenario();
+        after_memdown_scenario();
     endtask
 
     `include "scenarios_reset.svh"

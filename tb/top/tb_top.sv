@@ -989,6 +989,7 @@ module tb_top #(
     end
 
     `include "scenarios.svh"
+    `include "scenarios_memdown.svh"
     `include "unknown_outputs.svh"
 
     // stop at the overall time limit
