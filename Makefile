@@ -187,7 +187,7 @@ sim-engine:
 # write burst. Each run is a job of its own, listed longest first, and each
 # variant's simulator is built once ahead of its runs.
 TOP_RUNS_S := linkdrop errors reset_mem writes reset_cap-write_burst marker normal
-TOP_RUNS_F := irq c3 normal
+TOP_RUNS_F := memdown irq c3 normal
 
 sim-top: $(addprefix top-S-,$(TOP_RUNS_S)) $(addprefix top-F-,$(TOP_RUNS_F)) top-S-switch top-F-switch \
 	top-S-overrun top-F-overrun top-slice top-mem top-selftest
@@ -211,6 +211,12 @@ top-F-overrun:
 
 top-build-%:
 	tb/run_top.sh -b -v $*
+
+# HyperRAM 3 down from a final map read of camera 2. A down device is tried again only
+# on its 100 ms timer, which takes over an hour of simulation, so CI brings it back with a
+# clk_cap reset. sim-top-all waits for the try, in F after one failed try while down.
+top-F-memdown:
+	tb/run_top.sh -v F -n memdown +memdown_rejoin=reset
 
 # top-VARIANT-SCENARIO, or top-VARIANT-SCENARIO-PLACE for a reset placed by +reset_land
 top_run = $(subst -, ,$*)
@@ -246,6 +252,8 @@ sim-top-all:
 		for s in $(RESET_LANDED); do for land in read_latency write_burst; do \
 		tb/run_top.sh -v $$v -n $$s +reset_land=$$land || failed="$$failed $$v:$$s:$$land"; done; done; done; \
 	tb/run_top.sh -v F -n c3 || failed="$$failed F:c3"; \
+	tb/run_top.sh -v S -n memdown -t 7200 +timeout_us=130000 || failed="$$failed S:memdown"; \
+	tb/run_top.sh -v F -n memdown -t 14400 +timeout_us=240000 +memdown_tries=1 || failed="$$failed F:memdown"; \
 	if [ -n "$$failed" ]; then echo "sim-top-all: failed:$$failed"; exit 1; fi
 
 # the synthesized netlist under the top-level testbench, scenario normal,
