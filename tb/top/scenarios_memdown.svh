@@ -293,6 +293,8 @@
         int          starts_at_fault;
         int          starts_at_down;
         int          starts_at_rejoin;
+        int          frames_at_rejoin;
+        bit          in_progress;
         int          skipped_least;
         int          skipped_most;
         int          aborted_least;
@@ -324,6 +326,7 @@
         longint      rejoin_seen;
         longint      rejoin_previous;
         longint      rejoin_start;
+        longint      start_at_rejoin;
         longint      others_to;
 
         camera = device_camera(down_device);
@@ -520,6 +523,8 @@
             return;
         end
         starts_at_rejoin = cam_starts[camera];
+        frames_at_rejoin = cam_frames[camera];
+        start_at_rejoin = cam_start_time[camera];
         `NOTE($sformatf("HyperRAM %0d: up again in CAPTURE 0x%08x read %0.3f us after the fault was taken off",
                         down_device, value, (rejoin_seen - released_at) / 1.0e6));
 
@@ -561,17 +566,17 @@
         // The first or second complete frame after the next frame start is processed. A start
         // between the last read that showed the device down and the first that did not may
         // already be written, so its frame counts as a third choice.
-        if (cam_starts[camera] > starts_at_down && cam_start_time[camera] > rejoin_previous) begin
-            rejoin_start = cam_start_time[camera];
-            rejoin_frame = cam_frames[camera];
+        if (starts_at_rejoin > starts_at_down && start_at_rejoin > rejoin_previous) begin
+            rejoin_frame = frames_at_rejoin;
             latest_frame = rejoin_frame + 2;
         end else begin
-            while (cam_starts[camera] == starts_at_rejoin && !finished)
-                #(1 * US);
-            rejoin_start = cam_start_time[camera];
-            rejoin_frame = cam_frames[camera];
+            in_progress = frames_at_rejoin == 0 || start_at_rejoin > cam_frame_last[camera][frames_at_rejoin - 1];
+            rejoin_frame = frames_at_rejoin + (in_progress ? 1 : 0);
             latest_frame = rejoin_frame + 1;
         end
+        while (cam_frames[camera] <= rejoin_frame && !finished)
+            #(1 * US);
+        rejoin_start = cam_frame_start[camera][rejoin_frame];
         outage_frames = rejoin_frame - frames_ending_in(camera, 0, fault_at);
         lost_allowed[camera] += (outage_frames + 1) / 2;
         add_restart(camera, rejoin_start);
