@@ -146,6 +146,12 @@ sets it), with RWDS toggling at tCKD and DQ uncertain for 0.45 ns on either
 side of its transition, so a read sees the 4.1 ns eye that the interface
 timing document assumes.
 
+A scenario can fail a device at run time through the model's ``stuck_rwds``
+and ``stuck_dq``. While one is 0 or above, RWDS or DQ holds that level
+whenever the device drives the pin. Commands and writes still reach the
+array, so a device that fails this way keeps its contents, as one whose read
+capture alone has failed.
+
 The PHY model also answers MDIO as a clause 22 PHY at address 1 while
 ``phy_reset_n`` is high. It changes each bit of read data 300 ns after the
 MDC edge that ends the previous bit, the PHY output delay that the
@@ -238,8 +244,9 @@ simulates 3 to 5.5 ms in 1 to 3 minutes with Verilator (about 40 µs of
 simulated time per second in S and 60 µs in F), after a build of about one
 minute per variant. CI (``make sim-top``) runs ``normal`` of both variants,
 ``reset_mem``, ``writes``, ``linkdrop`` and ``errors`` of S, ``reset_cap`` of
-S with its reset placed in a write burst, and ``c3`` and ``irq`` of F, each
-run as a make job of its own. ``make sim-top-all`` runs every scenario of
+S with its reset placed in a write burst, and ``memdown`` (rejoin by a
+``clk_cap`` reset), ``c3`` and ``irq`` of F, each run as a make job of its
+own. ``make sim-top-all`` runs every scenario of
 both variants.
 
 ===========  ================================  ================================
@@ -327,6 +334,9 @@ varlat       every device starts with          as normal, and every device has
              double latency at random (30 %)   latency before its first burst,
              until its CR0 is written          so that no transfer has single
                                                latency
+memdown      HyperRAM 1 in S (3 in F) fails    see Device down cases
+             from a final map read of its
+             camera and rejoins
 ===========  ================================  ================================
 
 Link monitor cases
@@ -368,6 +378,95 @@ the camera's link-lost bit alone and checks that:
   2.5 T between two of them; the half frame covers the queue at the MAC and the
   change of engine time when one device loses its camera writes.
 
+Device down cases
+~~~~~~~~~~~~~~~~~
+
+In ``memdown`` one HyperRAM device fails in the first read of its camera's
+final map after the first frames have been checked. The final map is chosen
+because only the output reader reads it, whereas the engine reads the tap
+back as the next layer's input. The copy holds that result until the reader
+gives it up, so its next selected frame then starts on the failed device and
+aborts. The fault is held for two frame times plus the 1.1 ms that a failing
+device may cost the other cameras after the device shows down, then taken
+off. The device rejoins at its next 100 ms try, or with ``+memdown_rejoin=reset``
+through a ``clk_cap`` reset.
+
+================  ============  ==========  ===================================
+Setting           S             F           Reason
+================  ============  ==========  ===================================
+device            1             3           in F the odd device of pair 1,
+                                            which camera 2 needs only because
+                                            ``CONTROL.stripe`` is set, and
+                                            which camera 2 paces while
+                                            camera 3 is disabled
+fault             RWDS stuck    RWDS stuck  low gives reads with words
+                  low           high        missing, high a marker error on
+                                            byte 1
+``WAIT_LIMIT``    0.9 T +       0.9 T +     the 1.1 ms that the failed device
+                  1.1 ms        1.1 ms      can hold the reader does not
+                                            shrink with T, and a 30 ms limit
+                                            covers it at full size
+================  ============  ==========  ===================================
+
+``+memdown_device``, ``+memdown_fault`` (``rwds_low``, ``rwds_high`` or
+``dq``) and ``+memdown_tries`` (failed tries while down before the fault is
+taken off, 0 by default) change the settings. The testbench sees the
+training tries on the bus: a try in service starts with the pattern write to
+0x7FFF80, and a try of a down device with a pattern read more than 10 µs
+after the last one. The scenario checks that:
+
+* ``CAPTURE[d]`` bit 18 is set within 516 µs of the fault (a failed read of
+  2 µs, the 513 µs of eight tries and 1 µs for the register), after at most
+  nine pattern writes and no CR0 write, and no other device shows down;
+* ``FLAGS`` [7] and [10] are set and [5:2] clear, the camera's link stays up
+  in ``STATUS``, and ``CAPTURE_FAULTS[d]`` has risen;
+* a window read of the down device ends with ``WIN_STATUS`` [2] and
+  ``FLAGS`` [9], while one of its partner in F passes;
+* each failed try while down comes 100 ms after the previous training
+  (the first between 99 ms after the device showed down and 100 ms after
+  the last pattern write of it or its partner), leaves bit 18 set, adds one
+  to ``CAPTURE[d]`` bits [31:24] and changes neither ``CAPTURE_FAULTS[d]``
+  nor ``FLAGS`` [10];
+* the try after the fault is taken off comes in the same way, has no CR0 or
+  pattern write, and clears bit 18 within 62 µs of its first read, with bit
+  16 set, a run of at least 40 codes and bits [31:24] up by the tries while
+  down, and ``CAPTURE_FAULTS[d]`` as when the device went down;
+* a window read of the device passes again after the rejoin;
+* ``SKIPPED[k]`` of its camera has risen by at least the frame starts from
+  the device showing down to the try (or the reset) and at most those from
+  the fault to the rejoin, and ``ABORTED[k]`` by 1 (the given-up result) to
+  2 more than the camera's frames that ended between the fault and the down;
+* every other camera sends at least ⌊(W − T/2 − 1.1 ms) / 2T⌋ results in the
+  window W from the fault to the rejoin, never waits more than 2.5 T + 1.1 ms
+  between two, sends every frame of its alternation that is due in the
+  window within its largest latency before the fault plus 1.1 ms, and has
+  ``DROPPED``, ``ABORTED`` and ``SKIPPED`` unchanged;
+* the first frame of the camera sent after the rejoin is the first or second
+  frame that starts after it, and its frames are bit-exact from then on. A
+  frame that started between the last read that showed the device down and
+  the first that did not (with the reset, after the release) may be written,
+  so it is then the first choice of three;
+* after the drain, ``CAPTURED[k]`` falls short of the camera's frames by the
+  skipped frames and at most the frames that overlapped the fault and the
+  down; ``DROPPED`` of the camera, ``STALE`` and every other device's
+  ``CAPTURE_FAULTS`` are zero, ``TX_FRAMES`` equals the frames seen, and at
+  most one frame (the given-up result) was cut.
+
+The given-up result may leave a tensor open, and the reader moves on to
+another camera's result, so a loss window runs from one frame time before
+the fault until the checker holds no open tensor of the camera. The sequence numbers of
+the camera are learnt again after the rejoin, because ``seq`` counts only
+complete frames and the skipped ones are not.
+
+The rejoin by the 100 ms try needs over 100 ms of simulation, more than an
+hour with Verilator, so CI runs F with the ``clk_cap`` reset, which skips the
+checks of the tries while down and of ``CAPTURED``. ``make sim-top-all`` runs
+S and F with the try, F after one failed try while down. The scenario does
+not cover a DQ fault (``+memdown_fault=dq``), in which port reads pass with
+wrong data until a training fails, so that results of that time differ from
+the model. Nor does it cover a device that fails every second port read or
+one that loses its contents while down.
+
 A frame with too few lines is not a link loss, because the monitor counts only
 frame starts. ``shortframe`` therefore checks that the link stays up and that
 the port abandons the short frame and resumes at its next frame.
@@ -394,10 +493,11 @@ refused                            interrupt, ``WIN_STATUS`` [1])
                                    running camera, each interrupt apart, and
                                    never for the cameras F does not run)
 ``FLAGS`` [6], frame dropped       ``r7``, ``irq``
-``FLAGS`` [7], frame aborted       ``irq`` (``clk_eng`` reset)
+``FLAGS`` [7], frame aborted       ``irq`` (``clk_eng`` reset), ``memdown``
 ``FLAGS`` [8], stale done          ``irq`` (``clk_mem`` reset)
 ``FLAGS`` [9], window error        ``irq`` (window read with ``clk_cap`` in
-                                   reset, ``WIN_STATUS`` [2])
+                                   reset, ``WIN_STATUS`` [2]), ``memdown``
+                                   (window read of a down device)
 ``LOST``                           ``reset_mem``, ``c1``, ``c3``, ``irq``; zero
                                    in every other run
 ``IRQ_EN`` and ``host_irq_n``      every flag above, in ``errors``, ``irq``,
@@ -431,9 +531,12 @@ open
                                    without a start delimiter, and clears both
                                    by a write
 ``SKIPPED``                        zero in every run without a disturbance;
-                                   a skipped frame is not reached
+                                   ``memdown`` (frames that start while a
+                                   device is down)
 ``CAPTURE``                        every run: a passed training with a run
-                                   of at least 40 codes on each device
+                                   of at least 40 codes on each device;
+                                   ``memdown``: bit 18 set and cleared, bits
+                                   [31:24] over the tries while down
 ``CAPTURE_FAULTS``                 zero in every run without a
                                    disturbance. Every run clears
                                    ``CAPTURE_FAULTS[0]`` and checks that
@@ -452,9 +555,11 @@ Three cases are not reached:
   even between engine bursts, and the first SPI read after the ``WIN_CTRL``
   write samples ``STATUS`` 3.5 µs after it, so ``errors`` only reports
   whether the bit was seen.
-* ``SKIPPED`` above zero: a frame is skipped when all three slots are locked
-  or two frames are in flight. In the CI timing a camera holds at most two
-  locks when a frame starts, and its writes never fall a whole frame behind.
+* ``SKIPPED`` above zero for a lack of slots: a frame is skipped when all
+  three slots are locked or two frames are in flight. In the CI timing a
+  camera holds at most two locks when a frame starts, and its writes never
+  fall a whole frame behind. ``memdown`` reaches it only through a down
+  device.
 * A descriptor beyond the engine's row limit (input width × channels above
   4096 bytes per lane group) or the first convolution's width limit: the CI
   shapes cannot reach them, and the specification gives no outcome for them.
