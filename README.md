@@ -365,6 +365,7 @@ Figures in this README come from the commits and run records they name.
 | Variable-latency HyperRAM | handled by the CR0 write | each controller writes CR0 = 0x8F1F (fixed double latency, 6 clocks) after the power-up wait and after every `clk_mem` reset, so a device that starts with variable latency is set to fixed; the controller itself still runs fixed latency only. `varlat` passes in both variants and is in `make sim-top-all` (commit 0ab81e5, `runs/2026-12-22-hyperram-reset-and-config`). The CR0 address and drive-strength code come from the HyperBus Specification and a sister device's data sheet, not from the fitted part's, and are marked assumed. |
 | Full-size top-level runs | passed on the release sources | in the release of commit e58f079 all four runs passed every check (S 15,558 and F 17,588 checks each), four processed frames per camera bit-exact and none dropped, every copy frame 54.230 to 54.577 ms in S and 57.494 to 58.098 ms in F, largest latency 57.16 ms (S, aligned) and 61.05 ms (F, aligned) (`runs/2026-12-24-release-e58f079`). Before, all four runs passed every check on the sources of commit 9b6fc47 (S spread and aligned 15,548 checks each, F spread and aligned 17,578 each). The simulations ran at about 25 µs/s on the shared machine, half the rate of the earlier sets, so a set took over three hours. Not run at full size: the 30 ms wait after a rejoin at a new phase (covered by `r7` at CI size), and camera traffic beside the last processed frame, because the cameras stop after their seventh frame (`runs/2026-12-22-full-size-top-level`). |
 | F frame time | within the period, 0.05 ms over the model's budget | In the release of commit e58f079 F's slowest copy frame at full size took 58.098 ms (5,228,378 cycles) against the model's budget of 58.05 ms, 0.08 % over, and 57.494 ms at the least, well inside the 66.7 ms period, with the largest latency 61.05 ms against 100 ms (`runs/2026-12-24-release-e58f079`); the cause of the 73 µs since commit 9b6fc47 was not looked for. S took 54.230 to 54.577 ms against the model's 53.9 ms. Before: with two words a `clk_eng` cycle in F's row fetcher and output writer, F's copy takes 58.025 ms a frame at the top level at full size against the budget of 58.05 ms, every layer within 2 % over, and pairs 1 and 2 5 to 8 % under (commit 9b6fc47, `runs/2026-12-22-full-size-top-level`); the engine testbench gave 58.8 ms (`runs/2026-12-22-f-word-paths`). The dense budget leaves 4.39 ms for dense pairs in F, because a copy's next frame also waits for its results to be read (specification, Dense mode). |
+| HyperRAM device down | specified, not built; `memdown` fails | A device whose read capture fails in service stops the datagrams of every camera, because the output reader repeats its aborted read (design review row H1). Scenario `memdown` checks the behaviour that the specification gives for a down device, and on this RTL it fails as expected: F `memdown` in CI (`make top-F-memdown`, rejoin by a `clk_cap` reset) with 8 of 955 checks, and S and F `memdown` in `make sim-top-all` (rejoin by the 100 ms try) with 47 of 430 and 25 of 346, all of them on the missing skip and give-up and the stalled reader (`runs/2026-12-24-memdown-scenario`). They are listed misses until the feature lands. The in-service rejoin needs over 100 ms of simulation, more than an hour, so CI does not reach it. A DQ fault is not covered. |
 | CI time | met | `.ci/run` from a clean clone with an empty HOME passed in 15 min 43 s at commit e940f91 on an idle machine (25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), and in 15 min 36 s at commit dd67bf0 (the sources of the release, commit e58f079, with `make formal`'s window proof; 25 planted faults caught, 2 equivalent, F17, F21 and F27 listed misses), while one full-size simulation shared the machine. Before, it passed in 14 min 3 s at commit 8103d1e with the same planted-fault figures, while three place-and-route runs shared the machine, and in 14 min 25 s at commit 5ae1e78 and in 16 min 8 s at commit 94c0a18, with the trained read capture, the registered abort and the wide dense cases, while three place-and-route runs shared the machine, and in 14 min 29 s at commit eeb103b. Before, it passed in 9 min 59 s at commit 63487b7 and 11 min 50 s at commit 321cdfe, `make formal` included (`runs/2026-12-22-ci-time`); before, 12 min 50 s at commit 920af51 (20 planted faults, every CI scenario passing), while four full-size simulations, a place-and-route run and two scenario runs shared the machine; before, 8 min 7 s at commit eb402cc and 6 min 42 s at commit 6585512 (`runs/2026-12-22-ci-time`). |
 | Release | run from a clean clone of commit e58f079; passes with the summary's fault mended | `make release` ran once from a clean clone of commit e58f079 in 3 h 57 min: synthesis, the shell placement, the eight place-and-route runs (S and F, seeds 1 to 4) and the four full-size simulations ran to their end. Every place-and-route run routed and met every clock with no hold violation, the crossing and region checks passed, and a bitstream was packed for each; the four full-size runs passed. The release summary still printed "Release fails", because it failed any full-size run whose summary line holds the word "fail", as "0 failed" does; it now parses the line's counts, with tests, and run again by hand on the same build folder it prints "Release passes" (`runs/2026-12-24-release-e58f079`). The release of commit e5a5833 (`runs/2026-12-24-release`) and of commit e337b04 (`runs/2026-12-23-release`) routed none of their runs within 10,800 s. Commits after e58f079 change `flow/release_summary.py` and its tests, the shell-alone crossing variant in `flow/pnr.sh`, run records, `doc/timing.rst`, `doc/floorplan.rst` and this README; `make release` has not run on them. |
 | Planted faults for the newest code | one of seven missed | F14 (F's row fetcher) and F15 (F's output writer) are caught by `make sim-engine`, F16 (the controller's registered word pull) by F `c3`. F17, in the engine crossing's held command, survives F `c3`, `reset_eng` and `edge_eng`: it lets the crossing take a command only every other cycle, which no check measures, and would take one while closing, which no scenario reaches. It is kept as a listed miss in `tests/mutation/missed.tsv`, and `make mutants` fails if it is ever caught or if an unlisted fault survives (`runs/2026-12-22-planted-faults-new-code`). F18 (the fix of miss G) is caught by F `reset_cap` with the reset in a read's latency, F19 and F20 (the fixes of D and E) by F `edge_mem` and `edge_cam`; all three break every frame, so they show that their checks reach the new lines, not that a subtle fault there would be seen. The fixes of misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
