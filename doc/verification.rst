@@ -419,7 +419,9 @@ after the last one. The scenario checks that:
   2 µs, the 513 µs of eight tries and 1 µs for the register), after at most
   nine pattern writes and no CR0 write, and no other device shows down;
 * ``FLAGS`` [7] and [10] are set and [5:2] clear, the camera's link stays up
-  in ``STATUS``, and ``CAPTURE_FAULTS[d]`` has risen;
+  in ``STATUS``, and ``CAPTURE_FAULTS[d]`` has risen by at least the read at
+  the fault and the tries, and at most by every port read on the bus since
+  the fault, the tries and one try under way at the fault;
 * a window read of the down device ends with ``WIN_STATUS`` [2] and
   ``FLAGS`` [9], while one of its partner in F passes;
 * each failed try while down comes 100 ms after the previous training

@@ -34,6 +34,8 @@
     int     pattern_writes    [0:3];
     longint pattern_last      [0:3];
     int     read_tries        [0:3];
+    int     port_reads        [0:3];
+    int     port_reads_at_fault [0:3];
     longint read_try_start    [0:3];
     longint pattern_read_last [0:3];
 
@@ -63,13 +65,17 @@
     // that result until the reader is done with it, so the camera's next selected frame starts
     // on the failed device once the reader gives the result up.
     for (genvar d = 0; d < 4; d++) begin : g_memdown_bus
-        always @(hram_reads[d])
+        always @(hram_reads[d]) begin
+            if (g_device[d].u_hyperram.start_byte != PATTERN_ADDRESS)
+                port_reads[d]++;
             if (result_armed[d] && g_device[d].u_hyperram.start_byte >= final_base
                 && g_device[d].u_hyperram.start_byte < PATTERN_ADDRESS) begin
                 result_armed[d] = 1'b0;
                 fault_time[d] = $time;
+                port_reads_at_fault[d] = port_reads[d] - 1;
                 apply_fault(d, 1'b1);
             end
+        end
 
         // count the pattern writes of the trainings in service
         always @(hram_writes[d])
@@ -286,6 +292,7 @@
         int          camera;
         int          partner;
         int          tries;
+        int          failed_reads;
         int          rejoin_frame;
         int          latest_frame;
         int          first_frame;
@@ -411,9 +418,16 @@
                          flags, down_device));
         read_register(STATUS, value);
         `CHECK(value[8 + camera], $sformatf("STATUS 0x%08x: camera %0d link down with only its HyperRAM down", value, camera));
+        // The read at the fault and every try are capture faults. Other port reads on the bus
+        // since the fault failed too, but one planned before the down may run after it and not
+        // count, and a try under way at the fault adds one more.
         read_indexed(CAPTURE_FAULTS, down_device, faults_down);
-        `CHECK(faults_down > faults_before, $sformatf("HyperRAM %0d: CAPTURE_FAULTS %0d before the fault and %0d once down",
-                                                      down_device, faults_before, faults_down));
+        failed_reads = port_reads[down_device] - port_reads_at_fault[down_device];
+        `NOTE($sformatf("HyperRAM %0d: CAPTURE_FAULTS rose by %0d with %0d failed port reads and %0d tries",
+                        down_device, faults_down - faults_before, failed_reads, tries));
+        `CHECK(faults_down - faults_before >= 1 + tries && faults_down - faults_before <= failed_reads + tries + 1,
+               $sformatf("HyperRAM %0d: CAPTURE_FAULTS rose by %0d with %0d failed port reads and %0d tries before down",
+                         down_device, faults_down - faults_before, failed_reads, tries));
         for (int d = 0; d < 4; d++)
             if (d != down_device) begin
                 read_indexed(CAPTURE, d, value);
