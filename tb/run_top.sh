@@ -62,6 +62,7 @@ sources="$simulation_models $rtl $models tb/top/port_rules.sv tb/top/tb_top.sv"
 includes="tb/top/scenarios.svh tb/top/scenarios_link.svh tb/top/scenarios_reset.svh tb/top/unknown_outputs.svh tb/models/tb_macros.svh"
 includes="$includes tb/top/scenarios_errors.svh"
 includes="$includes tb/top/scenarios_capture.svh"
+includes="$includes tb/top/scenarios_memdown.svh"
 for file in $sources $includes; do
     [ -f "$file" ] || { echo "run_top: $file not found"; exit 1; }
 done

@@ -223,6 +223,7 @@
                          || scenario == "switch";
         configure_link_scenario();
         configure_error_scenario();
+        configure_memdown_scenario();
     endtask
 
     // run undisturbed
@@ -550,6 +551,8 @@
             scenario_r7();
         else if (error_scenario(scenario))
             run_error_scenario();
+        else if (scenario == "memdown")
+            scenario_memdown();
         else if (reset_scenario_known(scenario))
             run_reset_scenario();
         else
@@ -591,6 +594,7 @@
         after_link_scenario();
         after_reset_scenario();
         after_error_scenario();
+        after_memdown_scenario();
     endtask
 
     `include "scenarios_reset.svh"

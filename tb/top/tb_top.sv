@@ -1031,6 +1031,7 @@ module tb_top #(
     `include "scenarios.svh"
     `include "scenarios_errors.svh"
     `include "scenarios_capture.svh"
+    `include "scenarios_memdown.svh"
     `include "unknown_outputs.svh"
 
     // stop at the overall time limit
