@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Netlist pass equivalence
-"""Prove one module of a netlist equal before and after a netlist pass."""
+"""Prove modules of a netlist equal before and after a netlist pass."""
 
 import argparse
 import json
@@ -10,24 +10,31 @@ import sys
 import tempfile
 import time
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_json import next_bit  # noqa: E402
-
 # cells with a logic model in the Yosys ECP5 library
 MODELLED = {"LUT4", "LUT2", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4",
             "TRELLIS_RAM16X2", "DPR16X4C", "TRELLIS_COMB", "INV", "VHI", "VLO"}
+
+
+def load(path):
+    with open(path) as stream:
+        return json.load(stream).get("modules", {})
 
 
 def is_cut(cell):
     return cell["type"] not in MODELLED and not cell["type"].startswith("$")
 
 
-def load_module(path, name):
-    with open(path) as stream:
-        modules = json.load(stream).get("modules", {})
-    if name not in modules:
-        raise SystemExit(f"equiv_passes: {path}: no module {name}")
-    return modules[name]
+def design_modules(modules):
+    # modules of the design below its top, each with cells of its own
+    tops = [name for name, module in modules.items() if module.get("attributes", {}).get("top")]
+    found, pending = [], list(tops)
+    while pending:
+        name = pending.pop()
+        if name in found or not modules.get(name, {}).get("cells"):
+            continue
+        found.append(name)
+        pending.extend(cell["type"] for cell in modules[name]["cells"].values())
+    return sorted(found)
 
 
 def cut_cells(before, after):
@@ -48,150 +55,173 @@ def cut_cells(before, after):
     return problems
 
 
-def open_outputs(path, name, folder, copy_name):
-    # Yosys refuses a cell output tied to a constant, which is how a pass
-    # leaves an output unconnected, so such an output gets a net of its own
-    # that nothing reads.
-    with open(path) as stream:
-        design = json.load(stream)
-    module = design["modules"][name]
-    bit = next_bit(module)
+def side(module, label):
+    # The module under a new name, every unconnected cell output on a net
+    # of its own, because Yosys refuses an output tied to a constant, which
+    # is how a pass leaves an output open.
+    module = json.loads(json.dumps(module))
+    module.setdefault("attributes", {}).pop("top", None)
+    module["attributes"].pop("keep_hierarchy", None)
+    bits = [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+    bits += [bit for cell in module["cells"].values() for pins in cell["connections"].values()
+             for bit in pins if isinstance(bit, int)]
+    bit = max(bits + [1]) + 1
     opened = 0
     for cell in module["cells"].values():
-        for port, bits in cell["connections"].items():
+        for port, pins in cell["connections"].items():
             if cell["port_directions"].get(port) != "output":
                 continue
-            for index, value in enumerate(bits):
+            for index, value in enumerate(pins):
                 if not isinstance(value, int):
-                    bits[index] = bit
+                    pins[index] = bit
                     bit += 1
                     opened += 1
-    if not opened:
-        return path
-    print(f"equiv_passes: {opened} unconnected cell outputs given nets of their own")
-    fixed = os.path.join(folder, copy_name)
-    with open(fixed, "w") as stream:
-        json.dump(design, stream)
-    return fixed
+    return {label: module}, opened
 
 
-def prepare(before, after, name):
-    # Replace the brackets of names such as g_copy[0] by wildcards, because
-    # a selection pattern has no escape for them.
-    selection = "".join("?" if char in "[]*?" else char for char in name)
-    return f"""
-read_json {before}
-design -stash before
-read_json {after}
-design -stash after
+def stubs(modules, module):
+    # design modules that the module instantiates, as black boxes with their ports
+    found = {}
+    for cell in module["cells"].values():
+        child = modules.get(cell["type"])
+        if child and child.get("cells"):
+            found[cell["type"]] = {"attributes": {"blackbox": "00000000000000000000000000000001"},
+                                   "ports": child["ports"], "cells": {}, "netnames": {}}
+    return found
 
+
+# Each side is flattened onto the library's models with its block RAMs,
+# multipliers, I/O cells and kept submodules cut, every flip-flop and
+# distributed RAM taken to one global clock by clk2fflogic so that any order
+# of the clock edges is covered, and the two sides joined in a miter whose
+# one output rises on any difference.
+PREPARE = """
 read_verilog -lib +/ecp5/cells_bb.v
 read_verilog -D NO_INCLUDES +/ecp5/cells_sim.v
-design -copy-from before -as gold {selection}
-design -copy-from after -as gate {selection}
-
+blackbox TRELLIS_IO
+read_json {gold}
+read_json {gate}
 hierarchy -check
 proc
 flatten gold gate
 delete t:$scopeinfo
+tribuf -logic gold gate
 memory -nomap
 memory_map
-async2sync
 
-# Start distributed RAMs from zero on both sides, as the bitstream does,
-# because synthesis leaves their contents undefined. Undefined constant
-# inputs become zero on both sides as well.
+# start distributed RAMs and undefined flip-flops from zero, as the bitstream does
 setundef -zero -init gold gate
 
 expose -evert gold/c:* gate/c:*
-opt_clean -purge
+opt_clean -purge gold gate
+clk2fflogic gold gate
+miter -equiv -flatten gold gate miter
+hierarchy -top miter
+flatten
+techmap
+opt -fast
+dffunmap
+aigmap
+opt_clean
+write_aiger -zinit {aiger}
 """
 
-
-# every matched signal equal in the cycle after N equal cycles
-INDUCTION = """
-equiv_make -inames gold gate equiv
-equiv_simple equiv
-equiv_induct -seq {depth} equiv
-tee -o {status} equiv_status equiv
-equiv_status -assert equiv
-"""
-
-# every matched signal equal in the first N cycles from the initial state
-RESET = """
-equiv_make -inames -make_assert gold gate checks
-sat -verify -prove-asserts -seq {depth} checks
-"""
+# sequential equivalence from the initial state
+PROVE = "read_aiger {aiger}; print_stats; dprove"
 
 
-def run_yosys(text, folder, stage, limit, log):
-    script = os.path.join(folder, f"{stage}.ys")
-    with open(script, "w") as stream:
-        stream.write(text)
+def run(command, limit, log):
+    # (status, seconds): ok, failed or timeout
     started = time.monotonic()
-    try:
-        result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], capture_output=True, text=True,
-                                timeout=limit)
-    except subprocess.TimeoutExpired:
-        print(f"equiv_passes: {stage}: FAIL, no result within {limit} s")
-        return False
-    seconds = time.monotonic() - started
-    if result.returncode != 0:
-        errors = [line for line in (result.stdout + result.stderr).splitlines() if "ERROR" in line]
-        print(f"equiv_passes: {stage}: FAIL after {seconds:.0f} s: {errors[-1] if errors else 'yosys failed'}")
-        return False
-    print(f"equiv_passes: {stage}: pass after {seconds:.0f} s")
-    return True
+    with open(log, "w") as stream:
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=limit)
+        except subprocess.TimeoutExpired:
+            return "timeout", time.monotonic() - started
+    return ("ok" if result.returncode == 0 else "failed"), time.monotonic() - started
+
+
+def prove(before_modules, after_modules, name, folder, limit):
+    # (verdict, detail): proved, failed, timeout or error
+    if name not in before_modules or name not in after_modules:
+        return "error", "module missing on one side"
+    before, after = before_modules[name], after_modules[name]
+    problems = cut_cells(before, after)
+    if problems:
+        return "failed", "; ".join(problems[:3])
+    children = stubs(before_modules, before)
+    if children != stubs(after_modules, after):
+        return "failed", "the submodules or their ports differ"
+
+    # write both sides
+    os.makedirs(folder, exist_ok=True)
+    gold, opened_gold = side(before, "gold")
+    gate, opened_gate = side(after, "gate")
+    gold.update(children)
+    paths = {label: os.path.join(folder, f"{label}.json") for label in ("gold", "gate")}
+    for label, design in (("gold", gold), ("gate", gate)):
+        with open(paths[label], "w") as stream:
+            json.dump({"modules": design}, stream)
+    aiger = os.path.join(folder, "miter.aig")
+    script = os.path.join(folder, "prepare.ys")
+    with open(script, "w") as stream:
+        stream.write(PREPARE.format(gold=paths["gold"], gate=paths["gate"], aiger=aiger))
+
+    # build the miter
+    started = time.monotonic()
+    status, _ = run(["yosys", "-q", "-l", os.path.join(folder, "prepare.log"), "-s", script], limit,
+                    os.path.join(folder, "prepare.out"))
+    if status == "timeout":
+        return "timeout", f"no miter within {limit} s"
+    if status != "ok" or not os.path.exists(aiger):
+        return "error", f"Yosys failed, see {folder}/prepare.log"
+
+    # prove it
+    left = max(1, limit - (time.monotonic() - started))
+    log = os.path.join(folder, "prove.log")
+    status, _ = run(["yosys-abc", "-c", PROVE.format(aiger=aiger)], left, log)
+    if status == "timeout":
+        return "timeout", f"no result within {limit} s"
+    text = open(log).read()
+    if status != "ok":
+        return "error", f"ABC failed, see {log}"
+    lines = [line.strip() for line in text.splitlines()]
+
+    # A miter without flip-flops goes to ABC's combinational check, which
+    # answers UNSATISFIABLE when no input sets the output.
+    if "Networks are equivalent." in text or any(line.startswith("UNSATISFIABLE") for line in lines):
+        return "proved", f"{opened_gold} and {opened_gate} open outputs, {len(before['cells'])} and " \
+                         f"{len(after['cells'])} cells"
+    if "not equivalent" in text.lower() or "was asserted" in text or \
+            any(line.startswith("SATISFIABLE") for line in lines):
+        return "failed", f"a difference is reachable, see {log}"
+    return "error", f"no verdict, see {log}"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="netlist before the pass")
     parser.add_argument("after", help="netlist after the pass")
-    parser.add_argument("module", help="module to compare")
-    parser.add_argument("--depth", type=int, default=4, help="cycles of the induction and of the check from reset")
-    parser.add_argument("--limit", type=int, default=3600, help="seconds before the check fails")
-    parser.add_argument("--logs", help="folder that keeps the Yosys logs")
+    parser.add_argument("module", nargs="*", help="modules to compare, every design module if none")
+    parser.add_argument("--limit", type=int, default=1800, help="seconds before a module's proof fails")
+    parser.add_argument("--logs", help="folder that keeps the Yosys and ABC files")
     args = parser.parse_args()
 
-    print(f"equiv_passes: {args.module}: {args.before} against {args.after}")
-    started = time.monotonic()
-    before = load_module(args.before, args.module)
-    after = load_module(args.after, args.module)
-    problems = cut_cells(before, after)
-    for problem in problems:
-        print(f"equiv_passes: FAIL: {problem}")
-    if problems:
+    print(f"equiv_passes: {args.before} against {args.after}")
+    before, after = load(args.before), load(args.after)
+    names = args.module or design_modules(before)
+    failed = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        for index, name in enumerate(names):
+            folder = os.path.join(args.logs or scratch, f"module{index}")
+            started = time.monotonic()
+            verdict, detail = prove(before, after, name, folder, args.limit)
+            print(f"equiv_passes: {name}: {verdict} in {time.monotonic() - started:.0f} s ({detail})")
+            failed += verdict != "proved"
+    if failed:
+        print(f"equiv_passes: FAIL, {failed} of {len(names)} modules not proved")
         return 1
-    cut = sum(1 for cell in before["cells"].values() if is_cut(cell))
-    print(f"equiv_passes: {len(before['cells'])} cells before, {len(after['cells'])} after, {cut} cut")
-
-    with tempfile.TemporaryDirectory() as folder:
-        logs = args.logs or folder
-        os.makedirs(logs, exist_ok=True)
-        before_path = open_outputs(args.before, args.module, folder, "before.json")
-        after_path = open_outputs(args.after, args.module, folder, "after.json")
-        prelude = prepare(os.path.abspath(before_path), os.path.abspath(after_path), args.module)
-
-        # prove the step
-        print(f"equiv_passes: induction over {args.depth} cycles")
-        status = os.path.join(folder, "status.txt")
-        proved = run_yosys(prelude + INDUCTION.format(depth=args.depth, status=status), folder, "induction",
-                           args.limit, os.path.join(logs, "induction.log"))
-        if os.path.exists(status):
-            lines = [line.strip() for line in open(status) if "$equiv" in line or "proven" in line]
-            for line in [line for line in lines if not line.startswith("Unproven")] + \
-                    [line for line in lines if line.startswith("Unproven")][:10]:
-                print(f"equiv_passes: {line}")
-        if not proved:
-            return 1
-
-        # check the start from the initial state
-        print(f"equiv_passes: first {args.depth} cycles from the initial state")
-        if not run_yosys(prelude + RESET.format(depth=args.depth), folder, "reset", args.limit,
-                         os.path.join(logs, "reset.log")):
-            return 1
-    print(f"equiv_passes: PASS, equal after {time.monotonic() - started:.0f} s")
+    print(f"equiv_passes: PASS, {len(names)} modules proved")
     return 0
 
 

@@ -105,12 +105,30 @@ def full_size_verdict(path):
     return summary[-1], passed_checks > 0 and failed_checks == 0
 
 
+def equiv_verdict(path):
+    # The netlist pass proofs pass when every line is proved, or when the
+    # single line "none" says that no pass is shipped. A missing, empty or
+    # unparsed summary fails.
+    if not path.is_file():
+        return "summary not found", False
+    lines = [line.split("\t") for line in path.read_text().splitlines() if line.strip()]
+    if lines == [["none"]]:
+        return "no netlist pass is shipped", True
+    if not lines or any(len(line) != 5 for line in lines):
+        return "summary not understood", False
+    missed = [f"{line[0]} {line[1]} {line[2]} {line[3]}" for line in lines if line[3] != "proved"]
+    slowest = max(lines, key=lambda line: float(line[4]))
+    text = f"{len(lines) - len(missed)} of {len(lines)} module proofs proved, the longest {slowest[4]} s ({slowest[2]})"
+    return text + "".join(f"; not proved: {item}" for item in missed), not missed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--seeds", default="1,2,3,4")
     parser.add_argument("--committed-seed", default="1")
     parser.add_argument("--full-size", nargs="*", default=[], help="logs of the full-size runs")
+    parser.add_argument("--equiv", help="summary.tsv of make equiv-release")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -160,6 +178,14 @@ def main():
         path = Path(log)
         text, good = full_size_verdict(path)
         lines.append(f"- {path.name}: {text}")
+        verdict = verdict and good
+    lines += ["", "## Netlist pass proofs", ""]
+    if not args.equiv:
+        lines.append("No proof summary was given.")
+        verdict = False
+    else:
+        text, good = equiv_verdict(Path(args.equiv))
+        lines.append(f"- {text}")
         verdict = verdict and good
     lines += ["", "Release " + ("passes" if verdict else "fails")]
     Path(args.out).write_text("\n".join(lines) + "\n")

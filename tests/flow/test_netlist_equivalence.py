@@ -19,39 +19,39 @@ def netlists(tmp_path_factory):
               "setattr -mod -set keep_hierarchy 1 engine_copy_case*; "
               f"synth_ecp5 -nowidelut -top netlist_case -json {folder / 'yosys.json'}")
     subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True)
-    for script, source, out in (("dead_carry.py", "yosys.json", "carry.json"),
-                                ("local_constants.py", "carry.json", "constants.json"),
-                                ("split_fanout.py", "constants.json", "fanout.json")):
-        subprocess.run([sys.executable, f"flow/{script}", str(folder / source), str(folder / out)], cwd=ROOT,
-                       check=True)
+    subprocess.run([sys.executable, "flow/dead_carry.py", str(folder / "yosys.json"), str(folder / "carry.json")],
+                   cwd=ROOT, check=True)
     return folder
 
 
-def check(before, after):
-    result = subprocess.run([sys.executable, "flow/equiv_passes.py", str(before), str(after), MODULE,
+def check(before, after, *modules):
+    result = subprocess.run([sys.executable, "flow/equiv_passes.py", str(before), str(after), *modules,
                              "--limit", "300"], cwd=ROOT, capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
 
 
-def planted(netlists, source, name, change):
-    design = json.loads((netlists / source).read_text())
+def planted(netlists, name, change):
+    design = json.loads((netlists / "carry.json").read_text())
     change(design["modules"][MODULE])
     path = netlists / name
     path.write_text(json.dumps(design))
     return path
 
 
-def added(netlists, before, after, kind):
-    old = json.loads((netlists / before).read_text())["modules"][MODULE]["cells"]
-    new = json.loads((netlists / after).read_text())["modules"][MODULE]["cells"]
-    return sorted(name for name, cell in new.items() if name not in old and cell["type"] == kind)
+def release(netlists, tmp_path, *arguments):
+    result = subprocess.run([sys.executable, "flow/equiv_release.py", "--out", str(tmp_path), "--limit", "300",
+                             *arguments], cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result
 
 
 def test_dead_carry_pass_is_equivalent(netlists):
     result = check(netlists / "yosys.json", netlists / "carry.json")
     assert result.returncode == 0
-    assert "1 unconnected cell outputs" in result.stdout
+    assert f"{MODULE}: proved" in result.stdout
+    assert "netlist_case: proved" in result.stdout
+    assert "0 and 1 open outputs" in result.stdout
 
 
 def test_read_carry_left_open_fails(netlists):
@@ -63,64 +63,89 @@ def test_read_carry_left_open_fails(netlists):
                      if cell["type"] == "CCU2C" and cell["connections"]["COUT"][0] in read)
         chain["connections"]["COUT"] = ["x"]
 
-    result = check(netlists / "yosys.json", planted(netlists, "carry.json", "open_carry.json", open_read_carry))
+    result = check(netlists / "yosys.json", planted(netlists, "open_carry.json", open_read_carry), MODULE)
     assert result.returncode != 0
-    assert "induction: FAIL" in result.stdout
+    assert f"{MODULE}: failed" in result.stdout
 
 
-def test_constant_pass_is_equivalent(netlists):
-    result = check(netlists / "carry.json", netlists / "constants.json")
-    assert result.returncode == 0
-    assert "1 cut" in result.stdout, "the multiplier should be cut"
-
-
-def test_fanout_pass_is_equivalent(netlists):
-    result = check(netlists / "constants.json", netlists / "fanout.json")
-    assert result.returncode == 0
-
-
-def test_constant_of_the_wrong_value_fails(netlists):
+def test_other_lut_function_fails(netlists):
     def flip(module):
-        ram = next(cell for cell in module["cells"].values() if cell["type"] == "TRELLIS_DPR16X4")
-        for name in added(netlists, "carry.json", "constants.json", "LUT4"):
-            if module["cells"][name]["connections"]["Z"][0] in ram["connections"]["RAD"]:
-                module["cells"][name]["parameters"]["INIT"] = "1" * 16
+        lut = next(cell for name, cell in sorted(module["cells"].items()) if cell["type"] == "LUT4"
+                   and len(set(str(cell["parameters"]["INIT"]))) > 1)
+        init = str(lut["parameters"]["INIT"])
+        lut["parameters"]["INIT"] = "".join("1" if bit == "0" else "0" for bit in init)
 
-    result = check(netlists / "carry.json", planted(netlists, "constants.json", "wrong_constant.json", flip))
+    result = check(netlists / "yosys.json", planted(netlists, "other_lut.json", flip), MODULE)
     assert result.returncode != 0
-    assert "induction: FAIL" in result.stdout
+    assert f"{MODULE}: failed" in result.stdout
 
 
-def test_copy_on_another_enable_fails(netlists):
-    # the copy of the flip-flop that has an enable of its own
-    def rewire(module):
-        copy = next(name for name in added(netlists, "constants.json", "fanout.json", "TRELLIS_FF")
-                    if "CE" in module["cells"][name]["connections"])
-        module["cells"][copy]["connections"]["CE"] = module["ports"]["write"]["bits"]
-
-    result = check(netlists / "constants.json", planted(netlists, "fanout.json", "wrong_enable.json", rewire))
-    assert result.returncode != 0
-    assert "induction: FAIL" in result.stdout
-
-
-# A copy that starts set while its original starts clear differs only in the
-# first cycle, so the induction passes and the check from the initial state
-# must catch it.
-def test_copy_of_another_initial_value_fails(netlists):
+# A flip-flop that starts set where it started clear differs in the first
+# cycles only, so the proof must start from the initial state.
+def test_other_initial_value_fails(netlists):
     def preset(module):
-        copy = next(name for name in added(netlists, "constants.json", "fanout.json", "TRELLIS_FF")
-                    if "CE" not in module["cells"][name]["connections"])
-        module["cells"][copy]["parameters"]["REGSET"] = "SET"
+        flop = next(cell for name, cell in sorted(module["cells"].items())
+                    if cell["type"] == "TRELLIS_FF" and cell["parameters"].get("REGSET") == "RESET"
+                    and "CE" not in cell["connections"])
+        flop["parameters"]["REGSET"] = "SET"
 
-    result = check(netlists / "constants.json", planted(netlists, "fanout.json", "wrong_start.json", preset))
+    result = check(netlists / "yosys.json", planted(netlists, "other_start.json", preset), MODULE)
     assert result.returncode != 0
-    assert "induction: pass" in result.stdout and "reset: FAIL" in result.stdout
+    assert f"{MODULE}: failed" in result.stdout
 
 
 def test_lost_multiplier_fails(netlists):
     def drop(module):
         del module["cells"][next(name for name, cell in module["cells"].items() if cell["type"] == "MULT18X18D")]
 
-    result = check(netlists / "constants.json", planted(netlists, "fanout.json", "lost_multiplier.json", drop))
+    result = check(netlists / "yosys.json", planted(netlists, "lost_multiplier.json", drop), MODULE)
     assert result.returncode != 0
     assert "missing after the pass" in result.stdout
+
+
+def test_release_summary_has_a_line_per_module(netlists, tmp_path):
+    result = release(netlists, tmp_path, "--pair", "carry", "S", str(netlists / "yosys.json"),
+                     str(netlists / "carry.json"))
+    assert result.returncode == 0
+    lines = [line.split("\t") for line in (tmp_path / "summary.tsv").read_text().splitlines()]
+    assert sorted(line[2] for line in lines) == sorted([MODULE, "netlist_case"])
+    assert all(line[0] == "carry" and line[1] == "S" and line[3] == "proved" and line[4].isdigit()
+               for line in lines)
+
+
+def test_module_alike_in_two_variants_is_proved_once(netlists, tmp_path):
+    result = release(netlists, tmp_path, "--pair", "carry", "S", str(netlists / "yosys.json"),
+                     str(netlists / "carry.json"), "--pair", "carry", "F", str(netlists / "yosys.json"),
+                     str(netlists / "carry.json"))
+    assert result.returncode == 0
+    lines = [line.split("\t") for line in (tmp_path / "summary.tsv").read_text().splitlines()]
+    assert sorted((line[1], line[2]) for line in lines) == [("shell", MODULE), ("shell", "netlist_case")]
+
+
+def test_release_without_a_pass_writes_none(netlists, tmp_path):
+    result = release(netlists, tmp_path)
+    assert result.returncode == 0
+    assert (tmp_path / "summary.tsv").read_text() == "none\n"
+
+
+def test_planted_rewrite_fails_the_release(netlists, tmp_path):
+    result = release(netlists, tmp_path, "--plant", MODULE, "--pair", "carry", "S",
+                     str(netlists / "yosys.json"), str(netlists / "carry.json"))
+    assert result.returncode != 0
+    assert (tmp_path / "summary.tsv").read_text().split("\t")[3] == "failed"
+
+
+def test_missing_netlist_fails_the_release(netlists, tmp_path):
+    result = release(netlists, tmp_path, "--pair", "carry", "S", str(netlists / "yosys.json"),
+                     str(tmp_path / "absent.json"))
+    assert result.returncode != 0
+    assert "not found" in result.stdout
+
+
+def test_proof_out_of_time_fails_the_release(netlists, tmp_path):
+    result = subprocess.run([sys.executable, "flow/equiv_release.py", "--out", str(tmp_path), "--limit", "1",
+                             "--pair", "carry", "S", str(netlists / "yosys.json"), str(netlists / "carry.json")],
+                            cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "\ttimeout\t" in (tmp_path / "summary.tsv").read_text()

@@ -105,3 +105,29 @@ def test_full_size_summary_not_understood_fails(tmp_path):
 
 def test_full_size_log_missing_fails(tmp_path):
     assert release_summary.full_size_verdict(tmp_path / "none.log") == ("log not found", False)
+
+
+def test_proofs_all_proved_pass(tmp_path):
+    summary = tmp_path / "summary.tsv"
+    summary.write_text("carry\tF\tengine_copy\tproved\t224\ncarry\tshell\thcnn_top\tproved\t3\n")
+    text, good = release_summary.equiv_verdict(summary)
+    assert good and text.startswith("2 of 2 module proofs proved, the longest 224 s")
+
+
+def test_no_shipped_pass_passes(tmp_path):
+    summary = tmp_path / "summary.tsv"
+    summary.write_text("none\n")
+    assert release_summary.equiv_verdict(summary) == ("no netlist pass is shipped", True)
+
+
+def test_proof_out_of_time_fails(tmp_path):
+    summary = tmp_path / "summary.tsv"
+    summary.write_text("carry\tS\tscheduler\tproved\t9\ncarry\tF\tengine_copy\ttimeout\t1800\n")
+    text, good = release_summary.equiv_verdict(summary)
+    assert not good and "not proved: carry F engine_copy timeout" in text
+
+
+def test_missing_or_empty_proof_summary_fails(tmp_path):
+    assert release_summary.equiv_verdict(tmp_path / "absent.tsv") == ("summary not found", False)
+    (tmp_path / "empty.tsv").write_text("")
+    assert not release_summary.equiv_verdict(tmp_path / "empty.tsv")[1]
