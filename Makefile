@@ -15,7 +15,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: shell-compare test-equiv equiv-passes equiv-carry equiv-constants equiv-fanout formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
+.PHONY: shell-compare test-equiv equiv-release release-equiv formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
@@ -59,15 +59,20 @@ UNITS := cam_port* burst_merge* burst_slice* hram_unit* mem_port_cdc* eng_if_cdc
 	eth_unit* regbank* spi_slave* engine_copy* engine_region* desc_store* reset_ctl* cfg_copy* hram_reset* \
 	capture_pacer*
 
-NETLIST_PASSES := flow/dead_carry.py flow/local_constants.py flow/split_fanout.py flow/netlist_json.py
+# Two netlist passes rewrite every synthesized netlist. flow/dead_carry.py
+# leaves each carry output that nothing reads unconnected, which keeps the
+# camera boxes within 80 % of their LUTs, and flow/local_constants.py gives
+# routed constant inputs local drivers, which raised clk_eng on the full
+# device (Floorplan, section Netlist passes). make equiv-release proves both
+# on every module of both variants.
+NETLIST_PASSES := flow/dead_carry.py flow/local_constants.py flow/netlist_json.py
 
 $(BUILD)/synth/S/hcnn.json: $(RTL_FILES) rtl/ecp5/ecp5_stubs.sv $(NETLIST_PASSES)
 	mkdir -p $(dir $@)
 	$(YOSYS) -q -l $(dir $@)synth.log -p "read_slang rtl/ecp5/ecp5_stubs.sv $(RTL_FILES) --top hcnn_top -G VARIANT=\"S\" $(BLACKBOXES) --best-effort-hierarchy; hierarchy -top hcnn_top; setattr -mod -set keep_hierarchy 1 $(UNITS); synth_ecp5 -nowidelut -top hcnn_top -json $(dir $@)yosys.json; tee -o $(dir $@)stat.txt stat -top hcnn_top"
 	$(PYTHON) flow/dead_carry.py $(dir $@)yosys.json $(dir $@)carry.json > $(dir $@)carry.txt
-	$(PYTHON) flow/local_constants.py $(dir $@)carry.json $(dir $@)constants.json > $(dir $@)constants.txt
-	$(PYTHON) flow/split_fanout.py $(dir $@)constants.json $@ > $(dir $@)fanout.txt
-	tail -qn1 $(dir $@)carry.txt $(dir $@)constants.txt $(dir $@)fanout.txt
+	$(PYTHON) flow/local_constants.py $(dir $@)carry.json $@ > $(dir $@)constants.txt
+	tail -qn1 $(dir $@)carry.txt $(dir $@)constants.txt
 	$(PYTHON) flow/check_plls.py $@
 
 # an engine region alone: F's, or the stand-in
@@ -75,9 +80,8 @@ $(BUILD)/synth/region/F.json: $(RTL_FILES) rtl/ecp5/ecp5_stubs.sv $(NETLIST_PASS
 	mkdir -p $(dir $@)
 	$(YOSYS) -q -l $(dir $@)F.log -p "read_slang rtl/ecp5/ecp5_stubs.sv $(RTL_FILES) --top engine_region -G VARIANT=\"F\" $(BLACKBOXES) --best-effort-hierarchy; hierarchy -top engine_region; setattr -mod -set keep_hierarchy 1 engine_copy*; synth_ecp5 -nowidelut -top engine_region -json $(dir $@)F_yosys.json; tee -o $(dir $@)F_stat.txt stat -top engine_region"
 	$(PYTHON) flow/dead_carry.py $(dir $@)F_yosys.json $(dir $@)F_carry.json > $(dir $@)F_carry.txt
-	$(PYTHON) flow/local_constants.py $(dir $@)F_carry.json $(dir $@)F_constants.json > $(dir $@)F_constants.txt
-	$(PYTHON) flow/split_fanout.py $(dir $@)F_constants.json $@ > $(dir $@)F_fanout.txt
-	tail -qn1 $(dir $@)F_carry.txt $(dir $@)F_constants.txt $(dir $@)F_fanout.txt
+	$(PYTHON) flow/local_constants.py $(dir $@)F_carry.json $@ > $(dir $@)F_constants.txt
+	tail -qn1 $(dir $@)F_carry.txt $(dir $@)F_constants.txt
 
 $(BUILD)/synth/region/standin.json: flow/engine_standin.sv $(NETLIST_PASSES)
 	mkdir -p $(dir $@)
@@ -96,24 +100,33 @@ $(BUILD)/synth/shell/hcnn.json: $(BUILD)/synth/S/hcnn.json $(BUILD)/synth/region
 
 synth: $(BUILD)/synth/$(VARIANT)/hcnn.json
 
-# The netlist passes proved equal to their input on F's first engine copy,
-# outside CI. The proofs can run side by side (make -j3 equiv-passes).
-EQUIV_MODULE := engine_copy$$engine_region.g_copy[0].copy
-EQUIV_LIMIT  ?= 7200
+# Each shipped pass against its input on every design module of both
+# variants' release netlists, the shell's modules once, outside CI. F's
+# netlist before each pass is composed the way F's release netlist is. Each
+# module's two sides are joined in one miter that ABC proves from the initial
+# state. A read carry output opened in one port slice must fail first, so
+# that a check that passes on anything is caught. A proof that fails, runs
+# past EQUIV_LIMIT or cannot run fails the target.
+EQUIV_JOBS   ?= 2
+EQUIV_LIMIT  ?= 1800
+EQUIV_OUT    := $(BUILD)/equiv/release
+EQUIV_PLANT  := burst_slice$$hcnn_top.network.port_slice[0].slice
+EQUIV_PAIRS  := --pair carry S $(BUILD)/synth/S/yosys.json $(BUILD)/synth/S/carry.json \
+	--pair carry F $(EQUIV_OUT)/F_yosys.json $(EQUIV_OUT)/F_carry.json \
+	--pair constants S $(BUILD)/synth/S/carry.json $(BUILD)/synth/S/hcnn.json \
+	--pair constants F $(EQUIV_OUT)/F_carry.json $(BUILD)/synth/F/hcnn.json
 
-equiv-passes: equiv-carry equiv-constants equiv-fanout
-
-equiv-carry: $(BUILD)/synth/region/F.json
-	$(PYTHON) flow/equiv_passes.py $(BUILD)/synth/region/F_yosys.json $(BUILD)/synth/region/F_carry.json \
-		'$(EQUIV_MODULE)' --limit $(EQUIV_LIMIT) --logs $(BUILD)/equiv/carry
-
-equiv-constants: $(BUILD)/synth/region/F.json
-	$(PYTHON) flow/equiv_passes.py $(BUILD)/synth/region/F_carry.json $(BUILD)/synth/region/F_constants.json \
-		'$(EQUIV_MODULE)' --limit $(EQUIV_LIMIT) --logs $(BUILD)/equiv/constants
-
-equiv-fanout: $(BUILD)/synth/region/F.json
-	$(PYTHON) flow/equiv_passes.py $(BUILD)/synth/region/F_constants.json $(BUILD)/synth/region/F.json \
-		'$(EQUIV_MODULE)' --limit $(EQUIV_LIMIT) --logs $(BUILD)/equiv/fanout
+equiv-release: $(BUILD)/synth/S/hcnn.json $(BUILD)/synth/F/hcnn.json
+	mkdir -p $(EQUIV_OUT)
+	rm -f $(EQUIV_OUT)/summary.tsv $(EQUIV_OUT)/planted/summary.tsv
+	$(PYTHON) flow/compose_netlist.py $(BUILD)/synth/S/yosys.json $(BUILD)/synth/region/F_yosys.json \
+		$(EQUIV_OUT)/F_yosys.json
+	$(PYTHON) flow/compose_netlist.py $(BUILD)/synth/S/carry.json $(BUILD)/synth/region/F_carry.json \
+		$(EQUIV_OUT)/F_carry.json
+	if $(PYTHON) flow/equiv_release.py $(EQUIV_PAIRS) --plant '$(EQUIV_PLANT)' --out $(EQUIV_OUT)/planted \
+		--limit $(EQUIV_LIMIT); then echo "equiv-release: the planted rewrite was proved equal"; exit 1; fi
+	test "$$(cut -f4 $(EQUIV_OUT)/planted/summary.tsv | sort -u)" = failed
+	$(PYTHON) flow/equiv_release.py $(EQUIV_PAIRS) --jobs $(EQUIV_JOBS) --limit $(EQUIV_LIMIT) --out $(EQUIV_OUT)
 
 synth-shell: $(BUILD)/synth/shell/hcnn.json
 
@@ -390,16 +403,20 @@ release-pnr-%:
 	PNR_TIME_LIMIT=$(RELEASE_PNR_LIMIT) flow/pnr.sh $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*)) \
 		> $(BUILD)/release/pnr-$*.log 2>&1 || true
 
+release-equiv:
+	$(MAKE) equiv-release > $(BUILD)/release/equiv.log 2>&1 || true
+
 # The full-size runs go first, so that their four simulations start beside
-# the eight place-and-route runs.
+# the eight place-and-route runs and the pass proofs.
 release:
 	mkdir -p $(BUILD)/release
 	$(MAKE) -j2 $(BUILD)/synth/S/hcnn.json $(BUILD)/synth/region/F.json $(BUILD)/synth/region/standin.json
 	$(MAKE) synth VARIANT=F
 	$(MAKE) shell-place
-	$(MAKE) -j9 sim-top-full $(foreach v,S F,$(foreach s,$(RELEASE_SEEDS),release-pnr-$(v)-$(s)))
+	$(MAKE) -j10 sim-top-full $(foreach v,S F,$(foreach s,$(RELEASE_SEEDS),release-pnr-$(v)-$(s))) release-equiv
 	$(PYTHON) flow/release_summary.py --build $(BUILD) --seeds $(subst $(eval) ,$(comma),$(RELEASE_SEEDS)) \
-		--full-size $$(ls $(BUILD)/tb/runs/*full*.log 2>/dev/null) --out $(BUILD)/release/summary.md
+		--full-size $$(ls $(BUILD)/tb/runs/*full*.log 2>/dev/null) --equiv $(EQUIV_OUT)/summary.tsv \
+		--out $(BUILD)/release/summary.md
 
 # Crossing check of a run routed before pnr.sh wrote delays, outside CI. The
 # routed netlist is loaded again to write them, which takes a minute and 3 GB.

@@ -253,8 +253,8 @@ Each figure is an estimate from the counts above. None has been built.
    feed-outs in S have none. A netlist pass like ``flow/local_constants.py``
    that disconnects such a ``COUT`` would save 328 sites per S copy, 464 per F
    copy and 1,072 in the shell (216 in each camera region, which brings
-   camera0 to 77.7 %). ``flow/dead_carry.py`` is that pass (see How the
-   shell is placed).
+   camera0 to 77.7 %). ``flow/dead_carry.py`` is that pass (see Netlist
+   passes).
 2. The pointwise result FIFO (``engine_pointwise``, ``result_fifo``) keeps
    four results of 32 bits per lane and pixel in LUT RAM that is 16 deep, so
    three quarters of its 480 (S) or 960 (F) RAM sites hold nothing. The
@@ -340,48 +340,98 @@ and the same function in all three, and the lock finds each one. After
 routing, ``flow/region_report.py`` counts each unit's cells inside its box,
 and ``flow/pnr.sh`` fails the run unless all of them are.
 
-Three passes change the synthesized netlists before any of this, none of
-them changing a register's value in any cycle. nextpnr-ecp5 ends a carry
-chain with an extra carry cell that brings the carry out to the fabric
-whenever the last cell's ``COUT`` has a net, even one that nothing reads.
-``flow/dead_carry.py`` leaves unconnected every ``COUT`` that no cell of its
-module reads and no port carries, which removes those cells. nextpnr-ecp5 folds constant LUT and
-carry inputs into the cells, but it routes every constant address bit of a
-distributed RAM, every constant multiplier control and every constant
-flip-flop input from one ground LUT and one supply LUT. In this design that
-ground net had over 5,000 sinks across the die. ``flow/local_constants.py`` gives
-each group of four or more such inputs (one RAM, one flip-flop control set, up
-to four multipliers) a constant LUT of its own in the same unit, at most 24
-sinks to a LUT. ``flow/split_fanout.py`` copies the LUT or flip-flop that
-drives a net of 600 or more sinks inside an engine copy (the depthwise shift
-enable, the group-switch terms) and gives each copy 200 of the sinks, sorted by name
-so that a sub-unit's sinks stay together. A copy has its driver's inputs,
-clock, enable and reset, so it holds the same value in every cycle, and only
-the engine copies are split, because they run on one clock and no copy lands
-on a crossing. A net that reaches a flip-flop's LSR (the copy's reset) is left
-whole, because every flip-flop of a logic tile shares one LSR net and each
-copy of the reset would need tiles of its own (section "How the engines are
-placed"). ``synth`` prints the passes' totals. The carry pass opens
-1,192 carry outputs in S's netlist of commit 1aa00cf, and nextpnr then packs
-2,384 fewer LUT sites (69,084 against 66,700). For commit e337b04 the other two
-were 2,220 constant inputs on 161 LUTs and 40 driver copies in S, and
-1,792 inputs on 114 LUTs and 76 copies in F's engine region, the reset's
-copies included. They did not
-make the full device route faster: router1 left as many arcs per iteration
-with them as without (run record "Local constants and driver copies on the
-full device" of 2026-12-23).
+Netlist passes
+~~~~~~~~~~~~~~
 
-``make equiv-passes`` proves each pass equal to its input on F's first engine
-copy outside CI, in 35 to 40 minutes and 12 GB a pass (``-j3`` runs the three
-side by side). ``flow/equiv_passes.py`` gives the LUTs, flip-flops and LUT
-RAMs their Yosys models, cuts block RAMs and multipliers at their ports,
-proves every signal of the same name equal by induction and checks the first
-four cycles from the initial state. ``make test-equiv`` runs it in CI on the
-small netlist case in about three minutes, where a carry output that is read
-but left open, a wrong constant, a copy with another enable or initial value
-and a lost multiplier must fail. Yosys refuses a cell output tied to a
-constant, so the check gives every unconnected output a net that nothing
-reads before it compares.
+Two passes rewrite every synthesized netlist before any of this, and neither
+changes a register's value in any cycle. ``synth`` prints their totals.
+
+nextpnr-ecp5 ends a carry chain with an extra carry cell that brings the
+carry out to the fabric whenever the last cell's ``COUT`` has a net, even one
+that nothing reads. ``flow/dead_carry.py`` leaves unconnected every ``COUT``
+that no cell of its module reads and no port carries, so nextpnr adds no such
+cell. On the sources of commit e58f079 it opens 1,220 carry outputs in S's
+netlist and 462 in F's engine region.
+
+nextpnr-ecp5 folds constant LUT and carry inputs into the cells, but it routes
+every constant address bit of a distributed RAM, every constant multiplier
+control and every constant flip-flop input from one ground LUT and one supply
+LUT. ``flow/local_constants.py`` gives each group of four or more such inputs
+(one RAM, one flip-flop control set, up to four multipliers) a constant LUT of
+its own in the same unit, at most 24 sinks to a LUT. On the same sources it
+moves 1,100 inputs onto 113 LUTs in S's netlist and 672 onto 68 in F's engine
+region.
+
+The region check counts these LUT sites with each set of passes:
+
+=============================  ================  ===============  ===============
+Passes                         camera0 box       S engines        F engines
+=============================  ================  ===============  ===============
+none                           5,320 (82.8 %)    37,324 (80.0 %)  32,471 (69.6 %)
+carry                          5,088 (79.2 %)    36,036 (77.3 %)  31,547 (67.6 %)
+carry and constants (shipped)  5,100 (79.4 %)    36,100 (77.4 %)  31,615 (67.8 %)
+=============================  ================  ===============  ===============
+
+Without the carry pass every camera box needs more than 80 % of its LUTs and
+the region check fails, so the pass is needed for the boxes to hold. The
+constant pass costs 12 LUTs per camera box and 64 to 68 sites in the engines.
+It stays because placements and routes without it had a lower ``clk_eng``. In
+S the placer estimated 2.2 to 6.4 MHz less on each of seeds 1 to 4, and seed 1
+routed at 94.75 MHz against 101.66 MHz with it. In F seed 1 routed at 95.13
+against 98.82 MHz (without this pass and the driver copies below), while the
+estimates of F's seeds went either way. The pass also changes the shell
+netlist and therefore the shell placement, and part of the difference may
+come from there: with the constants kept in the shell and removed from S's
+engines only, the estimate was 3 MHz lower on seed 1 and 4 MHz higher on
+seed 2. The run record "Netlist passes" of 2026-12-24 has the figures.
+
+A third pass, ``flow/split_fanout.py``, copied the driver of every engine net
+of 600 or more sinks. It made no copy in S, where no such net is left once the
+reset stays whole, and in F its 54 copies changed the placer's ``clk_eng``
+estimate by -2.9 to +2.2 MHz over seeds 1 to 3 and lengthened the refined
+wiring on each of them, so it was removed. The run records "Local constants and
+driver copies on the full device" of 2026-12-23 and "Netlist passes" of
+2026-12-24 keep its history.
+
+``make equiv-release`` proves each shipped pass equal to its input on every
+design module of both variants' release netlists: the top, the shell's kept
+modules and each engine region and engine copy of S and F. A module that
+both variants hold alike before and after the pass is a shell module and is
+proved once. F's netlist before a pass is composed from S's and F's engine
+region at the same stage, as F's release netlist is. For each module
+``flow/equiv_passes.py`` reads both sides with the Yosys ECP5 cell models,
+cuts block RAMs, multipliers, I/O cells and kept submodules at their ports,
+puts every flip-flop and distributed RAM on one global clock with
+``clk2fflogic`` so that every order of clock edges is covered, and joins the
+two sides in a miter. ABC's ``dprove`` then proves that the miter's output
+never rises from the initial state, in which undefined flip-flops and RAM
+contents are zero on both sides. A cut submodule is taken as equal on both
+sides, which its own proof shows. The target writes one line per module and
+pass to ``build/equiv/release/summary.tsv``:
+
+==========  ==========================================================
+Column      Contents
+==========  ==========================================================
+pass        ``carry`` or ``constants``; the single line ``none`` when
+            no pass is shipped
+variant     ``S``, ``F``, or ``shell`` for a module proved once for both
+module      the module's name in the netlist
+verdict     ``proved``, ``failed``, ``timeout`` or ``error``
+seconds     wall time of the module's proof
+==========  ==========================================================
+
+Before the proofs the target opens a read carry output in one port slice and
+fails unless that proof fails. It fails when any line is not ``proved``, and a
+proof that runs past ``EQUIV_LIMIT`` (1,800 s) counts as a timeout. The whole
+target takes about 25 minutes with ``EQUIV_JOBS=2`` and two cores, and the
+largest proof (an F engine copy) about 4 minutes and 2.5 GB. ``make release``
+runs it beside the place-and-route runs, and the release summary fails
+unless every line is proved. ``make test-equiv`` runs the same check in CI on
+the small netlist case, where an open read carry output, a constant of the
+wrong value, another LUT function, another set/reset value and a lost
+multiplier must fail. Yosys refuses a cell output tied to a constant, so the
+check gives every unconnected output a net that nothing reads before it
+compares.
 
 How the engines are placed
 --------------------------
@@ -402,9 +452,9 @@ Two causes in this flow lengthen the wiring at the legalisation, and neither
 depends on the box table:
 
 * Every flip-flop of a logic tile shares one LSR net, and the global
-  placement does not know it. When the netlist pass split each copy's reset
-  into eleven nets of about 200 flip-flops, the legaliser had to give each
-  net tiles of its own. With the reset left whole the growth fell from
+  placement does not know it. When the driver-copy pass, since removed,
+  split each copy's reset into eleven nets of about 200 flip-flops, the
+  legaliser had to give each net tiles of its own. With the reset left whole the growth fell from
   47.3 % to 26.8 % in S and from 36.9 % to 25.4 % in F (seeds 1 and 2), and
   the placer's estimate of ``clk_eng`` rose from 56.2 to 70.5 MHz in S.
 * The global placement ignores region constraints, so F's engine cells that

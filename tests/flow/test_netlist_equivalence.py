@@ -19,8 +19,10 @@ def netlists(tmp_path_factory):
               "setattr -mod -set keep_hierarchy 1 engine_copy_case*; "
               f"synth_ecp5 -nowidelut -top netlist_case -json {folder / 'yosys.json'}")
     subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, check=True)
-    subprocess.run([sys.executable, "flow/dead_carry.py", str(folder / "yosys.json"), str(folder / "carry.json")],
-                   cwd=ROOT, check=True)
+    for script, source, out in (("dead_carry.py", "yosys.json", "carry.json"),
+                                ("local_constants.py", "carry.json", "constants.json")):
+        subprocess.run([sys.executable, f"flow/{script}", str(folder / source), str(folder / out)], cwd=ROOT,
+                       check=True)
     return folder
 
 
@@ -31,8 +33,8 @@ def check(before, after, *modules):
     return result
 
 
-def planted(netlists, name, change):
-    design = json.loads((netlists / "carry.json").read_text())
+def planted(netlists, name, change, source="carry.json"):
+    design = json.loads((netlists / source).read_text())
     change(design["modules"][MODULE])
     path = netlists / name
     path.write_text(json.dumps(design))
@@ -52,6 +54,25 @@ def test_dead_carry_pass_is_equivalent(netlists):
     assert f"{MODULE}: proved" in result.stdout
     assert "netlist_case: proved" in result.stdout
     assert "0 and 1 open outputs" in result.stdout
+
+
+def test_constant_pass_is_equivalent(netlists):
+    result = check(netlists / "carry.json", netlists / "constants.json", MODULE)
+    assert result.returncode == 0
+    assert f"{MODULE}: proved" in result.stdout
+
+
+def test_constant_of_the_wrong_value_fails(netlists):
+    # every LUT that the constant pass added, set to the other value
+    def flip(module):
+        before = json.loads((netlists / "carry.json").read_text())["modules"][MODULE]["cells"]
+        for name, cell in module["cells"].items():
+            if name not in before and cell["type"] == "LUT4":
+                cell["parameters"]["INIT"] = "1" * 16 if int(str(cell["parameters"]["INIT"]), 2) == 0 else "0" * 16
+
+    result = check(netlists / "carry.json", planted(netlists, "wrong_constant.json", flip, "constants.json"), MODULE)
+    assert result.returncode != 0
+    assert f"{MODULE}: failed" in result.stdout
 
 
 def test_read_carry_left_open_fails(netlists):

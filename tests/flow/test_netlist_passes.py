@@ -11,7 +11,6 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 
 import local_constants  # noqa: E402
-import split_fanout  # noqa: E402
 
 
 @pytest.fixture(scope="module")
@@ -63,39 +62,7 @@ def test_constants_move_to_local_drivers_of_the_same_value(netlist, tmp_path):
         assert driver["parameters"]["INIT"] == value * 16
 
 
-def test_wide_net_is_split_between_identical_drivers(netlist, tmp_path):
-    before = case_module(json.load(open(netlist)))
-    out = tmp_path / "out.json"
-    assert run_pass("split_fanout.py", netlist, out).returncode == 0
-    after = case_module(json.load(open(out)))
-    copies = [name for name in after["cells"] if "_fanout" in name]
-    assert copies, "the 700-sink enable should be split"
-
-    # every copy matches its original but for the output
-    for name in copies:
-        original = before["cells"][name.split("_fanout")[0]]
-        copy = after["cells"][name]
-        assert copy["type"] == original["type"] and copy["parameters"] == original["parameters"]
-        output = split_fanout.DRIVERS[copy["type"]]
-        for port, bits in copy["connections"].items():
-            if port != output:
-                assert bits == original["connections"][port]
-
-    # no net keeps more sinks than a copy takes
-    sinks = {}
-    for cell in after["cells"].values():
-        for port, bits in cell["connections"].items():
-            if cell["port_directions"].get(port) == "input":
-                for bit in bits:
-                    if isinstance(bit, int):
-                        sinks[bit] = sinks.get(bit, 0) + 1
-    driven_by = drivers(after)
-    widest = max(count for bit, count in sinks.items()
-                 if bit in driven_by and after["cells"][driven_by[bit][0]]["type"] in split_fanout.DRIVERS)
-    assert widest <= split_fanout.SINKS_PER_COPY
-
-
-@pytest.mark.parametrize("script", ["local_constants.py", "split_fanout.py"])
+@pytest.mark.parametrize("script", ["local_constants.py", "dead_carry.py"])
 def test_netlist_without_top_fails(tmp_path, script):
     bad = tmp_path / "bad.json"
     bad.write_text(json.dumps({"modules": {"unit": {"attributes": {}, "ports": {}, "cells": {}, "netnames": {}}}}))
