@@ -21,7 +21,7 @@ fi
 echo "pnr: variant $variant seed $seed into $out"
 rm -f "$out/report.json" "$out/routed.json" "$out/routed.sdf" "$out/hcnn.config" \
     "$out/crossings.json" "$out/crossings.txt" "$out/regions.txt" "$out/lock.json" "$out/route_status.txt" \
-    "$out/hcnn.bit" "$out/placement.png" "$out/timing.txt"
+    "$out/hcnn.bit" "$out/placement.png" "$out/timing.txt" "$out/rxc_route.txt"
 
 # lock the shell where the shell placement put it
 echo "pnr: locking the shell from $shell"
@@ -82,8 +82,10 @@ fi
 routed=0
 started=$(date +%s)
 HCNN_VARIANT=$variant HCNN_SHELL_LOCK=$out/lock.json HCNN_REGION_BIND=1 HCNN_REGION_REPORT=$out/regions.txt \
+    HCNN_RXC_ROUTE=$out/rxc_route.txt \
     "${limit[@]}" nextpnr-ecp5 "${device[@]}" --json "$netlist" "${placer[@]}" \
-    --router "${PNR_ROUTER:-router1}" --post-route flow/region_report.py \
+    --pre-route flow/rxc_route.py --router "${PNR_ROUTER:-router1}" \
+    --post-route flow/region_report.py --post-route flow/rxc_route.py \
     --write "$out/routed.json" --sdf "$out/routed.sdf" --textcfg "$out/hcnn.config" \
     --report "$out/report.json" --log "$out/nextpnr.log" "${allow[@]}" && routed=1
 
@@ -125,6 +127,11 @@ if [ $complete = 0 ]; then
     exit 1
 fi
 [ $routed = 1 ] || { echo "pnr: nextpnr failed after routing; see $out/nextpnr.log"; status=1; }
+
+echo "pnr: checking the rgmii_rxc route"
+cat "$out/rxc_route.txt" 2>/dev/null || echo "pnr: no $out/rxc_route.txt"
+grep -q "^rxc_route: PASS" "$out/rxc_route.txt" 2>/dev/null \
+    || { echo "pnr: rgmii_rxc is not on the route locked before routing"; status=1; }
 
 echo "pnr: interface delays"
 python3 flow/io_budget.py "$out" | tee "$out/io_budget.txt" || status=1
