@@ -345,6 +345,16 @@ def rgmii_transmit(run):
     pad_cells(run, pads)
 
 
+# RGMII receive figures of the interface timing document (Interface timing,
+# RGMII receive), all assumed apart from the Trellis cell figures
+NETWORK = Span(1.5, 2.5)
+DATA_VALID = Span(0.5, 3.5)
+BOARD_SKEW = 0.10
+PIN_MISMATCH = 0.05
+IDDR_SETUP = 0.305
+IDDR_HOLD = 0.197
+
+
 def rgmii_receive(run):
     log("RGMII receive: rgmii_rxc, rgmii_rx_ctl, rgmii_rxd[0] to rgmii_rxd[3]")
     clock_pad, buffer, feed = run.clock_pad("rgmii_rxc")
@@ -366,6 +376,14 @@ def rgmii_receive(run):
     log(f"  clock later than data at the cells, as nextpnr times it: "
         f"{total.low - route.high:.3f} to {total.high - route.low:.3f}")
     pad_cells(run, pads)
+
+    # budget with the PHY's RXC delay off, from this run's pad-to-buffer net
+    sample = Span(feed.low + NETWORK.low - route.high, feed.high + NETWORK.high - route.low)
+    setup = sample.low - DATA_VALID.low - BOARD_SKEW - PIN_MISMATCH - IDDR_SETUP
+    hold = DATA_VALID.high - sample.high - BOARD_SKEW - PIN_MISMATCH - IDDR_HOLD
+    log(f"  budget, PHY delay off: sample {sample} after the RXC edge at the pins, "
+        f"setup margin {setup:.3f}, hold margin {hold:.3f}")
+    return {"setup": setup, "hold": hold}
 
 
 def spi(run):
@@ -443,7 +461,7 @@ def main():
         log()
         rgmii_transmit(run)
         log()
-        rgmii_receive(run)
+        receive = rgmii_receive(run)
         log()
         spi(run)
         log()
@@ -454,6 +472,12 @@ def main():
         others = sorted(port for port in run.instances if not budgeted.match(port))
         log(f"ports without a budget: {', '.join(others) if others else 'none'}")
         log("done: every pad, net and cell that the budgets need was found")
+
+        # fail a run whose own delays leave the receive budget short
+        short = [f"{side} {margin:.3f} ns" for side, margin in receive.items() if margin < 0]
+        if short:
+            raise CheckError(f"RGMII receive margin below zero with the PHY's RXC delay off: {', '.join(short)}")
+        log("RGMII receive budget closes on this run's delays")
     except CheckError as error:
         log(f"FAIL: {error}")
         sys.exit(1)

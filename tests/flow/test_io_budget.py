@@ -56,6 +56,11 @@ def test_small_run_gives_each_interface_its_delays(tmp_path):
     assert "none of the 12 pad cells has a delay in the delay file" in out
     assert "ports without a budget: clk_ref, rst_n" in out
 
+    # receive: 0.550 + 1.5 - 0.050 and 0.574 + 2.5 - 0.050 against data valid 0.5 to 3.5
+    assert "budget, PHY delay off: sample 2.000 to 3.024 after the RXC edge at the pins, " \
+        "setup margin 1.045, hold margin 0.129" in out
+    assert "RGMII receive budget closes on this run's delays" in out
+
 
 def test_a_pad_missing_from_the_log_fails(tmp_path):
     folder = copy_case(tmp_path)
@@ -121,3 +126,22 @@ def test_the_full_design_counts_are_required(tmp_path):
     result = run_budget(copy_case(tmp_path), counts=())
     assert result.returncode == 1
     assert "FAIL: the run has 1 hr_rwds pads, 4 expected" in result.stdout
+
+
+def test_the_release_s4_receive_clock_route_fails_on_hold(tmp_path):
+    folder = copy_case(tmp_path)
+    edit(folder / "routed.sdf", "CLKI (550:562:574) (550:562:574)", "CLKI (784:865:946) (784:865:946)")
+    result = run_budget(folder)
+    assert result.returncode == 1
+    assert "sample 2.234 to 3.396 after the RXC edge at the pins, setup margin 1.279, hold margin -0.243" \
+        in result.stdout
+    assert "FAIL: RGMII receive margin below zero with the PHY's RXC delay off: hold -0.243 ns" in result.stdout
+
+
+def test_a_long_receive_data_net_fails_on_setup(tmp_path):
+    folder = copy_case(tmp_path)
+    edit(folder / "routed.sdf", "rgmii_rxd\\[1\\]\\$tr_io\\$IOL/PADDI (50:50:50) (50:50:50)",
+         "rgmii_rxd\\[1\\]\\$tr_io\\$IOL/PADDI (1100:1150:1200) (1100:1150:1200)")
+    result = run_budget(folder)
+    assert result.returncode == 1
+    assert "FAIL: RGMII receive margin below zero with the PHY's RXC delay off: setup -0.105 ns" in result.stdout
