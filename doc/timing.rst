@@ -34,7 +34,9 @@ Delay in the release runs of e58f079       Value               In the budgets
 =========================================  ==================  ===============
 PLL output to its global buffer            0.150               yes
 ``cam_pclk`` pad to its global buffer      0.250               yes
-``rgmii_rxc`` pad to its global buffer     0.550 to 0.574      yes
+``rgmii_rxc`` pad to its global buffer,    0.550 to 0.574      yes
+locked route (release runs 0.550 to
+0.946)
 Global buffer, and buffer to each cell     0                   no
 Pad to input cell (``PADDI``)              0.050               yes
 Output cell to pad, data (``IOLDO``) and   0.100, 0.050        yes
@@ -768,11 +770,23 @@ RGMII receive
 -------------
 
 RXD and RX_CTL are captured by ``IDDRX1F`` cells on ``rgmii_rxc``, which
-enters on a PCLK pin and reaches the cells through a global buffer. The input
-buffers of clock and data are of one standard and cancel, apart from the
-assumed pin mismatch. In the routed run the clock takes 0.550 to 0.574 ns from
-its pad to the global buffer, a route through general wiring, and each data
-pad 0.050 ns to its cell. With the assumed 1.5 to 2.5 ns from the buffer to
+enters on a PCLK pin (D11, PCLKT1_1) and reaches the cells through a global
+buffer. The input buffers of clock and data are of one standard and cancel,
+apart from the assumed pin mismatch.
+
+nextpnr's ECP5 routing graph has no wire from a PCLK pad of the top edge into
+a global buffer except through a ``DLLDELD``, which the design does not use.
+The clock therefore runs over general wiring in row 1 into the top-left
+quadrant's fabric entry (``G_JTLQPCLKCIB0``) and the buffer ``TDCC1``, and
+left to itself the router picks that route anew in every run. In the release
+of commit e58f079 it took 0.550 to 0.574 ns in seven runs and 0.784 to
+0.946 ns in S seed 4. ``flow/rxc_route.py`` now searches the graph before
+routing for the fastest route from the pad to a free global buffer, moves the
+buffer there if the packer put it elsewhere, and binds the route's nine pips
+with locked strength. After routing it checks that the net uses exactly those
+pips, and ``flow/pnr.sh`` fails a run in which it does not. The locked route
+takes 0.550 to 0.574 ns, the least that the graph offers, and each data pad
+takes 0.050 ns to its cell. With the assumed 1.5 to 2.5 ns from the buffer to
 the cells, the cells sample 0.550 + 1.5 − 0.050 = 2.00 to
 0.574 + 2.5 − 0.050 = 3.02 ns after the RXC edge at the pins.
 
@@ -797,7 +811,13 @@ Margin                                  1.04     0.13
 
 Both sides are positive, so the receive path closes with the RXC delay off.
 The hold side is thin and rests on the upper end of the assumed network delay.
-Every 0.1 ns that the network takes beyond 2.5 ns comes off it. With the PHY's
+Every 0.1 ns that the network or the locked route takes beyond its figure
+comes off it. The S seed 4 route of the release sampled 2.23 to 3.40 ns after
+the edge, which gave margins of 1.28 ns for setup and −0.24 ns for hold, and
+under the rule of the widest range over the runs that figure would have
+stood for the whole release. ``flow/io_budget.py`` works out both margins of
+every routed run from that run's own pad-to-buffer and data nets with the
+figures of this table, and fails the run when either is negative. With the PHY's
 RXC delay on (assumed), the data at the pins is valid only from 1.2 ns before
 to 1.2 ns after each RXC edge, and hold fails.
 
