@@ -817,9 +817,10 @@ the edge, which gave margins of 1.28 ns for setup and −0.24 ns for hold, and
 under the rule of the widest range over the runs that figure would have
 stood for the whole release. ``flow/io_budget.py`` works out both margins of
 every routed run from that run's own pad-to-buffer and data nets with the
-figures of this table, and fails the run when either is negative. With the PHY's
-RXC delay on (assumed), the data at the pins is valid only from 1.2 ns before
-to 1.2 ns after each RXC edge, and hold fails.
+figures of this table, and fails the run when either is negative.
+
+With the PHY's RXC delay on (assumed), the data at the pins is valid only from
+1.2 ns before to 1.2 ns after each RXC edge, and hold fails.
 
 ======================================  =======  =======
 Item, PHY delay on                      Setup    Hold
