@@ -34,18 +34,18 @@ network   (70, 1, 125, 9),                   EBR (91..93, 22)             networ
           (70, 11, 125, 11),                                              configuration copy
           (90, 12, 99, 16)
 camera0   (1, 11, 25, 21),                   DSP (1..13, 10),             camera port 0, HyperRAM unit 0 with its
-          (1, 23, 26, 33), (1, 35, 25, 45)   EBR (1..13, 22)              slices and burst merger, engine crossing
+          (1, 23, 26, 33), (1, 35, 26, 45)   EBR (1..13, 22)              slices and burst merger, engine crossing
                                                                           0, frame events of camera 0, read-capture
                                                                           crossings of HyperRAM 0
 camera1   (1, 47, 20, 57),                   DSP (1..13, 34),             the same for camera 1 and HyperRAM 1
-          (1, 59, 19, 93) less rows          EBR (1..13, 70)
-          70 and 82
+          (1, 59, 20, 69),                   EBR (1..13, 70)
+          (1, 71, 19, 93) less row 82
 camera2   (102, 12, 125, 21),                DSP (110..119, 10),          the same for camera 2 and HyperRAM 2
           (99, 23, 125, 33),                 EBR (111..120, 22)
-          (99, 35, 125, 45)
+          (98, 35, 125, 45)
 camera3   (106, 47, 125, 57),                DSP (110..119, 34),          the same for camera 3 and HyperRAM 3
-          (107, 59, 125, 93) less rows       EBR (111..120, 70)
-          70 and 82
+          (106, 59, 125, 69),                EBR (111..120, 70)
+          (107, 71, 125, 93) less row 82
 ========  =================================  ===========================  ==========================================
 
 Each camera shares a side bank with its HyperRAM (see the pin plan), so the

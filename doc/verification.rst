@@ -621,23 +621,10 @@ them. After the descriptor is written back the frames must be bit-exact.
 
 The first convolution's width limit is not reached, because a wider conv1
 would read past the CI frame slots, and only the five counters above are
-driven to 0xFFFF, although every counter goes through the same update.
-* ``STATUS`` [12]: a window transfer of 128 bytes ends within about 2 µs
-  even between engine bursts, and the first SPI read after the ``WIN_CTRL``
-  write samples ``STATUS`` 3.5 µs after it, so ``errors`` only reports
-  whether the bit was seen.
-* ``SKIPPED`` above zero for a lack of slots: a frame is skipped when all
-  three slots are locked or two frames are in flight. In the CI timing a
-  camera holds at most two locks when a frame starts, and its writes never
-  fall a whole frame behind. ``memdown`` reaches it only through a down
-  device.
-* A descriptor beyond the engine's row limit (input width × channels above
-  4096 bytes per lane group) or the first convolution's width limit: the CI
-  shapes cannot reach them, and the specification gives no outcome for them.
-  In the CI shapes every layer also fits the bank in one band, so
-  ``desc_limits`` shows that a band height beyond the rule gives bit-exact
-  results, but cannot tell the largest band that fits from the whole layer.
-  Counter saturation at 0xFFFF is not reached either.
+driven to 0xFFFF, although every counter goes through the same update. In
+the CI shapes every layer also fits the bank in one band, so ``desc_limits``
+shows that a band height beyond the rule gives bit-exact results, but cannot
+tell the largest band that fits from the whole layer.
 
 Full-size runs
 ~~~~~~~~~~~~~~
