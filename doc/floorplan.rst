@@ -88,11 +88,13 @@ and enable, so their boxes are drawn at about 64 and 72 % of their
 flip-flops, where the packer seats every one of them. The control unit's
 register bits are spread over many enables, and the bisection seats every
 one of them at the 69 % of its box that they fill. The camera boxes are the
-fullest, at 79.4 to 79.7 % of their LUTs, which leaves them room for 19 to
-39 more LUT sites before the region check fails.
+fullest. Each was widened by one column on its engine side (88 LUT sites)
+when the handling of a down HyperRAM device and the start-up command hold
+took them to 5,152 to 5,158 LUTs, over 80 % of 6,424, and they are now at
+79.1 to 79.3 %.
 
-The table gives what the region check printed in every run of the release of
-commit e58f079. The F and shell netlists are S's with another engine region,
+The table gives what the region check printed for the shell netlist of
+commit 86ebf9a. The F and shell netlists are S's with another engine region,
 so their shell figures are the same, and ``make shell-place`` packed every
 shell cell of that netlist into these boxes.
 
@@ -100,16 +102,16 @@ shell cell of that netlist into these boxes.
 Region    DSP          EBR          LUT             FF
           need / have  need / have  need / have     need / have
 ========  ===========  ===========  ==============  ==============
-control   1 / 1        3 / 3        2,366 / 3,360   2,328 / 3,360
+control   1 / 1        3 / 3        2,353 / 3,360   2,328 / 3,360
 hub       0 / 0        0 / 0        1,784 / 3,584   2,282 / 3,584
-network   0 / 0        2 / 2        3,165 / 4,360   3,135 / 4,360
-camera0   5 / 5        5 / 5        5,100 / 6,424   3,444 / 6,424
-camera1   5 / 5        5 / 5        5,113 / 6,424   3,474 / 6,424
-camera2   5 / 5        5 / 5        5,112 / 6,416   3,442 / 6,416
-camera3   5 / 5        5 / 5        5,120 / 6,424   3,474 / 6,424
+network   0 / 0        2 / 2        3,175 / 4,360   3,140 / 4,360
+camera0   5 / 5        5 / 5        5,153 / 6,512   3,454 / 6,512
+camera1   5 / 5        5 / 5        5,152 / 6,512   3,484 / 6,512
+camera2   5 / 5        5 / 5        5,158 / 6,504   3,452 / 6,504
+camera3   5 / 5        5 / 5        5,152 / 6,512   3,484 / 6,512
 ========  ===========  ===========  ==============  ==============
 
-The boxes hold 36,992 LUT sites, which leaves 46,648 outside them. The
+The boxes hold 37,344 LUT sites, which leaves 46,296 outside them. The
 engines are not boxed. Each copy has an area, a quadrant in S and a half in
 F, whose multipliers and block RAMs outside the boxes are its own. S's
 quadrants meet at row 57 rather than at the middle of the die, because the
