@@ -347,7 +347,8 @@ module out_reader (
                     word_address <= address[6:1];
                     last_word    <= span_end[6:1];
                     last_high_ok <= span_end[0];
-                    state        <= result_down ? ABANDON : OFFER;
+                    if (result_down) state <= ABANDON;
+                    else             state <= OFFER;
                 end
 
                 // hold the offer until taken, unless the port has closed
@@ -385,7 +386,8 @@ module out_reader (
                 RETRY: begin
                     if (!word_valid) begin
                         sum   <= saved_sum;
-                        state <= result_down ? ABANDON : PLAN;
+                        if (result_down) state <= ABANDON;
+                        else             state <= PLAN;
                     end
                 end
 

@@ -773,7 +773,8 @@ module hram_ctrl #(
             if (train_begin) begin
                 training     <= 1'b1;
                 trainings    <= trainings + 8'd1;
-                train_state  <= capture_down ? TRAIN_SWEEP : TRAIN_WRITE;
+                if (capture_down) train_state <= TRAIN_SWEEP;
+                else              train_state <= TRAIN_WRITE;
                 train_failed <= 1'b0;
                 flag_latched <= 1'b0;
                 sweep_edge   <= 1'b0;

@@ -154,9 +154,13 @@
         return largest;
     endfunction
 
+    // Each camera's latency and counters before the fault, kept outside the
+    // tasks because Icarus takes no unpacked array as a task argument.
+    logic [31:0] counts_before [0:3][0:2];
+    longint      baseline [0:3];
+
     // check that every other camera kept its rate, its latency and its counters
-    task automatic check_unaffected(int camera, longint from, longint to, longint baseline [0:3],
-                                    logic [31:0] counts_before [0:3][0:2]);
+    task automatic check_unaffected(int camera, longint from, longint to);
         int expected;
         longint latency;
         logic [31:0] value;
@@ -322,8 +326,6 @@
         logic [31:0] aborted_after;
         logic [31:0] faults_before;
         logic [31:0] faults_down;
-        logic [31:0] counts_before [0:3][0:2];
-        longint      baseline [0:3];
         longint      fault_at;
         longint      down_seen;
         longint      down_previous;
@@ -486,7 +488,7 @@
         others_to = down_rejoin == "reset" ? $time : -1;
         if (down_rejoin == "reset") begin
             read_indexed(ABORTED, camera, aborted_after);
-            check_unaffected(camera, fault_at, others_to, baseline, counts_before);
+            check_unaffected(camera, fault_at, others_to);
         end
 
         // rejoin at the next try, or through a clk_cap reset
@@ -533,7 +535,7 @@
         if (!rejoined) begin
             loss_to[window_index] = $time;
             if (down_rejoin != "reset")
-                check_unaffected(camera, fault_at, $time, baseline, counts_before);
+                check_unaffected(camera, fault_at, $time);
             return;
         end
         starts_at_rejoin = cam_starts[camera];
@@ -575,7 +577,7 @@
 
         // the other cameras, and the frames they may miss in the outage's selection
         if (down_rejoin != "reset")
-            check_unaffected(camera, fault_at, rejoin_seen, baseline, counts_before);
+            check_unaffected(camera, fault_at, rejoin_seen);
 
         // The first or second complete frame after the next frame start is processed. A start
         // between the last read that showed the device down and the first that did not may
