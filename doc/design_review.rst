@@ -1450,3 +1450,63 @@ the reader four levels and its latched copy of ``CONTROL.stripe``.
      - Bring these rows in line with Device down. Done in the three
        documents.
      - Reading of the three documents. Fixed.
+   * - M6
+     - While a device is down, its pacing camera completes no frame, so the
+       100 ms timer is the only request that tries it again, and no register
+       shortens it. A device that recovers waits up to 100 ms plus a try to
+       rejoin, and at CI frame sizes the in-service rejoin needs over 100 ms
+       of simulated time, more than an hour of wall time, so CI sees the
+       rejoin only through a ``clk_cap`` reset. Found while the top-level
+       scenario was written from the text.
+     - low
+     - Try a down device on each frame start of its pacing camera, which
+       keeps coming while its frames are skipped, so that it rejoins within
+       a frame time and the in-service rejoin fits a CI run. Not built.
+     - ``memdown`` in ``make sim-top-all`` takes the in-service rejoin
+       (S up to 130 ms, F up to 240 ms simulated), and F ``memdown`` in CI
+       the rejoin through a ``clk_cap`` reset. Open.
+   * - M7
+     - A DQ pin that sticks while RWDS stays right passes the marker check,
+       so wrong words reach the engines and the datagrams, uncounted, until
+       the next training fails, up to one frame time or 100 ms later. A
+       HyperBus read carries no check of its data.
+     - medium
+     - None in the design. The next training fails and the device goes down
+       as for a stuck RWDS. The host sees ``FLAGS[10]`` at that training.
+     - The scenario's DQ form (``+memdown_fault=dq``) exists but was not
+       run. Open.
+   * - M8
+     - The strike of the second failed port read is cleared only by a reset
+       or a rejoin, so two marker errors hours apart take a marginal device
+       down and cost its camera up to 100 ms of frames plus a try.
+     - low
+     - Clear the strike when a paced training passes, so that only two
+       failed reads between two paced trainings take the device down. Row
+       M1's bound still holds, because a training that a failed read asks
+       for does not clear it. Not built.
+     - No test. Open.
+   * - M9
+     - The text leaves five points open that a test must decide: whether a
+       failed read planned before the down counts as a capture fault,
+       whether ``CAPTURE`` bits [31:24] count an in-service training of
+       eight tries once or eight times, what bits 16 and 17 show while the
+       device is down, which ``SKIPPED`` counter counts the frames of F's
+       port 3 (the odd device of pair 1, which writes camera 2's stripe),
+       and that skipped frames are not in ``CAPTURED``.
+     - low
+     - State each in the interface document (HyperRAM device down,
+       Counters).
+     - ``memdown`` accepts either answer on the first two and checks
+       ``SKIPPED[2]`` only in F. Open.
+   * - M10
+     - The 1.1 ms that the other cameras' results may wait for a failing
+       device is carried in the full-size budget only. At CI timing the
+       scaled ``WAIT_LIMIT`` of 225 µs drops the other cameras' frames while
+       the device fails, and the 513 µs of eight tries exceed two CI frame
+       times (501.7 µs).
+     - low
+     - The CI scenario raises ``WAIT_LIMIT`` by 1.1 ms and checks the
+       specification's own detection bound of 516 µs. At full size both
+       bounds hold with room (34 ms against two frame times of 66.7 ms).
+     - ``memdown`` of both variants. Met at full size by calculation, the
+       CI timing adapted in the test.
