@@ -12,15 +12,15 @@ Sources of the figures
 
 The delays of the routed nets at the pins come from the eight full-device
 runs of the release of commit e58f079 (S and F, seeds 1 to 4), routed with
-the installed nextpnr-ecp5 0.11.1 with the shell locked in its boxes
-(``runs/2026-12-24-release``). The pins, I/O cells, clock nets and first
-registers all belong to the shell, which every run locks in the same
-placement, but the router takes its own routes to the first registers in
-each run. Where the runs differ (the camera and SPI nets) the budgets take
-the widest range over all eight, and for a difference between two nets the
-widest range of that difference within one run. The earlier issue of these
-budgets took them from the shell alone, routed on the shell netlist of commit
-e337b04 (``runs/2026-12-23-release``). ``flow/io_budget.py``
+the installed nextpnr-ecp5 0.11.1 with the shell locked in its boxes (run
+record "Release run of commit e58f079", ``runs/2026-12-24-release-e58f079``).
+The pins, I/O cells, clock nets and first registers all belong to the shell,
+which every run locks in the same placement, but the router takes its own
+routes to the first registers in each run. Where the runs differ (the camera
+and SPI nets) the budgets take the widest range over all eight, and for a
+difference between two nets the widest range of that difference within one
+run. The ``rgmii_rxc`` net differed as well, and its budget takes the route
+that the flow now locks (see RGMII receive). ``flow/io_budget.py``
 reads the run's delay file and log and prints these delays per interface. It
 fails when a pad, net or cell that a budget needs is missing, or when a line
 of the delay file cannot be read. Run it on every new routed run, for example
@@ -62,8 +62,7 @@ cannot be used as they stand.
   no delay, so it reports neither the insertion delay nor the skew of a
   global clock. The budgets keep an assumed 1.5 to 2.5 ns from the global
   buffer to the cell, on top of the routed net from the pad or PLL to the
-  buffer, and an assumed skew between cells. Earlier issues of this document
-  took the same range from the pad to the cell. Adding the routed net to it
+  buffer, and an assumed skew between cells. Adding the routed net to it
   is the cautious reading for the hold side of the input budgets, which is
   their thin side.
 * Its ECP5 timing gives every I/O cell a setup of 0.1 ns, a hold of 0 and a
@@ -79,7 +78,7 @@ The routed nets and the fabric registers' setup and hold are the Trellis
 database's figures as nextpnr applies them to this placement and routing.
 
 nextpnr does not time the PLL, so the duty, jitter and phase error of its
-outputs are assumed, and it gives the ``DELAYG`` on RWDS no delay of its own.
+outputs are assumed, and it gives the ``DELAYF`` cells no delay of their own.
 Each figure in the budgets below is marked routed, Trellis or assumed. You
 should replace each assumed figure with the data sheet value of the part that
 is fitted, then redo the arithmetic.
@@ -98,8 +97,6 @@ LVCMOS25 output, input buffer           1.74 to 1.77, 0.83 to      Trellis
                                         0.88
 LVCMOS33 output, input buffer           1.82 to 2.19, 0.92 to      Trellis
                                         0.97
-``DELAYG`` step                         0.025                      assumed
-``DELAYG`` tolerance at 50 steps        ±0.25                      assumed
 PLL output duty                         45 to 55 %                 assumed
 PLL output jitter                       ±0.10                      assumed
 Clock skew between cells of one bank    ±0.05                      assumed
@@ -164,9 +161,9 @@ controller has written to a reserved block of the device, and picks the edge
 and the code. It runs after every reset of the I/O block and again after each
 frame of the camera that writes the device.
 
-This design is built (``hram_io`` and ``hram_ctrl``). The oversampling
-through a fixed delay that it replaced had a negative budget (see Capture
-before training).
+The design is built in ``hram_io`` and ``hram_ctrl``. ``rtl/mem/hram_io2.sv``,
+an earlier capture that sampled every 1.25 ns on a 400 MHz edge clock, is
+written but not in the build.
 
 Fitted part
 ~~~~~~~~~~~
@@ -219,10 +216,10 @@ not meet it.
 Cells and capture rule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each DQ and RWDS pin keeps the write cells of the build (``ODDRX1F`` and
-``OFS1P3BX`` on ``clk_cap``, ``BB`` pad). On the input side a ``DELAYF``
-(``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 0) feeds an ``IDDRX1F`` on
-``clk_cap``, and the ``DELAYG`` of the build goes. The nine ``DELAYF`` cells of
+Each DQ and RWDS pin drives its ``BB`` pad from an ``ODDRX1F`` and takes its
+enable from an ``OFS1P3BX``, both on ``clk_cap``. On the input side a
+``DELAYF`` (``DEL_MODE`` ``USER_DEFINED``, ``DEL_VALUE`` 0) feeds an
+``IDDRX1F`` on ``clk_cap``. The nine ``DELAYF`` cells of
 a device share one ``LOADN``, ``MOVE`` and ``DIRECTION`` from registers of the
 I/O block, so they always hold the same code, ``delay_code`` (0 to 127).
 ``DIRECTION`` stays low so that every ``MOVE`` lengthens the delay. The cells
@@ -454,8 +451,10 @@ Device down                               Every command planned after it
                                           read. A passing try brings it
                                           back, and so does a reset of
                                           ``clk_mem`` or ``clk_cap``.
-Reset of ``clk_mem`` or ``clk_cap``       The transfer on the bus ends as in
-asked for during a training               the build, the reset asserts and
+Reset of ``clk_mem`` or ``clk_cap``       The reset waits until the
+asked for during a training               transfer on the bus has ended
+                                          (specification, Reset
+                                          sequencing), then asserts, and
                                           the training is dropped with the
                                           moves of its set. After the
                                           release a start-up training runs.
@@ -718,64 +717,6 @@ training
 Camera disabled or link lost   Trainings follow the 100 ms limit.
 Four devices, different tCKD   Each device trains to its own edge and code.
 =============================  ==============================================
-
-Capture before training
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The earlier build sampled DQ and RWDS on both edges of ``clk_cap``.
-RWDS passes a ``DELAYG`` of 50 steps, 1.25 ns at the assumed step, and the DQ
-sample taken with the first RWDS sample after each toggle is kept. In the
-routed run every DQ and RWDS pad reaches its cell over 0.050 ns, and the net
-from the delay back into the RWDS cell adds 0.100 ns that the DQ inputs do not
-have, so RWDS reaches its sampling register 1.35 ns after DQ. At 45 to 55 %
-duty the kept sample lies 1.35 to 4.10 ns after the true strobe edge, against
-an eye from 0.45 to 4.55 ns with the fitted part's assumed tDSS and tDSH.
-
-======================================  =======  =======
-Item                                    Early    Late
-======================================  =======  =======
-Eye edge to sample limit, 1.35 − 0.45   0.900    0.450
-and 4.55 − 4.10
-``DELAYG`` tolerance (assumed)          −0.250   −0.250
-RWDS cell hold early, setup late        −0.197   −0.305
-(Trellis)
-DQ cell setup early, hold late          −0.305   −0.197
-(Trellis)
-Board skew, RWDS to DQ (assumed)        −0.100   −0.100
-Clock skew between the cells (assumed)  −0.050   −0.050
-Input mismatch between the pins         −0.050   −0.050
-(assumed)
-Jitter on the sample spacing (assumed)  0        −0.100
-Margin                                  −0.052   −0.602
-======================================  =======  =======
-
-The margin is negative on both sides, and moving the delay cannot fix it,
-because the sum of both sides is fixed. With tDSS and tDSH of 0.80 ns the
-margins are −0.402 and −0.952 ns.
-
-Designs dropped
-~~~~~~~~~~~~~~~
-
-Three other capture designs were worked out and are not taken further.
-
-* A delay tracked continuously to the RWDS edges, with the RWDS cell as a
-  phase detector, closed on neither side with tDSS and tDSH of 0.80 ns, and
-  its review found nine faults in its loop, its failure handling and its
-  simulation models (Design review, Tracked read capture, not built). Training
-  at fixed times keeps the cells and removes the loop.
-* Sampling every 1.25 ns on a 400 MHz edge clock (``hram_io2``, written but
-  not in the build) closed by calculation, but its edge clock breaks the
-  1.25 ns minimum pulse width at 45 % duty, its PLL runs at the top of its
-  range and nextpnr reports its combined gearing cells as unofficial and
-  unsupported.
-* The DQS block (``DQSBUFM`` with ``DDRDLLA``) would centre the strobe with a
-  DLL, but the parts of the ECP5 and ECP5-5G High-Speed I/O Interface
-  technical note available to the project (its contents, section 5.13 on
-  timing analysis and section 6 on memory interfaces) and of the ECP5 and
-  ECP5-5G Family Data Sheet give no lowest frequency at which the DLL locks.
-  Table 6.1 of the note lists only a maximum of 400 MHz. It would also need
-  x2 gearing cells, a read gate trained against tCKD and a simulation model
-  of the block.
 
 Pack test
 ~~~~~~~~~

@@ -51,6 +51,33 @@ the trained design's cells (its case `track`) and both DQS cases routed and
 packed without a warning, and the mixed gearing case gave the warning it
 must, 4 passed and 0 failed in 17 s.
 
+## Earlier capture designs
+
+The interface timing document carried these figures until the trained capture
+was built. The build it replaced sampled DQ and RWDS on both edges of
+`clk_cap`, with RWDS through a `DELAYG` of 50 steps (1.25 ns at an assumed
+25 ps) and the routed 0.100 ns from the delay back into the RWDS cell, so RWDS
+reached its register 1.35 ns after DQ. At 45 to 55 % duty the kept sample lay
+1.35 to 4.10 ns after the strobe edge, against an eye of 0.45 to 4.55 ns.
+After the `DELAYG` tolerance (±0.25 ns, assumed), the `IDDRX1F` setup and hold
+of both cells, board skew, clock skew, pin mismatch and jitter, the margins
+were −0.052 ns early and −0.602 ns late, and −0.402 and −0.952 ns with tDSS
+and tDSH of 0.80 ns. Moving the delay cannot fix that, because the sum of
+both sides is fixed.
+
+Of the three dropped designs, the tracked delay closed on neither side at
+0.80 ns and its review found nine faults (design review, Tracked read capture,
+not built). Sampling every 1.25 ns on a 400 MHz edge clock
+(`rtl/mem/hram_io2.sv`, written but not in the build) closed by calculation,
+but its edge clock breaks the 1.25 ns minimum pulse width at 45 % duty, its PLL
+runs at the top of its range and nextpnr reports its combined gearing cells
+as unofficial and unsupported. The DQS block (`DQSBUFM` with `DDRDLLA`) would
+need x2 gearing cells, a read gate trained against tCKD and a model of the
+block, and the parts of the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note read (its contents, section 5.13 and section 6) and of the
+family data sheet give no lowest frequency at which the DLL locks. Table 6.1
+of the note gives only a maximum of 400 MHz.
+
 ## Not checked
 
 Every `DELAYF` figure, the part's tDSS, tDSH and CR0 codes, the drift, the
