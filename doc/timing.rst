@@ -837,9 +837,7 @@ Margin                                  2.74     −2.17
 ======================================  =======  =======
 
 The board must therefore strap the PHY's RXC delay off. The pin and bank plan
-lists it among the board's requirements. Before the routed net and the pin
-mismatch were counted, these budgets gave 0.59 and 0.70 ns with the delay off
-and −1.60 ns of hold with it on.
+lists it among the board's requirements.
 
 Camera input
 ------------
@@ -869,11 +867,7 @@ Register setup, hold (routed)           0        −0.23
 Margin                                  2.06     0.34
 ======================================  =======  =======
 
-Both sides are positive. Against the shell run of commit e337b04 (1.67 and
-0.18 ns) the setup side gained 0.39 ns and the hold side 0.16 ns: the
-longest data net is 0.38 ns shorter (camera 1, F seed 3) and the shortest
-0.16 ns longer (camera 0).
-The nets come from the placer and router of each run, so a new run can move
+Both sides are positive. The nets come from the placer and router of each run, so a new run can move
 both margins, and the hold side also rests on the upper end of the assumed
 network delay.
 
@@ -924,40 +918,50 @@ MISO is driven while CS# is low, straight from the pin through two LUTs, so
 that it floats as soon as CS# rises. That path takes 1.92 to 2.83 ns from the
 CS# pad to the MISO enable (routed), 4.95 to 6.34 ns from pin to pin with the
 LVCMOS33 input buffer and the tristate driver of 2.11 to 2.54 ns (Trellis).
-The earlier issue of this budget gave margins of 27.0 and 38.0 ns for MISO,
-with about 3 ns to the pad assumed.
 
 What was not checked
 --------------------
 
 The routed figures come from the eight routed full-device runs of the
 release of commit e58f079, in the shell placement that both variants lock.
-The camera data nets, the SPI nets and the route from the ``rgmii_rxc`` pad to
-its global buffer are chosen by the router, so they change from run to run;
-the camera and SPI figures differed between the eight runs, and a new run can
-fall outside their range. In the shell run of commit e337b04 nextpnr routed
-``rgmii_rxc`` through general wiring into a global buffer at the top edge
-(``TDCC1``), not over the pin's dedicated clock input as it did the camera
-clocks; the release runs give that net the same 0.550 to 0.574 ns, and their
-route was not read. nextpnr gives the global buffers and
-the global network no delay and does not time the I/O cells, the pad buffers
-or the PLLs, so the network delay and skew, the I/O cell figures and the PLL's
-duty, jitter and phase error rest on the Trellis database or on assumptions.
-The deserializer's and the PHY's output timing must be taken from their data
-sheets. Of the S27KS0641 data sheet only the first pages were read, so tDSS,
-tDSH, tCKD and the CR0 codes are the HyperBus Specification's or the layout
-the controller writes, not the part's own. The ECP5 documents available to the
-project give neither the ``DELAYG`` and ``DELAYF`` step, tolerance and
-mismatch nor the lowest frequency at which ``DDRDLLA`` locks. The oversampling
-capture that the trained one replaced had a negative budget. The trained
-capture closes by calculation only, on those assumed figures. It is built and
-simulated in the read-capture sweep with ideal ``DELAYF`` and ``IDDRX1F``
-models, its training pattern covers no long runs of one level on a bit, so data-dependent
-delay beyond the pattern's is not in its budget. Its review found seven
-faults, which these budgets and cases now carry (Design review, Trained read
-capture).
+The camera data nets and the SPI nets are chosen by the router, so they
+change from run to run. Their figures differed between the eight runs, and a
+new run can fall outside their range.
+
+nextpnr's graph has no path from the ``rgmii_rxc`` pad to its dedicated clock
+input except through a ``DLLDELD``, so the net runs over general wiring in
+row 1 into ``TDCC1``. The routes of S seeds 1 and 4 were read in their
+``ROUTING`` attributes. The release runs chose that route anew, and S seed 4
+took a slower one (0.784 to 0.946 ns). ``flow/rxc_route.py`` now locks the
+fastest route before routing, and so far it has been routed only in two runs
+of the shell alone, both over exactly the locked pips at 0.550 to 0.574 ns.
+No full-device run with the lock has finished, so its effect on the other
+nets of row 1, the move of a misplaced buffer and the branch of
+``flow/pnr.sh`` that fails a run without the check's PASS have not been seen
+in a full design. The route through a ``DLLDELD`` was not tried, because
+nextpnr does not time its delay and no document available to the project
+gives it.
+
+nextpnr gives the global buffers and the global network no delay and does
+not time the I/O cells, the pad buffers or the PLLs, so the network delay
+and skew, the I/O cell figures and the PLL's duty, jitter and phase error
+rest on the Trellis database or on assumptions. The deserializer's and the
+PHY's output timing must be taken from their data sheets. Of the S27KS0641
+data sheet only the first pages were read, so tDSS, tDSH, tCKD and the CR0
+codes are the HyperBus Specification's or the layout the controller writes,
+not the part's own. The ECP5 documents available to the project give no
+``DELAYF`` step, tolerance or mismatch. The trained capture closes by
+calculation only, on those assumed figures. It is built and simulated in the
+read-capture sweep with a ``DELAYF`` model that draws each cell's step,
+tolerance and mismatch within the assumed bounds and an ``IDDRX1F`` model
+without setup or hold, so the sweep does not meet the budget's worst
+combination. Its training pattern covers no long runs of one level on a bit,
+so data-dependent delay beyond the pattern's is not in its budget. Its
+review found seven faults, which these budgets and cases now carry (Design
+review, Trained read capture).
+
 The RGMII receive budget closes only with the PHY's RXC delay strapped off,
 because the design writes nothing over MDIO at start-up, and its hold margin
-of 0.13 ns rests on the assumed upper end of the network delay. MDC, MDIO,
-the PHY reset and interrupt, the host interrupt, the HyperRAM reset, the
-reference clock and the pin reset have no budget.
+of 0.13 ns on the locked route rests on the assumed upper end of the network
+delay. MDC, MDIO, the PHY reset and interrupt, the host interrupt, the
+HyperRAM reset, the reference clock and the pin reset have no budget.
