@@ -178,11 +178,13 @@ datagrams may already have left. A frame that was selected but not yet
 started does not count. A reset adds at most the number of copies, four in S
 and two in F.
 
-The count is added when a write of ``RESET`` sets bit 0 while it was clear.
-It comes from a copy of the scheduler's per-copy state that ``clk_ctl``
-keeps, which is at most 100 ns older than the moment the write takes
-effect, so a frame that starts or ends within 100 ns of that moment may or
-may not be counted. Writing ``RESET`` again with bit 0 still set adds
+The count is added when the reset controller raises the ``clk_mem`` reset
+request after a write of ``RESET`` has set bit 0 while it was clear. The
+request waits until every HyperRAM transfer has ended, at most 1.34 µs after
+the write (specification, Reset sequencing). The count comes from a copy of
+the scheduler's per-copy state that ``clk_ctl`` keeps, which is at most
+100 ns older than the rise of the request, so a frame that starts or ends
+within 100 ns of that moment may or may not be counted. Writing ``RESET`` again with bit 0 still set adds
 nothing. A ``clk_mem`` reset from the pin reset or from a loss of PLL A's lock
 is not counted, because it also resets ``clk_ctl``.
 
@@ -1037,7 +1039,9 @@ Camera blocks                        At the camera's next frame start.
                                      datagram, so change them while no result
                                      is being sent.
 ``RESET``, ``IRQ_EN``, ``PHY_CTRL``  In ``clk_ctl``, one cycle after the
-                                     write.
+                                     write. A set bit 0 or 1 of ``RESET``
+                                     waits until every HyperRAM transfer has
+                                     ended, at most 1.34 µs after the write.
 ``WIN_ADDR``                         With the next window transfer. A running
                                      transfer keeps the address it started
                                      with.
