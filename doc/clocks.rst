@@ -71,11 +71,17 @@ it did not put ``clk_ref`` on a global net, so the reference reaches PLL A and
 PLL B through general routing. The buffers of ``clk_eng`` and the pixel
 clocks sit at the left and right edges (``LDCC``, ``RDCC``), and those of the
 other PLL outputs and ``rgmii_rxc`` at the top edge (``TDCC``). Each pixel
-clock reaches its buffer over its pin's dedicated clock input. ``rgmii_rxc``
-reaches its buffer through general wiring from the pad, which took 0.550 to
-0.574 ns in seven of the runs and 0.784 to 0.946 ns in S seed 4. nextpnr
-gives every global buffer and global net no delay, so the interface timing
-document assumes the network's delay.
+clock reaches its buffer over its pin's dedicated clock input. nextpnr's
+graph has no such path for the ``rgmii_rxc`` pad except through a
+``DLLDELD``, which the design does not use, so that clock reaches its buffer
+through general wiring. In the release the router chose that route anew in
+every run, and it took 0.550 to 0.574 ns in seven of them and 0.784 to
+0.946 ns in S seed 4. ``flow/rxc_route.py`` now binds the net before routing
+to the fastest route in the graph, nine pips into ``TDCC1`` at 0.550 to
+0.574 ns, and a run fails when the routed net leaves those pips. So far only
+two routes of the shell alone have used the lock. nextpnr gives every global
+buffer and global net no delay, so the interface timing document assumes the
+network's delay.
 
 Domains
 -------

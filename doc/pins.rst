@@ -173,15 +173,17 @@ from configuration until the host clears ``PHY_CTRL[0]``, so the PHY latches
 its straps when the host releases it and runs with the clock delays that they
 set. The receive budget of the interface timing document (section RGMII
 receive) needs the RXC delay strapped off, because the ``IDDRX1F`` cells
-already sample RXD and RX_CTL 2 to 3.4 ns after each RXC edge at the pins,
+already sample RXD and RX_CTL 2.0 to 3.0 ns after each RXC edge at the pins,
 through the global network. With the delay on, the data is valid only to
 1.2 ns after the edge, and hold fails by more than 2 ns. A board that leaves
 the RXC delay on, or a host that turns it on over MDIO, is outside the
-budget. Even with the delay off the hold side is thin. It rests on the
-assumed upper end of the network delay and on the route that nextpnr takes
-from the RXC pad to its global buffer through general wiring, which the
-release's S seed 4 routed about 0.37 ns longer than the other seven runs,
-enough to take the hold margin below zero.
+budget. Even with the delay off the hold side is thin (0.13 ns) and rests on
+the assumed upper end of the network delay. In nextpnr's routing graph the
+RXC pad reaches a global buffer only through general wiring, and the flow
+locks that net on its
+fastest route before routing. Left to the router, the release's S seed 4
+took a route about 0.37 ns longer, which took the hold margin below zero.
+The lock has so far been routed only with the shell alone.
 The PHY's MDIO address is the board's, and the host gives it in every
 ``MDIO_CMD``. The design does not read ``phy_int_n``, and no register shows
 it.
