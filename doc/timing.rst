@@ -867,9 +867,9 @@ Register setup, hold (routed)           0        −0.23
 Margin                                  2.06     0.34
 ======================================  =======  =======
 
-Both sides are positive. The nets come from the placer and router of each run, so a new run can move
-both margins, and the hold side also rests on the upper end of the assumed
-network delay.
+Both sides are positive. The nets come from the placer and router of each
+run, so a new run can move both margins, and the hold side also rests on the
+upper end of the assumed network delay.
 
 SPI
 ---
@@ -928,19 +928,15 @@ The camera data nets and the SPI nets are chosen by the router, so they
 change from run to run. Their figures differed between the eight runs, and a
 new run can fall outside their range.
 
-nextpnr's graph has no path from the ``rgmii_rxc`` pad to its dedicated clock
-input except through a ``DLLDELD``, so the net runs over general wiring in
-row 1 into ``TDCC1``. The routes of S seeds 1 and 4 were read in their
-``ROUTING`` attributes. The release runs chose that route anew, and S seed 4
-took a slower one (0.784 to 0.946 ns). ``flow/rxc_route.py`` now locks the
-fastest route before routing, and so far it has been routed only in two runs
-of the shell alone, both over exactly the locked pips at 0.550 to 0.574 ns.
-No full-device run with the lock has finished, so its effect on the other
-nets of row 1, the move of a misplaced buffer and the branch of
-``flow/pnr.sh`` that fails a run without the check's PASS have not been seen
-in a full design. The route through a ``DLLDELD`` was not tried, because
-nextpnr does not time its delay and no document available to the project
-gives it.
+The routes of ``rgmii_rxc`` in S seeds 1 and 4 of the release were read in
+their ``ROUTING`` attributes, and they account for the slower net of S seed 4
+(see RGMII receive). The lock of ``flow/rxc_route.py`` has been routed only
+in two runs of the shell alone, both over exactly the locked pips. No
+full-device run with the lock has finished, so its effect on the other nets
+of row 1, the move of a misplaced buffer and the branch of ``flow/pnr.sh``
+that fails a run without the check's PASS have not been seen in a full
+design. The route through a ``DLLDELD`` was not tried, because nextpnr does
+not time its delay and no document available to the project gives it.
 
 nextpnr gives the global buffers and the global network no delay and does
 not time the I/O cells, the pad buffers or the PLLs, so the network delay
