@@ -201,7 +201,7 @@ Every row in this section applies to a proposed design that is not built. The
 read capture through a ``DELAYF`` code tracked continuously to RWDS was worked
 through case by case, and it was then dropped because its budget closes on
 neither side with the HyperBus Specification's tDSS and tDSH of ±0.80 ns
-(the run record "Capture budget" of 2026-12-23, Earlier capture designs).
+(the run record "Read-capture budget of the trained delay" of 2026-12-23, Earlier capture designs).
 Its description has since been taken out of the interface timing document. The signals,
 addresses and ``STATUS`` bits that the rows name belong to the proposal and
 are not in the build's register map or memory map. The cases that the
