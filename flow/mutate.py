@@ -91,7 +91,7 @@ POOLS = {
                      "check": "make sim-engine"},
     "memory-down": {"files": ["rtl/mem/hram_ctrl.sv", "rtl/eth/out_reader.sv", "rtl/cam/cam_port.sv"],
                     "commits": ["66d769d", "0a6696b"],
-                    "check": "tb/run_top.sh -v S -n memdown"},
+                    "check": "tb/run_top.sh -v F -n memdown +memdown_rejoin=reset"},
     "capture-hold": {"files": ["rtl/mem/hram_ctrl.sv"],
                      "commits": ["00c7b6b"],
                      "check": "tb/mem/run_mem.sh"},
