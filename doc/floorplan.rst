@@ -422,9 +422,10 @@ seconds     wall time of the module's proof
 
 Before the proofs the target opens a read carry output in one port slice and
 fails unless that proof fails. It fails when any line is not ``proved``, and a
-proof that runs past ``EQUIV_LIMIT`` (1,800 s) counts as a timeout. The whole
-target takes about 25 minutes with ``EQUIV_JOBS=2`` and two cores, and the
-largest proof (an F engine copy) about 4 minutes and 2.5 GB. ``make release``
+proof that runs past ``EQUIV_LIMIT`` (1,800 s) counts as a timeout. Once the
+netlists are built the target takes about 24 minutes on two cores
+(``EQUIV_JOBS=2``), and its largest proof (an F engine copy) about 4 minutes
+and 3 GB. ``make release``
 runs it beside the place-and-route runs, and the release summary fails
 unless every line is proved. ``make test-equiv`` runs the same check in CI on
 the small netlist case, where an open read carry output, a constant of the
