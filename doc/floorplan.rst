@@ -381,9 +381,9 @@ routed at 94.75 MHz against 101.66 MHz with it. In F seed 1 routed at 95.13
 against 98.82 MHz (without this pass and the driver copies below), while the
 estimates of F's seeds went either way. The pass also changes the shell
 netlist and therefore the shell placement, and part of the difference may
-come from there: with the constants kept in the shell and removed from S's
+come from there. With the constants kept in the shell and removed from S's
 engines only, the estimate was 3 MHz lower on seed 1 and 4 MHz higher on
-seed 2. The run record "Netlist passes" of 2026-12-24 has the figures.
+seed 2, and seed 1 routed at 97.00 MHz. The run record "Netlist passes" of 2026-12-24 has the figures.
 
 A third pass, ``flow/split_fanout.py``, copied the driver of every engine net
 of 600 or more sinks. It made no copy in S, where no such net is left once the

@@ -315,7 +315,7 @@ Nothing here has been run on hardware.
   98.82 MHz), stay in the flow; the driver-copy pass, which made no copy in S
   and gained nothing in F, is removed. `make equiv-release` proves both
   shipped passes on every module of both release netlists, 154 proofs of 77
-  modules, all proved in 20 minutes on two cores (sources of main, RTL of commit e58f079,
+  modules, all proved in 20 minutes on two cores (sources of commit a37bcad, RTL of commit e58f079,
   `runs/2026-12-24-netlist-passes`). The check fails on a planted open carry
   output in its own run, and in CI (`make test-equiv`) on an open read
   carry, a wrong constant, another LUT function, another set/reset value

@@ -5,15 +5,15 @@ carry pass (`flow/dead_carry.py`), the constant pass
 (`flow/local_constants.py`) and the driver-copy pass
 (`flow/split_fanout.py`). Only the first had a recorded gain (fill), and the
 proofs covered F's first engine copy of older sources. Each pass was measured
-here on the sources of main (RTL of commit e58f079, unchanged since), and the
+here on the sources of commit a37bcad (RTL of commit e58f079), and the
 shipped passes were proved on every module of both release netlists.
 
 Synthesis on these sources gave netlists byte for byte equal to those of the
 release run of commit e58f079, so that release's eight routed runs (seeds 1
 to 4 of S and F, all three passes) are the "before" runs here. A
-placement-only run of a netlist placed exactly as the placement of a routed
-run of the same netlist and seed (E S seed 1 and B F seed 1, checked), so the
-release logs give the placement figures of the three-pass flow too.
+placement-only run gives exactly the placement of a routed run of the same
+netlist and seed (checked on E S seed 1 and B F seed 1), so the release logs
+also give the placement figures of the three-pass flow.
 
 ## Configurations
 
@@ -97,8 +97,8 @@ packed.
 | router1 time | 6,063 s | 4,403 s | 6,882 s | 4,740 s |
 
 The router times are not comparable: the release ran beside four full-size
-simulations and seven other routes, the C runs beside three to four other
-nextpnr runs. Per iteration S routed alike, and F needed 8 % fewer
+simulations and seven other routes, the C runs beside three other nextpnr
+runs of this record and other jobs on the machine. Per iteration S routed alike, and F needed 8 % fewer
 iterations without the two passes. `clk_eng` fell in both variants. C S's
 worst path runs from copy 2's flush flag through the descriptor grant, the
 path family that limited A's seeds 3 and 4; C F's is a
@@ -107,12 +107,21 @@ ns routing). A's four seeds spanned 92.28 to 101.66 MHz in S and 98.10 to
 99.34 MHz in F, so C F seed 1 lies below every A run in F, and C S seed 1
 inside A's range.
 
+E S seed 1 was routed the same way, to see how much of S's loss comes from
+the engines' constants alone, with A's shell placement. It passed every
+check of `flow/pnr.sh` and reached `clk_eng` 97.00 MHz, `clk_mem`
+106.87 MHz and `clk_cap` 238.21 MHz in 566,740 router1 iterations (4,639 s).
+Its worst `clk_eng` path runs from copy 3's flush flag into engine crossing
+1's write FIFO read address (2.56 ns logic, 7.75 ns routing). With A's
+101.66 MHz and C's 94.75 MHz on the same seed, about two thirds of the loss
+came with the engines' constants and the rest with the shell's.
+
 ## Decision
 
 | Pass | Gain on the current design | In the flow |
 |---|---|---|
 | carry | 232 LUT sites per camera box, without which the region check fails; 1,288 sites in S's engines | kept |
-| constants | S placer estimate 2.2 to 6.4 MHz higher on all four seeds; seed 1 routed 6.9 MHz higher in S and 3.7 MHz higher in F (with the copies) | kept |
+| constants | S placer estimate 2.2 to 6.4 MHz higher on all four seeds; seed 1 routed 6.9 MHz higher in S (4.7 MHz from the engines' constants alone) and 3.7 MHz higher in F (with the copies) | kept |
 | driver copies | none: no copy in S, F estimate -2.9 to +2.2 MHz, longer wiring | removed |
 
 The constant pass is kept on one routed seed per variant and on the S
@@ -129,7 +138,7 @@ shell. Per module `flow/equiv_passes.py` builds one miter of both sides with
 every flip-flop on a global clock (`clk2fflogic`) and ABC's `dprove` proves it
 from the initial state. The earlier method (one `equiv_simple` and
 `equiv_induct` over 300,000 signal pairs) took 35 to 40 minutes and 12 GB for
-F's first copy; one F copy now takes about 4 minutes and 2.5 GB.
+F's first copy; one F copy now takes about 4 minutes and at most 3 GB.
 
 Figures of the trial runs on the intermediate netlists of this synthesis, one
 proof at a time:
@@ -175,13 +184,13 @@ configuration B's, and S's equals the release's.
 A read carry output left open in `burst_slice$hcnn_top.network.port_slice[0].slice`
 (the target's own planted step) fails both passes' proofs of that module, and
 `make test-equiv` fails on an open read carry, a constant of the wrong value,
-another LUT function, another set/reset value and a lost multiplier (11
-tests, 70 s).
+another LUT function, another set/reset value and a lost multiplier (13
+tests with those of the release target, 97 s).
 
 ## Not run or not checked
 
 - B seed 4 and E seeds 3 and 4 were not placed, and no configuration was
-  routed on more than seed 1.
+  routed on more than seed 1. E F seed 1 was placed but not routed.
 - The routed comparison uses the release's runs as its "before"; they ran on
   a more loaded machine, so only iteration counts compare.
 - The proofs take undefined flip-flops and distributed RAM contents as zero
