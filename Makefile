@@ -404,6 +404,7 @@ release-pnr-%:
 		> $(BUILD)/release/pnr-$*.log 2>&1 || true
 
 release-equiv:
+	mkdir -p $(BUILD)/release
 	$(MAKE) equiv-release > $(BUILD)/release/equiv.log 2>&1 || true
 
 # The full-size runs go first, so that their four simulations start beside
