@@ -383,15 +383,16 @@ estimates of F's seeds went either way. The pass also changes the shell
 netlist and therefore the shell placement, and part of the difference may
 come from there. With the constants kept in the shell and removed from S's
 engines only, the estimate was 3 MHz lower on seed 1 and 4 MHz higher on
-seed 2, and seed 1 routed at 97.00 MHz. The run record "Netlist passes" of 2026-12-24 has the figures.
+seed 2, and seed 1 routed at 97.00 MHz. The run record "Netlist passes on
+the current design" of 2026-12-24 has the figures.
 
 A third pass, ``flow/split_fanout.py``, copied the driver of every engine net
 of 600 or more sinks. It made no copy in S, where no such net is left once the
 reset stays whole, and in F its 54 copies changed the placer's ``clk_eng``
 estimate by -2.9 to +2.2 MHz over seeds 1 to 3 and lengthened the refined
-wiring on each of them, so it was removed. The run records "Local constants and
-driver copies on the full device" of 2026-12-23 and "Netlist passes" of
-2026-12-24 keep its history.
+wiring on each of them, so it was removed. The run records "Local
+constants and driver copies on the full device" of 2026-12-23 and "Netlist
+passes on the current design" of 2026-12-24 keep its history.
 
 ``make equiv-release`` proves each shipped pass equal to its input on every
 design module of both variants' release netlists: the top, the shell's kept
@@ -425,8 +426,7 @@ fails unless that proof fails. It fails when any line is not ``proved``, and a
 proof that runs past ``EQUIV_LIMIT`` (1,800 s) counts as a timeout. Once the
 netlists are built the target takes about 24 minutes on two cores
 (``EQUIV_JOBS=2``), and its largest proof (an F engine copy) about 4 minutes
-and 3 GB. ``make release``
-runs it beside the place-and-route runs, and the release summary fails
+and 3 GB. ``make release`` runs it beside the place-and-route runs, and the release summary fails
 unless every line is proved. ``make test-equiv`` runs the same check in CI on
 the small netlist case, where an open read carry output, a constant of the
 wrong value, another LUT function, another set/reset value and a lost
