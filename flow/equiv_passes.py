@@ -130,12 +130,13 @@ write_aiger -zinit {aiger}
 PROVE = "read_aiger {aiger}; print_stats; dprove"
 
 
-def run(command, limit, log):
-    # (status, seconds): ok, failed or timeout
+def run(command, limit, log, folder):
+    # (status, seconds): ok, failed or timeout. ABC writes an undecided
+    # miter into its working folder, so every tool runs in the proof's own.
     started = time.monotonic()
     with open(log, "w") as stream:
         try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=limit)
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=limit, cwd=folder)
         except subprocess.TimeoutExpired:
             return "timeout", time.monotonic() - started
     return ("ok" if result.returncode == 0 else "failed"), time.monotonic() - started
@@ -154,6 +155,7 @@ def prove(before_modules, after_modules, name, folder, limit):
         return "failed", "the submodules or their ports differ"
 
     # write both sides
+    folder = os.path.abspath(folder)
     os.makedirs(folder, exist_ok=True)
     gold, opened_gold = side(before, "gold")
     gate, opened_gate = side(after, "gate")
@@ -170,7 +172,7 @@ def prove(before_modules, after_modules, name, folder, limit):
     # build the miter
     started = time.monotonic()
     status, _ = run(["yosys", "-q", "-l", os.path.join(folder, "prepare.log"), "-s", script], limit,
-                    os.path.join(folder, "prepare.out"))
+                    os.path.join(folder, "prepare.out"), folder)
     if status == "timeout":
         return "timeout", f"no miter within {limit} s"
     if status != "ok" or not os.path.exists(aiger):
@@ -179,7 +181,7 @@ def prove(before_modules, after_modules, name, folder, limit):
     # prove it
     left = max(1, limit - (time.monotonic() - started))
     log = os.path.join(folder, "prove.log")
-    status, _ = run(["yosys-abc", "-c", PROVE.format(aiger=aiger)], left, log)
+    status, _ = run(["yosys-abc", "-c", PROVE.format(aiger=aiger)], left, log, folder)
     if status == "timeout":
         return "timeout", f"no result within {limit} s"
     text = open(log).read()

@@ -19,7 +19,8 @@ def open_read_carry(module):
             if cell["port_directions"].get(port) == "input" for bit in bits}
     for name in sorted(module["cells"]):
         cell = module["cells"][name]
-        if cell["type"] == "CCU2C" and cell["connections"].get("COUT", ["x"])[0] in read:
+        carry = cell["connections"].get("COUT", ["x"])[0]
+        if cell["type"] == "CCU2C" and isinstance(carry, int) and carry in read:
             cell["connections"]["COUT"] = ["x"]
             return name
     return None

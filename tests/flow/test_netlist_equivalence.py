@@ -80,8 +80,8 @@ def test_read_carry_left_open_fails(netlists):
     def open_read_carry(module):
         read = {bit for cell in module["cells"].values() for port, bits in cell["connections"].items()
                 if cell["port_directions"].get(port) == "input" for bit in bits}
-        chain = next(cell for cell in module["cells"].values()
-                     if cell["type"] == "CCU2C" and cell["connections"]["COUT"][0] in read)
+        chain = next(cell for cell in module["cells"].values() if cell["type"] == "CCU2C"
+                     and isinstance(cell["connections"]["COUT"][0], int) and cell["connections"]["COUT"][0] in read)
         chain["connections"]["COUT"] = ["x"]
 
     result = check(netlists / "yosys.json", planted(netlists, "open_carry.json", open_read_carry), MODULE)
@@ -170,3 +170,17 @@ def test_proof_out_of_time_fails_the_release(netlists, tmp_path):
     print(result.stdout)
     assert result.returncode != 0
     assert "\ttimeout\t" in (tmp_path / "summary.tsv").read_text()
+
+
+def test_planted_rewrite_opens_a_connected_carry():
+    sys.path.insert(0, os.path.join(ROOT, "flow"))
+    import equiv_release
+    module = {"cells": {
+        "a_open": {"type": "CCU2C", "port_directions": {"COUT": "output", "CIN": "input"},
+                   "connections": {"COUT": ["x"], "CIN": ["x"]}},
+        "b_read": {"type": "CCU2C", "port_directions": {"COUT": "output", "CIN": "input"},
+                   "connections": {"COUT": [7], "CIN": [3]}},
+        "c_user": {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
+                   "connections": {"A": [7], "Z": [8]}}}}
+    assert equiv_release.open_read_carry(module) == "b_read"
+    assert module["cells"]["b_read"]["connections"]["COUT"] == ["x"]
