@@ -383,6 +383,6 @@ Figures in this README come from the commits and run records they name.
 | Engine memory crossing after an abort | assumed, not checked | Since the fix of miss G (commit 00d1f3c) the engine side ends an aborted read after the words its response counts. This relies on the controller never giving a read word and a response in the same cycle, which no assertion checks. After an aborted short read the words it never got stay counted as owed until the port is idle, which can only hold a read offer back. The engine monitor counts such words as still owed, so its stall figures after an abort run high; it checks nothing. F's flush end takes a lane as empty one cycle after its last word, and like the 32-cycle flush it assumes no word trails later (`runs/2026-12-22-reset-tests`). |
 | Camera port release | fixed | a frame starting on the second PCLK edge after a `cam_pclk[2]` release was not captured in F (E), because the FIFO refused its start while reopening; since commit 7200340 the start waits for the FIFO, and F `edge_cam` passes. |
 | Scheduler start path depth | missed | The start path from an engine crossing's open level to the wait registers has 8 LUT levels (7 in the unit synthesis) against the target of 5, because the mapper lets shorter paths of the unit grow toward its longest; the done path is at 6. The shell alone still meets `clk_mem` at 103.81 MHz (commit 3ce46a2, `runs/2026-12-22-start-path`, `runs/2026-12-23-result-path`, `runs/2026-12-22-engine-room`). `make formal` proves both changes cycle for cycle equal with the synchronizers taken as ideal; that an engine's idle level implies its open level with real synchronizers is argued in a comment, not proved. The reference copies of the proof are generated files committed with `tests/formal/reference.sh`, and the miter repeats its bit slices for the two hubs. |
-| Netlist passes | carry and constant passes kept, driver copies removed | The constant pass is kept on timing measured on one routed seed per variant and on four S placements; in F the placer's estimates went either way, and part of the gain may come through the shell placement, which the pass changes (`runs/2026-12-24-netlist-passes`). Its cost is 12 LUTs per camera box and 64 to 68 sites in the engines, where S is over its fill target. The driver copies did not route faster before (`runs/2026-12-23-constant-nets`) and gained nothing on the current design. No variant has been routed on more than seed 1 with the new set of passes. |
+| Netlist passes | carry and constant passes kept, driver copies removed | The constant pass is kept on timing measured on one routed seed per variant and on four S placements; in F the placer's estimates went either way, and part of the gain may come through the shell placement, which the pass changes (`runs/2026-12-24-netlist-passes`). Its cost is 12 LUTs per camera box and 64 to 68 sites in the engines, where S is over its fill target. The driver copies did not route faster before (`runs/2026-12-23-constant-nets`) and gained nothing on the current design. No variant has been routed on more than seed 1 with the new set of passes. The proofs are exact where they pass, but on a planted difference deep in a large module ABC ended undecided (a camera port, 404 s) or had no verdict in 20 minutes (an S engine copy), which the target counts as a failure without a counterexample. |
 | Engine legalisation | within the aim in F and S | With fillers on the boxes' free LUT sites (commit fa5f8df) the last legalisation lengthened the wiring by 4.7 % in F and 7.5 % in S on seed 1, against 10.0 and 17.8 % without them on the same netlists (`runs/2026-12-24-placement-fillers`), and in the release of commit e58f079 by 4.4 to 4.6 % in F and 9.3 to 9.9 % in S on seeds 1 to 4 (`runs/2026-12-24-release-e58f079`). Before: With the engine reset left whole (copies of it made each copy need tiles of its own LSR net) the static placer's last legalisation lengthened the wiring by 25.4 to 26.8 % on the boxes of commit 1aa00cf (`runs/2026-12-23-legalisation`), and on the netlists and shrunk boxes of commit 11eddde by 11.4 and 12.0 % in F and 17.7 and 18.4 % in S, against an aim of about 10 % (`runs/2026-12-23-hard-block-boxes`). The global placement ignores the keep-out rule and the flip-flops' control sets. The heap placer legalised F within 10.5 % but routed no faster and fails on S ("Unable to find legal placement for cell"). F seed 1, which stalled in its annealing refinement in the release, now places, because every free logic cell is kept out of the boxes when the engines are. |
 | Dense mode | built, checked at full size and closed on the device | Both copies run dense pairs from the descriptor's flag [4] (commit f79dcef). `make sim-engine` runs the CI networks of both variants with the flag on layers 0, 1 and 2 bit-exact (`tests/cases/ci_s_dense_0_1_2`, `ci_f_dense_0_1_2`), and the engine of commit 11eddde fails them. `make sim-top` runs the same cases at the top level and switches pair 2 to sparse between frames (`top-S-switch`, 1,214 checks, and `top-F-switch`, 476 checks, both passed), and runs them with camera frames shorter than a copy's frame, where every camera's frames are dropped and counted in `DROPPED` with `FLAGS[6]` set and every sent frame is bit-exact (`top-S-overrun`, 1,210 checks, `top-F-overrun`, 760 checks; the sparse F case fails the latter). At full size the largest allowed sets ran bit-exact in the engine testbench, S pairs 1, 2, 3, 4 and 6 in 61.44 ms and F pairs 1, 2 and 4 in 61.75 ms. The dense budget now takes the measured cost of F pairs 1 and 2 (0.90 and 0.31 ms) and S pair 2 (0.31 ms), so none of F's ten earlier sets and eight of S's still fit (`python3 model/budget.py --dense-sets`). A pair takes at most 512 input channels in either mode, and the interface document gives the `WAIT_LIMIT` to set with a dense set. A copy grows by 44 LUTs in S and 51 in F after synthesis, with the same EBRs and DSPs, and after packing S's engines fill 76.4 % of the LUT sites outside the boxes (75.9 % before, target 75 %) and F's 66.9 %. `make sim-engine` also runs a dense pair of 512 input channels whose two blocks stream although the cached flag is set (`tests/cases/ci_s_wide_dense_2`, `ci_f_wide_dense_2`, 187 and 91 checks, both passed), and a flipped expected byte of that pair is reported in both variants. `make sim-top-full-dense` runs the largest allowed sets at the top level at full size with spread phases. On commit e35daa1 both runs were ended after 2 h 10 min, at about 200 ms simulated, before their end: frames 0 and 2 of every camera were bit-exact, every copy frame took 61.059 ms in S and 61.162 ms in F against frame limits of 62.302 and 62.444 ms, and the largest latency was 61.64 and 62.62 ms, but the four frames per camera, the drop counters and the summary were not reached, so neither run has passed (`runs/2026-12-23-dense-full-size`). On the sources of commit 183bbc7 both runs passed to their end: four processed frames per camera bit-exact, none dropped, S 15,558 and F 17,588 checks, every copy frame 60.861 to 61.130 ms in S and 60.736 to 61.257 ms in F against the limits of 62.302 and 62.444 ms, and the largest latency 61.709 and 62.715 ms (`runs/2026-12-24-dense-full-size`). Both variants with the dense mode close every clock, hold included, on all four seeds of the release of commit e58f079 (`runs/2026-12-24-release-e58f079`); the full-size dense runs were not repeated on those sources, whose changes since commit 183bbc7 lie in the shell (the capture's byte count, the registered training result and the window's send pointer). Not done: too many dense pairs at full size with the lower `WAIT_LIMIT` and the 100 ms deadline. The device refuses no set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |

@@ -184,8 +184,25 @@ configuration B's, and S's equals the release's.
 A read carry output left open in `burst_slice$hcnn_top.network.port_slice[0].slice`
 (the target's own planted step) fails both passes' proofs of that module, and
 `make test-equiv` fails on an open read carry, a constant of the wrong value,
-another LUT function, another set/reset value and a lost multiplier (13
-tests with those of the release target, 97 s).
+another LUT function, another set/reset value and a lost multiplier (14
+tests with those of the release target, 148 s).
+
+The first version of the planted step could pick a carry output that the
+carry pass had already opened, because its unconnected `x` counted as read.
+Planted that way in `mem_port_cdc` (two clocks) it changed nothing and was
+proved equal. It now opens only a connected carry output that a cell reads,
+and the same module then fails in 7 s. The target's own plant picked a
+connected output in both versions and fails in both.
+
+Two more plants show the limit of the method on a real difference. In
+`cam_port$hcnn_top.camera[1].port` an open carry of `a_cmd_addr` ended with
+ABC's "Networks are UNDECIDED" after 404 s, which the target records as
+`error`. In S's first engine copy an open carry behind `conv1_done` had no
+verdict after 20 minutes, when the run was stopped from outside; in the
+target it would end as a `timeout` at 1,800 s. Both fail the target, but a
+wrong rewrite deep in a large module can cost the release up to
+`EQUIV_LIMIT` per module before it fails, and is then reported as
+undecided, not with a counterexample. Only a `proved` line is a proof.
 
 ## Not run or not checked
 
