@@ -390,7 +390,8 @@ A third pass, ``flow/split_fanout.py``, copied the driver of every engine net
 of 600 or more sinks. It made no copy in S, where no such net is left once the
 reset stays whole, and in F its 54 copies changed the placer's ``clk_eng``
 estimate by -2.9 to +2.2 MHz over seeds 1 to 3 and lengthened the refined
-wiring on each of them, so it was removed. The run records "Local
+wiring on each of them, so it was removed. F seed 1 without it routed with
+``clk_eng`` at 99.23 MHz, against 98.82 MHz with it. The run records "Local
 constants and driver copies on the full device" of 2026-12-23 and "Netlist
 passes on the current design" of 2026-12-24 keep its history.
 

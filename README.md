@@ -313,7 +313,8 @@ Nothing here has been run on hardware.
   estimate of `clk_eng` fell 2.2 to 6.4 MHz on seeds 1 to 4 and seed 1 of
   each variant routed lower (S 94.75 against 101.66 MHz, F 95.13 against
   98.82 MHz), stay in the flow; the driver-copy pass, which made no copy in S
-  and gained nothing in F, is removed. `make equiv-release` proves both
+  and gained nothing in F (F seed 1 routed at 99.23 MHz without it), is
+  removed. `make equiv-release` proves both
   shipped passes on every module of both release netlists, 154 proofs of 77
   modules, all proved in 20 minutes on two cores (sources of commit a37bcad, RTL of commit e58f079,
   `runs/2026-12-24-netlist-passes`). The check fails on a planted open carry

@@ -116,13 +116,20 @@ Its worst `clk_eng` path runs from copy 3's flush flag into engine crossing
 101.66 MHz and C's 94.75 MHz on the same seed, about two thirds of the loss
 came with the engines' constants and the rest with the shell's.
 
+B F seed 1, the shipped flow (carry and constants, no driver copies), was
+routed the same way and passed every check of `flow/pnr.sh`: `clk_eng`
+99.23 MHz against A's 98.82 MHz, `clk_mem` 107.77 against 106.70 MHz,
+`clk_cap` 240.38 MHz, no hold violation, crossings "PASS: 0 failures", in
+639,005 router1 iterations against A's 660,660 (7,038 s of router time on the
+loaded machine). Without the driver copies F routed no worse.
+
 ## Decision
 
 | Pass | Gain on the current design | In the flow |
 |---|---|---|
 | carry | 232 LUT sites per camera box, without which the region check fails; 1,288 sites in S's engines | kept |
 | constants | S placer estimate 2.2 to 6.4 MHz higher on all four seeds; seed 1 routed 6.9 MHz higher in S (4.7 MHz from the engines' constants alone) and 3.7 MHz higher in F (with the copies) | kept |
-| driver copies | none: no copy in S, F estimate -2.9 to +2.2 MHz, longer wiring | removed |
+| driver copies | none: no copy in S, F estimate -2.9 to +2.2 MHz, longer wiring, F seed 1 routed 0.41 MHz higher without them | removed |
 
 The constant pass is kept on one routed seed per variant and on the S
 placements. Its cost is 12 LUTs per camera box and 64 to 68 sites in the
@@ -207,7 +214,8 @@ undecided, not with a counterexample. Only a `proved` line is a proof.
 ## Not run or not checked
 
 - B seed 4 and E seeds 3 and 4 were not placed, and no configuration was
-  routed on more than seed 1. E F seed 1 was placed but not routed.
+  routed on more than seed 1. E F seed 1 was placed but not routed, and the
+  shipped flow was routed on F seed 1 only (S's netlist is the release's).
 - The routed comparison uses the release's runs as its "before"; they ran on
   a more loaded machine, so only iteration counts compare.
 - The proofs take undefined flip-flops and distributed RAM contents as zero
