@@ -406,6 +406,8 @@ $(SHELL_PLACE): $(BUILD)/synth/shell/hcnn.json flow/floorplan.py flow/members.py
 		--pre-place flow/shell_place.py --no-route --timing-allow-fail --write $@.part \
 		--log $(dir $@)nextpnr.log | tee $(dir $@)pack.txt | grep "shell_pack:"
 	grep -q "shell_pack: camera3 " $(dir $@)pack.txt
+	# fail when the packer left a shell cell without a site in its box
+	! grep "has no site inside" $(dir $@)pack.txt
 	mv $@.part $@
 
 shell-place: $(SHELL_PLACE)

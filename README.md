@@ -49,12 +49,15 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the pin plan against the package database, checks the PLL
 settings, runs the model's unit tests and mutation check and the flow tests,
-and lints both variants. It synthesizes both variants with the two netlist
-passes, tests the passes' equivalence on a small case, packs both variants
-for the device and runs the region site check. It then runs the engine
-testbench, the read-capture pack test, the top-level testbench (checker
-self-test, port slice test, read-capture sweep and fourteen scenario runs)
-and the planted faults of `make mutants`. `make formal` proves the scheduler
+and lints both variants. It synthesizes both variants with the carry and
+constant netlist passes, tests the passes' equivalence on a small case, packs
+both variants for the device and runs the region site check. It then runs
+the engine testbench, the read-capture pack test, the register bank's bench,
+the top-level testbench (checker self-test, the unit benches of the port
+slice, the engine crossing and the HyperRAM controller with its read-capture
+sweep, and eighteen scenario runs, among them F `memdown` with a device held
+down and rejoined through a `clk_cap` reset) and the planted faults of
+`make mutants`. `make formal` proves the scheduler
 with its engine crossings and the memory window's send pointer equal to
 their reference forms by k-induction, and each proof must fail on a planted
 change. All of these share one pool of `JOBS` make jobs (default 4).
@@ -77,7 +80,7 @@ These commands run outside CI:
 | `make sim-netlist VARIANT=S` | the netlist smoke test, scenario `normal` on the synthesized netlist (about 40 minutes) |
 | `tb/run_top.sh -s icarus -v S -n normal` | the four-state run, which checks every output for unknown values after the pin reset |
 | `make coverage` | line coverage of the RTL over nine scenario runs |
-| `make equiv-passes` | proves the netlist passes equal to their input on F's first engine copy (about 40 minutes and 12 GB a pass) |
+| `make equiv-release` | proves the carry and constant passes equal to their input on every module of both variants' netlists, after a planted wrong rewrite must fail (about 25 minutes on two cores, 3 GB at most) |
 | `make engine-rates`, `make engine-rates-dense` | per-layer cycles of one engine copy at full size against the budget |
 | `make area-account VARIANT=S` | LUT sites, flip-flops and control sets per unit after packing, against the fill limits |
 | `flow/unit_timing.sh UNIT [MHz]` | one unit placed out of context on seeds 1 and 2 |
@@ -160,32 +163,31 @@ final commit. Nothing has been run on hardware.
 
 | Point | Best figure, cause and what would close it |
 |---|---|
-| Release on the final commit | The release ran on commit e58f079, and its summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target has not run, its proof job fails until `make equiv-release` is defined, and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
-| CI on the final commit | `make ci` last passed at commit e940f91. By reading, it now fails, because `make mutants` needs planted fault F31's check, the top-level scenario `memdown`, to pass on the unchanged tree, and that scenario is not yet on main. |
-| Full-size dense runs | They last passed on the sources of commit 183bbc7, whose shell predates the capture's byte count, the registered training result and the window's send pointer. Too many dense pairs at full size has not been run. |
-| Engine bank word copy | The word-by-word copy that lets Icarus build the engine (commit bbe95b4) was not synthesized, and a Yosys equivalence check stopped after 15 minutes without a proof (`runs/2026-12-24-release-flow`). |
-| S engine fill | S's engines fill 77.4 % of the LUT sites outside the boxes against 75 %, about 1,100 LUTs over. The rest lies mostly in the pointwise lanes' adders and bias selection, their activation selections and one carry feed cell per carry chain (`runs/2026-12-23-engine-area`). |
-| Shell size | The shell needs 26,953 LUT sites after packing against 17,000 LUTs in the Units table, mostly in the 36 port slices, the engine crossings and the camera ports (`runs/2026-12-23-shell-area`, fe4baf9). The boxes are drawn to this size and every one stays within 80 %. |
-| `clk_eng` margins | S seed 4 reaches 92.28 MHz through copy 3's flush flag into its descriptor address enables, and F 98.10 to 99.34 MHz through a path between two block RAMs with 4.62 ns in the cells (release, e58f079). A register on either path would widen the margin. |
+| Release on the final commit | The release last ran on commit e58f079, whose summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target (six full-size runs, netlist pass proofs, netlist smoke and four-state runs, coverage and eight place-and-route runs) has not run as a whole. On the final sources, S and F were placed and routed on seeds 1 and 2 only (`runs/2026-12-24-contained-device-closure`), and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
+| Full-device closure of the final shell | PNR_CLOSURE |
+| Full-size runs on the final sources | The four full-size runs and the two dense ones last passed on commits e58f079 and 183bbc7, before the contained device, the start-up command hold and the removed driver-copy pass. Too many dense pairs at full size has not been run. |
+| S engine fill | S's engines fill 78.0 % of the LUT sites outside the boxes against 75 %, about 1,370 LUT sites over, since each camera box grew by one column (77.4 % before). The rest lies mostly in the pointwise lanes' adders and bias selection, their activation selections and one carry feed cell per carry chain (`runs/2026-12-23-engine-area`). F's fill 68.2 %. |
+| Camera boxes | The camera boxes are at 79.1 to 79.3 % of their LUTs against 80 %, about 50 LUT sites from failing the region check, after the contained device and the command hold filled them and each was widened by one column (Floorplan, Sizes). |
+| Shell size | The shell needs about 27,000 LUT sites after packing against 17,000 LUTs in the Units table, mostly in the 36 port slices, the engine crossings and the camera ports (`runs/2026-12-23-shell-area`, fe4baf9). |
+| `clk_eng` margins | S seed 4 of the release reached 92.28 MHz through copy 3's flush flag into its descriptor address enables, and F 98.10 to 99.34 MHz through a path between two block RAMs with 4.62 ns in the cells (release, e58f079). A register on either path would widen the margin. |
 | F engine copy out of context | F reaches 123.95, 114.94 and 116.10 MHz on seeds 1 to 3 against the 120 MHz aim, with the worst paths in the fetcher and the line buffer's column select (`runs/2026-12-23-engine-area`, 658a0bb). |
-| Frame time against the model's budget | F's slowest copy frame, 58.098 ms, is 0.2 % under the budget of 58.19 ms, and S's, 54.577 ms, is 0.9 % over its 54.09 ms, as it was before the read capture (release, e58f079). The budget charges the two in-service trainings that every frame meets (`runs/2026-12-24-f-frame-time`); S's excess lies in its layers and was not looked into further. |
-| Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). The full-size runs since stay inside the frame period. |
-| Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5, because the mapper lets the unit's shorter paths grow toward its longest (`runs/2026-12-22-start-path`). The shell still meets `clk_mem` with it. `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
-| HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
-| Failed-device containment | A device that goes down now costs only the camera that needs it and rejoins without a reset (specification, Device down), and the controller bench checks its tries and rejoin. The top-level scenario `memdown` is not yet on main, so design review rows H1 and M1 to M5 stay open. |
-| Command before start-up training | A read offered 10 to 20 ns after a `clk_cap` release is taken before the start-up training, where the Interface timing document says it waits (design review, row C4). The fix is not yet on main. |
-| Read-capture tests | Review row T2 has no test, T6 and T7 are covered only in part, and the 100 ms timer, the pacer's pair rule, an in-service training that fails and a reset in each training step are not run. The `DELAYF` and `IDDRX1F` models are ideal, and these tests are not yet on main. |
-| Planted-fault misses | F17 (the engine crossing's held command), F21 and F27 (equivalent by reading, beyond the Yosys proof) survive as listed misses. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). A check that measures the crossing's take rate would catch F17. |
-| Fanout pass rules | `flow/split_fanout.py` leaves a net of 600 or more sinks whole when it is also a port of the engine copy, and a driver copy whose driver is itself split stays on the original driver (up to 208 sinks). `tests/flow/test_netlist_pass_rules.py` keeps both as expected failures. |
-| Netlist-pass proofs | The carry pass and the fanout pass that leaves the reset whole are proved on the small CI case only, and `make equiv-carry` and `make equiv-fanout` have not run on them (`runs/2026-12-23-netlist-pass-equivalence`). |
-| Engine memory crossing after an abort | The engine side ends an aborted read after the words its response counts, which relies on the controller never giving a read word and a response in one cycle. An assertion on the controller's port would check it (`runs/2026-12-22-reset-tests`). |
-| `clk_mem` and `clk_cap` transfers | The worst hold slack in the release is 0.10 ns over the capture hold and 0.30 ns of assumed skew and jitter between the two PLL outputs, because nextpnr treats the clocks as unrelated and reports neither figure (`runs/2026-12-22-crossing-check`). A measured skew would replace the assumption. |
-| Crossing check coverage | Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. No shell-alone route has run the whole of `flow/pnr.sh` since its crossing variant changed. |
-| Reset counters | Neither `LOST` nor `STALE` has been driven to saturation, the Interface document's 100 ns figure for `LOST` predates the drained reset, which moves the count up to 1.02 µs after the write, and a done report caught by a `clk_mem` reset in a window of about 30 ns in `eng_if_cdc` would count in `STALE` without a test reaching it. |
+| Frame time against the model's budget | F's slowest copy frame, 58.098 ms, is 0.2 % under the budget of 58.19 ms, and S's, 54.577 ms, is 0.9 % over its 54.09 ms, as it was before the read capture (release, e58f079). The budget charges the two in-service trainings that every frame meets (`runs/2026-12-24-f-frame-time`), and S's excess lies in its layers and was not looked into further. |
+| Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). |
+| Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5 (`runs/2026-12-22-start-path`). `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
+| HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The read-capture sweep now runs on a `DELAYF` model with an assumed step per cell, tolerance and mismatch, and `IDDRX1F` is still ideal. The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
+| Failed-device containment | A device that goes down costs only the camera that needs it and rejoins without a reset (specification, Device down). F `memdown` in CI passes with the rejoin through a `clk_cap` reset (1,078 checks) and fails on the RTL without the feature (8 of 955 checks); S `memdown` with the in-service rejoin MEMDOWN_S. F `memdown` with the in-service rejoin (about 240 ms simulated) was not run. Review rows M6 to M10 stay open: a down device is tried only every 100 ms, a stuck DQ is seen only at the next training, two marker errors hours apart take a device down, five counting points are not stated, and the CI-scaled wait limit is raised in the test (design review, HyperRAM device down). |
+| Read-capture tests | Rows C4, T2, T6 and T7 are closed and tested, and the review found and fixed T8 (moves left running after a `clk_cap` reset at the choose step). `release_cap` (S and F) and `pair_train` (F) run in `make sim-top-all` only, and `release_cap` reaches a read waiting in the first cycles after an opening in only one to three of 24 openings. |
+| Descriptor limits | The copy does not check the row limit, the first convolution's width limit or the band-height rule. A pair row past the limit runs to its end and is sent unflagged with results that are not the model's (S `row_limit`, 32 of 32 payloads differ), as the interface document states. |
+| Planted-fault misses | F17 survives F `c3`, whose engine never offers a command in the cycle after a take with room to spare; the same change as F36 is caught by the crossing's unit bench (`make top-port`). F21 and F27 are equivalent by reading, beyond the Yosys proof. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
+| Netlist-pass proofs | `make equiv-release` proved the carry and constant passes on all 154 modules of both netlists of commit e58f079's RTL (`runs/2026-12-24-netlist-passes`), and it has not run on the final sources. A wrong rewrite can end undecided after up to 1,800 s rather than with a counterexample, which still fails the target. The constant pass is kept on one routed seed per variant. |
+| Engine memory crossing after an abort | The engine side ends an aborted read after the words its response counts. The controller bench and every top-level run now fail if a read word and a response come in one cycle (`runs/2026-12-24-error-status-tests`). |
+| `clk_mem` and `clk_cap` transfers | The worst hold slack in the release is 0.10 ns over the capture hold and 0.30 ns of assumed skew and jitter between the two PLL outputs, because nextpnr treats the clocks as unrelated and reports neither figure (`runs/2026-12-22-crossing-check`). |
+| Crossing check coverage | Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. |
+| RGMII receive clock route | The route from the `rgmii_rxc` pad to its global buffer is locked on its fastest path (0.550 to 0.574 ns) because the release's S seed 4 took 0.784 to 0.946 ns and broke the receive hold budget by 0.24 ns, and `io_budget.py` now fails such a run (`runs/2026-12-24-rxc-route`). The lock ran in two shell-alone routes and RXC_FULL. |
+| Reset counters | `LOST` has been driven to saturation by a preset, but an update that would overshoot 0xFFFF by several copies at once was not reached, and a done report caught by a `clk_mem` reset in a window of about 30 ns in `eng_if_cdc` would count in `STALE` without a test reaching it. |
 | Hard resets of HyperRAM | The pin reset and a loss of PLL A's lock still cut a transfer at once. The 1.02 µs longest soft-reset drain is calculated and was not reached in simulation (`runs/2026-12-22-hyperram-reset-and-config`). |
-| Error and status cases | `STATUS[12]` (window busy), a skipped frame, counter saturation and a descriptor beyond the row limit have no test, for the reasons in Verification, section Errors and status. |
-| Reset scenarios | The whole of `make sim-top-all` last ran on RTL 9b6fc47, and later changes ran the scenarios they touch (`runs/2026-12-23-engine-abort-path`, `runs/2026-12-23-result-path`). Running it on the final commit closes this. |
-| Full-size cases | The 30 ms wait after a rejoin at a new phase runs at CI size only (`r7`), and camera traffic beside the last processed frame is not run, because the full-size cameras stop after their seventh frame (`runs/2026-12-22-full-size-top-level`). |
+| Reset scenarios | The whole of `make sim-top-all` last ran on RTL 9b6fc47, and later changes ran the scenarios they touch. Running it on the final commit closes this. |
+| Full-size cases | The 30 ms wait after a rejoin at a new phase runs at CI size only (`r7`), and camera traffic beside the last processed frame is not run (`runs/2026-12-22-full-size-top-level`). |
 | Dense mode limits | The device refuses no dense set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |
 
 ## Board requirements
