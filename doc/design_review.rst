@@ -253,7 +253,7 @@ reviewed in the next section.
        in-service training, which must retrain and stay locked. Top-level
        scenario with device 1's RWDS stuck from mid-frame, in which the other
        cameras' datagrams keep coming, camera 1's result is reported lost and
-       ``STATUS[25]`` falls. Built for the trained capture as the
+       ``CAPTURE[1]`` shows the device down. Built for the trained capture as the
        specification gives it (Device down, rows M1 to M5): an in-service
        training is tried up to eight times, each time with the previous
        setting checked, before the device is down; the second failed port
@@ -265,9 +265,13 @@ reviewed in the next section.
        covers the eight tries (454.5 µs), an uncounted try while down, the
        rejoin and a device whose pattern is gone, and S ``normal``,
        ``reset_mem``, ``errors`` and ``marker`` and F ``normal`` and ``c3``
-       pass on the change. The bench with a wrong word in one verify read
-       and the top-level scenario with a device down (``memdown``) were not
-       run here. Open until that scenario passes.
+       pass on the change. The top-level scenario ``memdown`` passes in F
+       with the rejoin through a ``clk_cap`` reset (1,078 checks, in CI),
+       and fails in S: camera 3's selected frame is dropped at the wait
+       limit while device 1 takes its eight tries (one check, and three with
+       the in-service rejoin, where the passing try also takes 65.0 µs
+       against 62 µs). The F form with the in-service rejoin and the bench
+       with a wrong word in one verify read were not run. Open.
    * - H2
      - The DELAYF model of Lattice's ECP5 simulation library differs from
        the design in two ways. It applies ``DIRECTION`` at the move after the

@@ -117,14 +117,16 @@ to about 4.5 h.
 The latest release run is that of commit e58f079
 (`runs/2026-12-24-release-e58f079`). It ran the target as it then was:
 synthesis, the shell placement, the eight place-and-route runs and the four
-full-size runs. Later commits change the RTL (the HyperRAM controller, camera
-port and output reader for a device that goes down, and the engine's bank
-word copy), the testbench, the release flow, the documents and the run
-records, and `make release` has not yet run on the final commit. Each figure
-below names its run record and the commit of its sources, and "release"
-stands for the release run of commit e58f079. Where a figure does not come
-from the release run, it will be refreshed when the release runs on the
-final commit. Nothing has been run on hardware.
+full-size runs. Later commits contain a HyperRAM device that goes down
+(specification, Device down), hold commands until the start-up training
+passes (review row C4), remove the driver-copy netlist pass, lock the RXC
+clock route, widen each camera box by one column, and add the tests of the
+read capture's open cases, of the error and status paths and of the
+contained device. `make release` has not run on them. Their shell was
+routed alone and on the full device as given in
+`runs/2026-12-24-contained-device-closure`. Each figure below names its run
+record and the commit of its sources, and "release" stands for the release
+run of commit e58f079. Nothing has been run on hardware.
 
 | Requirement | Figure | Run record, commit |
 |---|---|---|
@@ -151,12 +153,14 @@ final commit. Nothing has been run on hardware.
 | HyperRAM read capture budgeted by calculation | 0.041 ns a side at the slowest assumed `DELAYF` step | `runs/2026-12-23-trained-capture` |
 | Testbench covers 90 % of the RTL's lines | 95.3 % (4,314 of 4,527 lines) | `runs/2026-12-24-final-checks`, e58f079 |
 | Smoke test passes on the synthesized netlist | S 729 and F 465 checks pass | `runs/2026-12-24-final-checks`, e58f079 |
-| Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-24-release-flow`, bbe95b4 |
+| Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-24-contained-device-closure`, aff7d05 |
 | CI catches planted bugs, one in the flow | 30 rows, 25 caught, 2 proved equivalent, 3 listed misses, rows F03, F04 and F11 in PLL settings, pin plan and crossing check (F31 added since) | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
 | CI within about 20 minutes | 15 min 43 s from a clean clone | `runs/2026-12-22-ci-time`, e940f91 |
 | Protocols model-checked before their RTL | arbiter 1,916,564 states and bank handshake 1,362 states pass, 18 broken copies fail | `runs/2026-12-21-protocol-models`, b89a85d |
-| Engines fill at most 75 % of the LUT sites outside the boxes | S 77.4 % (missed), F 67.8 % | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
-| A box holds at most 80 % of its LUTs and flip-flops | 79.7 % at most (camera 3) | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
+| Engines fill at most 75 % of the LUT sites outside the boxes | S 78.0 % (missed), F 68.2 % | `runs/2026-12-24-contained-device-closure`, 75340fe |
+| A box holds at most 80 % of its LUTs and flip-flops | 79.3 % at most (camera 2) | Floorplan, Sizes, 75340fe |
+| A failed HyperRAM costs only the camera that needs it and rejoins without a reset | F: other cameras bit-exact and on time, losses counted, down and rejoin seen (1,078 checks, rejoin through a `clk_cap` reset); S misses one check, a dropped frame of camera 3, and the in-service rejoin three | `runs/2026-12-24-contained-device-closure`, 75340fe and ba9c28b |
+| Error and status paths | `STATUS[12]`, a skipped frame, counter saturation and a row past the limit pass in both variants | `runs/2026-12-24-error-status-tests`, 07df96f |
 | Block RAMs and multipliers | S 193 of 208 and 117 of 156, F 175 and 133 | release, e58f079 |
 
 ## Open points
@@ -175,7 +179,7 @@ final commit. Nothing has been run on hardware.
 | Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). |
 | Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5 (`runs/2026-12-22-start-path`). `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
 | HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The read-capture sweep now runs on a `DELAYF` model with an assumed step per cell, tolerance and mismatch, and `IDDRX1F` is still ideal. The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
-| Failed-device containment | A device that goes down costs only the camera that needs it and rejoins without a reset (specification, Device down). F `memdown` in CI passes with the rejoin through a `clk_cap` reset (1,078 checks) and fails on the RTL without the feature (8 of 955 checks); S `memdown` with the in-service rejoin MEMDOWN_S. F `memdown` with the in-service rejoin (about 240 ms simulated) was not run. Review rows M6 to M10 stay open: a down device is tried only every 100 ms, a stuck DQ is seen only at the next training, two marker errors hours apart take a device down, five counting points are not stated, and the CI-scaled wait limit is raised in the test (design review, HyperRAM device down). |
+| Failed-device containment | A device that goes down costs only the camera that needs it and rejoins without a reset (specification, Device down). F `memdown` in CI passes with the rejoin through a `clk_cap` reset (1,078 checks) and fails on the RTL without the feature (8 of 955 checks); S `memdown` fails one check with the rejoin through a `clk_cap` reset and three with the in-service rejoin: camera 3's selected frame is dropped at the wait limit while device 1 takes its eight tries, and the passing try of the down device takes 65.0 µs against the 62 µs stated (`runs/2026-12-24-contained-device-closure`). The cause of the dropped frame was not found; design review row H1 stays open. F `memdown` with the in-service rejoin (about 240 ms simulated) was not run. Review rows M6 to M10 stay open: a down device is tried only every 100 ms, a stuck DQ is seen only at the next training, two marker errors hours apart take a device down, five counting points are not stated, and the CI-scaled wait limit is raised in the test (design review, HyperRAM device down). |
 | Read-capture tests | Rows C4, T2, T6 and T7 are closed and tested, and the review found and fixed T8 (moves left running after a `clk_cap` reset at the choose step). `release_cap` (S and F) and `pair_train` (F) run in `make sim-top-all` only, and `release_cap` reaches a read waiting in the first cycles after an opening in only one to three of 24 openings. |
 | Descriptor limits | The copy does not check the row limit, the first convolution's width limit or the band-height rule. A pair row past the limit runs to its end and is sent unflagged with results that are not the model's (S `row_limit`, 32 of 32 payloads differ), as the interface document states. |
 | Planted-fault misses | F17 survives F `c3`, whose engine never offers a command in the cycle after a take with room to spare; the same change as F36 is caught by the crossing's unit bench (`make top-port`). F21 and F27 are equivalent by reading, beyond the Yosys proof. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
