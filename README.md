@@ -168,7 +168,7 @@ run of commit e58f079. Nothing has been run on hardware.
 | Point | Best figure, cause and what would close it |
 |---|---|
 | Release on the final commit | The release last ran on commit e58f079, whose summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target (six full-size runs, netlist pass proofs, netlist smoke and four-state runs, coverage and eight place-and-route runs) has not run as a whole. On the final sources, S and F were placed and routed on seeds 1 and 2 only (`runs/2026-12-24-contained-device-closure`), and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
-| Full-device closure of the final shell | PNR_CLOSURE |
+| Full-device closure of the final shell | On the netlists of commit 75340fe, S seed 1 meets every clock with hold 0 and passes the crossing, box, RXC and interface checks, but with thin margins: `clk_mem` 101.77 MHz through the controller's burst-end adders (the shell alone 100.11 MHz), `clk_cap` 205.34 MHz and `clk_eng` 96.86 MHz. F seed 1 meets every clock and check as well (`clk_mem` 101.74, `clk_cap` 206.14, `clk_eng` 99.59 MHz). Seeds 2 did not finish within the session, so closure on a second seed is not shown. Registering the burst ends took the shell alone to 107.64 MHz, but its shell placement left 19 hub and network flip-flops outside their boxes, so it was not landed (`runs/2026-12-24-contained-device-closure`). |
 | Full-size runs on the final sources | The four full-size runs and the two dense ones last passed on commits e58f079 and 183bbc7, before the contained device, the start-up command hold and the removed driver-copy pass. Too many dense pairs at full size has not been run. |
 | S engine fill | S's engines fill 78.0 % of the LUT sites outside the boxes against 75 %, about 1,370 LUT sites over, since each camera box grew by one column (77.4 % before). The rest lies mostly in the pointwise lanes' adders and bias selection, their activation selections and one carry feed cell per carry chain (`runs/2026-12-23-engine-area`). F's fill 68.2 %. |
 | Camera boxes | The camera boxes are at 79.1 to 79.3 % of their LUTs against 80 %, about 50 LUT sites from failing the region check, after the contained device and the command hold filled them and each was widened by one column (Floorplan, Sizes). |
@@ -187,7 +187,7 @@ run of commit e58f079. Nothing has been run on hardware.
 | Engine memory crossing after an abort | The engine side ends an aborted read after the words its response counts. The controller bench and every top-level run now fail if a read word and a response come in one cycle (`runs/2026-12-24-error-status-tests`). |
 | `clk_mem` and `clk_cap` transfers | The worst hold slack in the release is 0.10 ns over the capture hold and 0.30 ns of assumed skew and jitter between the two PLL outputs, because nextpnr treats the clocks as unrelated and reports neither figure (`runs/2026-12-22-crossing-check`). |
 | Crossing check coverage | Block RAMs on two clocks and pin inputs are listed but not timed, and the LUT RAM's write-to-output delay is assumed. |
-| RGMII receive clock route | The route from the `rgmii_rxc` pad to its global buffer is locked on its fastest path (0.550 to 0.574 ns) because the release's S seed 4 took 0.784 to 0.946 ns and broke the receive hold budget by 0.24 ns, and `io_budget.py` now fails such a run (`runs/2026-12-24-rxc-route`). The lock ran in two shell-alone routes and RXC_FULL. |
+| RGMII receive clock route | The route from the `rgmii_rxc` pad to its global buffer is locked on its fastest path (0.550 to 0.574 ns) because the release's S seed 4 took 0.784 to 0.946 ns and broke the receive hold budget by 0.24 ns, and `io_budget.py` now fails such a run (`runs/2026-12-24-rxc-route`). The lock ran in three shell-alone routes and in S and F seed 1 of the final sources, each on its nine locked pips. |
 | Reset counters | `LOST` has been driven to saturation by a preset, but an update that would overshoot 0xFFFF by several copies at once was not reached, and a done report caught by a `clk_mem` reset in a window of about 30 ns in `eng_if_cdc` would count in `STALE` without a test reaching it. |
 | Hard resets of HyperRAM | The pin reset and a loss of PLL A's lock still cut a transfer at once. The 1.02 µs longest soft-reset drain is calculated and was not reached in simulation (`runs/2026-12-22-hyperram-reset-and-config`). |
 | Reset scenarios | The whole of `make sim-top-all` last ran on RTL 9b6fc47, and later changes ran the scenarios they touch. Running it on the final commit closes this. |

@@ -55,7 +55,52 @@ they land.
 
 ## Full device
 
-RESULTS_FULL
+`flow/pnr.sh` on the netlists and shell placement of commit 75340fe (the
+final RTL but for the text of two if-else statements that Icarus needs),
+static placer, router1, one thread, the RXC route locked, S and F on seeds 1
+and 2 side by side with two CI runs and top-level simulations.
+
+S seed 1 routed in 5,941 s of router1 and passed every check: every clock
+met, hold 0, crossings "PASS: 0 failures", every shell cell in its box and
+on its locked site, no engine cell in a box, the RXC route on its nine
+locked pips (0.550 to 0.574 ns) and the RGMII receive budget closing, and a
+bitstream. The last legalisation lengthened the wiring by 9.6 %
+(71,739 of 747,714). `placement_S_seed1.png` is its placement.
+
+| Clock (MHz) | S seed 1, release e58f079 | S seed 1, 75340fe |
+|---|---|---|
+| `clk_mem` 100 | 107.71 | 101.77 |
+| `clk_eng` 90 | 101.66 | 96.86 |
+| `clk_cap` 200 | 245.6 | 205.34 |
+| `clk_eth` 125 | 144.8 | 144.32 |
+| `clk_ctl` 50 | 79.7 | 88.00 |
+| `rgmii_rxc` 125 | 224.8 | 249.88 |
+| camera clocks 74.25 | 200.4 to 241.6 | 187.86 to 215.24 |
+
+The worst `clk_mem` path is the shell alone's, from the controller's
+`words` through the two burst-end adders to `device_ready` (9.83 ns, 7.09 ns
+of it routing), and `clk_eng`'s runs from copy 3's flush flag to its
+descriptor grant enable (10.32 ns), as in the release's S seed 4.
+F seed 1 routed in 6,915 s of router1 and passed every check as well, with
+a bitstream, and its last legalisation lengthened the wiring by 4.1 %
+(31,069 of 761,342). `placement_F_seed1.png` is its placement.
+
+| Clock (MHz) | F seed 1, release e58f079 | F seed 1, 75340fe |
+|---|---|---|
+| `clk_mem` 100 | 106.70 | 101.74 |
+| `clk_eng` 90 | 98.82 | 99.59 |
+| `clk_cap` 200 | 239.9 | 206.14 |
+| `clk_eth` 125 | 145.1 | 144.36 |
+| `clk_ctl` 50 | 80.7 | 86.46 |
+| `rgmii_rxc` 125 | 220.8 | 251.13 |
+| camera clocks 74.25 | 188.6 to 238.4 | 196.16 to 215.80 |
+
+F's worst `clk_mem` path is the same controller path (9.83 ns), and its
+`clk_eng` path runs from a lane FIFO's block RAM into the engine port's
+write FIFO (10.04 ns, 4.62 ns of it in the cells), as in the release. S and
+F seed 2 were still routing when this record was written (about 35,000 and
+42,000 arcs left after 6,000 s), so the closure on a second seed is not
+shown.
 
 ## Top-level runs of the contained device
 
