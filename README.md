@@ -154,8 +154,8 @@ run of commit e58f079. Nothing has been run on hardware.
 | Testbench covers 90 % of the RTL's lines | 95.3 % (4,314 of 4,527 lines) | `runs/2026-12-24-final-checks`, e58f079 |
 | Smoke test passes on the synthesized netlist | S 729 and F 465 checks pass | `runs/2026-12-24-final-checks`, e58f079 |
 | Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-24-contained-device-closure`, aff7d05 |
-| CI catches planted bugs, one in the flow | 30 rows, 25 caught, 2 proved equivalent, 3 listed misses, rows F03, F04 and F11 in PLL settings, pin plan and crossing check (F31 added since) | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
-| CI within about 20 minutes | 15 min 43 s from a clean clone | `runs/2026-12-22-ci-time`, e940f91 |
+| CI catches planted bugs, one in the flow | 36 rows, 30 caught, 3 proved equivalent, 3 listed misses (F17, F21, F27) | clean-clone `.ci/run`, `runs/2026-12-24-contained-device-closure`, 1edbeaa |
+| CI within about 20 minutes | 22 min 9 s from a clean clone with an empty HOME, while two place-and-route runs shared the machine (15 min 43 s at e940f91 on an idle machine) | `runs/2026-12-24-contained-device-closure`, 1edbeaa |
 | Protocols model-checked before their RTL | arbiter 1,916,564 states and bank handshake 1,362 states pass, 18 broken copies fail | `runs/2026-12-21-protocol-models`, b89a85d |
 | Engines fill at most 75 % of the LUT sites outside the boxes | S 78.0 % (missed), F 68.2 % | `runs/2026-12-24-contained-device-closure`, 75340fe |
 | A box holds at most 80 % of its LUTs and flip-flops | 79.3 % at most (camera 2) | Floorplan, Sizes, 75340fe |

@@ -144,4 +144,10 @@ that form waits for a 100 ms try that the run's limit does not reach
 tree"). Commit ba9c28b gives F31 and its pool the CI form, F `memdown` with
 the rejoin through a `clk_cap` reset, which catches F31 in 290 s. Every
 other CI job of that run passed, F `memdown` among them (1,078 checks).
-CI_FINAL
+The next clean-clone run, of commit e88f771, failed in 23 min 57 s on
+planted fault F22, whose line the widened try count had changed
+("mutate: F22 FAIL: original line not found"). Commit 1edbeaa follows the
+line, and `run_mem` catches F22 again in 69 s. The clean-clone `.ci/run` of
+commit 1edbeaa with an empty HOME then passed (exit status 0) in 22 min 9 s,
+while S and F seed 2 were routing beside it: 30 planted faults caught, 3
+proved equivalent, F17, F21 and F27 listed misses, `make formal` proved.
