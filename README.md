@@ -167,7 +167,7 @@ run of commit e58f079. Nothing has been run on hardware.
 
 | Point | Best figure, cause and what would close it |
 |---|---|
-| Release on the final commit | The release last ran on commit e58f079, whose summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target (six full-size runs, netlist pass proofs, netlist smoke and four-state runs, coverage and eight place-and-route runs) has not run as a whole. On the final sources, S and F were placed and routed on seeds 1 and 2 only (`runs/2026-12-24-contained-device-closure`), and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
+| Release on the final commit | The release last ran on commit e58f079, whose summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target (six full-size runs, netlist pass proofs, netlist smoke and four-state runs, coverage and eight place-and-route runs) has not run as a whole. On the final sources, S and F were routed on seed 1 only, and their seeds 2 were stopped unfinished (`runs/2026-12-24-contained-device-closure`), and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
 | Full-device closure of the final shell | On the netlists of commit 75340fe, S seed 1 meets every clock with hold 0 and passes the crossing, box, RXC and interface checks, but with thin margins: `clk_mem` 101.77 MHz through the controller's burst-end adders (the shell alone 100.11 MHz), `clk_cap` 205.34 MHz and `clk_eng` 96.86 MHz. F seed 1 meets every clock and check as well (`clk_mem` 101.74, `clk_cap` 206.14, `clk_eng` 99.59 MHz). Seeds 2 did not finish within the session, so closure on a second seed is not shown. Registering the burst ends took the shell alone to 107.64 MHz, but its shell placement left 19 hub and network flip-flops outside their boxes, so it was not landed (`runs/2026-12-24-contained-device-closure`). |
 | Full-size runs on the final sources | The four full-size runs and the two dense ones last passed on commits e58f079 and 183bbc7, before the contained device, the start-up command hold and the removed driver-copy pass. Too many dense pairs at full size has not been run. |
 | S engine fill | S's engines fill 78.0 % of the LUT sites outside the boxes against 75 %, about 1,370 LUT sites over, since each camera box grew by one column (77.4 % before). The rest lies mostly in the pointwise lanes' adders and bias selection, their activation selections and one carry feed cell per carry chain (`runs/2026-12-23-engine-area`). F's fill 68.2 %. |
