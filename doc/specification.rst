@@ -246,11 +246,14 @@ Camera port
 The port registers HSYNC, VSYNC and D[15:0] on ``cam_pclk`` and writes one
 entry per pixel clock into a 16-entry asynchronous FIFO of 18 bits. An entry
 is a pixel, the first pixel of a line, a frame start or a frame end. Everything
-after the FIFO runs on ``clk_mem``, which takes an entry in every cycle and
-never stalls, so the FIFO only has to cover its pointer synchronizers. An entry
-is read at most three ``clk_mem`` cycles after it is written, and the write side
-sees the read pointer two to three pixel clocks later, so the FIFO never holds
-more than about six entries. ``cam_pclk`` must stay below ``clk_mem``.
+after the FIFO runs on ``clk_mem``, which takes an entry in every cycle but
+one, so the FIFO only has to cover its pointer synchronizers. The exception is
+the cycle after a frame start entry, in which the scaler begins the frame and
+would drop any entry beside the begin. An entry is read at most three
+``clk_mem`` cycles after it is written, four behind a frame start, and the
+write side sees the read pointer two to three pixel clocks later, so the FIFO
+never holds more than about seven entries. ``cam_pclk`` must stay below
+``clk_mem``.
 
 The FIFO is closed while either side is in reset and opens about 60 ns after
 the release, once both sides are up. After a ``clk_mem`` reset the ``clk_mem``
@@ -690,7 +693,7 @@ bytes go into an eight-entry result queue. The sums wrap at 32 bits, so adding
 the rounding term after the bias and the products gives the arithmetic of the
 interface document. A pixel word is started only when it will find room in
 the queue, and no sooner after the previous word than that word has lane pairs
-(n_b / 2), so that the requantizer has finished with a word before the lanes
+(n_b / 2, rounded up), so that the requantizer has finished with a word before the lanes
 overwrite it. The output writer spends at least as many cycles on each word,
 so the spacing does not lower the rate. A dense pair issues every group twice, as given under Dense
 mode.
@@ -701,16 +704,23 @@ Output writer
 The writer takes the result queue in order and puts two requantized lanes per
 cycle into one 16-bit word, so it writes the results of block b for one output
 row (W · n_b bytes, contiguous in memory) at 2 bytes per cycle. In F, when the
-layer's output width is even, it takes four lanes per cycle into two words and
-writes 4 bytes per cycle. Word h of a result of two pixels then
-holds lane pair h of pixel 0 for h < n_b / 2 and lane pair h − n_b / 2 of
-pixel 1 otherwise, and the lane pairs of each step are selected from
-registers prepared a step ahead. With an odd width a row ends on a single
-pixel, so the writer keeps one word per cycle. It cuts the row segment at
-every 128-byte boundary of the logical offset. The offsets of the next segment
-are prepared while the current one is written, and the writer idles for one
-cycle after every segment and at the start of a layer so that they have
-settled. Each port has a queue of bursts and a FIFO of 512 words, in F as two
+layer's output width and channel count are both even, it takes four lanes per
+cycle into two words and writes 4 bytes per cycle. Word h of a result of two
+pixels then holds lane pair h of pixel 0 for h < n_b / 2 and lane pair
+h − n_b / 2 of pixel 1 otherwise, and the lane pairs of each step are selected
+from registers prepared a step ahead. With an odd width a row ends on a single
+pixel, so the writer keeps one word per cycle.
+
+A block with an odd n_b ends each pixel with one byte, and an odd row length
+(W · C) starts every second row at an odd offset. An aligner after the lane
+select holds a byte at an even offset until the next byte comes, so every word
+goes to an even address, and ``wr_strb`` masks the bytes of the first and last
+word that lie outside the segment. A segment that ends with two bytes at an
+odd offset needs one more word, which the aligner sends in the idle cycle
+after the segment. The writer cuts the words at every 128-byte boundary of the
+logical offset and at every segment end. The offsets of the next segment are
+prepared while the current one is written, and the writer idles for one cycle
+after every segment and at the start of a layer so that they have settled. Each port has a queue of bursts and a FIFO of 512 words, in F as two
 256-word lanes that the words fill in turn and that a step of two words fills
 together. The port pops the lanes in turn. A write is offered only when all of
 its words are in the FIFO. The copy reports a layer complete when every write
@@ -733,7 +743,9 @@ Write words                      The words are offered only after the write
                                  command is accepted, one per cycle in which
                                  ``wr_ready`` is high, in order and for exactly
                                  the command's word count. ``wr_strb`` is
-                                 always 11.
+                                 11 except where the first or last word of
+                                 a burst holds a byte outside its row
+                                 segment, which is masked.
 Read words                       Every cycle with ``rd_valid`` high delivers
                                  one word, in command order. There is no
                                  back-pressure.

@@ -89,7 +89,7 @@ module cam_port #(
     // capture and crossing
     logic        entry_valid, entry_ready;
     logic [17:0] entry;
-    logic        fifo_valid, fifo_open;
+    logic        fifo_valid, fifo_open, fifo_take;
     logic [17:0] fifo_data;
     logic [4:0]  fifo_free, fifo_count;
     logic        fifo_write_open;
@@ -116,7 +116,7 @@ module cam_port #(
         .rd_clk   (clk_mem),
         .rd_rst_n (mem_fifo_rst_n),
         .rd_valid (fifo_valid),
-        .rd_ready (config_loaded),
+        .rd_ready (fifo_take),
         .rd_data  (fifo_data),
         .rd_count (fifo_count),
         .wr_open  (fifo_write_open),
@@ -125,10 +125,14 @@ module cam_port #(
 
     // Take one entry per cycle, but none before the configuration copy has
     // loaded after a reset. The FIFO can open first, and a frame start read
-    // then would be dropped for want of a configuration.
+    // then would be dropped for want of a configuration. Take nothing in the
+    // cycle after a start entry either, because the scaler begins its frame
+    // then and ignores any entry beside the begin.
     logic        s0_valid;
     entry_kind_t s0_kind;
     logic [15:0] s0_data;
+
+    assign fifo_take = config_loaded && !(s0_valid && s0_kind == KIND_START);
 
     always_ff @(posedge clk_mem or negedge mem_rst_n) begin
         if (!mem_rst_n) begin
@@ -136,7 +140,7 @@ module cam_port #(
             s0_kind  <= KIND_PIXEL;
             s0_data  <= '0;
         end else begin
-            s0_valid <= fifo_valid && config_loaded;
+            s0_valid <= fifo_valid && fifo_take;
             s0_kind  <= entry_kind_t'(fifo_data[17:16]);
             s0_data  <= fifo_data[15:0];
         end

@@ -378,6 +378,7 @@ module engine_copy
     logic [PORTS-1:0][22:0]        write_addr;
     logic [PORTS-1:0][6:0]         write_len;
     logic [PORTS-1:0][15:0]        write_word;
+    logic [PORTS-1:0][1:0]         write_strb;
 
     engine_reader #(.PIXELS(PIXELS)) reader (
         .clk, .rst_n, .flush(flush_reader), .layer_start(start_reader), .layer, .busy(reader_busy),
@@ -407,14 +408,14 @@ module engine_copy
     engine_writer #(.PIXELS(PIXELS)) writer (
         .clk, .rst_n, .flush(flush_writer), .layer_start(start_writer), .layer, .busy(writer_busy),
         .result_valid, .result_data, .result_pop,
-        .write_valid, .write_addr, .write_len, .write_taken, .write_word, .write_word_pop);
+        .write_valid, .write_addr, .write_len, .write_taken, .write_word, .write_strb, .write_word_pop);
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
         engine_port port (
             .clk, .rst_n, .flush(flush_port[p]),
             .read_valid(read_valid[p]), .read_addr, .read_len, .read_taken(read_taken[p]),
             .write_valid(write_valid[p]), .write_addr(write_addr[p]), .write_len(write_len[p]),
-            .write_taken(write_taken[p]), .write_word(write_word[p]),
+            .write_taken(write_taken[p]), .write_word(write_word[p]), .write_strb(write_strb[p]),
             .write_word_pop(write_word_pop[p]),
             .quiet(port_quiet[p]), .aborted(port_aborted[p]),
             .port_open(port_open[p]), .cmd_valid(cmd_valid[p]), .cmd_ready(cmd_ready[p]),

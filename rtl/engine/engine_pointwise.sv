@@ -116,6 +116,11 @@ module engine_pointwise
         blocks_single <= layer.blocks == 16'd1;
     end
 
+    // last lane pair of the last block, whose odd lane count leaves its final pair half used
+    logic [2:0] tail_last_pair;
+
+    always_ff @(posedge clk) tail_last_pair <= 3'((layer.last_block_size - 4'd1) >> 1);
+
     assign issue_group = state == SEQ_RUN && !flush && (!group_zero || (row_ready && credit && row_settled && spaced));
     assign issue_bias  = state == SEQ_BIAS && !flush;
     assign issue_first = issue_group && group_zero;
@@ -261,7 +266,7 @@ module engine_pointwise
     // writer takes as long for each word, so this never sets the rate.
     logic [2:0] word_pairs, spacing, spacing_next;
 
-    assign word_pairs   = block_last ? layer.last_block_size[3:1] : 3'(LANES / 2);
+    assign word_pairs   = block_last ? tail_last_pair + 3'd1 : 3'(LANES / 2);
     assign spacing_next = issue_first ? word_pairs - 3'd1 : (spacing != 0) ? spacing - 3'd1 : 3'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -495,8 +500,7 @@ module engine_pointwise
     always_ff @(posedge clk) pw_round <= rounding(layer.pw_shift);
 
     assign selecting   = finished || requant_running;
-    assign select_last = select_pair == (finished ? (finished_tail ? layer.last_block_size[3:1] - 3'd1
-                                                                   : 3'(LANES / 2 - 1))
+    assign select_last = select_pair == (finished ? (finished_tail ? tail_last_pair : 3'(LANES / 2 - 1))
                                                   : last_pair);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -516,7 +520,7 @@ module engine_pointwise
             shifted_valid   <= 1'b0;
             word_ready      <= 1'b0;
         end else begin
-            if (finished) last_pair <= finished_tail ? layer.last_block_size[3:1] - 3'd1 : 3'(LANES / 2 - 1);
+            if (finished) last_pair <= finished_tail ? tail_last_pair : 3'(LANES / 2 - 1);
             if (selecting) begin
                 requant_running <= !select_last;
                 select_pair     <= select_last ? 3'd0 : select_pair + 3'd1;

@@ -17,6 +17,7 @@ module engine_port (
     input  logic [6:0]  write_len,
     output logic        write_taken,
     input  logic [15:0] write_word,
+    input  logic [1:0]  write_strb,
     output logic        write_word_pop,
 
     // state seen by the sequencer
@@ -125,7 +126,7 @@ module engine_port (
     // crossing still sees every word it was promised.
     assign write_word_pop = wr_ready && owed_any && port_open;
     assign wr_data = flush ? 16'd0 : write_word;
-    assign wr_strb = 2'b11;
+    assign wr_strb = flush ? 2'b11 : write_strb;
 
     assign quiet = outstanding == 0 && !owed_any && !cmd_valid;
 

@@ -22,6 +22,7 @@ module engine_writer
     output logic [PIXELS-1:0][6:0]     write_len,
     input  logic [PIXELS-1:0]          write_taken,
     output logic [PIXELS-1:0][15:0]    write_word,
+    output logic [PIXELS-1:0][1:0]     write_strb,
     input  logic [PIXELS-1:0]          write_word_pop
 );
 
@@ -30,10 +31,11 @@ module engine_writer
     localparam int HALVES = PIXELS;
 
     // In F a step emits two halfwords, one of each lane pair it covers,
-    // unless the layer's width is odd and a row can end on one pixel
+    // unless the layer's width is odd and a row can end on one pixel, or its
+    // channel count is odd and a pixel can end on one byte
     logic wide_step;
 
-    assign wide_step = WIDE && !layer.out_w[0];
+    assign wide_step = WIDE && !layer.out_w[0] && !layer.out_c[0];
 
     function automatic logic [3:0] lane_pair(input logic [3:0] halfword, input logic [2:0] half);
         return (halfword < 4'(half)) ? halfword : halfword + 4'd5 - 4'(half);
@@ -54,10 +56,9 @@ module engine_writer
     logic        pixel;
     logic [2:0]  pair;
     logic [23:0] offset;
-    logic [23:0] chunk_start;
     logic        room;
-    logic        step;
-    logic        last_pair, last_pixel_of_word, last_word, segment_end, segment_first;
+    logic        step, half_step;
+    logic        last_pair, last_pixel_of_word, last_word, segment_end;
     logic        row_last, block_last, band_final, words_single;
     logic        pair_single, next_pair_single, first_pair_single, single_next;
     logic [11:0] rows_left;
@@ -81,9 +82,9 @@ module engine_writer
         next_block_size   <= (channels_left - 16'd10 < 16'd10) ? 4'(channels_left - 16'd10) : 4'd10;
         first_block_size  <= (layer.out_c < 16'd10) ? layer.out_c[3:0] : 4'd10;
         words_single      <= layer.pixel_words == 12'd1;
-        pair_single       <= block_size == 4'd2;
-        next_pair_single  <= next_block_size == 4'd2;
-        first_pair_single <= first_block_size == 4'd2;
+        pair_single       <= block_size < 4'd3;
+        next_pair_single  <= next_block_size < 4'd3;
+        first_pair_single <= first_block_size < 4'd3;
     end
 
     assign last_pixel_of_word = (PIXELS == 1) || wide_step || pixel || (last_word && layer.out_w[0]);
@@ -95,6 +96,9 @@ module engine_writer
 
     assign step       = active && result_valid && room && !flush && !settle;
     assign result_pop = step && last_pair && last_pixel_of_word;
+
+    // the last lane pair of an odd block holds one byte
+    assign half_step = last_pair && block_size[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,7 +120,6 @@ module engine_writer
             pair           <= '0;
             last_pair      <= 1'b0;
             offset         <= '0;
-            segment_first  <= 1'b1;
         end else if (flush) begin
             active <= 1'b0;
         end else if (layer_start) begin
@@ -136,18 +139,17 @@ module engine_writer
             last_word      <= layer.pixel_words == 12'd1;
             pixel          <= 1'b0;
             pair           <= '0;
-            last_pair      <= layer.out_c == 16'd2;
+            last_pair      <= layer.out_c < 16'd3;
             offset         <= '0;
-            segment_first  <= 1'b1;
         end else begin
             settle <= step && segment_end;
             if (step) begin
-                offset        <= offset + (wide_step ? 24'd4 : 24'd2);
-                segment_first <= 1'b0;
+                offset <= offset + (wide_step ? 24'd4 : half_step ? 24'd1 : 24'd2);
+
                 // the last lane pair of a pixel, for the block size that comes next
                 if (!last_pair) begin
                     pair      <= pair + 3'd1;
-                    last_pair <= {pair, 1'b0} + 4'd4 == block_size;
+                    last_pair <= {pair, 1'b0} + 4'd4 >= block_size;
                 end else begin
                     pair      <= '0;
                     last_pair <= single_next;
@@ -165,7 +167,6 @@ module engine_writer
 
                 // next row of this block, or the next block of the band, or the next band
                 if (segment_end) begin
-                    segment_first <= 1'b1;
                     if (!row_last) begin
                         band_row      <= band_row + 8'd1;
                         row_base      <= next_band_offset;
@@ -202,32 +203,24 @@ module engine_writer
     // ------------------------------------------------------------------
     // Take two requantized lanes into each halfword
 
-    logic                    word_valid, word_chunk_end;
-    logic [HALVES-1:0][15:0] word_data;
-    logic [23:0]             word_offset, word_chunk_start;
-    logic                    chunk_first;
-
-    assign chunk_first = offset[6:0] == 7'd0 || segment_first;
+    logic                    take_valid, take_single, take_end;
+    logic [HALVES-1:0][15:0] take_data;
+    logic [23:0]             take_offset;
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            word_valid  <= 1'b0;
-            chunk_start <= '0;
-        end else begin
-            word_valid <= step;
-            if (step && chunk_first) chunk_start <= offset;
-        end
+        if (!rst_n) take_valid <= 1'b0;
+        else        take_valid <= step;
     end
 
     always_ff @(posedge clk) begin
-        word_offset      <= offset;
-        word_chunk_end   <= offset[6:0] == (wide_step ? 7'd124 : 7'd126) || segment_end;
-        word_chunk_start <= chunk_first ? offset : chunk_start;
+        take_offset <= offset;
+        take_single <= half_step;
+        take_end    <= segment_end;
     end
 
     generate
         if (PIXELS == 1) begin : g_plain_select
-            always_ff @(posedge clk) word_data[0] <= result_data[8*(LANES*pixel + 2*pair) +: 16];
+            always_ff @(posedge clk) take_data[0] <= result_data[8*(LANES*pixel + 2*pair) +: 16];
         end else begin : g_pair_select
             // Lane pair of each halfword in the result word, 5 · pixel + pair,
             // prepared a step ahead. A wide step covers halfwords 2 · pair and
@@ -258,39 +251,138 @@ module engine_writer
             end
 
             always_ff @(posedge clk) begin
-                for (int k = 0; k < HALVES; k++) word_data[k] <= result_data[16*select[k] +: 16];
+                for (int k = 0; k < HALVES; k++) take_data[k] <= result_data[16*select[k] +: 16];
             end
         end
     endgenerate
+
+    // ------------------------------------------------------------------
+    // Align the bytes to memory words
+
+    // An odd block or an odd row start puts bytes at odd offsets. A byte at
+    // an even offset waits for the next one, and the words at either end of
+    // a segment get a strobe only for their own bytes. A segment that ends
+    // with both bytes of a step at an odd offset needs a second word, which
+    // goes out in the idle cycle after the segment.
+    logic                    word_valid, word_end;
+    logic [HALVES-1:0][15:0] word_data;
+    logic [HALVES-1:0][1:0]  word_strb;
+    logic [23:0]             word_addr;
+    logic                    carry_valid, carry_flush;
+    logic [7:0]              carry_byte;
+    logic                    take_odd, take_split;
+
+    assign take_odd   = take_offset[0];
+    assign take_split = take_odd && !take_single && take_end;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid  <= 1'b0;
+            carry_valid <= 1'b0;
+            carry_flush <= 1'b0;
+        end else if (flush || layer_start) begin
+            word_valid  <= 1'b0;
+            carry_valid <= 1'b0;
+            carry_flush <= 1'b0;
+        end else begin
+            word_valid  <= carry_flush || (take_valid && (wide_step || take_odd || !take_single || take_end));
+            carry_flush <= take_valid && take_split;
+            if (take_valid)       carry_valid <= !wide_step && (take_odd ? !take_single : take_single && !take_end);
+            else if (carry_flush) carry_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take_valid) carry_byte <= take_odd ? take_data[0][15:8] : take_data[0][7:0];
+        if (carry_flush) begin
+            word_addr    <= word_addr + 24'd2;
+            word_data[0] <= {8'h00, carry_byte};
+            word_strb[0] <= 2'b01;
+            word_end     <= 1'b1;
+        end else begin
+            word_addr <= {take_offset[23:1], 1'b0};
+            word_end  <= take_end && !take_split;
+            if (wide_step) begin
+                word_data[0] <= take_data[0];
+                word_strb[0] <= 2'b11;
+            end else if (take_odd) begin
+                word_data[0] <= {take_data[0][7:0], carry_valid ? carry_byte : 8'h00};
+                word_strb[0] <= {1'b1, carry_valid};
+            end else begin
+                word_data[0] <= {take_single ? 8'h00 : take_data[0][15:8], take_data[0][7:0]};
+                word_strb[0] <= {!take_single, 1'b1};
+            end
+        end
+        for (int k = 1; k < HALVES; k++) begin
+            word_data[k] <= take_data[k];
+            word_strb[k] <= 2'b11;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Cut bursts at segment ends and 128-byte boundaries
+
+    logic                    place_valid, place_chunk_end, word_first;
+    logic [HALVES-1:0][15:0] place_data;
+    logic [HALVES-1:0][1:0]  place_strb;
+    logic [23:0]             place_addr, place_chunk_start, chunk_start;
+    logic                    chunk_first;
+
+    assign chunk_first = word_addr[6:0] == 7'd0 || word_first;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            place_valid <= 1'b0;
+            word_first  <= 1'b1;
+            chunk_start <= '0;
+        end else if (flush || layer_start) begin
+            place_valid <= 1'b0;
+            word_first  <= 1'b1;
+        end else begin
+            place_valid <= word_valid;
+            if (word_valid) word_first <= word_end;
+            if (word_valid && chunk_first) chunk_start <= word_addr;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        place_data        <= word_data;
+        place_strb        <= word_strb;
+        place_addr        <= word_addr;
+        place_chunk_end   <= word_addr[6:0] == (wide_step ? 7'd124 : 7'd126) || word_end;
+        place_chunk_start <= chunk_first ? word_addr : chunk_start;
+    end
 
     logic                    word_port;
     logic [22:0]             chunk_addr;
     logic [6:0]              chunk_len;
     logic                    push_valid, push_chunk_end, push_port;
     logic [HALVES-1:0][15:0] push_data;
+    logic [HALVES-1:0][1:0]  push_strb;
     logic [22:0]             push_addr;
     logic [6:0]              push_len;
 
-    assign chunk_len = 7'(word_offset - word_chunk_start + (wide_step ? 24'd3 : 24'd1));
+    assign chunk_len = 7'(place_addr - place_chunk_start + (wide_step ? 24'd3 : 24'd1));
 
     generate
         if (PIXELS == 1) begin : g_plain
             assign word_port  = 1'b0;
-            assign chunk_addr = layer.out_base + word_chunk_start[22:0];
+            assign chunk_addr = layer.out_base + place_chunk_start[22:0];
         end else begin : g_striped
-            assign word_port  = word_offset[7];
-            assign chunk_addr = layer.out_base + {word_chunk_start[23:8], word_chunk_start[6:0]};
+            assign word_port  = place_addr[7];
+            assign chunk_addr = layer.out_base + {place_chunk_start[23:8], place_chunk_start[6:0]};
         end
     endgenerate
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) push_valid <= 1'b0;
-        else        push_valid <= word_valid && !flush;
+        else        push_valid <= place_valid && !flush;
     end
 
     always_ff @(posedge clk) begin
-        push_data      <= word_data;
-        push_chunk_end <= word_chunk_end;
+        push_data      <= place_data;
+        push_strb      <= place_strb;
+        push_chunk_end <= place_chunk_end;
         push_port      <= word_port;
         push_addr      <= chunk_addr;
         push_len       <= chunk_len;
@@ -314,13 +406,13 @@ module engine_writer
         if (!WIDE) begin : g_single
             logic [9:0] data_count;
 
-            engine_fifo #(.WIDTH(16), .ADDR_WIDTH(9)) data_fifo (
+            engine_fifo #(.WIDTH(18), .ADDR_WIDTH(9)) data_fifo (
                 .clk, .rst_n, .flush,
-                .push, .push_data(push_data[0]),
-                .pop(write_word_pop[p] && data_valid), .head_valid(data_valid), .head(write_word[p]),
-                .count(data_count));
+                .push, .push_data({push_strb[0], push_data[0]}),
+                .pop(write_word_pop[p] && data_valid), .head_valid(data_valid),
+                .head({write_strb[p], write_word[p]}), .count(data_count));
 
-            assign data_room    = data_count < 10'd496;
+            assign data_room    = data_count < 10'd480;
             assign data_pending = data_valid || data_count != 0;
         end else begin : g_lanes
             // Halfwords go to two lanes in turn, and a wide step fills both,
@@ -328,14 +420,14 @@ module engine_writer
             // an empty lane, as in an abort, changes nothing in it.
             logic        push_lane, pop_lane;
             logic [1:0]  lane_valid;
-            logic [15:0] lane_head [2];
+            logic [17:0] lane_head [2];
             logic [8:0]  lane_count [2];
 
             for (genvar l = 0; l < 2; l++) begin : g_lane
-                engine_fifo #(.WIDTH(16), .ADDR_WIDTH(8)) lane_fifo (
+                engine_fifo #(.WIDTH(18), .ADDR_WIDTH(8)) lane_fifo (
                     .clk, .rst_n, .flush,
                     .push(push && (wide_step || push_lane == 1'(l))),
-                    .push_data((push_lane == 1'(l)) ? push_data[0] : push_data[1]),
+                    .push_data((push_lane == 1'(l)) ? {push_strb[0], push_data[0]} : {push_strb[1], push_data[1]}),
                     .pop(write_word_pop[p] && pop_lane == 1'(l)),
                     .head_valid(lane_valid[l]), .head(lane_head[l]), .count(lane_count[l]));
             end
@@ -354,8 +446,8 @@ module engine_writer
             end
 
             assign data_valid    = lane_valid[pop_lane];
-            assign write_word[p] = lane_head[pop_lane];
-            assign data_room     = lane_count[0] < 9'd248 && lane_count[1] < 9'd248;
+            assign {write_strb[p], write_word[p]} = lane_head[pop_lane];
+            assign data_room     = lane_count[0] < 9'd240 && lane_count[1] < 9'd240;
             assign data_pending  = |lane_valid || lane_count[0] != 0 || lane_count[1] != 0;
         end
 
@@ -369,7 +461,7 @@ module engine_writer
         assign write_valid[p]  = chunk_valid;
         assign write_addr[p]   = chunk_head[29:7];
         assign write_len[p]    = chunk_head[6:0];
-        assign port_room[p]    = data_room && chunk_count < 5'd12;
+        assign port_room[p]    = data_room && chunk_count < 5'd8;
         assign port_pending[p] = data_pending || chunk_valid;
     end
 
@@ -379,6 +471,7 @@ module engine_writer
         if (!rst_n) room <= 1'b0;
         else        room <= &port_room;
     end
-    assign busy = active || word_valid || push_valid || |port_pending;
+    assign busy = active || take_valid || word_valid || carry_flush || place_valid || push_valid
+                  || |port_pending;
 
 endmodule
