@@ -31,6 +31,17 @@ PHY_CTRL = 0x224
 DESC_ADDR = 0x310
 DESC_DATA = 0x314
 
+
+def small_case(variant, out_size, channels, name, frame=(16, 12), blank=(32, 4), crop=((2, 1), (12, 10))):
+    return {
+        "variant": variant, "frame": frame, "blank": blank,
+        "cameras": [0, 1, 2, 3] if variant == "S" else [0, 2],
+        "crop_origin": crop[0], "crop_size": crop[1], "out_size": out_size,
+        "network": {"layers": [(2, 20, False, True), (1, channels, True, False)], "tap": 0},
+        "folder": os.path.join(ROOT, "tests", "cases", name),
+    }
+
+
 CASES = {
     "ci_s": {
         "variant": "S", "frame": (64, 48), "blank": (32, 4), "cameras": [0, 1, 2, 3],
@@ -77,6 +88,19 @@ CASES = {
         },
         "folder": os.path.join(ROOT, "tests", "cases", "ci_f_wide"),
     },
+    # Tiny networks of conv1 and one pair, whose final map's last block
+    # holds an odd number of channels: 3 of 13 at 2 x 2 pixels, or 9 of 19
+    # at 5 x 3 pixels, where every second row starts at an odd byte offset.
+    "odd3_s": small_case("S", (4, 4), 13, "odd3_s"),
+    "odd9_s": small_case("S", (10, 6), 19, "odd9_s"),
+    "odd3_f": small_case("F", (4, 4), 13, "odd3_f"),
+    "odd9_f": small_case("F", (10, 6), 19, "odd9_f"),
+    # The crop starts at row 0, so that a first line lost at the frame start
+    # changes the first output row.
+    "row0_s": small_case("S", (12, 7), 24, "row0_s", frame=(32, 16), blank=(16, 4),
+                         crop=((0, 0), (32, 16))),
+    "row0_f": small_case("F", (12, 7), 24, "row0_f", frame=(32, 16), blank=(16, 4),
+                         crop=((0, 0), (32, 16))),
     "full_s": {
         "variant": "S", "frame": (1280, 720), "blank": (2020, 30), "cameras": [0, 1, 2, 3],
         "crop_origin": (280, 0), "crop_size": (720, 720), "out_size": (224, 224),
