@@ -246,7 +246,8 @@ minute per variant. CI (``make sim-top``) runs ``normal`` of both variants,
 ``reset_mem``, ``writes``, ``linkdrop`` and ``errors`` of S, ``reset_cap`` of
 S with its reset placed in a write burst, ``skipped``, ``saturate`` and
 ``window_busy`` of S, and ``c3`` and ``irq`` of F, each
-run as a make job of its own. ``make sim-top-all`` runs every scenario of
+run as a make job of its own. It also runs ``bounds`` of both variants on the
+small cases (see Small cases). ``make sim-top-all`` runs every scenario of
 S with its reset placed in a write burst, and ``memdown`` (rejoin by a
 ``clk_cap`` reset), ``c3`` and ``irq`` of F, each run as a make job of its
 own. ``make sim-top-all`` runs every scenario of
@@ -356,7 +357,44 @@ varlat       every device starts with          as normal, and every device has
 memdown      HyperRAM 1 in S (3 in F) fails    see Device down cases
              from a final map read of its
              camera and rejoins
+bounds       as normal, on a small case        no byte written outside the
+                                               frame slots, the training
+                                               pattern and the output maps,
+                                               every copy idle with its
+                                               frames done (see Small cases)
 ===========  ================================  ================================
+
+Small cases
+~~~~~~~~~~~
+
+``model/gen_cases.py`` writes small cases for single data-path rules.
+Each runs a first convolution to 20 channels, which is the tap, and one pair,
+which writes the final map, on camera frames of at most 32 × 16 pixels.
+Their targets run them with a camera frame period of 100 µs
+(``+frame_us=100``) and without the set-up's window transfers
+(``+spi_windows=0 +window_reads=0``), which every other run checks.
+
+======================  ==========================  ==========  =====================
+Case                    Final map                   Scenario    Targets
+======================  ==========================  ==========  =====================
+``odd3_s``, ``odd3_f``  2 × 2 × 13, last block of   bounds      ``top-S-odd3``,
+                        3 channels                              ``top-F-odd3``
+``odd9_s``, ``odd9_f``  5 × 3 × 19, last block of   bounds      ``top-S-odd9``,
+                        9 channels, every second                ``top-F-odd9``
+                        row at an odd byte offset
+======================  ==========================  ==========  =====================
+
+Only a last layer can have a block of an odd channel count, because a pair
+takes a multiple of four input channels. In F the 2-pixel-wide map is
+written four lanes a cycle and the 5-pixel-wide map one word a cycle.
+
+``bounds`` reads the descriptors from the host script and lets each device
+take writes only in the three frame slots, the read-capture training pattern
+at 0x7FFF80 and each layer's output map, on a striped pair only the device's
+own bursts of it. The device model fails the run at the first byte written
+anywhere else and counts the rest. After the drain no device may have such a
+byte, and every engine copy must be idle with at least two frames done and
+none aborted.
 
 Link monitor cases
 ~~~~~~~~~~~~~~~~~~

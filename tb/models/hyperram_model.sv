@@ -333,12 +333,25 @@ module hyperram_model #(
                 error($sformatf("write setup %0d ps at data edge %0d", $time - dq_change, index));
             if ($isunknown(rwds) || $isunknown(dq))
                 error($sformatf("DQ or RWDS unknown at write data edge %0d", index));
-            if (rwds !== 1'b1)
+            if (rwds !== 1'b1) begin
                 hram_mem[INDEX][address] = dq;
+                if (hram_guarded[INDEX] && !writable(INDEX, address))
+                    outside_write(address);
+            end
             bytes_written++;
             hram_written_bytes[INDEX]++;
         end
     endtask
+
+    // report the first byte written outside the writable ranges, and count the rest
+    function automatic void outside_write(int address);
+        if (hram_outside_bytes[INDEX] == 0) begin
+            hram_outside_first[INDEX] = address;
+            `FAIL($sformatf("hyperram %0d: write at 0x%06x, outside every output map, frame slot and the training pattern",
+                            INDEX, address));
+        end
+        hram_outside_bytes[INDEX]++;
+    endfunction
 
     // check hold on the inputs the host drives
     always @(dq)

@@ -107,6 +107,31 @@ package tb_pkg;
     longint hram_written_bytes [0:3];
     longint hram_busy_ps       [0:3];
 
+    // Ranges that the FPGA may write in each device. While a scenario guards
+    // the devices, every byte written elsewhere is counted.
+    localparam int MAX_WRITABLE = 40;
+    bit     hram_guarded       [0:3];
+    int     hram_writable_count [0:3];
+    int     hram_writable_from [0:3][0:MAX_WRITABLE-1];
+    int     hram_writable_to   [0:3][0:MAX_WRITABLE-1];
+    int     hram_outside_bytes [0:3];
+    int     hram_outside_first [0:3];
+
+    function automatic void add_writable(int device, int from, int to);
+        if (hram_writable_count[device] < MAX_WRITABLE && to > from) begin
+            hram_writable_from[device][hram_writable_count[device]] = from;
+            hram_writable_to[device][hram_writable_count[device]] = to;
+            hram_writable_count[device]++;
+        end
+    endfunction
+
+    function automatic bit writable(int device, int address);
+        for (int i = 0; i < hram_writable_count[device]; i++)
+            if (address >= hram_writable_from[device][i] && address < hram_writable_to[device][i])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     // camera records: complete frames since the pin reset
     int     cam_images      [0:3];
     int     cam_frames      [0:3];

@@ -220,7 +220,7 @@
         end
         quiet_counters = scenario == "normal" || scenario == "stalls" || scenario == "drift"
                          || scenario == "varlat" || scenario == "linkdrop" || scenario == "writes"
-                         || scenario == "switch";
+                         || scenario == "switch" || scenario == "bounds";
         configure_link_scenario();
         configure_error_scenario();
         configure_memdown_scenario();
@@ -228,6 +228,82 @@
 
     // run undisturbed
     task automatic scenario_normal();
+        wait_frames(cameras, frames_wanted);
+    endtask
+
+    // share of a striped buffer that lies on the device of the given parity
+    function automatic int stripe_share(int length, int parity);
+        int share;
+
+        share = 0;
+        for (int start = 128 * parity; start < length; start += 256)
+            share += length - start < 128 ? length - start : 128;
+        return share;
+    endfunction
+
+    // let the devices take writes only in the frame slots, the training
+    // pattern and the output maps of the descriptors that the host wrote
+    task automatic guard_outputs();
+        logic [31:0] words [0:255];
+        int address;
+        int layers;
+
+        // collect the descriptors
+        address = 0;
+        layers = 0;
+        for (int i = 0; i < 256; i++)
+            words[i] = '0;
+        for (int i = 0; i < host_count; i++) begin
+            if (host_window[i])
+                continue;
+            if (host_address[i] == LAYERS)
+                layers = int'(host_value[i][4:0]);
+            if (host_address[i] == DESC_ADDR)
+                address = int'(host_value[i][9:0]);
+            if (host_address[i] == DESC_DATA) begin
+                words[(address / 4) % 256] = host_value[i];
+                address += 4;
+            end
+        end
+
+        // allow the slots and the pattern
+        for (int d = 0; d < 4; d++) begin
+            hram_writable_count[d] = 0;
+            hram_outside_bytes[d] = 0;
+            add_writable(d, 0, 3 * 'h40000);
+            add_writable(d, 'h7FFF80, HRAM_BYTES);
+        end
+
+        // allow each layer's output map
+        for (int layer = 0; layer < layers; layer++) begin
+            int stride;
+            int width;
+            int height;
+            int channels;
+            int base;
+            int length;
+
+            stride = int'(words[8 * layer][23:16]);
+            if (stride < 1)
+                stride = 1;
+            width = (int'(words[8 * layer + 1][31:16]) - 1) / stride + 1;
+            height = (int'(words[8 * layer + 2][15:0]) - 1) / stride + 1;
+            channels = int'(words[8 * layer + 3][15:0]);
+            base = int'(words[8 * layer + 5][22:0]);
+            length = width * height * channels;
+            for (int d = 0; d < 4; d++)
+                add_writable(d, base, base + (control_value[1] ? stripe_share(length, d % 2) : length));
+            `NOTE($sformatf("layer %0d: output map %0dx%0dx%0d, %0d bytes at 0x%06x", layer, width, height,
+                            channels, length, base));
+        end
+        for (int d = 0; d < 4; d++)
+            hram_guarded[d] = 1'b1;
+        `NOTE("HyperRAM writes outside the output maps, frame slots and training pattern fail the run");
+    endtask
+
+    // run undisturbed with every device guarded
+    task automatic scenario_bounds();
+        guard_outputs();
         wait_frames(cameras, frames_wanted);
     endtask
 
@@ -515,6 +591,8 @@
     task automatic run_scenario();
         if (scenario == "normal" || scenario == "drift" || scenario == "varlat")
             scenario_normal();
+        else if (scenario == "bounds")
+            scenario_bounds();
         else if (scenario == "stalls")
             scenario_stalls();
         else if (link_scenario(scenario))
@@ -590,6 +668,17 @@
             end
             `NOTE($sformatf("variable latency at power-up: %0d single-latency transfers after the CR0 writes",
                             hram_single[0] + hram_single[1] + hram_single[2] + hram_single[3]));
+        end else if (scenario == "bounds") begin
+            for (int d = 0; d < 4; d++)
+                `CHECK(hram_outside_bytes[d] == 0,
+                       $sformatf("HyperRAM %0d: %0d bytes written outside the writable ranges, the first at 0x%06x",
+                                 d, hram_outside_bytes[d], hram_outside_first[d]));
+`ifdef TB_ENGINE_MONITOR
+            for (int c = 0; c < (VARIANT == "F" ? 2 : 4); c++)
+                `CHECK(!engine_running[c] && engine_aborts[c] == 0 && engine_frames[c] >= frames_wanted,
+                       $sformatf("engine copy %0d: %0d frames done, %0d aborted, running %0d after the drain",
+                                 c, engine_frames[c], engine_aborts[c], engine_running[c]));
+`endif
         end
         after_link_scenario();
         after_reset_scenario();
