@@ -15,7 +15,7 @@ BLACKBOXES := $(foreach p,$(PRIMITIVES),--blackboxed-module $(p))
 RTL_FILES  := $(shell sed -e 's/\#.*//' rtl/files.f)
 SIM_MODELS := sim/ecp5/ecp5_models.sv
 
-.PHONY: shell-compare test-equiv equiv-release release-equiv formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun top-S-odd3 top-S-odd9 top-F-odd3 top-F-odd9 sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack top-port regbank
+.PHONY: shell-compare test-equiv equiv-release release-equiv formal release shell-place synth-shell box-paths crossings full-S-spread full-S-aligned full-F-spread full-F-aligned sim-netlist coverage sim-top top-S-switch top-F-switch top-S-overrun top-F-overrun top-S-odd3 top-S-odd9 top-F-odd3 top-F-odd9 top-S-first_line top-F-first_line sim-top-all sim-top-full sim-top-full-dense full-S-dense full-F-dense engine-rates engine-rates-dense sim-engine top-selftest top-slice top-mem mutants region-check area-account synth-clocks ci test-model test-flow pinplan-check lint synth pack variants model pnr clean capture-pack top-port regbank
 
 # Every CI job shares one pool of JOBS slots. Synthesis of S, the longest
 # job, is listed first and the quick checks last, and each job's output is
@@ -234,14 +234,15 @@ top-F-overrun:
 	tb/run_top.sh -v F -c tests/cases/ci_f_dense_0_1_2 -n overrun +frame_us=135 +frames=4
 
 # Final maps whose last block holds 3 or 9 channels, with every device
-# guarded outside the output maps. Their cases have tiny frames, so the
+# guarded outside the output maps, and frames whose first line starts one
+# pixel clock after the VSYNC fall. Their cases have tiny frames, so the
 # camera frame period is cut to 100 us, and the set-up's window transfers,
 # which every other run checks, are left out.
 SMALL_RUN := +frame_us=100 +spi_windows=0 +window_reads=0
 
-sim-top: top-S-odd3 top-S-odd9 top-F-odd3 top-F-odd9
-top-S-odd3 top-S-odd9: top-build-S
-top-F-odd3 top-F-odd9: top-build-F
+sim-top: top-S-first_line top-F-first_line top-S-odd3 top-S-odd9 top-F-odd3 top-F-odd9
+top-S-odd3 top-S-odd9 top-S-first_line: top-build-S
+top-F-odd3 top-F-odd9 top-F-first_line: top-build-F
 
 top-S-odd3:
 	tb/run_top.sh -v S -c tests/cases/odd3_s -n bounds $(SMALL_RUN)
@@ -254,6 +255,12 @@ top-F-odd3:
 
 top-F-odd9:
 	tb/run_top.sh -v F -c tests/cases/odd9_f -n bounds $(SMALL_RUN)
+
+top-S-first_line:
+	tb/run_top.sh -v S -c tests/cases/row0_s -n first_line $(SMALL_RUN)
+
+top-F-first_line:
+	tb/run_top.sh -v F -c tests/cases/row0_f -n first_line $(SMALL_RUN)
 
 top-build-%:
 	tb/run_top.sh -b -v $*
@@ -311,7 +318,8 @@ sim-top-all:
 	tb/run_top.sh -v F -n pair_train || failed="$$failed F:pair_train"; \
 	for v in S F; do suffix=$$(echo $$v | tr SF sf); \
 		for c in odd3 odd9; do tb/run_top.sh -v $$v -c tests/cases/$${c}_$$suffix -n bounds $(SMALL_RUN) \
-			|| failed="$$failed $$v:bounds:$$c"; done; done; \
+			|| failed="$$failed $$v:bounds:$$c"; done; \
+		tb/run_top.sh -v $$v -c tests/cases/row0_$$suffix -n first_line $(SMALL_RUN) || failed="$$failed $$v:first_line"; done; \
 	tb/run_top.sh -v S -n memdown -t 7200 +timeout_us=130000 || failed="$$failed S:memdown"; \
 	tb/run_top.sh -v F -n memdown -t 14400 +timeout_us=240000 +memdown_tries=1 || failed="$$failed F:memdown"; \
 	if [ -n "$$failed" ]; then echo "sim-top-all: failed:$$failed"; exit 1; fi

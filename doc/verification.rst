@@ -246,10 +246,10 @@ minute per variant. CI (``make sim-top``) runs ``normal`` of both variants,
 ``reset_mem``, ``writes``, ``linkdrop`` and ``errors`` of S, ``reset_cap`` of
 S with its reset placed in a write burst, ``skipped``, ``saturate`` and
 ``window_busy`` of S, and ``c3`` and ``irq`` of F, each
-run as a make job of its own. It also runs ``bounds`` of both variants on the
-small cases (see Small cases). ``make sim-top-all`` runs every scenario of
-S with its reset placed in a write burst, and ``memdown`` (rejoin by a
-``clk_cap`` reset), ``c3`` and ``irq`` of F, each run as a make job of its
+run as a make job of its own. It also runs ``bounds`` and ``first_line`` of
+both variants on the small cases (see Small cases). ``make sim-top-all`` runs
+every scenario of S with its reset placed in a write burst, and ``memdown``
+(rejoin by a ``clk_cap`` reset), ``c3`` and ``irq`` of F, each run as a make job of its
 own. ``make sim-top-all`` runs every scenario of
 both variants.
 
@@ -362,12 +362,16 @@ bounds       as normal, on a small case        no byte written outside the
                                                pattern and the output maps,
                                                every copy idle with its
                                                frames done (see Small cases)
+first_line   the first HSYNC rise of each      at least three frames with the
+             frame 1, 1 and 8 pixel clocks     shortest gap and one with a
+             after the VSYNC fall in turn      longer one checked, out of six
+                                               per camera (see Small cases)
 ===========  ================================  ================================
 
 Small cases
 ~~~~~~~~~~~
 
-``model/gen_cases.py`` writes small cases for single data-path rules.
+``model/gen_cases.py`` writes six small cases for single data-path rules.
 Each runs a first convolution to 20 channels, which is the tap, and one pair,
 which writes the final map, on camera frames of at most 32 × 16 pixels.
 Their targets run them with a camera frame period of 100 µs
@@ -382,6 +386,8 @@ Case                    Final map                   Scenario    Targets
 ``odd9_s``, ``odd9_f``  5 × 3 × 19, last block of   bounds      ``top-S-odd9``,
                         9 channels, every second                ``top-F-odd9``
                         row at an odd byte offset
+``row0_s``, ``row0_f``  6 × 4 × 24, from a crop at  first_line  ``top-S-first_line``,
+                        row 0 of a 32 × 16 frame                ``top-F-first_line``
 ======================  ==========================  ==========  =====================
 
 Only a last layer can have a block of an odd channel count, because a pair
@@ -395,6 +401,15 @@ own bursts of it. The device model fails the run at the first byte written
 anywhere else and counts the rest. After the drain no device may have such a
 byte, and every engine copy must be idle with at least two frames done and
 none aborted.
+
+``first_line`` sends every frame of every camera with its first HSYNC rise
+1, 1 and 8 pixel clocks after the VSYNC fall in turn (``+first_gaps=2,2,8``
+sets others). One clock is the shortest gap in which the line still begins
+inside the frame. Because only every second frame is processed, the scenario
+waits for six processed frames per camera and requires at least three with
+the shortest gap and one with a longer gap among them. A first line that is
+not counted moves the crop down by one row, and the frame's tensors then
+differ from the model.
 
 Link monitor cases
 ~~~~~~~~~~~~~~~~~~

@@ -116,9 +116,13 @@ module cam_model #(
     task automatic send_frame(input int image, output bit complete);
         int base;
         int frame;
+        int gap;
         longint started;
 
         base = image * width * height;
+        gap = cam_h_blank[INDEX];
+        if (cam_gap_count[INDEX] > 0)
+            gap = cam_first_gaps[INDEX][frames_started % cam_gap_count[INDEX]];
         started = $time;
         complete = 1'b0;
         cam_start_time[INDEX] = started;
@@ -132,7 +136,7 @@ module cam_model #(
                 `NOTE($sformatf("camera %0d: short frame of %0d lines sent, image %0d", INDEX, y, image));
                 return;
             end
-            for (int x = 0; x < cam_h_blank[INDEX]; x++)
+            for (int x = 0; x < (y == 0 ? gap : cam_h_blank[INDEX]); x++)
                 cycle(1'b0, 1'b0, 16'h0000);
             for (int x = 0; x < width; x++) begin
                 if (y == cam_drop_line[INDEX] && x == width / 2) begin
@@ -149,10 +153,15 @@ module cam_model #(
             cam_frame_image[INDEX][frame] = image;
             cam_frame_start[INDEX][frame] = started;
             cam_frame_last[INDEX][frame] = last_rise;
+            cam_frame_gap[INDEX][frame] = gap;
         end
         cam_frames[INDEX] = frame + 1;
         complete = 1'b1;
-        `NOTE($sformatf("camera %0d: frame %0d sent, image %0d", INDEX, frame, image));
+        if (cam_gap_count[INDEX] > 0)
+            `NOTE($sformatf("camera %0d: frame %0d sent, image %0d, first line %0d clocks after the VSYNC fall",
+                            INDEX, frame, image, gap));
+        else
+            `NOTE($sformatf("camera %0d: frame %0d sent, image %0d", INDEX, frame, image));
     endtask
 
     initial begin

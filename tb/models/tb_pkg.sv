@@ -86,6 +86,12 @@ package tb_pkg;
     longint cam_start_ps   [0:3];
     int     cam_stop_frames;
 
+    // Pixel clocks from the VSYNC fall to the first HSYNC rise, taken in turn
+    // frame by frame. Without a list the first line has the usual blanking.
+    localparam int MAX_GAPS = 8;
+    int     cam_first_gaps [0:3][0:MAX_GAPS-1];
+    int     cam_gap_count  [0:3];
+
     // HyperRAM timing and statistics, one set per device model
     int     hram_tckd_ps   [0:3] = '{3000, 3000, 3000, 3000};
     int     hram_skew_ps   [0:3];
@@ -138,6 +144,7 @@ package tb_pkg;
     int     cam_frame_image [0:3][0:MAX_FRAMES-1];
     longint cam_frame_start [0:3][0:MAX_FRAMES-1];
     longint cam_frame_last  [0:3][0:MAX_FRAMES-1];
+    int     cam_frame_gap   [0:3][0:MAX_FRAMES-1];
 
     // expected tensors
     byte unsigned expected_data [];

@@ -217,13 +217,66 @@
             u_checker.rx_half_ps = 4000.0 * (1.0 + 100.0e-6);
         end else if (scenario == "varlat") begin
             hram_variable = '{1, 1, 1, 1};
+        end else if (scenario == "first_line") begin
+            first_line_gaps();
+            if (frames_wanted < 6)
+                frames_wanted = 6;
         end
         quiet_counters = scenario == "normal" || scenario == "stalls" || scenario == "drift"
                          || scenario == "varlat" || scenario == "linkdrop" || scenario == "writes"
-                         || scenario == "switch" || scenario == "bounds";
+                         || scenario == "switch" || scenario == "bounds" || scenario == "first_line";
         configure_link_scenario();
         configure_error_scenario();
         configure_memdown_scenario();
+    endtask
+
+    // Set the clocks from the VSYNC fall to the first HSYNC rise of every
+    // camera, 1, 1 and 8 in turn unless +first_gaps lists others.
+    int first_short = 1;
+    int first_long = 8;
+
+    task automatic first_line_gaps();
+        string text;
+        int gaps [0:MAX_GAPS-1];
+        int count;
+        int value;
+        bit digits;
+
+        gaps[0] = 1;
+        gaps[1] = 1;
+        gaps[2] = 8;
+        count = 3;
+        if ($value$plusargs("first_gaps=%s", text)) begin
+            count = 0;
+            value = 0;
+            digits = 1'b0;
+            for (int i = 0; i <= text.len(); i++) begin
+                if (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+                    value = 10 * value + (text[i] - "0");
+                    digits = 1'b1;
+                end else if (digits && count < MAX_GAPS) begin
+                    gaps[count] = value;
+                    count++;
+                    value = 0;
+                    digits = 1'b0;
+                end
+            end
+        end
+        first_short = gaps[0];
+        first_long = gaps[0];
+        for (int i = 0; i < count; i++) begin
+            if (gaps[i] < first_short)
+                first_short = gaps[i];
+            if (gaps[i] > first_long)
+                first_long = gaps[i];
+        end
+        for (int k = 0; k < 4; k++) begin
+            for (int i = 0; i < count; i++)
+                cam_first_gaps[k][i] = gaps[i];
+            cam_gap_count[k] = count;
+        end
+        `NOTE($sformatf("first line of each frame %0d to %0d pixel clocks after the VSYNC fall, %0d frames in turn",
+                        first_short, first_long, count));
     endtask
 
     // run undisturbed
@@ -589,7 +642,7 @@
     endtask
 
     task automatic run_scenario();
-        if (scenario == "normal" || scenario == "drift" || scenario == "varlat")
+        if (scenario == "normal" || scenario == "drift" || scenario == "varlat" || scenario == "first_line")
             scenario_normal();
         else if (scenario == "bounds")
             scenario_bounds();
@@ -679,6 +732,24 @@
                        $sformatf("engine copy %0d: %0d frames done, %0d aborted, running %0d after the drain",
                                  c, engine_frames[c], engine_aborts[c], engine_running[c]));
 `endif
+        end else if (scenario == "first_line") begin
+            for (int k = 0; k < 4; k++) begin
+                int soon;
+                int later;
+
+                if (!cameras[k])
+                    continue;
+                soon = 0;
+                later = 0;
+                for (int s = 0; s < sent_frames[k] && s < MAX_FRAMES; s++)
+                    if (cam_frame_gap[k][sent_frame[k][s]] == first_short)
+                        soon++;
+                    else
+                        later++;
+                `CHECK(soon >= 3 && later >= 1,
+                       $sformatf("camera %0d: %0d frames checked with the first line %0d clocks after the VSYNC fall, %0d with more",
+                                 k, soon, first_short, later));
+            end
         end
         after_link_scenario();
         after_reset_scenario();
