@@ -243,15 +243,13 @@ running camera has had at least two frames checked, then drains. A CI run
 simulates 3 to 5.5 ms in 1 to 3 minutes with Verilator (about 40 µs of
 simulated time per second in S and 60 µs in F), after a build of about one
 minute per variant. CI (``make sim-top``) runs ``normal`` of both variants,
-``reset_mem``, ``writes``, ``linkdrop`` and ``errors`` of S, ``reset_cap`` of
-S with its reset placed in a write burst, ``skipped``, ``saturate`` and
-``window_busy`` of S, and ``c3`` and ``irq`` of F, each
-run as a make job of its own. It also runs ``bounds`` and ``first_line`` of
-both variants on the small cases (see Small cases). ``make sim-top-all`` runs
-every scenario of S with its reset placed in a write burst, and ``memdown``
-(rejoin by a ``clk_cap`` reset), ``c3`` and ``irq`` of F, each run as a make job of its
-own. ``make sim-top-all`` runs every scenario of
-both variants.
+``reset_mem``, ``writes``, ``linkdrop``, ``errors`` and ``marker`` of S,
+``reset_cap`` of S with its reset placed in a write burst, ``skipped``,
+``saturate`` and ``window_busy`` of S, ``memdown`` (rejoin by a ``clk_cap``
+reset), ``c3`` and ``irq`` of F, and ``switch`` and ``overrun`` of both
+variants, each run as a make job of its own. It also runs ``bounds`` and
+``first_line`` of both variants on the small cases (see Small cases).
+``make sim-top-all`` runs every scenario of both variants.
 
 ===========  ================================  ================================
 Scenario     What happens                      What is checked besides the

@@ -55,8 +55,11 @@ both variants for the device and runs the region site check. It then runs
 the engine testbench, the read-capture pack test, the register bank's bench,
 the top-level testbench (checker self-test, the unit benches of the port
 slice, the engine crossing and the HyperRAM controller with its read-capture
-sweep, and eighteen scenario runs, among them F `memdown` with a device held
-down and rejoined through a `clk_cap` reset) and the planted faults of
+sweep, and twenty-four scenario runs, among them F `memdown` with a device held
+down and rejoined through a `clk_cap` reset, final maps whose last block holds
+3 or 9 channels with every device guarded against writes outside the output
+maps, and frames whose first line starts one pixel clock after the VSYNC
+fall) and the planted faults of
 `make mutants`. `make formal` proves the scheduler
 with its engine crossings and the memory window's send pointer equal to
 their reference forms by k-induction, and each proof must fail on a planted
@@ -154,8 +157,8 @@ run of commit e58f079. Nothing has been run on hardware.
 | Testbench covers 90 % of the RTL's lines | 95.3 % (4,314 of 4,527 lines) | `runs/2026-12-24-final-checks`, e58f079 |
 | Smoke test passes on the synthesized netlist | S 729 and F 465 checks pass | `runs/2026-12-24-final-checks`, e58f079 |
 | Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-24-contained-device-closure`, aff7d05 |
-| CI catches planted bugs, one in the flow | 36 rows, 30 caught, 3 proved equivalent, 3 listed misses (F17, F21, F27) | clean-clone `.ci/run`, `runs/2026-12-24-contained-device-closure`, 1edbeaa |
-| CI within about 20 minutes | 22 min 9 s from a clean clone with an empty HOME, while two place-and-route runs shared the machine (15 min 43 s at e940f91 on an idle machine) | `runs/2026-12-24-contained-device-closure`, 1edbeaa |
+| CI catches planted bugs, one in the flow | 36 rows, 31 caught, 3 proved equivalent, 2 listed misses (F21, F27) | clean-clone `.ci/run`, `runs/2026-12-25-odd-block-first-line`, ad76dee |
+| CI within about 20 minutes | 20 min 39 s from a clean clone with an empty HOME, while four place-and-route runs shared the machine (15 min 43 s at e940f91 on an idle machine) | `runs/2026-12-25-odd-block-first-line`, ad76dee |
 | Protocols model-checked before their RTL | arbiter 1,916,564 states and bank handshake 1,362 states pass, 18 broken copies fail | `runs/2026-12-21-protocol-models`, b89a85d |
 | Engines fill at most 75 % of the LUT sites outside the boxes | S 78.0 % (missed), F 68.2 % | `runs/2026-12-24-contained-device-closure`, 75340fe |
 | A box holds at most 80 % of its LUTs and flip-flops | 79.3 % at most (camera 2) | Floorplan, Sizes, 75340fe |
@@ -182,7 +185,7 @@ run of commit e58f079. Nothing has been run on hardware.
 | Failed-device containment | A device that goes down costs only the camera that needs it and rejoins without a reset (specification, Device down). F `memdown` in CI passes with the rejoin through a `clk_cap` reset (1,078 checks) and fails on the RTL without the feature (8 of 955 checks); S `memdown` fails one check with the rejoin through a `clk_cap` reset and three with the in-service rejoin: camera 3's selected frame is dropped at the wait limit while device 1 takes its eight tries, and the passing try of the down device takes 65.0 µs against the 62 µs stated (`runs/2026-12-24-contained-device-closure`). The cause of the dropped frame was not found; design review row H1 stays open. F `memdown` with the in-service rejoin (about 240 ms simulated) was not run. Review rows M6 to M10 stay open: a down device is tried only every 100 ms, a stuck DQ is seen only at the next training, two marker errors hours apart take a device down, five counting points are not stated, and the CI-scaled wait limit is raised in the test (design review, HyperRAM device down). |
 | Read-capture tests | Rows C4, T2, T6 and T7 are closed and tested, and the review found and fixed T8 (moves left running after a `clk_cap` reset at the choose step). `release_cap` (S and F) and `pair_train` (F) run in `make sim-top-all` only, and `release_cap` reaches a read waiting in the first cycles after an opening in only one to three of 24 openings. |
 | Descriptor limits | The copy does not check the row limit, the first convolution's width limit or the band-height rule. A pair row past the limit runs to its end and is sent unflagged with results that are not the model's (S `row_limit`, 32 of 32 payloads differ), as the interface document states. |
-| Planted-fault misses | F17 survives F `c3`, whose engine never offers a command in the cycle after a take with room to spare; the same change as F36 is caught by the crossing's unit bench (`make top-port`). F21 and F27 are equivalent by reading, beyond the Yosys proof. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
+| Planted-fault misses | F21 and F27 are equivalent by reading, beyond the Yosys proof. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
 | Netlist-pass proofs | `make equiv-release` proved the carry and constant passes on all 154 modules of both netlists of commit e58f079's RTL (`runs/2026-12-24-netlist-passes`), and it has not run on the final sources. A wrong rewrite can end undecided after up to 1,800 s rather than with a counterexample, which still fails the target. The constant pass is kept on one routed seed per variant. |
 | Engine memory crossing after an abort | The engine side ends an aborted read after the words its response counts. The controller bench and every top-level run now fail if a read word and a response come in one cycle (`runs/2026-12-24-error-status-tests`). |
 | `clk_mem` and `clk_cap` transfers | The worst hold slack in the release is 0.10 ns over the capture hold and 0.30 ns of assumed skew and jitter between the two PLL outputs, because nextpnr treats the clocks as unrelated and reports neither figure (`runs/2026-12-22-crossing-check`). |

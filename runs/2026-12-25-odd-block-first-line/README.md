@@ -1,0 +1,87 @@
+# Odd last block and first line beside a frame start
+
+Two data-path faults gave wrong or lost data on input that the interface
+document allows. Commit f4645b5 mends both in the one source of both
+variants, and the top-level tests of commit 84a02fc show each fault and its
+mend. This record holds the runs of those sources.
+
+## Odd last block
+
+A last layer (or a network of conv1 alone) whose last block of ten holds an
+odd number of channels n_b was written wrongly, and the writer then ran away.
+Two causes were found.
+
+- The pointwise requantizer took n_b div 2 lane pairs of the last block, so
+  with n_b odd the last lane was never requantized and kept a stale value
+  (with n_b = 1 the pair count wrapped to eight). It now takes n_b / 2
+  rounded up.
+- The output writer found the end of a pixel only for an even block size
+  (`{pair, 1'b0} + 4 == block_size`), so with n_b odd it never ended a pixel
+  or segment and wrote 128-byte bursts upwards through the device. Its walk
+  now ends on the pair that holds lane n_b − 1 and steps one byte on it. An
+  aligner after the lane select holds a byte at an even offset until the
+  next one comes, so every word goes to an even address and `wr_strb` masks
+  the bytes outside the segment, both for odd n_b and for rows that start at
+  an odd offset because W · C is odd. Bursts are cut after the aligner. A
+  segment that ends with two bytes at an odd offset sends its second word in
+  the idle cycle that follows every segment. F takes four lanes a cycle only
+  when the channel count is even.
+
+## First line beside a frame start
+
+The camera port begins the scaler's frame one `clk_mem` cycle after the
+frame start entry, and the scaler's begin branch has priority over the one
+that counts lines, so an entry in that cycle was dropped. A first line whose
+HSYNC rose one pixel clock after the VSYNC fall could cross the FIFO into
+that cycle, and the frame was then written as if cropped from row 1. The
+port now reads no entry from the FIFO in the cycle after a start entry.
+
+## Tests
+
+The cases `odd3` (final map 2 × 2 × 13) and `odd9` (5 × 3 × 19, every second
+row at an odd offset) run under the scenario `bounds`, which fails at the
+first byte written outside the frame slots, the training pattern and the
+output maps of the host's descriptors, and requires every copy idle and done
+after the drain. `row0` crops from row 0 and runs under `first_line`, whose
+camera starts the first line of each frame one, one and eight pixel clocks
+after the VSYNC fall in turn. All six runs are in `make ci`.
+
+| Run | RTL of 30328f2 | RTL of f4645b5 |
+|---|---|---|
+| S `odd3` | fails: write at 0x410034 outside every map, no datagram, copies still running | 311 checks pass, 46 s |
+| F `odd3` | fails the same way (0x410000 on the odd devices) | 187 pass, 50 s |
+| S `odd9` | stops in the engine crossing's assertion at 576.6 µs ("wr_ready with no write word across") | 311 pass, 54 s |
+| F `odd9` | stops in the same assertion at 511.2 µs | 187 pass, 68 s |
+| S `first_line` | 14 of 20 frames with the gap of one clock differ from the first byte | 987 pass, 130 s |
+| F `first_line` | 6 of 8 such frames differ | 451 pass, 104 s |
+
+Times are those of the clean-clone CI of commit ad76dee. The engine
+testbench, on cases generated outside the checkout with final layers of 13
+and 19 channels at width 7, passes on the new RTL and fails on the old one
+("port 3 strobe on byte 410110 outside its command").
+
+With the writer's two added stages F `c3` now makes a write offer in the
+cycle after a take while two places are free, and planted fault F17, a
+listed miss until now, is caught there by the port rule on the command rate
+(240 s). `make mutants` failed on "listed as missed but caught: F17", and F17
+has left the listed misses. The clean-clone `.ci/run` of commit ad76dee with
+an empty HOME passed in 20 min 39 s beside four place-and-route runs: 31
+planted faults caught, 3 equivalent, F21 and F27 listed misses.
+
+## Area, rates and unit timing
+
+| Figure | Before (75340fe) | f4645b5 |
+|---|---|---|
+| S engines, LUT sites outside the boxes | 78.0 % | 79.3 % (target 75 %, missed) |
+| F engines | 68.2 % | 68.8 % |
+| Camera boxes, LUTs | 79.1 to 79.3 % | 78.8 to 79.3 % (limit 80 %) |
+| Writer alone, Yosys (LUT4, CCU2C, FF) | 507, 175, 510 | 566, 193, 606 |
+| Engine copy frame, `tb/engine/run.sh rate` S | 4,948,541 cycles | 4,948,620 |
+| Same, F | 5,291,509 cycles | 5,292,449 (pair 1 880 cycles longer) |
+| Engine copy out of context at 120 MHz, S seeds 1 and 2 | 148.48, 128.42 (658a0bb) | 140.31, 145.60 MHz |
+| Same, F | 123.95, 114.94 (658a0bb) | 112.07, 117.14 MHz |
+
+The F copy's worst path on seed 1 runs through the fetcher (`row_single`
+to the slot enable), which the change did not touch. The S fill grows by
+about 150 LUT sites a copy, mostly the aligner's multiplexers and the adder
+of the extra word's address. The rate runs pass bit-exact (26 checks each).
