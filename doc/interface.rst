@@ -69,7 +69,7 @@ Command  Name            Bytes after the command
 0x0A     write window    offset[6:0] (one byte), then data bytes; the offset
                          increments and wraps at 128
 0x0B     read window     offset[6:0], one turnaround byte, then data bytes on
-                         MISO
+                         MISO; the offset increments and wraps at 128
 0xC5     control reset   0x3A; resets the ``clk_ctl`` domain alone (see the
                          specification, Resets)
 =======  ==============  =======================================================
@@ -104,7 +104,12 @@ Address  Name             Type   Reset        Fields
 0x00C    ``STATUS``       RO     –            [0] running, [7:4] engine idle,
                                               [11:8] link up, [12] window busy,
                                               [13] PLLs locked, [23:16] crossing
-                                              open per domain (see Resets)
+                                              open per domain (see Resets). Bit
+                                              4 + k is engine interface k (copy
+                                              k in S, copies 0 and 1 at
+                                              interfaces 0 and 2 in F) and
+                                              reads 0 where no copy is present
+                                              (interfaces 1 and 3 in F)
 0x010    ``RESET``        RW     0            [0] ``clk_mem``, [1] ``clk_cap``,
                                               [2] ``clk_eng``, [3] ``clk_eth``,
                                               [4] ``rgmii_rxc``, [11:8]
@@ -130,11 +135,12 @@ Address  Name             Type   Reset        Fields
 0x028    ``TIME``         RO     –            1 MHz timestamp counter
                                               (``clk_mem``), wraps at 2^32
 0x030    ``TAP_BASE``     RW     0x400000     device address of the tap, held
-0x034    ``TAP_LEN``      RW     0            tap length in bytes (logical),
-                                              held
+0x034    ``TAP_LEN``      RW     0            [22:0] tap length in bytes
+                                              (logical), held
 0x038    ``FINAL_BASE``   RW     0x410000     device address of the final map,
                                               held
-0x03C    ``FINAL_LEN``    RW     0            final map length in bytes, held
+0x03C    ``FINAL_LEN``    RW     0            [22:0] final map length in bytes,
+                                              held
 =======  ===============  =====  ===========  ====================================
 
 Counters
@@ -225,7 +231,7 @@ release and leaves the others until the next training ends.
 Cameras
 ~~~~~~~
 
-Camera k has its block at 0x100 + 0x20·k. All fields are held.
+Camera k has its block at 0x100 + 0x20·k. All fields are held and reset to 0.
 
 =======  ===============  ======================================================
 Offset   Name             Fields
@@ -243,7 +249,7 @@ Network and PHY
 ~~~~~~~~~~~~~~~
 
 =======  ================  ======================================================
-Address  Name              Fields (all held)
+Address  Name              Fields (all held and reset to 0 unless stated)
 =======  ================  ======================================================
 0x200    ``MAC_DST_HI``    [15:0] bytes 0 and 1 of the destination MAC address
 0x204    ``MAC_DST_LO``    [31:0] bytes 2 to 5
@@ -253,7 +259,8 @@ Address  Name              Fields (all held)
 0x214    ``IP_DST``        destination IPv4 address
 0x218    ``UDP_PORTS``     [31:16] source port, [15:0] destination port
 0x21C    ``MDIO_CMD``      [25:21] PHY address, [20:16] register, [15:0] write
-                           data, [26] read, [27] start (self-clearing); not held
+                           data, [26] read, [27] start (self-clearing); not held.
+                           A read gives [26:0] as last written and [27] as 0.
 0x220    ``MDIO_DATA``     RO, [15:0] read data, [16] busy
 0x224    ``PHY_CTRL``      [0] PHY reset asserted (pin low); reset value 1
 =======  ================  ======================================================
@@ -268,13 +275,16 @@ Address  Name             Fields
                           address must be 128-byte aligned
 0x304    ``WIN_CTRL``     [6:0] length minus one in bytes, [8] write, [9] read
                           (both self-clearing); a write to 0x304 with [8] or
-                          [9] set starts the transfer
+                          [9] set starts the transfer. A read gives [6:0] as
+                          the last length taken, which a refused write or one
+                          made while busy does not change, and [9:8] as 0.
 0x308    ``WIN_STATUS``   RO, [0] busy, [1] last transfer refused, [2] last
                           transfer aborted
 0x310    ``DESC_ADDR``    [9:0] byte offset into the descriptor store, a
                           multiple of four
 0x314    ``DESC_DATA``    write: stores 32 bits at ``DESC_ADDR`` and adds four
-                          to it; read: the word at ``DESC_ADDR``
+                          to it, wrapping from 0x3FC to 0; read: the word at
+                          ``DESC_ADDR``
 =======  ===============  ======================================================
 
 A memory write moves the window buffer's first ``length`` bytes to the device.
@@ -546,8 +556,9 @@ Datagrams
 
 Each processed frame gives two tensors, the tap and then the final map. Each is
 cut into payloads of 1024 bytes, the last one shorter, and each payload goes
-in its own UDP datagram in order of offset. Results of different cameras may
-interleave only at tensor boundaries, never inside a tensor.
+in its own UDP datagram in order of offset. Results never interleave. They
+are sent in queue order, and every datagram of a result's tap and final map
+leaves before the first datagram of the next result.
 
 Frame layout
 ~~~~~~~~~~~~

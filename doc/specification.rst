@@ -282,7 +282,9 @@ Sync and crop
 A frame starts on the falling edge of VSYNC and ends when VSYNC rises. Lines
 are counted on each rising edge of HSYNC inside the frame, and pixels while
 HSYNC stays high. A line already in progress at the falling edge of VSYNC is
-not counted, and HSYNC pulses while VSYNC is high are ignored. The port keeps
+not counted, and HSYNC pulses while VSYNC is high are ignored. A line whose
+HSYNC rises in the pixel clock in which VSYNC falls is in progress and is not
+counted. The port keeps
 input pixels x0 ≤ x < x0 + width and y0 ≤ y < y0 + height of ``CROP_ORIGIN``
 and ``CROP_SIZE``. The camera registers are read at the frame start and hold
 for the whole frame.
@@ -1570,7 +1572,7 @@ answers of the four controllers into registers on entry, one cycle late, and
 each of its burst ports passes a linked slice (see Register slices). It latches
 ``TAP_BASE``, ``TAP_LEN``, ``FINAL_BASE``, ``FINAL_LEN`` and
 ``CONTROL.stripe`` at that moment, so a change takes effect with the next
-result. The lengths use bits [23:0] and the bases bits [22:0]. It reads the
+result. The lengths and the bases use bits [22:0]. It reads the
 tap and then the final map, each in payloads of 1024 bytes with a shorter last
 one, and a tensor of length 0 gives no datagram. Camera k reads device k, or
 the pair 2p and 2p + 1 (p = k div 2) as given under Striping in the interface
@@ -1650,7 +1652,12 @@ delay on). A frame is a period of RX_DV that contains the start delimiter
 0xD5. It counts in ``RX_FRAMES`` when RX_DV falls, and also in ``RX_ERRORS``
 when the CRC of its bytes after the delimiter does not leave the residue
 0xDEBB20E3 or when RX_ER was seen during it. Only the 1000 Mb/s format is
-decoded. Both events cross to ``clk_ctl`` through ``cdc_pulse``.
+decoded. Both events cross to ``clk_ctl`` through ``cdc_pulse``. The register
+bank updates one counter at a time, lowest address first, in three
+``clk_ctl`` cycles, and register writes share its store port. Both counters
+count every frame while frames end at least 11 byte times (88 ns) apart, no
+other counter counts and no register is written. Updates of other counters
+and register writes lengthen that spacing.
 
 MDIO
 ~~~~

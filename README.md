@@ -138,7 +138,7 @@ run of commit e58f079. Nothing has been run on hardware.
 | `clk_ctl` 50 MHz | 76.85 to 80.70 MHz | release, e58f079 |
 | Camera clocks 74.25 MHz | 188.61 to 241.60 MHz | release, e58f079 |
 | Bitstream packs | 8 of 8 runs | release, e58f079 |
-| Every crossing listed, synchronized and bounded in the routed delays | 8 of 8 runs pass, worst slack 0.84 ns (`clk_mem` to `clk_cap`), hold 0.10 ns | release, e58f079 |
+| Every crossing listed, synchronized and bounded in the routed delays | 8 of 8 runs pass, worst slack 0.84 ns (`clk_cap` to `clk_mem`), hold 0.10 ns | release, e58f079 |
 | Shell identical in both builds | both variants lock one shell placement, and every shell cell lies inside its box and on its locked site, no engine cell in a box, in all eight runs | release, e58f079 |
 | Every port has its pin and I/O standard | 148 pins in banks 0, 1, 2, 3, 6 and 7 at the board's voltages | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
 | Whole function at full size, bit-exact | 4 of 4 runs pass, S 15,558 and F 17,588 checks each | release, e58f079 |
