@@ -91,10 +91,10 @@ one of them at the 69 % of its box that they fill. The camera boxes are the
 fullest. Each was widened by one column on its engine side (88 LUT sites)
 when the handling of a down HyperRAM device and the start-up command hold
 took them to 5,152 to 5,158 LUTs, over 80 % of 6,424, and they are now at
-79.1 to 79.3 %.
+78.8 to 79.3 %.
 
 The table gives what the region check printed for the shell netlist of
-commit 86ebf9a. The F and shell netlists are S's with another engine region,
+commit f4645b5. The F and shell netlists are S's with another engine region,
 so their shell figures are the same, and ``make shell-place`` packed every
 shell cell of that netlist into these boxes.
 
@@ -104,11 +104,11 @@ Region    DSP          EBR          LUT             FF
 ========  ===========  ===========  ==============  ==============
 control   1 / 1        3 / 3        2,353 / 3,360   2,328 / 3,360
 hub       0 / 0        0 / 0        1,784 / 3,584   2,282 / 3,584
-network   0 / 0        2 / 2        3,175 / 4,360   3,140 / 4,360
-camera0   5 / 5        5 / 5        5,153 / 6,512   3,454 / 6,512
-camera1   5 / 5        5 / 5        5,152 / 6,512   3,484 / 6,512
-camera2   5 / 5        5 / 5        5,158 / 6,504   3,452 / 6,504
-camera3   5 / 5        5 / 5        5,152 / 6,512   3,484 / 6,512
+network   0 / 0        2 / 2        3,177 / 4,360   3,140 / 4,360
+camera0   5 / 5        5 / 5        5,131 / 6,512   3,454 / 6,512
+camera1   5 / 5        5 / 5        5,164 / 6,512   3,484 / 6,512
+camera2   5 / 5        5 / 5        5,140 / 6,504   3,452 / 6,504
+camera3   5 / 5        5 / 5        5,164 / 6,512   3,484 / 6,512
 ========  ===========  ===========  ==============  ==============
 
 The boxes hold 37,344 LUT sites, which leaves 46,296 outside them. The
@@ -134,9 +134,9 @@ F         engine1     56 / 62                 75 / 88
 ========  ==========  ======================  ======================
 
 The engines' logic has a target of at most 75 % of the LUT sites outside
-the boxes, which the region check reports. In the release of commit e58f079
-F's engines need 31,641 LUTs (67.8 %), within it, and S's 36,100 (77.4 %),
-about 1,100 LUTs over it, which stands in the known issues. The engines'
+the boxes, which the region check reports. On commit f4645b5 F's engines
+need 31,864 LUTs (68.8 %), within it, and S's 36,735 (79.3 %), about 2,000
+LUTs over it, which stands in the known issues. The engines'
 logic is kept out of the boxes (``ENGINE_KEEP_OUT`` in ``flow/floorplan.py``),
 because the placer otherwise scatters thousands of engine cells into the
 slices that the shell leaves free, far from the rest of their copy, and the

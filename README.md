@@ -125,24 +125,27 @@ full-size runs. Later commits contain a HyperRAM device that goes down
 passes (review row C4), remove the driver-copy netlist pass, lock the RXC
 clock route, widen each camera box by one column, and add the tests of the
 read capture's open cases, of the error and status paths and of the
-contained device. `make release` has not run on them. Their shell was
-routed alone and on the full device as given in
-`runs/2026-12-24-contained-device-closure`. Each figure below names its run
-record and the commit of its sources, and "release" stands for the release
-run of commit e58f079. Nothing has been run on hardware.
+contained device. Commit f4645b5 then mends the writing of a last block of
+odd size and a first line that starts one pixel clock after the VSYNC fall,
+and the RTL has not changed since. `make release` has not run on these
+sources. Their netlists were routed on the full device, S and F on seeds 1
+and 2 (`runs/2026-12-25-odd-block-first-line`). Each figure below names its
+run record and the commit of its sources, and "release" stands for the
+release run of commit e58f079. Nothing has been run on hardware.
 
 | Requirement | Figure | Run record, commit |
 |---|---|---|
-| Every clock on the full device with real I/O, hold included, committed seed and one other, no allow-fail option | met on all eight runs (S and F, seeds 1 to 4), hold 0 | release, e58f079 |
-| `clk_eng` 90 MHz | 92.28 to 101.66 MHz | release, e58f079 |
-| `clk_mem` 100 MHz | 105.03 to 108.67 MHz | release, e58f079 |
-| `clk_cap` 200 MHz | 231.86 to 245.58 MHz | release, e58f079 |
-| `clk_eth` and `rgmii_rxc` 125 MHz | 143.74 to 145.05 and 219.11 to 224.77 MHz | release, e58f079 |
-| `clk_ctl` 50 MHz | 76.85 to 80.70 MHz | release, e58f079 |
-| Camera clocks 74.25 MHz | 188.61 to 241.60 MHz | release, e58f079 |
-| Bitstream packs | 8 of 8 runs | release, e58f079 |
-| Every crossing listed, synchronized and bounded in the routed delays | 8 of 8 runs pass, worst slack 0.84 ns (`clk_cap` to `clk_mem`), hold 0.10 ns | release, e58f079 |
-| Shell identical in both builds | both variants lock one shell placement, and every shell cell lies inside its box and on its locked site, no engine cell in a box, in all eight runs | release, e58f079 |
+| Every clock on the full device with real I/O, hold included, committed seed and one other, no allow-fail option | met on all four runs (S and F, seeds 1 and 2), hold 0; the release met it on seeds 1 to 4 of e58f079 | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| `clk_eng` 90 MHz | 94.29 to 100.35 MHz | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| `clk_mem` 100 MHz | 105.00 to 105.80 MHz | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| `clk_cap` 200 MHz | 207.25 to 219.44 MHz | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| `clk_eth` and `rgmii_rxc` 125 MHz | 145.16 to 145.54 and 240.91 to 256.15 MHz | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| `clk_ctl` 50 MHz | 80.28 to 86.59 MHz | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| Camera clocks 74.25 MHz | 185.91 to 207.34 MHz | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| Bitstream packs | 4 of 4 runs | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| Every crossing listed, synchronized and bounded in the routed delays | 4 of 4 runs pass, worst slack 1.18 ns (`memory.read`, `clk_cap` to `clk_mem`), hold 0.23 ns; the release's worst was 0.84 ns, hold 0.10 ns | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| Shell identical in both builds | both variants lock one shell placement, and every shell cell lies inside its box and on its locked site, no engine cell in a box, in all four runs | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| Any output channel count written as the model has it, and every first line counted | final maps with a last block of 3 and of 9 channels (with rows at odd offsets) bit-exact in S and F, nothing written outside the output maps, and frames whose first line starts one pixel clock after the VSYNC fall bit-exact, each failing on the RTL before the mend | `make ci`, `runs/2026-12-25-odd-block-first-line`, 84a02fc |
 | Every port has its pin and I/O standard | 148 pins in banks 0, 1, 2, 3, 6 and 7 at the board's voltages | `make ci`, `runs/2026-12-22-ci-time`, e940f91 |
 | Whole function at full size, bit-exact | 4 of 4 runs pass, S 15,558 and F 17,588 checks each | release, e58f079 |
 | 15 frames/s per camera (66.7 ms) | copy frame S 54.230 to 54.577 ms, F 57.494 to 58.098 ms | release, e58f079 |
@@ -160,8 +163,8 @@ run of commit e58f079. Nothing has been run on hardware.
 | CI catches planted bugs, one in the flow | 36 rows, 31 caught, 3 proved equivalent, 2 listed misses (F21, F27) | clean-clone `.ci/run`, `runs/2026-12-25-odd-block-first-line`, ad76dee |
 | CI within about 20 minutes | 20 min 39 s from a clean clone with an empty HOME, while four place-and-route runs shared the machine (15 min 43 s at e940f91 on an idle machine) | `runs/2026-12-25-odd-block-first-line`, ad76dee |
 | Protocols model-checked before their RTL | arbiter 1,916,564 states and bank handshake 1,362 states pass, 18 broken copies fail | `runs/2026-12-21-protocol-models`, b89a85d |
-| Engines fill at most 75 % of the LUT sites outside the boxes | S 78.0 % (missed), F 68.2 % | `runs/2026-12-24-contained-device-closure`, 75340fe |
-| A box holds at most 80 % of its LUTs and flip-flops | 79.3 % at most (camera 2) | Floorplan, Sizes, 75340fe |
+| Engines fill at most 75 % of the LUT sites outside the boxes | S 79.3 % (missed), F 68.8 % | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
+| A box holds at most 80 % of its LUTs and flip-flops | 79.3 % at most (cameras 1 and 3) | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
 | A failed HyperRAM costs only the camera that needs it and rejoins without a reset | F: other cameras bit-exact and on time, losses counted, down and rejoin seen (1,078 checks, rejoin through a `clk_cap` reset); S misses one check, a dropped frame of camera 3, and the in-service rejoin three | `runs/2026-12-24-contained-device-closure`, 75340fe and ba9c28b |
 | Error and status paths | `STATUS[12]`, a skipped frame, counter saturation and a row past the limit pass in both variants | `runs/2026-12-24-error-status-tests`, 07df96f |
 | Block RAMs and multipliers | S 193 of 208 and 117 of 156, F 175 and 133 | release, e58f079 |
@@ -170,16 +173,16 @@ run of commit e58f079. Nothing has been run on hardware.
 
 | Point | Best figure, cause and what would close it |
 |---|---|
-| Release on the final commit | The release last ran on commit e58f079, whose summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target (six full-size runs, netlist pass proofs, netlist smoke and four-state runs, coverage and eight place-and-route runs) has not run as a whole. On the final sources, S and F were routed on seed 1 only, and their seeds 2 were stopped unfinished (`runs/2026-12-24-contained-device-closure`), and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
-| Full-device closure of the final shell | On the netlists of commit 75340fe, S seed 1 meets every clock with hold 0 and passes the crossing, box, RXC and interface checks, but with thin margins: `clk_mem` 101.77 MHz through the controller's burst-end adders (the shell alone 100.11 MHz), `clk_cap` 205.34 MHz and `clk_eng` 96.86 MHz. F seed 1 meets every clock and check as well (`clk_mem` 101.74, `clk_cap` 206.14, `clk_eng` 99.59 MHz). Seeds 2 did not finish within the session, so closure on a second seed is not shown. Registering the burst ends took the shell alone to 107.64 MHz, but its shell placement left 19 hub and network flip-flops outside their boxes, so it was not landed (`runs/2026-12-24-contained-device-closure`). |
-| Full-size runs on the final sources | The four full-size runs and the two dense ones last passed on commits e58f079 and 183bbc7, before the contained device, the start-up command hold and the removed driver-copy pass. Too many dense pairs at full size has not been run. |
-| S engine fill | S's engines fill 78.0 % of the LUT sites outside the boxes against 75 %, about 1,370 LUT sites over, since each camera box grew by one column (77.4 % before). The rest lies mostly in the pointwise lanes' adders and bias selection, their activation selections and one carry feed cell per carry chain (`runs/2026-12-23-engine-area`). F's fill 68.2 %. |
-| Camera boxes | The camera boxes are at 79.1 to 79.3 % of their LUTs against 80 %, about 50 LUT sites from failing the region check, after the contained device and the command hold filled them and each was widened by one column (Floorplan, Sizes). |
+| Release on the final commit | The release last ran on commit e58f079, whose summary printed "Release fails" through a parsing fault in the summary script, mended since and run again by hand. The extended target (six full-size runs, netlist pass proofs, netlist smoke and four-state runs, coverage and eight place-and-route runs) has not run as a whole. On the final sources (RTL of f4645b5), S and F were routed on seeds 1 and 2, not on seeds 3 and 4 (`runs/2026-12-25-odd-block-first-line`), and the dense S run took 4.1 h of its 4.5 h limit when last run (`runs/2026-12-24-release-flow`). |
+| Full-device closure of the final shell | On the netlists of commit f4645b5, S and F on seeds 1 and 2 meet every clock with hold 0 and pass the crossing, box, RXC and interface checks with bitstreams. The thinnest margins are `clk_eng` 94.29 MHz (S seed 2, from the engine reset synchronizer), `clk_mem` 105.00 MHz (F seed 2, a controller's `words`) and `clk_cap` 207.25 MHz (S seed 1). S seed 1's worst `clk_eng` path runs from a strobe bit of a copy's write FIFO through the abort multiplexer of `wr_strb` into the engine crossing's write FIFO, the form of the data bits' path (`runs/2026-12-25-odd-block-first-line`). The registered burst ends of `runs/2026-12-24-contained-device-closure` were not needed and stay unlanded. |
+| Full-size runs on the final sources | The four full-size runs and the two dense ones last passed on commits e58f079 and 183bbc7, before the contained device, the start-up command hold, the removed driver-copy pass and the odd-block and first-line mends of f4645b5. The engine's full-size rate runs (`tb/engine/run.sh rate`) pass on f4645b5, S 4,948,620 and F 5,292,449 cycles a frame. Too many dense pairs at full size has not been run. |
+| S engine fill | S's engines fill 79.3 % of the LUT sites outside the boxes against 75 %, about 1,980 LUT sites over: 77.4 % before each camera box grew by one column, 78.0 % after, and 79.3 % with the output writer's byte aligner of f4645b5, about 150 LUT sites a copy (`runs/2026-12-25-odd-block-first-line`). The rest lies mostly in the pointwise lanes' adders and bias selection, their activation selections and one carry feed cell per carry chain (`runs/2026-12-23-engine-area`). F's fill 68.8 %. |
+| Camera boxes | The camera boxes are at 78.8 to 79.3 % of their LUTs against 80 %, about 45 LUT sites from failing the region check, after the contained device and the command hold filled them and each was widened by one column (Floorplan, Sizes; `runs/2026-12-25-odd-block-first-line`). |
 | Shell size | The shell needs about 27,000 LUT sites after packing against 17,000 LUTs in the Units table, mostly in the 36 port slices, the engine crossings and the camera ports (`runs/2026-12-23-shell-area`, fe4baf9). |
 | `clk_eng` margins | S seed 4 of the release reached 92.28 MHz through copy 3's flush flag into its descriptor address enables, and F 98.10 to 99.34 MHz through a path between two block RAMs with 4.62 ns in the cells (release, e58f079). A register on either path would widen the margin. |
-| F engine copy out of context | F reaches 123.95, 114.94 and 116.10 MHz on seeds 1 to 3 against the 120 MHz aim, with the worst paths in the fetcher and the line buffer's column select (`runs/2026-12-23-engine-area`, 658a0bb). |
+| F engine copy out of context | F reaches 112.07 and 117.14 MHz on seeds 1 and 2 against the 120 MHz aim on f4645b5, seed 1's worst path in the fetcher (`runs/2026-12-25-odd-block-first-line`), and reached 123.95, 114.94 and 116.10 MHz on seeds 1 to 3 of 658a0bb, with the worst paths in the fetcher and the line buffer's column select (`runs/2026-12-23-engine-area`). On the full device F's `clk_eng` is 98.48 MHz or more. |
 | Frame time against the model's budget | F's slowest copy frame, 58.098 ms, is 0.2 % under the budget of 58.19 ms, and S's, 54.577 ms, is 0.9 % over its 54.09 ms, as it was before the read capture (release, e58f079). The budget charges the two in-service trainings that every frame meets (`runs/2026-12-24-f-frame-time`), and S's excess lies in its layers and was not looked into further. |
-| Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). |
+| Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). The writer's two added stages of f4645b5 lengthen the S frame by 79 cycles and the F frame by 940, 880 of them in pair 1 (`runs/2026-12-25-odd-block-first-line`). |
 | Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5 (`runs/2026-12-22-start-path`). `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
 | HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The read-capture sweep now runs on a `DELAYF` model with an assumed step per cell, tolerance and mismatch, and `IDDRX1F` is still ideal. The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
 | Failed-device containment | A device that goes down costs only the camera that needs it and rejoins without a reset (specification, Device down). F `memdown` in CI passes with the rejoin through a `clk_cap` reset (1,078 checks) and fails on the RTL without the feature (8 of 955 checks); S `memdown` fails one check with the rejoin through a `clk_cap` reset and three with the in-service rejoin: camera 3's selected frame is dropped at the wait limit while device 1 takes its eight tries, and the passing try of the down device takes 65.0 µs against the 62 µs stated (`runs/2026-12-24-contained-device-closure`). The cause of the dropped frame was not found; design review row H1 stays open. F `memdown` with the in-service rejoin (about 240 ms simulated) was not run. Review rows M6 to M10 stay open: a down device is tried only every 100 ms, a stuck DQ is seen only at the next training, two marker errors hours apart take a device down, five counting points are not stated, and the CI-scaled wait limit is raised in the test (design review, HyperRAM device down). |

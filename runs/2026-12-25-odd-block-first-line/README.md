@@ -85,3 +85,48 @@ The F copy's worst path on seed 1 runs through the fetcher (`row_single`
 to the slot enable), which the change did not touch. The S fill grows by
 about 150 LUT sites a copy, mostly the aligner's multiplexers and the adder
 of the extra word's address. The rate runs pass bit-exact (26 checks each).
+
+## Full device
+
+`flow/pnr.sh` on the netlists and shell placement of commit f4645b5 (later
+commits change no RTL), static placer, router1, one thread, the RXC route
+locked, S and F on seeds 1 and 2 side by side with a `make ci` and a
+clean-clone CI run. `make shell-place` packed every shell cell into its box
+(100.0 % in each), and both variants locked that one shell placement.
+
+Every run met every clock with hold 0, passed the crossing check
+("PASS: 0 failures"), kept every shell cell in its box and on its locked
+site with no engine cell in a box, routed `rgmii_rxc` over its nine locked
+pips (0.550 to 0.574 ns) with the RGMII receive budget closing (setup 1.045,
+hold 0.129 ns), and packed a bitstream. `placement_S_seed1.png` to
+`placement_F_seed2.png` are their placements.
+
+| Clock (MHz) | S seed 1 | S seed 2 | F seed 1 | F seed 2 | S seed 1, 75340fe |
+|---|---|---|---|---|---|
+| `clk_mem` 100 | 105.54 | 105.80 | 105.33 | 105.00 | 101.77 |
+| `clk_eng` 90 | 97.30 | 94.29 | 100.35 | 98.48 | 96.86 |
+| `clk_cap` 200 | 207.25 | 216.03 | 219.44 | 213.22 | 205.34 |
+| `clk_eth` 125 | 145.54 | 145.16 | 145.16 | 145.50 | 144.32 |
+| `clk_ctl` 50 | 86.59 | 80.28 | 86.48 | 82.72 | 88.00 |
+| `rgmii_rxc` 125 | 240.91 | 256.15 | 248.08 | 247.89 | 249.88 |
+| camera clocks 74.25 | 189.65 to 207.34 | 185.91 to 205.97 | 189.65 to 203.42 | 189.04 to 205.97 | 187.86 to 215.24 |
+| worst synchronous crossing slack (ns), `memory.read` | 1.252 | 1.178 | 1.230 | 1.235 | |
+| router1 (s) | 6,114 | 6,911 | 8,218 | 8,143 | 5,941 |
+
+The worst `clk_eng` path of S seed 1 (10.28 ns) runs from a strobe bit of
+copy 2's write FIFO (block RAM, 4.26 ns clock to output) through the
+abort multiplexer of `wr_strb` into the engine crossing's write FIFO, the
+same form as the data bits' path, which sets F seed 2's figure. S seed 2's
+runs from the engine reset synchronizer to a copy's reset fan-out. The
+worst `clk_mem` paths lie in the network reader's chunk size (S seed 1), a
+camera writer's port choice (S seed 2), an engine crossing's write FIFO
+address (F seed 1) and a controller's `words` (F seed 2). The controller's
+burst-end adders that limited the previous shell to 101.77 MHz are not the
+worst path on any of the four runs.
+
+## Not run
+
+The full-size runs, `make sim-top-all`, the netlist smoke tests, coverage,
+`make equiv-release` and `make release` were not run on these sources. The
+previous `clk_mem` fix (registered burst ends) was not needed and stays
+unlanded.
