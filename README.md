@@ -154,14 +154,14 @@ release run of commit e58f079. Nothing has been run on hardware.
 | Dense mode in both variants at full size | largest allowed sets pass, frames within their limits of 62.302 and 62.444 ms, largest latency 61.709 and 62.715 ms | `runs/2026-12-24-dense-full-size`, 183bbc7 |
 | Dense mode closed with the shell untouched | the release builds hold the dense mode, and the shell is equal cell by cell with and without it | release, e58f079, and `runs/2026-12-23-shell-untouched` |
 | A dropped camera link is flagged within two frame times and rejoins at the next frame start | flagged 220 to 345 µs after the drop against 501.7 µs (CI timing), other cameras unaffected | `runs/2026-12-22-link-error-tests`, 9384455 |
-| Each reset alone, in mid-traffic and with an access in the first cycle after it | all 71 runs of `make sim-top-all` pass | `runs/2026-12-22-reset-tests`, RTL 9b6fc47 |
+| Each reset alone, in mid-traffic and with an access in the first cycle after it | 81 of the 86 runs of `make sim-top-all` pass (the two long `memdown` runs not run); S and F `r7`, F `marker`, S `edge_eth` and S `release_cap` fail, listed below (all 71 runs passed on RTL 9b6fc47) | `runs/2026-12-25-odd-block-first-line`, RTL of f4645b5 |
 | Each external interface has a budget, assumed figures marked | HyperRAM write 0.90 and 0.90 ns, RGMII transmit 0.50 and 0.10 ns, receive 1.04 and 0.13 ns, camera 2.06 and 0.34 ns, SPI MOSI 39.13 and 19.44 ns, MISO 23.98 and 39.54 ns | Interface timing, from the routed delays of the release, e58f079 (receive from `runs/2026-12-22-interface-budgets`) |
 | HyperRAM read capture budgeted by calculation | 0.041 ns a side at the slowest assumed `DELAYF` step | `runs/2026-12-23-trained-capture` |
 | Testbench covers 90 % of the RTL's lines | 95.3 % (4,314 of 4,527 lines) | `runs/2026-12-24-final-checks`, e58f079 |
 | Smoke test passes on the synthesized netlist | S 729 and F 465 checks pass | `runs/2026-12-24-final-checks`, e58f079 |
-| Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-24-contained-device-closure`, aff7d05 |
+| Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-25-odd-block-first-line`, RTL of f4645b5 |
 | CI catches planted bugs, one in the flow | 36 rows, 31 caught, 3 proved equivalent, 2 listed misses (F21, F27) | clean-clone `.ci/run`, `runs/2026-12-25-odd-block-first-line`, ad76dee |
-| CI within about 20 minutes | 20 min 39 s from a clean clone with an empty HOME, while four place-and-route runs shared the machine (15 min 43 s at e940f91 on an idle machine) | `runs/2026-12-25-odd-block-first-line`, ad76dee |
+| CI within about 20 minutes | 20 min 41 s from a clean clone with an empty HOME, while two Icarus runs shared the machine, and 20 min 39 s at ad76dee beside four place-and-route runs (15 min 43 s at e940f91 on an idle machine) | `runs/2026-12-25-odd-block-first-line`, b821f69 |
 | Protocols model-checked before their RTL | arbiter 1,916,564 states and bank handshake 1,362 states pass, 18 broken copies fail | `runs/2026-12-21-protocol-models`, b89a85d |
 | Engines fill at most 75 % of the LUT sites outside the boxes | S 79.3 % (missed), F 68.8 % | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
 | A box holds at most 80 % of its LUTs and flip-flops | 79.3 % at most (cameras 1 and 3) | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
@@ -186,7 +186,7 @@ release run of commit e58f079. Nothing has been run on hardware.
 | Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5 (`runs/2026-12-22-start-path`). `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
 | HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The read-capture sweep now runs on a `DELAYF` model with an assumed step per cell, tolerance and mismatch, and `IDDRX1F` is still ideal. The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
 | Failed-device containment | A device that goes down costs only the camera that needs it and rejoins without a reset (specification, Device down). F `memdown` in CI passes with the rejoin through a `clk_cap` reset (1,078 checks) and fails on the RTL without the feature (8 of 955 checks); S `memdown` fails one check with the rejoin through a `clk_cap` reset and three with the in-service rejoin: camera 3's selected frame is dropped at the wait limit while device 1 takes its eight tries, and the passing try of the down device takes 65.0 µs against the 62 µs stated (`runs/2026-12-24-contained-device-closure`). The cause of the dropped frame was not found; design review row H1 stays open. F `memdown` with the in-service rejoin (about 240 ms simulated) was not run. Review rows M6 to M10 stay open: a down device is tried only every 100 ms, a stuck DQ is seen only at the next training, two marker errors hours apart take a device down, five counting points are not stated, and the CI-scaled wait limit is raised in the test (design review, HyperRAM device down). |
-| Read-capture tests | Rows C4, T2, T6 and T7 are closed and tested, and the review found and fixed T8 (moves left running after a `clk_cap` reset at the choose step). `release_cap` (S and F) and `pair_train` (F) run in `make sim-top-all` only, and `release_cap` reaches a read waiting in the first cycles after an opening in only one to three of 24 openings. |
+| Read-capture tests | Rows C4, T2, T6 and T7 are closed and tested, and the review found and fixed T8 (moves left running after a `clk_cap` reset at the choose step). `release_cap` (S and F) and `pair_train` (F) run in `make sim-top-all` only, and `release_cap` reaches a read waiting in the first cycles after an opening in only one to three of 24 openings; on the RTL of f4645b5 S reaches none in cycles 0 and 1, and its check of that fails. |
 | Descriptor limits | The copy does not check the row limit, the first convolution's width limit or the band-height rule. A pair row past the limit runs to its end and is sent unflagged with results that are not the model's (S `row_limit`, 32 of 32 payloads differ), as the interface document states. |
 | Planted-fault misses | F21 and F27 are equivalent by reading, beyond the Yosys proof. F18 to F20 break every frame, and the fixes of reset misses B, C and F have no row (`runs/2026-12-22-reset-tests`). |
 | Netlist-pass proofs | `make equiv-release` proved the carry and constant passes on all 154 modules of both netlists of commit e58f079's RTL (`runs/2026-12-24-netlist-passes`), and it has not run on the final sources. A wrong rewrite can end undecided after up to 1,800 s rather than with a counterexample, which still fails the target. The constant pass is kept on one routed seed per variant. |
@@ -196,7 +196,7 @@ release run of commit e58f079. Nothing has been run on hardware.
 | RGMII receive clock route | The route from the `rgmii_rxc` pad to its global buffer is locked on its fastest path (0.550 to 0.574 ns) because the release's S seed 4 took 0.784 to 0.946 ns and broke the receive hold budget by 0.24 ns, and `io_budget.py` now fails such a run (`runs/2026-12-24-rxc-route`). The lock ran in three shell-alone routes and in S and F seed 1 of the final sources, each on its nine locked pips. |
 | Reset counters | `LOST` has been driven to saturation by a preset, but an update that would overshoot 0xFFFF by several copies at once was not reached, and a done report caught by a `clk_mem` reset in a window of about 30 ns in `eng_if_cdc` would count in `STALE` without a test reaching it. |
 | Hard resets of HyperRAM | The pin reset and a loss of PLL A's lock still cut a transfer at once. The 1.02 µs longest soft-reset drain is calculated and was not reached in simulation (`runs/2026-12-22-hyperram-reset-and-config`). |
-| Reset scenarios | The whole of `make sim-top-all` last ran on RTL 9b6fc47, and later changes ran the scenarios they touch. Running it on the final commit closes this. |
+| Reset scenarios and frame numbering | `make sim-top-all` on the RTL of f4645b5: 81 of 86 runs pass. S and F `r7` (a phase jump, and a forced overrun at a `WAIT_LIMIT` of 1 µs) fail on 30328f2 as well: a camera's results carry the sequence number of the frame before the one whose image and timestamp they hold, selected frames go neither sent nor counted, and in F the overrun shows no dropped frame. F `marker` passes on 30328f2 and fails the same way on f4645b5, also with the old camera port, because the engine's abort after the flipped RWDS now falls 35 µs later. S `edge_eth` fails on both (on f4645b5 the result queue hands a result to the output reader while `clk_eth` is asked to reset; on 30328f2 the descriptor crossing takes a word with both sides in reset). S `release_cap` no longer reaches a read in cycles 0 and 1 after an opening. The causes were not found (`runs/2026-12-25-odd-block-first-line`). |
 | Full-size cases | The 30 ms wait after a rejoin at a new phase runs at CI size only (`r7`), and camera traffic beside the last processed frame is not run (`runs/2026-12-22-full-size-top-level`). |
 | Dense mode limits | The device refuses no dense set that does not fit, and `ENGINE` cannot report the mode (`runs/2026-12-23-dense-engine`). |
 

@@ -126,7 +126,34 @@ worst path on any of the four runs.
 
 ## Not run
 
-The full-size runs, `make sim-top-all`, the netlist smoke tests, coverage,
-`make equiv-release` and `make release` were not run on these sources. The
+The full-size runs, the two long `memdown` runs, the netlist smoke tests,
+coverage, `make equiv-release` and `make release` were not run on these
+sources. The Icarus four-state runs were (`tb/run_top.sh -s icarus -v S -n
+normal`, and F): S 730 and F 466 checks pass with no unknown output. The
 previous `clk_mem` fix (registered burst ends) was not needed and stays
 unlanded.
+
+## make sim-top-all
+
+Every run of `make sim-top-all` but the two long `memdown` runs (S with the
+in-service rejoin, about 2 h, and F with one failed try while down, about
+4 h) ran on the RTL of f4645b5, twelve at a time: 81 of
+86 pass. The five that fail were run again on the RTL of 30328f2, before the
+mends.
+
+| Run | f4645b5 | 30328f2 |
+|---|---|---|
+| S `r7` | 5 failed: camera 3's results carry the sequence number of the frame before the one whose image and timestamp they hold ("sequence number 4 names camera frame 4, the timestamp 2023 names frame 5"), and 2 selected frames are neither sent nor counted | the same 5 failures |
+| F `r7` | 6 failed: the same on camera 2, and the forced overrun with `WAIT_LIMIT` at 1 µs shows no dropped frame | the same 6 failures |
+| F `marker` | 5 failed: after copy 0 aborts camera 0's frame 2 on the flipped RWDS, camera 0's results carry the sequence number of the frame before their own, frames 5 and 7 are sent against the alternation from frame 0, and 4 selected frames are neither sent nor counted | passes (547 checks) |
+| S `edge_eth` | 3 failed: the result queue hands a result to the output reader while `clk_eth` is asked to reset (port rule), and no result waits at the release | 1 failed: the descriptor crossing's source takes a word with both sides in reset (port rule) |
+| S `release_cap` | 1 failed: of 24 I/O block openings, a read waited in cycles 0 to 3 of 0, 0, 2 and 2 | not run |
+
+F `marker` fails the same way with the engine of f4645b5 and the camera port
+of 30328f2, so the engine's later abort (1,693 µs against 1,658 µs), not the
+camera port's mend, brings it out. Its signature is that of `r7`, which fails
+before the mends as well: a camera's sequence number falls one behind its
+frames after a frame that the engine aborts or that misses its wait. The
+cause was not found. `release_cap` checks that the test reaches a read in
+each of the first four cycles after an opening, which the new engine timing
+no longer does in S. These five are listed misses in the README.
