@@ -389,8 +389,9 @@ Case                    Final map                   Scenario    Targets
 ======================  ==========================  ==========  =====================
 
 Only a last layer can have a block of an odd channel count, because a pair
-takes a multiple of four input channels. In F the 2-pixel-wide map is
-written four lanes a cycle and the 5-pixel-wide map one word a cycle.
+takes a multiple of four input channels. In F both final maps are written
+one word a cycle, because the writer takes four lanes a cycle only for an
+even channel count.
 
 ``bounds`` reads the descriptors from the host script and lets each device
 take writes only in the three frame slots, the read-capture training pattern
