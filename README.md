@@ -161,7 +161,7 @@ release run of commit e58f079. Nothing has been run on hardware.
 | Smoke test passes on the synthesized netlist | S 729 and F 465 checks pass | `runs/2026-12-24-final-checks`, e58f079 |
 | Four-state run shows no unknown output after reset | S 730 and F 466 checks pass, no unknown output | `runs/2026-12-25-odd-block-first-line`, RTL of f4645b5 |
 | CI catches planted bugs, one in the flow | 36 rows, 31 caught, 3 proved equivalent, 2 listed misses (F21, F27) | clean-clone `.ci/run`, `runs/2026-12-25-odd-block-first-line`, ad76dee |
-| CI within about 20 minutes | 20 min 41 s from a clean clone with an empty HOME, while two Icarus runs shared the machine, and 20 min 39 s at ad76dee beside four place-and-route runs (15 min 43 s at e940f91 on an idle machine) | `runs/2026-12-25-odd-block-first-line`, b821f69 |
+| CI within about 20 minutes | 22 min 18 s from a clean clone with an empty HOME on an otherwise idle machine at 4c0c498, over the aim; 20 min 41 s at b821f69 beside two Icarus runs and 20 min 39 s at ad76dee beside four place-and-route runs (15 min 43 s at e940f91, before the six small-case runs and later scenarios) | `runs/2026-12-25-odd-block-first-line`, 4c0c498 |
 | Protocols model-checked before their RTL | arbiter 1,916,564 states and bank handshake 1,362 states pass, 18 broken copies fail | `runs/2026-12-21-protocol-models`, b89a85d |
 | Engines fill at most 75 % of the LUT sites outside the boxes | S 79.3 % (missed), F 68.8 % | `runs/2026-12-25-odd-block-first-line`, f4645b5 |
 | A box holds at most 80 % of its LUTs and flip-flops | 79.3 % at most (cameras 1 and 3) | `runs/2026-12-25-odd-block-first-line`, f4645b5 |

@@ -157,3 +157,11 @@ frames after a frame that the engine aborts or that misses its wait. The
 cause was not found. `release_cap` checks that the test reaches a read in
 each of the first four cycles after an opening, which the new engine timing
 no longer does in S. These five are listed misses in the README.
+
+## CI time
+
+The clean-clone `.ci/run` with an empty HOME took 20 min 39 s at ad76dee
+beside four place-and-route runs, 20 min 41 s at b821f69 beside two Icarus
+runs, and 22 min 18 s at 4c0c498 with nothing else running, over the
+20-minute aim. The runs' order in the shared pool and the mutant runs'
+order were not studied, so why the idle run was the slowest is not known.
