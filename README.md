@@ -183,6 +183,7 @@ release run of commit e58f079. Nothing has been run on hardware.
 | F engine copy out of context | F reaches 112.07 and 117.14 MHz on seeds 1 and 2 against the 120 MHz aim on f4645b5, seed 1's worst path in the fetcher (`runs/2026-12-25-odd-block-first-line`), and reached 123.95, 114.94 and 116.10 MHz on seeds 1 to 3 of 658a0bb, with the worst paths in the fetcher and the line buffer's column select (`runs/2026-12-23-engine-area`). On the full device F's `clk_eng` is 98.48 MHz or more. |
 | Frame time against the model's budget | F's slowest copy frame, 58.098 ms, is 0.2 % under the budget of 58.19 ms, and S's, 54.577 ms, is 0.9 % over its 54.09 ms, as it was before the read capture (release, e58f079). The budget charges the two in-service trainings that every frame meets (`runs/2026-12-24-f-frame-time`), and S's excess lies in its layers and was not looked into further. |
 | Layer cycles | In the engine testbench S takes 4 to 7 cycles more in eleven of fourteen layers and F up to 88 more in pairs 3, 7 and 10, because a finished pixel word is requantized before the queue and reaches memory about eight cycles later (`runs/2026-12-23-engine-area`, 658a0bb). The writer's two added stages of f4645b5 lengthen the S frame by 79 cycles and the F frame by 940, 880 of them in pair 1 (`runs/2026-12-25-odd-block-first-line`). |
+| CI time | The clean-clone CI of 4c0c498 took 22 min 18 s on an otherwise idle machine against the 20-minute aim (20 min 39 s and 20 min 41 s for ad76dee and b821f69 beside other runs). The six small-case runs added about 7.5 min of simulation (452 s of wall time) to the shared pool; why the idle run was the slowest was not studied (`runs/2026-12-25-odd-block-first-line`). |
 | Scheduler start path | The path from an engine crossing's open level to the wait registers has 8 LUT levels against 5 (`runs/2026-12-22-start-path`). `make formal` takes the synchronizers as ideal, so the claim that an idle level implies the open level is argued in a comment, not proved. |
 | HyperRAM read capture | It closes by calculation only, by 0.041 ns, on figures that are all assumed (`runs/2026-12-23-trained-capture`). The read-capture sweep now runs on a `DELAYF` model with an assumed step per cell, tolerance and mismatch, and `IDDRX1F` is still ideal. The part's own tDSS, tDSH and CR0 tables and the `DELAYF` step must be read before the budget is relied on. |
 | Failed-device containment | A device that goes down costs only the camera that needs it and rejoins without a reset (specification, Device down). F `memdown` in CI passes with the rejoin through a `clk_cap` reset (1,078 checks) and fails on the RTL without the feature (8 of 955 checks); S `memdown` fails one check with the rejoin through a `clk_cap` reset and three with the in-service rejoin: camera 3's selected frame is dropped at the wait limit while device 1 takes its eight tries, and the passing try of the down device takes 65.0 µs against the 62 µs stated (`runs/2026-12-24-contained-device-closure`). The cause of the dropped frame was not found; design review row H1 stays open. F `memdown` with the in-service rejoin (about 240 ms simulated) was not run. Review rows M6 to M10 stay open: a down device is tried only every 100 ms, a stuck DQ is seen only at the next training, two marker errors hours apart take a device down, five counting points are not stated, and the CI-scaled wait limit is raised in the test (design review, HyperRAM device down). |
